@@ -1,0 +1,237 @@
+Design review
+=============
+
+The plan was reviewed before any design work, with only the requirements and
+the plan itself to go on. Every finding below came with a concrete failing case, and the
+plan was fixed before the RTL was written. A second review of the fixed plan
+found four more faults (SR-1 to SR-4), and one of their fixes changed the
+restriction schedule (SR-5).
+
+Bench runs are named by their ``+test`` argument of the top-level testbench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - One chip's core is reset in the middle of an exchange. The reset drops
+       the words arriving at that moment, later words land with no
+       reservation, the sender's credits are lost and its other neighbours
+       stall at their next exchange until the whole torus stops. A neighbour
+       that never gives credits hangs the machine in the same way.
+     - serious
+     - A phase watchdog (``WATCHDOG``) and an unexpected-word check abort the
+       solve, send no potentials for the frame and set ``ERRORS``. Link
+       words are dropped while in reset. Software resets the engines of the
+       whole machine together.
+     - ``reset_exchange`` (core reset with words in flight, then a neighbour
+       that withholds credits, then a clean frame after a machine reset)
+   * - DR-2
+     - The register crossing with one domain reset alone. (a) The core acts
+       on a write and is reset before its acknowledge reaches the fabric
+       side, then sees the request again and repeats it, so a BIST start
+       runs twice. (b) A fabric reset drops the request while the
+       acknowledge is high, and the first access after the reset completes
+       early with stale data. (c) A held register that is reset hands 0 to
+       the core. (d) A one-cycle core reset falls between fabric edges and
+       the promised ERROR never comes.
+     - serious
+     - Leaving reset, each side waits until the other side's handshake
+       signal is idle. The held registers have no reset. A core reset
+       reaches the fabric side as a level held until the fabric side has
+       echoed it, so an access in flight ends with ERROR however short the
+       reset.
+     - ``ahb_resets`` (each reset alone during a write and a read, one-cycle
+       core resets, an access in the first cycle after each reset)
+   * - DR-3
+     - In the level-1 y exchange the ym and yp links both deliver words for
+       tile 0 every cycle into one station write port. The backlog grows by
+       a word a cycle and overflows a four-entry skid after about 8 cycles.
+       The z exchange does the same with zm and tile 1.
+     - serious
+     - The station has concurrent channels, with two write and two read ports
+       a tile and one channel each way a link. The program gives a tile at
+       most one source per write port in a phase, so every word is written
+       at a fixed latency as it arrives.
+     - ``link_stress`` (random word and credit latency and jitter on every
+       link direction), skid overflow assertions in the link and output
+       FIFO, potentials compared with the model
+   * - DR-4
+     - BIST is started over AHB during a solve. The collars cut off station
+       writes, so a neighbour's words are lost, and the station sends March
+       patterns as halo data. The solve finishes on checkerboard data on
+       this chip and its neighbours.
+     - serious
+     - A BIST start gets ERROR unless the sequencer, the streams and every
+       link are idle. While BIST runs, ``grid_in_ready`` is low and no credit
+       is given.
+     - ``bist_during_solve`` (start refused during a solve with the
+       potentials still correct, and no beat taken from a frame offered
+       during BIST)
+   * - DR-5
+     - A station with one input and one output register moves one word a
+       cycle, but four halo and restriction streams in C1 need about five.
+       The exchanges then take 3,584 cycles, and the solve about 9,900 cycles
+       at four lanes and 8,500 at six, against 10,000 and 6,667.
+     - serious
+     - Concurrent station channels as in DR-3. The budget is tabled with its
+       fixed and lane-scaled parts for three to six lanes.
+     - ``workload`` prints ``solve_cycles``, and sign-off holds
+       ``solve_cycles * lanes`` at or below 40,000
+   * - DR-6
+     - In C1, B2 and B3 were to hold the x and y ghosts and the prolonged
+       level-2 array, 640 words against 512, while the lanes own those banks
+       in every C1 pass. The prolongation cannot write them.
+     - serious
+     - The fine x and y passes use B0 to B3, and the prolongation to level 1
+       runs in B4 and B5, in place along z into the final array that the fine
+       z pass accumulates onto. Every bank has one user for a whole phase.
+     - the model's check of every phase's bank map (owner, capacity, no read
+       of an overwritten word), and potentials compared with the model in
+       every bench run
+   * - DR-7
+     - At about 0.14 um2 a cell, 25,000 cells and six macros in a 105 x
+       158 um tile give 45 to 48% starting utilization, not 56%.
+     - serious
+     - The tile is sized from the first scan netlist at 56%, near 97 x
+       146 um.
+     - ``scripts/check_floorplan.py`` in CI, which holds the placed tile's
+       utilization to 56%
+   * - DR-8
+     - 792 link pins spread along a 250 um north edge put about 340 of them
+       over the west tiles, where the top has only M7 (vertical), so all
+       must turn in a narrow band with about 210 usable horizontal tracks.
+     - serious
+     - Link pins only over the spine, on every second track of M3, M5 and M7
+       (about 1,090 places in 34 um). The link registers stay in the spine's
+       north end.
+     - the pin-side checks of ``scripts/check_floorplan.py`` in CI, and
+       global-route overflow of the top
+   * - DR-9
+     - With 1.0% of IR drop in the tile and 1.5% at the top, six macros at
+       3 mW in two columns draw 2.7 W/mm2 locally. Scaling a drop of 1.3% at
+       1.6 W/mm2 with 50 um bumps gives about 2.2% at the top and 3.2% in
+       all.
+     - serious
+     - 0.5% in the tile and 2.0% at the top, with wider M8 and M9 straps over
+       the macro columns. Bank clocks are not gated, so every macro draws its
+       Liberty 3.03 mW. A drop estimate on the floorplan comes before the
+       outline is frozen.
+     - static IR drop at sign-off at both levels, and a check that every
+       macro's power in the power report is at least 3 mW
+   * - DR-10
+     - The collar select came from a register held by case analysis in both
+       func and bist, so its path to the 444 mux selects of a tile was timed
+       only at 10 ns. A late select makes a macro miss the first write of
+       the March test.
+     - minor
+     - func leaves the BIST-active register free, so the select is timed at
+       speed. The engines wait two cycles after the select changes.
+     - sign-off timing in func and bist, and ``bist``
+   * - DR-11
+     - The flow's shift constraints held ``scan_en`` at 1, and a clock gate
+       with its test enable at 1 passes no edge in the timer. Registers
+       behind clock gates then got no shift hold repair, though sign-off
+       times them.
+     - minor
+     - The flow's constraints leave ``scan_en`` free, and only the sign-off
+       constraints hold it. The design has since dropped clock gates
+       altogether.
+     - sign-off hold in shift at the fast corner
+   * - DR-12
+     - The streams had no frame marker. A core reset after 1,000 beats
+       leaves the producer at beat 1,001, which the engine takes as beat 0,
+       and every later frame is misaligned.
+     - minor
+     - Frame markers on both streams. After a reset the input resynchronises
+       on a frame marker (changed by SR-1), and a misplaced marker is a
+       framing error.
+     - ``framing`` (core reset during the load, misplaced last)
+   * - DR-13
+     - A level count or coefficient written during a solve changes the
+       program halfway. Neighbours with different level counts wait for
+       exchanges that never come.
+     - minor
+     - Both are latched at the solve start, and writes to them get ERROR
+       while a solve runs, also in the cycle it starts. The level count must
+       be equal on every chip, and the watchdog catches a mismatch.
+     - ``busy_writes``
+   * - DR-14
+     - R2 and C2 exchange on the same links at once, and a credit carried no
+       exchange tag. Chip A can spend B's R2 credits on C2 words, which B
+       files into R2's staging area.
+     - minor
+     - Each link direction has one open exchange at a time, in one program
+       order that every chip shares.
+     - ``link_stress`` (a different random latency on each link direction)
+   * - DR-15
+     - During the load the x-ghost words and the stream shared one tile write
+       port, 11 writes in 8 cycles, so either the load slowed to 2,816 cycles
+       or tile 3's ghosts landed inside the solve.
+     - minor
+     - Two write ports a tile. The load has a port to itself, and the x
+       ghosts of a tile are exchanged once its part of the load has ended.
+     - ``workload``, which fails if ``grid_in_ready`` drops during a
+       full-rate load
+   * - DR-16
+     - The plan said six lanes would need R1 to overlap C1. That contradicts
+       its own figures, and C1's in-place x pass overwrites the charges that
+       R1 still reads.
+     - minor
+     - R1 does not overlap C1's in-place x pass, and the budget is tabled
+       per lane count. The first fix, R1's x step on the load stream, was
+       withdrawn (SR-5).
+     - as DR-5, and the model's bank-map check
+   * - SR-1
+     - After a core reset the input discarded beats up to the next last. The
+       good first frame after power-up is then thrown away, and a chip reset
+       during a load ends up a frame apart from its neighbours.
+     - serious
+     - A ``grid_in_first`` marker. After a reset or an error the input
+       discards only up to the next beat with ``grid_in_first``, which
+       starts a frame.
+     - ``framing`` (first frame after power-up, and a core reset during the
+       load)
+   * - SR-2
+     - Chips leave reset at different times. A chip out of reset starts its
+       solve and gives credits to a neighbour that is still in reset, which
+       drops them, and the exchange never completes.
+     - serious
+     - ``CTRL.RUN``. The input takes no frame until software sets it, which
+       software does only once every engine of the machine is out of reset,
+       and credits are only given inside a solve.
+     - ``late_neighbour`` (``RUN`` set late, and one direction's credits held
+       back for 2 us)
+   * - SR-3
+     - A short fabric reset leaves an old acknowledge in the synchroniser,
+       and it completes a new AHB access with the data of the old one.
+     - serious
+     - A cancel handshake. Leaving reset, the fabric side raises a cancel,
+       the core drops a request it has not acted on and returns its
+       acknowledge to idle, and the fabric side starts no core access until
+       the cancel handshake is idle.
+     - ``ahb_resets``, and the AHB unit testbench
+       (``tests/unit/msm_ahb_unit_tb.sv``)
+   * - SR-4
+     - Restriction with partial sums exchanged across brick edges rounds a
+       boundary coarse point twice and an inner point once, so the result
+       depends on where brick and tile boundaries fall.
+     - serious
+     - Every pass reads ghosts only (3 fine points for restriction) and
+       rounds once per axis. No partial sums are exchanged, so the result
+       does not depend on the split.
+     - the model's check that the tile-split schedule equals the whole-grid
+       reference, and the bench comparison with the model
+   * - SR-5
+     - The plan ran R1's x step on the load stream in transpose form, which
+       only works with partial sums at the brick edge (SR-4).
+     - change
+     - R1's x step is an ordinary restriction pass after the load, reading
+       the charges and their x ghosts from the banks. Its cost is in the
+       fixed part of the budget.
+     - as SR-4, and ``workload`` for the budget

@@ -1,0 +1,1300 @@
+Arkose-MSM grid engine
+======================
+
+Arkose-MSM is the multilevel summation grid engine of the molecular-dynamics
+chip. Each of the 128 chips of the machine's 8 x 4 x 4 torus carries one engine
+beside its pairwise-force pipelines. A node owns a 16 x 16 x 16 brick of the
+fine grid. The engine takes the brick's charges from the charge-spreading
+pipelines, solves three grid levels and returns the brick's potentials to force
+interpolation.
+
+We build the engine in ASAP7 for a 1.125 GHz core clock as one top level
+(``msm_engine``) and four instances of one hardened tile (``msm_tile``). Each
+tile owns one z-slab of the brick, runs the convolution passes on its slab in
+``LANES`` multiply-accumulate lanes and keeps its data in six 256 x 64 SRAM
+macros. The top sits in a vertical spine between two mirrored pairs of tiles.
+It contains the sequencer, the halo station that moves words between tiles,
+chip links and streams, the restriction and prolongation pipes with two staging
+macros, six chip links, the AHB-Lite register port and the memory BIST
+controller. The engine has 26 ``fakeram_256x64`` macros and an estimated
+114,000 cells (about 25,000 in each tile and 14,000 of the top's own). Measured
+cell counts are kept in the run records under ``runs/``.
+
+Solve
+-----
+
+Every operation of a solve is a one-dimensional pass along x, y or z over one
+level's grid, so separable work needs only face neighbours. Before each pass
+the station fills the ghost region that the pass reads. Ghosts come from the
+neighbouring tile in z inside the node, and from the chip link of that face at
+the edge of the brick.
+
+.. list-table:: Grid levels
+   :header-rows: 1
+
+   * - Level
+     - Node grid
+     - Tile slab
+     - Words in a tile
+   * - 1 (fine)
+     - 16 x 16 x 16
+     - 16 x 16 x 4
+     - 512
+   * - 2
+     - 8 x 8 x 8
+     - 8 x 8 x 2
+     - 64
+   * - 3
+     - 4 x 4 x 4
+     - 4 x 4 x 1
+     - 8
+
+Tile ``t`` holds fine planes ``4t`` to ``4t+3``, level-2 planes ``2t`` and
+``2t+1`` and level-3 plane ``t``. With L the level count held in the ``LEVELS``
+register and q1 the charges, the engine computes::
+
+    q2 = R(q1)                      (8 x 8 x 8)
+    q3 = R(q2)                      (4 x 4 x 4)
+    L = 1:  phi = C1(q1)
+    L = 2:  phi = C1acc(q1, P(C2(q2)))
+    L = 3:  phi = C1acc(q1, P(C2acc(q2, P(C3(q3)))))
+
+Cn is an x pass, a y pass and a z pass with level n's coefficients.
+Cnacc(q, t) is the same, except that its z pass accumulates onto t. R and P
+are restriction and prolongation, applied along x, then y, then z. On a single
+chip whose links are looped back (xp to xm and so on) the grid is periodic with
+period 16. In the machine it is periodic over the torus.
+
+Each level waits only on its neighbours in the restriction and prolongation
+chain. C3 needs q3, the z pass of C2acc needs P(C3), and the z pass of C1acc
+needs P(C2acc). The x and y passes of C1 need only the charges, so they run
+beside the coarse chain.
+
+Ghost depths are given in points of the level that the pass reads. A
+convolution needs 2 on each side and a restriction 3 fine points on each
+side. A prolongation needs 1 coarse point below and 2 above.
+
+Every level has halos on all six faces. At level 3 a tile's slab is a single
+plane, so its z ghosts come from tiles up to two away and from the z links.
+This is why every station transfer is a general copy rather than a fixed
+neighbour exchange.
+
+Every pass reads true neighbour values from its ghosts and rounds once per
+axis. The result therefore does not depend on where tile or brick boundaries
+fall, and no partial sums are ever exchanged.
+
+Number formats
+--------------
+
+A point is a signed 32-bit two's-complement integer. A bank word holds two
+points adjacent in x, with the even x in bits 31:0 and the odd x in bits 63:32.
+The grid streams use the same words, ordered x fastest, then y, then z.
+
+Coefficients are signed 16-bit Q1.15 values, five per level, shared by the x,
+y and z passes of that level. Tap ``k`` (0 to 4) multiplies the point at offset
+``k - 2``. Software keeps the sum of a level's absolute coefficients at or
+below 1.0 (32768).
+
+Every level holds its points at the scale of the fine grid. The restriction
+and prolongation weights sum to one along an axis, so a constant field keeps
+its value from level to level. Software folds any factor that a level needs
+into that level's coefficients, within the bound above.
+
+Rounding and saturation
+~~~~~~~~~~~~~~~~~~~~~~~
+
+In the formulas below ``sat32(v)`` clamps v to the range -2^31 to 2^31 - 1 and
+``>>>`` is an arithmetic shift, which rounds toward minus infinity. Every axis
+is rounded and saturated before the next axis starts, and axes are always taken
+in the order x, y, z.
+
+A convolution pass computes every output point ``i`` of a line as::
+
+    acc    = (accumulate ? old << 15 : 0) + 2^14 + sum over k of c[k] * in[i+k-2]
+    out[i] = sat32(acc >>> 15)
+
+Here ``old`` is the point already stored at the output address, and ``acc``
+is a 48-bit two's-complement accumulator. The result equals
+``sat32(old + floor((sum + 2^14) / 2^15))``, so the product sum is rounded half
+up. With the coefficient bound the magnitude of ``acc`` stays below 2^47 and
+the accumulator never wraps. If software breaks the bound, ``acc`` wraps
+modulo 2^48 before the shift, and the result is still defined by the formula.
+
+Restriction keeps the even fine points. Along one axis, coarse point ``j``
+is::
+
+    s    = -f[2j-3] + 9 f[2j-1] + 16 f[2j] + 9 f[2j+1] - f[2j+3]
+    c[j] = sat32((s + 16) >>> 5)
+
+Prolongation along one axis is::
+
+    f[2j]   = c[j]
+    f[2j+1] = sat32((-c[j-1] + 9 c[j] + 9 c[j+1] - c[j+2] + 8) >>> 4)
+
+The restriction sum needs 38 bits and the prolongation sum 37, and the pipes
+carry at least 40.
+
+Tile
+----
+
+A tile has six banks, B0 to B5, each a ``fakeram_256x64`` macro behind the
+``msm_bank`` wrapper. The tile's word space has an 11-bit address ``A``, with
+the bank in ``A[10:8]`` and the word in ``A[7:0]``. Address arithmetic is
+modulo 2048, so an array may run across a bank boundary. The program never
+addresses banks 6 and 7.
+
+Arrays
+~~~~~~
+
+An array of ``nxw`` words per row, ``ny`` rows and ``nz`` planes at base ``b``
+keeps word ``(xw, y, z)`` at address ``b + (z * ny + y) * nxw + xw``. Its rows
+are numbered ``r = z * ny + y``. A y pass works on word-lines
+``l = z * nxw + xw`` that run along y, and a z pass on word-lines
+``l = y * nxw + xw`` that run along z. A word-line carries two independent
+point lines, one of even x and one of odd x. An x pass works on rows, and a
+row is one point line.
+
+Ghosts
+~~~~~~
+
+Each pass names two ghost areas (``ghost_lo`` and ``ghost_hi``) and a ghost
+stride GS of 1 to 3 words. For line ``l`` (a row in an x pass, a word-line in a
+y or z pass):
+
+- On the low side, the ghost word nearest the interior is at
+  ``ghost_lo + GS * l + GS - 1``, and each word further out is one address
+  lower.
+- On the high side, the ghost word nearest the interior is at
+  ``ghost_hi + GS * l``, and each word further out is one address higher.
+
+.. list-table:: Ghost depth in words on each side
+   :header-rows: 1
+
+   * - Pass
+     - x, low
+     - x, high
+     - y or z, low
+     - y or z, high
+   * - Convolution
+     - 1 (x = -2, -1)
+     - 1 (x = n, n+1)
+     - 2 (-2, -1)
+     - 2 (n, n+1)
+   * - Restriction
+     - 2 (x = -4 to -1)
+     - 2 (x = n to n+3)
+     - 3 (-3 to -1)
+     - 3 (n to n+2)
+   * - Prolongation
+     - 1 (x = -2, -1, only -1 used)
+     - 1 (x = n, n+1)
+     - 1 (-1)
+     - 2 (n, n+1)
+
+GS must be at least the depth that the pass uses, so one exchanged layout can
+serve several pass kinds.
+
+Passes
+~~~~~~
+
+A pass is started by a one-cycle ``cmd_valid`` with the fields listed in the
+interface document. Its kind is convolution, restriction or prolongation, and
+its dimensions are those of the input array.
+
+- A convolution pass computes every output point with the level's
+  coefficients and writes it at ``dst`` in the same layout as the input. The
+  output may overwrite the input (``dst`` equal to ``src``), because within a
+  line every word is read before it is overwritten. In accumulate mode the old
+  output word is read and added as above.
+- A restriction or prolongation pass streams the input words of each line out
+  on the tile's second read port, in line order. Low ghosts come first,
+  outermost first, then the interior, then the high ghosts, innermost first.
+  The top's pipe for that tile returns the output words on the tile's second
+  write port, and the tile writes them in arrival order into the output array
+  at ``dst``. The output array has the input's dimensions with the pass axis
+  halved (restriction) or doubled (prolongation).
+- Lines are taken in order ``l = 0, 1, ...``, rows for x and word-lines for y
+  and z.
+- A streaming pass may write a bank that it also reads. When a returned word
+  and a read of the pass meet on that bank in one cycle, the write takes the
+  bank and the read waits a cycle.
+- One convolution pass and one streaming pass may run at the same time, on
+  disjoint banks. ``cmd_done_conv`` and ``cmd_done_stream`` pulse for one
+  cycle when the last write of the pass is in its bank.
+
+Each lane does one 16 x 32 multiply a cycle into a 48-bit accumulator, with a
+five-point operand window. A convolution pass of ``p`` output points should
+take no more than ``1.15 * 5 * p / LANES + 40`` cycles. ``LANES`` is a package
+parameter of 3 to 6, set to 4.
+
+A bank read is captured in a lane operand register one cycle after the macro
+samples the address, through exactly one 2:1 bank select. The pair of banks
+that feeds the select is chosen at the start of the pass and held, so the
+select is quasi-static.
+
+The 15 coefficients sit in registers inside each tile and are loaded over the
+``cfg`` port at the start of every solve.
+
+Halo station
+------------
+
+The station moves words between endpoints by copies. The tile ports, the link
+directions, the grid streams and the staging banks are its endpoints, and each
+has a 5-bit id.
+
+.. list-table:: Station endpoints
+   :header-rows: 1
+
+   * - Id
+     - Source
+     - Destination
+   * - 0 to 3
+     - tile t, read port 0
+     - tile t, write port 0
+   * - 4 to 7
+     - tile t, read port 1
+     - tile t, write port 1
+   * - 8 to 13
+     - link receive (xm, xp, ym, yp, zm, zp)
+     - link transmit (same order)
+   * - 14
+     - grid in
+     - grid out
+   * - 15, 16
+     - staging bank s, read
+     - staging bank s, write
+
+The crossbar is sparse. Only the connections below exist, and the program uses
+no other.
+
+.. list-table:: Station connections
+   :header-rows: 1
+
+   * - Destination
+     - Sources
+   * - tile t, write port 0
+     - grid in, link xm, link ym, link zm (tiles 0 and 1 only), tile t-1 and
+       t-2 read port 1, either staging bank, tile t read port 1
+   * - tile t, write port 1
+     - link xp, link yp, link zp (tiles 2 and 3 only), tile t+1 and t+2 read
+       port 0, either staging bank, tile t read port 0
+   * - link xm, ym, zm transmit
+     - read port 0 of any tile
+   * - link xp, yp, zp transmit
+     - read port 1 of any tile
+   * - grid out
+     - read port 0 of any tile
+   * - staging bank write
+     - read port 0 or 1 of any tile
+
+A copy moves words from one source to one destination. Its descriptor has the
+destination and source ids, a repeat count of 1 to 4, a source and destination
+tile step (0, +1 or -1, added to the endpoint's tile number after each
+repeat), three counts ``n0``, ``n1``, ``n2`` of 1 to 256, and a base and three
+strides for each side. Within a repeat, word ``k = i0 + n0 * (i1 + n1 * i2)``
+(``i0`` fastest) is read at ``src_base + i0 * src_s0 + i1 * src_s1 + i2 *
+src_s2`` and written at the same expression on the destination side, modulo
+2048. Links and streams ignore addresses, and the staging banks use the low 8
+bits.
+
+Within one phase every endpoint is used by at most one copy, counting the
+endpoint of every repeat, and never by a tile pass. A phase has at most 12
+copies. A copy is done when its last word is written.
+
+The station issues a source read only when the destination is sure to take
+the word. Tile and staging writes always take it. A link transmit needs a
+credit, which is reserved when the read is issued, and grid out needs space in
+its output FIFO, which is also reserved at issue. Every word then moves at a
+fixed latency and is written as soon as it arrives, with its bank address.
+A tile has two write ports, and the program gives it at most one source per
+port in a phase, so no word ever waits for a port.
+
+Tile to tile, a word takes six edges from read to write:
+
+.. list-table:: Halo path
+   :header-rows: 1
+
+   * - Edge
+     - Event
+   * - 0
+     - source macro samples the read
+   * - 1
+     - source tile output register
+   * - 2
+     - station input register
+   * - 3
+     - station output register
+   * - 4
+     - destination tile input register
+   * - 5
+     - destination macro samples the write
+
+Chip links
+----------
+
+Each of the six links (``xm``, ``xp``, ``ym``, ``yp``, ``zm``, ``zp``) has a
+64-bit channel each way with a valid and a reverse credit. A link direction
+carries one word a core cycle.
+
+- Receiving. When a copy whose source is a link starts, the link gives one
+  credit for every word of the copy, as one-cycle ``rx_credit`` pulses at most
+  one a cycle, and accepts that many words. Words pass through a two-entry skid
+  register to the station, which writes them at once. A credit therefore
+  stands for a bank address that the receiver has already reserved.
+- Sending. ``tx_credit`` pulses increment a credit counter at any time, also
+  before this chip has opened the matching exchange. A copy to a link issues a
+  read only while the counter is above zero, and decrements it.
+- Order. Each link direction has one open exchange at a time, and exchanges
+  open in program order. Every chip runs the same program with the same level
+  count, so the words of different exchanges never mix and no tag is needed.
+- A neighbour that has not opened its receive copy gives no credits and holds
+  the exchange. This is how chips wait on each other.
+
+Credits are given only inside a solve. After a reset the input takes no frame
+until software sets ``CTRL.RUN``, which it does only once every engine of the
+machine is out of reset. No chip can therefore give a credit that a neighbour
+still in reset would lose.
+
+Restriction and prolongation pipes
+----------------------------------
+
+There is one pipe for each tile at the top. When the sequencer issues a
+restriction or prolongation pass to tile t, pipe t gets the same command. It
+takes the words that the tile streams out of read port 1 and returns its
+results into the tile's write port 1, at a fixed latency. An x pass works on
+the points within the words of a row. A y or z pass treats each word as two
+independent point lines.
+
+.. list-table:: Words per line
+   :header-rows: 1
+
+   * - Pass
+     - Input words
+     - Output words
+   * - Restriction along x
+     - nxw + 4
+     - nxw / 2
+   * - Restriction along y or z
+     - n + 6
+     - n / 2
+   * - Prolongation along x
+     - nxw + 2
+     - 2 nxw
+   * - Prolongation along y or z
+     - n + 3
+     - 2 n
+
+Here ``n`` is the number of points along the pass axis.
+
+The two staging banks at the top are ``fakeram_256x64`` macros behind the same
+wrapper as the tile banks, with their own BIST engine. The station reaches
+them as endpoints 15 and 16, for coarse planes that must be gathered or
+redistributed between tiles. The present program does not use them, as
+described under Phases.
+
+Sequencer and program
+---------------------
+
+The solve is a program of phases held in a ROM (``rtl/msm_program.sv``),
+generated by ``model/program.py`` and committed with its generator. An entry is
+a copy, a pass command with a tile mask, the end of a phase or the end of the
+program. Each entry has a minimum level count, and entries above the solve's
+level count are skipped. A pass entry's accumulate mode is never, always, with
+two or more levels, or with three levels, and the sequencer resolves it into
+``cmd_acc``.
+
+For each phase the sequencer reads the entries one a cycle, loads the copies
+into the station and holds the pass commands. It then starts the copies
+together and issues the pass commands one a cycle. The phase ends when every
+copy and every pass in it is done, and the next phase starts. The sequencer
+changes the user of a bank only between phases, so two users never contend for
+a bank port. The one exception is a streaming pass that writes a bank it reads.
+
+A solve starts when a beat with ``grid_in_first`` is at the head of the input
+while the engine is idle, ``CTRL.RUN`` is set and BIST is not running. The
+sequencer then latches the level count and the 15 coefficients, sends the
+coefficients to every tile, and runs the program. The first phase is the load
+and the last is the unload.
+
+Phases and bank maps
+~~~~~~~~~~~~~~~~~~~~
+
+The program has 68 phases in 374 ROM entries, with at most 11 entries and 10
+copies in a phase. ``model/program.py`` builds it from the data dependencies
+of the solve. It lists every copy and pass with the words it reads and
+writes, and packs operations that are ready into one phase when their banks,
+station endpoints and tile pass slots are disjoint. The most critical ready
+operation opens a phase, and shorter ones join it.
+
+Every tile uses the same address map.
+
+.. list-table:: Tile address map
+   :header-rows: 1
+   :widths: 22 24 14 40
+
+   * - Region
+     - Addresses
+     - Banks
+     - Contents
+   * - fine slab
+     - 0 to 511
+     - B0 (planes 0, 1), B1 (planes 2, 3)
+     - charges q1 from the load, then the x pass and the y pass in place
+       (c1x, c1xy), then the source of the fine z pass
+   * - fine x ghosts
+     - 512 to 639 (planes 0, 1), 768 to 895 (planes 2, 3)
+     - B2, B3
+     - x ghosts of q1 at stride 2, where the restriction reads both words
+       and the convolution the inner one
+   * - fine y ghosts
+     - 640 to 703, 896 to 959
+     - B2, B3
+     - y ghosts of c1x at stride 2
+   * - level-2 convolution
+     - 512 to 575 (c2x, c2xy), 768 to 799 (y ghosts), 800 to 927 (z ghosts)
+     - B2, B3
+     - after the fine x and y passes
+   * - r1x
+     - 1280 to 1535
+     - B5
+     - charges restricted along x (4 x 16 x 4 words)
+   * - r1x y ghosts, r1xy
+     - 1024 to 1119, 1152 to 1279
+     - B4
+     - ghost stride 3
+   * - r1xy z ghosts, q2
+     - 1280 to 1471, 1024 to 1087
+     - B5, B4
+     - ghost stride 3
+   * - level 2 and 3 work
+     - 1024 to 1375
+     - B4, B5
+     - r2x, r2xy, q3, the level-3 arrays, p3x, p3xy and p3 (also c2), with
+       their ghosts, alternating between B4 and B5
+   * - p2x, p2x y ghosts
+     - 1408 to 1535, 1024 to 1087
+     - B5, B4
+     -
+   * - p2xy
+     - 1152 to 1407
+     - B4 (plane 0), B5 (plane 1)
+     - prolonged in place along z into the final array
+   * - z ghosts of p2xy, then of c1xy
+     - 512 to 767 (low), 768 to 1023 (high)
+     - B2, B3
+     - ghost stride 2
+   * - final potentials
+     - 1024 to 1535
+     - B4, B5
+     - result of the prolongation to level 1, accumulated by the fine z pass
+       and unloaded tile 0 first
+
+The operations in the phase table are named as follows.
+
+- ``load tT hH`` copies half H (words ``256 H`` to ``256 H + 255``) of tile
+  T's charges from the input.
+- ``A D low`` and ``A D high`` exchange the low or high ghosts of array A along
+  axis D. ``tT hH`` limits an exchange to tile T and plane pair H, and ``dN``
+  takes z ghosts from N tiles away, or over the z link at the ends of the
+  slab stack.
+- ``CnD``, ``RnD`` and ``PnD`` are the convolution, restriction and
+  prolongation passes of level n along axis D, on every tile unless ``tT``
+  names one. ``zP`` limits a pass to plane P and ``yR`` to the eight rows from
+  row R.
+- The arrays are named after the work done on them. q1, q2 and q3 are the
+  charges of each level, c is a convolution result, r a restriction result
+  and p a prolongation result, with the axes done so far as a suffix (c1xy is
+  q1 after the level-1 x and y passes).
+
+In the bank column, L is the lanes, S a streaming pass, r0 and r1 the station
+read ports and w0 and w1 the station write ports. Cycles are the model's
+estimate of each phase at four lanes.
+
+.. list-table:: Phases of the program
+   :header-rows: 1
+   :widths: 6 44 8 42
+
+   * - Phase
+     - Work
+     - Cycles
+     - Bank users
+   * - 0
+     - ``load t0 h0``
+     - 273
+     - tile 0 B0 w0
+   * - 1
+     - ``load t0 h1``, ``q1 x high t0 h0``
+     - 275
+     - tile 0 B0 r0, B1 w0, B2 w1
+   * - 2
+     - ``load t1 h0``, ``q1 x low t0 h0``, ``q1 x high t0 h1``
+     - 277
+     - | tile 0 B0 r1, B1 r0, B2 w0, B3 w1
+       | tile 1 B0 w0
+   * - 3
+     - ``load t1 h1``, ``q1 x low t0 h1``, ``q1 x high t1 h0``
+     - 277
+     - | tile 0 B1 r1, B3 w0
+       | tile 1 B0 r0, B1 w0, B2 w1
+   * - 4
+     - ``load t2 h0``, ``q1 x low t1 h0``, ``q1 x high t1 h1``, ``R1x t0 z0``
+     - 278
+     - | tile 0 B0 S, B2 S, B5 S
+       | tile 1 B0 r1, B1 r0, B2 w0, B3 w1
+       | tile 2 B0 w0
+   * - 5
+     - ``load t2 h1``, ``q1 x low t1 h1``, ``q1 x high t2 h0``, ``R1x t0 z1``
+     - 278
+     - | tile 0 B0 S, B2 S, B5 S
+       | tile 1 B1 r1, B3 w0
+       | tile 2 B0 r0, B1 w0, B2 w1
+   * - 6
+     - ``load t3 h0``, ``q1 x low t2 h0``, ``q1 x high t2 h1``, ``R1x t0 z2``, ``R1x t1 z0``, ``C1x t0 z0 y0``
+     - 280
+     - | tile 0 B0 L, B1 S, B2 L, B3 S, B5 S
+       | tile 1 B0 S, B2 S, B5 S
+       | tile 2 B0 r1, B1 r0, B2 w0, B3 w1
+       | tile 3 B0 w0
+   * - 7
+     - ``load t3 h1``, ``q1 x low t2 h1``, ``q1 x high t3 h0``, ``R1x t0 z3``, ``R1x t1 z1``, ``C1x t0 z0 y8``
+     - 280
+     - | tile 0 B0 L, B1 S, B2 L, B3 S, B5 S
+       | tile 1 B0 S, B2 S, B5 S
+       | tile 2 B1 r1, B3 w0
+       | tile 3 B0 r0, B1 w0, B2 w1
+   * - 8
+     - ``q1 x low t3 h0``, ``q1 x high t3 h1``, ``r1x y low t0``
+     - 92
+     - | tile 0 B4 w0, B5 r1
+       | tile 3 B0 r1, B1 r0, B2 w0, B3 w1
+   * - 9
+     - ``q1 x low t3 h1``, ``r1x y high t0``
+     - 90
+     - | tile 0 B4 w1, B5 r0
+       | tile 3 B1 r1, B3 w0
+   * - 10
+     - ``R1x t1 z2``, ``R1x t2 z0``, ``R1x t3 z0``, ``C1x t0 z1 y0``, ``C1x t1 z0 y0``
+     - 231
+     - | tile 0 B0 L, B2 L
+       | tile 1 B0 L, B1 S, B2 L, B3 S, B5 S
+       | tile 2 B0 S, B2 S, B5 S
+       | tile 3 B0 S, B2 S, B5 S
+   * - 11
+     - ``R1x t1 z3``, ``R1x t2 z1``, ``R1x t3 z1``, ``C1x t0 z1 y8``, ``C1x t1 z0 y8``
+     - 231
+     - | tile 0 B0 L, B2 L
+       | tile 1 B0 L, B1 S, B2 L, B3 S, B5 S
+       | tile 2 B0 S, B2 S, B5 S
+       | tile 3 B0 S, B2 S, B5 S
+   * - 12
+     - ``R1x t2 z2``, ``R1x t3 z2``, ``r1x y low t1``, ``C1x t1 z1 y0``, ``C1x t2 z0 y0``, ``C1x t3 z0 y0``, ``C1x t0 z2 y0``, ``c1x y high t0 h0``
+     - 236
+     - | tile 0 B0 r0, B1 L, B2 w1, B3 L
+       | tile 1 B0 L, B2 L, B4 w0, B5 r1
+       | tile 2 B0 L, B1 S, B2 L, B3 S, B5 S
+       | tile 3 B0 L, B1 S, B2 L, B3 S, B5 S
+   * - 13
+     - ``R1x t2 z3``, ``R1x t3 z3``, ``r1x y high t1``, ``C1x t1 z1 y8``, ``C1x t2 z0 y8``, ``C1x t3 z0 y8``, ``C1x t0 z2 y8``, ``c1x y low t0 h0``
+     - 236
+     - | tile 0 B0 r1, B1 L, B2 w0, B3 L
+       | tile 1 B0 L, B2 L, B4 w1, B5 r0
+       | tile 2 B0 L, B1 S, B2 L, B3 S, B5 S
+       | tile 3 B0 L, B1 S, B2 L, B3 S, B5 S
+   * - 14
+     - ``r1x y low t2``, ``r1x y high t3``
+     - 74
+     - | tile 2 B4 w0, B5 r1
+       | tile 3 B4 w1, B5 r0
+   * - 15
+     - ``r1x y high t2``, ``r1x y low t3``
+     - 74
+     - | tile 2 B4 w1, B5 r0
+       | tile 3 B4 w0, B5 r1
+   * - 16
+     - ``R1y t0``, ``R1y t1``, ``R1y t2``, ``R1y t3``, ``C1x t2 z1 y0``, ``C1x t3 z1 y0``, ``C1x t0 z3 y0``, ``C1x t1 z2 y0``
+     - 417
+     - | tile 0 B1 L, B3 L, B4 S, B5 S
+       | tile 1 B1 L, B3 L, B4 S, B5 S
+       | tile 2 B0 L, B2 L, B4 S, B5 S
+       | tile 3 B0 L, B2 L, B4 S, B5 S
+   * - 17
+     - ``r1xy z low``, ``C1x t2 z1 y8``, ``C1x t3 z1 y8``, ``C1x t0 z3 y8``, ``C1x t1 z2 y8``, ``c1x y high t1 h0``
+     - 237
+     - | tile 0 B1 L, B3 L, B4 r1, B5 w0
+       | tile 1 B0 r0, B1 L, B2 w1, B3 L, B4 r1, B5 w0
+       | tile 2 B0 L, B2 L, B4 r1, B5 w0
+       | tile 3 B0 L, B2 L, B4 r1, B5 w0
+   * - 18
+     - ``r1xy z high``, ``C1x t1 z3 y0``, ``C1x t2 z2 y0``, ``C1x t3 z2 y0``, ``c1x y low t0 h1``
+     - 236
+     - | tile 0 B1 r1, B3 w0, B4 r0, B5 w1
+       | tile 1 B1 L, B3 L, B4 r0, B5 w1
+       | tile 2 B1 L, B3 L, B4 r0, B5 w1
+       | tile 3 B1 L, B3 L, B4 r0, B5 w1
+   * - 19
+     - ``R1z``, ``C1x t1 z3 y8``, ``C1x t2 z2 y8``, ``C1x t3 z2 y8``, ``C1y t0 z0``
+     - 407
+     - | tile 0 B0 L, B2 L, B4 S, B5 S
+       | tile 1 B1 L, B3 L, B4 S, B5 S
+       | tile 2 B1 L, B3 L, B4 S, B5 S
+       | tile 3 B1 L, B3 L, B4 S, B5 S
+   * - 20
+     - ``q2 x low``, ``C1x t2 z3 y0``, ``C1x t3 z3 y0``, ``c1x y high t0 h1``
+     - 232
+     - | tile 0 B1 r0, B3 w1, B4 r1, B5 w0
+       | tile 1 B4 r1, B5 w0
+       | tile 2 B1 L, B3 L, B4 r1, B5 w0
+       | tile 3 B1 L, B3 L, B4 r1, B5 w0
+   * - 21
+     - ``q2 x high``, ``C1x t2 z3 y8``, ``C1x t3 z3 y8``, ``c1x y low t1 h1``
+     - 232
+     - | tile 0 B4 r0, B5 w1
+       | tile 1 B1 r1, B3 w0, B4 r0, B5 w1
+       | tile 2 B1 L, B3 L, B4 r0, B5 w1
+       | tile 3 B1 L, B3 L, B4 r0, B5 w1
+   * - 22
+     - ``R2x``
+     - 167
+     - every tile B4 S, B5 S
+   * - 23
+     - ``C2x``, ``c1x y high t1 h1``, ``c1x y low t2 h1``
+     - 231
+     - | tile 0 B2 L, B4 L, B5 L
+       | tile 1 B1 r0, B2 L, B3 w1, B4 L, B5 L
+       | tile 2 B1 r1, B2 L, B3 w0, B4 L, B5 L
+       | tile 3 B2 L, B4 L, B5 L
+   * - 24
+     - ``r2x y low``, ``c1x y high t2 h1``
+     - 74
+     - | tile 0 B4 w0, B5 r1
+       | tile 1 B4 w0, B5 r1
+       | tile 2 B1 r0, B3 w1, B4 w0, B5 r1
+       | tile 3 B4 w0, B5 r1
+   * - 25
+     - ``r2x y high``, ``c1x y low t3 h1``
+     - 74
+     - | tile 0 B4 w1, B5 r0
+       | tile 1 B4 w1, B5 r0
+       | tile 2 B4 w1, B5 r0
+       | tile 3 B1 r1, B3 w0, B4 w1, B5 r0
+   * - 26
+     - ``R2y``
+     - 86
+     - every tile B4 S, B5 S
+   * - 27
+     - ``r2xy z low d1``
+     - 43
+     - every tile B4 r1, B5 w0
+   * - 28
+     - ``r2xy z high d1``
+     - 43
+     - every tile B4 r0, B5 w1
+   * - 29
+     - ``r2xy z low d2``
+     - 42
+     - every tile B4 r1, B5 w0
+   * - 30
+     - ``r2xy z high d2``
+     - 42
+     - every tile B4 r0, B5 w1
+   * - 31
+     - ``R2z``
+     - 93
+     - every tile B4 S, B5 S
+   * - 32
+     - ``q3 x low``
+     - 40
+     - every tile B4 w0, B5 r1
+   * - 33
+     - ``q3 x high``
+     - 40
+     - every tile B4 w1, B5 r0
+   * - 34
+     - ``C3x``, ``c1x y high t3 h1``, ``c1x y low t1 h0``
+     - 77
+     - | tile 0 B4 L, B5 L
+       | tile 1 B0 r1, B2 w0, B4 L, B5 L
+       | tile 2 B4 L, B5 L
+       | tile 3 B1 r0, B3 w1, B4 L, B5 L
+   * - 35
+     - ``c3x y low``
+     - 40
+     - every tile B4 w0, B5 r1
+   * - 36
+     - ``c3x y high``
+     - 40
+     - every tile B4 w1, B5 r0
+   * - 37
+     - ``C3y``, ``c1x y low t2 h0``, ``c1x y high t3 h0``
+     - 77
+     - | tile 0 B4 L, B5 L
+       | tile 1 B4 L, B5 L
+       | tile 2 B0 r1, B2 w0, B4 L, B5 L
+       | tile 3 B0 r0, B2 w1, B4 L, B5 L
+   * - 38
+     - ``c3xy z low d2``
+     - 42
+     - every tile B4 w0, B5 r1
+   * - 39
+     - ``c3xy z high d2``
+     - 42
+     - every tile B4 w1, B5 r0
+   * - 40
+     - ``c3xy z low d1``
+     - 35
+     - every tile B4 w0, B5 r1
+   * - 41
+     - ``c3xy z high d1``
+     - 35
+     - every tile B4 w1, B5 r0
+   * - 42
+     - ``C3z``, ``c1x y high t2 h0``, ``c1x y low t3 h0``
+     - 77
+     - | tile 0 B4 L, B5 L
+       | tile 1 B4 L, B5 L
+       | tile 2 B0 r0, B2 w1, B4 L, B5 L
+       | tile 3 B0 r1, B2 w0, B4 L, B5 L
+   * - 43
+     - ``c3 x low``
+     - 40
+     - every tile B4 w0, B5 r1
+   * - 44
+     - ``c3 x high``
+     - 40
+     - every tile B4 w1, B5 r0
+   * - 45
+     - ``P3x``
+     - 47
+     - every tile B4 S, B5 S
+   * - 46
+     - ``p3x y low``
+     - 56
+     - every tile B4 r1, B5 w0
+   * - 47
+     - ``p3x y high``
+     - 56
+     - every tile B4 r0, B5 w1
+   * - 48
+     - ``C1y t0 z2``, ``C1y t1 z2``, ``C1y t2 z2``, ``C1y t3 z2``, ``P3y``
+     - 407
+     - every tile B1 L, B3 L, B4 S, B5 S
+   * - 49
+     - ``C1y t0 z3``, ``C1y t1 z3``, ``C1y t2 z3``, ``C1y t3 z3``, ``p3xy z high d2``
+     - 410
+     - every tile B1 L, B3 L, B4 w1, B5 r0
+   * - 50
+     - ``c2x y low``, ``p3xy z high d1``
+     - 93
+     - every tile B2 r1, B3 w0, B4 w1, B5 r0
+   * - 51
+     - ``c2x y high``, ``p3xy z low d1``
+     - 93
+     - every tile B2 r0, B3 w1, B4 w0, B5 r1
+   * - 52
+     - ``C2y``, ``P3z``
+     - 228
+     - every tile B2 L, B3 L, B4 S, B5 S
+   * - 53
+     - ``c2xy z low d1``
+     - 91
+     - every tile B2 r1, B3 w0
+   * - 54
+     - ``c2xy z high d1``
+     - 91
+     - every tile B2 r0, B3 w1
+   * - 55
+     - ``C2z``
+     - 227
+     - every tile B2 L, B3 L, B5 L
+   * - 56
+     - ``c2 x low``
+     - 88
+     - every tile B4 w0, B5 r1
+   * - 57
+     - ``c2 x high``
+     - 88
+     - every tile B4 w1, B5 r0
+   * - 58
+     - ``P2x``, ``C1y t0 z1``, ``C1y t1 z0``, ``C1y t2 z0``, ``C1y t3 z0``
+     - 407
+     - every tile B0 L, B2 L, B4 S, B5 S
+   * - 59
+     - ``p2x y low``
+     - 152
+     - every tile B4 w0, B5 r1
+   * - 60
+     - ``p2x y high``
+     - 152
+     - every tile B4 w1, B5 r0
+   * - 61
+     - ``P2y``, ``C1y t1 z1``, ``C1y t2 z1``, ``C1y t3 z1``
+     - 406
+     - | tile 0 B4 S, B5 S
+       | tile 1 B0 L, B2 L, B4 S, B5 S
+       | tile 2 B0 L, B2 L, B4 S, B5 S
+       | tile 3 B0 L, B2 L, B4 S, B5 S
+   * - 62
+     - ``p2xy z low + high 0``
+     - 160
+     - every tile B2 w0, B3 w1, B4 r0, B5 r1
+   * - 63
+     - ``p2xy z high 1``
+     - 155
+     - every tile B3 w1, B5 r0
+   * - 64
+     - ``P2z``
+     - 765
+     - every tile B2 S, B3 S, B4 S, B5 S
+   * - 65
+     - ``c1xy z low d1``, ``c1xy z high d1``
+     - 288
+     - every tile B0 r0, B1 r1, B2 w0, B3 w1
+   * - 66
+     - ``C1z``
+     - 1,459
+     - every tile B0 L, B1 L, B2 L, B3 L, B4 L, B5 L
+   * - 67
+     - ``unload``
+     - 2,065
+     - every tile B4 r0, B5 r0
+
+
+The program relies on these rules, which the model checks:
+
+- A link exchange is a pair of copies in one phase, a sending copy from a tile
+  read port to a transmit link and a receiving copy from the opposite receive
+  link to a tile write port, with the same word count and order. No exchange
+  spans two phases. Low ghosts always arrive on an m link into write port 0,
+  and high ghosts on a p link into write port 1.
+- Every pass entry has ``cmd_acc`` at 0, and its accumulate mode alone decides
+  accumulation. The level-2 z pass accumulates with three levels and the fine
+  z pass with two or more.
+- The end-of-phase entry carries the smallest level count of its phase, so a
+  phase whose entries are all skipped disappears. The fine level runs at every
+  level count, R1, level 2 and P2 from two levels, and R2, level 3 and P3 only
+  with three.
+- A phase can hold several pass entries with disjoint tile masks, but a tile
+  runs at most one convolution and one streaming pass in a phase.
+- Every restriction pass except R1x, and every prolongation pass, writes a
+  bank that it also reads, as allowed under Passes. P2z runs in place,
+  turning p2xy at 1152 into planes 1 and 2 of the final array at 1024, and
+  every output word lands on an address that only its own line reads, earlier
+  in that line.
+- A convolution pass reads up to six banks. The fine z pass reads the slab in
+  B0 and B1, its ghosts in B2 and B3 and the accumulation target in B4 and
+  B5.
+
+The staging banks are not used by this program. Every transfer between tiles
+spans at most two tiles and goes direct, and a relay through a staging bank
+would cost a phase because a source bank has one reader in a phase.
+
+Every word in the model carries the identity of the grid point that it holds,
+and every pass checks each word it reads (interior, ghosts and accumulation
+target) against the point it expects. Stale, unwritten and overwritten data
+is therefore caught whatever its value. The potentials are compared bit for
+bit with the whole-grid reference on tori of 1 x 1 x 1, 2 x 1 x 1 and 1 x 2 x 2
+nodes, for every level count, back to back and with saturating data.
+
+Grid streams
+------------
+
+The charges come in and the potentials go out on 64-bit valid/ready streams.
+A frame is 2,048 beats, with ``first`` on beat 0 and ``last`` on beat 2,047,
+and a solve takes one frame in and gives one frame out.
+
+- The input has a two-entry skid and a registered ready. Ready is high while
+  a load runs, while the input discards beats, and when the engine is idle
+  with ``RUN`` set and waiting for a first beat. It is low while BIST runs.
+- After a core reset or an error, the input discards beats up to the next beat
+  with ``grid_in_first``, which starts the next frame. A good first frame
+  after power-up is therefore kept, and all chips stay on the same frame.
+- During a load, a ``first`` on any beat but 0, or a ``last`` on any beat but
+  2,047 or missing there, is a framing error, and so is a beat without
+  ``first`` where a frame should begin. The solve is aborted as described
+  under Errors. A beat with a misplaced ``first`` is kept and begins the next
+  frame.
+- The output sends the potentials from B4 and B5 of tile 0 first, with
+  ``grid_out_first`` on beat 0 and ``grid_out_last`` on beat 2,047. A consumer
+  that is not ready holds the unload, and the engine stays busy until the last
+  beat is taken.
+
+Load and unload are paced by the streams at 2,048 beats each and do not depend
+on ``LANES``.
+
+Cycle budget
+------------
+
+The solve must take no more than 40,000 / ``LANES`` core cycles, which is
+10,000 cycles with four lanes. The solve time is counted from the cycle after
+the last charge beat is taken to the cycle in which the first potential beat
+is valid, so the load and the unload are outside it.
+
+Lane work per tile is three passes at each level over 1,024, 128 and 16
+points, with 5 taps each, which is 17,520 multiply-accumulates. The rest of the
+solve is exchanges, restriction and prolongation passes, and phase overhead.
+At level 1 the y exchange is bound by a link (256 words a face) and the z
+exchange by a tile's two write ports (512 words).
+
+The first estimate took the lane work at 85% occupancy and 2,000 cycles for
+everything else. The model's estimate costs every operation of the committed
+program and adds the phase barriers, with these rules:
+
+- A copy takes its word count plus 12 cycles over a link, or plus 6 between
+  tile ports.
+- A convolution pass of ``p`` points takes ``1.1 * 5 * p / LANES + 40``
+  cycles.
+- A streaming pass takes its input words with ghosts, plus 12, plus the
+  cycles that its reads wait for pipe writes.
+- A phase takes its longest operation, plus one cycle for each entry, plus 10.
+
+.. list-table:: Solve time in core cycles
+   :header-rows: 1
+
+   * - Lanes
+     - Budget
+     - First estimate
+     - Model estimate
+     - Model estimate x lanes
+   * - 3
+     - 13,333
+     - 8,870
+     - 12,223
+     - 36,669
+   * - 4
+     - 10,000
+     - 7,160
+     - 10,487
+     - 41,948
+   * - 5
+     - 8,000
+     - 6,120
+     - 9,582
+     - 47,911
+   * - 6
+     - 6,667
+     - 5,440
+     - 9,075
+     - 54,450
+
+In the model's estimate the program meets the budget with three lanes and
+misses it by 5% with four, and by more with five and six. The dependency
+chain alone, with every operation in a phase of its own, is about 6,400
+cycles at four lanes and 5,800 at six. The other 4,000 cycles are lost to
+serialization:
+
+- A long lane pass stretches every short exchange that shares its phase.
+- A bank has one reader in a phase, so the low and high ghosts of one array
+  need two phases.
+- A link direction carries one copy in a phase.
+- Each of the 68 phases pays its entry fetch and barrier, and each exchange
+  its link latency. The level-2 and level-3 chain alone has about 40
+  phases.
+
+The testbench measures the solve time on the RTL, and the measured figures are
+kept in ``runs/``.
+
+Errors and recovery
+-------------------
+
+The engine stops a solve on three kinds of error, and sets a sticky bit in the
+``ERRORS`` register for each:
+
+- A link timeout, when a phase with a link copy has not finished within
+  ``WATCHDOG`` core cycles.
+- An unexpected link word, which arrives when no receive copy is open on that
+  link or beyond the credits given.
+- A framing error on the input.
+
+An abort stops every copy and pass (``cmd_abort`` to the tiles), drops the
+words in flight, stops the credits, and sends no further potentials for the
+frame. The input then discards up to the next ``grid_in_first``, and ``BUSY``
+clears.
+
+A link error leaves the neighbours in the middle of exchanges that will never
+finish, and a chip that is reset alone drops words in flight to it. Software
+therefore recovers by resetting the engines of the whole machine together, and
+sets ``CTRL.RUN`` again on every chip only once all of them are out of reset.
+The integration notes give the sequence. The watchdog also catches a
+machine whose chips disagree on the level count, since their programs then
+wait for exchanges that never come.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table:: Clocks
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - Period
+     - Uncertainty, setup and hold
+     - Modes
+   * - core_clk
+     - core_clk
+     - 0.8889 ns (1.125 GHz)
+     - 27 ps, 8 ps
+     - func, bist
+   * - fab_clk
+     - fab_clk
+     - 1.3333 ns (750 MHz)
+     - 40 ps, 8 ps
+     - func, bist
+   * - test_clk
+     - test_clk (on the tile, core_clk)
+     - 10 ns (100 MHz)
+     - 300 ps, 8 ps
+     - shift
+
+The core clock is one eighth of the 9 Gb/s inter-chip lane rate, so a 64-bit
+link word each core cycle matches eight lanes. The fabric clock is
+asynchronous to the core. A clock mux wrapper (``msm_clock_mux``) on each root
+selects ``test_clk`` when ``test_mode`` is 1. The tiles get the muxed core
+clock. There are no clock gates, and the bank clocks run in every cycle.
+
+Both resets are synchronous and active low, one for each domain, because
+ASAP7 has no scan flop with an asynchronous reset. No port takes a transfer
+while the logic behind it is in reset.
+
+Core reset alone
+~~~~~~~~~~~~~~~~
+
+While ``core_rst_n`` is low:
+
+- The sequencer, station, links, pipes, streams, BIST controller and tiles are
+  held idle, and every core register returns to its reset value, as listed in
+  the register map.
+- ``grid_in_ready`` and ``grid_out_valid`` are low, and a frame being unloaded
+  is cut off without its last beat.
+- Link credits are cleared, received words are dropped, no credit is given and
+  no word is sent.
+- An AHB access that is in flight or that starts is ended with ERROR.
+
+The bank contents are not cleared. After the reset the input discards beats
+up to the next ``grid_in_first``, and it starts no frame until software sets
+``RUN`` again. A core reset of one chip breaks the exchanges of its
+neighbours, which then time out, so it is only used as part of a reset of the
+whole machine.
+
+Fabric reset alone
+~~~~~~~~~~~~~~~~~~
+
+While ``fab_rst_n`` is low the AHB port takes no transfer, ``ahb_hreadyout``
+is high and ``ahb_hresp`` is OKAY. The core domain carries on, so a solve, a
+BIST run, the streams and the links are not disturbed and the registers keep
+their values. A core access that the fabric side had requested is either
+completed once by the core or dropped, never done twice. After the reset the
+port holds new accesses in wait states until the crossing is idle again.
+
+Register crossing
+~~~~~~~~~~~~~~~~~
+
+Every register is in the core domain. An AHB access to a register crosses from
+``fab_clk`` with a four-phase request and acknowledge, with held write,
+address and data registers and two-flop synchronisers (``msm_sync``). The port
+holds ``ahb_hreadyout`` low until the acknowledge returns, so an access takes
+a number of wait states that depends on the clock phase.
+
+Each side must not misread the other after a reset of its own:
+
+- Core reset. The core raises a reset-seen level, however short its reset,
+  and holds it until the fabric side has echoed it. An access in flight or
+  started while the level is up ends with ERROR. Leaving reset, the core waits
+  for the request to be low before it takes a new one, so a request it may
+  have served before the reset is never served again.
+- Fabric reset. Leaving reset, the fabric side raises a cancel level. The core
+  drops a pending request on which it has not yet acted, returns its
+  acknowledge to idle and echoes the cancel. The fabric side starts no core
+  access until the cancel handshake is idle again, so an old acknowledge can
+  never complete a new access.
+- The held registers have no reset. Each is written only while its handshake
+  is idle and read only while the handshake holds it.
+
+Modes
+~~~~~
+
+.. list-table:: Modes
+   :header-rows: 1
+
+   * - Mode
+     - test_mode
+     - scan_en
+     - Clocks
+     - Notes
+   * - func
+     - 0
+     - 0
+     - core_clk, fab_clk
+     - BIST-active register left free, so both sides of every collar mux are
+       timed at speed
+   * - bist
+     - 0
+     - 0
+     - core_clk, fab_clk
+     - BIST-active register held at 1 by case analysis, AHB port live
+   * - shift
+     - 1
+     - 1
+     - test_clk on every flop
+     - scan shift only
+
+The flow's own shift constraints leave ``scan_en`` free, so that shift paths
+get hold repair. Only the sign-off constraints hold it at 1. Setup is checked
+at the slow corner (SS, 0.63 V, 100 C) and hold at the slow and fast corners.
+
+Memory BIST
+-----------
+
+The BIST controller runs March C- on all 26 macros at once, each through a
+local engine (``msm_bist_engine``). There is one engine in each tile for its
+six banks, and one at the top for the two staging banks. An engine runs a solid background
+(all 0, all 1) and then a checkerboard background (``0x5555...`` and
+``0xAAAA...``, alternating with address parity), with 10 operations on each of
+256 words per background, one a cycle.
+
+A BIST-active register drives the 2:1 collar muxes on every macro input
+(``ce``, ``we``, address and write data). The engine waits two cycles after
+the register changes before its first operation and before it releases the
+banks, because the select fans out to several hundred muxes in a tile. The
+collar observes ``rd_out`` through a capture register one cycle after the read
+edge and never sits between the macro and the lanes, so BIST changes neither
+bank pin latency.
+
+Every engine reports a fail bit for each bank and the first failure (bank,
+address and lowest failing bit). The controller gathers them into a pass flag,
+a bitmap of the 26 macros, the first failing macro, address and bit, and the
+cycle count of the run. March C- is 10 operations a word, so two backgrounds
+on 256 words take 2 x 10 x 256 = 5,120 cycles. With the select waits and the
+controller's handshakes a run stays below 5,200 cycles, which leaves 800 of
+the 6,000 allowed.
+
+Software starts BIST over AHB. The start is refused with ERROR unless the
+sequencer, the streams and every link are idle. While BIST runs,
+``grid_in_ready`` is low and no credit is given, and a link word that arrives
+is dropped and counted as unexpected. BIST overwrites the banks, which hold no
+state between frames.
+
+Scan
+----
+
+Every flop is on a scan chain, no chain is longer than 600 flops, and chain
+lengths are within 10% of each other. Tile chains are stitched inside their
+tile between the tile's scan ports, and the top's chain ports pass them
+straight to the tile. The package sets ``TILE_SCAN_CHAINS`` = 10 and
+``TOP_SCAN_CHAINS`` = 8, which give 48 chains. The final counts are fixed after
+synthesis and reported in ``runs/``. No chain ends on the first stage of a
+synchroniser. In RTL the scan outputs are tied low, and scan is inserted by the
+flow. We balance the chains because the longest one sets the test time
+("Full chip design flow from RTL to GDSII and seal ring", section 2.3).
+
+Floorplan
+---------
+
+The four tiles form two mirrored pairs on either side of a vertical spine that
+holds the top's logic and staging banks.
+
+- Tiles are 3:2 rectangles with every pin on the long east edge. Tile 0 (SW)
+  and tile 1 (NW) are placed R0 west of the spine, and tile 2 (NE) and tile 3
+  (SE) are placed MY east of it, so every pin edge faces the spine. MY keeps
+  the pin order along the edge, so one pin order serves both sides.
+- The z order runs from 0 to 1 up the west side, from 1 to 2 across the
+  spine's north end and from 2 to 3 down the east side, so every tile-to-tile
+  halo path crosses only the spine.
+- Inside a tile the six macros stand in two columns of three against the west
+  edge, face to face (MY in the outer column, R0 in the inner), with a bank
+  channel of about 20 um between them. The channel holds the bank muxes,
+  operand registers, collars and hold buffers. The lanes and the pass
+  controller fill the rest of the tile up to the pin edge and reach the channel
+  over the inner column on M5 and M6.
+- The spine is about 34 um wide. The staging banks sit in its middle beside
+  the pipes and the BIST controller. The links and their registers take the
+  north end, and the streams, AHB and test logic the south end.
+- The chip link pins sit on the north edge over the spine, and the stream,
+  AHB, clock, reset and test pins on the south edge over the spine. No top pin
+  is placed over a tile, because the top can cross a tile only on M7.
+- Tiles route on M1 to M6 and the top on M1 to M7, with M8 and M9 for power.
+  Tile supply pins are M6 straps. The top joins them from an M7, M8 and M9
+  mesh, with wider M8 and M9 straps over the macro columns.
+- ``core_clk`` enters at the south, passes the clock mux in the spine's
+  centre and branches to the spine's registers and to the four tile clock
+  pins, each in the middle of its tile's pin edge. The top's tree allows for
+  the tile's insertion delay as given in the tile's views.
+- The die outline is fixed at RTL freeze and never grows.
+
+Sizes and margins
+-----------------
+
+Tile
+~~~~
+
+A tile holds six macros of 16.72 x 42.0 um, 4,213 um2 in all. At about
+0.14 um2 a cell, 25,000 cells take 3,500 um2. At the starting utilization of
+56% (cells and macros over the core area) that is 13,770 um2, or 96 x 144 um
+as a 3:2 rectangle, and about 97 x 146 um with the row margins. The flow
+applies the same formula to the cell area of the first scan netlist, and the
+outline it gives is recorded in ``runs/``. A column of three macros is 126 um
+tall, and the two columns with their channel are 53 um wide, which leaves
+about 43 um for the lanes and the pass controller.
+
+A tile has 445 signal pins on its 146 um edge, on the horizontal layers M4
+and M6. Every second track of the two layers gives about 2,660 places, so the
+pins take about 17% of them and can follow the order of the spine's logic.
+
+Die
+~~~
+
+The die is two tiles and the spine wide, 97 + 34 + 97 = 228 um, which comes
+near 235 um with the margins to the die edge. It is two tiles and the channel
+between them tall, 2 x 146 um plus a channel of 4 um (10 um at most), which
+comes near 300 um. The outline is fixed at 235 x 300 um.
+
+Pins
+~~~~
+
+The six links have 132 pins each (64 data, valid and credit each way), 792 in
+all. Over the 34 um of the spine, every second track of the vertical layers
+M3 (72 nm), M5 (96 nm) and M7 (128 nm) gives 472 + 354 + 265 = 1,091 places,
+so the link pins use about 73% of them. Spreading them over the whole north
+edge would put about 340 pins over the west tiles, where the top has only M7.
+The south edge carries 332 signal pins (streams, AHB, clocks, resets, test
+and 48 scan chains each way) in the same 1,091 places.
+
+Bank pins
+~~~~~~~~~
+
+The two latencies that the convolution schedule fixes at the bank pins are the
+main timing risk, because BIST collars, test muxes and hold buffers compete
+for the same slack and area.
+
+- Read. The macro samples the address at edge 0. ``rd_out`` arrives 218 ps
+  later in the Liberty view (240 ps with the 10% derate we apply because the
+  view is typical only), passes one 2:1 bank select and is captured in the
+  lane operand register at edge 1. That uses about 380 ps of the 862 ps left
+  after setup uncertainty. The collar only observes ``rd_out``, so it adds
+  neither a cycle nor a gate to this path.
+- Halo. The halo path above takes five cycles from read to write, against the
+  six allowed, so one cycle is spare.
+- Every tile port is a register with nothing between it and the pin. The tile
+  side of every boundary path gets 45% of the period (400 ps).
+- The macro inputs need 50 ps of hold, and all macro pins lie on one edge on
+  M4. Hold buffers therefore go in the bank channel, next to the macro pins
+  ("Memory Compiler parameter configuration and SRAM generation optimisation",
+  section 5.2).
+
+Power
+~~~~~
+
+The bank clocks are never gated, so every macro draws its Liberty clock energy
+of 2 x 1.345 pJ a cycle, or 3.03 mW at 1.125 GHz. Six macros in a 53 x 126 um
+block draw 18 mW, about 2.7 W/mm2. That current comes down through the top's
+mesh, so the top takes the larger share of the drop. The static IR drop limit
+of 2.5% a rail is shared as 0.5% inside a tile and 2.0% at the top, because
+the drops of the two levels add. The top is fed
+from the chip's bump pads, VDD and VSS each on a 50 um grid of 16 um pads.
+
+Names for sign-off
+------------------
+
+The levels are ``msm_tile`` and ``msm_engine``, and the modes are func, shift
+and bist, with func first. The testbench prints ``FIGURE solve_cycles N``,
+``FIGURE lanes N`` and ``FIGURE bist_cycles N``, and the goal is
+``solve_cycles * lanes`` at or below 40,000.
