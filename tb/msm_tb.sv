@@ -1,0 +1,1617 @@
+// Self-checking top-level testbench of the grid engine with its six links looped back.
+module msm_tb;
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import msm_pkg::*;
+
+  localparam int WORDS = FRAME_BEATS;
+  localparam int COEFS = 15;
+  localparam int AHB_OKAY = 0;
+  localparam int AHB_ERROR = 1;
+  localparam int AHB_ABORT = 2;
+  localparam int AHB_TIMEOUT = 3;
+  localparam logic [1:0] HTRANS_IDLE = 2'b00;
+  localparam logic [1:0] HTRANS_NONSEQ = 2'b10;
+  localparam logic [2:0] HSIZE_WORD = 3'b010;
+  localparam logic [2:0] HSIZE_HALF = 3'b001;
+  localparam int STATUS_BUSY = 0;
+  localparam int STATUS_BIST_BUSY = 1;
+  localparam int STATUS_BIST_DONE = 2;
+  localparam int STATUS_BIST_PASS = 3;
+  localparam int STATUS_ERROR = 4;
+  localparam int STATUS_IN_SYNC = 5;
+  localparam logic [31:0] WATCHDOG_RESET = 32'h0001_0000;
+  localparam int BIST_MIN_CYCLES = 2 * 10 * 256;
+  localparam int BIST_MAX_CYCLES = 6000;
+  localparam real DRIVE_SKEW = 0.1;
+
+  // CLOCKS AND RESETS
+  logic core_clk;
+  logic fab_clk;
+  logic test_clk;
+  logic core_rst_n;
+  logic fab_rst_n;
+  logic test_mode;
+  logic scan_en;
+  logic [SCAN_CHAINS-1:0] scan_in;
+  logic [SCAN_CHAINS-1:0] scan_out;
+  real  core_period;
+  real  fab_period;
+
+  // STREAMS
+  logic [63:0] grid_in_data;
+  logic        grid_in_valid;
+  logic        grid_in_first;
+  logic        grid_in_last;
+  logic        grid_in_ready;
+  logic [63:0] grid_out_data;
+  logic        grid_out_valid;
+  logic        grid_out_first;
+  logic        grid_out_last;
+  logic        grid_out_ready;
+
+  // AHB
+  logic        ahb_hsel;
+  logic [11:0] ahb_haddr;
+  logic [1:0]  ahb_htrans;
+  logic        ahb_hwrite;
+  logic [2:0]  ahb_hsize;
+  logic [2:0]  ahb_hburst;
+  logic [3:0]  ahb_hprot;
+  logic [31:0] ahb_hwdata;
+  logic        ahb_hready;
+  logic [31:0] ahb_hrdata;
+  logic        ahb_hreadyout;
+  logic        ahb_hresp;
+
+  // LINKS
+  logic [63:0] tx_data [LINKS];
+  logic        tx_valid [LINKS];
+  logic        tx_credit [LINKS];
+  logic [63:0] rx_data [LINKS];
+  logic        rx_valid [LINKS];
+  logic        rx_credit [LINKS];
+  logic [7:0]  word_latency [LINKS];
+  logic [7:0]  credit_latency [LINKS];
+  logic [3:0]  link_jitter [LINKS];
+  logic [1:0]  credit_mode [LINKS];
+  logic [15:0] hold_cycles [LINKS];
+  int          words_sent [LINKS];
+  int          credits_given [LINKS];
+  int          credits_held [LINKS];
+  int          overruns [LINKS];
+  logic        link_check;
+
+  // DUT
+  msm_engine dut (
+    .core_clk         (core_clk),
+    .fab_clk          (fab_clk),
+    .test_clk         (test_clk),
+    .core_rst_n       (core_rst_n),
+    .fab_rst_n        (fab_rst_n),
+    .test_mode        (test_mode),
+    .scan_en          (scan_en),
+    .scan_in          (scan_in),
+    .scan_out         (scan_out),
+    .grid_in_data     (grid_in_data),
+    .grid_in_valid    (grid_in_valid),
+    .grid_in_first    (grid_in_first),
+    .grid_in_last     (grid_in_last),
+    .grid_in_ready    (grid_in_ready),
+    .grid_out_data    (grid_out_data),
+    .grid_out_valid   (grid_out_valid),
+    .grid_out_first   (grid_out_first),
+    .grid_out_last    (grid_out_last),
+    .grid_out_ready   (grid_out_ready),
+    .ahb_hsel         (ahb_hsel),
+    .ahb_haddr        (ahb_haddr),
+    .ahb_htrans       (ahb_htrans),
+    .ahb_hwrite       (ahb_hwrite),
+    .ahb_hsize        (ahb_hsize),
+    .ahb_hburst       (ahb_hburst),
+    .ahb_hprot        (ahb_hprot),
+    .ahb_hwdata       (ahb_hwdata),
+    .ahb_hready       (ahb_hready),
+    .ahb_hrdata       (ahb_hrdata),
+    .ahb_hreadyout    (ahb_hreadyout),
+    .ahb_hresp        (ahb_hresp),
+    .link_xm_tx_data  (tx_data[LINK_XM]),
+    .link_xm_tx_valid (tx_valid[LINK_XM]),
+    .link_xm_tx_credit(tx_credit[LINK_XM]),
+    .link_xm_rx_data  (rx_data[LINK_XM]),
+    .link_xm_rx_valid (rx_valid[LINK_XM]),
+    .link_xm_rx_credit(rx_credit[LINK_XM]),
+    .link_xp_tx_data  (tx_data[LINK_XP]),
+    .link_xp_tx_valid (tx_valid[LINK_XP]),
+    .link_xp_tx_credit(tx_credit[LINK_XP]),
+    .link_xp_rx_data  (rx_data[LINK_XP]),
+    .link_xp_rx_valid (rx_valid[LINK_XP]),
+    .link_xp_rx_credit(rx_credit[LINK_XP]),
+    .link_ym_tx_data  (tx_data[LINK_YM]),
+    .link_ym_tx_valid (tx_valid[LINK_YM]),
+    .link_ym_tx_credit(tx_credit[LINK_YM]),
+    .link_ym_rx_data  (rx_data[LINK_YM]),
+    .link_ym_rx_valid (rx_valid[LINK_YM]),
+    .link_ym_rx_credit(rx_credit[LINK_YM]),
+    .link_yp_tx_data  (tx_data[LINK_YP]),
+    .link_yp_tx_valid (tx_valid[LINK_YP]),
+    .link_yp_tx_credit(tx_credit[LINK_YP]),
+    .link_yp_rx_data  (rx_data[LINK_YP]),
+    .link_yp_rx_valid (rx_valid[LINK_YP]),
+    .link_yp_rx_credit(rx_credit[LINK_YP]),
+    .link_zm_tx_data  (tx_data[LINK_ZM]),
+    .link_zm_tx_valid (tx_valid[LINK_ZM]),
+    .link_zm_tx_credit(tx_credit[LINK_ZM]),
+    .link_zm_rx_data  (rx_data[LINK_ZM]),
+    .link_zm_rx_valid (rx_valid[LINK_ZM]),
+    .link_zm_rx_credit(rx_credit[LINK_ZM]),
+    .link_zp_tx_data  (tx_data[LINK_ZP]),
+    .link_zp_tx_valid (tx_valid[LINK_ZP]),
+    .link_zp_tx_credit(tx_credit[LINK_ZP]),
+    .link_zp_rx_data  (rx_data[LINK_ZP]),
+    .link_zp_rx_valid (rx_valid[LINK_ZP]),
+    .link_zp_rx_credit(rx_credit[LINK_ZP])
+  );
+
+  // A single slave, so HREADY is its own HREADYOUT.
+  assign ahb_hready = ahb_hreadyout;
+
+  // LOOPBACK
+  // Each link sends to the opposite face of the same axis (xp to xm and xm to xp), which closes the periodic grid.
+  for (genvar source = 0; source < LINKS; source++) begin : loopback
+    msm_tb_link u_link (
+      .clk           (core_clk),
+      .rst_n         (core_rst_n),
+      .check_credit  (link_check),
+      .word_latency  (word_latency[source]),
+      .credit_latency(credit_latency[source]),
+      .jitter        (link_jitter[source]),
+      .credit_mode   (credit_mode[source]),
+      .hold_cycles   (hold_cycles[source]),
+      .tx_data       (tx_data[source]),
+      .tx_valid      (tx_valid[source]),
+      .tx_credit     (tx_credit[source]),
+      .rx_data       (rx_data[source ^ 1]),
+      .rx_valid      (rx_valid[source ^ 1]),
+      .rx_credit     (rx_credit[source ^ 1]),
+      .words_sent    (words_sent[source]),
+      .credits_given (credits_given[source]),
+      .credits_held  (credits_held[source]),
+      .overruns      (overruns[source])
+    );
+  end
+
+  // TEST VECTORS
+  logic [63:0] charges_a [WORDS];
+  logic [63:0] charges_b [WORDS];
+  logic [63:0] potentials_a [WORDS];
+  logic [63:0] potentials_b [WORDS];
+  logic [31:0] config_a [16];
+  logic [31:0] config_b [16];
+  string       case_root;
+  string       case_name [2];
+
+  // BENCH STATE
+  string  test_name;
+  int     seed;
+  int     failures;
+  longint cycle;
+  longint core_reset_low;
+  logic   reset_acted;
+  event   ahb_address_taken;
+
+  int     expect_slot [8];
+  int     expect_count;
+  int     out_frame;
+  int     out_beat;
+  int     out_mismatches;
+  int     out_unexpected;
+  logic   out_hold_pending;
+  logic [63:0] out_hold_data;
+  logic   out_hold_first;
+  logic   out_hold_last;
+  longint out_first_valid [8];
+  longint out_last_taken [8];
+  logic   out_random_ready;
+
+  logic   drive_pause;
+  int     beats_taken;
+  longint in_first_taken;
+  longint in_last_taken;
+  int     ready_drops;
+  int     ready_drop_beat;
+  longint ready_drop_cycle;
+
+  logic   s_fab_rst_n;
+  logic   s_in_valid;
+  logic   s_in_ready;
+  logic   s_tx_valid [LINKS];
+  logic   s_hreadyout;
+  logic   s_hresp;
+  logic [31:0] s_hrdata;
+
+  longint watch_from;
+  longint watch_ready_high;
+  longint watch_credit;
+
+  // CLOCK GENERATION
+  initial begin
+    core_clk = 1'b0;
+    fab_clk = 1'b0;
+    test_clk = 1'b0;
+    core_period = 0.8889;
+    fab_period = 1.3333;
+    if ($value$plusargs("period_ns=%f", core_period)) begin
+      $display("core clock period %0.4f ns", core_period);
+    end
+    fork
+      forever begin
+        #(core_period / 2.0);
+        core_clk = ~core_clk;
+      end
+      forever begin
+        #(fab_period / 2.0);
+        fab_clk = ~fab_clk;
+      end
+    join_none
+  end
+
+  // Inputs change a little after the rising edge, so the design never sees them at the edge that drives them.
+  task automatic core_edge();
+    @(posedge core_clk);
+    #(DRIVE_SKEW);
+  endtask
+
+  task automatic fab_edge();
+    @(posedge fab_clk);
+    #(DRIVE_SKEW);
+  endtask
+
+  // SAMPLING
+  // A process waiting on an edge resumes after that edge's updates, so tasks act on values taken at the falling edge.
+  // A cycle's number is that of the rising edge that opens it.
+  always @(negedge core_clk) begin
+    cycle = cycle + 1;
+    s_in_valid = grid_in_valid;
+    s_in_ready = grid_in_ready;
+    for (int link = 0; link < LINKS; link++) begin
+      s_tx_valid[link] = tx_valid[link];
+    end
+    if (core_rst_n) begin
+      core_reset_low = 0;
+    end else begin
+      core_reset_low = core_reset_low + 1;
+    end
+
+    // outputs mean nothing before the first reset has acted
+    if (core_reset_low >= 4) begin
+      reset_acted = 1'b1;
+    end
+    if (reset_acted) begin
+      check_reset_state();
+      watch_bist_window();
+      check_output();
+    end
+  end
+
+  always @(negedge fab_clk) begin
+    s_fab_rst_n = fab_rst_n;
+    s_hreadyout = ahb_hreadyout;
+    s_hresp = ahb_hresp;
+    s_hrdata = ahb_hrdata;
+  end
+
+  // INITIAL VALUES
+  initial begin
+    cycle = 0;
+    core_reset_low = 0;
+    reset_acted = 1'b0;
+    s_fab_rst_n = 1'b0;
+    s_in_valid = 1'b0;
+    s_in_ready = 1'b0;
+    s_hreadyout = 1'b1;
+    s_hresp = 1'b0;
+    s_hrdata = '0;
+    for (int link = 0; link < LINKS; link++) begin
+      s_tx_valid[link] = 1'b0;
+    end
+    failures = 0;
+    core_rst_n = 1'b0;
+    fab_rst_n = 1'b0;
+    test_mode = 1'b0;
+    scan_en = 1'b0;
+    scan_in = '0;
+    grid_in_data = '0;
+    grid_in_valid = 1'b0;
+    grid_in_first = 1'b0;
+    grid_in_last = 1'b0;
+    grid_out_ready = 1'b1;
+    ahb_hsel = 1'b0;
+    ahb_haddr = '0;
+    ahb_htrans = HTRANS_IDLE;
+    ahb_hwrite = 1'b0;
+    ahb_hsize = HSIZE_WORD;
+    ahb_hburst = 3'b000;
+    ahb_hprot = 4'b0011;
+    ahb_hwdata = '0;
+    link_check = 1'b1;
+    for (int link = 0; link < LINKS; link++) begin
+      word_latency[link] = 8'd1;
+      credit_latency[link] = 8'd1;
+      link_jitter[link] = 4'd0;
+      credit_mode[link] = 2'd0;
+      hold_cycles[link] = 16'd0;
+    end
+    expect_count = 0;
+    out_frame = 0;
+    out_beat = 0;
+    out_mismatches = 0;
+    out_unexpected = 0;
+    out_hold_pending = 1'b0;
+    out_hold_data = '0;
+    out_hold_first = 1'b0;
+    out_hold_last = 1'b0;
+    out_random_ready = 1'b0;
+    for (int frame = 0; frame < 8; frame++) begin
+      expect_slot[frame] = 0;
+      out_first_valid[frame] = -1;
+      out_last_taken[frame] = -1;
+    end
+    drive_pause = 1'b0;
+    beats_taken = 0;
+    in_first_taken = -1;
+    in_last_taken = -1;
+    ready_drops = 0;
+    ready_drop_beat = -1;
+    ready_drop_cycle = -1;
+    watch_from = -1;
+    watch_ready_high = -1;
+    watch_credit = -1;
+  end
+
+  // REPORTING
+  function automatic string response_name(input int response);
+    case (response)
+      AHB_OKAY: return "OKAY";
+      AHB_ERROR: return "ERROR";
+      AHB_ABORT: return "abandoned";
+      default: return "no response";
+    endcase
+  endfunction
+
+  task automatic fail(input string message);
+    failures = failures + 1;
+    $display("%0.1f ns cycle %0d FAIL %s", $realtime, cycle, message);
+  endtask
+
+  task automatic finish_run();
+    int link;
+    for (link = 0; link < LINKS; link++) begin
+      if (overruns[link] != 0) begin
+        fail($sformatf("link %0d sent %0d words beyond the credits it was given", link, overruns[link]));
+      end
+    end
+    if (out_unexpected != 0) begin
+      fail($sformatf("%0d potential beats arrived with no frame expected", out_unexpected));
+    end
+    if (out_mismatches != 0) begin
+      fail($sformatf("%0d potential beats differ from the model", out_mismatches));
+    end
+    if (failures == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("%0d failures", failures);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endtask
+
+  // WATCHDOG
+  initial begin
+    #200000;
+    fail("watchdog: run did not finish within 200 us");
+    $display("BENCH FAIL");
+    $finish;
+  end
+
+  // RESET BEHAVIOUR
+  // The core reset is registered once inside, so outputs are judged from the fourth cycle of a reset.
+  task automatic check_reset_state();
+    if (core_reset_low >= 4 && !core_rst_n) begin
+      if (grid_in_ready) begin
+        fail("grid_in_ready high during core reset");
+      end
+      if (grid_out_valid) begin
+        fail("grid_out_valid high during core reset");
+      end
+      for (int link = 0; link < LINKS; link++) begin
+        if (rx_credit[link]) begin
+          fail($sformatf("link %0d rx_credit during core reset", link));
+        end
+        if (tx_valid[link]) begin
+          fail($sformatf("link %0d tx_valid during core reset", link));
+        end
+      end
+    end
+  endtask
+
+  // BIST WINDOW WATCH
+  task automatic watch_bist_window();
+    if (watch_from >= 0 && cycle >= watch_from) begin
+      if (grid_in_ready && watch_ready_high < 0) begin
+        watch_ready_high = cycle;
+      end
+      for (int link = 0; link < LINKS; link++) begin
+        if (rx_credit[link] && watch_credit < 0) begin
+          watch_credit = cycle;
+        end
+      end
+    end
+  endtask
+
+  // CASE LOADING
+  function automatic logic [63:0] charge_word(input int slot, input int beat);
+    return (slot == 0) ? charges_a[beat] : charges_b[beat];
+  endfunction
+
+  function automatic logic [63:0] potential_word(input int slot, input int beat);
+    return (slot == 0) ? potentials_a[beat] : potentials_b[beat];
+  endfunction
+
+  function automatic logic [31:0] config_word(input int slot, input int index);
+    return (slot == 0) ? config_a[index] : config_b[index];
+  endfunction
+
+  function automatic logic [31:0] coef_value(input int slot, input int tap);
+    logic [31:0] word;
+    word = config_word(slot, tap + 1);
+    return {16'h0, word[15:0]};
+  endfunction
+
+  task automatic load_case(input int slot, input string name);
+    string base;
+    logic [63:0] sentinel;
+    int index;
+    logic ok;
+    base = {case_root, "/", name};
+    sentinel = 64'hA5A5_5A5A_0F0F_F0F0;
+    for (index = 0; index < WORDS; index++) begin
+      if (slot == 0) begin
+        charges_a[index] = sentinel;
+        potentials_a[index] = sentinel;
+      end else begin
+        charges_b[index] = sentinel;
+        potentials_b[index] = sentinel;
+      end
+    end
+    for (index = 0; index < 16; index++) begin
+      if (slot == 0) begin
+        config_a[index] = 32'hFFFF_FFFF;
+      end else begin
+        config_b[index] = 32'hFFFF_FFFF;
+      end
+    end
+    if (slot == 0) begin
+      $readmemh({base, "/charges.hex"}, charges_a);
+      $readmemh({base, "/potentials.hex"}, potentials_a);
+      $readmemh({base, "/config.hex"}, config_a);
+    end else begin
+      $readmemh({base, "/charges.hex"}, charges_b);
+      $readmemh({base, "/potentials.hex"}, potentials_b);
+      $readmemh({base, "/config.hex"}, config_b);
+    end
+    ok = 1'b1;
+    if (charge_word(slot, WORDS - 1) == sentinel || potential_word(slot, WORDS - 1) == sentinel) begin
+      ok = 1'b0;
+    end
+    if (config_word(slot, 0) < 1 || config_word(slot, 0) > 3 || config_word(slot, COEFS) == 32'hFFFF_FFFF) begin
+      ok = 1'b0;
+    end
+    if (!ok) begin
+      fail($sformatf("test case %s is missing or incomplete", base));
+      finish_run();
+      return;
+    end
+    case_name[slot] = name;
+    $display("case %0d: %s, levels %0d", slot, name, config_word(slot, 0));
+  endtask
+
+  // AHB MASTER
+  // Called just after fab_edge(). A fab reset abandons the transfer as a real master would.
+  task automatic ahb_access(input logic write, input logic [11:0] address, input logic [31:0] wdata,
+                            input logic [2:0] size, output logic [31:0] rdata, output int response);
+    int waits;
+    logic error_seen;
+    rdata = '0;
+    response = AHB_TIMEOUT;
+    ahb_hsel <= 1'b1;
+    ahb_htrans <= HTRANS_NONSEQ;
+    ahb_haddr <= address;
+    ahb_hwrite <= write;
+    ahb_hsize <= size;
+
+    // address phase
+    waits = 0;
+    forever begin
+      fab_edge();
+      if (!s_fab_rst_n) begin
+        response = AHB_ABORT;
+        return;
+      end
+      if (s_hreadyout) begin
+        break;
+      end
+      waits = waits + 1;
+      if (waits > 4000) begin
+        fail($sformatf("AHB address phase at 0x%03h never accepted", address));
+        return;
+      end
+    end
+    ->ahb_address_taken;
+    ahb_hsel <= 1'b0;
+    ahb_htrans <= HTRANS_IDLE;
+    ahb_hwdata <= write ? wdata : 32'h0;
+
+    // data phase
+    waits = 0;
+    error_seen = 1'b0;
+    forever begin
+      fab_edge();
+      if (!s_fab_rst_n) begin
+        response = AHB_ABORT;
+        return;
+      end
+      if (s_hreadyout) begin
+        rdata = s_hrdata;
+        if (s_hresp) begin
+          response = AHB_ERROR;
+          if (!error_seen) begin
+            fail($sformatf("AHB ERROR at 0x%03h without its first cycle", address));
+          end
+        end else begin
+          response = AHB_OKAY;
+          if (error_seen) begin
+            fail($sformatf("AHB ERROR at 0x%03h ended with OKAY", address));
+          end
+        end
+        return;
+      end
+      if (s_hresp) begin
+        error_seen = 1'b1;
+      end else if (error_seen) begin
+        fail($sformatf("AHB ERROR at 0x%03h dropped HRESP before its second cycle", address));
+      end
+      waits = waits + 1;
+      if (waits > 4000) begin
+        fail($sformatf("AHB %s at 0x%03h got no response", write ? "write" : "read", address));
+        return;
+      end
+    end
+  endtask
+
+  task automatic ahb_write(input logic [11:0] address, input logic [31:0] wdata, output int response);
+    logic [31:0] unused;
+    fab_edge();
+    ahb_access(1'b1, address, wdata, HSIZE_WORD, unused, response);
+  endtask
+
+  task automatic ahb_read(input logic [11:0] address, output logic [31:0] rdata, output int response);
+    fab_edge();
+    ahb_access(1'b0, address, 32'h0, HSIZE_WORD, rdata, response);
+  endtask
+
+  task automatic reg_write(input logic [11:0] address, input logic [31:0] wdata);
+    int response;
+    ahb_write(address, wdata, response);
+    if (response != AHB_OKAY) begin
+      fail($sformatf("write 0x%08h to 0x%03h: response %s, expected OKAY", wdata, address, response_name(response)));
+    end
+  endtask
+
+  task automatic reg_read(input logic [11:0] address, output logic [31:0] rdata);
+    int response;
+    ahb_read(address, rdata, response);
+    if (response != AHB_OKAY) begin
+      fail($sformatf("read of 0x%03h: response %s, expected OKAY", address, response_name(response)));
+    end
+  endtask
+
+  task automatic reg_expect(input logic [11:0] address, input logic [31:0] mask, input logic [31:0] value);
+    logic [31:0] rdata;
+    reg_read(address, rdata);
+    if ((rdata & mask) != (value & mask)) begin
+      fail($sformatf("register 0x%03h reads 0x%08h, expected 0x%08h under mask 0x%08h", address, rdata, value, mask));
+    end
+  endtask
+
+  task automatic write_expect_error(input logic [11:0] address, input logic [31:0] wdata);
+    int response;
+    ahb_write(address, wdata, response);
+    if (response != AHB_ERROR) begin
+      fail($sformatf("write 0x%08h to 0x%03h: response %s, expected ERROR", wdata, address, response_name(response)));
+    end
+  endtask
+
+  // After a core reset the first accesses may end with ERROR until the fab side has seen the reset.
+  task automatic ahb_settle();
+    logic [31:0] rdata;
+    int response;
+    for (int attempt = 0; attempt < 8; attempt++) begin
+      ahb_read(REG_ID, rdata, response);
+      if (response == AHB_OKAY) begin
+        if (rdata != ID_VALUE) begin
+          fail($sformatf("ID reads 0x%08h", rdata));
+        end
+        return;
+      end
+    end
+    fail("register port still answers ERROR after a core reset");
+  endtask
+
+  task automatic read_status(output logic [31:0] status);
+    reg_read(REG_STATUS, status);
+  endtask
+
+  // PROGRAMMING
+  task automatic program_case(input int slot);
+    logic [31:0] rdata;
+    reg_write(REG_LEVELS, config_word(slot, 0));
+    for (int tap = 0; tap < COEFS; tap++) begin
+      reg_write(REG_COEF + 12'(4 * tap), coef_value(slot, tap));
+    end
+    reg_expect(REG_LEVELS, 32'h3, config_word(slot, 0));
+    for (int tap = 0; tap < COEFS; tap++) begin
+      reg_expect(REG_COEF + 12'(4 * tap), 32'hFFFF, coef_value(slot, tap));
+    end
+  endtask
+
+  task automatic set_run(input logic run);
+    reg_write(REG_CTRL, {31'h0, run});
+  endtask
+
+  function automatic logic same_config();
+    for (int index = 0; index <= COEFS; index++) begin
+      if (config_a[index] != config_b[index]) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  // RESETS
+  task automatic power_up();
+    core_rst_n = 1'b0;
+    fab_rst_n = 1'b0;
+    repeat (16) core_edge();
+    fab_edge();
+    fab_rst_n <= 1'b1;
+    core_edge();
+    core_rst_n <= 1'b1;
+    repeat (16) core_edge();
+  endtask
+
+  task automatic core_reset(input int length);
+    core_edge();
+    core_rst_n <= 1'b0;
+    repeat (length) core_edge();
+    core_rst_n <= 1'b1;
+  endtask
+
+  // INPUT STREAM
+  // Beats are offered at full rate from beat 0 (first) up to stop_after, with last on last_beat.
+  task automatic send_frame(input int slot, input int last_beat, input int stop_after, input logic check_ready);
+    int beat;
+    logic started;
+    beat = 0;
+    started = 1'b0;
+    beats_taken = 0;
+    in_first_taken = -1;
+    in_last_taken = -1;
+    ready_drops = 0;
+    ready_drop_beat = -1;
+    ready_drop_cycle = -1;
+    core_edge();
+    forever begin
+      if (drive_pause) begin
+        grid_in_valid <= 1'b0;
+      end else begin
+        grid_in_valid <= 1'b1;
+        grid_in_data <= charge_word(slot, beat);
+        grid_in_first <= (beat == 0);
+        grid_in_last <= (beat == last_beat);
+      end
+      core_edge();
+      if (s_in_valid && s_in_ready) begin
+        if (beat == 0) begin
+          in_first_taken = cycle;
+          started = 1'b1;
+        end
+        if (beat == last_beat) begin
+          in_last_taken = cycle;
+        end
+        beat = beat + 1;
+        beats_taken = beats_taken + 1;
+        if (beat > stop_after) begin
+          break;
+        end
+      end else if (started && check_ready && !s_in_ready) begin
+        ready_drops = ready_drops + 1;
+        if (ready_drop_beat < 0) begin
+          ready_drop_beat = beat;
+          ready_drop_cycle = cycle;
+        end
+      end
+    end
+    grid_in_valid <= 1'b0;
+    grid_in_first <= 1'b0;
+    grid_in_last <= 1'b0;
+    if (check_ready && ready_drops != 0) begin
+      fail($sformatf("grid_in_ready low for %0d cycles during a full-rate load, first in cycle %0d before beat %0d (beat 0 taken in cycle %0d)",
+                     ready_drops, ready_drop_cycle, ready_drop_beat, in_first_taken));
+    end
+  endtask
+
+  // OUTPUT STREAM
+  always begin
+    core_edge();
+    if (out_random_ready) begin
+      grid_out_ready = ($urandom % 8) != 0;
+    end else begin
+      grid_out_ready = 1'b1;
+    end
+  end
+
+  task automatic check_output();
+    if (out_hold_pending && core_rst_n) begin
+      if (!grid_out_valid || grid_out_data != out_hold_data || grid_out_first != out_hold_first || grid_out_last != out_hold_last) begin
+        fail("grid_out beat changed while waiting for ready");
+      end
+    end
+    out_hold_pending = grid_out_valid && !grid_out_ready && core_rst_n;
+    out_hold_data = grid_out_data;
+    out_hold_first = grid_out_first;
+    out_hold_last = grid_out_last;
+
+    if (grid_out_valid && out_beat == 0 && out_frame < expect_count && out_first_valid[out_frame] < 0) begin
+      out_first_valid[out_frame] = cycle;
+    end
+
+    if (grid_out_valid && grid_out_ready) begin
+      if (out_frame >= expect_count) begin
+        if (out_unexpected < 4) begin
+          $display("%0.1f ns cycle %0d unexpected potential beat 0x%016h", $realtime, cycle, grid_out_data);
+        end
+        out_unexpected = out_unexpected + 1;
+      end else begin
+        if (grid_out_data != potential_word(expect_slot[out_frame], out_beat)) begin
+          if (out_mismatches < 8) begin
+            $display("%0.1f ns cycle %0d potential mismatch frame %0d (%s) beat %0d: got 0x%016h expected 0x%016h",
+                     $realtime, cycle, out_frame, case_name[expect_slot[out_frame]], out_beat, grid_out_data,
+                     potential_word(expect_slot[out_frame], out_beat));
+          end
+          out_mismatches = out_mismatches + 1;
+        end
+        if (grid_out_first != (out_beat == 0)) begin
+          fail($sformatf("grid_out_first is %0d on beat %0d", grid_out_first, out_beat));
+        end
+        if (grid_out_last != (out_beat == WORDS - 1)) begin
+          fail($sformatf("grid_out_last is %0d on beat %0d", grid_out_last, out_beat));
+        end
+        if (out_beat == WORDS - 1) begin
+          out_last_taken[out_frame] = cycle;
+          out_frame = out_frame + 1;
+          out_beat = 0;
+        end else begin
+          out_beat = out_beat + 1;
+        end
+      end
+    end
+  endtask
+
+  task automatic expect_frame(input int slot);
+    expect_slot[expect_count] = slot;
+    expect_count = expect_count + 1;
+  endtask
+
+  task automatic wait_frames(input int count, input int limit);
+    int waited;
+    waited = 0;
+    while (out_frame < count) begin
+      core_edge();
+      waited = waited + 1;
+      if (waited > limit) begin
+        fail($sformatf("potentials of frame %0d not complete after %0d cycles (beat %0d)", out_frame, limit, out_beat));
+        finish_run();
+      end
+    end
+  endtask
+
+  task automatic wait_idle(input int limit);
+    logic [31:0] status;
+    longint start;
+    start = cycle;
+    forever begin
+      read_status(status);
+      if (!status[STATUS_BUSY]) begin
+        return;
+      end
+      if (cycle - start > limit) begin
+        fail("STATUS.BUSY still set");
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_error(input int bit_index, input int limit, output logic [31:0] errors);
+    longint start;
+    start = cycle;
+    forever begin
+      reg_read(REG_ERRORS, errors);
+      if (errors[bit_index]) begin
+        return;
+      end
+      if (cycle - start > limit) begin
+        fail($sformatf("ERRORS bit %0d not set within %0d cycles (ERRORS 0x%08h)", bit_index, limit, errors));
+        return;
+      end
+      repeat (20) core_edge();
+    end
+  endtask
+
+  task automatic check_clean_status();
+    logic [31:0] status;
+    reg_expect(REG_ERRORS, 32'h707, 32'h0);
+    read_status(status);
+    if (status[STATUS_BUSY] || status[STATUS_ERROR] || !status[STATUS_IN_SYNC]) begin
+      fail($sformatf("STATUS 0x%08h after a clean frame", status));
+    end
+  endtask
+
+  function automatic int link_words_total();
+    int total;
+    total = 0;
+    for (int link = 0; link < LINKS; link++) begin
+      total = total + words_sent[link];
+    end
+    return total;
+  endfunction
+
+  function automatic logic any_tx_valid();
+    for (int link = 0; link < LINKS; link++) begin
+      if (s_tx_valid[link]) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  task automatic check_solve_register(input longint measured);
+    logic [31:0] rdata;
+    reg_read(REG_SOLVE_CYCLES, rdata);
+    $display("SOLVE_CYCLES register %0d, measured at the pins %0d", rdata, measured);
+    if (longint'(rdata) > measured + 2 || longint'(rdata) + 2 < measured) begin
+      fail($sformatf("SOLVE_CYCLES %0d differs from the %0d cycles seen at the pins", rdata, measured));
+    end
+  endtask
+
+  // BIST
+  // Starts BIST over AHB and waits for done; returns the BIST_CYCLES reading.
+  task automatic run_bist(output int bist_cycles);
+    logic [31:0] status;
+    logic [31:0] rdata;
+    longint issued;
+    longint answered;
+    logic busy_seen;
+    int response;
+    issued = cycle;
+    ahb_write(REG_BIST_CTRL, 32'h1, response);
+    answered = cycle;
+    if (response != AHB_OKAY) begin
+      fail($sformatf("BIST start while idle: response %s, expected OKAY", response_name(response)));
+      bist_cycles = 0;
+      return;
+    end
+    watch_ready_high = -1;
+    watch_credit = -1;
+    watch_from = answered + 2;
+    busy_seen = 1'b0;
+    forever begin
+      read_status(status);
+      if (status[STATUS_BIST_BUSY]) begin
+        busy_seen = 1'b1;
+      end
+      if (status[STATUS_BIST_DONE] && !status[STATUS_BIST_BUSY]) begin
+        break;
+      end
+      if (cycle - issued > 4 * BIST_MAX_CYCLES) begin
+        fail("BIST did not finish");
+        break;
+      end
+      repeat (64) core_edge();
+    end
+    watch_from = -1;
+    if (!busy_seen) begin
+      fail("STATUS.BIST_BUSY never seen during BIST");
+    end
+    if (!status[STATUS_BIST_PASS]) begin
+      fail($sformatf("BIST failed (STATUS 0x%08h)", status));
+    end
+    reg_expect(REG_BIST_FAIL_MAP, 32'h03FF_FFFF, 32'h0);
+    reg_read(REG_BIST_FIRST_FAIL, rdata);
+    if (rdata[31]) begin
+      fail($sformatf("BIST_FIRST_FAIL 0x%08h on a good memory", rdata));
+    end
+    reg_read(REG_BIST_CYCLES, rdata);
+    bist_cycles = int'(rdata);
+    $display("BIST done: BIST_CYCLES %0d, %0d cycles from the AHB start to the STATUS read showing done",
+             bist_cycles, cycle - issued);
+    if (bist_cycles < BIST_MIN_CYCLES || bist_cycles > BIST_MAX_CYCLES) begin
+      fail($sformatf("BIST_CYCLES %0d outside %0d..%0d", bist_cycles, BIST_MIN_CYCLES, BIST_MAX_CYCLES));
+    end
+    if (longint'(bist_cycles) > cycle - issued) begin
+      fail("BIST_CYCLES exceeds the time the run took");
+    end
+    if (watch_ready_high >= 0 && watch_ready_high < issued + longint'(bist_cycles) - 4) begin
+      fail($sformatf("grid_in_ready high during BIST at cycle %0d", watch_ready_high));
+    end
+    if (watch_credit >= 0 && watch_credit < issued + longint'(bist_cycles) - 4) begin
+      fail($sformatf("rx_credit during BIST at cycle %0d", watch_credit));
+    end
+  endtask
+
+  // RUN: WORKLOAD
+  // Two solves at level 3, back to back when the two cases share coefficients.
+  task automatic test_workload();
+    longint first_taken;
+    longint last_taken;
+    longint solve_first;
+    longint solve_second;
+    longint frame_cycles;
+    load_case(0, "levels3_random");
+    load_case(1, "levels3_second");
+    power_up();
+    reg_expect(REG_ID, 32'hFFFF_FFFF, ID_VALUE);
+    program_case(0);
+    set_run(1'b1);
+
+    expect_frame(0);
+    expect_frame(1);
+    send_frame(0, WORDS - 1, WORDS - 1, 1'b1);
+    first_taken = in_first_taken;
+    last_taken = in_last_taken;
+    if (!same_config()) begin
+      wait_frames(1, 60000);
+      wait_idle(1000);
+      program_case(1);
+    end
+    send_frame(1, WORDS - 1, WORDS - 1, 1'b1);
+    wait_frames(2, 60000);
+
+    solve_first = out_first_valid[0] - last_taken;
+    solve_second = out_first_valid[1] - in_last_taken;
+    frame_cycles = out_last_taken[0] - first_taken + 1;
+    $display("solve cycles %0d (%s), %0d (%s)", solve_first, case_name[0], solve_second, case_name[1]);
+    $display("FIGURE solve_cycles %0d", solve_first);
+    $display("FIGURE lanes %0d", LANES);
+    $display("FIGURE frame_cycles %0d", frame_cycles);
+    $display("frame time %0.1f ns from the first charge to the last potential", real'(frame_cycles) * core_period);
+    check_solve_register(solve_second);
+    reg_expect(REG_FRAMES, 32'hFFFF, 32'd2);
+    check_clean_status();
+  endtask
+
+  // RUN: LEVELS
+  task automatic test_levels();
+    load_case(0, "levels2_random");
+    load_case(1, "levels1_random");
+    power_up();
+    write_expect_error(REG_LEVELS, 32'h0);
+    reg_expect(REG_LEVELS, 32'h3, 32'h3);
+
+    program_case(0);
+    set_run(1'b1);
+    expect_frame(0);
+    send_frame(0, WORDS - 1, WORDS - 1, 1'b0);
+    wait_frames(1, 60000);
+    $display("solve cycles %0d (%s)", out_first_valid[0] - in_last_taken, case_name[0]);
+    check_solve_register(out_first_valid[0] - in_last_taken);
+    wait_idle(1000);
+
+    program_case(1);
+    expect_frame(1);
+    send_frame(1, WORDS - 1, WORDS - 1, 1'b0);
+    wait_frames(2, 60000);
+    $display("solve cycles %0d (%s)", out_first_valid[1] - in_last_taken, case_name[1]);
+    check_solve_register(out_first_valid[1] - in_last_taken);
+    reg_expect(REG_FRAMES, 32'hFFFF, 32'd2);
+    check_clean_status();
+  endtask
+
+  // RUN: BIST
+  task automatic test_bist();
+    int bist_cycles;
+    int response;
+    logic [31:0] rdata;
+    power_up();
+
+    // register map after reset
+    reg_expect(REG_ID, 32'hFFFF_FFFF, ID_VALUE);
+    reg_expect(REG_CTRL, 32'h1, 32'h0);
+    reg_expect(REG_LEVELS, 32'h3, 32'h3);
+    reg_expect(REG_WATCHDOG, 32'h000F_FFFF, WATCHDOG_RESET);
+    reg_expect(REG_ERRORS, 32'h707, 32'h0);
+    reg_expect(REG_FRAMES, 32'hFFFF, 32'h0);
+    reg_expect(REG_STATUS, 32'h3F, 32'h0);
+    write_expect_error(12'h030, 32'h0);
+    write_expect_error(REG_COEF + 12'(4 * COEFS), 32'h0);
+    ahb_read(12'hFFC, rdata, response);
+    if (response != AHB_ERROR) begin
+      fail($sformatf("read of unmapped 0xFFC: response %s, expected ERROR", response_name(response)));
+    end
+    fab_edge();
+    ahb_access(1'b1, REG_WATCHDOG, 32'h1234, HSIZE_HALF, rdata, response);
+    if (response != AHB_ERROR) begin
+      fail($sformatf("halfword write: response %s, expected ERROR", response_name(response)));
+    end
+    reg_expect(REG_WATCHDOG, 32'h000F_FFFF, WATCHDOG_RESET);
+    reg_write(REG_WATCHDOG, 32'h000A_5A5A);
+    reg_expect(REG_WATCHDOG, 32'h000F_FFFF, 32'h000A_5A5A);
+    reg_write(REG_COEF + 12'(4 * 7), 32'h0000_8001);
+    reg_expect(REG_COEF + 12'(4 * 7), 32'hFFFF, 32'h8001);
+    write_expect_error(REG_LEVELS, 32'h0);
+    reg_write(REG_LEVELS, 32'h2);
+    reg_expect(REG_LEVELS, 32'h3, 32'h2);
+
+    // March test with the input open, so a ready during BIST would show
+    set_run(1'b1);
+    run_bist(bist_cycles);
+    $display("FIGURE bist_cycles %0d", bist_cycles);
+
+    // a second start clears done and runs again
+    ahb_write(REG_BIST_CTRL, 32'h1, response);
+    if (response != AHB_OKAY) begin
+      fail($sformatf("second BIST start: response %s", response_name(response)));
+    end
+    reg_read(REG_STATUS, rdata);
+    if (rdata[STATUS_BIST_DONE] || !rdata[STATUS_BIST_BUSY]) begin
+      fail($sformatf("STATUS 0x%08h just after a second BIST start", rdata));
+    end
+    repeat (BIST_MAX_CYCLES) core_edge();
+    reg_read(REG_STATUS, rdata);
+    if (!rdata[STATUS_BIST_DONE] || !rdata[STATUS_BIST_PASS] || rdata[STATUS_BIST_BUSY]) begin
+      fail($sformatf("STATUS 0x%08h after the second BIST", rdata));
+    end
+    reg_expect(REG_ERRORS, 32'h707, 32'h0);
+  endtask
+
+  // RUN: RESET DURING AN EXCHANGE
+  task automatic test_reset_exchange();
+    logic [31:0] errors;
+    logic [31:0] status;
+    longint start;
+    int words_before;
+    int xp_before;
+    load_case(0, "levels3_random");
+    load_case(1, "levels3_second");
+    link_check = 1'b0;
+    for (int link = 0; link < LINKS; link++) begin
+      word_latency[link] = 8'd24;
+      credit_latency[link] = 8'd24;
+    end
+    power_up();
+    program_case(0);
+    set_run(1'b1);
+
+    // core reset with words in flight on the links
+    send_frame(0, WORDS - 1, WORDS - 1, 1'b0);
+    words_before = link_words_total();
+    start = cycle;
+    while (!(link_words_total() - words_before >= 64 && any_tx_valid())) begin
+      core_edge();
+      if (cycle - start > 40000) begin
+        fail("no link exchange seen after the load");
+        finish_run();
+      end
+    end
+    $display("core reset pulse at cycle %0d, %0d link words into the solve", cycle, link_words_total() - words_before);
+    core_reset(3);
+    repeat (200) core_edge();
+    ahb_settle();
+    wait_error(1, 2000, errors);
+    $display("ERRORS after the reset pulse 0x%08h (first link %0d)", errors, errors[10:8]);
+    read_status(status);
+    if (!status[STATUS_ERROR] || status[STATUS_BUSY]) begin
+      fail($sformatf("STATUS 0x%08h after an unexpected link word, expected ERROR set and BUSY clear", status));
+    end
+    reg_write(REG_ERRORS, 32'hFFFF_FFFF);
+    reg_expect(REG_ERRORS, 32'h7, 32'h0);
+
+    // whole-machine reset, then a neighbour that never grants credits
+    core_reset(100);
+    repeat (20) core_edge();
+    ahb_settle();
+    reg_expect(REG_ERRORS, 32'h707, 32'h0);
+    reg_expect(REG_CTRL, 32'h1, 32'h0);
+    credit_mode[LINK_XP] = 2'd1;
+    xp_before = words_sent[LINK_XP];
+    program_case(1);
+    reg_write(REG_WATCHDOG, 32'd5000);
+    set_run(1'b1);
+    send_frame(1, WORDS - 1, WORDS - 1, 1'b0);
+    wait_error(0, 40000, errors);
+    $display("ERRORS after withheld credits 0x%08h (first link %0d)", errors, errors[10:8]);
+    if (words_sent[LINK_XP] != xp_before) begin
+      fail($sformatf("link xp sent %0d words with no credit", words_sent[LINK_XP] - xp_before));
+    end
+    wait_idle(2000);
+    read_status(status);
+    if (!status[STATUS_ERROR] || status[STATUS_IN_SYNC]) begin
+      fail($sformatf("STATUS 0x%08h after a link timeout, expected ERROR set and IN_SYNC clear", status));
+    end
+    repeat (4) core_edge();
+    if (!s_in_ready) begin
+      fail("grid_in_ready low after an abort with RUN set");
+    end
+    reg_write(REG_ERRORS, 32'hFFFF_FFFF);
+    reg_expect(REG_ERRORS, 32'h7, 32'h0);
+
+    // whole-machine reset, then a clean frame
+    core_reset(100);
+    credit_mode[LINK_XP] = 2'd0;
+    repeat (20) core_edge();
+    ahb_settle();
+    program_case(0);
+    set_run(1'b1);
+    expect_frame(0);
+    send_frame(0, WORDS - 1, WORDS - 1, 1'b0);
+    wait_frames(1, 60000);
+    reg_expect(REG_FRAMES, 32'hFFFF, 32'd1);
+    check_clean_status();
+  endtask
+
+  // RUN: RESETS OF ONE DOMAIN AROUND AHB ACCESSES
+  function automatic string access_name(input int kind);
+    case (kind)
+      0: return "a CTRL write";
+      1: return "a BIST start";
+      2: return "a WATCHDOG read";
+      3: return "a WATCHDOG write";
+      4: return "an ID read";
+      default: return "a BIST start";
+    endcase
+  endfunction
+
+  // Kinds: 0 write CTRL.RUN, 1 write BIST_CTRL.START, 2 read WATCHDOG.
+  task automatic core_reset_trial(input int kind, input int offset, input int length, input logic follow_write);
+    int response;
+    int follow_response;
+    logic [31:0] rdata;
+    logic [31:0] follow_data;
+    logic [31:0] status;
+    logic reset_done;
+    logic [11:0] address;
+    logic [31:0] wdata;
+    string label;
+    label = $sformatf("core reset of %0d cycles, %0d cycles into %s", length, offset, access_name(kind));
+    if (kind == 2) begin
+      reg_write(REG_WATCHDOG, 32'h0003_0303);
+    end
+    address = (kind == 0) ? REG_CTRL : (kind == 1 ? REG_BIST_CTRL : REG_WATCHDOG);
+    wdata = 32'h1;
+    reset_done = 1'b0;
+    follow_response = AHB_TIMEOUT;
+    follow_data = '0;
+    fork
+      begin
+        fab_edge();
+        ahb_access(kind != 2, address, wdata, HSIZE_WORD, rdata, response);
+        wait (reset_done);
+        fab_edge();
+        if (follow_write) begin
+          ahb_access(1'b1, REG_WATCHDOG, 32'h0004_4444, HSIZE_WORD, follow_data, follow_response);
+        end else begin
+          ahb_access(1'b0, REG_ID, 32'h0, HSIZE_WORD, follow_data, follow_response);
+        end
+      end
+      begin
+        @(ahb_address_taken);
+        repeat (offset) core_edge();
+        core_rst_n <= 1'b0;
+        repeat (length) core_edge();
+        core_rst_n <= 1'b1;
+        reset_done = 1'b1;
+      end
+    join
+
+    if (response != AHB_OKAY && response != AHB_ERROR) begin
+      fail($sformatf("%s: response %s", label, response_name(response)));
+    end
+    if (kind == 2 && response == AHB_OKAY && rdata != 32'h0003_0303) begin
+      fail($sformatf("%s: read returned 0x%08h, expected 0x00030303 or ERROR", label, rdata));
+    end
+    if (follow_response != AHB_OKAY && follow_response != AHB_ERROR) begin
+      fail($sformatf("%s: access after the reset got response %s", label, response_name(follow_response)));
+    end
+    if (!follow_write && follow_response == AHB_OKAY && follow_data != ID_VALUE) begin
+      fail($sformatf("%s: ID read after the reset returned 0x%08h", label, follow_data));
+    end
+
+    repeat (60) core_edge();
+    ahb_settle();
+    reg_read(REG_CTRL, rdata);
+    if (rdata[0]) begin
+      fail($sformatf("%s: CTRL.RUN set after the reset, so the write acted after it (response %s)", label, response_name(response)));
+    end
+    read_status(status);
+    if (status[STATUS_BIST_BUSY] || status[STATUS_BIST_DONE]) begin
+      fail($sformatf("%s: STATUS 0x%08h shows a BIST started after the reset (response %s)", label, status, response_name(response)));
+    end
+    if (follow_write) begin
+      reg_read(REG_WATCHDOG, rdata);
+      if (follow_response == AHB_OKAY && rdata[19:0] != 20'h44444) begin
+        fail($sformatf("%s: write after the reset answered OKAY but WATCHDOG reads 0x%08h", label, rdata));
+      end
+      if (follow_response == AHB_ERROR && rdata[19:0] != WATCHDOG_RESET[19:0]) begin
+        fail($sformatf("%s: write after the reset answered ERROR but WATCHDOG reads 0x%08h", label, rdata));
+      end
+    end
+  endtask
+
+  // Kinds: 0 write WATCHDOG, 1 read ID, 2 write BIST_CTRL.START.
+  task automatic fab_reset_trial(input int kind, input int offset, input int length);
+    int response;
+    int follow_response;
+    logic [31:0] rdata;
+    logic [31:0] follow_data;
+    logic [31:0] final_value;
+    logic [31:0] status;
+    longint start;
+    logic done_seen;
+    logic restarted;
+    string label;
+    label = $sformatf("fab reset of %0d cycles, %0d cycles into %s", length, offset, access_name(kind + 3));
+    reg_write(REG_WATCHDOG, 32'h0005_5555);
+    follow_response = AHB_TIMEOUT;
+    follow_data = '0;
+    fork
+      begin
+        fab_edge();
+        if (kind == 0) begin
+          ahb_access(1'b1, REG_WATCHDOG, 32'h0006_6666, HSIZE_WORD, rdata, response);
+        end else if (kind == 1) begin
+          ahb_access(1'b0, REG_ID, 32'h0, HSIZE_WORD, rdata, response);
+        end else begin
+          ahb_access(1'b1, REG_BIST_CTRL, 32'h1, HSIZE_WORD, rdata, response);
+        end
+      end
+      begin
+        @(ahb_address_taken);
+        repeat (offset) fab_edge();
+        fab_rst_n <= 1'b0;
+        ahb_hsel <= 1'b0;
+        ahb_htrans <= HTRANS_IDLE;
+        repeat (length) fab_edge();
+        // first cycle out of reset carries an address phase
+        fab_rst_n <= 1'b1;
+        ahb_access(1'b0, REG_WATCHDOG, 32'h0, HSIZE_WORD, follow_data, follow_response);
+      end
+    join
+
+    if (response == AHB_TIMEOUT) begin
+      fail($sformatf("%s: the abandoned access hung", label));
+    end
+    if (kind == 1 && response == AHB_OKAY && rdata != ID_VALUE) begin
+      fail($sformatf("%s: ID read returned 0x%08h", label, rdata));
+    end
+    if (follow_response != AHB_OKAY && follow_response != AHB_ERROR) begin
+      fail($sformatf("%s: read in the first cycle after the reset got response %s", label, response_name(follow_response)));
+    end
+    reg_read(REG_WATCHDOG, final_value);
+    if (final_value[19:0] != 20'h55555 && final_value[19:0] != 20'h66666) begin
+      fail($sformatf("%s: WATCHDOG reads 0x%08h", label, final_value));
+    end
+    if (kind != 0 && final_value[19:0] != 20'h55555) begin
+      fail($sformatf("%s: WATCHDOG changed to 0x%08h", label, final_value));
+    end
+    if (follow_response == AHB_OKAY && follow_data[19:0] != final_value[19:0]) begin
+      fail($sformatf("%s: read in the first cycle after the reset answered OKAY with 0x%08h, WATCHDOG holds 0x%08h", label, follow_data, final_value));
+    end
+
+    // a start taken before the reset runs exactly once
+    if (kind == 2) begin
+      start = cycle;
+      done_seen = 1'b0;
+      restarted = 1'b0;
+      forever begin
+        read_status(status);
+        if (done_seen && status[STATUS_BIST_BUSY]) begin
+          restarted = 1'b1;
+        end
+        if (status[STATUS_BIST_DONE] && !status[STATUS_BIST_BUSY]) begin
+          done_seen = 1'b1;
+        end
+        if (!done_seen && !status[STATUS_BIST_BUSY] && cycle - start > 200) begin
+          $display("%s: the start was dropped", label);
+          break;
+        end
+        if (done_seen && cycle - start > BIST_MAX_CYCLES + 600) begin
+          break;
+        end
+        if (cycle - start > 3 * BIST_MAX_CYCLES) begin
+          fail($sformatf("%s: BIST never finished", label));
+          break;
+        end
+        repeat (32) core_edge();
+      end
+      if (restarted) begin
+        fail($sformatf("%s: BIST ran twice", label));
+      end
+      if (done_seen) begin
+        reg_read(REG_BIST_CYCLES, rdata);
+        $display("%s: the start was taken once, BIST_CYCLES %0d", label, rdata);
+        if (!status[STATUS_BIST_PASS]) begin
+          fail($sformatf("%s: BIST failed", label));
+        end
+        if (rdata > BIST_MAX_CYCLES) begin
+          fail($sformatf("%s: BIST_CYCLES %0d", label, rdata));
+        end
+      end
+    end
+  endtask
+
+  task automatic test_ahb_resets();
+    power_up();
+    reg_expect(REG_ID, 32'hFFFF_FFFF, ID_VALUE);
+    for (int length = 1; length <= 12; length = length + 11) begin
+      for (int kind = 0; kind < 3; kind++) begin
+        for (int offset = 1; offset <= 7; offset = offset + 2) begin
+          core_reset_trial(kind, offset, length, offset[1]);
+        end
+      end
+    end
+    for (int length = 1; length <= 3; length = length + 2) begin
+      for (int kind = 0; kind < 2; kind++) begin
+        for (int offset = 1; offset <= 5; offset++) begin
+          fab_reset_trial(kind, offset, length);
+        end
+      end
+    end
+    fab_reset_trial(2, 4, 1);
+    reg_expect(REG_ID, 32'hFFFF_FFFF, ID_VALUE);
+  endtask
+
+  // RUN: LINK STRESS
+  task automatic test_link_stress();
+    load_case(0, "levels3_random");
+    for (int link = 0; link < LINKS; link++) begin
+      word_latency[link] = 8'($urandom_range(40, 0));
+      credit_latency[link] = 8'($urandom_range(40, 0));
+      link_jitter[link] = 4'($urandom_range(7, 0));
+      $display("link %0d to %0d: word latency %0d, credit latency %0d, jitter %0d", link, link ^ 1,
+               word_latency[link], credit_latency[link], link_jitter[link]);
+    end
+    out_random_ready = 1'b1;
+    power_up();
+    program_case(0);
+    set_run(1'b1);
+    expect_frame(0);
+    send_frame(0, WORDS - 1, WORDS - 1, 1'b0);
+    wait_frames(1, 80000);
+    $display("solve cycles %0d with link delays", out_first_valid[0] - in_last_taken);
+    reg_expect(REG_FRAMES, 32'hFFFF, 32'd1);
+    check_clean_status();
+  endtask
+
+  // RUN: BIST DURING A SOLVE
+  task automatic test_bist_during_solve();
+    logic [31:0] status;
+    longint bist_issued;
+    int bist_cycles;
+    load_case(0, "levels3_random");
+    load_case(1, "levels3_second");
+    power_up();
+    program_case(0);
+    set_run(1'b1);
+    expect_frame(0);
+    fork
+      send_frame(0, WORDS - 1, WORDS - 1, 1'b0);
+      begin
+        wait (beats_taken >= 600);
+        write_expect_error(REG_BIST_CTRL, 32'h1);
+      end
+    join
+    repeat (300) core_edge();
+    write_expect_error(REG_BIST_CTRL, 32'h1);
+    read_status(status);
+    if (status[STATUS_BIST_BUSY] || status[STATUS_BIST_DONE] || !status[STATUS_BUSY]) begin
+      fail($sformatf("STATUS 0x%08h after a refused BIST start during a solve", status));
+    end
+    wait_frames(1, 60000);
+    wait_idle(1000);
+
+    // frame offered while BIST runs
+    if (!same_config()) begin
+      program_case(1);
+    end
+    expect_frame(1);
+    bist_issued = cycle;
+    fork
+      run_bist(bist_cycles);
+      begin
+        wait (watch_from >= 0);
+        send_frame(1, WORDS - 1, WORDS - 1, 1'b0);
+      end
+    join
+    if (in_first_taken < bist_issued + longint'(bist_cycles)) begin
+      fail($sformatf("a charge beat was taken at cycle %0d during BIST (started after cycle %0d, %0d cycles)",
+                     in_first_taken, bist_issued, bist_cycles));
+    end
+    wait_frames(2, 60000);
+    reg_expect(REG_FRAMES, 32'hFFFF, 32'd2);
+    check_clean_status();
+  endtask
+
+  // RUN: FRAMING
+  task automatic test_framing();
+    logic [31:0] errors;
+    logic [31:0] status;
+    load_case(0, "levels3_random");
+    load_case(1, "levels3_second");
+    power_up();
+
+    // first frame after power-up
+    program_case(0);
+    set_run(1'b1);
+    expect_frame(0);
+    send_frame(0, WORDS - 1, WORDS - 1, 1'b0);
+    wait_frames(1, 60000);
+    wait_idle(1000);
+
+    // core reset in the middle of a load
+    program_case(1);
+    fork
+      send_frame(1, WORDS - 1, WORDS - 1, 1'b0);
+      begin
+        wait (beats_taken >= 1000);
+        drive_pause = 1'b1;
+        core_reset(4);
+        repeat (20) core_edge();
+        ahb_settle();
+        read_status(status);
+        if (status[STATUS_IN_SYNC] || status[STATUS_BUSY]) begin
+          fail($sformatf("STATUS 0x%08h after a core reset during the load", status));
+        end
+        reg_expect(REG_FRAMES, 32'hFFFF, 32'h0);
+        program_case(1);
+        set_run(1'b1);
+        drive_pause = 1'b0;
+      end
+    join
+    expect_frame(1);
+    send_frame(1, WORDS - 1, WORDS - 1, 1'b0);
+    wait_frames(2, 60000);
+    reg_expect(REG_FRAMES, 32'hFFFF, 32'd1);
+    check_clean_status();
+
+    // misplaced last
+    send_frame(1, 1000, 1000, 1'b0);
+    wait_error(2, 2000, errors);
+    wait_idle(2000);
+    read_status(status);
+    if (!status[STATUS_ERROR] || status[STATUS_IN_SYNC]) begin
+      fail($sformatf("STATUS 0x%08h after a framing error", status));
+    end
+    reg_write(REG_ERRORS, 32'h4);
+    reg_expect(REG_ERRORS, 32'h7, 32'h0);
+    expect_frame(1);
+    send_frame(1, WORDS - 1, WORDS - 1, 1'b0);
+    wait_frames(3, 60000);
+    reg_expect(REG_FRAMES, 32'hFFFF, 32'd2);
+    check_clean_status();
+  endtask
+
+  // RUN: WRITES WHILE BUSY
+  task automatic test_busy_writes();
+    logic [31:0] status;
+    load_case(0, "levels3_random");
+    power_up();
+    program_case(0);
+    set_run(1'b1);
+    expect_frame(0);
+    fork
+      send_frame(0, WORDS - 1, WORDS - 1, 1'b0);
+      begin
+        wait (beats_taken >= 300);
+        write_expect_error(REG_COEF + 12'(4 * 3), coef_value(0, 3) ^ 32'hFFFF);
+        write_expect_error(REG_LEVELS, (config_word(0, 0) == 1) ? 32'h2 : 32'h1);
+      end
+    join
+    repeat (200) core_edge();
+    read_status(status);
+    if (!status[STATUS_BUSY]) begin
+      fail($sformatf("STATUS 0x%08h during a solve, expected BUSY", status));
+    end
+    write_expect_error(REG_COEF + 12'(4 * 7), coef_value(0, 7) ^ 32'hFFFF);
+    write_expect_error(REG_COEF + 12'(4 * 14), coef_value(0, 14) ^ 32'h0101);
+    write_expect_error(REG_LEVELS, (config_word(0, 0) == 3) ? 32'h2 : 32'h3);
+    reg_expect(REG_COEF + 12'(4 * 3), 32'hFFFF, coef_value(0, 3));
+    reg_expect(REG_COEF + 12'(4 * 7), 32'hFFFF, coef_value(0, 7));
+    reg_expect(REG_COEF + 12'(4 * 14), 32'hFFFF, coef_value(0, 14));
+    reg_expect(REG_LEVELS, 32'h3, config_word(0, 0));
+    wait_frames(1, 60000);
+    wait_idle(1000);
+    reg_write(REG_COEF + 12'(4 * 3), 32'h0000_1111);
+    reg_expect(REG_COEF + 12'(4 * 3), 32'hFFFF, 32'h1111);
+    reg_expect(REG_FRAMES, 32'hFFFF, 32'd1);
+    check_clean_status();
+  endtask
+
+  // RUN: LATE NEIGHBOUR
+  // RUN is set late and one direction's credits are held for 2 us, so the exchange only waits.
+  task automatic test_late_neighbour();
+    logic [31:0] status;
+    int held_cycles;
+    load_case(0, "levels3_random");
+    held_cycles = int'(2000.0 / core_period);
+    credit_mode[LINK_XP] = 2'd2;
+    hold_cycles[LINK_XP] = 16'(held_cycles);
+    power_up();
+    program_case(0);
+    expect_frame(0);
+    fork
+      send_frame(0, WORDS - 1, WORDS - 1, 1'b0);
+      begin
+        repeat (400) core_edge();
+        // the two-entry input skid may hold beats before RUN
+        if (beats_taken > 2) begin
+          fail($sformatf("%0d charge beats taken with CTRL.RUN clear", beats_taken));
+        end
+        read_status(status);
+        if (status[STATUS_BUSY]) begin
+          fail($sformatf("STATUS 0x%08h: solve started with CTRL.RUN clear", status));
+        end
+        set_run(1'b1);
+      end
+    join
+    wait_frames(1, 80000);
+    $display("solve cycles %0d with xp credits held for %0d cycles", out_first_valid[0] - in_last_taken, held_cycles);
+    if (credits_held[LINK_XP] == 0) begin
+      fail("no xp credit was held, so the late neighbour was not exercised");
+    end
+    reg_expect(REG_FRAMES, 32'hFFFF, 32'd1);
+    check_clean_status();
+  endtask
+
+  // RUN SELECTION
+  initial begin
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "workload";
+    end
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = 1;
+    end
+    if (!$value$plusargs("cases=%s", case_root)) begin
+      case_root = "tests/cases";
+    end
+    void'($urandom(seed));
+    $display("run %s, seed %0d", test_name, seed);
+    #1;
+    case (test_name)
+      "workload": test_workload();
+      "levels": test_levels();
+      "bist": test_bist();
+      "reset_exchange": test_reset_exchange();
+      "ahb_resets": test_ahb_resets();
+      "link_stress": test_link_stress();
+      "bist_during_solve": test_bist_during_solve();
+      "framing": test_framing();
+      "busy_writes": test_busy_writes();
+      "late_neighbour": test_late_neighbour();
+      default: fail($sformatf("unknown run %s", test_name));
+    endcase
+    repeat (20) core_edge();
+    finish_run();
+  end
+
+endmodule
