@@ -54,7 +54,6 @@ module msm_bist_engine #(
   logic        check_3;
   logic [63:0] expect_1;
   logic [63:0] expect_2;
-  logic [63:0] expect_3;
   logic [7:0]  check_addr_1;
   logic [7:0]  check_addr_2;
   logic [7:0]  check_addr_3;
@@ -183,7 +182,6 @@ module msm_bist_engine #(
       check_addr_1 <= address;
     end
     expect_2 <= expect_1;
-    expect_3 <= expect_2;
     check_addr_2 <= check_addr_1;
     check_addr_3 <= check_addr_2;
   end
@@ -199,9 +197,13 @@ module msm_bist_engine #(
   end
 
   // CAPTURE
+  // The capture register holds the difference from the expected word. It
+  // loads every cycle, which keeps a 384-load enable off this path, and only
+  // checked reads are compared.
   always_ff @(posedge clk) begin
-    if (check_2)
-      capture <= rdata;
+    for (int b = 0; b < NBANKS; b++) begin
+      capture[b] <= rdata[b] ^ expect_2;
+    end
   end
 
   // COMPARE
@@ -217,8 +219,8 @@ module msm_bist_engine #(
 
   always_comb begin
     for (int b = 0; b < NBANKS; b++) begin
-      bank_mismatch[b] = check_3 && (capture[b] != expect_3);
-      bank_low_bit[b] = lowest_bit(capture[b] ^ expect_3);
+      bank_mismatch[b] = check_3 && (capture[b] != 64'd0);
+      bank_low_bit[b] = lowest_bit(capture[b]);
     end
   end
 
@@ -232,7 +234,6 @@ module msm_bist_engine #(
     logic [7:0][2:0]  pos_3;
     logic [3:0]       any_4;
     logic [3:0][3:0]  pos_4;
-    logic [1:0]       any_5;
     logic [1:0][4:0]  pos_5;
     for (int k = 0; k < 32; k++) begin
       any_1[k] = bits[2*k] || bits[2*k+1];
@@ -251,10 +252,9 @@ module msm_bist_engine #(
       pos_4[k] = any_3[2*k] ? {1'b0, pos_3[2*k]} : {1'b1, pos_3[2*k+1]};
     end
     for (int k = 0; k < 2; k++) begin
-      any_5[k] = any_4[2*k] || any_4[2*k+1];
       pos_5[k] = any_4[2*k] ? {1'b0, pos_4[2*k]} : {1'b1, pos_4[2*k+1]};
     end
-    return any_5[0] ? {1'b0, pos_5[0]} : {1'b1, pos_5[1]};
+    return (any_4[0] || any_4[1]) ? {1'b0, pos_5[0]} : {1'b1, pos_5[1]};
   endfunction
 
   always_ff @(posedge clk) begin

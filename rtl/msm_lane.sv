@@ -143,7 +143,8 @@ module msm_lane (
   end
 
   assign seg_end = (cur_count == seg_last);
-  assign read_done = read_take && seg_end && ((cur_seg == 2'd2) || (cur_seg == 2'd1 && rec_high_count[read_line] == 2'd0));
+  assign read_done = read_take && seg_end
+                   && ((cur_seg == 2'd2) || (cur_seg == 2'd1 && rec_high_count[read_line] == 2'd0));
 
   always_ff @(posedge clk) begin
     if (!rst_n || clear) begin
@@ -303,6 +304,7 @@ module msm_lane (
   assign line_pop = line_end;
   assign old_claim = issue && accumulate;
   assign release_words = slot_last ? (line_end ? window_words : 4'd1) : 4'd0;
+  assign issue_addr = (out_index == 5'd0) ? rec_dst[0] : out_ptr;
 
   // Ring slots go back to the read sequence as soon as their word is last read
   // (a y or z word in slot 2k+1, an x word in slots 2, 6 and 9), so the next
@@ -322,7 +324,6 @@ module msm_lane (
       end
     end
   end
-  assign issue_addr = (out_index == 5'd0) ? rec_dst[0] : out_ptr;
 
   always_ff @(posedge clk) begin
     if (!rst_n || clear) begin
@@ -372,49 +373,45 @@ module msm_lane (
   end
 
   // MULTIPLY PIPELINE
-  // Stage 1 holds the operand and the coefficient multiples, stage 2 eight
-  // 16x4 partial products, stage 3 the products of the low and high point
-  // halves, stage 4 the accumulators. A partial product adds two radix-4
-  // digit multiples, so stage 2 needs one adder.
+  // Each stage has at most one carry-propagate adder. Stage 1 holds the point
+  // and the coefficient multiples 3c and -c, stage 2 eight 16x4 partial
+  // products (two radix-4 digit multiples each), stage 3 four 16x8 products,
+  // stage 4 the two 16x16 products, stage 5 the 16x32 product.
   logic               s1_valid;
   logic               s1_first;
   logic               s1_last;
   logic               s1_half;
   logic [31:0]        s1_point;
-  logic [17:0]        s1_once;              // coefficient
-  logic [17:0]        s1_twice;
+  logic [17:0]        s1_once;
   logic [17:0]        s1_thrice;
   logic [17:0]        s1_minus_once;
-  logic [17:0]        s1_minus_twice;
   logic [17:0]        select_coef;
-  logic               s2_valid;
-  logic               s2_first;
-  logic               s2_last;
-  logic               s2_half;
+  logic [3:0]         pipe_valid;           // stages 2 to 5
+  logic [3:0]         pipe_first;
+  logic [3:0]         pipe_last;
+  logic [3:0]         pipe_half;
   logic [7:0][19:0]   s2_partial;
-  logic               s3_valid;
-  logic               s3_first;
-  logic               s3_last;
-  logic               s3_half;
-  logic [31:0]        s3_low;               // coefficient times point[15:0]
-  logic [31:0]        s3_high;              // coefficient times point[31:16]
-  logic               s4_valid;
-  logic               s4_last;
-  logic               s4_half;
+  logic [3:0][23:0]   s3_byte;
+  logic [31:0]        s4_low;               // coefficient times point[15:0]
+  logic [31:0]        s4_high;              // coefficient times point[31:16]
+  logic [47:0]        s5_product;
+  logic [31:0]        s5_old;
   logic [47:0]        acc_new;              // latest tap's point
   logic [47:0]        acc_old;              // the other point
+  logic               final_valid;
+  logic               final_half;
+
+  assign select_coef = 18'($signed(coef[slot_tap]));
 
   always_ff @(posedge clk) begin
     if (!rst_n || clear) begin
       s1_valid <= 1'b0;
-      s2_valid <= 1'b0;
-      s3_valid <= 1'b0;
-      s4_valid <= 1'b0;
+      pipe_valid <= '0;
+      final_valid <= 1'b0;
     end else begin
       s1_valid <= slot_valid;
-      s2_valid <= s1_valid;
-      s3_valid <= s2_valid;
-      s4_valid <= s3_valid && s3_last;
+      pipe_valid <= {pipe_valid[2:0], s1_valid};
+      final_valid <= pipe_valid[3] && pipe_last[3];
     end
   end
 
@@ -424,21 +421,13 @@ module msm_lane (
     s1_half <= slot_half;
     s1_point <= select_point;
     s1_once <= select_coef;
-    s1_twice <= select_coef << 1;
     s1_thrice <= select_coef + (select_coef << 1);
     s1_minus_once <= 18'd0 - select_coef;
-    s1_minus_twice <= 18'd0 - (select_coef << 1);
-    s2_first <= s1_first;
-    s2_last <= s1_last;
-    s2_half <= s1_half;
-    s3_first <= s2_first;
-    s3_last <= s2_last;
-    s3_half <= s2_half;
-    s4_last <= s3_last;
-    s4_half <= s3_half;
+    pipe_first <= {pipe_first[2:0], s1_first};
+    pipe_last <= {pipe_last[2:0], s1_last};
+    pipe_half <= {pipe_half[2:0], s1_half};
+    final_half <= pipe_half[3];
   end
-
-  assign select_coef = 18'($signed(coef[slot_tap]));
 
   // Nibbles 0-6 of the point are unsigned, nibble 7 carries the sign.
   always_ff @(posedge clk) begin
@@ -452,112 +441,76 @@ module msm_lane (
   function automatic logic [17:0] digit_multiple(input logic [1:0] digit, input logic signed_digit);
     case ({signed_digit, digit})
       3'b001: return s1_once;
-      3'b010: return s1_twice;
+      3'b010: return s1_once << 1;
       3'b011: return s1_thrice;
       3'b101: return s1_once;
-      3'b110: return s1_minus_twice;
+      3'b110: return s1_minus_once << 1;
       3'b111: return s1_minus_once;
       default: return 18'd0;
     endcase
   endfunction
 
   always_ff @(posedge clk) begin
-    s3_low <= add_four(s2_partial[3:0]);
-    s3_high <= add_four(s2_partial[7:4]);
+    for (int k = 0; k < 4; k++) begin
+      s3_byte[k] <= 24'($signed(s2_partial[2*k])) + (24'($signed(s2_partial[2*k+1])) << 4);
+    end
+    s4_low <= 32'($signed(s3_byte[0])) + (32'($signed(s3_byte[1])) << 8);
+    s4_high <= 32'($signed(s3_byte[2])) + (32'($signed(s3_byte[3])) << 8);
+    s5_product <= 48'($signed(s4_low)) + (48'($signed(s4_high)) << 16);
   end
 
-  // Four partial products through two carry-save rows and one carry-propagate adder.
-  function automatic logic [31:0] add_four(input logic [3:0][19:0] partial);
-    logic [3:0][31:0] term;
-    logic [31:0]      sum_1;
-    logic [31:0]      carry_1;
-    logic [31:0]      sum_2;
-    logic [31:0]      carry_2;
-    for (int k = 0; k < 4; k++) begin
-      term[k] = 32'($signed(partial[k])) << (4 * k);
-    end
-    sum_1 = term[0] ^ term[1] ^ term[2];
-    carry_1 = ((term[0] & term[1]) | (term[0] & term[2]) | (term[1] & term[2])) << 1;
-    sum_2 = sum_1 ^ carry_1 ^ term[3];
-    carry_2 = ((sum_1 & carry_1) | (sum_1 & term[3]) | (carry_1 & term[3])) << 1;
-    return sum_2 + carry_2;
-  endfunction
+  // OLD VALUE
+  // Picked a stage ahead of the accumulators. The slot is handed back once the
+  // odd point's first tap has taken it.
+  logic [63:0] old_word;
 
+  assign old_word = old_buf[old_read];
+
+  always_ff @(posedge clk) begin
+    if (!accumulate)
+      s5_old <= 32'd0;
+    else if (pipe_half[2])
+      s5_old <= old_word[63:32];
+    else
+      s5_old <= old_word[31:0];
+  end
+
+  assign old_consume = pipe_valid[2] && pipe_first[2] && pipe_half[2] && accumulate;
+
+  // ACCUMULATORS
   // Even and odd taps alternate, so the accumulator of the point being summed
   // is always the older of the two registers and no half select is needed.
-  // The rounding constant enters with the first tap.
-  logic [47:0] acc_base;
-  logic [47:0] acc_low;
-  logic [47:0] acc_high;
-  logic [47:0] acc_sum;
-  logic [47:0] acc_carry;
-
-  always_comb begin
-    acc_base = s3_first ? 48'd16384 : acc_old;
-    acc_low = 48'($signed(s3_low));
-    acc_high = 48'($signed(s3_high)) << 16;
-    acc_sum = acc_base ^ acc_low ^ acc_high;
-    acc_carry = ((acc_base & acc_low) | (acc_base & acc_high) | (acc_low & acc_high)) << 1;
-  end
-
+  // The first tap starts from the old value scaled by 2^15, with the rounding
+  // constant in its empty low bits.
   always_ff @(posedge clk) begin
-    if (s3_valid) begin
+    if (pipe_valid[3]) begin
       acc_old <= acc_new;
-      acc_new <= acc_sum + acc_carry;
+      if (pipe_first[3])
+        acc_new <= {s5_old[31], s5_old, 15'h4000} + s5_product;
+      else
+        acc_new <= acc_old + s5_product;
     end
   end
 
-  // ROUND AND SATURATE
-  // The old value is picked with the last tap, stage 5 adds it to the scaled
-  // sum and stage 6 saturates.
-  logic [31:0]        old_point;
-  logic [31:0]        s4_old;
-  logic               s5_valid;
-  logic               s5_half;
-  logic [33:0]        s5_sum;
-  logic [31:0]        result;
-  logic [31:0]        result_low;
+  // SATURATE
+  // With the absolute coefficients summing to at most 1.0 the sum stays below
+  // 2^47 in magnitude, so bits 47 and 46 show an overflow.
+  logic [31:0] result;
+  logic [31:0] result_low;
 
   always_comb begin
-    if (!accumulate)
-      old_point = 32'd0;
-    else if (s3_half)
-      old_point = old_buf[old_read][63:32];
-    else
-      old_point = old_buf[old_read][31:0];
-  end
-
-  always_ff @(posedge clk) begin
-    s4_old <= old_point;
-  end
-
-  assign old_consume = s4_valid && s4_half && accumulate;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n || clear)
-      s5_valid <= 1'b0;
-    else
-      s5_valid <= s4_valid;
-  end
-
-  always_ff @(posedge clk) begin
-    s5_half <= s4_half;
-    s5_sum <= 34'($signed(acc_new[47:15])) + 34'($signed(s4_old));
-  end
-
-  always_comb begin
-    if (s5_sum[33:31] == 3'b000 || s5_sum[33:31] == 3'b111)
-      result = s5_sum[31:0];
-    else if (s5_sum[33])
+    if (acc_new[47] == acc_new[46])
+      result = acc_new[46:15];
+    else if (acc_new[47])
       result = 32'h8000_0000;
     else
       result = 32'h7fff_ffff;
   end
 
   always_ff @(posedge clk) begin
-    if (s5_valid && !s5_half)
+    if (final_valid && !final_half)
       result_low <= result;
-    if (s5_valid && s5_half) begin
+    if (final_valid && final_half) begin
       write_data <= {result, result_low};
       write_addr <= addr_buf[addr_read];
     end
@@ -568,11 +521,11 @@ module msm_lane (
       write_req <= 1'b0;
       addr_read <= 1'b0;
     end else begin
-      if (s5_valid && s5_half)
+      if (final_valid && final_half)
         write_req <= 1'b1;
       else if (write_grant)
         write_req <= 1'b0;
-      addr_read <= addr_read ^ (s5_valid && s5_half);
+      addr_read <= addr_read ^ (final_valid && final_half);
     end
   end
 

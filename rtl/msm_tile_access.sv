@@ -149,7 +149,8 @@ module msm_tile_access (
     conv_read_b_data <= pick_word(conv_read_b_pick, bank_rdata);
   end
 
-  function automatic logic [63:0] pick_word(input logic [NBANKS-1:0] pick, input logic [NBANKS-1:0][63:0] words);
+  function automatic logic [63:0] pick_word(input logic [NBANKS-1:0] pick,
+                                            input logic [NBANKS-1:0][63:0] words);
     logic [63:0] word;
     word = '0;
     for (int b = 0; b < NBANKS; b++) begin

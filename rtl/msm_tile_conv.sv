@@ -366,6 +366,7 @@ module msm_tile_conv (
   logic [2:0]       b_lane;
   logic [LANES-1:0][2:0] read_bank;
   logic [LANES-1:0][2:0] old_bank;
+  logic [10:0]      write_lane_addr;
 
   logic             write_sel_valid;
   logic [2:0]       write_sel_lane;
@@ -382,11 +383,15 @@ module msm_tile_conv (
   logic [9:0]       words_left;
 
   assign running = (state == RUN);
+  assign write_lane_addr = lane_write_addr[write_lane];
+
+  for (genvar i = 0; i < LANES; i++) begin : g_bank
+    assign read_bank[i] = lane_read_addr[i][10:8];
+    assign old_bank[i] = lane_old_addr[i][10:8];
+  end
 
   always_comb begin
     for (int i = 0; i < LANES; i++) begin
-      read_bank[i] = lane_read_addr[i][10:8];
-      old_bank[i] = lane_old_addr[i][10:8];
       write_open[i] = lane_write_req[i] && !(write_sel_valid && write_sel_lane == 3'(i));
       read_open[i] = lane_read_req[i]
                    && !(a_sel_valid && a_sel_lane == 3'(i))
@@ -473,7 +478,7 @@ module msm_tile_conv (
 
   always_ff @(posedge clk) begin
     write_sel_lane <= write_lane;
-    write_sel_bank <= lane_write_addr[write_lane][10:8];
+    write_sel_bank <= write_lane_addr[10:8];
     write_sel_final <= (words_left == 10'd1);
     write_go_lane <= write_sel_lane;
     write_go_final <= write_sel_final;

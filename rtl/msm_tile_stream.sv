@@ -248,8 +248,8 @@ module msm_tile_stream (
 
   // The low ghost walk starts at the outermost word of line 0.
   always_ff @(posedge clk) begin
-    if (state == SETUP_LINES) begin
-      low_line <= ghost_lo_q + {9'd0, ghost_stride_q} - (restrict_q ? (axis_x ? 11'd2 : 11'd3) : 11'd1);
+    if (prime) begin
+      low_line <= ghost_lo_q + {9'd0, ghost_stride_q} - {9'd0, low_last} - 11'd1;
       high_line <= ghost_hi_q;
     end else if (in_step) begin
       low_line <= low_line + {9'd0, ghost_stride_q};

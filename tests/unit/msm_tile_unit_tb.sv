@@ -1,4 +1,4 @@
-// Unit testbench of msm_tile: conv passes, streams with a behavioural filter pipe, station timing and BIST.
+// Unit testbench of the tile, with a behavioural filter pipe on its second station port.
 `timescale 1ns / 1ps
 
 module msm_tile_unit_tb;
@@ -466,7 +466,9 @@ module msm_tile_unit_tb;
   // COMMANDS
   task automatic load_coefficients();
     int set [3][5];
-    set = '{'{1500, -5200, 19000, -4300, 2600}, '{-900, 8100, 12000, 8100, -900}, '{300, -2000, 30000, -400, 0}};
+    set = '{'{1500, -5200, 19000, -4300, 2600},
+            '{-900, 8100, 12000, 8100, -900},
+            '{300, -2000, 30000, -400, 0}};
     for (int l = 0; l < 3; l++) begin
       for (int k = 0; k < 5; k++) begin
         @(posedge clk);
@@ -548,6 +550,42 @@ module msm_tile_unit_tb;
     check_banks(name);
   endtask
 
+  // ABORT
+  // The aborted pass leaves its output region undefined, so it is loaded again.
+  task automatic abort_pass(string name, int kind);
+    longint start;
+    fill_random(0, 1536);
+    if (kind == 0) begin
+      issue(0, 0, 2, 1'b1, 8, 16, 4, 0, 1024, 512, 768, 2);
+    end else begin
+      pipe_kind = 1;
+      pipe_axis = 1;
+      pipe_n = 16;
+      pipe_line_in = 22;
+      issue(1, 0, 1, 1'b0, 4, 16, 4, 0, 1024, 600, 800, 3);
+    end
+    repeat (150) @(posedge clk);
+    @(posedge clk);
+    cmd_abort <= 1'b1;
+    @(posedge clk);
+    cmd_abort <= 1'b0;
+    repeat (20) @(posedge clk);
+    pipe_line_in = 0;
+    pipe_in.delete();
+    pipe_out.delete();
+    pipe_ready.delete();
+    start = cycle;
+    while (cycle - start < 20 && !cmd_done_conv && !cmd_done_stream)
+      @(posedge clk);
+    checks++;
+    if (cmd_done_conv || cmd_done_stream) begin
+      errors++;
+      $display("FAIL %s: done after abort", name);
+    end
+    fill_random(1024, 512);
+    conv_pass({name, ", next pass"}, 1, 0, 1, 8, 16, 4, 0, 1024, 512, 640, 1);
+  endtask
+
   // STATION LATENCY
   task automatic check_latency();
     longint issued;
@@ -584,7 +622,7 @@ module msm_tile_unit_tb;
     while (!bist_done && cycle - start < 10000)
       @(posedge clk);
     cycles = cycle - start;
-    $display("FIGURE bist_cycles %0d", cycles);
+    $display("  %s: %0d cycles", name, cycles);
     checks++;
     if (!bist_done || cycles > 5200) begin
       errors++;
@@ -592,8 +630,9 @@ module msm_tile_unit_tb;
     end else if (!expect_fail && (bist_fail_any || bist_fail_map != 0)) begin
       errors++;
       $display("FAIL %s: unexpected failure map %b", name, bist_fail_map);
-    end else if (expect_fail && !(bist_fail_any && bist_fail_map == 6'(1 << bank) && bist_fail_bank == 3'(bank)
-                                  && bist_fail_addr == 8'(addr) && bist_fail_bit == 6'(bit_index))) begin
+    end else if (expect_fail && !(bist_fail_any && bist_fail_map == 6'(1 << bank)
+                                  && bist_fail_bank == 3'(bank) && bist_fail_addr == 8'(addr)
+                                  && bist_fail_bit == 6'(bit_index))) begin
       errors++;
       $display("FAIL %s: any %0b map %b bank %0d addr %0d bit %0d", name, bist_fail_any, bist_fail_map,
                bist_fail_bank, bist_fail_addr, bist_fail_bit);
@@ -601,17 +640,6 @@ module msm_tile_unit_tb;
       $display("PASS %s (%0d cycles)", name, cycles);
     end
   endtask
-
-  bit trace = 0;
-  always @(posedge clk) begin
-    if (trace) begin
-      $display("%0d st=%0d offer=%0b rdv=%0b ra=%0d lane=%0d wv=%0b wa=%0d done=%0b busy0=%0b avail0=%0d base0=%0d rv0=%b bv=%0b ba=%0d bold=%0b blane=%0d",
-        cycle, dut.u_conv.state, dut.u_conv.offer_valid, dut.u_conv.read_a_valid, dut.u_conv.read_a_addr,
-        dut.u_conv.a_lane_0, dut.u_conv.write_valid, dut.u_conv.write_addr, cmd_done_conv,
-        dut.u_conv.g_lane[0].u_lane.busy, dut.u_conv.g_lane[0].u_lane.avail, dut.u_conv.g_lane[0].u_lane.base,
-        dut.u_conv.g_lane[0].u_lane.rec_valid, dut.u_conv.read_b_valid, dut.u_conv.read_b_addr, dut.u_conv.b_old_0, dut.u_conv.b_lane_0);
-    end
-  end
 
   // SEQUENCE
   initial begin
@@ -644,9 +672,7 @@ module msm_tile_unit_tb;
     conv_pass("conv L2 z", 1, 2, 0, 4, 8, 2, 256, 256, 600, 700, 3);
     conv_pass("conv L3 x", 2, 0, 0, 2, 4, 1, 300, 1200, 800, 820, 1);
     conv_pass("conv L3 y", 2, 1, 0, 2, 4, 1, 300, 300, 800, 820, 2);
-    trace = 1;
     conv_pass("conv L3 z accumulate", 2, 2, 1, 2, 4, 1, 300, 1200, 800, 660, 2);
-    trace = 0;
 
     // Saturating accumulation onto large values.
     for (int i = 0; i < 64; i++)
@@ -682,6 +708,10 @@ module msm_tile_unit_tb;
     join
     check_banks("concurrent stream");
 
+    // Abort in mid pass, then a clean pass on fresh data.
+    abort_pass("abort conv", 0);
+    abort_pass("abort stream", 1);
+
     // BIST, clean and with a stuck cell.
     run_bist("bist clean", 1'b0, 0, 0, 0);
     dut.u_access.g_bank[3].u_bank.u_ram.stuck_addr = 8'h5a;
@@ -690,7 +720,7 @@ module msm_tile_unit_tb;
     dut.u_access.g_bank[3].u_bank.u_ram.stuck_enable = 1'b1;
     run_bist("bist stuck bit", 1'b1, 3, 8'h5a, 17);
 
-    $display("FIGURE lanes %0d", LANES);
+    $display("lanes %0d", LANES);
     if (errors == 0)
       $display("TEST PASSED (%0d checks)", checks);
     else
