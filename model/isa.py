@@ -254,7 +254,7 @@ def allowed(src, dst):
         if skind == 'link':
             return sindex in (XM, YM) or (sindex == ZM and t in (0, 1))
         if skind == 'port1':
-            return sindex in (t - 1, t - 2, t)
+            return sindex in (t - 1, t)
         return False
     if dkind == 'port1':
         t = dindex
@@ -263,7 +263,7 @@ def allowed(src, dst):
         if skind == 'link':
             return sindex in (XP, YP) or (sindex == ZP and t in (2, 3))
         if skind == 'port0':
-            return sindex in (t + 1, t + 2, t)
+            return sindex in (t + 1, t)
         return False
     if dkind == 'link':
         return skind == ('port0' if LINK_SIGN[dindex] < 0 else 'port1')

@@ -16,6 +16,20 @@ PHASE_COPIES = 12
 PHASE_PASSES = 8                            # pass entries the sequencer holds for one phase
 
 
+# PHASE OVERHEAD
+# By default the sequencer reads a phase's entries (one a cycle) after the previous phase has ended, then
+# starts the phase and detects its end: entries + 10 cycles around the longest item, with the items
+# starting entries + 5 cycles in. A fixed overhead models a sequencer that fetches the next phase's
+# entries while a phase runs.
+
+def phase_overhead(entries, overhead=None):
+    return entries + 10 if overhead is None else overhead
+
+
+def phase_start(entries, overhead=None):
+    return entries + 5 if overhead is None else overhead // 2
+
+
 class CheckError(Exception):
     pass
 
@@ -363,8 +377,9 @@ def stream_stalls(geometry):
     return int(round(sum(share.get(b, 0.0) for b in writes)))
 
 
-def phase_times(records, lanes):
-    """Duration of every phase, solve cycles, and the input stall during the load."""
+def phase_times(records, lanes, overhead=None):
+    """Duration of every phase, solve cycles, and the cycles between the first and the last charge beat in
+    which the input takes no beat."""
     times = []
     for record in records:
         longest = 0
@@ -373,16 +388,17 @@ def phase_times(records, lanes):
                 longest = max(longest, amount * 5 / lanes * 1.1 + 40)
             else:
                 longest = max(longest, amount + latency)
-        times.append((record['entries'] + 10, longest))
+        times.append((phase_overhead(record['entries'], overhead), longest))
     clock = 0.0
-    last_beat = first_beat = None
-    stall = 0.0
-    for record, (overhead, longest) in zip(records, times):
-        start = clock + record['entries'] + 5
+    load_start = last_beat = first_beat = None
+    beats = 0
+    for record, (extra, longest) in zip(records, times):
+        start = clock + phase_start(record['entries'], overhead)
         if record['load']:
+            load_start = start if load_start is None else load_start
             last_beat = start + record['load']
-            stall += longest - record['load']
+            beats += record['load']
         if record['unload'] and first_beat is None:
             first_beat = start + PORT_LATENCY
-        clock += overhead + longest
-    return times, first_beat - last_beat, stall, clock
+        clock += extra + longest
+    return times, first_beat - last_beat, last_beat - load_start - beats, clock

@@ -1,25 +1,33 @@
+import sys
 from pathlib import Path
 
 import numpy as np
 
 from isa import (ACC_LEVELS2, ACC_LEVELS3, AXIS_X, AXIS_Y, AXIS_Z, CONV, ENTRY_END_PHASE, ENTRY_END_PROGRAM,
                  GRID, PROLONG, RESTRICT, TILES, XM, XP, YM, YP, ZM, ZP, ArrayRef, Copy, Pass, bank,
-                 copy_reps, encode, endpoint, link, pass_geometry, rd0, rd1, wr0, wr1)
+                 copy_reps, encode, endpoint, link, pass_geometry, rd0, rd1, staging, wr0, wr1)
 import machine
+from machine import phase_overhead, phase_start
 
 ALL = (0, 1, 2, 3)
-PACK_LANES = 6
+LAST = TILES - 1
+PACK_LANES = (4, 5, 6)
+LANE_WEIGHTS = {4: 1.0, 5: 0.25, 6: 0.25}
+STALL_WEIGHT = 0.5
+PACK_SEED = 11
+PACKING = (4, 104, 1500)                    # seed, trial and search steps of the packing kept in the ROM
 
 
 # ARRAYS
 
 class Region:
-    """An array at the same address in every tile; name is the logical array it holds."""
+    """An array at the same address in every tile; name is the logical array it holds, z its first plane."""
 
-    def __init__(self, name, base, dims, extents=None):
+    def __init__(self, name, base, dims, extents=None, z=0):
         self.name = name
         self.base = base
         self.dims = dims
+        self.z = z
         if extents is not None:
             machine.register(name, extents)
 
@@ -27,17 +35,19 @@ class Region:
         return self.dims[0] * self.dims[1]
 
     def part(self, z0, z1):
-        return Region(self.name, self.base + z0 * self.plane_words(), (self.dims[0], self.dims[1], z1 - z0)), z0
+        return Region(self.name, self.base + z0 * self.plane_words(), (self.dims[0], self.dims[1], z1 - z0),
+                      z=self.z + z0)
 
 
 class Ghosts:
-    def __init__(self, low, high, stride):
+    def __init__(self, low, high, stride, depth=None):
         self.low = low
         self.high = high
         self.stride = stride
+        self.depth = depth                  # (low, high) for z ghosts
 
     def at_line(self, line):
-        return Ghosts(self.low + self.stride * line, self.high + self.stride * line, self.stride)
+        return Ghosts(self.low + self.stride * line, self.high + self.stride * line, self.stride, self.depth)
 
 
 def first_line(axis, dims, z0):
@@ -47,11 +57,21 @@ def first_line(axis, dims, z0):
 
 def make_pass(tiles, kind, level, axis, source, z0, z1, dst, result, ghosts, acc_mode=0, target=None,
               min_levels=1):
-    part, origin = source.part(z0, z1)
+    part = source.part(z0, z1)
     g = ghosts.at_line(first_line(axis, source.dims, z0))
     return Pass(tiles=tuple(tiles), kind=kind, level=level, axis=axis, dims=part.dims, src=part.base, dst=dst,
                 ghost_lo=g.low, ghost_hi=g.high, stride=g.stride, acc_mode=acc_mode, min_levels=min_levels,
-                source=ArrayRef(source.name, origin), result=ArrayRef(result, origin), target=target)
+                source=ArrayRef(source.name, part.z), result=ArrayRef(result, part.z), target=target)
+
+
+def row_pass(tiles, source, row, rows, result, ghosts):
+    """Fine x pass in place over rows row .. row+rows-1 of a slab (rows counted over z*ny + y)."""
+    nxw, ny, _ = source.dims
+    plane, y = divmod(row, ny)
+    g = ghosts.at_line(row)
+    return Pass(tiles=tuple(tiles), kind=CONV, level=1, axis=AXIS_X, dims=(nxw, rows, 1),
+                src=source.base + row * nxw, dst=source.base + row * nxw, ghost_lo=g.low, ghost_hi=g.high,
+                stride=g.stride, source=ArrayRef(source.name, plane, y), result=ArrayRef(result, plane, y))
 
 
 # EXCHANGES
@@ -84,59 +104,85 @@ def link_exchange(region, axis, side, depth, ghosts, tiles, z0=0, z1=None, min_l
     up, down = (XP, XM) if axis == AXIS_X else (YP, YM)
     reps = len(tiles)
     first = tiles[0]
+    step = 1 if reps > 1 else 0
     if side == 'low':
         send = Copy(dst=link(up), src=rd1(first), n=n, src_base=src[0], src_stride=src[1], dst_base=0,
-                    dst_stride=(0, 0, 0), reps=reps, src_step=1 if reps > 1 else 0, min_levels=min_levels)
+                    dst_stride=(0, 0, 0), reps=reps, src_step=step, min_levels=min_levels)
         receive = Copy(dst=wr0(first), src=link(down), n=n, src_base=0, src_stride=(0, 0, 0), dst_base=dst[0],
-                       dst_stride=dst[1], reps=reps, dst_step=1 if reps > 1 else 0, min_levels=min_levels)
+                       dst_stride=dst[1], reps=reps, dst_step=step, min_levels=min_levels)
     else:
         send = Copy(dst=link(down), src=rd0(first), n=n, src_base=src[0], src_stride=src[1], dst_base=0,
-                    dst_stride=(0, 0, 0), reps=reps, src_step=1 if reps > 1 else 0, min_levels=min_levels)
+                    dst_stride=(0, 0, 0), reps=reps, src_step=step, min_levels=min_levels)
         receive = Copy(dst=wr1(first), src=link(up), n=n, src_base=0, src_stride=(0, 0, 0), dst_base=dst[0],
-                       dst_stride=dst[1], reps=reps, dst_step=1 if reps > 1 else 0, min_levels=min_levels)
+                       dst_stride=dst[1], reps=reps, dst_step=step, min_levels=min_levels)
     return [send, receive]
 
 
-def z_exchange(region, side, depth, ghosts, distance, min_levels=1, only=None):
-    """Ghost planes along z that come from the tile 'distance' away (or over the z link)."""
-    nxw, ny, nz = region.dims
-    plane = nxw * ny
-    gs = ghosts.stride
+def z_span(region, side, ghosts, distance, only=None):
+    """Ghost indices j (0 nearest the interior) that come from the tile 'distance' away."""
+    nz = region.dims[2]
+    depth = ghosts.depth[0 if side == 'low' else 1]
     j_first = (distance - 1) * nz
     j_last = min(distance * nz, depth) - 1
     if only is not None:
         j_first, j_last = max(j_first, only), min(j_last, only)
-    count = j_last - j_first + 1
-    if count <= 0:
-        return []
-    copies = []
+    return j_first, j_last
+
+
+def z_geometry(region, side, ghosts, distance, only=None):
+    """Copy size and the source and destination address patterns of z ghost planes."""
+    j_first, j_last = z_span(region, side, ghosts, distance, only)
+    nz = region.dims[2]
+    plane = region.plane_words()
+    gs = ghosts.stride
+    n = (j_last - j_first + 1, plane, 1)
     if side == 'low':
         p_first = distance * nz - 1 - j_last
         src = (region.base + p_first * plane, (plane, 1, 0))
         dst = (ghosts.low + gs - distance * nz + p_first, (1, gs, 0))
-        n = (count, plane, 1)
-        for t in range(distance, TILES):
-            copies.append(Copy(dst=wr0(t), src=rd1(t - distance), n=n, src_base=src[0], src_stride=src[1],
-                               dst_base=dst[0], dst_stride=dst[1], min_levels=min_levels))
-        step = 1 if distance > 1 else 0
-        copies.append(Copy(dst=link(ZP), src=rd1(TILES - distance), n=n, src_base=src[0], src_stride=src[1],
-                           dst_base=0, dst_stride=(0, 0, 0), reps=distance, src_step=step, min_levels=min_levels))
-        copies.append(Copy(dst=wr0(0), src=link(ZM), n=n, src_base=0, src_stride=(0, 0, 0), dst_base=dst[0],
-                           dst_stride=dst[1], reps=distance, dst_step=step, min_levels=min_levels))
     else:
         p_first = j_first - (distance - 1) * nz
         src = (region.base + p_first * plane, (plane, 1, 0))
         dst = (ghosts.high + j_first, (1, gs, 0))
-        n = (count, plane, 1)
-        for t in range(0, TILES - distance):
-            copies.append(Copy(dst=wr1(t), src=rd0(t + distance), n=n, src_base=src[0], src_stride=src[1],
-                               dst_base=dst[0], dst_stride=dst[1], min_levels=min_levels))
-        step = 1 if distance > 1 else 0
-        copies.append(Copy(dst=link(ZM), src=rd0(0), n=n, src_base=src[0], src_stride=src[1],
-                           dst_base=0, dst_stride=(0, 0, 0), reps=distance, src_step=step, min_levels=min_levels))
-        copies.append(Copy(dst=wr1(TILES - distance), src=link(ZP), n=n, src_base=0, src_stride=(0, 0, 0),
-                           dst_base=dst[0], dst_stride=dst[1], reps=distance, dst_step=step, min_levels=min_levels))
-    return copies
+    return n, src, dst
+
+
+def z_tile_copy(region, side, ghosts, tile, only=None, min_levels=1):
+    """Ghost planes of one tile from its neighbour tile."""
+    n, src, dst = z_geometry(region, side, ghosts, 1, only)
+    source = rd1(tile - 1) if side == 'low' else rd0(tile + 1)
+    target = wr0(tile) if side == 'low' else wr1(tile)
+    return Copy(dst=target, src=source, n=n, src_base=src[0], src_stride=src[1], dst_base=dst[0],
+                dst_stride=dst[1], min_levels=min_levels)
+
+
+def z_link_copies(region, side, ghosts, distance, only=None, min_levels=1):
+    """Ghost planes that cross the z link, for the 'distance' tiles at that end of the slab stack."""
+    n, src, dst = z_geometry(region, side, ghosts, distance, only)
+    step = 1 if distance > 1 else 0
+    if side == 'low':
+        send = Copy(dst=link(ZP), src=rd1(TILES - distance), n=n, src_base=src[0], src_stride=src[1], dst_base=0,
+                    dst_stride=(0, 0, 0), reps=distance, src_step=step, min_levels=min_levels)
+        receive = Copy(dst=wr0(0), src=link(ZM), n=n, src_base=0, src_stride=(0, 0, 0), dst_base=dst[0],
+                       dst_stride=dst[1], reps=distance, dst_step=step, min_levels=min_levels)
+    else:
+        send = Copy(dst=link(ZM), src=rd0(0), n=n, src_base=src[0], src_stride=src[1], dst_base=0,
+                    dst_stride=(0, 0, 0), reps=distance, src_step=step, min_levels=min_levels)
+        receive = Copy(dst=wr1(TILES - distance), src=link(ZP), n=n, src_base=0, src_stride=(0, 0, 0),
+                       dst_base=dst[0], dst_stride=dst[1], reps=distance, dst_step=step, min_levels=min_levels)
+    return [send, receive]
+
+
+def z_staging_copies(region, side, ghosts, tile, index, area, min_levels=1):
+    """Ghost planes from the tile two away, written into staging bank 'index' and read back later."""
+    n, src, dst = z_geometry(region, side, ghosts, 2)
+    packed = (1, n[0], 0)
+    source, target = (rd0(tile - 2), wr0(tile)) if side == 'low' else (rd1(tile + 2), wr1(tile))
+    write = Copy(dst=staging(index), src=source, n=n, src_base=src[0], src_stride=src[1], dst_base=area,
+                 dst_stride=packed, min_levels=min_levels)
+    read = Copy(dst=target, src=staging(index), n=n, src_base=area, src_stride=packed, dst_base=dst[0],
+                dst_stride=dst[1], min_levels=min_levels)
+    return write, read
 
 
 # OPERATIONS AND THEIR RESOURCES
@@ -154,7 +200,9 @@ def staging_key(index, address):
 
 
 class Op:
-    def __init__(self, name, entries):
+    """Entries that always share a phase, with the words, endpoints and banks they use."""
+
+    def __init__(self, name, entries, after=()):
         self.name = name
         self.entries = entries
         self.reads = set()
@@ -165,7 +213,9 @@ class Op:
         self.convs = set()
         self.streams = set()
         self.copies = 0
-        self.deps = set()
+        self.passes = 0
+        self.load = False
+        self.deps = set(after)
         self.analyse()
 
     def claim(self, key, user):
@@ -190,6 +240,7 @@ class Op:
                         self.claim(('staging', sindex), 'read')
                     elif skind == 'grid':
                         self.writes.add(GRID_IN_KEY)
+                        self.load = True
                     if dkind in ('port0', 'port1'):
                         self.writes |= {tile_key(dindex, a) for a in dst_addr}
                         for b in np.unique(bank(dst_addr)):
@@ -200,6 +251,7 @@ class Op:
                     elif dkind == 'grid':
                         self.writes.add(GRID_OUT_KEY)
             else:
+                self.passes += 1
                 g = pass_geometry(e)
                 who = 'lanes' if e.kind == CONV else 'stream'
                 for tile in e.tiles:
@@ -231,16 +283,11 @@ class Op:
                 longest = max(longest, g['ext'].size + machine.stream_stalls(g) + machine.PIPE_LATENCY)
         return longest
 
-    def fits(self, others):
-        for o in others:
-            if self.sources & o.sources or self.destinations & o.destinations:
-                return False
-            if set(self.banks) & set(o.banks):
-                return False
-            if self.convs & o.convs or self.streams & o.streams:
-                return False
-        passes = sum(isinstance(e, Pass) for op in [self] + list(others) for e in op.entries)
-        return self.copies + sum(o.copies for o in others) <= machine.PHASE_COPIES and passes <= machine.PHASE_PASSES
+    def load_words(self):
+        return sum(e.words() * e.reps for e in self.entries if isinstance(e, Copy) and e.src == GRID)
+
+    def unloads(self):
+        return any(isinstance(e, Copy) and e.dst == GRID for e in self.entries)
 
 
 def link_dependencies(ops):
@@ -251,50 +298,202 @@ def link_dependencies(ops):
                 later.deps.add(earlier)
 
 
-# PACKING
+def estimate(phases, duration, overhead=None):
+    """Solve cycles (last charge beat to first potential beat) and input wait of a packing."""
+    clock = 0.0
+    load_start = last_beat = first_beat = None
+    beats = 0
+    for chosen in phases:
+        entries = sum(len(op.entries) for op in chosen)
+        longest = max(duration[op] for op in chosen)
+        start = clock + phase_start(entries, overhead)
+        load = sum(op.load_words() for op in chosen)
+        if load:
+            load_start = start if load_start is None else load_start
+            last_beat = start + load
+            beats += load
+        if first_beat is None and any(op.unloads() for op in chosen):
+            first_beat = start + machine.PORT_LATENCY
+        clock += phase_overhead(entries, overhead) + longest
+    return first_beat - last_beat, last_beat - load_start - beats
 
-def pack(ops, lanes=PACK_LANES, slack=1.0, lane_slack=1.6):
-    """Greedy phases: the most critical ready op opens a phase, and compatible ops join it when they do not
-    stretch it (lane work may stretch it by lane_slack). A load opens its own phase and is never stretched."""
-    link_dependencies(ops)
-    duration = {op: op.duration(lanes) for op in ops}
-    successors = {op: [] for op in ops}
-    for op in ops:
-        for dep in op.deps:
-            successors[dep].append(op)
-    priority = {}
-    for op in reversed(ops):
-        tail = max((priority[s] for s in successors[op]), default=0)
-        priority[op] = duration[op] + 12 + len(op.entries) + tail
-    for op in ops:
-        if any(isinstance(e, Copy) and e.src == GRID for e in op.entries):
-            priority[op] += 1e6
-    done = set()
-    phases = []
-    remaining = list(ops)
-    while remaining:
-        ready = [op for op in remaining if op.deps <= done]
-        ready.sort(key=lambda op: -priority[op])
-        chosen = [ready[0]]
-        base = duration[ready[0]]
-        loading = priority[ready[0]] >= 1e6
-        for op in ready[1:]:
-            limit = base if loading else base * (lane_slack if op.convs else slack)
-            if duration[op] <= limit and op.fits(chosen):
-                chosen.append(op)
-        phases.append(chosen)
-        done |= set(chosen)
-        remaining = [op for op in remaining if op not in done]
-    return phases
+
+# PACKING
+# Phases end together, so a phase lasts as long as its longest item plus the fetch overhead. A greedy list
+# scheduler opens each phase with the most critical ready op and adds compatible ready ops that do not
+# stretch it beyond a slack factor; loads stay back to back. A large-neighbourhood search then empties
+# windows of phases and packs their ops again, keeping the result when the cost falls. The cost is solve
+# cycles weighted over lane counts, plus input stall at half weight.
+
+class Packer:
+    def __init__(self, ops):
+        self.ops = ops
+        link_dependencies(ops)
+        self.successors = {op: [] for op in ops}
+        for op in ops:
+            for dep in op.deps:
+                self.successors[dep].append(op)
+        self.order = {op: i for i, op in enumerate(ops)}
+        self.clash = {op: set() for op in ops}
+        for i, a in enumerate(ops):
+            for b in ops[i + 1:]:
+                if (a.sources & b.sources or a.destinations & b.destinations or set(a.banks) & set(b.banks)
+                        or a.convs & b.convs or a.streams & b.streams):
+                    self.clash[a].add(b)
+                    self.clash[b].add(a)
+        self.gates_load = {d for op in ops if op.load for d in op.deps if not d.load}
+
+        # Single-tile passes on one tile's lanes or pipe queue behind each other. The queue counts in the
+        # priorities only, so that the work ahead of a busy tile is started early.
+        self.queue_next = {}
+        for tile in ALL:
+            for kind in ('convs', 'streams'):
+                queue = [op for op in ops if getattr(op, kind) == {tile}]
+                for a, b in zip(queue, queue[1:]):
+                    self.queue_next.setdefault(a, []).append(b)
+        self.durations = {lanes: {op: op.duration(lanes) for op in ops} for lanes in (3, 4, 5, 6)}
+
+    def priorities(self, duration, noise=0.0, rng=None, feed=0.0):
+        priority = {}
+        for op in reversed(self.ops):
+            tail = max((priority[s] for s in self.successors[op] + self.queue_next.get(op, [])), default=0)
+            jitter = 1 + noise * rng.random() if noise else 1
+            priority[op] = (duration[op] + 12 + len(op.entries)) * jitter + tail
+        for op in self.ops:
+            if op.load or op in self.gates_load:
+                priority[op] += 1e6
+            elif op.copies and any(len(s.convs) == 1 for s in self.successors[op]):
+                priority[op] += feed        # copies that unlock a single-tile pass
+        return priority
+
+    def fill(self, anchor, ranked, duration, slack, lane_slack):
+        chosen = [anchor]
+        base = duration[anchor]
+        copies, passes = anchor.copies, anchor.passes
+        blocked = set(self.clash[anchor])
+        for op in ranked:
+            if op is anchor or op in blocked or op.load:
+                continue
+            if copies + op.copies > machine.PHASE_COPIES or passes + op.passes > machine.PHASE_PASSES:
+                continue
+            if anchor.load or anchor in self.gates_load:
+                limit = base
+            else:
+                limit = base * (lane_slack if op.convs else slack)
+            if duration[op] > limit:
+                continue
+            chosen.append(op)
+            copies += op.copies
+            passes += op.passes
+            blocked |= self.clash[op]
+        return chosen
+
+    def pack(self, ops, lanes, priority, slack, lane_slack):
+        """Greedy phases for a set of ops whose outside dependencies are already in place."""
+        duration = self.durations[lanes]
+        members = set(ops)
+        waiting = {op: sum(1 for d in op.deps if d in members) for op in ops}
+        ready = {op for op in ops if waiting[op] == 0}
+        phases = []
+        while ready:
+            ranked = sorted(ready, key=lambda op: (-priority[op], self.order[op]))
+            loads = [op for op in ranked if op.load]
+            chosen = self.fill(loads[0] if loads else ranked[0], ranked, duration, slack, lane_slack)
+            phases.append(chosen)
+            for op in chosen:
+                ready.discard(op)
+                for s in self.successors[op]:
+                    if s in members:
+                        waiting[s] -= 1
+                        if waiting[s] == 0:
+                            ready.add(s)
+        if sum(len(c) for c in phases) != len(ops):
+            raise ValueError('dependency cycle among ops')
+        return phases
+
+    def kinds(self, phases):
+        last = max(i for i, chosen in enumerate(phases) if any(op.load for op in chosen))
+        out = []
+        for i, chosen in enumerate(phases):
+            if any(op.unloads() for op in chosen):
+                out.append('unload')
+            else:
+                out.append('load' if i < last else 'last load' if i == last else 'middle')
+        return out
+
+    def phase_cost(self, chosen, kind):
+        if kind == 'unload':
+            return 0.0
+        entries = sum(len(op.entries) for op in chosen)
+        load = sum(op.load_words() for op in chosen)
+        total = 0.0
+        for lanes, weight in LANE_WEIGHTS.items():
+            longest = max(self.durations[lanes][op] for op in chosen)
+            if kind == 'load':
+                cost = STALL_WEIGHT * (longest - load)
+            elif kind == 'last load':
+                cost = longest - load + phase_overhead(entries) - phase_start(entries) + STALL_WEIGHT * (longest - load)
+            else:
+                cost = phase_overhead(entries) + longest
+            total += weight * cost
+        return total
+
+    def cost(self, phases):
+        return sum(self.phase_cost(c, k) for c, k in zip(phases, self.kinds(phases)))
+
+    def refine(self, phases, rng, steps, window=(4, 14)):
+        """Window search: empty 'window' phases at random, pack their ops again, keep a lower cost."""
+        best = [list(c) for c in phases]
+        best_cost = self.cost(best)
+        priority = {lanes: self.priorities(self.durations[lanes]) for lanes in PACK_LANES}
+        for _ in range(steps):
+            kinds = self.kinds(best)
+            first = kinds.index('last load') + 1
+            last = kinds.index('unload')
+            size = int(rng.integers(window[0], window[1] + 1))
+            if last - first <= size:
+                continue
+            a = int(rng.integers(first, last - size + 1))
+            ops = [op for chosen in best[a:a + size] for op in chosen]
+            lanes = PACK_LANES[int(rng.integers(len(PACK_LANES)))]
+            noise = rng.uniform(0, 0.5)
+            jittered = {op: priority[lanes][op] * (1 + noise * rng.random()) for op in ops}
+            middle = self.pack(ops, lanes, jittered, rng.uniform(1.0, 1.6), rng.uniform(1.0, 2.5))
+            trial = best[:a] + middle + best[a + size:]
+            cost = self.cost(trial)
+            if cost < best_cost - 1e-6:
+                best, best_cost = trial, cost
+        return best
+
+    def packing(self, seed, trial, steps):
+        """One greedy packing with settings drawn from (seed, trial), then 'steps' of search."""
+        rng = np.random.default_rng((seed, trial))
+        lanes = PACK_LANES[trial % len(PACK_LANES)]
+        if trial < len(PACK_LANES):
+            noise, slack, lane_slack, feed = 0.0, 1.0, 1.3, 0.0
+        else:
+            noise, slack, lane_slack = rng.uniform(0, 0.6), rng.uniform(1.0, 1.6), rng.uniform(1.0, 2.5)
+            feed = float(rng.choice([0.0, 200.0, 500.0, 1000.0, 3000.0]))
+        priority = self.priorities(self.durations[lanes], noise, rng, feed)
+        phases = self.pack(self.ops, lanes, priority, slack, lane_slack)
+        return self.refine(phases, rng, steps) if steps else phases
+
+    def chain_bound(self, lanes, overhead=None):
+        """Solve cycles with every op in a phase of its own and no resource limits."""
+        duration = self.durations[lanes]
+        finish = {}
+        start_of = {}
+        for op in self.ops:
+            start_of[op] = max((finish[d] for d in op.deps), default=0.0)
+            finish[op] = start_of[op] + phase_overhead(len(op.entries), overhead) + duration[op]
+        last = [op for op in self.ops if op.load][-1]
+        last_beat = start_of[last] + phase_start(len(last.entries), overhead) + last.load_words()
+        unload = next(op for op in self.ops if op.unloads())
+        return start_of[unload] + phase_start(len(unload.entries), overhead) + machine.PORT_LATENCY - last_beat
 
 
 def phase_list(packed):
-    phases = []
-    for chosen in packed:
-        entries = [e for op in chosen for e in op.entries]
-        name = ' + '.join(op.name for op in chosen)
-        phases.append((name, entries))
-    return phases
+    return [(' + '.join(op.name for op in chosen), [e for op in chosen for e in op.entries]) for chosen in packed]
 
 
 def program_words(phases):
@@ -309,7 +508,6 @@ def program_words(phases):
 
 
 def write_rom(rom, path):
-    width = len(rom).bit_length()
     lines = ['// Sequencer program ROM, generated by model/program.py and not to be edited by hand.',
              'module msm_program (',
              '  input  logic [9:0]           addr,',
@@ -342,6 +540,12 @@ def build_ops():
     fine = (16, 16, 16)
     for name in ('phi', 'p2'):
         machine.register(name, fine)
+    ops = []
+
+    def op(name, entries, after=()):
+        made = Op(name, entries if isinstance(entries, list) else [entries], after)
+        ops.append(made)
+        return made
 
     # FINE LEVEL IN BANKS 0-3
     # Planes 0-1 of a tile are half A (bank 0, ghosts in bank 2), planes 2-3 half B (bank 1, ghosts in bank 3).
@@ -350,124 +554,153 @@ def build_ops():
     c1xy = Region('c1xy', 0, (8, 16, 4), fine)
     x_ghosts = (Ghosts(512, 576, 2), Ghosts(768 - 64, 832 - 64, 2))
     c1x_ghosts = (Ghosts(640, 672, 2), Ghosts(896 - 32, 928 - 32, 2))
+    c1xy_ghosts = Ghosts(512, 768, 2, (2, 2))
 
-    # RESTRICTION AND COARSE LEVELS IN BANKS 4-5, LEVEL-2 CONVOLUTION IN BANKS 2-3
+    # RESTRICTION OF THE FINE LEVEL IN BANKS 4-5
     r1x = Region('r1x', 1280, (4, 16, 4), (8, 16, 16))
     r1x_ghosts = Ghosts(1024, 1072, 3)
     r1xy = Region('r1xy', 1152, (4, 8, 4), (8, 8, 16))
-    r1xy_ghosts = Ghosts(1280, 1376, 3)
+    r1xy_ghosts = Ghosts(1280, 1376, 3, (3, 3))
+
+    # LEVELS 2 AND 3: ARRAYS IN BANK 4, GHOSTS IN BANK 5
+    # The level-2 y and z passes and the level-2 prolongation take the fine x ghost words once the fine
+    # x pass is done, so that they run beside the restriction and level-3 work in banks 4 and 5.
     q2 = Region('q2', 1024, (4, 8, 2), (8, 8, 8))
     q2_ghosts = Ghosts(1280, 1312, 2)
-    r2x = Region('r2x', 1344, (2, 8, 2), (4, 8, 8))
+    r2x = Region('r2x', 1088, (2, 8, 2), (4, 8, 8))
+    r2x_ghosts = Ghosts(1344, 1356, 3)
+    r2xy = Region('r2xy', 1120, (2, 4, 2), (4, 4, 8))
+    r2xy_ghosts = Ghosts(1368, 1392, 3, (3, 3))
+    q3 = Region('q3', 1136, (2, 4, 1), (4, 4, 4))
+    q3_ghosts = Ghosts(1416, 1420, 1)
+    c3x = Region('c3x', 1144, (2, 4, 1), (4, 4, 4))
+    c3x_ghosts = Ghosts(1424, 1428, 2)
+    c3xy = Region('c3xy', 1144, (2, 4, 1), (4, 4, 4))
+    c3xy_ghosts = Ghosts(1432, 1448, 2, (2, 2))
+    c3 = Region('c3', 1136, (2, 4, 1), (4, 4, 4))
+    c3_ghosts = Ghosts(1464, 1468, 1)
+    p3x = Region('p3x', 1152, (4, 4, 1), (8, 4, 4))
+    p3x_ghosts = Ghosts(1472, 1480, 2)
+    p3xy = Region('p3xy', 1024, (4, 8, 1), (8, 8, 4))
+    p3xy_ghosts = Ghosts(1280, 1344, 2, (1, 2))
+    p3 = Region('p3', 1056, (4, 8, 2), (8, 8, 8))
     c2x = Region('c2x', 512, (4, 8, 2), (8, 8, 8))
     c2x_ghosts = Ghosts(768, 784, 2)
     c2xy = Region('c2xy', 512, (4, 8, 2), (8, 8, 8))
-    r2x_ghosts = Ghosts(1152, 1164, 3)
-    r2xy = Region('r2xy', 1176, (2, 4, 2), (4, 4, 8))
-    c2xy_ghosts = Ghosts(800, 864, 2)
-    r2xy_ghosts = Ghosts(1280, 1304, 3)
-    q3 = Region('q3', 1328, (2, 4, 1), (4, 4, 4))
-    q3_ghosts = Ghosts(1192, 1196, 1)
-    c3x = Region('c3x', 1336, (2, 4, 1), (4, 4, 4))
-    c3x_ghosts = Ghosts(1200, 1204, 2)
-    c3xy = Region('c3xy', 1336, (2, 4, 1), (4, 4, 4))
-    c3xy_ghosts = Ghosts(1208, 1224, 2)
-    c3 = Region('c3', 1344, (2, 4, 1), (4, 4, 4))
-    c3_ghosts = Ghosts(1240, 1244, 1)
-    p3x = Region('p3x', 1248, (4, 4, 1), (8, 4, 4))
-    p3x_ghosts = Ghosts(1352, 1360, 2)
-    p3xy = Region('p3xy', 1280, (4, 8, 1), (8, 8, 4))
-    p3xy_ghosts = Ghosts(1152, 1216, 2)
-    p3 = Region('p3', 1312, (4, 8, 2), (8, 8, 8))
-    c2 = Region('c2', 1312, (4, 8, 2), (8, 8, 8))
-    c2_ghosts = Ghosts(1024, 1040, 1)
-    p2x = Region('p2x', 1408, (8, 8, 2), (16, 8, 8))
-    p2x_ghosts = Ghosts(1024, 1056, 2)
+    c2xy_ghosts = Ghosts(768, 832, 2, (2, 2))
+    c2 = Region('c2', 1056, (4, 8, 2), (8, 8, 8))
+    c2_ghosts = Ghosts(832, 848, 1)
+    p2x = Region('p2x', 512, (8, 8, 2), (16, 8, 8))
+    p2x_ghosts = Ghosts(768, 800, 2)
     p2xy = Region('p2xy', 1152, (8, 16, 2), (16, 16, 8))
-    p2xy_ghosts = Ghosts(512, 768, 2)
-    c1xy_ghosts = Ghosts(512, 768, 2)
+    p2xy_ghosts = Ghosts(512, 768, 2, (1, 2))
     final = 1024
 
-    ops = []
-
-    def op(name, entries):
-        ops.append(Op(name, entries if isinstance(entries, list) else [entries]))
-
     # LOAD AND FINE FRONT END
+    # Tile 3 takes the last charges and cannot receive low x ghosts while it loads (they arrive on its
+    # write port 0), so the input waits after its first half for both x ghost exchanges of that half.
+    # The restriction of that half can then run during the last load.
+    first_half = {}
     for t in ALL:
         for half in (0, 1):
+            after = tuple(first_half[t]) if (t == LAST and half == 1) else ()
             op(f'load t{t} h{half}', Copy(dst=wr0(t), src=GRID, n=(256, 1, 1), src_base=0, src_stride=(0, 0, 0),
-                                          dst_base=256 * half, dst_stride=(1, 0, 0)))
-        for half in (0, 1):
-            z0, z1 = 2 * half, 2 * half + 2
+                                          dst_base=256 * half, dst_stride=(1, 0, 0)), after)
+            first_half.setdefault(t, [])
             for side in ('low', 'high'):
-                op(f'q1 x {side} t{t} h{half}', link_exchange(q1, AXIS_X, side, 2, x_ghosts[half], [t], z0, z1))
+                made = op(f'q1 x {side} t{t} h{half}', link_exchange(q1, AXIS_X, side, 2, x_ghosts[half], [t],
+                                                                      2 * half, 2 * half + 2))
+                if half == 0:
+                    first_half[t].append(made)
         for plane in range(4):
             op(f'R1x t{t} z{plane}', make_pass([t], RESTRICT, 1, AXIS_X, q1, plane, plane + 1,
                                                r1x.base + plane * r1x.plane_words(), 'r1x', x_ghosts[plane // 2],
                                                min_levels=2))
-        for side in ('low', 'high'):
-            op(f'r1x y {side} t{t}', link_exchange(r1x, AXIS_Y, side, 3, r1x_ghosts, [t], min_levels=2))
-        op(f'R1y t{t}', make_pass([t], RESTRICT, 1, AXIS_Y, r1x, 0, 4, r1xy.base, 'r1xy', r1x_ghosts, min_levels=2))
 
-    # x pass in pieces of eight rows per tile, short enough to share a load phase at three lanes
-    for t in ALL:
-        for plane in range(4):
-            for rows in (0, 8):
-                row = plane * 16 + rows
-                g = x_ghosts[plane // 2].at_line(row)
-                op(f'C1x t{t} z{plane} y{rows}', Pass(tiles=(t,), kind=CONV, level=1, axis=AXIS_X, dims=(8, 8, 1),
-                                                      src=row * 8, dst=row * 8, ghost_lo=g.low, ghost_hi=g.high,
-                                                      stride=2, source=ArrayRef('q1', plane, rows),
-                                                      result=ArrayRef('c1x', plane, rows)))
-    for t in ALL:
-        for half in (0, 1):
-            z0, z1 = 2 * half, 2 * half + 2
-            for side in ('low', 'high'):
-                op(f'c1x y {side} t{t} h{half}', link_exchange(c1x, AXIS_Y, side, 2, c1x_ghosts[half], [t], z0, z1))
-        for plane in range(4):
+    # restriction y pass by groups of tiles, so that a y link carries one copy for the group
+    for group in ((0, 1), (2,), (3,)):
+        tag = f't{group[0]}-{group[-1]}' if len(group) > 1 else f't{group[0]}'
+        for side in ('low', 'high'):
+            op(f'r1x y {side} {tag}', link_exchange(r1x, AXIS_Y, side, 3, r1x_ghosts, list(group), min_levels=2))
+        op(f'R1y {tag}', make_pass(group, RESTRICT, 1, AXIS_Y, r1x, 0, 4, r1xy.base, 'r1xy', r1x_ghosts,
+                                   min_levels=2))
+
+    # x pass in pieces of eight rows and y pass per plane; the y ghosts of a plane cross the links for all
+    # four tiles in one copy, because a link carries one copy in a phase
+    for plane in range(4):
+        for t in ALL:
+            for row in range(16 * plane, 16 * plane + 16, 8):
+                op(f'C1x t{t} r{row}', row_pass([t], q1, row, 8, 'c1x', x_ghosts[row // 32]))
+        for side in ('low', 'high'):
+            op(f'c1x y {side} z{plane}', link_exchange(c1x, AXIS_Y, side, 2, c1x_ghosts[plane // 2], list(ALL),
+                                                        plane, plane + 1))
+        for t in ALL:
             op(f'C1y t{t} z{plane}', make_pass([t], CONV, 1, AXIS_Y, c1x, plane, plane + 1,
                                                c1x.base + plane * c1x.plane_words(), 'c1xy', c1x_ghosts[plane // 2]))
 
     # RESTRICTION TO LEVEL 2
-    for side in ('low', 'high'):
-        op(f'r1xy z {side}', z_exchange(r1xy, side, 3, r1xy_ghosts, 1, min_levels=2))
-    op('R1z', make_pass(ALL, RESTRICT, 1, AXIS_Z, r1xy, 0, 4, q2.base, 'q2', r1xy_ghosts, min_levels=2))
+    for t in ALL:
+        if t == 0:
+            op('r1xy z low t0', z_link_copies(r1xy, 'low', r1xy_ghosts, 1, min_levels=2))
+        else:
+            op(f'r1xy z low t{t}', z_tile_copy(r1xy, 'low', r1xy_ghosts, t, min_levels=2))
+        if t == LAST:
+            op(f'r1xy z high t{t}', z_link_copies(r1xy, 'high', r1xy_ghosts, 1, min_levels=2))
+        else:
+            op(f'r1xy z high t{t}', z_tile_copy(r1xy, 'high', r1xy_ghosts, t, min_levels=2))
+    for t in ALL:
+        op(f'R1z t{t}', make_pass([t], RESTRICT, 1, AXIS_Z, r1xy, 0, 4, q2.base, 'q2', r1xy_ghosts, min_levels=2))
 
+    # An x or y exchange of all four tiles is cut into pairs of tiles, so that the low side of one pair and
+    # the high side of the other share a phase and each link carries half the words.
     def exchange_xy(region, axis, depth, ghosts, levels, label):
         for side in ('low', 'high'):
-            op(f'{label} {"xyz"[axis]} {side}', link_exchange(region, axis, side, depth, ghosts, list(ALL),
-                                                               min_levels=levels))
+            for pair in ((0, 1), (2, 3)):
+                op(f'{label} {"xyz"[axis]} {side} t{pair[0]}-{pair[1]}',
+                   link_exchange(region, axis, side, depth, ghosts, list(pair), min_levels=levels))
 
-    def exchange_z(region, depth_low, depth_high, ghosts, levels, label):
-        for side, depth in (('low', depth_low), ('high', depth_high)):
-            for distance in (1, 2):
-                copies = z_exchange(region, side, depth, ghosts, distance, min_levels=levels)
-                if copies:
-                    op(f'{label} z {side} d{distance}', copies)
+    # Ghost planes from two tiles away pass through a staging bank: a tile read port writes the bank in
+    # one phase and the bank feeds the target tile's write port in a later one.
+    staging_used = [0, 0]
+
+    def exchange_z(region, ghosts, levels, label):
+        for side in ('low', 'high'):
+            inner = (1, 2, 3) if side == 'low' else (0, 1, 2)
+            copies = [z_tile_copy(region, side, ghosts, t, min_levels=levels) for t in inner]
+            op(f'{label} z {side}', copies + z_link_copies(region, side, ghosts, 1, min_levels=levels))
+            j_first, j_last = z_span(region, side, ghosts, 2)
+            if j_last < j_first:
+                continue
+            op(f'{label} z {side} far link', z_link_copies(region, side, ghosts, 2, min_levels=levels))
+            for index, t in enumerate((2, 3) if side == 'low' else (0, 1)):
+                area = staging_used[index]
+                staging_used[index] += region.plane_words() * (j_last - j_first + 1)
+                write, read = z_staging_copies(region, side, ghosts, t, index, area, min_levels=levels)
+                op(f'{label} z {side} far t{t} stage', write)
+                op(f'{label} z {side} far t{t} unstage', read)
 
     # LEVEL 2 AND 3
     exchange_xy(q2, AXIS_X, 2, q2_ghosts, 2, 'q2')
     op('R2x', make_pass(ALL, RESTRICT, 2, AXIS_X, q2, 0, 2, r2x.base, 'r2x', q2_ghosts, min_levels=3))
     op('C2x', make_pass(ALL, CONV, 2, AXIS_X, q2, 0, 2, c2x.base, 'c2x', q2_ghosts, min_levels=2))
-    exchange_xy(c2x, AXIS_Y, 2, c2x_ghosts, 2, 'c2x')
-    op('C2y', make_pass(ALL, CONV, 2, AXIS_Y, c2x, 0, 2, c2xy.base, 'c2xy', c2x_ghosts, min_levels=2))
     exchange_xy(r2x, AXIS_Y, 3, r2x_ghosts, 3, 'r2x')
     op('R2y', make_pass(ALL, RESTRICT, 2, AXIS_Y, r2x, 0, 2, r2xy.base, 'r2xy', r2x_ghosts, min_levels=3))
-    exchange_z(c2xy, 2, 2, c2xy_ghosts, 2, 'c2xy')
-    exchange_z(r2xy, 3, 3, r2xy_ghosts, 3, 'r2xy')
+    exchange_xy(c2x, AXIS_Y, 2, c2x_ghosts, 2, 'c2x')
+    op('C2y', make_pass(ALL, CONV, 2, AXIS_Y, c2x, 0, 2, c2xy.base, 'c2xy', c2x_ghosts, min_levels=2))
+    exchange_z(r2xy, r2xy_ghosts, 3, 'r2xy')
     op('R2z', make_pass(ALL, RESTRICT, 2, AXIS_Z, r2xy, 0, 2, q3.base, 'q3', r2xy_ghosts, min_levels=3))
     exchange_xy(q3, AXIS_X, 1, q3_ghosts, 3, 'q3')
     op('C3x', make_pass(ALL, CONV, 3, AXIS_X, q3, 0, 1, c3x.base, 'c3x', q3_ghosts, min_levels=3))
     exchange_xy(c3x, AXIS_Y, 2, c3x_ghosts, 3, 'c3x')
     op('C3y', make_pass(ALL, CONV, 3, AXIS_Y, c3x, 0, 1, c3xy.base, 'c3xy', c3x_ghosts, min_levels=3))
-    exchange_z(c3xy, 2, 2, c3xy_ghosts, 3, 'c3xy')
+    exchange_z(c3xy, c3xy_ghosts, 3, 'c3xy')
     op('C3z', make_pass(ALL, CONV, 3, AXIS_Z, c3xy, 0, 1, c3.base, 'c3', c3xy_ghosts, min_levels=3))
     exchange_xy(c3, AXIS_X, 1, c3_ghosts, 3, 'c3')
     op('P3x', make_pass(ALL, PROLONG, 3, AXIS_X, c3, 0, 1, p3x.base, 'p3x', c3_ghosts, min_levels=3))
     exchange_xy(p3x, AXIS_Y, 2, p3x_ghosts, 3, 'p3x')
     op('P3y', make_pass(ALL, PROLONG, 3, AXIS_Y, p3x, 0, 1, p3xy.base, 'p3xy', p3x_ghosts, min_levels=3))
-    exchange_z(p3xy, 1, 2, p3xy_ghosts, 3, 'p3xy')
+    exchange_z(c2xy, c2xy_ghosts, 2, 'c2xy')
+    exchange_z(p3xy, p3xy_ghosts, 3, 'p3xy')
     op('P3z', make_pass(ALL, PROLONG, 3, AXIS_Z, p3xy, 0, 1, p3.base, 'p3', p3xy_ghosts, min_levels=3))
     op('C2z', make_pass(ALL, CONV, 2, AXIS_Z, c2xy, 0, 2, c2.base, 'c2', c2xy_ghosts, acc_mode=ACC_LEVELS3,
                         target='p3', min_levels=2))
@@ -478,13 +711,20 @@ def build_ops():
     exchange_xy(p2x, AXIS_Y, 2, p2x_ghosts, 2, 'p2x')
     op('P2y', make_pass(ALL, PROLONG, 2, AXIS_Y, p2x, 0, 2, p2xy.base, 'p2xy', p2x_ghosts, min_levels=2))
     # planes 0 and 1 of p2xy sit in banks 4 and 5, so the low plane and the first high plane share a phase
-    op('p2xy z low + high 0', z_exchange(p2xy, 'low', 1, p2xy_ghosts, 1, min_levels=2)
-       + z_exchange(p2xy, 'high', 2, p2xy_ghosts, 1, min_levels=2, only=0))
-    op('p2xy z high 1', z_exchange(p2xy, 'high', 2, p2xy_ghosts, 1, min_levels=2, only=1))
+    low = [z_tile_copy(p2xy, 'low', p2xy_ghosts, t, min_levels=2) for t in (1, 2, 3)]
+    low += z_link_copies(p2xy, 'low', p2xy_ghosts, 1, min_levels=2)
+    high = [[z_tile_copy(p2xy, 'high', p2xy_ghosts, t, only=j, min_levels=2) for t in (0, 1, 2)]
+            + z_link_copies(p2xy, 'high', p2xy_ghosts, 1, only=j, min_levels=2) for j in (0, 1)]
+    op('p2xy z low + high 0', low + high[0])
+    op('p2xy z high 1', high[1])
     op('P2z', make_pass(ALL, PROLONG, 2, AXIS_Z, p2xy, 0, 2, final, 'p2', p2xy_ghosts, min_levels=2))
 
     # FINE Z PASS AND UNLOAD
-    exchange_z(c1xy, 2, 2, c1xy_ghosts, 1, 'c1xy')
+    copies = []
+    for side, inner in (('low', (1, 2, 3)), ('high', (0, 1, 2))):
+        copies += [z_tile_copy(c1xy, side, c1xy_ghosts, t) for t in inner]
+        copies += z_link_copies(c1xy, side, c1xy_ghosts, 1)
+    op('c1xy z', copies)
     op('C1z', make_pass(ALL, CONV, 1, AXIS_Z, c1xy, 0, 4, final, 'phi', c1xy_ghosts, acc_mode=ACC_LEVELS2,
                         target='p2'))
     op('unload', Copy(dst=GRID, src=rd0(0), n=(256, 2, 1), src_base=final, src_stride=(1, 256, 0), dst_base=0,
@@ -492,11 +732,41 @@ def build_ops():
     return ops
 
 
+PACKER = None
+
+
+def packer():
+    global PACKER
+    if PACKER is None:
+        PACKER = Packer(build_ops())
+    return PACKER
+
+
 def build():
-    return phase_list(pack(build_ops()))
+    return phase_list(packer().packing(*PACKING))
+
+
+def search(trials, seed=PACK_SEED, steps=PACKING[2]):
+    """Try greedy packings (seed, 0 .. trials-1), polish the best few, and print the settings to keep."""
+    p = packer()
+    found = []
+    for trial in range(trials):
+        phases = p.packing(seed, trial, 0)
+        found.append((p.cost(phases), trial))
+    found.sort()
+    best = None
+    for _, trial in found[:5]:
+        cost = p.cost(p.packing(seed, trial, steps))
+        print(f'seed {seed} trial {trial}: cost {cost:.0f}')
+        if best is None or cost < best[0]:
+            best = (cost, trial)
+    print(f'PACKING = ({seed}, {best[1]}, {steps})')
 
 
 def main():
+    if len(sys.argv) > 1 and sys.argv[1] == '--search':
+        search(int(sys.argv[2]), int(sys.argv[3]) if len(sys.argv) > 3 else PACK_SEED)
+        return
     root = Path(__file__).resolve().parent.parent
     phases = build()
     rom = program_words(phases)

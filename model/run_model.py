@@ -126,11 +126,17 @@ def main():
         run(f'case {name}', case)
 
     # CYCLE ESTIMATE
-    print()
-    print('lanes  solve cycles  budget  solve x lanes  load stall')
-    for lanes in (3, 4, 5, 6):
-        _, solve, stall, _ = phase_times(records[((1, 1, 1), 3)], lanes)
-        print(f'{lanes:5d}  {solve:12.0f}  {BUDGET // lanes:6d}  {solve * lanes:13.0f}  {stall:10.0f}')
+    # Solve cycles of the levels-3 run on one node, with the fetch overhead of the sequencer as built and
+    # with a fixed 3 cycles a phase (entries fetched while the previous phase runs). The bound puts every
+    # op in a phase of its own and ignores banks, ports and links.
+    packer = program.packer()
+    for overhead, title in ((None, 'overhead entries + 10 per phase'), (3, 'overhead 3 per phase')):
+        print(f'\n{title}')
+        print('lanes  solve cycles  budget  solve x lanes  input wait  bound')
+        for lanes in (3, 4, 5, 6):
+            _, solve, stall, _ = phase_times(records[((1, 1, 1), 3)], lanes, overhead)
+            bound = packer.chain_bound(lanes, overhead)
+            print(f'{lanes:5d}  {solve:12.0f}  {BUDGET // lanes:6d}  {solve * lanes:13.0f}  {stall:10.0f}  {bound:5.0f}')
     print(f'\n{time.time() - started:.1f} s, {len(failures)} failures')
     return 1 if failures else 0
 
