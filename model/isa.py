@@ -23,6 +23,7 @@ LINK_SIGN = (-1, 1, -1, 1, -1, 1)
 # Sources: rd0 0-3, rd1 4-7, link rx 8-13, grid in 14, staging read 15-16.
 # Destinations: wr0 0-3, wr1 4-7, link tx 8-13, grid out 14, staging write 15-16.
 TILES = 4
+FRAME_WORDS = 2048
 TILE_WORDS = 1536
 BANK_WORDS = 256
 STAGING_WORDS = 256
@@ -145,6 +146,7 @@ PASS_FIELDS = (('tile_mask', 4), ('acc_mode', 2), ('pass_kind', 2), ('level', 2)
                ('ghost_lo', 11), ('ghost_hi', 11), ('ghost_stride', 2))
 PAYLOAD_BITS = sum(width for _, width in COPY_FIELDS)
 ENTRY_BITS = 4 + PAYLOAD_BITS
+LOAD_WORDS_BITS = 12                        # END_PHASE payload: load words the next phase waits for
 STEP_CODE = {0: 0, 1: 1, -1: 3}
 STEP_VALUE = {0: 0, 1: 1, 3: -1}
 
@@ -185,8 +187,10 @@ def encode(entry):
                       ghost_lo=entry.ghost_lo & ADDRESS_MASK, ghost_hi=entry.ghost_hi & ADDRESS_MASK,
                       ghost_stride=entry.stride)
         return (ENTRY_PASS << (PAYLOAD_BITS + 2)) | (entry.min_levels << PAYLOAD_BITS) | pack(PASS_FIELDS, values)
-    kind, min_levels = entry
-    return (kind << (PAYLOAD_BITS + 2)) | (min_levels << PAYLOAD_BITS)
+    kind, min_levels, load_words = entry
+    if not 0 <= load_words <= FRAME_WORDS:
+        raise ValueError(f'load_words={load_words}')
+    return (kind << (PAYLOAD_BITS + 2)) | (min_levels << PAYLOAD_BITS) | load_words
 
 
 def decode(word):
@@ -201,6 +205,8 @@ def decode(word):
         out.update(values)
     elif kind == ENTRY_PASS:
         out.update(unpack(PASS_FIELDS, payload & ((1 << sum(w for _, w in PASS_FIELDS)) - 1)))
+    elif kind == ENTRY_END_PHASE:
+        out['load_words'] = payload & ((1 << LOAD_WORDS_BITS) - 1)
     return out
 
 
@@ -332,3 +338,19 @@ def pass_geometry(p):
 
 def bank(address):
     return address >> 8
+
+
+def load_layout(copy):
+    """Tile and address of every word of a copy from the grid input, in arrival order."""
+    tiles, addresses = [], []
+    for _, dst, _, dst_addr in copy_reps(copy):
+        tiles.append(np.full(len(dst_addr), endpoint(dst)[1]))
+        addresses.append(dst_addr)
+    return np.concatenate(tiles), np.concatenate(addresses)
+
+
+def load_reserved(tiles, addresses, done):
+    """Write ports (tile numbers) and banks ((tile, bank) pairs) the load may still use after 'done' words."""
+    ports = sorted({int(t) for t in tiles[done:]})
+    banks = sorted({(int(t), int(b)) for t, b in zip(tiles[done:], bank(addresses[done:]))})
+    return ports, banks

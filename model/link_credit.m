@@ -1,11 +1,16 @@
 -- SIZES
 const
-  FRAMES: 3;
-  EXCHANGES: 2;
-  WORDS: 2;
-  RESETS: 1;
+  FRAMES: 4;
+  EXCHANGES: 3;
+  WORDS: 3;
+  FAULTS: 3;                                -- resets and framing aborts of one chip, at most
   WIRE: 4;                                  -- words or credit pulses in flight, at most
   CREDITS: 6;                               -- transmit credit counter, at most
+
+  -- After a link error or a core reset, software resets every engine together and sets RUN again only
+  -- once all are out of reset. With GUARDED false a chip that was reset or aborted carries on alone,
+  -- which the verifier must reject (a word of one frame is written into another).
+  GUARDED: true;
 
 -- Words and credits carry the frame and exchange they were made for. The link has no such field; the
 -- tags are there only for the assertion on received words.
@@ -14,6 +19,7 @@ type
   exchange_t: 0..EXCHANGES;
   words_t: 0..WORDS;
   mode_t: enum { IDLE, RUN, RESET };
+  software_t: enum { NORMAL, FAULT, RESETTING };
   tag_t: record
     frame: frame_t;
     exchange: exchange_t;
@@ -26,6 +32,7 @@ type
   wire_count_t: 0..WIRE;
   credit_index_t: 0..CREDITS - 1;
   credit_count_t: 0..CREDITS;
+  chip_t: 0..1;                             -- 0 sends on the link, 1 receives
 
 var
   -- SENDER
@@ -50,7 +57,10 @@ var
   credits: array [wire_index_t] of tag_t;
   credit_count: wire_count_t;
 
-  resets: 0..RESETS;
+  -- SOFTWARE
+  run: array [chip_t] of boolean;           -- CTRL.RUN
+  software: software_t;
+  faults: 0..FAULTS;
 
 -- QUEUES
 
@@ -133,6 +143,34 @@ begin
   r_received := 0;
 end;
 
+-- In core reset the credit counter is cleared and nothing is sent or granted.
+procedure enter_reset(c: chip_t);
+begin
+  if c = 0 then
+    s_mode := RESET;
+    undefine s_exchange;
+    undefine s_left;
+    for i: credit_index_t do
+      undefine s_credits[i];
+    end;
+    s_credit_count := 0;
+  else
+    r_mode := RESET;
+    undefine r_exchange;
+    undefine r_grants;
+    undefine r_outstanding;
+    undefine r_received;
+  end;
+end;
+
+-- A fault stops every engine from starting another frame until the machine has been reset together.
+procedure fault();
+begin
+  if GUARDED & software = NORMAL then
+    software := FAULT;
+  end;
+end;
+
 function after(f: frame_t): frame_t;
 begin
   if f < FRAMES then
@@ -141,13 +179,35 @@ begin
   return FRAMES;
 end;
 
+function larger(a: frame_t; b: frame_t): frame_t;
+begin
+  if a > b then
+    return a;
+  end;
+  return b;
+end;
+
+-- A word or a timeout out of order is allowed only between a fault and the end of the recovery.
+function excused(): boolean;
+begin
+  if GUARDED then
+    return software != NORMAL;
+  end;
+  return faults > 0;
+end;
+
 -- GUARDS
--- The watchdog may only fire when nothing else can move, so a timeout in a run without a reset
--- is a deadlock of the protocol.
+-- The watchdog may only fire when nothing else can move, so a timeout outside a fault is a deadlock of
+-- the protocol.
+
+function may_start(c: chip_t): boolean;
+begin
+  return !GUARDED | (run[c] & software = NORMAL);
+end;
 
 function sender_can_start(): boolean;
 begin
-  return s_mode = IDLE & s_frame < FRAMES;
+  return s_mode = IDLE & s_frame < FRAMES & may_start(0);
 end;
 
 function sender_can_send(): boolean;
@@ -162,7 +222,7 @@ end;
 
 function receiver_can_start(): boolean;
 begin
-  return r_mode = IDLE & r_frame < FRAMES;
+  return r_mode = IDLE & r_frame < FRAMES & may_start(1);
 end;
 
 function receiver_can_grant(): boolean;
@@ -265,9 +325,10 @@ begin
     r_outstanding := r_outstanding - 1;
     r_received := r_received + 1;
   else
-    assert resets > 0 "unexpected word without a reset";
+    assert excused() "unexpected word outside a fault";
     if r_mode = RUN then
       receiver_idle(after(r_frame));
+      fault();
     end;
   end;
 end;
@@ -284,35 +345,41 @@ begin
   pop_credit();
 end;
 
--- RESET AND WATCHDOG
+-- FAULTS
+-- Either chip may be reset on its own at any time. Unguarded, it comes out of reset idle and carries on
+-- with the frame it was in or the next one. Guarded, CTRL.RUN is cleared by the reset. A framing error
+-- aborts the frame of one chip at any time, and the sender keeps its credits across the abort.
 
-ruleset c: 0..1 do
-  rule "a chip enters reset"
-    resets < RESETS & (c = 0 -> s_mode != RESET) & (c = 1 -> r_mode != RESET)
+ruleset c: chip_t do
+  rule "a chip aborts its frame"
+    faults < FAULTS & ((c = 0 & s_mode = RUN) | (c = 1 & r_mode = RUN))
   ==>
   begin
-    resets := resets + 1;
+    faults := faults + 1;
     if c = 0 then
-      s_mode := RESET;
-      undefine s_exchange;
-      undefine s_left;
-      for i: credit_index_t do
-        undefine s_credits[i];
-      end;
-      s_credit_count := 0;
+      sender_idle(after(s_frame));
     else
-      r_mode := RESET;
-      undefine r_exchange;
-      undefine r_grants;
-      undefine r_outstanding;
-      undefine r_received;
+      receiver_idle(after(r_frame));
     end;
+    fault();
   end;
 
-  -- the chip comes out of reset idle; the frame it was in may be lost or taken again
+  rule "a chip is reset on its own"
+    faults < FAULTS & (c = 0 -> s_mode != RESET) & (c = 1 -> r_mode != RESET)
+  ==>
+  begin
+    faults := faults + 1;
+    enter_reset(c);
+    if GUARDED then
+      run[c] := false;
+    end;
+    fault();
+  end;
+
   ruleset lost: 0..1 do
     rule "a chip leaves reset"
-      (c = 0 & s_mode = RESET) | (c = 1 & r_mode = RESET)
+      ((c = 0 & s_mode = RESET) | (c = 1 & r_mode = RESET))
+      & (!GUARDED | software != RESETTING | (word_count = 0 & credit_count = 0))
     ==>
     begin
       if c = 0 then
@@ -328,16 +395,52 @@ rule "watchdog aborts the sender"
   stuck() & s_mode = RUN
 ==>
 begin
-  assert resets > 0 "link timeout without a reset";
+  assert excused() "link timeout outside a fault";
   sender_idle(after(s_frame));
+  fault();
 end;
 
 rule "watchdog aborts the receiver"
   stuck() & r_mode = RUN
 ==>
 begin
-  assert resets > 0 "link timeout without a reset";
+  assert excused() "link timeout outside a fault";
   receiver_idle(after(r_frame));
+  fault();
+end;
+
+-- RECOVERY
+-- Software resets both chips in one step and holds them in reset until nothing is left on the wires
+-- (a reset lasts far longer than the flight time of a link). Once both are out of reset it sets RUN on
+-- both, and both take the same frame next: the one the later chip was in, or the one after it.
+
+rule "software resets every chip"
+  GUARDED & software = FAULT
+==>
+begin
+  enter_reset(0);
+  enter_reset(1);
+  run[0] := false;
+  run[1] := false;
+  software := RESETTING;
+end;
+
+ruleset lost: 0..1 do
+  rule "software sets RUN on every chip"
+    GUARDED & software = RESETTING & s_mode != RESET & r_mode != RESET
+  ==>
+  var next: frame_t;
+  begin
+    next := larger(s_frame, r_frame);
+    if lost = 1 then
+      next := after(next);
+    end;
+    s_frame := next;
+    r_frame := next;
+    run[0] := true;
+    run[1] := true;
+    software := NORMAL;
+  end;
 end;
 
 rule "both chips are done"
@@ -348,7 +451,10 @@ end;
 
 startstate
 begin
-  resets := 0;
+  faults := 0;
+  software := NORMAL;
+  run[0] := true;
+  run[1] := true;
   for i: credit_index_t do
     undefine s_credits[i];
   end;

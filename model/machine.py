@@ -4,14 +4,15 @@ import numpy as np
 
 import msm_math
 from isa import (ACC_ALWAYS, ACC_LEVELS2, ACC_LEVELS3, AXIS_X, CONV, ENTRY_COPY, ENTRY_END_PHASE,
-                 ENTRY_END_PROGRAM, ENTRY_PASS, LINK_AXIS, LINK_NAMES, LINK_SIGN, RESTRICT,
+                 ENTRY_END_PROGRAM, ENTRY_PASS, FRAME_WORDS, GRID, LINK_AXIS, LINK_NAMES, LINK_SIGN, RESTRICT,
                  STAGING_WORDS, TILE_WORDS, TILES, allowed, bank, copy_from_fields, copy_reps, decode,
-                 endpoint, pass_from_fields, pass_geometry)
+                 endpoint, load_layout, load_reserved, pass_from_fields, pass_geometry, wr0)
 
 INVALID = -1
 LINK_LATENCY = 12
 PORT_LATENCY = 6
 PIPE_LATENCY = 12
+LOAD_LATENCY = PORT_LATENCY                 # grid beat to bank write
 PHASE_COPIES = 12
 PHASE_PASSES = 8                            # pass entries the sequencer holds for one phase
 
@@ -20,7 +21,8 @@ PHASE_PASSES = 8                            # pass entries the sequencer holds f
 # By default the sequencer reads a phase's entries (one a cycle) after the previous phase has ended, then
 # starts the phase and detects its end: entries + 10 cycles around the longest item, with the items
 # starting entries + 5 cycles in. A fixed overhead models a sequencer that fetches the next phase's
-# entries while a phase runs.
+# entries while a phase runs. The first phase is fetched while the engine is idle and starts with the
+# first charge beat.
 
 def phase_overhead(entries, overhead=None):
     return entries + 10 if overhead is None else overhead
@@ -28,6 +30,30 @@ def phase_overhead(entries, overhead=None):
 
 def phase_start(entries, overhead=None):
     return entries + 5 if overhead is None else overhead // 2
+
+
+def load_reach(words):
+    """Cycle, counted from the first charge beat, at which the load has written 'words' words."""
+    return LOAD_LATENCY + words if words else 0
+
+
+def timeline(phases, overhead=None):
+    """Start cycle of every phase and the solve cycles. phases: (entries, longest, threshold, unload) each,
+    the first phase holding the load; a phase starts once its predecessor has ended and the load has
+    reached its threshold, and the load never holds a phase's end."""
+    starts = []
+    clock = None
+    solve = None
+    for entries, longest, threshold, unload in phases:
+        if clock is None:
+            start = 0
+        else:
+            start = max(clock + phase_start(entries, overhead), load_reach(threshold))
+        starts.append(start)
+        clock = start + longest + phase_overhead(entries, overhead) - phase_start(entries, overhead)
+        if unload and solve is None:
+            solve = start + PORT_LATENCY - FRAME_WORDS
+    return starts, solve
 
 
 class CheckError(Exception):
@@ -117,6 +143,9 @@ class Machine:
         self.coefs = coefs
         self.levels = levels
         self.records = []
+        self.load = None
+        guaranteed = 0
+        asked = 0
         phase_entries = []
         for word, meta, name in self.program:
             fields = decode(word)
@@ -126,7 +155,9 @@ class Machine:
                 continue
             if fields['kind'] == ENTRY_END_PHASE:
                 if phase_entries:
-                    self.run_phase(name, phase_entries)
+                    self.run_phase(name, phase_entries, guaranteed, asked)
+                asked = fields['load_words']
+                guaranteed = max(guaranteed, asked)
                 phase_entries = []
                 continue
             if fields['kind'] == ENTRY_COPY:
@@ -135,6 +166,10 @@ class Machine:
                 phase_entries.append(pass_from_fields(fields, meta))
         if phase_entries:
             raise CheckError('program ends inside a phase')
+        if self.load is None:
+            raise CheckError('program has no load')
+        if self.records[-1]['threshold'] < FRAME_WORDS:
+            raise CheckError(f'last phase starts with {self.records[-1]["threshold"]} load words guaranteed')
         result = {}
         for position, node in self.nodes.items():
             if len(node.grid_out) != 2048 or node.grid_in:
@@ -159,11 +194,34 @@ class Machine:
         return f'{array_name(label[0])}({label[1]},{label[2]},{label[3]})'
 
     # PHASE
+    # The load is a background copy: it starts with its phase and runs on across later phases. A phase
+    # starts only once the load has written the words its predecessor's END_PHASE asks for, and may
+    # rely on no more than that. Here the load writes exactly the guaranteed words before each phase,
+    # so that a read of a word not yet guaranteed finds it unwritten.
 
-    def run_phase(self, name, entries):
+    def run_phase(self, name, entries, guaranteed, asked):
         copies = [e for e in entries if not hasattr(e, 'tiles')]
         passes = [e for e in entries if hasattr(e, 'tiles')]
-        self.check_phase(name, copies, passes)
+        loads = [c for c in copies if c.src == GRID]
+        if loads:
+            if self.records or len(loads) > 1 or self.load is not None:
+                raise CheckError(f'{name}: a load may only start the program, once')
+            load = loads[0]
+            for src, dst, _, _ in copy_reps(load):
+                if not allowed(src, dst):
+                    raise CheckError(f'{name}: connection {endpoint(src)} -> {endpoint(dst)} not allowed')
+            tiles, addresses = load_layout(load)
+            if len(tiles) != FRAME_WORDS or np.any(addresses >= TILE_WORDS):
+                raise CheckError(f'{name}: the load writes {len(tiles)} words, up to address {int(addresses.max())}')
+            self.load = dict(tiles=tiles, addresses=addresses, done=0)
+            copies.remove(load)
+        elif not self.records:
+            raise CheckError(f'{name}: the first phase holds no load')
+        if any(endpoint(c.dst)[0] == 'grid' for c in copies) and asked < FRAME_WORDS:
+            raise CheckError(f'{name}: the unload waits for {asked} load words, not the whole frame')
+        self.deliver(guaranteed)
+        reserved = load_reserved(self.load['tiles'], self.load['addresses'], guaranteed)
+        self.check_phase(name, copies, passes, reserved)
         for node in self.nodes.values():
             for p in passes:
                 for tile in p.tiles:
@@ -178,14 +236,43 @@ class Machine:
         for key, fifo in fifos.items():
             if fifo:
                 raise CheckError(f'{name}: {len(fifo)} words left on link {LINK_NAMES[key[1]]} into node {key[0]}')
-        self.records.append(self.cost(name, copies, passes))
+        record = self.cost(name, copies, passes)
+        record['threshold'] = guaranteed
+        self.records.append(record)
 
-    def check_phase(self, name, copies, passes):
-        if len(copies) > PHASE_COPIES or len(passes) > PHASE_PASSES:
-            raise CheckError(f'{name}: {len(copies)} copies and {len(passes)} passes')
+    def deliver(self, words):
+        """Grid words the load writes up to 'words' in every node."""
+        start = self.load['done']
+        if words <= start:
+            return
+        tiles = self.load['tiles'][start:words]
+        addresses = self.load['addresses'][start:words]
+        count = words - start
+        for node in self.nodes.values():
+            if len(node.grid_in) < count:
+                raise CheckError('load runs past the frame')
+            data = np.array([node.grid_in.popleft() for _ in range(count)], dtype=np.uint64)
+            label = np.array([node.grid_in_label.popleft() for _ in range(count)], dtype=np.int64)
+            node.data[tiles, addresses] = msm_math.words_to_grid(data, (count, 2))
+            node.label[tiles, addresses] = label
+        self.load['done'] = words
+
+    def check_phase(self, name, copies, passes, reserved):
+        ports, banks_loading = reserved
+        running = 1 if ports else 0
+        if len(copies) + running > PHASE_COPIES or len(passes) > PHASE_PASSES:
+            raise CheckError(f'{name}: {len(copies)} copies beside {running} load and {len(passes)} passes')
         users = defaultdict(set)
         sources = {}
         destinations = {}
+
+        # while the load may still write a tile, its write port 0 and the banks still to be written are taken
+        for tile in ports:
+            destinations[wr0(tile)] = 'load'
+        if ports:
+            sources[GRID] = 'load'
+        for tile, b in banks_loading:
+            users[('tile', tile, b)].add('load')
         convs = defaultdict(int)
         streams = defaultdict(int)
 
@@ -315,13 +402,6 @@ class Machine:
             elif skind == 'staging':
                 data = node.staging[sindex][src_addr & 255]
                 label = node.staging_label[sindex][src_addr & 255]
-            elif skind == 'grid':
-                if len(node.grid_in) < count:
-                    raise CheckError(f'{name}: load runs past the frame')
-                words = np.array([node.grid_in.popleft() for _ in range(count)], dtype=np.uint64)
-                label = np.array([node.grid_in_label.popleft() for _ in range(count)], dtype=np.int64)
-                grid = msm_math.words_to_grid(words, (count, 2))
-                data = grid
             else:
                 fifo = fifos[(node.position, sindex)]
                 if len(fifo) < count:
@@ -348,13 +428,11 @@ class Machine:
 
     def cost(self, name, copies, passes):
         items = []
-        load = unload = 0
+        unload = 0
         for copy in copies:
             words = copy.words() * copy.reps
             skind = endpoint(copy.src)[0]
             dkind = endpoint(copy.dst)[0]
-            if skind == 'grid':
-                load = words
             if dkind == 'grid':
                 unload = words
             latency = LINK_LATENCY if 'link' in (skind, dkind) else PORT_LATENCY
@@ -366,7 +444,7 @@ class Machine:
                 items.append(('conv', points, 0))
             else:
                 items.append(('stream', g['ext'].size + stream_stalls(g), PIPE_LATENCY))
-        return dict(name=name, entries=len(copies) + len(passes), items=items, load=load, unload=unload)
+        return dict(name=name, entries=len(copies) + len(passes), items=items, unload=unload)
 
 
 def stream_stalls(geometry):
@@ -377,28 +455,17 @@ def stream_stalls(geometry):
     return int(round(sum(share.get(b, 0.0) for b in writes)))
 
 
+def item_cycles(kind, amount, latency, lanes):
+    if kind == 'conv':
+        return amount * 5 / lanes * 1.1 + 40
+    return amount + latency
+
+
 def phase_times(records, lanes, overhead=None):
-    """Duration of every phase, solve cycles, and the cycles between the first and the last charge beat in
-    which the input takes no beat."""
-    times = []
-    for record in records:
-        longest = 0
-        for kind, amount, latency in record['items']:
-            if kind == 'conv':
-                longest = max(longest, amount * 5 / lanes * 1.1 + 40)
-            else:
-                longest = max(longest, amount + latency)
-        times.append((phase_overhead(record['entries'], overhead), longest))
-    clock = 0.0
-    load_start = last_beat = first_beat = None
-    beats = 0
-    for record, (extra, longest) in zip(records, times):
-        start = clock + phase_start(record['entries'], overhead)
-        if record['load']:
-            load_start = start if load_start is None else load_start
-            last_beat = start + record['load']
-            beats += record['load']
-        if record['unload'] and first_beat is None:
-            first_beat = start + PORT_LATENCY
-        clock += extra + longest
-    return times, first_beat - last_beat, last_beat - load_start - beats, clock
+    """Start and length of every phase and the solve cycles (last charge beat to first potential beat)."""
+    longest = [max((item_cycles(*item, lanes) for item in record['items']), default=0) for record in records]
+    entries = [record['entries'] + (1 if i == 0 else 0) for i, record in enumerate(records)]
+    phases = [(n, length, record['threshold'], bool(record['unload']))
+              for n, length, record in zip(entries, longest, records)]
+    starts, solve = timeline(phases, overhead)
+    return starts, longest, solve

@@ -4,18 +4,17 @@ from pathlib import Path
 import numpy as np
 
 from isa import (ACC_LEVELS2, ACC_LEVELS3, AXIS_X, AXIS_Y, AXIS_Z, CONV, ENTRY_END_PHASE, ENTRY_END_PROGRAM,
-                 GRID, PROLONG, RESTRICT, TILES, XM, XP, YM, YP, ZM, ZP, ArrayRef, Copy, Pass, bank,
-                 copy_reps, encode, endpoint, link, pass_geometry, rd0, rd1, staging, wr0, wr1)
+                 FRAME_WORDS, GRID, PROLONG, RESTRICT, TILES, XM, XP, YM, YP, ZM, ZP, ArrayRef, Copy, Pass, bank,
+                 copy_reps, encode, endpoint, link, load_layout, pass_geometry, rd0, rd1, staging, wr0, wr1)
 import machine
 from machine import phase_overhead, phase_start
 
 ALL = (0, 1, 2, 3)
 LAST = TILES - 1
 PACK_LANES = (4, 5, 6)
-LANE_WEIGHTS = {4: 1.0, 5: 0.25, 6: 0.25}
-STALL_WEIGHT = 0.5
 PACK_SEED = 11
-PACKING = (4, 104, 1500)                    # seed, trial and search steps of the packing kept in the ROM
+LANE_BOOST = 1000.0                          # priority of the last tile's convolutions
+PACKING = (3, 8, 4000)                      # seed, trial and search steps of the packing kept in the ROM
 
 
 # ARRAYS
@@ -214,9 +213,9 @@ class Op:
         self.streams = set()
         self.copies = 0
         self.passes = 0
-        self.load = False
         self.deps = set(after)
         self.analyse()
+        self.unload = any(isinstance(e, Copy) and e.dst == GRID for e in entries)
 
     def claim(self, key, user):
         if self.banks.setdefault(key, user) != user:
@@ -240,7 +239,6 @@ class Op:
                         self.claim(('staging', sindex), 'read')
                     elif skind == 'grid':
                         self.writes.add(GRID_IN_KEY)
-                        self.load = True
                     if dkind in ('port0', 'port1'):
                         self.writes |= {tile_key(dindex, a) for a in dst_addr}
                         for b in np.unique(bank(dst_addr)):
@@ -283,11 +281,11 @@ class Op:
                 longest = max(longest, g['ext'].size + machine.stream_stalls(g) + machine.PIPE_LATENCY)
         return longest
 
-    def load_words(self):
-        return sum(e.words() * e.reps for e in self.entries if isinstance(e, Copy) and e.src == GRID)
+    def background(self):
+        return any(isinstance(e, Copy) and e.src == GRID for e in self.entries)
 
     def unloads(self):
-        return any(isinstance(e, Copy) and e.dst == GRID for e in self.entries)
+        return self.unload
 
 
 def link_dependencies(ops):
@@ -298,37 +296,67 @@ def link_dependencies(ops):
                 later.deps.add(earlier)
 
 
-def estimate(phases, duration, overhead=None):
-    """Solve cycles (last charge beat to first potential beat) and input wait of a packing."""
-    clock = 0.0
-    load_start = last_beat = first_beat = None
-    beats = 0
-    for chosen in phases:
-        entries = sum(len(op.entries) for op in chosen)
-        longest = max(duration[op] for op in chosen)
-        start = clock + phase_start(entries, overhead)
-        load = sum(op.load_words() for op in chosen)
-        if load:
-            load_start = start if load_start is None else load_start
-            last_beat = start + load
-            beats += load
-        if first_beat is None and any(op.unloads() for op in chosen):
-            first_beat = start + machine.PORT_LATENCY
-        clock += phase_overhead(entries, overhead) + longest
-    return first_beat - last_beat, last_beat - load_start - beats
+def load_needs(load, ops):
+    """Load words every op waits for: all words of a bank it uses, and all words of a tile whose write
+    port 0 it uses, because the load holds both until it has written its last word there."""
+    tiles, addresses = load_layout(load.entries[0])
+    last = {}
+    for k, (tile, address) in enumerate(zip(tiles, addresses)):
+        last[('tile', int(tile), int(bank(address)))] = k + 1
+        last[('port', int(tile))] = k + 1
+    needs = {}
+    for op in ops:
+        keys = [key for key in op.banks if key[0] == 'tile']
+        keys += [('port', d) for d in op.destinations if endpoint(d)[0] == 'port0']
+        needs[op] = max((last.get(key, 0) for key in keys), default=0)
+        if op.unloads():
+            needs[op] = FRAME_WORDS
+    return needs
+
+
+def load_thresholds(needs, levels):
+    """Load words each END_PHASE asks for. A phase skipped at a lower level count takes its END_PHASE
+    along, so every END_PHASE covers whichever phase follows it at each level count."""
+    following = [None] * len(needs)
+    upcoming = {count: None for count in (1, 2, 3)}
+    for q in range(len(needs) - 1, -1, -1):
+        following[q] = [upcoming[count] for count in range(levels[q], 4)]
+        for count in range(levels[q], 4):
+            upcoming[count] = q
+    out = []
+    top = 0
+    for q in range(len(needs)):
+        top = max([top] + [needs[p] for p in following[q] if p is not None])
+        out.append(top)
+    return out
+
+
+def loaded(cycle):
+    return int(min(FRAME_WORDS, max(0, cycle - machine.LOAD_LATENCY)))
 
 
 # PACKING
-# Phases end together, so a phase lasts as long as its longest item plus the fetch overhead. A greedy list
-# scheduler opens each phase with the most critical ready op and adds compatible ready ops that do not
-# stretch it beyond a slack factor; loads stay back to back. A large-neighbourhood search then empties
-# windows of phases and packs their ops again, keeping the result when the cost falls. The cost is solve
-# cycles weighted over lane counts, plus input stall at half weight.
+# The load takes the first phase alone and runs in the background. Later phases end together, so a
+# phase lasts as long as its longest item plus the sequencer overhead, and it starts only once the load
+# has written the words its ops use. A greedy list scheduler follows the load: it opens each phase with
+# the most critical op whose words are already in (or, if there is none, the op that needs the fewest),
+# and adds compatible ready ops that neither stretch the phase beyond a slack factor nor wait for more
+# of the load. A large-neighbourhood search then empties windows of phases and packs their ops again,
+# keeping the result when the cost falls. The cost is the solve time weighted over lane counts and the
+# two sequencer overheads.
+
+SLACK = (1.0, 1.6)                          # phase stretch allowed for an added op, drawn per packing
+LANE_SLACK = (1.0, 2.5)                     # the same for a convolution
+COST_CASES = ((4, None, 1.0), (4, 3, 1.0), (5, None, 0.25), (5, 3, 0.25), (6, None, 0.25), (6, 3, 0.25))
+
 
 class Packer:
     def __init__(self, ops):
-        self.ops = ops
+        self.load = next(op for op in ops if op.background())
+        self.ops = [op for op in ops if op is not self.load]
+        ops = self.ops
         link_dependencies(ops)
+        self.need = load_needs(self.load, ops)
         self.successors = {op: [] for op in ops}
         for op in ops:
             for dep in op.deps:
@@ -341,7 +369,6 @@ class Packer:
                         or a.convs & b.convs or a.streams & b.streams):
                     self.clash[a].add(b)
                     self.clash[b].add(a)
-        self.gates_load = {d for op in ops if op.load for d in op.deps if not d.load}
 
         # Single-tile passes on one tile's lanes or pipe queue behind each other. The queue counts in the
         # priorities only, so that the work ahead of a busy tile is started early.
@@ -352,6 +379,9 @@ class Packer:
                 for a, b in zip(queue, queue[1:]):
                     self.queue_next.setdefault(a, []).append(b)
         self.durations = {lanes: {op: op.duration(lanes) for op in ops} for lanes in (3, 4, 5, 6)}
+        for durations in self.durations.values():
+            durations[self.load] = 0.0
+        self.need[self.load] = 0
 
     def priorities(self, duration, noise=0.0, rng=None, feed=0.0):
         priority = {}
@@ -359,28 +389,26 @@ class Packer:
             tail = max((priority[s] for s in self.successors[op] + self.queue_next.get(op, [])), default=0)
             jitter = 1 + noise * rng.random() if noise else 1
             priority[op] = (duration[op] + 12 + len(op.entries)) * jitter + tail
+        if feed:
+            for op in self.ops:
+                if op.copies and any(len(s.convs) == 1 for s in self.successors[op]):
+                    priority[op] += feed    # copies that unlock a single-tile pass
         for op in self.ops:
-            if op.load or op in self.gates_load:
-                priority[op] += 1e6
-            elif op.copies and any(len(s.convs) == 1 for s in self.successors[op]):
-                priority[op] += feed        # copies that unlock a single-tile pass
+            if LAST in op.convs:
+                priority[op] += LANE_BOOST
         return priority
 
-    def fill(self, anchor, ranked, duration, slack, lane_slack):
+    def fill(self, anchor, ranked, duration, slack, lane_slack, available, copies_allowed):
         chosen = [anchor]
         base = duration[anchor]
         copies, passes = anchor.copies, anchor.passes
         blocked = set(self.clash[anchor])
         for op in ranked:
-            if op is anchor or op in blocked or op.load:
+            if op is anchor or op in blocked or self.need[op] > available:
                 continue
-            if copies + op.copies > machine.PHASE_COPIES or passes + op.passes > machine.PHASE_PASSES:
+            if copies + op.copies > copies_allowed or passes + op.passes > machine.PHASE_PASSES:
                 continue
-            if anchor.load or anchor in self.gates_load:
-                limit = base
-            else:
-                limit = base * (lane_slack if op.convs else slack)
-            if duration[op] > limit:
+            if duration[op] > base * (lane_slack if op.convs else slack):
                 continue
             chosen.append(op)
             copies += op.copies
@@ -388,18 +416,32 @@ class Packer:
             blocked |= self.clash[op]
         return chosen
 
-    def pack(self, ops, lanes, priority, slack, lane_slack):
-        """Greedy phases for a set of ops whose outside dependencies are already in place."""
+    def pack(self, ops, lanes, priority, slack, lane_slack, state=None, overhead=None):
+        """Greedy phases for a set of ops whose outside dependencies are already in place; state is the
+        end cycle of the phase before and the load words guaranteed after it."""
         duration = self.durations[lanes]
+        clock, guaranteed = state if state else (0, 0)
         members = set(ops)
         waiting = {op: sum(1 for d in op.deps if d in members) for op in ops}
         ready = {op for op in ops if waiting[op] == 0}
         phases = []
         while ready:
             ranked = sorted(ready, key=lambda op: (-priority[op], self.order[op]))
-            loads = [op for op in ranked if op.load]
-            chosen = self.fill(loads[0] if loads else ranked[0], ranked, duration, slack, lane_slack)
+            available = max(guaranteed, loaded(clock + phase_start(1, overhead)))
+            anchor = next((op for op in ranked if self.need[op] <= available), None)
+            if anchor is None:
+                anchor = min(ranked, key=lambda op: (self.need[op], -priority[op], self.order[op]))
+            threshold = max(guaranteed, self.need[anchor])
+            start = max(clock + phase_start(len(anchor.entries), overhead), machine.load_reach(threshold))
+            copies_allowed = machine.PHASE_COPIES - (1 if threshold < FRAME_WORDS else 0)
+            chosen = self.fill(anchor, ranked, duration, slack, lane_slack, max(threshold, loaded(start)),
+                               copies_allowed)
             phases.append(chosen)
+            entries = sum(len(op.entries) for op in chosen)
+            guaranteed = max([guaranteed] + [self.need[op] for op in chosen])
+            start = max(clock + phase_start(entries, overhead), machine.load_reach(guaranteed))
+            clock = start + max(duration[op] for op in chosen) + phase_overhead(entries, overhead) \
+                - phase_start(entries, overhead)
             for op in chosen:
                 ready.discard(op)
                 for s in self.successors[op]:
@@ -411,35 +453,44 @@ class Packer:
             raise ValueError('dependency cycle among ops')
         return phases
 
-    def kinds(self, phases):
-        last = max(i for i, chosen in enumerate(phases) if any(op.load for op in chosen))
-        out = []
-        for i, chosen in enumerate(phases):
-            if any(op.unloads() for op in chosen):
-                out.append('unload')
-            else:
-                out.append('load' if i < last else 'last load' if i == last else 'middle')
-        return out
+    def thresholds(self, phases):
+        """Load words guaranteed at the start of every phase of a level-3 solve."""
+        needs = [max(self.need[op] for op in chosen) for chosen in phases]
+        levels = [min(e.min_levels for op in chosen for e in op.entries) for chosen in phases]
+        carried = load_thresholds(needs, levels)
+        return [0] + carried[:-1]
 
-    def phase_cost(self, chosen, kind):
-        if kind == 'unload':
-            return 0.0
-        entries = sum(len(op.entries) for op in chosen)
-        load = sum(op.load_words() for op in chosen)
-        total = 0.0
-        for lanes, weight in LANE_WEIGHTS.items():
-            longest = max(self.durations[lanes][op] for op in chosen)
-            if kind == 'load':
-                cost = STALL_WEIGHT * (longest - load)
-            elif kind == 'last load':
-                cost = longest - load + phase_overhead(entries) - phase_start(entries) + STALL_WEIGHT * (longest - load)
-            else:
-                cost = phase_overhead(entries) + longest
-            total += weight * cost
-        return total
+    def timeline(self, phases, lanes, overhead=None):
+        duration = self.durations[lanes]
+        rows = [(sum(len(op.entries) for op in chosen), max(duration[op] for op in chosen), threshold,
+                 any(op.unloads() for op in chosen))
+                for chosen, threshold in zip(phases, self.thresholds(phases))]
+        return machine.timeline(rows, overhead)
 
     def cost(self, phases):
-        return sum(self.phase_cost(c, k) for c, k in zip(phases, self.kinds(phases)))
+        thresholds = self.thresholds(phases)
+        entries = [sum(len(op.entries) for op in chosen) for chosen in phases]
+        unloads = [any(op.unloads() for op in chosen) for chosen in phases]
+        total = 0.0
+        longest = {}
+        for lanes, overhead, weight in COST_CASES:
+            if lanes not in longest:
+                duration = self.durations[lanes]
+                longest[lanes] = [max(duration[op] for op in chosen) for chosen in phases]
+            rows = zip(entries, longest[lanes], thresholds, unloads)
+            total += weight * machine.timeline(rows, overhead)[1]
+        return total
+
+    def state_before(self, phases, index, lanes, overhead):
+        """End cycle of phase index - 1 and the load words guaranteed after it."""
+        duration = self.durations[lanes]
+        rows = [(sum(len(op.entries) for op in chosen), max(duration[op] for op in chosen), threshold, False)
+                for chosen, threshold in zip(phases[:index], self.thresholds(phases))]
+        starts, _ = machine.timeline(rows, overhead)
+        entries, longest = rows[-1][:2]
+        end = starts[-1] + longest + phase_overhead(entries, overhead) - phase_start(entries, overhead)
+        guaranteed = max(self.need[op] for c in phases[:index] for op in c)
+        return end, guaranteed
 
     def refine(self, phases, rng, steps, window=(4, 14)):
         """Window search: empty 'window' phases at random, pack their ops again, keep a lower cost."""
@@ -447,18 +498,18 @@ class Packer:
         best_cost = self.cost(best)
         priority = {lanes: self.priorities(self.durations[lanes]) for lanes in PACK_LANES}
         for _ in range(steps):
-            kinds = self.kinds(best)
-            first = kinds.index('last load') + 1
-            last = kinds.index('unload')
+            last = len(best) - 1
             size = int(rng.integers(window[0], window[1] + 1))
-            if last - first <= size:
+            if last - 1 <= size:
                 continue
-            a = int(rng.integers(first, last - size + 1))
+            a = int(rng.integers(1, last - size + 1))
             ops = [op for chosen in best[a:a + size] for op in chosen]
             lanes = PACK_LANES[int(rng.integers(len(PACK_LANES)))]
+            overhead = (None, 3)[int(rng.integers(2))]
             noise = rng.uniform(0, 0.5)
             jittered = {op: priority[lanes][op] * (1 + noise * rng.random()) for op in ops}
-            middle = self.pack(ops, lanes, jittered, rng.uniform(1.0, 1.6), rng.uniform(1.0, 2.5))
+            middle = self.pack(ops, lanes, jittered, rng.uniform(*SLACK), rng.uniform(*LANE_SLACK),
+                               self.state_before(best, a, lanes, overhead), overhead)
             trial = best[:a] + middle + best[a + size:]
             cost = self.cost(trial)
             if cost < best_cost - 1e-6:
@@ -469,41 +520,51 @@ class Packer:
         """One greedy packing with settings drawn from (seed, trial), then 'steps' of search."""
         rng = np.random.default_rng((seed, trial))
         lanes = PACK_LANES[trial % len(PACK_LANES)]
-        if trial < len(PACK_LANES):
+        overhead = (None, 3)[trial // len(PACK_LANES) % 2]
+        if trial < 2 * len(PACK_LANES):
             noise, slack, lane_slack, feed = 0.0, 1.0, 1.3, 0.0
         else:
-            noise, slack, lane_slack = rng.uniform(0, 0.6), rng.uniform(1.0, 1.6), rng.uniform(1.0, 2.5)
+            noise, slack, lane_slack = rng.uniform(0, 0.6), rng.uniform(*SLACK), rng.uniform(*LANE_SLACK)
             feed = float(rng.choice([0.0, 200.0, 500.0, 1000.0, 3000.0]))
         priority = self.priorities(self.durations[lanes], noise, rng, feed)
-        phases = self.pack(self.ops, lanes, priority, slack, lane_slack)
+        first = [self.load]
+        end = phase_overhead(1, overhead) - phase_start(1, overhead)
+        phases = [first] + self.pack(self.ops, lanes, priority, slack, lane_slack, (end, 0), overhead)
         return self.refine(phases, rng, steps) if steps else phases
 
     def chain_bound(self, lanes, overhead=None):
         """Solve cycles with every op in a phase of its own and no resource limits."""
         duration = self.durations[lanes]
+        first_end = phase_overhead(1, overhead) - phase_start(1, overhead)
         finish = {}
         start_of = {}
         for op in self.ops:
-            start_of[op] = max((finish[d] for d in op.deps), default=0.0)
-            finish[op] = start_of[op] + phase_overhead(len(op.entries), overhead) + duration[op]
-        last = [op for op in self.ops if op.load][-1]
-        last_beat = start_of[last] + phase_start(len(last.entries), overhead) + last.load_words()
+            entries = len(op.entries)
+            ready = max((finish[d] for d in op.deps), default=first_end)
+            start_of[op] = max(ready + phase_start(entries, overhead), machine.load_reach(self.need[op]))
+            finish[op] = start_of[op] + duration[op] + phase_overhead(entries, overhead) - phase_start(entries,
+                                                                                                        overhead)
         unload = next(op for op in self.ops if op.unloads())
-        return start_of[unload] + phase_start(len(unload.entries), overhead) + machine.PORT_LATENCY - last_beat
+        return start_of[unload] + machine.PORT_LATENCY - FRAME_WORDS
 
 
-def phase_list(packed):
-    return [(' + '.join(op.name for op in chosen), [e for op in chosen for e in op.entries]) for chosen in packed]
+def phase_list(packed, packer):
+    """Name, entries and load words guaranteed at the start, per phase."""
+    thresholds = packer.thresholds(packed)
+    return [(' + '.join(op.name for op in chosen), [e for op in chosen for e in op.entries], threshold)
+            for chosen, threshold in zip(packed, thresholds)]
 
 
 def program_words(phases):
-    """ROM contents: (word, pass or None, phase name) per address."""
+    """ROM contents: (word, pass or None, phase name) per address. Each END_PHASE carries the load words
+    the next phase waits for; the last one, like every one after the load, carries the whole frame."""
     rom = []
-    for name, entries in phases:
+    carried = [threshold for _, _, threshold in phases[1:]] + [FRAME_WORDS]
+    for (name, entries, _), load_words in zip(phases, carried):
         for e in entries:
             rom.append((encode(e), e if isinstance(e, Pass) else None, name))
-        rom.append((encode((ENTRY_END_PHASE, min(e.min_levels for e in entries))), None, name))
-    rom.append((encode((ENTRY_END_PROGRAM, 0)), None, 'end'))
+        rom.append((encode((ENTRY_END_PHASE, min(e.min_levels for e in entries), load_words)), None, name))
+    rom.append((encode((ENTRY_END_PROGRAM, 0, 0)), None, 'end'))
     return rom
 
 
@@ -522,7 +583,7 @@ def write_rom(rom, path):
             lines.append(f'      // {name}')
             previous = name
         lines.append(f'      10\'d{address}: entry = 132\'h{word:033x};')
-    end_word = encode((ENTRY_END_PROGRAM, 0))
+    end_word = encode((ENTRY_END_PROGRAM, 0, 0))
     lines += [f"      default: entry = 132'h{end_word:033x};",
               '    endcase',
               '  end',
@@ -597,21 +658,15 @@ def build_ops():
     final = 1024
 
     # LOAD AND FINE FRONT END
-    # Tile 3 takes the last charges and cannot receive low x ghosts while it loads (they arrive on its
-    # write port 0), so the input waits after its first half for both x ghost exchanges of that half.
-    # The restriction of that half can then run during the last load.
-    first_half = {}
+    # The load is one background copy, tile 0 first, and each tile's x exchanges follow the half they
+    # read. Low x ghosts arrive on write port 0, which the load holds until it has finished the tile.
+    op('load', Copy(dst=wr0(0), src=GRID, n=(256, 2, 1), src_base=0, src_stride=(0, 0, 0), dst_base=0,
+                    dst_stride=(1, 256, 0), reps=TILES, dst_step=1))
     for t in ALL:
         for half in (0, 1):
-            after = tuple(first_half[t]) if (t == LAST and half == 1) else ()
-            op(f'load t{t} h{half}', Copy(dst=wr0(t), src=GRID, n=(256, 1, 1), src_base=0, src_stride=(0, 0, 0),
-                                          dst_base=256 * half, dst_stride=(1, 0, 0)), after)
-            first_half.setdefault(t, [])
             for side in ('low', 'high'):
-                made = op(f'q1 x {side} t{t} h{half}', link_exchange(q1, AXIS_X, side, 2, x_ghosts[half], [t],
-                                                                      2 * half, 2 * half + 2))
-                if half == 0:
-                    first_half[t].append(made)
+                op(f'q1 x {side} t{t} h{half}', link_exchange(q1, AXIS_X, side, 2, x_ghosts[half], [t],
+                                                               2 * half, 2 * half + 2))
         for plane in range(4):
             op(f'R1x t{t} z{plane}', make_pass([t], RESTRICT, 1, AXIS_X, q1, plane, plane + 1,
                                                r1x.base + plane * r1x.plane_words(), 'r1x', x_ghosts[plane // 2],
@@ -743,7 +798,8 @@ def packer():
 
 
 def build():
-    return phase_list(packer().packing(*PACKING))
+    p = packer()
+    return phase_list(p.packing(*PACKING), p)
 
 
 def search(trials, seed=PACK_SEED, steps=PACKING[2]):

@@ -8,6 +8,7 @@ import numpy as np
 import msm_math
 import program
 import vectors
+from isa import ENTRY_END_PHASE, FRAME_WORDS, decode
 from machine import CheckError, Machine, phase_times
 
 ROOT = Path(__file__).resolve().parent.parent
@@ -125,6 +126,43 @@ def main():
 
         run(f'case {name}', case)
 
+    # LOAD THRESHOLDS
+    # Every END_PHASE that raises the load words a phase waits for is lowered by one word in turn; the
+    # rule checks must then refuse the program at some level count, or the raise was not needed.
+    def lowered(address):
+        changed = list(rom)
+        word, meta, name = changed[address]
+        changed[address] = (word - 1, meta, name)
+        return changed
+
+    raises = []
+    carried = 0
+    for address, (word, _, _) in enumerate(rom):
+        fields = decode(word)
+        if fields['kind'] == ENTRY_END_PHASE and fields['load_words'] > carried:
+            raises.append(address)
+            carried = fields['load_words']
+    ends = [address for address, (word, _, _) in enumerate(rom) if decode(word)['kind'] == ENTRY_END_PHASE]
+    if ends[-2] not in raises:
+        raises.append(ends[-2])                 # the unload's own wait for the whole frame
+
+    def thresholds_needed():
+        charges = rng.integers(-(1 << 24), 1 << 24, (16, 16, 16), endpoint=True)
+        coefs = vectors.random_coefs(rng)
+        loose = []
+        for address in raises:
+            for levels in (3, 2, 1):
+                try:
+                    check_solve(lowered(address), (1, 1, 1), charges, coefs, levels)
+                except CheckError:
+                    break
+            else:
+                loose.append(address)
+        if loose:
+            raise CheckError(f'program still passes with the END_PHASE at {loose} lowered')
+
+    run(f'every load threshold needed ({len(raises)} END_PHASE entries)', thresholds_needed)
+
     # CYCLE ESTIMATE
     # Solve cycles of the levels-3 run on one node, with the fetch overhead of the sequencer as built and
     # with a fixed 3 cycles a phase (entries fetched while the previous phase runs). The bound puts every
@@ -132,11 +170,11 @@ def main():
     packer = program.packer()
     for overhead, title in ((None, 'overhead entries + 10 per phase'), (3, 'overhead 3 per phase')):
         print(f'\n{title}')
-        print('lanes  solve cycles  budget  solve x lanes  input wait  bound')
+        print('lanes  solve cycles  budget  solve x lanes  bound')
         for lanes in (3, 4, 5, 6):
-            _, solve, stall, _ = phase_times(records[((1, 1, 1), 3)], lanes, overhead)
+            _, _, solve = phase_times(records[((1, 1, 1), 3)], lanes, overhead)
             bound = packer.chain_bound(lanes, overhead)
-            print(f'{lanes:5d}  {solve:12.0f}  {BUDGET // lanes:6d}  {solve * lanes:13.0f}  {stall:10.0f}  {bound:5.0f}')
+            print(f'{lanes:5d}  {solve:12.0f}  {BUDGET // lanes:6d}  {solve * lanes:13.0f}  {bound:5.0f}')
     print(f'\n{time.time() - started:.1f} s, {len(failures)} failures')
     return 1 if failures else 0
 
