@@ -52,13 +52,10 @@ module msm_bist_engine #(
   logic        check_1;
   logic        check_2;
   logic        check_3;
-  logic [63:0] expect_1;
-  logic [63:0] expect_2;
+  logic [1:0]  expect_1;                    // odd and even bits of the expected word
   logic [7:0]  check_addr_1;
   logic [7:0]  check_addr_2;
   logic [7:0]  check_addr_3;
-
-  logic [NBANKS-1:0][63:0] capture;
 
   // MARCH ELEMENTS
   // 0 up w0, 1 up r0 w1, 2 up r1 w0, 3 down r0 w1, 4 down r1 w0, 5 up r0
@@ -178,10 +175,9 @@ module msm_bist_engine #(
     if (state == RUN) begin
       bist_addr <= address;
       bist_wdata <= op_pattern;
-      expect_1 <= op_pattern;
+      expect_1 <= op_pattern[1:0];
       check_addr_1 <= address;
     end
-    expect_2 <= expect_1;
     check_addr_2 <= check_addr_1;
     check_addr_3 <= check_addr_2;
   end
@@ -197,30 +193,38 @@ module msm_bist_engine #(
   end
 
   // CAPTURE
-  // The capture register holds the difference from the expected word. It
-  // loads every cycle, which keeps a 384-load enable off this path, and only
-  // checked reads are compared.
-  always_ff @(posedge clk) begin
-    for (int b = 0; b < NBANKS; b++) begin
-      capture[b] <= rdata[b] ^ expect_2;
+  // Each bank's read word is compared as it leaves the macro, and the capture
+  // register keeps only the outcome: a fail flag and the lowest failing bit.
+  // It loads every cycle, and only checked reads count. A background word
+  // repeats its two lowest bits, so every bank gets its own copy of those two
+  // bits instead of a 64-bit expected word spread over all the macros.
+  logic [NBANKS-1:0][1:0]  expect_2;
+  logic [NBANKS-1:0]       capture_fail;
+  logic [NBANKS-1:0][5:0]  capture_bit;
+
+  for (genvar b = 0; b < NBANKS; b++) begin : g_expect
+    (* keep *)
+    always_ff @(posedge clk) begin
+      expect_2[b] <= expect_1;
     end
   end
 
-  // COMPARE
-  // Stage 1 finds each bank's lowest failing bit, stage 2 keeps the first failure.
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < NBANKS; b++) begin
+      capture_fail[b] <= (rdata[b] != {32{expect_2[b]}});
+      capture_bit[b] <= lowest_bit(rdata[b] ^ {32{expect_2[b]}});
+    end
+  end
+
+  // FIRST FAILURE
   logic [NBANKS-1:0]       bank_mismatch;
-  logic [NBANKS-1:0][5:0]  bank_low_bit;
-  logic [NBANKS-1:0]       mismatch_q;
-  logic [NBANKS-1:0][5:0]  low_bit_q;
-  logic [7:0]              mismatch_addr_q;
   logic                    any_mismatch;
   logic [BANK_BITS-1:0]    first_bank;
   logic [5:0]              first_bit;
 
   always_comb begin
     for (int b = 0; b < NBANKS; b++) begin
-      bank_mismatch[b] = check_3 && (capture[b] != 64'd0);
-      bank_low_bit[b] = lowest_bit(capture[b]);
+      bank_mismatch[b] = check_3 && capture_fail[b];
     end
   end
 
@@ -257,26 +261,14 @@ module msm_bist_engine #(
     return (any_4[0] || any_4[1]) ? {1'b0, pos_5[0]} : {1'b1, pos_5[1]};
   endfunction
 
-  always_ff @(posedge clk) begin
-    if (!rst_n)
-      mismatch_q <= '0;
-    else
-      mismatch_q <= bank_mismatch;
-  end
-
-  always_ff @(posedge clk) begin
-    low_bit_q <= bank_low_bit;
-    mismatch_addr_q <= check_addr_3;
-  end
-
   always_comb begin
-    any_mismatch = |mismatch_q;
+    any_mismatch = |bank_mismatch;
     first_bank = '0;
-    first_bit = low_bit_q[0];
+    first_bit = capture_bit[0];
     for (int b = NBANKS - 1; b >= 0; b--) begin
-      if (mismatch_q[b]) begin
+      if (bank_mismatch[b]) begin
         first_bank = BANK_BITS'(b);
-        first_bit = low_bit_q[b];
+        first_bit = capture_bit[b];
       end
     end
   end
@@ -300,11 +292,11 @@ module msm_bist_engine #(
     end else begin
       if (state == LEAVE && wait_count == 2'd1)
         done <= 1'b1;
-      fail_map <= fail_map | mismatch_q;
+      fail_map <= fail_map | bank_mismatch;
       if (any_mismatch && !fail_any) begin
         fail_any <= 1'b1;
         fail_bank <= first_bank;
-        fail_addr <= mismatch_addr_q;
+        fail_addr <= check_addr_3;
         fail_bit <= first_bit;
       end
     end

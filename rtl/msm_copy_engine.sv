@@ -1,114 +1,131 @@
-// One copy slot of the halo station with its loop counters and address walkers.
+// One copy slot of the halo station: loop counters, reps and the endpoints of the current rep.
 module msm_copy_engine
   import msm_pkg::*;
 #(
-  parameter bit SOURCE_ADDRESS = 1'b1      // links and the grid input need no read address
+  parameter bit         TILE_SOURCE = 1'b0,       // the source is a tile port and follows src_step
+  parameter bit         CHECK_DESTINATION = 1'b0, // the destination may be a link or the grid output
+  parameter logic [4:0] DST_MASK = 5'h1F,         // destination id bits that the source can vary
+  parameter logic [4:0] DST_FIXED = 5'h00,        // and the value of the others
+  parameter bit         ISSUE_AT_GO = 1'b0        // may issue in the cycle of phase_go
 ) (
-  input  logic        clk,
-  input  logic        rst_n,
-  input  logic        clear,
-  input  logic        load,
-  input  copy_desc_t  desc,
-  input  logic        delta_load,
-  input  logic [10:0] src_delta1,
-  input  logic [10:0] src_delta2,
-  input  logic [10:0] dst_delta1,
-  input  logic [10:0] dst_delta2,
-  input  logic        go,
-  input  logic        src_ready,
-  input  logic [16:0] dst_ready,
-  output logic        loaded,
-  output logic        running,
-  output logic        issue,
-  output logic [4:0]  src_id,
-  output logic [4:0]  dst_id,
-  output logic [10:0] src_addr,
-  output logic [10:0] dst_addr
+  input  logic       clk,
+  input  logic       rst_n,
+  input  logic       clear,                 // abort
+  input  logic       unload,                // drop a copy that has not started
+  input  logic       load,
+  input  copy_desc_t desc,
+  input  logic       background,            // with load: the copy does not belong to a phase
+  input  logic       go,
+  input  logic       src_ready,
+  input  logic [6:0] dst_ready,             // link tx 0-5 and grid out
+  output logic       loaded,
+  output logic       running,
+  output logic       foreground,            // loaded and part of the phase
+  output logic       issue,
+  output logic [1:0] src_tile,
+  output logic [4:0] dst_id,
+  output logic       wrap0,
+  output logic       wrap1,
+  output logic       rep_end,
+  output logic [7:0] n0_last,               // counts of the loaded copy, for the link credits
+  output logic [7:0] n1_last,
+  output logic [7:0] n2_last
 );
 
-  // Tile endpoints move by the step after each rep, other endpoints stay.
-  function automatic logic [4:0] step_endpoint(input logic [4:0] id, input logic [1:0] step);
-    logic [4:0] moved;
-    moved = id;
-    if (id < 5'd8) begin
-      moved[1:0] = id[1:0] + step;
-    end
-    return moved;
-  endfunction
-
-  function automatic logic ready_bit(input logic [16:0] ready, input logic [4:0] id);
-    logic [31:0] wide;
-    wide = {15'd0, ready};
-    return wide[id];
-  endfunction
-
   // DESCRIPTOR
-  logic [1:0] reps_last;
-  logic [7:0] n0_last;
-  logic [7:0] n1_last;
-  logic [7:0] n2_last;
   logic [1:0] src_step;
   logic [1:0] dst_step;
+  logic       background_q;
 
   always_ff @(posedge clk) begin
     if (load) begin
-      reps_last <= desc.reps_m1;
       n0_last <= desc.n0_m1;
       n1_last <= desc.n1_m1;
       n2_last <= desc.n2_m1;
       src_step <= desc.src_step;
       dst_step <= desc.dst_step;
+      background_q <= background;
     end
   end
 
+  // ISSUE
+  // The grid input slot may issue in the cycle of phase_go already, which lets the input take a
+  // frame's first beat in the cycle the frame starts. Other slots start one cycle later, which
+  // keeps phase_go off their issue paths.
+  logic active;
+  logic free_dst;
+  logic last_word;
+  logic [1:0] reps_left;
+
+  always_comb begin
+    free_dst = 1'b1;
+    if (CHECK_DESTINATION) begin
+      for (int d = 0; d < 7; d++) begin
+        if (dst_id == EP_LINK + 5'(d)) begin
+          free_dst = dst_ready[d];
+        end
+      end
+    end
+  end
+
+  assign active = running || (ISSUE_AT_GO && go && loaded);
+  assign issue = active && src_ready && free_dst;
+  assign last_word = rep_end && (reps_left == 2'd0);
+  assign foreground = loaded && !background_q;
+
   // LOOP COUNTERS
+  // Counters run down to zero and reload from the descriptor, so every run ends on a zero test.
   logic [7:0] i0;
   logic [7:0] i1;
   logic [7:0] i2;
-  logic [1:0] rep;
-  logic       wrap0;
-  logic       wrap1;
-  logic       wrap2;
-  logic       rep_end;
-  logic       last_word;
 
-  assign wrap0 = (i0 == n0_last);
-  assign wrap1 = (i1 == n1_last);
-  assign wrap2 = (i2 == n2_last);
-  assign rep_end = wrap0 && wrap1 && wrap2;
-  assign last_word = rep_end && (rep == reps_last);
-
-  assign issue = running && src_ready && ready_bit(dst_ready, dst_id);
+  assign wrap0 = (i0 == 8'd0);
+  assign wrap1 = (i1 == 8'd0);
+  assign rep_end = wrap0 && wrap1 && (i2 == 8'd0);
 
   always_ff @(posedge clk) begin
-    if (go || (issue && rep_end)) begin
-      i0 <= 8'd0;
-      i1 <= 8'd0;
-      i2 <= 8'd0;
+    if (load) begin
+      i0 <= desc.n0_m1;
+      i1 <= desc.n1_m1;
+      i2 <= desc.n2_m1;
     end else if (issue) begin
       if (!wrap0) begin
-        i0 <= i0 + 8'd1;
-      end else if (!wrap1) begin
-        i0 <= 8'd0;
-        i1 <= i1 + 8'd1;
+        i0 <= i0 - 8'd1;
       end else begin
-        i0 <= 8'd0;
-        i1 <= 8'd0;
-        i2 <= i2 + 8'd1;
+        i0 <= n0_last;
+        if (!wrap1) begin
+          i1 <= i1 - 8'd1;
+        end else begin
+          i1 <= n1_last;
+          if (i2 != 8'd0) begin
+            i2 <= i2 - 8'd1;
+          end else begin
+            i2 <= n2_last;
+          end
+        end
       end
     end
   end
 
   // REPS AND ENDPOINTS
+  // Tile endpoints move by the step after each rep, other endpoints stay.
+  logic [1:0] first_tile;
+
+  assign first_tile = desc.src_id[1:0];
+
   always_ff @(posedge clk) begin
     if (load) begin
-      rep <= 2'd0;
-      src_id <= desc.src_id;
-      dst_id <= desc.dst_id;
+      reps_left <= desc.reps_m1;
+      src_tile <= TILE_SOURCE ? first_tile : 2'd0;
+      dst_id <= (desc.dst_id & DST_MASK) | DST_FIXED;
     end else if (issue && rep_end && !last_word) begin
-      rep <= rep + 2'd1;
-      src_id <= step_endpoint(src_id, src_step);
-      dst_id <= step_endpoint(dst_id, dst_step);
+      reps_left <= reps_left - 2'd1;
+      if (TILE_SOURCE) begin
+        src_tile <= src_tile + src_step;
+      end
+      if (dst_id < EP_LINK) begin
+        dst_id[1:0] <= dst_id[1:0] + dst_step;
+      end
     end
   end
 
@@ -117,57 +134,16 @@ module msm_copy_engine
     if (!rst_n || clear) begin
       loaded <= 1'b0;
       running <= 1'b0;
-    end else begin
-      if (load) begin
-        loaded <= 1'b1;
-      end
-      if (go && loaded) begin
-        running <= 1'b1;
-      end else if (issue && last_word) begin
-        running <= 1'b0;
-      end
+    end else if (unload && !running) begin
+      loaded <= 1'b0;
+    end else if (load) begin
+      loaded <= 1'b1;
+    end else if (issue && last_word) begin
+      loaded <= 1'b0;
+      running <= 1'b0;
+    end else if (go && loaded) begin
+      running <= 1'b1;
     end
   end
-
-  // ADDRESSES
-  logic restart;
-  logic advance;
-
-  assign restart = go || (issue && rep_end);
-  assign advance = issue && !rep_end;
-
-  if (SOURCE_ADDRESS) begin : g_src_addr
-    msm_addr_gen u_src_addr (
-      .clk        (clk),
-      .load       (load),
-      .base       (desc.src_base),
-      .stride0    (desc.src_s0),
-      .delta_load (delta_load),
-      .delta1     (src_delta1),
-      .delta2     (src_delta2),
-      .restart    (restart),
-      .advance    (advance),
-      .wrap0      (wrap0),
-      .wrap1      (wrap1),
-      .addr       (src_addr)
-    );
-  end else begin : g_no_src_addr
-    assign src_addr = 11'd0;
-  end
-
-  msm_addr_gen u_dst_addr (
-    .clk        (clk),
-    .load       (load),
-    .base       (desc.dst_base),
-    .stride0    (desc.dst_s0),
-    .delta_load (delta_load),
-    .delta1     (dst_delta1),
-    .delta2     (dst_delta2),
-    .restart    (restart),
-    .advance    (advance),
-    .wrap0      (wrap0),
-    .wrap1      (wrap1),
-    .addr       (dst_addr)
-  );
 
 endmodule

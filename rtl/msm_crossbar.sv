@@ -2,10 +2,10 @@
 module msm_crossbar (
   input  logic [16:0]       src_valid,
   input  logic [16:0][4:0]  src_dst,
-  input  logic [16:0][10:0] src_addr,
+  input  logic [16:0][2:0]  src_flags,
   input  logic [16:0][63:0] src_data,
   output logic [16:0]       dst_valid,
-  output logic [16:0][10:0] dst_addr,
+  output logic [16:0][2:0]  dst_flags,
   output logic [16:0][63:0] dst_data
 );
 
@@ -17,12 +17,10 @@ module msm_crossbar (
     tile = dst % 4;
     if (dst < 4) begin
       allowed = (src == 14) || (src == 8) || (src == 10) || (src == 12 && tile < 2) ||
-                (src == 4 + tile) || (tile >= 1 && src == 3 + tile) || (tile >= 2 && src == 2 + tile) ||
-                (src == 15) || (src == 16);
+                (src == 4 + tile) || (tile >= 1 && src == 3 + tile) || (src == 15) || (src == 16);
     end else if (dst < 8) begin
       allowed = (src == 9) || (src == 11) || (src == 13 && tile >= 2) ||
-                (src == tile) || (tile <= 2 && src == tile + 1) || (tile <= 1 && src == tile + 2) ||
-                (src == 15) || (src == 16);
+                (src == tile) || (tile <= 2 && src == tile + 1) || (src == 15) || (src == 16);
     end else if (dst == 8 || dst == 10 || dst == 12 || dst == 14) begin
       allowed = (src < 4);
     end else if (dst < 14) begin
@@ -45,10 +43,10 @@ module msm_crossbar (
     end
 
     always_comb begin
-      dst_addr[d] = 11'd0;
+      dst_flags[d] = 3'd0;
       dst_data[d] = 64'd0;
       for (int s = 0; s < 17; s++) begin
-        dst_addr[d] = dst_addr[d] | ({11{hit[s]}} & src_addr[s]);
+        dst_flags[d] = dst_flags[d] | ({3{hit[s]}} & src_flags[s]);
         dst_data[d] = dst_data[d] | ({64{hit[s]}} & src_data[s]);
       end
     end

@@ -288,6 +288,8 @@ module msm_engine
   logic        unload_last;
   logic        copy_load;
   copy_desc_t  copy_desc;
+  logic        copy_unload;
+  logic [11:0] load_words_done;
   logic        phase_go;
   logic        copy_abort;
   logic [3:0]  pipe_cmd_valid;
@@ -328,11 +330,13 @@ module msm_engine
     .framing_error   (framing_error),
     .link_error      (link_error),
     .copies_done     (copies_done),
+    .load_words_done (load_words_done),
     .in_last_beat    (in_last_beat),
     .out_first_beat  (unload_first),
     .unload_last     (unload_last),
     .copy_load       (copy_load),
     .copy_desc       (copy_desc),
+    .copy_unload     (copy_unload),
     .phase_go        (phase_go),
     .copy_abort      (copy_abort),
     .pipe_cmd_valid  (pipe_cmd_valid),
@@ -369,11 +373,14 @@ module msm_engine
     .rst_n                  (rst_n),
     .copy_load              (copy_load),
     .copy_desc              (copy_desc),
+    .copy_unload            (copy_unload),
     .phase_go               (phase_go),
     .copies_done            (copies_done),
+    .load_words_done        (load_words_done),
     .abort                  (copy_abort),
     .pipe_cmd_valid         (pipe_cmd_valid),
     .pipe_cmd               (pipe_cmd),
+    .pipe_done              (cmd_done_stream),
     .watchdog               (watchdog),
     .link_error             (link_error),
     .link_error_kind        (link_error_kind),

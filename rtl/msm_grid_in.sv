@@ -6,6 +6,7 @@ module msm_grid_in (
   input  logic        bist_active,
   input  logic        run,
   input  logic        solve_active,
+  input  logic        starting,             // the solve starts this cycle
 
   // PINS
   input  logic [63:0] grid_in_data,
@@ -86,9 +87,14 @@ module msm_grid_in (
   logic        bad_beat;
   logic        stray_beat;
   logic        in_sync_next;
+  logic        synced;
   logic        frame_taken_next;
 
-  assign loading = in_sync && solve_active && !frame_taken;
+  // The first beat is handed out in the cycle the solve starts, so that it leaves the skid at
+  // once and the ready never drops at the start of a frame. A first beat at the head puts the
+  // input in sync in that same cycle.
+  assign synced = in_sync || (stored && head_first);
+  assign loading = synced && (solve_active || starting) && !frame_taken;
   assign beat_ok = (head_first == (beat == 11'd0)) && (head_last == (beat == LAST_BEAT));
   assign bad_beat = stored && loading && !beat_ok;
   assign stray_beat = stored && in_sync && !solve_active && !head_first;
@@ -140,7 +146,7 @@ module msm_grid_in (
   logic start_seen;
   logic start_ready;
 
-  assign start_ready = stored && in_sync && head_first && !solve_active && run && !bist_active && (beat == 11'd0);
+  assign start_ready = stored && head_first && !solve_active && run && !bist_active && (beat == 11'd0);
   assign frame_start = start_ready && !start_seen;
 
   always_ff @(posedge clk) begin

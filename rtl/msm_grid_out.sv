@@ -23,25 +23,29 @@ module msm_grid_out (
   output logic        idle
 );
 
-  localparam int DEPTH = 8;                  // covers the seven-cycle loop from issue to release
+  // A word is reserved at issue, written six cycles later and frees its entry for an issue one
+  // cycle after it is taken at the pins, so seven entries keep the stream at full rate.
+  localparam int DEPTH = 7;
   localparam logic [10:0] LAST_BEAT = 11'd2047;
 
   // STORAGE
-  logic [63:0] entry [DEPTH];
+  // The library flops have an inverted output only, so the entries hold the complement and the
+  // read multiplexer inverts once.
+  logic [63:0] entry_n [DEPTH];
   logic [2:0]  write_index;
   logic [2:0]  read_index;
-  logic [3:0]  count;
-  logic [3:0]  free;
+  logic [2:0]  count;
+  logic [2:0]  free;
   logic        take;
 
   assign take = grid_out_valid && grid_out_ready;
-  assign grid_out_valid = (count != 4'd0);
-  assign grid_out_data = entry[read_index];
-  assign space = (free != 4'd0);
+  assign grid_out_valid = (count != 3'd0);
+  assign grid_out_data = ~entry_n[read_index];
+  assign space = (free != 3'd0);
 
   always_ff @(posedge clk) begin
     if (write) begin
-      entry[write_index] <= write_data;
+      entry_n[write_index] <= ~write_data;
     end
   end
 
@@ -50,8 +54,8 @@ module msm_grid_out (
     if (!rst_n || abort) begin
       write_index <= 3'd0;
       read_index <= 3'd0;
-      count <= 4'd0;
-      free <= 4'(DEPTH);
+      count <= 3'd0;
+      free <= 3'(DEPTH);
     end else begin
       if (write) begin
         write_index <= (write_index == 3'(DEPTH - 1)) ? 3'd0 : write_index + 3'd1;
@@ -59,14 +63,14 @@ module msm_grid_out (
       if (take) begin
         read_index <= (read_index == 3'(DEPTH - 1)) ? 3'd0 : read_index + 3'd1;
       end
-      count <= count + {3'd0, write} - {3'd0, take};
-      free <= free - {3'd0, reserve} + {3'd0, take};
+      count <= count + {2'd0, write} - {2'd0, take};
+      free <= free - {2'd0, reserve} + {2'd0, take};
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      assert (!(write && !take && count == 4'(DEPTH)));
+      assert (!(write && !take && count == 3'(DEPTH)));
     end
   end
 
@@ -95,6 +99,6 @@ module msm_grid_out (
     end
   end
 
-  assign idle = (count == 4'd0) && (free == 4'(DEPTH));
+  assign idle = (count == 3'd0) && (free == 3'(DEPTH));
 
 endmodule

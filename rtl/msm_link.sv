@@ -1,4 +1,4 @@
-// Chip link endpoint with receive credits, a two-entry receive skid and a transmit credit count.
+// Chip link endpoint with receive credits, a receive word register and a transmit credit count.
 module msm_link (
   input  logic        clk,
   input  logic        rst_n,
@@ -7,10 +7,14 @@ module msm_link (
 
   // RECEIVE COPY
   input  logic        rx_arm,
+  input  logic        rx_unload,
   input  logic [7:0]  rx_n0_last,
   input  logic [7:0]  rx_n1_last,
   input  logic [7:0]  rx_n2_last,
   input  logic [1:0]  rx_reps_last,
+  input  logic [7:0]  slot_n0_last,        // the same counts, held by the receive slot
+  input  logic [7:0]  slot_n1_last,
+  input  logic [7:0]  slot_n2_last,
   input  logic        go,
 
   // PINS
@@ -45,13 +49,10 @@ module msm_link (
   logic        armed;
   logic        open;
   logic        granting;
-  logic [7:0]  n0_last;
-  logic [7:0]  n1_last;
-  logic [7:0]  n2_last;
   logic [1:0]  reps_last;
-  logic [7:0]  i0;
-  logic [7:0]  i1;
-  logic [7:0]  i2;
+  logic [7:0]  c0;
+  logic [7:0]  c1;
+  logic [7:0]  c2;
   logic [1:0]  rep;
   logic [11:0] outstanding;
   logic [11:0] outstanding_next;
@@ -60,20 +61,37 @@ module msm_link (
   logic        accept;
   logic        start;
 
-  assign start = go && armed;
-  assign grant = granting && !bist_active && (outstanding != OUTSTANDING_MAX);
-  assign grant_last = (i0 == n0_last) && (i1 == n1_last) && (i2 == n2_last) && (rep == reps_last);
-  assign accept = rx_valid && open && (outstanding != 12'd0);
-  assign outstanding_next = outstanding + {11'd0, grant} - {11'd0, accept};
+  // RECEIVE WORD
+  // The pins are registered first, and a word is checked against the open copy and its credits
+  // in the next cycle, where the station also writes it. Every accepted word has its receive slot
+  // running and a tile port behind it that always takes a word, so one register is enough.
+  logic rx_valid_q;
 
   always_ff @(posedge clk) begin
-    if (rx_arm) begin
-      n0_last <= rx_n0_last;
-      n1_last <= rx_n1_last;
-      n2_last <= rx_n2_last;
-      reps_last <= rx_reps_last;
+    if (!rst_n) begin
+      rx_valid_q <= 1'b0;
+    end else begin
+      rx_valid_q <= rx_valid;
     end
   end
+
+  always_ff @(posedge clk) begin
+    head_data <= rx_data;
+  end
+
+  assign head_valid = accept;
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!head_valid || pop);
+    end
+  end
+
+  assign start = go && armed;
+  assign grant = granting && !bist_active && (outstanding != OUTSTANDING_MAX);
+  assign grant_last = (c0 == 8'd0) && (c1 == 8'd0) && (c2 == 8'd0) && (rep == reps_last);
+  assign accept = rx_valid_q && open && (outstanding != 12'd0);
+  assign outstanding_next = outstanding + {11'd0, grant} - {11'd0, accept};
 
   always_ff @(posedge clk) begin
     if (!rst_n || abort) begin
@@ -85,7 +103,7 @@ module msm_link (
       outstanding <= outstanding_next;
       if (rx_arm) begin
         armed <= 1'b1;
-      end else if (start) begin
+      end else if (start || rx_unload) begin
         armed <= 1'b0;
       end
       if (start) begin
@@ -103,25 +121,27 @@ module msm_link (
   end
 
   // CREDIT COUNTERS
+  // Down counters walk the copy's loops once per credit and reload from the slot's counts.
   always_ff @(posedge clk) begin
-    if (start) begin
-      i0 <= 8'd0;
-      i1 <= 8'd0;
-      i2 <= 8'd0;
+    if (rx_arm) begin
+      c0 <= rx_n0_last;
+      c1 <= rx_n1_last;
+      c2 <= rx_n2_last;
       rep <= 2'd0;
+      reps_last <= rx_reps_last;
     end else if (grant) begin
-      if (i0 != n0_last) begin
-        i0 <= i0 + 8'd1;
+      if (c0 != 8'd0) begin
+        c0 <= c0 - 8'd1;
       end else begin
-        i0 <= 8'd0;
-        if (i1 != n1_last) begin
-          i1 <= i1 + 8'd1;
+        c0 <= slot_n0_last;
+        if (c1 != 8'd0) begin
+          c1 <= c1 - 8'd1;
         end else begin
-          i1 <= 8'd0;
-          if (i2 != n2_last) begin
-            i2 <= i2 + 8'd1;
+          c1 <= slot_n1_last;
+          if (c2 != 8'd0) begin
+            c2 <= c2 - 8'd1;
           end else begin
-            i2 <= 8'd0;
+            c2 <= slot_n2_last;
             rep <= rep + 2'd1;
           end
         end
@@ -137,50 +157,13 @@ module msm_link (
     end
   end
 
-  // RECEIVE SKID
-  logic [63:0] entry [2];
-  logic [1:0]  count;
-  logic        write_index;
-  logic        read_index;
-
-  always_ff @(posedge clk) begin
-    if (accept) begin
-      entry[write_index] <= rx_data;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n || abort) begin
-      count <= 2'd0;
-      write_index <= 1'b0;
-      read_index <= 1'b0;
-    end else begin
-      count <= count + {1'b0, accept} - {1'b0, pop};
-      if (accept) begin
-        write_index <= !write_index;
-      end
-      if (pop) begin
-        read_index <= !read_index;
-      end
-    end
-  end
-
-  assign head_valid = (count != 2'd0);
-  assign head_data = entry[read_index];
-
-  always_ff @(posedge clk) begin
-    if (rst_n) begin
-      assert (!(accept && !pop && count == 2'd2));
-    end
-  end
-
   // ERRORS
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       unexpected <= 1'b0;
       timeout <= 1'b0;
     end else begin
-      unexpected <= rx_valid && !accept;
+      unexpected <= rx_valid_q && !accept;
       timeout <= watchdog_expired && (open || armed || tx_open);
     end
   end
@@ -213,10 +196,18 @@ module msm_link (
     end
   end
 
+  // The library flops have an inverted output only, so the data register holds the complement
+  // and drives the pins straight from that output.
+  logic [63:0] tx_data_n;
+
   always_ff @(posedge clk) begin
-    tx_data <= tx_word_data;
+    tx_data_n <= ~tx_word_data;
   end
 
-  assign idle = !armed && !open && (count == 2'd0) && !tx_valid;
+  assign tx_data = ~tx_data_n;
+
+  // A receive copy that is loaded but not started keeps the link idle, so that a preloaded first
+  // phase does not hold off BIST.
+  assign idle = !open && !head_valid && !tx_valid;
 
 endmodule

@@ -2,7 +2,7 @@
 package msm_pkg;
 
   // SIZE
-  localparam int LANES = 4;                 // lanes per tile, 3 to 6
+  localparam int LANES = 3;                 // lanes per tile, 3 to 6
   localparam int TILES = 4;
   localparam int BANKS = 6;                 // banks per tile
   localparam int LINKS = 6;                 // xm xp ym yp zm zp
@@ -86,6 +86,12 @@ package msm_pkg;
     logic [1:0]  acc_mode;                  // 0 never, 1 always, 2 if levels >= 2, 3 if levels >= 3
     pass_cmd_t   cmd;
   } pass_desc_t;
+
+  // End of a phase, in the low payload bits. The next phase starts only once the background
+  // load has written load_words words of the frame (0 = no wait).
+  typedef struct packed {
+    logic [11:0] load_words;
+  } phase_end_t;
 
   localparam int PAYLOAD_BITS = $bits(copy_desc_t);
 

@@ -1,4 +1,4 @@
-// Solve sequencer that steps the program ROM phase by phase.
+// Solve sequencer that walks the program ROM phase by phase.
 module msm_sequencer
   import msm_pkg::*;
 (
@@ -24,11 +24,13 @@ module msm_sequencer
   input  logic                framing_error,
   input  logic                link_error,
   input  logic                copies_done,
+  input  logic [11:0]         load_words_done,
   input  logic                in_last_beat,   // last charge beat taken at the pins
   input  logic                out_first_beat, // first potential beat valid at the pins
   input  logic                unload_last,
   output logic                copy_load,
   output copy_desc_t          copy_desc,
+  output logic                copy_unload,
   output logic                phase_go,
   output logic                copy_abort,
   output logic [3:0]          pipe_cmd_valid,
@@ -46,44 +48,37 @@ module msm_sequencer
   output logic [15:0]         cfg_data
 );
 
-  localparam int PASS_SLOTS = 8;            // pass entries per phase
-  localparam int COPY_SLOTS = 12;           // copy entries per phase
-  localparam int SETTLE_CYCLES = 2;         // after issue, before the phase can end
-
-  // The next phase is scanned while the current one runs. Its copies are
-  // loaded into the station only once the current phase has ended, because
-  // the station takes new copies only then.
+  // The ROM is walked one entry a cycle. Copies are loaded into the station and passes sent to
+  // the tiles as they are read, and the END_PHASE entry starts the copies. While a solve is not
+  // running, the copies of the first phase are loaded ahead, so that the solve can start them in
+  // the cycle its first beat arrives.
   typedef enum logic [2:0] {
-    S_IDLE = 3'd0,
-    S_SCAN = 3'd1,                          // reading the next phase from the ROM
-    S_LOAD = 3'd2,                          // loading its copies into the station
-    S_ISSUE = 3'd3,                         // phase go and pass issue
-    S_FINAL = 3'd4                          // waiting for the last phase to end
+    S_CLEAR = 3'd0,                         // after reset or abort, before the preload
+    S_PRELOAD = 3'd1,                       // loading the first phase's copies
+    S_READY = 3'd2,                         // first phase loaded, waiting for a frame
+    S_WALK = 3'd3,                          // reading a phase
+    S_RUN = 3'd4,                           // phase running, next entry waiting
+    S_FINAL = 3'd5                          // waiting for the last phase to end
   } state_e;
-
-  typedef struct packed {
-    logic [3:0] tile_mask;
-    pass_cmd_t  cmd;
-  } slot_t;
 
   state_e     state;
   logic [1:0] level_count;
   logic       failed;
+  logic       start_pending;
 
   // SOLVE START
-  // The station announces a waiting frame once. If BIST is starting or
-  // running at that moment, the start is kept until BIST has finished,
-  // because the head beat stays in the input until the load takes it.
-  logic start_pending;
-
-  assign solve_start = (state == S_IDLE) & (frame_start | start_pending) & run & !bist_active;
-  assign failed = (state != S_IDLE) & (link_error | framing_error);
+  // The station announces a waiting frame once. If BIST is starting or running at that moment,
+  // or the first phase is still being loaded, the start is kept until both are done, because the
+  // head beat stays in the input until the load takes it.
+  assign solve_start = (state == S_READY) && (levels == level_count) && (frame_start || start_pending) &&
+                       run && !bist_active;
+  assign failed = busy && (link_error || framing_error);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       start_pending <= 1'b0;
     end else begin
-      start_pending <= (start_pending | ((state == S_IDLE) & frame_start)) & !solve_start;
+      start_pending <= (start_pending || (!busy && frame_start)) && !solve_start;
     end
   end
 
@@ -99,7 +94,7 @@ module msm_sequencer
       cfg_addr <= '0;
       cfg_data <= '0;
     end else begin
-      cfg_valid <= cfg_busy & !failed;
+      cfg_valid <= cfg_busy && !failed;
       cfg_addr <= cfg_index;
       cfg_data <= coef[16*cfg_index +: 16];
       if (solve_start) begin
@@ -117,29 +112,29 @@ module msm_sequencer
   end
 
   // ROM ENTRY
-  // The ROM output is registered every cycle, so the entry register always
-  // holds the word at the address of the cycle before. It also serves as
-  // the copy descriptor while copies are loaded.
+  // The entry register loads the ROM word at prog_addr every cycle, and prog_addr runs one entry
+  // ahead of it. When an entry has to wait, prog_addr steps back to it, so that the entry comes
+  // round again every other cycle rather than being held in a register with an enable.
   prog_entry_t entry;
   pass_desc_t  entry_pass;
+  phase_end_t  entry_end_fields;
   logic        entry_valid;
-  logic [9:0]  entry_addr;
   logic        entry_live;
   logic        entry_copy;
   logic        entry_pass_live;
   logic        entry_end;
+  logic        entry_conv;
   logic        entry_acc;
-
-  always_ff @(posedge clk) begin
-    entry <= prog_entry;
-    entry_addr <= prog_addr;
-  end
+  logic        consume;
+  logic        jump;                       // back to the first entry
 
   assign entry_pass = pass_desc_t'(entry.payload[$bits(pass_desc_t)-1:0]);
-  assign entry_live = entry_valid & (entry.min_levels <= level_count);
-  assign entry_copy = entry_live & (entry.kind == ENTRY_COPY);
-  assign entry_pass_live = entry_live & (entry.kind == ENTRY_PASS);
-  assign entry_end = entry_live & ((entry.kind == ENTRY_END_PHASE) | (entry.kind == ENTRY_END_PROGRAM));
+  assign entry_end_fields = phase_end_t'(entry.payload[$bits(phase_end_t)-1:0]);
+  assign entry_live = entry_valid && (entry.min_levels <= level_count);
+  assign entry_copy = entry_live && (entry.kind == ENTRY_COPY);
+  assign entry_pass_live = entry_live && (entry.kind == ENTRY_PASS);
+  assign entry_end = entry_live && ((entry.kind == ENTRY_END_PHASE) || (entry.kind == ENTRY_END_PROGRAM));
+  assign entry_conv = (entry_pass.cmd.kind == PASS_CONV);
 
   always_comb begin
     case (entry_pass.acc_mode)
@@ -152,225 +147,176 @@ module msm_sequencer
 
   assign copy_desc = copy_desc_t'(entry.payload);
 
-  // SCANNED PHASE
-  // Copies are kept as ROM addresses and read again when they are loaded.
-  logic [9:0] copy_addr [COPY_SLOTS];
-  logic [3:0] copy_count;
-  logic [3:0] load_index;
-  slot_t      slot [PASS_SLOTS];
-  slot_t      entry_slot;
-  logic [3:0] slot_count;
-  logic [3:0] issue_index;
-  logic       phase_conv;
-  logic       phase_last;
-  logic [9:0] next_addr;
-  logic       scan;
-
-  assign scan = (state == S_SCAN) & !failed;
-
-  always_comb begin
-    entry_slot.tile_mask = entry_pass.tile_mask;
-    entry_slot.cmd = entry_pass.cmd;
-    entry_slot.cmd.acc = entry_acc;
-  end
-
   always_ff @(posedge clk) begin
-    if (scan & entry_copy & (copy_count < 4'(COPY_SLOTS))) begin
-      copy_addr[copy_count] <= entry_addr;
-    end
-    if (scan & entry_pass_live & (slot_count < 4'(PASS_SLOTS))) begin
-      slot[slot_count[2:0]] <= entry_slot;
-    end
-    if (scan & entry_end) begin
-      next_addr <= entry_addr + 10'd1;
-      phase_last <= (entry.kind == ENTRY_END_PROGRAM);
-    end
+    entry <= prog_entry;
   end
-
-  // CURRENT PHASE
-  // A tile runs at most one pass of each kind, so one pending bit per tile
-  // and kind is enough.
-  logic       phase_active;
-  logic [1:0] settle;
-  logic [3:0] conv_pending;
-  logic [3:0] stream_pending;
-  logic       phase_done;
-  logic       phase_clear;
-
-  assign phase_done = phase_active & (settle == 2'(SETTLE_CYCLES)) & copies_done
-                    & (conv_pending == 4'd0) & (stream_pending == 4'd0);
-  assign phase_clear = !phase_active | phase_done;
-
-  // STEPPING
-  logic       loading;
-  logic       load_more;
-  logic       issue_now;
-  logic       issue_pass;
-  logic       issue_end;
-  slot_t      issue_slot;
-
-  assign loading = (state == S_LOAD) & phase_clear & !failed;
-  assign load_more = loading & (load_index < copy_count);
-  assign issue_slot = slot[issue_index[2:0]];
-
-  // Only a convolution needs the coefficients, so the load phases at the
-  // start of a solve do not wait for the coefficient load.
-  assign issue_now = (state == S_ISSUE) & !(cfg_busy & phase_conv) & !failed;
-  assign issue_pass = issue_now & (issue_index < slot_count);
-  assign issue_end = issue_now & (issue_index + 4'd1 >= slot_count);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      state <= S_IDLE;
+      entry_valid <= 1'b0;
+      prog_addr <= '0;
+    end else if (jump) begin
+      entry_valid <= 1'b0;
+      prog_addr <= '0;
+    end else if (consume || !entry_valid) begin
+      entry_valid <= 1'b1;
+      prog_addr <= prog_addr + 10'd1;
+    end else begin
+      entry_valid <= 1'b0;
+      prog_addr <= prog_addr - 10'd1;
+    end
+  end
+
+  // PHASE END
+  // A phase ends once its copies and passes are done and the background load has written the
+  // words the next phase needs. Once its copies are done and the load is far enough, the copies
+  // of the next phase may already be loaded, since they start only with the next phase_go.
+  logic [11:0] load_words;
+  logic        load_ok;
+  logic        copies_over;
+  logic [3:0]  conv_pending;
+  logic [3:0]  stream_pending;
+  logic        phase_done;
+  logic        first_phase;
+
+  assign load_ok = (load_words_done >= load_words);
+  assign phase_done = ((state == S_RUN) || (state == S_FINAL)) && (copies_over || copies_done) && load_ok &&
+                      (conv_pending == 4'd0) && (stream_pending == 4'd0);
+
+  // STEPPING
+  logic walking;
+  logic early;
+  logic load_now;
+  logic issue_now;
+  logic end_now;
+
+  assign walking = (state == S_WALK) || ((state == S_RUN) && phase_done);
+  assign early = (state == S_RUN) && !phase_done && (copies_over || copies_done) && load_ok;
+  assign load_now = entry_copy && (((state == S_PRELOAD) || walking) ? !first_phase : early);
+  assign issue_now = walking && entry_pass_live && !(entry_conv && cfg_busy);
+  assign end_now = walking && entry_end;
+
+  always_comb begin
+    consume = 1'b0;
+    if (state == S_PRELOAD || walking) begin
+      consume = entry_valid && !(entry_pass_live && entry_conv && cfg_busy && state != S_PRELOAD);
+    end else if (state == S_RUN) begin
+      consume = (entry_valid && !entry_live) || load_now;
+    end
+  end
+
+  assign copy_load = load_now && !failed;
+  assign copy_unload = (state == S_READY) && (levels != level_count);
+  assign phase_go = ((state == S_READY) && solve_start) || (end_now && !first_phase && !failed);
+
+  assign jump = failed || (state == S_CLEAR) || ((state == S_PRELOAD) && entry_end) || copy_unload ||
+                ((state == S_FINAL) && phase_done);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      state <= S_CLEAR;
       level_count <= 2'd3;
-      entry_valid <= 1'b0;
-      prog_addr <= '0;
-      copy_count <= '0;
-      load_index <= '0;
-      slot_count <= '0;
-      issue_index <= '0;
-      phase_conv <= 1'b0;
+      busy <= 1'b0;
+      first_phase <= 1'b0;
+      copies_over <= 1'b0;
+      load_words <= '0;
     end else if (failed) begin
-      state <= S_IDLE;
-      entry_valid <= 1'b0;
-      prog_addr <= '0;
+      state <= S_CLEAR;
+      busy <= 1'b0;
     end else begin
       case (state)
-        S_SCAN: begin
-          if (entry_copy & (copy_count < 4'(COPY_SLOTS))) begin
-            copy_count <= copy_count + 4'd1;
-          end
-          if (entry_pass_live & (slot_count < 4'(PASS_SLOTS))) begin
-            slot_count <= slot_count + 4'd1;
-            if (entry_pass.cmd.kind == PASS_CONV) begin
-              phase_conv <= 1'b1;
-            end
-          end
+        S_CLEAR: begin
+          state <= S_PRELOAD;
+          level_count <= levels;
+          first_phase <= 1'b0;
+        end
+
+        S_PRELOAD: begin
           if (entry_end) begin
-            state <= S_LOAD;
-            entry_valid <= 1'b0;
-            load_index <= '0;
-            prog_addr <= (copy_count != 4'd0) ? copy_addr[0] : entry_addr + 10'd1;
-          end else begin
-            entry_valid <= 1'b1;
-            prog_addr <= prog_addr + 10'd1;
+            state <= S_READY;
           end
         end
 
-        // The address runs one copy ahead of the entry register, so a copy
-        // is loaded every cycle once the current phase has ended.
-        S_LOAD: begin
-          if (load_more) begin
-            load_index <= load_index + 4'd1;
-          end
-          if (load_more & (load_index + 4'd1 < copy_count)) begin
-            prog_addr <= copy_addr[load_index + 4'd1];
-          end else if (loading) begin
-            state <= S_ISSUE;
-            issue_index <= '0;
-            prog_addr <= next_addr;
-          end
-        end
-
-        S_ISSUE: begin
-          if (issue_now) begin
-            issue_index <= issue_index + 4'd1;
-          end
-          if (issue_end) begin
-            copy_count <= '0;
-            slot_count <= '0;
-            phase_conv <= 1'b0;
-            if (phase_last) begin
-              state <= S_FINAL;
-            end else begin
-              state <= S_SCAN;
-              entry_valid <= 1'b1;
-              prog_addr <= prog_addr + 10'd1;
-            end
+        S_READY: begin
+          if (copy_unload) begin
+            state <= S_CLEAR;
+          end else if (solve_start) begin
+            state <= S_WALK;
+            busy <= 1'b1;
+            first_phase <= 1'b1;
+            copies_over <= 1'b0;
+            load_words <= '0;
           end
         end
 
         S_FINAL: begin
           if (phase_done) begin
-            state <= S_IDLE;
-            prog_addr <= '0;
+            state <= S_CLEAR;
+            busy <= 1'b0;
           end
         end
 
         default: begin
-          prog_addr <= '0;
-          if (solve_start) begin
-            state <= S_SCAN;
-            level_count <= levels;
-            entry_valid <= 1'b1;
-            prog_addr <= 10'd1;
-            copy_count <= '0;
-            slot_count <= '0;
-            phase_conv <= 1'b0;
+          if (state == S_RUN && copies_done) begin
+            copies_over <= 1'b1;
+          end
+          if (end_now) begin
+            state <= (entry.kind == ENTRY_END_PROGRAM) ? S_FINAL : S_RUN;
+            first_phase <= 1'b0;
+            copies_over <= 1'b0;
+            load_words <= entry_end_fields.load_words;
+          end else if (walking) begin
+            state <= S_WALK;
           end
         end
       endcase
     end
   end
 
-  assign busy = (state != S_IDLE);
   assign solve_active = busy;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      phase_active <= 1'b0;
-      settle <= '0;
-    end else if (failed | (state == S_IDLE)) begin
-      phase_active <= 1'b0;
-    end else if (issue_end) begin
-      phase_active <= 1'b1;
-      settle <= '0;
-    end else if (phase_done) begin
-      phase_active <= 1'b0;
-    end else if (settle != 2'(SETTLE_CYCLES)) begin
-      settle <= settle + 2'd1;
-    end
-  end
-
   // STATION AND TILE COMMANDS
-  // Each slot goes out in its own cycle, so a conv and a stream pass for one
-  // tile never meet on its command port. Copies start with the first slot.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      copy_load <= 1'b0;
-      phase_go <= 1'b0;
       cmd_valid <= '0;
       pipe_cmd_valid <= '0;
       copy_abort <= 1'b0;
       cmd_abort <= 1'b0;
     end else begin
-      copy_load <= load_more;
-      phase_go <= issue_now & (issue_index == 4'd0);
-      cmd_valid <= issue_pass ? issue_slot.tile_mask : 4'd0;
-      pipe_cmd_valid <= (issue_pass & (issue_slot.cmd.kind != PASS_CONV)) ? issue_slot.tile_mask : 4'd0;
+      cmd_valid <= (issue_now && !failed) ? entry_pass.tile_mask : 4'd0;
+      pipe_cmd_valid <= (issue_now && !failed && !entry_conv) ? entry_pass.tile_mask : 4'd0;
       copy_abort <= failed;
       cmd_abort <= failed;
     end
   end
 
-  always_ff @(posedge clk) begin
-    cmd <= issue_slot.cmd;
+  pass_cmd_t issue_cmd;
+
+  always_comb begin
+    issue_cmd = entry_pass.cmd;
+    issue_cmd.acc = entry_acc;
   end
 
-  assign pipe_cmd = cmd;
+  // The command register holds the complement, because the library flops have an inverted
+  // output only and the command goes straight to the tile pins.
+  pass_cmd_t cmd_n;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      conv_pending <= '0;
-      stream_pending <= '0;
-    end else if (failed | (state == S_IDLE)) begin
+    cmd_n <= pass_cmd_t'(~issue_cmd);
+  end
+
+  assign cmd = pass_cmd_t'(~cmd_n);
+  assign pipe_cmd = cmd;
+
+  // A tile runs at most one pass of each kind, so one pending bit per tile and kind is enough.
+  always_ff @(posedge clk) begin
+    if (!rst_n || failed || !busy) begin
       conv_pending <= '0;
       stream_pending <= '0;
     end else begin
-      conv_pending <= (conv_pending & ~cmd_done_conv)
-                    | ((issue_pass & (issue_slot.cmd.kind == PASS_CONV)) ? issue_slot.tile_mask : 4'd0);
-      stream_pending <= (stream_pending & ~cmd_done_stream)
-                      | ((issue_pass & (issue_slot.cmd.kind != PASS_CONV)) ? issue_slot.tile_mask : 4'd0);
+      conv_pending <= (conv_pending & ~cmd_done_conv) | ((issue_now && entry_conv) ? entry_pass.tile_mask : 4'd0);
+      stream_pending <= (stream_pending & ~cmd_done_stream) |
+                        ((issue_now && !entry_conv) ? entry_pass.tile_mask : 4'd0);
     end
   end
 

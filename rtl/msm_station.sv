@@ -8,11 +8,14 @@ module msm_station
   // SEQUENCER
   input  logic             copy_load,
   input  copy_desc_t       copy_desc,
+  input  logic             copy_unload,
   input  logic             phase_go,
   output logic             copies_done,
+  output logic [11:0]      load_words_done,
   input  logic             abort,
   input  logic [3:0]       pipe_cmd_valid,
   input  pass_cmd_t        pipe_cmd,
+  input  logic [3:0]       pipe_done,
   input  logic [19:0]      watchdog,
   output logic             link_error,
   output logic [1:0]       link_error_kind,
@@ -106,141 +109,154 @@ module msm_station
   localparam int PORTS = 17;
   localparam int TILE_READ_DELAY = 4;        // request register to station input register
 
-  // PHASE CONTROL
-  // Each copy goes to the slot of its first source endpoint. A phase uses every endpoint at most
-  // once, so no two copies of a phase meet in one slot, and a read port is fed by at most the four
-  // slots of its own kind.
-  logic             go_start;
-  logic             phase_running;
-  logic             phase_clear;
-  logic             drained;
-  logic [PORTS-1:0] slot_loaded;
-  logic [PORTS-1:0] slot_running;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n || abort) begin
-      go_start <= 1'b0;
-      phase_running <= 1'b0;
-    end else begin
-      go_start <= phase_go;
-      if (go_start) begin
-        phase_running <= 1'b1;
-      end else if (phase_clear) begin
-        phase_running <= 1'b0;
+  // Tiles that the reps of a copy visit, starting at first and moving by step after each rep.
+  function automatic logic visits(input logic [1:0] first, input logic [1:0] step, input logic [1:0] reps_last,
+                                  input logic [1:0] tile);
+    logic       hit;
+    logic [1:0] current;
+    hit = 1'b0;
+    current = first;
+    for (int r = 0; r < 4; r++) begin
+      if (2'(r) <= reps_last && current == tile) begin
+        hit = 1'b1;
       end
+      current = current + step;
     end
+    return hit;
+  endfunction
+
+  // A count n - 1 of the form 2^k - 1 adds k to the log of the word count.
+  function automatic logic [3:0] count_log(input logic [7:0] count_last, output logic power);
+    power = ((count_last & (count_last + 8'd1)) == 8'd0);
+    return 4'($countones(count_last));
+  endfunction
+
+  // BACKGROUND LOAD
+  // A grid input copy that moves a whole frame runs in the background: it takes no part in
+  // copies_done and keeps its slot and ports across phases until its last word. A shorter grid
+  // input copy is an ordinary copy of its phase.
+  logic       whole_frame;
+  logic [3:0] log_n0;
+  logic [3:0] log_n1;
+  logic [3:0] log_n2;
+  logic       power_n0;
+  logic       power_n1;
+  logic       power_n2;
+  logic       power_reps;
+
+  always_comb begin
+    log_n0 = count_log(copy_desc.n0_m1, power_n0);
+    log_n1 = count_log(copy_desc.n1_m1, power_n1);
+    log_n2 = count_log(copy_desc.n2_m1, power_n2);
+    power_reps = (copy_desc.reps_m1 != 2'd2);
+    whole_frame = power_n0 && power_n1 && power_n2 && power_reps &&
+                  (5'(log_n0) + 5'(log_n1) + 5'(log_n2) + 5'($countones(copy_desc.reps_m1)) == 5'd11);
   end
 
-  assign phase_clear = phase_running && (slot_running == '0) && drained;
-  assign copies_done = (slot_loaded == '0);
-
-  // ADDRESS DELTAS
-  // Starts wait one cycle (go_start) so that the deltas of the last loaded copy are in place.
-  logic        delta_valid;
-  logic [4:0]  delta_slot;
-  logic [10:0] src_delta1;
-  logic [10:0] src_delta2;
-  logic [10:0] dst_delta1;
-  logic [10:0] dst_delta2;
-
-  msm_copy_prep u_prep (
-    .clk         (clk),
-    .rst_n       (rst_n),
-    .clear       (abort),
-    .load        (copy_load),
-    .desc        (copy_desc),
-    .slot        (copy_desc.src_id),
-    .delta_valid (delta_valid),
-    .delta_slot  (delta_slot),
-    .src_delta1  (src_delta1),
-    .src_delta2  (src_delta2),
-    .dst_delta1  (dst_delta1),
-    .dst_delta2  (dst_delta2)
-  );
-
   // COPY SLOTS
-  // Tile and staging ports take or give a word every cycle. Links give a word once it sits in the
-  // skid and take one against a credit, and the grid streams depend on their buffers. Only a tile
-  // read can feed a link or the grid output, so only tile slots look at destination readiness.
-  logic [PORTS-1:0]       src_ready;
-  logic [16:0]            dst_ready;
-  logic [PORTS-1:0]       slot_issue;
-  logic [PORTS-1:0][4:0]  slot_src;
-  logic [PORTS-1:0][4:0]  slot_dst;
-  logic [PORTS-1:0][10:0] slot_src_addr;
-  logic [PORTS-1:0][10:0] slot_dst_addr;
+  // Each copy goes to the slot of its first source endpoint. A phase uses every endpoint at most
+  // once, so no two copies of a phase meet in one slot, and a tile read port is fed by at most the
+  // four slots of its own kind.
+  logic [PORTS-1:0]      slot_loaded;
+  logic [PORTS-1:0]      slot_running;
+  logic [PORTS-1:0]      slot_foreground;
+  logic [PORTS-1:0]      slot_issue;
+  logic [PORTS-1:0]      src_ready;
+  logic [6:0]            dst_ready;
+  logic [PORTS-1:0][1:0] slot_src_tile;
+  logic [PORTS-1:0][4:0] slot_dst;
+  logic [PORTS-1:0][2:0] slot_flags;
+  logic [PORTS-1:0][7:0] slot_n0_last;
+  logic [PORTS-1:0][7:0] slot_n1_last;
+  logic [PORTS-1:0][7:0] slot_n2_last;
+
+  // A link receive slot writes wr0 (m side) or wr1 (p side) of some tile, the grid input wr0, and
+  // a staging read either tile port, so their slots keep only the destination bits that vary.
+  function automatic logic [9:0] slot_destinations(input int k);
+    logic [9:0] mask_fixed;
+    if (k < 8) begin
+      mask_fixed = {5'h1F, 5'h00};
+    end else if (k < 14) begin
+      mask_fixed = {5'h03, (k % 2 == 1) ? 5'h04 : 5'h00};
+    end else if (k == 14) begin
+      mask_fixed = {5'h03, 5'h00};
+    end else begin
+      mask_fixed = {5'h07, 5'h00};
+    end
+    return mask_fixed;
+  endfunction
 
   for (genvar k = 0; k < PORTS; k++) begin : g_slot
+    localparam logic [9:0] DESTINATIONS = slot_destinations(k);
+
     msm_copy_engine #(
-      .SOURCE_ADDRESS (k < 8 || k > 14)
+      .TILE_SOURCE       (k < 8),
+      .CHECK_DESTINATION (k < 8),
+      .DST_MASK          (DESTINATIONS[9:5]),
+      .DST_FIXED         (DESTINATIONS[4:0]),
+      .ISSUE_AT_GO       (k == 14)
     ) u_copy (
       .clk        (clk),
       .rst_n      (rst_n),
-      .clear      (abort || phase_clear),
+      .clear      (abort),
+      .unload     (copy_unload),
       .load       (copy_load && copy_desc.src_id == 5'(k)),
       .desc       (copy_desc),
-      .delta_load (delta_valid && delta_slot == 5'(k)),
-      .src_delta1 (src_delta1),
-      .src_delta2 (src_delta2),
-      .dst_delta1 (dst_delta1),
-      .dst_delta2 (dst_delta2),
-      .go         (go_start),
+      .background (k == 14 && whole_frame),
+      .go         (phase_go),
       .src_ready  (src_ready[k]),
-      .dst_ready  ((k < 8) ? dst_ready : 17'h1FFFF),
+      .dst_ready  (dst_ready),
       .loaded     (slot_loaded[k]),
       .running    (slot_running[k]),
+      .foreground (slot_foreground[k]),
       .issue      (slot_issue[k]),
-      .src_id     (slot_src[k]),
+      .src_tile   (slot_src_tile[k]),
       .dst_id     (slot_dst[k]),
-      .src_addr   (slot_src_addr[k]),
-      .dst_addr   (slot_dst_addr[k])
+      .wrap0      (slot_flags[k][0]),
+      .wrap1      (slot_flags[k][1]),
+      .rep_end    (slot_flags[k][2]),
+      .n0_last    (slot_n0_last[k]),
+      .n1_last    (slot_n1_last[k]),
+      .n2_last    (slot_n2_last[k])
     );
   end
 
   // PORT REQUESTS
-  // A tile read port takes its request from the running slot of the same port kind that points at
-  // it. Link, grid and staging ports have their own slot.
-  logic [PORTS-1:0]       port_issue;
-  logic [PORTS-1:0][10:0] port_src_addr;
-  logic [PORTS-1:0][4:0]  port_dst;
-  logic [PORTS-1:0][10:0] port_dst_addr;
-  logic [PORTS-1:0]       dst_take;
-  logic [5:0]             tx_open;
+  // A tile read port takes its request from the slot of its kind whose current rep reads it.
+  logic [PORTS-1:0]      port_issue;
+  logic [PORTS-1:0][4:0] port_dst;
+  logic [PORTS-1:0][2:0] port_flags;
+  logic [14:8]           dst_take;
+  logic [5:0]            tx_open;
 
   always_comb begin
     for (int q = 0; q < 8; q++) begin
       port_issue[q] = 1'b0;
-      port_src_addr[q] = 11'd0;
       port_dst[q] = 5'd0;
-      port_dst_addr[q] = 11'd0;
+      port_flags[q] = 3'd0;
       for (int k = (q / 4) * 4; k < (q / 4) * 4 + 4; k++) begin
-        port_issue[q] = port_issue[q] | (slot_issue[k] && slot_src[k] == 5'(q));
-        port_src_addr[q] = port_src_addr[q] | ({11{slot_running[k] && slot_src[k] == 5'(q)}} & slot_src_addr[k]);
-        port_dst[q] = port_dst[q] | ({5{slot_running[k] && slot_src[k] == 5'(q)}} & slot_dst[k]);
-        port_dst_addr[q] = port_dst_addr[q] | ({11{slot_running[k] && slot_src[k] == 5'(q)}} & slot_dst_addr[k]);
+        if (slot_src_tile[k] == 2'(q % 4)) begin
+          port_issue[q] = port_issue[q] | slot_issue[k];
+          port_dst[q] = port_dst[q] | ({5{slot_issue[k]}} & slot_dst[k]);
+          port_flags[q] = port_flags[q] | ({3{slot_issue[k]}} & slot_flags[k]);
+        end
       end
     end
     for (int q = 8; q < PORTS; q++) begin
       port_issue[q] = slot_issue[q];
-      port_src_addr[q] = slot_src_addr[q];
       port_dst[q] = slot_dst[q];
-      port_dst_addr[q] = slot_dst_addr[q];
+      port_flags[q] = slot_flags[q];
     end
   end
 
   // Link transmit credits and output FIFO space are spent by tile slots only.
   always_comb begin
-    for (int d = 0; d < PORTS; d++) begin
+    for (int d = 8; d <= 14; d++) begin
       dst_take[d] = 1'b0;
-      if (d >= 8 && d <= 14) begin
-        for (int k = 0; k < 8; k++) begin
-          dst_take[d] = dst_take[d] | (slot_issue[k] && slot_dst[k] == 5'(d));
-        end
+      for (int k = 0; k < 8; k++) begin
+        dst_take[d] = dst_take[d] | (slot_issue[k] && slot_dst[k] == 5'(d));
       end
     end
-  end
-
-  always_comb begin
     for (int d = 0; d < 6; d++) begin
       tx_open[d] = 1'b0;
       for (int k = 0; k < 8; k++) begin
@@ -250,10 +266,40 @@ module msm_station
   end
 
   // TILE READS
+  // The read address register of a port is its address walker, which moves on after each request.
+  // A read carries its destination as a three-bit code among the eight that its port can feed.
+  function automatic logic [4:0] route_dst(input int port, input logic [2:0] code);
+    logic [4:0] dst;
+    logic [1:0] tile;
+    tile = 2'(port % 4);
+    case (code)
+      3'd0: dst = (port < 4) ? EP_TILE_PORT1 + 5'(tile) : EP_TILE_PORT0 + 5'(tile);
+      3'd1: dst = (port < 4) ? EP_TILE_PORT1 + 5'(tile - 2'd1) : EP_TILE_PORT0 + 5'(tile + 2'd1);
+      3'd2: dst = (port < 4) ? EP_LINK + 5'(LINK_XM) : EP_LINK + 5'(LINK_XP);
+      3'd3: dst = (port < 4) ? EP_LINK + 5'(LINK_YM) : EP_LINK + 5'(LINK_YP);
+      3'd4: dst = (port < 4) ? EP_LINK + 5'(LINK_ZM) : EP_LINK + 5'(LINK_ZP);
+      3'd5: dst = EP_GRID;
+      3'd6: dst = EP_STAGING;
+      default: dst = EP_STAGING + 5'd1;
+    endcase
+    return dst;
+  endfunction
+
+  function automatic logic [2:0] route_code(input int port, input logic [4:0] dst);
+    logic [2:0] code;
+    code = 3'd0;
+    for (int c = 1; c < 8; c++) begin
+      if (dst == route_dst(port, 3'(c))) begin
+        code = 3'(c);
+      end
+    end
+    return code;
+  endfunction
+
   logic [7:0]       read_valid [TILE_READ_DELAY+1];
-  logic [7:0][4:0]  read_dst [TILE_READ_DELAY+1];
-  logic [7:0][10:0] read_dst_addr [TILE_READ_DELAY+1];
-  logic [7:0][10:0] read_src_addr;
+  logic [7:0][2:0]  read_route [TILE_READ_DELAY+1];
+  logic [7:0][2:0]  read_flags [TILE_READ_DELAY+1];
+  logic [7:0][10:0] read_addr;
   logic [7:0][63:0] read_data;
   logic [7:0][63:0] tile_read_data;
   logic [7:0]       tile_read_data_valid;
@@ -275,13 +321,31 @@ module msm_station
   end
 
   always_ff @(posedge clk) begin
-    read_src_addr <= port_src_addr[7:0];
-    read_dst[0] <= port_dst[7:0];
-    read_dst_addr[0] <= port_dst_addr[7:0];
-    for (int s = 1; s <= TILE_READ_DELAY; s++) begin
-      read_dst[s] <= read_dst[s-1];
-      read_dst_addr[s] <= read_dst_addr[s-1];
+    for (int q = 0; q < 8; q++) begin
+      read_route[0][q] <= route_code(q, port_dst[q]);
     end
+    read_flags[0] <= port_flags[7:0];
+    for (int s = 1; s <= TILE_READ_DELAY; s++) begin
+      read_route[s] <= read_route[s-1];
+      read_flags[s] <= read_flags[s-1];
+    end
+  end
+
+  for (genvar q = 0; q < 8; q++) begin : g_read_walk
+    msm_addr_gen u_walk (
+      .clk     (clk),
+      .load    (copy_load && copy_desc.src_id < EP_LINK && copy_desc.src_id[2] == q[2] &&
+                visits(copy_desc.src_id[1:0], copy_desc.src_step, copy_desc.reps_m1, q[1:0])),
+      .base    (copy_desc.src_base),
+      .stride0 (copy_desc.src_s0),
+      .stride1 (copy_desc.src_s1),
+      .stride2 (copy_desc.src_s2),
+      .advance (read_valid[0][q]),
+      .wrap0   (read_flags[0][q][0]),
+      .wrap1   (read_flags[0][q][1]),
+      .rep_end (read_flags[0][q][2]),
+      .addr    (read_addr[q])
+    );
   end
 
   // Station input registers load every cycle, and only words with a token behind them are used.
@@ -297,26 +361,28 @@ module msm_station
 
   assign tile_rd0_valid = read_valid[0][3:0];
   assign tile_rd1_valid = read_valid[0][7:4];
-  assign tile_rd0_addr = read_src_addr[3:0];
-  assign tile_rd1_addr = read_src_addr[7:4];
+  assign tile_rd0_addr = read_addr[3:0];
+  assign tile_rd1_addr = read_addr[7:4];
 
   // STAGING REQUESTS
-  // One register set per bank carries either a station write or a read request to the macro.
+  // One register set per bank carries either a station write or a read request to the macro, and
+  // one walker per bank gives the address of either, since a phase never reads and writes a bank.
   logic [16:0]       xbar_src_valid;
   logic [16:0][4:0]  xbar_src_dst;
-  logic [16:0][10:0] xbar_src_addr;
+  logic [16:0][2:0]  xbar_src_flags;
   logic [16:0][63:0] xbar_src_data;
   logic [16:0]       xbar_valid;
-  logic [16:0][10:0] xbar_addr;
+  logic [16:0][2:0]  xbar_flags;
   logic [16:0][63:0] xbar_data;
   logic [1:0]        bank_ce;
   logic [1:0]        bank_we;
+  logic [1:0][2:0]   bank_flags;
   logic [1:0][7:0]   bank_addr;
   logic [1:0][63:0]  bank_wdata;
   logic [1:0][63:0]  bank_rdata;
   logic [1:0]        stage_read_valid [2];
   logic [1:0][4:0]   stage_read_dst [2];
-  logic [1:0][10:0]  stage_read_dst_addr [2];
+  logic [1:0][2:0]   stage_read_flags [2];
   logic [1:0]        stage_write;
   logic [1:0]        stage_read;
 
@@ -338,14 +404,32 @@ module msm_station
   end
 
   for (genvar s = 0; s < 2; s++) begin : g_stage_request
+    logic stage_source;
+
+    assign stage_source = (copy_desc.src_id == EP_STAGING + 5'(s));
+
     always_ff @(posedge clk) begin
-      bank_addr[s] <= stage_write[s] ? xbar_addr[15+s][7:0] : port_src_addr[15+s][7:0];
+      bank_flags[s] <= stage_write[s] ? xbar_flags[15+s] : port_flags[15+s];
       bank_wdata[s] <= xbar_data[15+s];
       stage_read_dst[0][s] <= port_dst[15+s];
-      stage_read_dst_addr[0][s] <= port_dst_addr[15+s];
+      stage_read_flags[0][s] <= port_flags[15+s];
       stage_read_dst[1][s] <= stage_read_dst[0][s];
-      stage_read_dst_addr[1][s] <= stage_read_dst_addr[0][s];
+      stage_read_flags[1][s] <= stage_read_flags[0][s];
     end
+
+    msm_addr_gen #(.WIDTH(8)) u_walk (
+      .clk     (clk),
+      .load    (copy_load && (stage_source || copy_desc.dst_id == EP_STAGING + 5'(s))),
+      .base    (stage_source ? copy_desc.src_base[7:0] : copy_desc.dst_base[7:0]),
+      .stride0 (stage_source ? copy_desc.src_s0[7:0] : copy_desc.dst_s0[7:0]),
+      .stride1 (stage_source ? copy_desc.src_s1[7:0] : copy_desc.dst_s1[7:0]),
+      .stride2 (stage_source ? copy_desc.src_s2[7:0] : copy_desc.dst_s2[7:0]),
+      .advance (bank_ce[s]),
+      .wrap0   (bank_flags[s][0]),
+      .wrap1   (bank_flags[s][1]),
+      .rep_end (bank_flags[s][2]),
+      .addr    (bank_addr[s])
+    );
   end
 
   always_ff @(posedge clk) begin
@@ -418,11 +502,15 @@ module msm_station
       .abort            (abort),
       .bist_active      (bist_active),
       .rx_arm           (copy_load && copy_desc.src_id == EP_LINK + 5'(d)),
+      .rx_unload        (copy_unload),
       .rx_n0_last       (copy_desc.n0_m1),
       .rx_n1_last       (copy_desc.n1_m1),
       .rx_n2_last       (copy_desc.n2_m1),
       .rx_reps_last     (copy_desc.reps_m1),
-      .go               (go_start),
+      .slot_n0_last     (slot_n0_last[8+d]),
+      .slot_n1_last     (slot_n1_last[8+d]),
+      .slot_n2_last     (slot_n2_last[8+d]),
+      .go               (phase_go),
       .rx_data          (link_rx_data[d]),
       .rx_valid         (link_rx_valid[d]),
       .rx_credit        (link_rx_credit[d]),
@@ -444,16 +532,35 @@ module msm_station
     );
   end
 
-  // WATCHDOG
+  // PHASE AND WATCHDOG
+  // A phase runs from phase_go until its copies are done. The watchdog counts the cycles of a
+  // phase that moves link words and fires once the count reaches WATCHDOG, also when WATCHDOG is
+  // lowered below the count in the middle of the phase.
+  logic        drained;
+  logic        phase_running;
   logic        phase_has_link;
   logic        watchdog_fired;
   logic [19:0] phase_cycles;
   logic        slot_uses_link;
 
+  // The last word of a copy reaches its tile macro one edge after it leaves the write register,
+  // so the station stays busy for one more cycle.
+  logic drained_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      drained_q <= 1'b1;
+    end else begin
+      drained_q <= drained;
+    end
+  end
+
+  assign copies_done = (slot_foreground == '0) && drained && drained_q;
+
   always_comb begin
     slot_uses_link = 1'b0;
     for (int k = 0; k < PORTS; k++) begin
-      slot_uses_link = slot_uses_link | (slot_loaded[k] &&
+      slot_uses_link = slot_uses_link | (slot_foreground[k] &&
         ((k >= 8 && k < 14) || (slot_dst[k] >= EP_LINK && slot_dst[k] < EP_GRID)));
     end
   end
@@ -462,16 +569,23 @@ module msm_station
 
   always_ff @(posedge clk) begin
     if (!rst_n || abort) begin
+      phase_running <= 1'b0;
       phase_has_link <= 1'b0;
       watchdog_fired <= 1'b0;
       phase_cycles <= 20'd0;
-    end else if (go_start) begin
+    end else if (phase_go) begin
+      phase_running <= 1'b1;
       phase_has_link <= slot_uses_link;
       watchdog_fired <= 1'b0;
       phase_cycles <= 20'd0;
-    end else if (phase_running && phase_has_link && !watchdog_fired) begin
-      watchdog_fired <= watchdog_expired;
-      phase_cycles <= phase_cycles + 20'd1;
+    end else begin
+      if (copies_done) begin
+        phase_running <= 1'b0;
+      end
+      if (phase_running && phase_has_link && !watchdog_fired) begin
+        watchdog_fired <= watchdog_expired;
+        phase_cycles <= phase_cycles + 20'd1;
+      end
     end
   end
 
@@ -518,6 +632,7 @@ module msm_station
     .bist_active   (bist_active),
     .run           (run),
     .solve_active  (solve_active),
+    .starting      (phase_go && !solve_active),
     .grid_in_data  (grid_in_data),
     .grid_in_valid (grid_in_valid),
     .grid_in_first (grid_in_first),
@@ -555,48 +670,58 @@ module msm_station
 
   // READINESS
   assign src_ready = {2'b11, grid_head_valid, link_head_valid, 8'hFF};
-  assign dst_ready = {2'b11, grid_space, link_tx_ready, 8'hFF};
+  assign dst_ready = {grid_space, link_tx_ready};
 
   // CROSSBAR
   for (genvar p = 0; p < 8; p++) begin : g_xbar_tile
     assign xbar_src_valid[p] = read_valid[TILE_READ_DELAY][p];
-    assign xbar_src_dst[p] = read_dst[TILE_READ_DELAY][p];
-    assign xbar_src_addr[p] = read_dst_addr[TILE_READ_DELAY][p];
+    assign xbar_src_dst[p] = route_dst(p, read_route[TILE_READ_DELAY][p]);
+    assign xbar_src_flags[p] = read_flags[TILE_READ_DELAY][p];
     assign xbar_src_data[p] = read_data[p];
   end
 
   for (genvar d = 0; d < 6; d++) begin : g_xbar_link
     assign xbar_src_valid[8+d] = port_issue[8+d];
     assign xbar_src_dst[8+d] = port_dst[8+d];
-    assign xbar_src_addr[8+d] = port_dst_addr[8+d];
+    assign xbar_src_flags[8+d] = port_flags[8+d];
     assign xbar_src_data[8+d] = link_head_data[d];
   end
 
   assign xbar_src_valid[EP_GRID] = port_issue[EP_GRID];
   assign xbar_src_dst[EP_GRID] = port_dst[EP_GRID];
-  assign xbar_src_addr[EP_GRID] = port_dst_addr[EP_GRID];
+  assign xbar_src_flags[EP_GRID] = port_flags[EP_GRID];
   assign xbar_src_data[EP_GRID] = grid_head_data;
 
   for (genvar s = 0; s < 2; s++) begin : g_xbar_stage
     assign xbar_src_valid[15+s] = stage_read_valid[1][s];
     assign xbar_src_dst[15+s] = stage_read_dst[1][s];
-    assign xbar_src_addr[15+s] = stage_read_dst_addr[1][s];
+    assign xbar_src_flags[15+s] = stage_read_flags[1][s];
     assign xbar_src_data[15+s] = bank_rdata[s];
   end
 
   msm_crossbar u_crossbar (
     .src_valid (xbar_src_valid),
     .src_dst   (xbar_src_dst),
-    .src_addr  (xbar_src_addr),
+    .src_flags (xbar_src_flags),
     .src_data  (xbar_src_data),
     .dst_valid (xbar_valid),
-    .dst_addr  (xbar_addr),
+    .dst_flags (xbar_flags),
     .dst_data  (xbar_data)
   );
 
   // FILTER PIPES
+  // A pipe takes its tile's rd1 words from the station input register.
   logic [3:0]       pipe_valid;
   logic [3:0][63:0] pipe_data;
+  logic [3:0]       stream_valid;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stream_valid <= 4'd0;
+    end else begin
+      stream_valid <= tile_rd1_data_valid;
+    end
+  end
 
   for (genvar t = 0; t < 4; t++) begin : g_pipe
     msm_filter_pipe u_pipe (
@@ -605,8 +730,9 @@ module msm_station
       .abort     (abort),
       .cmd_valid (pipe_cmd_valid[t]),
       .cmd       (pipe_cmd),
-      .in_valid  (tile_rd1_data_valid[t]),
-      .in_data   (tile_rd1_data[t]),
+      .done      (pipe_done[t]),
+      .in_valid  (stream_valid[t]),
+      .in_data   (read_data[4+t]),
       .out_valid (pipe_valid[t]),
       .out_data  (pipe_data[t])
     );
@@ -614,7 +740,11 @@ module msm_station
 
   // TILE WRITES
   // A pipe owns its tile's wr1 port for the whole pass, so its word replaces the crossbar word.
-  logic [7:0] copy_write_valid;
+  // The write address register of a port is its address walker, which moves on after each copy
+  // word and ignores pipe words.
+  logic [7:0]       copy_write_valid;
+  logic [7:0][2:0]  write_flags;
+  logic [7:0][10:0] write_addr;
 
   always_ff @(posedge clk) begin
     if (!rst_n || abort) begin
@@ -629,14 +759,41 @@ module msm_station
   end
 
   // The crossbar gives zero when a port has no word, so the write registers load every cycle.
-  for (genvar t = 0; t < 4; t++) begin : g_write
-    always_ff @(posedge clk) begin
-      tile_wr0_addr[t] <= xbar_addr[t];
-      tile_wr0_data[t] <= xbar_data[t];
-      tile_wr1_addr[t] <= xbar_addr[4+t];
-      tile_wr1_data[t] <= pipe_valid[t] ? pipe_data[t] : xbar_data[4+t];
+  // The library flops have an inverted output only, so the data registers hold the complement
+  // and drive the tile pins straight from that output.
+  logic [3:0][63:0] wr0_data_n;
+  logic [3:0][63:0] wr1_data_n;
+
+  always_ff @(posedge clk) begin
+    write_flags <= xbar_flags[7:0];
+    for (int t = 0; t < 4; t++) begin
+      wr0_data_n[t] <= ~xbar_data[t];
+      wr1_data_n[t] <= ~(pipe_valid[t] ? pipe_data[t] : xbar_data[4+t]);
     end
   end
+
+  assign tile_wr0_data = ~wr0_data_n;
+  assign tile_wr1_data = ~wr1_data_n;
+
+  for (genvar p = 0; p < 8; p++) begin : g_write_walk
+    msm_addr_gen u_walk (
+      .clk     (clk),
+      .load    (copy_load && copy_desc.dst_id < EP_LINK && copy_desc.dst_id[2] == p[2] &&
+                visits(copy_desc.dst_id[1:0], copy_desc.dst_step, copy_desc.reps_m1, p[1:0])),
+      .base    (copy_desc.dst_base),
+      .stride0 (copy_desc.dst_s0),
+      .stride1 (copy_desc.dst_s1),
+      .stride2 (copy_desc.dst_s2),
+      .advance (copy_write_valid[p]),
+      .wrap0   (write_flags[p][0]),
+      .wrap1   (write_flags[p][1]),
+      .rep_end (write_flags[p][2]),
+      .addr    (write_addr[p])
+    );
+  end
+
+  assign tile_wr0_addr = write_addr[3:0];
+  assign tile_wr1_addr = write_addr[7:4];
 
   always_ff @(posedge clk) begin
     if (rst_n) begin
@@ -644,9 +801,38 @@ module msm_station
     end
   end
 
+  // LOAD PROGRESS
+  // Grid input words are counted as they enter a tile write register.
+  logic [3:0] background_write;
+  logic       grid_write;
+  logic       background_slot;
+
+  assign background_slot = slot_loaded[EP_GRID] && !slot_foreground[EP_GRID];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || abort) begin
+      grid_write <= 1'b0;
+      background_write <= 4'd0;
+    end else begin
+      grid_write <= port_issue[EP_GRID];
+      for (int t = 0; t < 4; t++) begin
+        background_write[t] <= port_issue[EP_GRID] && background_slot && slot_dst[EP_GRID] == 5'(t);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || !solve_active) begin
+      load_words_done <= 12'd0;
+    end else if (grid_write) begin
+      load_words_done <= load_words_done + 12'd1;
+    end
+  end
+
   // DRAIN
+  // Background words in the wr0 registers do not hold up the end of a phase.
   always_comb begin
-    drained = (copy_write_valid == 8'd0) && (link_tx_valid == 6'd0) &&
+    drained = ((copy_write_valid & {4'hF, ~background_write}) == 8'd0) && (link_tx_valid == 6'd0) &&
               (bank_we == 2'd0) && (stage_read_valid[0] == 2'd0) && (stage_read_valid[1] == 2'd0);
     for (int s = 0; s <= TILE_READ_DELAY; s++) begin
       drained = drained && (read_valid[s] == 8'd0);

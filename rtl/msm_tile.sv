@@ -72,6 +72,8 @@ module msm_tile (
   end
 
   // INPUT REGISTERS
+  // Station ports load the bank registers directly. Port 1 writes are also held
+  // here for one cycle, for the stream.
   logic        cmd_valid_q;
   logic        cmd_abort_q;
   logic [1:0]  cmd_kind_q;
@@ -86,16 +88,8 @@ module msm_tile (
   logic [10:0] cmd_ghost_lo_q;
   logic [10:0] cmd_ghost_hi_q;
   logic [1:0]  cmd_ghost_stride_q;
-  logic        wr0_valid_q;
-  logic [10:0] wr0_addr_q;
-  logic [63:0] wr0_data_q;
   logic        wr1_valid_q;
-  logic [10:0] wr1_addr_q;
   logic [63:0] wr1_data_q;
-  logic        rd0_valid_q;
-  logic [10:0] rd0_addr_q;
-  logic        rd1_valid_q;
-  logic [10:0] rd1_addr_q;
   logic        cfg_valid_q;
   logic [3:0]  cfg_addr_q;
   logic [15:0] cfg_data_q;
@@ -105,19 +99,13 @@ module msm_tile (
     if (!rst_n) begin
       cmd_valid_q <= 1'b0;
       cmd_abort_q <= 1'b0;
-      wr0_valid_q <= 1'b0;
       wr1_valid_q <= 1'b0;
-      rd0_valid_q <= 1'b0;
-      rd1_valid_q <= 1'b0;
       cfg_valid_q <= 1'b0;
       bist_start_q <= 1'b0;
     end else begin
       cmd_valid_q <= cmd_valid;
       cmd_abort_q <= cmd_abort;
-      wr0_valid_q <= wr0_valid;
       wr1_valid_q <= wr1_valid;
-      rd0_valid_q <= rd0_valid;
-      rd1_valid_q <= rd1_valid;
       cfg_valid_q <= cfg_valid;
       bist_start_q <= bist_start;
     end
@@ -136,19 +124,13 @@ module msm_tile (
     cmd_ghost_lo_q <= cmd_ghost_lo;
     cmd_ghost_hi_q <= cmd_ghost_hi;
     cmd_ghost_stride_q <= cmd_ghost_stride;
-    wr0_addr_q <= wr0_addr;
-    wr0_data_q <= wr0_data;
-    wr1_addr_q <= wr1_addr;
     wr1_data_q <= wr1_data;
-    rd0_addr_q <= rd0_addr;
-    rd1_addr_q <= rd1_addr;
     cfg_addr_q <= cfg_addr;
     cfg_data_q <= cfg_data;
   end
 
   // COEFFICIENTS
   logic [14:0][15:0] coef;
-  logic [4:0][15:0]  coef_set;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -156,14 +138,6 @@ module msm_tile (
     end else if (cfg_valid_q && cfg_addr_q != 4'd15) begin
       coef[cfg_addr_q] <= cfg_data_q;
     end
-  end
-
-  always_comb begin
-    case (cmd_level_q)
-      2'd1: coef_set = coef[9:5];
-      2'd2: coef_set = coef[14:10];
-      default: coef_set = coef[4:0];
-    endcase
   end
 
   // PASS START
@@ -191,6 +165,7 @@ module msm_tile (
     .abort        (cmd_abort_q),
     .axis         (cmd_axis_q),
     .accumulate   (cmd_acc_q),
+    .level        (cmd_level_q),
     .nxw          (cmd_nxw_q),
     .ny           (cmd_ny_q),
     .nz           (cmd_nz_q),
@@ -199,7 +174,7 @@ module msm_tile (
     .ghost_lo     (cmd_ghost_lo_q),
     .ghost_hi     (cmd_ghost_hi_q),
     .ghost_stride (cmd_ghost_stride_q),
-    .coef_set     (coef_set),
+    .coef         (coef),
     .read_a_valid (conv_read_a_valid),
     .read_a_addr  (conv_read_a_addr),
     .read_a_data  (conv_read_a_data),
@@ -213,14 +188,13 @@ module msm_tile (
   );
 
   // RESTRICTION AND PROLONGATION STREAM
+  // Result words on port 1 reach their bank one cycle late, from the held port
+  // registers, so that the stream steers its reads around them from registers.
   logic        stream_read_valid;
   logic [10:0] stream_read_addr;
   logic        stream_read_blocked;
   logic [10:0] stream_write_addr;
   logic        stream_active;
-  logic [10:0] port1_write_addr;
-  logic        port1_read_valid;
-  logic [10:0] port1_read_addr;
 
   msm_tile_stream u_stream (
     .clk          (clk),
@@ -246,12 +220,6 @@ module msm_tile (
     .done         (cmd_done_stream)
   );
 
-  // A stream read that meets a result write in the same bank is repeated next cycle.
-  assign port1_write_addr = stream_active ? stream_write_addr : wr1_addr_q;
-  assign stream_read_blocked = wr1_valid_q && (port1_write_addr[10:8] == stream_read_addr[10:8]);
-  assign port1_read_valid = rd1_valid_q || (stream_read_valid && !stream_read_blocked);
-  assign port1_read_addr = stream_read_valid ? stream_read_addr : rd1_addr_q;
-
   // BANKS
   logic              bist_active;
   logic              bist_ce;
@@ -261,37 +229,44 @@ module msm_tile (
   logic [5:0][63:0]  bank_rdata;
 
   msm_tile_access u_access (
-    .clk               (clk),
-    .rst_n             (rst_n),
-    .wr0_valid         (wr0_valid_q),
-    .wr0_addr          (wr0_addr_q),
-    .wr0_data          (wr0_data_q),
-    .wr1_valid         (wr1_valid_q),
-    .wr1_addr          (port1_write_addr),
-    .wr1_data          (wr1_data_q),
-    .rd0_valid         (rd0_valid_q),
-    .rd0_addr          (rd0_addr_q),
-    .rd1_valid         (port1_read_valid),
-    .rd1_addr          (port1_read_addr),
-    .rd0_data          (rd0_data),
-    .rd0_data_valid    (rd0_data_valid),
-    .rd1_data          (rd1_data),
-    .rd1_data_valid    (rd1_data_valid),
-    .conv_read_a_valid (conv_read_a_valid),
-    .conv_read_a_addr  (conv_read_a_addr),
-    .conv_read_b_valid (conv_read_b_valid),
-    .conv_read_b_addr  (conv_read_b_addr),
-    .conv_write_valid  (conv_write_valid),
-    .conv_write_addr   (conv_write_addr),
-    .conv_write_data   (conv_write_data),
-    .conv_read_a_data  (conv_read_a_data),
-    .conv_read_b_data  (conv_read_b_data),
-    .bist_active       (bist_active),
-    .bist_ce           (bist_ce),
-    .bist_we           (bist_we),
-    .bist_addr         (bist_addr),
-    .bist_wdata        (bist_wdata),
-    .bank_rdata        (bank_rdata)
+    .clk                 (clk),
+    .rst_n               (rst_n),
+    .wr0_valid           (wr0_valid),
+    .wr0_addr            (wr0_addr),
+    .wr0_data            (wr0_data),
+    .wr1_valid           (wr1_valid),
+    .wr1_addr            (wr1_addr),
+    .wr1_data            (wr1_data),
+    .rd0_valid           (rd0_valid),
+    .rd0_addr            (rd0_addr),
+    .rd1_valid           (rd1_valid),
+    .rd1_addr            (rd1_addr),
+    .rd0_data            (rd0_data),
+    .rd0_data_valid      (rd0_data_valid),
+    .rd1_data            (rd1_data),
+    .rd1_data_valid      (rd1_data_valid),
+    .stream_active       (stream_active),
+    .stream_write_valid  (wr1_valid_q),
+    .stream_write_addr   (stream_write_addr),
+    .stream_write_data   (wr1_data_q),
+    .stream_read_valid   (stream_read_valid),
+    .stream_read_addr    (stream_read_addr),
+    .stream_read_blocked (stream_read_blocked),
+    .conv_read_a_valid   (conv_read_a_valid),
+    .conv_read_a_addr    (conv_read_a_addr),
+    .conv_read_b_valid   (conv_read_b_valid),
+    .conv_read_b_addr    (conv_read_b_addr),
+    .conv_write_valid    (conv_write_valid),
+    .conv_write_addr     (conv_write_addr),
+    .conv_write_data     (conv_write_data),
+    .conv_read_a_data    (conv_read_a_data),
+    .conv_read_b_data    (conv_read_b_data),
+    .bist_active         (bist_active),
+    .bist_ce             (bist_ce),
+    .bist_we             (bist_we),
+    .bist_addr           (bist_addr),
+    .bist_wdata          (bist_wdata),
+    .bank_rdata          (bank_rdata)
   );
 
   // BIST

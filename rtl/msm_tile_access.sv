@@ -1,4 +1,4 @@
-// Bank port steering for the station ports and lanes, the six banks, and their read return registers.
+// Bank port steering for the station ports, the stream and the lanes, the six banks, and their read returns.
 module msm_tile_access (
   input  logic                clk,
   input  logic                rst_n,
@@ -20,6 +20,17 @@ module msm_tile_access (
   output logic                rd0_data_valid,
   output logic [63:0]         rd1_data,
   output logic                rd1_data_valid,
+
+  // STREAM
+  // While a stream runs, port 1 result words come from the held port registers
+  // and go to the stream's address, and the stream's reads share port 1.
+  input  logic                stream_active,
+  input  logic                stream_write_valid,
+  input  logic [10:0]         stream_write_addr,
+  input  logic [63:0]         stream_write_data,
+  input  logic                stream_read_valid,
+  input  logic [10:0]         stream_read_addr,
+  output logic                stream_read_blocked,
 
   // LANES
   input  logic                conv_read_a_valid,
@@ -43,54 +54,90 @@ module msm_tile_access (
 
   localparam int NBANKS = msm_pkg::BANKS;
 
+  // PORT 1
+  // A stream read that meets a result write in the same bank is repeated next cycle.
+  logic        stream_read;
+  logic        port1_write;
+  logic [10:0] port1_addr;
+  logic [63:0] port1_data;
+
+  assign stream_read_blocked = stream_write_valid && (stream_write_addr[10:8] == stream_read_addr[10:8]);
+  assign stream_read = stream_read_valid && !stream_read_blocked;
+  assign port1_write = stream_active ? stream_write_valid : wr1_valid;
+  assign port1_addr = stream_active ? stream_write_addr : wr1_addr;
+  assign port1_data = stream_active ? stream_write_data : wr1_data;
+
   // BANK SELECT
-  // Writes take a bank before reads, in station, then lane order.
+  // Every macro input comes from a register loaded here. The program never gives
+  // a bank to two users in a phase, and the lanes and the stream keep their own
+  // accesses apart, so the sources are merged without priority. Station ports
+  // arrive late in the cycle and are merged last.
   logic [NBANKS-1:0] wr0_hit;
   logic [NBANKS-1:0] wr1_hit;
-  logic [NBANKS-1:0] conv_write_hit;
   logic [NBANKS-1:0] rd0_hit;
   logic [NBANKS-1:0] rd1_hit;
-  logic [NBANKS-1:0] conv_read_a_hit;
-  logic [NBANKS-1:0] conv_read_b_hit;
-  logic [NBANKS-1:0] bank_ce;
-  logic [NBANKS-1:0] bank_we;
+  logic [NBANKS-1:0] stream_hit;
+  logic [NBANKS-1:0] conv_write_hit;
+  logic [NBANKS-1:0] conv_a_hit;
+  logic [NBANKS-1:0] conv_b_hit;
+  logic [NBANKS-1:0][7:0] inner_addr;
+  logic [NBANKS-1:0]       bank_ce;
+  logic [NBANKS-1:0]       bank_we;
   logic [NBANKS-1:0][7:0]  bank_addr;
   logic [NBANKS-1:0][63:0] bank_wdata;
 
   always_comb begin
     for (int b = 0; b < NBANKS; b++) begin
       wr0_hit[b] = wr0_valid && (wr0_addr[10:8] == 3'(b));
-      wr1_hit[b] = wr1_valid && (wr1_addr[10:8] == 3'(b));
-      conv_write_hit[b] = conv_write_valid && (conv_write_addr[10:8] == 3'(b));
+      wr1_hit[b] = port1_write && (port1_addr[10:8] == 3'(b));
       rd0_hit[b] = rd0_valid && (rd0_addr[10:8] == 3'(b));
       rd1_hit[b] = rd1_valid && (rd1_addr[10:8] == 3'(b));
-      conv_read_a_hit[b] = conv_read_a_valid && (conv_read_a_addr[10:8] == 3'(b));
-      conv_read_b_hit[b] = conv_read_b_valid && (conv_read_b_addr[10:8] == 3'(b));
+      stream_hit[b] = stream_read && (stream_read_addr[10:8] == 3'(b));
+      conv_write_hit[b] = conv_write_valid && (conv_write_addr[10:8] == 3'(b));
+      conv_a_hit[b] = conv_read_a_valid && (conv_read_a_addr[10:8] == 3'(b));
+      conv_b_hit[b] = conv_read_b_valid && (conv_read_b_addr[10:8] == 3'(b));
+      inner_addr[b] = (stream_read_addr[7:0] & {8{stream_hit[b]}})
+                    | (conv_write_addr[7:0] & {8{conv_write_hit[b]}})
+                    | (conv_read_a_addr[7:0] & {8{conv_a_hit[b]}})
+                    | (conv_read_b_addr[7:0] & {8{conv_b_hit[b]}});
+    end
+  end
 
-      bank_we[b] = wr0_hit[b] || wr1_hit[b] || conv_write_hit[b];
-      bank_ce[b] = bank_we[b] || rd0_hit[b] || rd1_hit[b] || conv_read_a_hit[b] || conv_read_b_hit[b];
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < NBANKS; b++) begin
+      if (!rst_n) begin
+        bank_ce[b] <= 1'b0;
+        bank_we[b] <= 1'b0;
+      end else begin
+        bank_we[b] <= (wr0_hit[b] || wr1_hit[b]) || conv_write_hit[b];
+        bank_ce[b] <= (wr0_hit[b] || wr1_hit[b] || rd0_hit[b] || rd1_hit[b])
+                    || (stream_hit[b] || conv_write_hit[b] || conv_a_hit[b] || conv_b_hit[b]);
+      end
+      bank_addr[b] <= (wr0_addr[7:0] & {8{wr0_hit[b]}})
+                    | (port1_addr[7:0] & {8{wr1_hit[b]}})
+                    | (rd0_addr[7:0] & {8{rd0_hit[b]}})
+                    | (rd1_addr[7:0] & {8{rd1_hit[b]}})
+                    | inner_addr[b];
+      bank_wdata[b] <= (wr0_data & {64{wr0_hit[b]}})
+                     | (port1_data & {64{wr1_hit[b]}})
+                     | (conv_write_data & {64{conv_write_hit[b]}});
+    end
+  end
 
-      if (wr0_hit[b])
-        bank_addr[b] = wr0_addr[7:0];
-      else if (wr1_hit[b])
-        bank_addr[b] = wr1_addr[7:0];
-      else if (conv_write_hit[b])
-        bank_addr[b] = conv_write_addr[7:0];
-      else if (rd0_hit[b])
-        bank_addr[b] = rd0_addr[7:0];
-      else if (rd1_hit[b])
-        bank_addr[b] = rd1_addr[7:0];
-      else if (conv_read_a_hit[b])
-        bank_addr[b] = conv_read_a_addr[7:0];
+  // COLLAR SELECT
+  // Each bank has its own copy of the BIST-active register, a cycle behind the
+  // engine's, which keeps the select of 74 collar muxes local to the bank. The
+  // engine leaves two cycles between a change of bist_active and its first or
+  // last access, so the copies change in time.
+  logic [NBANKS-1:0] collar_bist;
+
+  for (genvar b = 0; b < NBANKS; b++) begin : g_collar
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (!rst_n)
+        collar_bist[b] <= 1'b0;
       else
-        bank_addr[b] = conv_read_b_addr[7:0];
-
-      if (wr0_hit[b])
-        bank_wdata[b] = wr0_data;
-      else if (wr1_hit[b])
-        bank_wdata[b] = wr1_data;
-      else
-        bank_wdata[b] = conv_write_data;
+        collar_bist[b] <= bist_active;
     end
   end
 
@@ -103,7 +150,7 @@ module msm_tile_access (
       .func_addr   (bank_addr[b]),
       .func_wdata  (bank_wdata[b]),
       .rdata       (bank_rdata[b]),
-      .bist_active (bist_active),
+      .bist_active (collar_bist[b]),
       .bist_ce     (bist_ce),
       .bist_we     (bist_we),
       .bist_addr   (bist_addr),
@@ -112,42 +159,48 @@ module msm_tile_access (
   end
 
   // READ RETURN
-  // The bank of each read is held for the cycle in which the macro drives rd_out.
-  logic [NBANKS-1:0] rd0_pick;
-  logic [NBANKS-1:0] rd1_pick;
-  logic [NBANKS-1:0] conv_read_a_pick;
-  logic [NBANKS-1:0] conv_read_b_pick;
-  logic              rd0_pending;
-  logic              rd1_pending;
+  // The bank of each read follows it to the cycle in which the macro drives rd_out.
+  logic [1:0][NBANKS-1:0] rd0_pick;
+  logic [1:0][NBANKS-1:0] rd1_pick;
+  logic [1:0][NBANKS-1:0] conv_a_pick;
+  logic [1:0][NBANKS-1:0] conv_b_pick;
+  logic                   rd0_pending;
+  logic                   rd1_pending;
+  logic                   rd0_read;
+  logic                   rd1_read;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      rd0_pick <= '0;
-      rd1_pick <= '0;
-      conv_read_a_pick <= '0;
-      conv_read_b_pick <= '0;
+      rd0_read <= 1'b0;
+      rd1_read <= 1'b0;
       rd0_pending <= 1'b0;
       rd1_pending <= 1'b0;
       rd0_data_valid <= 1'b0;
       rd1_data_valid <= 1'b0;
     end else begin
-      rd0_pick <= rd0_hit;
-      rd1_pick <= rd1_hit;
-      conv_read_a_pick <= conv_read_a_hit;
-      conv_read_b_pick <= conv_read_b_hit;
-      rd0_pending <= rd0_valid;
-      rd1_pending <= rd1_valid;
+      rd0_read <= rd0_valid;
+      rd1_read <= rd1_valid || stream_read;
+      rd0_pending <= rd0_read;
+      rd1_pending <= rd1_read;
       rd0_data_valid <= rd0_pending;
       rd1_data_valid <= rd1_pending;
     end
   end
 
   always_ff @(posedge clk) begin
-    rd0_data <= pick_word(rd0_pick, bank_rdata);
-    rd1_data <= pick_word(rd1_pick, bank_rdata);
-    conv_read_a_data <= pick_word(conv_read_a_pick, bank_rdata);
-    conv_read_b_data <= pick_word(conv_read_b_pick, bank_rdata);
+    rd0_pick <= {rd0_pick[0], rd0_hit};
+    rd1_pick <= {rd1_pick[0], rd1_hit | stream_hit};
+    conv_a_pick <= {conv_a_pick[0], conv_a_hit};
+    conv_b_pick <= {conv_b_pick[0], conv_b_hit};
   end
+
+  always_ff @(posedge clk) begin
+    rd0_data <= pick_word(rd0_pick[1], bank_rdata);
+    rd1_data <= pick_word(rd1_pick[1], bank_rdata);
+  end
+
+  assign conv_read_a_data = pick_word(conv_a_pick[1], bank_rdata);
+  assign conv_read_b_data = pick_word(conv_b_pick[1], bank_rdata);
 
   function automatic logic [63:0] pick_word(input logic [NBANKS-1:0] pick,
                                             input logic [NBANKS-1:0][63:0] words);

@@ -1502,12 +1502,22 @@ module msm_tb;
     if (!status[STATUS_ERROR] || status[STATUS_IN_SYNC]) begin
       fail($sformatf("STATUS 0x%08h after a framing error", status));
     end
-    reg_write(REG_ERRORS, 32'h4);
+    if (!errors[2]) begin
+      fail($sformatf("ERRORS 0x%08h after a misplaced last", errors));
+    end
+
+    // An abort leaves exchange words in flight on the looped-back links, so the
+    // machine is reset as a whole before the next frame, as software must do.
+    core_reset(4);
+    repeat (20) core_edge();
+    ahb_settle();
     reg_expect(REG_ERRORS, 32'h7, 32'h0);
+    program_case(1);
+    set_run(1'b1);
     expect_frame(1);
     send_frame(1, WORDS - 1, WORDS - 1, 1'b0);
     wait_frames(3, 60000);
-    reg_expect(REG_FRAMES, 32'hFFFF, 32'd2);
+    reg_expect(REG_FRAMES, 32'hFFFF, 32'd1);
     check_clean_status();
   endtask
 

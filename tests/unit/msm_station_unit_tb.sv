@@ -17,11 +17,14 @@ module msm_station_unit_tb;
   // DUT SIGNALS
   logic             copy_load = 1'b0;
   copy_desc_t       copy_desc = '0;
+  logic             copy_unload = 1'b0;
   logic             phase_go = 1'b0;
   logic             copies_done;
+  logic [11:0]      load_words_done;
   logic             abort = 1'b0;
   logic [3:0]       pipe_cmd_valid = 4'd0;
   pass_cmd_t        pipe_cmd = '0;
+  logic [3:0]       pipe_done = 4'd0;
   logic [19:0]      watchdog = 20'h10000;
   logic             link_error;
   logic [1:0]       link_error_kind;
@@ -80,11 +83,14 @@ module msm_station_unit_tb;
     .rst_n                  (rst_n),
     .copy_load              (copy_load),
     .copy_desc              (copy_desc),
+    .copy_unload            (copy_unload),
     .phase_go               (phase_go),
     .copies_done            (copies_done),
+    .load_words_done        (load_words_done),
     .abort                  (abort),
     .pipe_cmd_valid         (pipe_cmd_valid),
     .pipe_cmd               (pipe_cmd),
+    .pipe_done              (pipe_done),
     .watchdog               (watchdog),
     .link_error             (link_error),
     .link_error_kind        (link_error_kind),
@@ -758,6 +764,9 @@ module msm_station_unit_tb;
       waited++;
     end
     repeat (10) tick();
+    pipe_done = 4'(1 << tile);
+    tick();
+    pipe_done = 4'd0;
     bad = 0;
     if (captured_count[tile] != expected.size()) begin
       fail($sformatf("%s: %0d words out, %0d expected", name, captured_count[tile], expected.size()));
@@ -927,7 +936,20 @@ module msm_station_unit_tb;
     solve_active = 1'b1;
     tick();
     load(d);
-    run_phase(what, 20000);
+    // A whole-frame load runs in the background, so copies_done stays high and the bench waits for
+    // the load count instead.
+    phase_go = 1'b1;
+    tick();
+    phase_go = 1'b0;
+    waited = 0;
+    while (load_words_done != 12'd2048 && waited < 20000) begin
+      if (!copies_done) fail($sformatf("%s: copies_done low during a background load", what));
+      tick();
+      waited++;
+    end
+    if (load_words_done != 12'd2048) fail($sformatf("%s: %0d words loaded", what, load_words_done));
+    else $display("  %s: background load took %0d cycles", what, waited);
+    repeat (3) tick();
     frame.delete();
     foreach (taken_word[i]) begin
       if (int'(taken_word[i][63:48]) == tag) frame.push_back(taken_word[i]);
@@ -1009,6 +1031,151 @@ module msm_station_unit_tb;
     else $display("PASS misplaced first gives one framing error and starts the next frame");
     if (!streams_idle) fail("grid in: streams_idle low after the loads");
     run = 1'b0;
+  endtask
+
+  // Expected tile words of a frame loaded by the given grid input copies, in order.
+  task automatic expect_frame_words(input string what, input int tag, input copy_desc_t copies [$]);
+    logic [63:0] frame [$];
+    int          next;
+    frame.delete();
+    foreach (taken_word[i]) begin
+      if (int'(taken_word[i][63:48]) == tag) frame.push_back(taken_word[i]);
+    end
+    if (frame.size() != 2048) fail($sformatf("%s: %0d beats taken", what, frame.size()));
+    next = 0;
+    foreach (copies[c]) begin
+      walk(copies[c]);
+      for (int i = 0; i < walk_dst.size(); i++) begin
+        if (next < frame.size()) expect_write(walk_dst[i], walk_dst_addr[i], frame[next]);
+        next++;
+      end
+    end
+  endtask
+
+  task automatic wait_frame_start(input string what);
+    int waited;
+    waited = 0;
+    while (frame_start_count == starts_used && waited < 5000) begin
+      tick();
+      waited++;
+    end
+    if (frame_start_count != starts_used + 1) fail($sformatf("%s: no frame_start", what));
+    starts_used = frame_start_count;
+  endtask
+
+  // Grid input copies shorter than a frame are ordinary copies of their phases, and the load
+  // count runs over all copies of the frame.
+  task automatic test_split_load();
+    copy_desc_t copies [$];
+    int         start;
+    run = 1'b1;
+    queue_frame(2048, 0, 2047, 11);
+    copies.push_back(make_copy(0, 14, 1, 0, 0, 256, 1, 1, 0, 0, 0, 0, 12'h000, 1, 0, 0));
+    copies.push_back(make_copy(0, 14, 1, 0, 0, 256, 1, 1, 0, 0, 0, 0, 12'h100, 1, 0, 0));
+    copies.push_back(make_copy(1, 14, 3, 0, 1, 256, 2, 1, 0, 0, 0, 0, 12'h000, 1, 256, 0));
+    wait_frame_start("split load");
+    solve_active = 1'b1;
+    tick();
+    foreach (copies[c]) begin
+      start = cycle;
+      load(copies[c]);
+      run_phase($sformatf("split load copy %0d", c), 20000);
+      if (cycle - start < 256) fail($sformatf("split load copy %0d ended its phase early", c));
+    end
+    if (load_words_done != 12'd2048) fail($sformatf("split load: load count %0d", load_words_done));
+    expect_frame_words("split load", 11, copies);
+    check_tiles("a frame loaded by three ordinary grid input copies");
+    solve_active = 1'b0;
+    tick();
+    if (load_words_done != 12'd0) fail("split load: load count not cleared after the solve");
+    run = 1'b0;
+  endtask
+
+  // A copy of the next phase runs beside the background load, which keeps its slot across the
+  // phases and never holds copies_done low.
+  task automatic test_background_overlap();
+    copy_desc_t copies [$];
+    copy_desc_t side;
+    int         waited;
+    run = 1'b1;
+    queue_frame(2048, 0, 2047, 12);
+    copies.push_back(make_copy(0, 14, 4, 0, 1, 256, 2, 1, 0, 0, 0, 0, 12'h000, 1, 256, 0));
+    side = make_copy(6, 3, 1, 0, 0, 200, 1, 1, 12'h300, 1, 0, 0, 12'h400, 1, 0, 0);
+    wait_frame_start("background overlap");
+    solve_active = 1'b1;
+    tick();
+    load(copies[0]);
+    phase_go = 1'b1;
+    tick();
+    phase_go = 1'b0;
+    repeat (20) tick();
+    snapshot();
+    expect_copy(side);
+    load(side);
+    run_phase("copy beside the background load", 2000);
+    if (load_words_done >= 12'd2048) fail("background overlap: the load ended before the side copy");
+    waited = 0;
+    while (load_words_done != 12'd2048 && waited < 20000) begin
+      if (!copies_done) fail("background overlap: copies_done low with only the load running");
+      tick();
+      waited++;
+    end
+    repeat (3) tick();
+    expect_frame_words("background overlap", 12, copies);
+    check_tiles("a tile copy beside the background load");
+    solve_active = 1'b0;
+    tick();
+    run = 1'b0;
+  endtask
+
+  // A loaded copy that is taken back never starts, and its link gives no credit.
+  task automatic test_copy_unload();
+    copy_desc_t d [2];
+    int         activity;
+    d[0] = make_copy(1, 4, 1, 0, 0, 64, 1, 1, 12'h010, 1, 0, 0, 12'h400, 1, 0, 0);
+    d[1] = make_copy(5, 9, 1, 0, 0, 64, 1, 1, 0, 0, 0, 0, 12'h200, 1, 0, 0);
+    load(d[0]);
+    load(d[1]);
+    if (copies_done) fail("unload: copies_done high with two copies loaded");
+    copy_unload = 1'b1;
+    tick();
+    copy_unload = 1'b0;
+    if (!copies_done) fail("unload: copies_done low after the unload");
+    phase_go = 1'b1;
+    tick();
+    phase_go = 1'b0;
+    activity = 0;
+    repeat (40) begin
+      tick();
+      if (tile_rd1_valid != 4'd0 || tile_wr0_valid != 4'd0 || rx_credit != 6'd0) activity++;
+    end
+    if (activity != 0 || !links_idle) fail($sformatf("unload: %0d cycles of activity after phase_go", activity));
+    else $display("PASS copies taken back before phase_go never start");
+    check_tiles("no write after an unload");
+  endtask
+
+  // A WATCHDOG lowered below the count of a running phase fires at once.
+  task automatic test_watchdog_lowered();
+    copy_desc_t d;
+    int seen;
+    seen = error_count;
+    d = make_copy(4, 9, 1, 0, 0, 10, 1, 1, 0, 0, 0, 0, 12'h000, 1, 0, 0);
+    load(d);
+    phase_go = 1'b1;
+    tick();
+    phase_go = 1'b0;
+    repeat (100) tick();
+    if (error_count != seen) fail("watchdog: error before WATCHDOG was lowered");
+    watchdog = 20'd40;
+    repeat (4) tick();
+    if (error_count != seen + 1 || error_kind_seen != 1) begin
+      fail($sformatf("watchdog lowered to 40 after 100 cycles: %0d errors, kind %0d", error_count - seen, error_kind_seen));
+    end else begin
+      $display("PASS watchdog lowered below the phase count fires at once");
+    end
+    pulse_abort();
+    watchdog = 20'h10000;
+    reset_station();
   endtask
 
   task automatic test_grid_out();
@@ -1251,7 +1418,11 @@ module msm_station_unit_tb;
     test_tile_copies();
     test_links();
     test_link_errors();
+    test_watchdog_lowered();
+    test_copy_unload();
     test_grid_in();
+    test_split_load();
+    test_background_overlap();
     test_grid_out();
     test_pipes();
     test_abort();
