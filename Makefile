@@ -1,0 +1,202 @@
+LEVEL ?= msm_tile
+RTL_DIR ?= rtl
+NUM_THREADS ?= 4
+OPENROAD ?= openroad
+YOSYS ?= yosys
+KLAYOUT ?= klayout
+
+include flow/config.mk
+include flow/msm_tile.mk
+include flow/msm_engine.mk
+
+BUILD := build/$(LEVEL)
+
+# The top reads the tile as a macro: an abstract and one Liberty view per corner, written
+# from the placed tile, so that top figures resting on them are estimates.
+TILE_VIEWS := build/msm_tile/abstract/msm_tile.lef build/msm_tile/abstract/msm_tile_slow.lib build/msm_tile/abstract/msm_tile_fast.lib
+export FLOW_HOME PLATFORM_DIR NUM_THREADS
+
+.PHONY: all synth floorplan pdn place abstract image ci ci-flow check-floorplan check-floorplan-bad FORCE
+.SECONDARY:
+
+all: place
+
+synth: $(BUILD)/1_synth.v
+floorplan: $(BUILD)/2_3_pins.odb
+pdn: $(BUILD)/2_4_pdn.odb
+place: $(BUILD)/3_place.odb
+abstract: $(TILE_VIEWS)
+
+# TOOL RUNS
+# A Tcl stage also fails when a constraint names an object that doesn't exist.
+define openroad_tcl
+	@$(call level_env,$(1)) $(3) $(OPENROAD) -exit -no_splash $(2) > build/$(1)/$(4).log 2>&1 || { tail -20 build/$(1)/$(4).log; exit 1; }
+	@if grep -E "^\[WARNING STA-[0-9]+\] [a-z ]+ '.*' not found\.$$" build/$(1)/$(4).log; then echo "$(1): a constraint matches nothing"; exit 1; fi
+endef
+
+define openroad_python
+	@$(call level_env,$(1)) $(OPENROAD) -python -exit $(2) > build/$(1)/$(3).log 2>&1 || { tail -20 build/$(1)/$(3).log; exit 1; }
+endef
+
+# CONTENT STAMPS
+# A stage reruns when the hash of its inputs and settings changes, never on a file date alone.
+define stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(1) && echo '$(2)'; } > $@.$$$$ && if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; fi
+endef
+
+# LIBERTY
+$(LIB_CACHE)/%.lib: $(LIB_SOURCE)/%.lib.gz
+	@mkdir -p $(@D)
+	gunzip -c $< > $@.part && mv $@.part $@
+
+$(LIB_CACHE)/%.lib: $(LIB_SOURCE)/%.lib
+	@mkdir -p $(@D)
+	cp $< $@
+
+LIBS := $(SLOW_LIBS) $(FAST_LIBS) $(TYPICAL_LIBS)
+
+# ENVIRONMENT OF A STAGE
+level_env = $(foreach v,$(filter $(1).%,$(.VARIABLES)),$(patsubst $(1).%,%,$(v))='$($(v))') \
+  DESIGN=$(1) BUILD_DIR=build/$(1) \
+  TECH_LEF='$(TECH_LEF)' CELL_LEFS='$(CELL_LEFS)' RAM_LEF='$(RAM_LEF)' RAM_LIB='$(RAM_LIB)' \
+  SLOW_LIBS='$(SLOW_LIBS)' FAST_LIBS='$(FAST_LIBS)' MACRO_LEFS='$(RAM_LEF) $($(1).MACRO_LEFS)' \
+  MACRO_SLOW_LIBS='$(RAM_LIB) $($(1).MACRO_SLOW_LIBS)' MACRO_FAST_LIBS='$(RAM_LIB) $($(1).MACRO_FAST_LIBS)' \
+  FLOW_SDC=$($(1).FLOW_SDC) DONT_USE_CELLS='$(DONT_USE_CELLS)' SITE=$(SITE) TAP_CELL=$(TAP_CELL)
+
+# SYNTHESIS
+build/%/synth.stamp: FORCE
+	$(call stamp,$($*.RTL) flow/synth.tcl,$($*.BLACKBOXES) $($*.CLOCK_PERIOD) $(VT_FLAVOURS) $(DONT_USE_CELLS))
+
+build/%/1_synth.v: build/%/synth.stamp | $(LIBS)
+	@echo "synth $*"
+	@$(call level_env,$*) RTL_FILES='$($*.RTL)' LIB_FILES='$(SLOW_LIBS)' DFF_LIB_FILE=$(DFF_LIB) \
+	  MACRO_LIB_FILES='$(RAM_LIB) $($*.MACRO_LIBS)' DONT_USE_CELLS='$(DONT_USE_CELLS)' \
+	  TIEHI_CELL='$(TIEHI_CELL)' TIELO_CELL='$(TIELO_CELL)' BUFFER_CELL='$(BUFFER_CELL)' \
+	  ABC_DRIVER_CELL=$(ABC_DRIVER_CELL) ABC_LOAD_FF=$(ABC_LOAD_FF) \
+	  $(YOSYS) -q -l build/$*/synth.log -c flow/synth.tcl > /dev/null
+
+FORCE:
+
+# FLOORPLAN
+FLOORPLAN_SCRIPTS := flow/load.tcl flow/scan_swap.py flow/floorplan.tcl flow/place_macros.py flow/place_pins.py
+floorplan_settings = $(foreach v,UTILISATION ASPECT CORE_MARGIN_X CORE_MARGIN_ROWS DIE_WIDTH DIE_HEIGHT BANK_CHANNEL \
+  MACRO_HALO PIN_LAYERS PIN_STEP SPINE_WIDTH SPINE_PIN_MARGIN TILE_GAP BANK_COLUMN_WIDTH,$(v)=$($(1).$(v)))
+
+build/%/floorplan.stamp: build/%/1_synth.v FORCE
+	$(call stamp,build/$*/1_synth.v $(FLOORPLAN_SCRIPTS) $($*.FLOW_SDC) $($*.MACRO_VIEWS),$(call floorplan_settings,$*))
+
+build/%/2_3_pins.odb: build/%/floorplan.stamp build/%/1_synth.v
+	@echo "floorplan $*"
+	$(call openroad_python,$*,flow/scan_swap.py,2_0_scan)
+	$(call openroad_tcl,$*,flow/floorplan.tcl,,2_1_floorplan)
+	$(call openroad_python,$*,flow/place_macros.py,2_2_macros)
+	$(call openroad_python,$*,flow/place_pins.py,2_3_pins)
+
+# POWER GRID
+build/%/pdn.stamp: build/%/2_3_pins.odb FORCE
+	$(call stamp,build/$*/2_3_pins.odb flow/load.tcl flow/pdn.tcl flow/pdn_$*.tcl,$($*.MACRO_HALO) $($*.BANK_COLUMN_WIDTH) $($*.SPINE_WIDTH))
+
+build/%/2_4_pdn.odb: build/%/pdn.stamp build/%/2_3_pins.odb
+	@echo "pdn $*"
+	$(call openroad_tcl,$*,flow/pdn.tcl,,2_4_pdn)
+
+# PLACEMENT
+scan_settings = $(foreach v,SCAN_CHAINS SCAN_MAX_LENGTH SCAN_BAND SCAN_SYNC_FIRST_STAGE,$(v)=$($(1).$(v)))
+
+build/%/global.stamp: build/%/2_4_pdn.odb FORCE
+	$(call stamp,build/$*/2_4_pdn.odb flow/load.tcl flow/global_place.tcl $($*.FLOW_SDC),$($*.PLACE_DENSITY) $($*.CELL_PAD) $(DONT_USE_CELLS))
+
+build/%/3_1_global.odb: build/%/global.stamp build/%/2_4_pdn.odb
+	@echo "global placement $*"
+	$(call openroad_tcl,$*,flow/global_place.tcl,,3_1_global)
+
+build/%/scan.stamp: build/%/3_1_global.odb FORCE
+	$(call stamp,build/$*/3_1_global.odb flow/scan_stitch.py,$(call scan_settings,$*))
+
+build/%/3_2_scan.odb: build/%/scan.stamp build/%/3_1_global.odb
+	@echo "scan chains $*"
+	$(call openroad_python,$*,flow/scan_stitch.py,3_2_scan)
+
+build/%/place.stamp: build/%/3_2_scan.odb FORCE
+	$(call stamp,build/$*/3_2_scan.odb flow/load.tcl flow/place.tcl $($*.FLOW_SDC),$($*.CELL_PAD) $(DONT_USE_CELLS))
+
+build/%/3_place.odb: build/%/place.stamp build/%/3_2_scan.odb
+	@echo "placement repair $*"
+	$(call openroad_tcl,$*,flow/place.tcl,,3_3_place)
+
+# FLOORPLAN CHECK
+check-floorplan: $(BUILD)/3_place.odb
+	$(OPENROAD) -python -exit scripts/check_floorplan.py $(LEVEL) $(BUILD)/3_place.odb $(BUILD)/2_0_scan.odb
+
+# The check must fail on a tile with a turned bank, a clock pin off its edge and a broken chain.
+check-floorplan-bad: build/msm_tile/3_place.odb
+	$(OPENROAD) -exit -no_splash tests/cases/floorplan_bad.tcl > build/msm_tile/floorplan_bad.log 2>&1
+	@if $(OPENROAD) -python -exit scripts/check_floorplan.py msm_tile build/msm_tile/floorplan_bad.odb \
+	    build/msm_tile/2_0_scan.odb > build/msm_tile/floorplan_bad.rpt 2>&1; then \
+	  echo "floorplan check passed a bad floorplan"; exit 1; fi
+	@grep -q "FAIL  inner column upright" build/msm_tile/floorplan_bad.rpt
+	@grep -q "FAIL  every pin on the long east edge" build/msm_tile/floorplan_bad.rpt
+	@grep -q "FAIL  every flop on a chain" build/msm_tile/floorplan_bad.rpt
+	@echo "floorplan check fails on the bad case, as it must"
+
+# TILE VIEWS
+
+build/msm_tile/abstract.stamp: build/msm_tile/3_place.odb FORCE
+	$(call stamp,build/msm_tile/3_place.odb flow/abstract.tcl $(msm_tile.FLOW_SDC),)
+
+$(TILE_VIEWS) &: build/msm_tile/abstract.stamp build/msm_tile/3_place.odb
+	@echo "views msm_tile"
+	$(call openroad_tcl,msm_tile,flow/abstract.tcl,VIEW_CORNER=slow,abstract_slow)
+	$(call openroad_tcl,msm_tile,flow/abstract.tcl,VIEW_CORNER=fast,abstract_fast)
+
+build/msm_engine/floorplan.stamp: $(TILE_VIEWS)
+build/msm_engine/2_3_pins.odb: $(TILE_VIEWS)
+
+# LAYOUT PICTURE
+IMAGE_NAME.msm_tile := tile_place
+IMAGE_NAME.msm_engine := top_place
+
+image: $(BUILD)/3_place.odb
+	$(call openroad_tcl,$(LEVEL),flow/write_def.tcl,,write_def)
+	@mkdir -p runs/img
+	$(KLAYOUT) -zz -r flow/image.py -rd def_file=$(BUILD)/3_place.def \
+	  -rd lefs="$(TECH_LEF) $(CELL_LEFS) $(RAM_LEF) $($(LEVEL).MACRO_LEFS)" \
+	  -rd image=runs/img/$(IMAGE_NAME.$(LEVEL)).png -rd width=$(IMAGE_WIDTH.$(LEVEL)) -rd height=1200
+
+IMAGE_WIDTH.msm_tile := 820
+IMAGE_WIDTH.msm_engine := 1000
+
+# CONTINUOUS INTEGRATION
+# The tile is placed through global placement with scan, while the top is synthesised beside it
+# and checked on its netlist.
+SIGNOFF ?= signoff
+SIGNOFF_CI_CHECKS ?= lock,design,bench
+
+ci-flow: build/msm_tile/3_place.odb build/msm_engine/1_synth.v
+
+# Every check runs even when an earlier one fails, and ci fails if any did.
+CI_CHECKS := ci-floorplan ci-floorplan-bad ci-early-tile ci-early-top ci-signoff-tile ci-signoff-top
+.PHONY: $(CI_CHECKS)
+
+ci:
+	$(MAKE) -j2 ci-flow
+	$(MAKE) -k $(CI_CHECKS)
+
+ci-floorplan:
+	$(MAKE) check-floorplan LEVEL=msm_tile
+
+ci-floorplan-bad:
+	$(MAKE) check-floorplan-bad
+
+ci-early-tile:
+	$(SIGNOFF) run signoff/msm_tile.toml --early build/msm_tile/3_place.odb
+
+ci-early-top:
+	$(SIGNOFF) run signoff/msm_engine.toml --early build/msm_engine/1_synth.v
+
+ci-signoff-tile:
+	$(SIGNOFF) run signoff/msm_tile.toml --only $(SIGNOFF_CI_CHECKS)
+
+ci-signoff-top:
+	$(SIGNOFF) run signoff/msm_engine.toml --only $(SIGNOFF_CI_CHECKS)

@@ -1,0 +1,68 @@
+# CORE CLOCK
+create_clock -name core_clk -period 888.9 [get_ports core_clk]
+set_clock_uncertainty -setup 27 [get_clocks core_clk]
+set_clock_uncertainty -hold 8 [get_clocks core_clk]
+
+# FABRIC CLOCK
+create_clock -name fab_clk -period 1333.3 [get_ports fab_clk]
+set_clock_uncertainty -setup 40 [get_clocks fab_clk]
+set_clock_uncertainty -hold 8 [get_clocks fab_clk]
+
+# MODE
+set_case_analysis 0 [get_ports test_mode] ;# functional clocks through both muxes
+set_case_analysis 0 [get_ports scan_en] ;# scan idle
+# The BIST engine of the staging banks owns them for the whole run. Its register has only an
+# inverted output, so QN at 0 holds bist_active at 1 and selects the collar side of every mux.
+set_case_analysis 0 [get_pins *bist_active_reg/QN]
+
+# REGISTER PORT CROSSING
+# The AHB handshake crosses between the asynchronous clocks through two-flop synchronisers,
+# with address and data held. Each crossing path is bounded to one core period, so the held
+# words settle before the synchronised request, and has no hold check.
+set_max_delay 888.9 -ignore_clock_latency -from [get_clocks fab_clk] -to [get_clocks core_clk] ;# request, address, data
+set_max_delay 888.9 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks fab_clk] ;# acknowledge, read data
+set_false_path -hold -from [get_clocks fab_clk] -to [get_clocks core_clk] ;# asynchronous crossing
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fab_clk] ;# asynchronous crossing
+
+# DERATES
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+# The staging banks have only a typical view, so they carry twice the cell derate.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x64]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x64]
+
+# PORT DRIVERS AND LOADS
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+# PORT BUDGETS
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival core_clk]
+set fabric [at_mean_arrival fab_clk]
+
+# grid streams
+set_input_delay {*}$core -max 355 [get_ports grid_*]
+set_input_delay {*}$core -min 0 [get_ports grid_*]
+set_output_delay {*}$core -max 355 [get_ports grid_*]
+set_output_delay {*}$core -min 0 [get_ports grid_*]
+
+# chip links
+set_input_delay {*}$core -max 480 [get_ports link_*]
+set_input_delay {*}$core -min 0 [get_ports link_*]
+set_output_delay {*}$core -max 480 [get_ports link_*]
+set_output_delay {*}$core -min 0 [get_ports link_*]
+
+# register port
+set_input_delay {*}$fabric -max 600 [get_ports {ahb_* fab_rst_n}]
+set_input_delay {*}$fabric -min 0 [get_ports {ahb_* fab_rst_n}]
+set_output_delay {*}$fabric -max 600 [get_ports ahb_*]
+set_output_delay {*}$fabric -min 0 [get_ports ahb_*]
+
+# reset and test
+set test_ports [get_ports {core_rst_n test_mode test_clk scan_en scan_in*}]
+set_input_delay {*}$core -max 355 $test_ports
+set_input_delay {*}$core -min 0 $test_ports
+set_output_delay {*}$core -max 355 [get_ports scan_out*]
+set_output_delay {*}$core -min 0 [get_ports scan_out*]

@@ -1,0 +1,31 @@
+# TEST CLOCK
+# The shift clock reaches the tile on its core clock pin.
+create_clock -name test_clk -period 10000 [get_ports core_clk]
+set_clock_uncertainty -setup 300 [get_clocks test_clk]
+set_clock_uncertainty -hold 8 [get_clocks test_clk]
+
+# MODE
+# Shift holds every flop in its scan path.
+set_case_analysis 1 [get_ports scan_en]
+
+# DERATES
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+# The bank macros have only a typical view, so they carry twice the cell derate.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x64]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x64]
+
+# PORT DRIVERS AND LOADS
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+# TEST PORTS
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival test_clk]
+set tile_inputs [all_inputs -no_clocks]
+set_input_delay {*}$outside -max 4000 $tile_inputs
+set_input_delay {*}$outside -min 0 $tile_inputs
+set_output_delay {*}$outside -max 4000 [all_outputs]
+set_output_delay {*}$outside -min 0 [all_outputs]

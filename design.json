@@ -1,0 +1,110 @@
+{
+  "top": "msm_engine",
+  "files": [
+    "rtl/msm_pkg.sv",
+    "rtl/msm_addr_gen.sv",
+    "rtl/msm_ahb_cdc.sv",
+    "rtl/msm_ahb_slave.sv",
+    "rtl/msm_bank.sv",
+    "rtl/msm_bist_ctrl.sv",
+    "rtl/msm_bist_engine.sv",
+    "rtl/msm_clock_mux.sv",
+    "rtl/msm_copy_engine.sv",
+    "rtl/msm_copy_prep.sv",
+    "rtl/msm_crossbar.sv",
+    "rtl/msm_engine.sv",
+    "rtl/msm_filter_pipe.sv",
+    "rtl/msm_grid_in.sv",
+    "rtl/msm_grid_out.sv",
+    "rtl/msm_lane.sv",
+    "rtl/msm_line_walk.sv",
+    "rtl/msm_link.sv",
+    "rtl/msm_program.sv",
+    "rtl/msm_regs.sv",
+    "rtl/msm_sequencer.sv",
+    "rtl/msm_staging.sv",
+    "rtl/msm_station.sv",
+    "rtl/msm_sync.sv",
+    "rtl/msm_tile.sv",
+    "rtl/msm_tile_access.sv",
+    "rtl/msm_tile_conv.sv",
+    "rtl/msm_tile_stream.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 0.8889,
+      "target_ns": 0.8889
+    },
+    {
+      "port": "fab_clk",
+      "period_ns": 1.3333,
+      "target_ns": 1.3333
+    },
+    {
+      "port": "test_clk",
+      "period_ns": null,
+      "target_ns": 10.0
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "more_resets": [
+    {
+      "port": "fab_rst_n",
+      "active": "low",
+      "sync": true
+    }
+  ],
+  "bench": {
+    "top": "msm_tb",
+    "files": [
+      "tb/msm_tb_link.sv",
+      "tb/msm_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=levels",
+      "+test=bist",
+      "+test=reset_exchange",
+      "+test=ahb_resets",
+      "+test=link_stress",
+      "+test=link_stress +seed=2",
+      "+test=bist_during_solve",
+      "+test=framing",
+      "+test=busy_writes",
+      "+test=late_neighbour"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/msm_math.py",
+  "macros": [
+    "fakeram_256x64",
+    "msm_tile"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/msm_engine_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "solve_lane_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

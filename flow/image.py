@@ -1,0 +1,28 @@
+import pya
+
+# LAYOUT
+options = pya.LoadLayoutOptions()
+options.lefdef_config.lef_files = lefs.split()
+options.lefdef_config.produce_cell_outlines = True
+options.lefdef_config.cell_outline_layer = "OUTLINE"
+options.lefdef_config.macro_resolution_mode = 1
+layout = pya.Layout()
+layout.read(def_file, options)
+
+# VIEW
+# Cell outlines, macros and the M3 and M4 pins; rails and straps are left out so that the
+# placement stays visible.
+view = pya.LayoutView()
+view.show_layout(layout, False)
+view.max_hier()
+hidden = ("M1", "M2", "M5", "M6", "M7", "M8", "M9", "V0", "V1", "V2", "V3", "V4", "V5", "V6", "V7", "V8")
+iterator = view.begin_layers()
+while not iterator.at_end():
+    properties = iterator.current().dup()
+    if properties.source_name in hidden or properties.source_name.split(".")[0] in hidden:
+        properties.visible = False
+    view.set_layer_properties(iterator, properties)
+    iterator.next()
+view.set_config("background-color", "#ffffff")
+view.zoom_fit()
+view.save_image(image, int(width), int(height))

@@ -1,0 +1,32 @@
+# SYNTHESIS
+# The tile is a hardened block: its RTL gives the ports of a black box.
+msm_engine.RTL := $(RTL_DIR)/msm_pkg.sv $(filter-out $(RTL_DIR)/msm_pkg.sv,$(sort $(wildcard $(RTL_DIR)/*.sv)))
+msm_engine.BLACKBOXES := msm_tile
+msm_engine.CLOCK_PERIOD := 888.9
+
+# FLOORPLAN
+msm_engine.FLOW_SDC := constraints/msm_engine_func.sdc
+msm_engine.DIE_WIDTH := 253
+msm_engine.DIE_HEIGHT := 314
+msm_engine.CORE_MARGIN_X := 1.08
+msm_engine.CORE_MARGIN_ROWS := 4
+msm_engine.SPINE_WIDTH := 44
+msm_engine.TILE_GAP := 4
+msm_engine.MACRO_HALO := 1.0
+msm_engine.PIN_LAYERS := M3 M5 M7
+msm_engine.SPINE_PIN_MARGIN := 0.5
+msm_engine.MAX_LAYER := M7
+msm_engine.BANK_COLUMN_WIDTH := 56
+msm_engine.MACRO_LEFS := build/msm_tile/abstract/msm_tile.lef
+msm_engine.MACRO_SLOW_LIBS := build/msm_tile/abstract/msm_tile_slow.lib
+msm_engine.MACRO_FAST_LIBS := build/msm_tile/abstract/msm_tile_fast.lib
+msm_engine.MACRO_VIEWS := $(msm_engine.MACRO_LEFS) $(msm_engine.MACRO_SLOW_LIBS) $(msm_engine.MACRO_FAST_LIBS)
+
+# SCAN
+msm_engine.SCAN_CHAINS := 8
+msm_engine.SCAN_MAX_LENGTH := 600
+msm_engine.SCAN_SYNC_FIRST_STAGE := \.meta_reg
+
+# PLACEMENT
+msm_engine.PLACE_DENSITY := 0.60
+msm_engine.CELL_PAD := 1

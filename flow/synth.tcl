@@ -1,0 +1,71 @@
+yosys -import
+
+set top $::env(DESIGN)
+set out $::env(BUILD_DIR)
+
+# LIBRARIES
+foreach lib $::env(LIB_FILES) {
+  read_liberty -lib $lib
+}
+foreach lib $::env(MACRO_LIB_FILES) {
+  read_liberty -lib $lib
+}
+
+# READ
+set slang_args [list -D SYNTHESIS --ignore-assertions --top $top]
+foreach module $::env(BLACKBOXES) {
+  lappend slang_args --blackboxed-module $module
+}
+read_slang {*}$slang_args {*}$::env(RTL_FILES)
+setattr -unset init
+
+# ELABORATE
+hierarchy -check -top $top
+synth -top $top -flatten -noabc -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
+chformal -remove
+delete t:\$print
+
+# Cells take the name of the register they drive, so that flops keep their RTL names.
+yosys rename -wire -suffix _reg t:\$*dff* t:\$_*DFF* t:\$_SDFF*
+opt -purge
+
+# FLOPS
+set dont_use {}
+foreach cell $::env(DONT_USE_CELLS) {
+  lappend dont_use -dont_use $cell
+}
+dfflibmap -liberty $::env(DFF_LIB_FILE) {*}$dont_use
+opt
+setundef -zero
+
+# LOGIC
+set constraint_file $out/abc.constr
+set handle [open $constraint_file w]
+puts $handle "set_driving_cell $::env(ABC_DRIVER_CELL)"
+puts $handle "set_load $::env(ABC_LOAD_FF)"
+close $handle
+
+set liberty_args {}
+foreach lib $::env(LIB_FILES) {
+  lappend liberty_args -liberty $lib
+}
+abc -script $::env(FLOW_HOME)/scripts/abc_speed.script {*}$liberty_args {*}$dont_use \
+  -constr $constraint_file -D $::env(CLOCK_PERIOD)
+
+# CLEAN UP
+splitnets
+opt_clean -purge
+hilomap -singleton -hicell {*}$::env(TIEHI_CELL) -locell {*}$::env(TIELO_CELL)
+insbuf -buf {*}$::env(BUFFER_CELL)
+opt_clean -purge
+
+# REPORTS
+tee -o $out/synth_check.rpt check
+set stat_args {}
+foreach lib [concat $::env(LIB_FILES) $::env(MACRO_LIB_FILES)] {
+  lappend stat_args -liberty $lib
+}
+tee -o $out/synth_stat.rpt stat {*}$stat_args
+check -assert -mapped
+
+write_verilog -noattr -noexpr -nohex -nodec $out/1_synth.v
