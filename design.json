@@ -10,7 +10,6 @@
     "rtl/msm_bist_engine.sv",
     "rtl/msm_clock_mux.sv",
     "rtl/msm_copy_engine.sv",
-    "rtl/msm_copy_prep.sv",
     "rtl/msm_crossbar.sv",
     "rtl/msm_engine.sv",
     "rtl/msm_filter_pipe.sv",
