@@ -74,7 +74,7 @@ module msm_copy_engine
   assign foreground = loaded && !background_q;
 
   // LOOP COUNTERS
-  // Counters run down to zero and reload from the descriptor, so every run ends on a zero test.
+  // Counters run down to zero and reload from the loaded counts, so every run ends on a zero test.
   logic [7:0] i0;
   logic [7:0] i1;
   logic [7:0] i2;

@@ -2,10 +2,10 @@
 module msm_crossbar (
   input  logic [16:0]       src_valid,
   input  logic [16:0][4:0]  src_dst,
-  input  logic [16:0][2:0]  src_flags,
+  input  logic [16:0][1:0]  src_step,
   input  logic [16:0][63:0] src_data,
   output logic [16:0]       dst_valid,
-  output logic [16:0][2:0]  dst_flags,
+  output logic [16:0][1:0]  dst_step,
   output logic [16:0][63:0] dst_data
 );
 
@@ -43,10 +43,10 @@ module msm_crossbar (
     end
 
     always_comb begin
-      dst_flags[d] = 3'd0;
+      dst_step[d] = 2'd0;
       dst_data[d] = 64'd0;
       for (int s = 0; s < 17; s++) begin
-        dst_flags[d] = dst_flags[d] | ({3{hit[s]}} & src_flags[s]);
+        dst_step[d] = dst_step[d] | ({2{hit[s]}} & src_step[s]);
         dst_data[d] = dst_data[d] | ({64{hit[s]}} & src_data[s]);
       end
     end

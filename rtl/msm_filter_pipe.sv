@@ -81,7 +81,7 @@ module msm_filter_pipe
 
   assign take = active && in_valid;
   assign line_end = (word == last_word);
-  assign is_event = (word >= 5'(first_event)) && (prolong || !line_end) && !(!prolong && word[0]);
+  assign is_event = (word >= 5'(first_event)) && (prolong || (!line_end && !word[0]));
 
   always_ff @(posedge clk) begin
     if (!rst_n || abort) begin

@@ -223,9 +223,19 @@ module msm_station
 
   // PORT REQUESTS
   // A tile read port takes its request from the slot of its kind whose current rep reads it.
+  // A word carries the step that its address walkers take after it, in two bits: 0 to the next
+  // word of the row, 1 to the next row, 2 to the next plane, 3 back to the base for the next rep.
+  function automatic logic [1:0] step_code(input logic [2:0] flags);
+    return {flags[0] && flags[1], flags[0] && (!flags[1] || flags[2])};
+  endfunction
+
+  function automatic logic [2:0] step_flags(input logic [1:0] code);
+    return {code == 2'd3, code[1], code != 2'd0};
+  endfunction
+
   logic [PORTS-1:0]      port_issue;
   logic [PORTS-1:0][4:0] port_dst;
-  logic [PORTS-1:0][2:0] port_flags;
+  logic [PORTS-1:0][1:0] port_step;
   logic [14:8]           dst_take;
   logic [5:0]            tx_open;
 
@@ -233,19 +243,19 @@ module msm_station
     for (int q = 0; q < 8; q++) begin
       port_issue[q] = 1'b0;
       port_dst[q] = 5'd0;
-      port_flags[q] = 3'd0;
+      port_step[q] = 2'd0;
       for (int k = (q / 4) * 4; k < (q / 4) * 4 + 4; k++) begin
         if (slot_src_tile[k] == 2'(q % 4)) begin
           port_issue[q] = port_issue[q] | slot_issue[k];
           port_dst[q] = port_dst[q] | ({5{slot_issue[k]}} & slot_dst[k]);
-          port_flags[q] = port_flags[q] | ({3{slot_issue[k]}} & slot_flags[k]);
+          port_step[q] = port_step[q] | ({2{slot_issue[k]}} & step_code(slot_flags[k]));
         end
       end
     end
     for (int q = 8; q < PORTS; q++) begin
       port_issue[q] = slot_issue[q];
       port_dst[q] = slot_dst[q];
-      port_flags[q] = slot_flags[q];
+      port_step[q] = step_code(slot_flags[q]);
     end
   end
 
@@ -298,7 +308,7 @@ module msm_station
 
   logic [7:0]       read_valid [TILE_READ_DELAY+1];
   logic [7:0][2:0]  read_route [TILE_READ_DELAY+1];
-  logic [7:0][2:0]  read_flags [TILE_READ_DELAY+1];
+  logic [7:0][1:0]  read_step [TILE_READ_DELAY+1];
   logic [7:0][10:0] read_addr;
   logic [7:0][63:0] read_data;
   logic [7:0][63:0] tile_read_data;
@@ -324,14 +334,18 @@ module msm_station
     for (int q = 0; q < 8; q++) begin
       read_route[0][q] <= route_code(q, port_dst[q]);
     end
-    read_flags[0] <= port_flags[7:0];
+    read_step[0] <= port_step[7:0];
     for (int s = 1; s <= TILE_READ_DELAY; s++) begin
       read_route[s] <= read_route[s-1];
-      read_flags[s] <= read_flags[s-1];
+      read_step[s] <= read_step[s-1];
     end
   end
 
   for (genvar q = 0; q < 8; q++) begin : g_read_walk
+    logic [2:0] walk_flags;
+
+    assign walk_flags = step_flags(read_step[0][q]);
+
     msm_addr_gen u_walk (
       .clk     (clk),
       .load    (copy_load && copy_desc.src_id < EP_LINK && copy_desc.src_id[2] == q[2] &&
@@ -341,9 +355,9 @@ module msm_station
       .stride1 (copy_desc.src_s1),
       .stride2 (copy_desc.src_s2),
       .advance (read_valid[0][q]),
-      .wrap0   (read_flags[0][q][0]),
-      .wrap1   (read_flags[0][q][1]),
-      .rep_end (read_flags[0][q][2]),
+      .wrap0   (walk_flags[0]),
+      .wrap1   (walk_flags[1]),
+      .rep_end (walk_flags[2]),
       .addr    (read_addr[q])
     );
   end
@@ -369,20 +383,20 @@ module msm_station
   // one walker per bank gives the address of either, since a phase never reads and writes a bank.
   logic [16:0]       xbar_src_valid;
   logic [16:0][4:0]  xbar_src_dst;
-  logic [16:0][2:0]  xbar_src_flags;
+  logic [16:0][1:0]  xbar_src_step;
   logic [16:0][63:0] xbar_src_data;
   logic [16:0]       xbar_valid;
-  logic [16:0][2:0]  xbar_flags;
+  logic [16:0][1:0]  xbar_step;
   logic [16:0][63:0] xbar_data;
   logic [1:0]        bank_ce;
   logic [1:0]        bank_we;
-  logic [1:0][2:0]   bank_flags;
+  logic [1:0][1:0]   bank_step;
   logic [1:0][7:0]   bank_addr;
   logic [1:0][63:0]  bank_wdata;
   logic [1:0][63:0]  bank_rdata;
   logic [1:0]        stage_read_valid [2];
   logic [1:0][4:0]   stage_read_dst [2];
-  logic [1:0][2:0]   stage_read_flags [2];
+  logic [1:0][1:0]   stage_read_step [2];
   logic [1:0]        stage_write;
   logic [1:0]        stage_read;
 
@@ -404,17 +418,19 @@ module msm_station
   end
 
   for (genvar s = 0; s < 2; s++) begin : g_stage_request
-    logic stage_source;
+    logic       stage_source;
+    logic [2:0] walk_flags;
 
     assign stage_source = (copy_desc.src_id == EP_STAGING + 5'(s));
+    assign walk_flags = step_flags(bank_step[s]);
 
     always_ff @(posedge clk) begin
-      bank_flags[s] <= stage_write[s] ? xbar_flags[15+s] : port_flags[15+s];
+      bank_step[s] <= stage_write[s] ? xbar_step[15+s] : port_step[15+s];
       bank_wdata[s] <= xbar_data[15+s];
       stage_read_dst[0][s] <= port_dst[15+s];
-      stage_read_flags[0][s] <= port_flags[15+s];
+      stage_read_step[0][s] <= port_step[15+s];
       stage_read_dst[1][s] <= stage_read_dst[0][s];
-      stage_read_flags[1][s] <= stage_read_flags[0][s];
+      stage_read_step[1][s] <= stage_read_step[0][s];
     end
 
     msm_addr_gen #(.WIDTH(8)) u_walk (
@@ -425,9 +441,9 @@ module msm_station
       .stride1 (stage_source ? copy_desc.src_s1[7:0] : copy_desc.dst_s1[7:0]),
       .stride2 (stage_source ? copy_desc.src_s2[7:0] : copy_desc.dst_s2[7:0]),
       .advance (bank_ce[s]),
-      .wrap0   (bank_flags[s][0]),
-      .wrap1   (bank_flags[s][1]),
-      .rep_end (bank_flags[s][2]),
+      .wrap0   (walk_flags[0]),
+      .wrap1   (walk_flags[1]),
+      .rep_end (walk_flags[2]),
       .addr    (bank_addr[s])
     );
   end
@@ -676,38 +692,45 @@ module msm_station
   for (genvar p = 0; p < 8; p++) begin : g_xbar_tile
     assign xbar_src_valid[p] = read_valid[TILE_READ_DELAY][p];
     assign xbar_src_dst[p] = route_dst(p, read_route[TILE_READ_DELAY][p]);
-    assign xbar_src_flags[p] = read_flags[TILE_READ_DELAY][p];
+    assign xbar_src_step[p] = read_step[TILE_READ_DELAY][p];
     assign xbar_src_data[p] = read_data[p];
   end
 
   for (genvar d = 0; d < 6; d++) begin : g_xbar_link
     assign xbar_src_valid[8+d] = port_issue[8+d];
     assign xbar_src_dst[8+d] = port_dst[8+d];
-    assign xbar_src_flags[8+d] = port_flags[8+d];
+    assign xbar_src_step[8+d] = port_step[8+d];
     assign xbar_src_data[8+d] = link_head_data[d];
   end
 
   assign xbar_src_valid[EP_GRID] = port_issue[EP_GRID];
   assign xbar_src_dst[EP_GRID] = port_dst[EP_GRID];
-  assign xbar_src_flags[EP_GRID] = port_flags[EP_GRID];
+  assign xbar_src_step[EP_GRID] = port_step[EP_GRID];
   assign xbar_src_data[EP_GRID] = grid_head_data;
 
   for (genvar s = 0; s < 2; s++) begin : g_xbar_stage
     assign xbar_src_valid[15+s] = stage_read_valid[1][s];
     assign xbar_src_dst[15+s] = stage_read_dst[1][s];
-    assign xbar_src_flags[15+s] = stage_read_flags[1][s];
+    assign xbar_src_step[15+s] = stage_read_step[1][s];
     assign xbar_src_data[15+s] = bank_rdata[s];
   end
 
   msm_crossbar u_crossbar (
     .src_valid (xbar_src_valid),
     .src_dst   (xbar_src_dst),
-    .src_flags (xbar_src_flags),
+    .src_step  (xbar_src_step),
     .src_data  (xbar_src_data),
     .dst_valid (xbar_valid),
-    .dst_flags (xbar_flags),
+    .dst_step  (xbar_step),
     .dst_data  (xbar_data)
   );
+
+  // Only the link receive slots lend their counts, and a word for a link or the grid output
+  // needs no address step.
+  logic unused;
+
+  assign unused = ^{slot_n0_last[7:0], slot_n0_last[16:14], slot_n1_last[7:0], slot_n1_last[16:14],
+                    slot_n2_last[7:0], slot_n2_last[16:14], xbar_step[14:8]};
 
   // FILTER PIPES
   // A pipe takes its tile's rd1 words from the station input register.
@@ -743,7 +766,7 @@ module msm_station
   // The write address register of a port is its address walker, which moves on after each copy
   // word and ignores pipe words.
   logic [7:0]       copy_write_valid;
-  logic [7:0][2:0]  write_flags;
+  logic [7:0][1:0]  write_step;
   logic [7:0][10:0] write_addr;
 
   always_ff @(posedge clk) begin
@@ -765,7 +788,7 @@ module msm_station
   logic [3:0][63:0] wr1_data_n;
 
   always_ff @(posedge clk) begin
-    write_flags <= xbar_flags[7:0];
+    write_step <= xbar_step[7:0];
     for (int t = 0; t < 4; t++) begin
       wr0_data_n[t] <= ~xbar_data[t];
       wr1_data_n[t] <= ~(pipe_valid[t] ? pipe_data[t] : xbar_data[4+t]);
@@ -776,6 +799,10 @@ module msm_station
   assign tile_wr1_data = ~wr1_data_n;
 
   for (genvar p = 0; p < 8; p++) begin : g_write_walk
+    logic [2:0] walk_flags;
+
+    assign walk_flags = step_flags(write_step[p]);
+
     msm_addr_gen u_walk (
       .clk     (clk),
       .load    (copy_load && copy_desc.dst_id < EP_LINK && copy_desc.dst_id[2] == p[2] &&
@@ -785,9 +812,9 @@ module msm_station
       .stride1 (copy_desc.dst_s1),
       .stride2 (copy_desc.dst_s2),
       .advance (copy_write_valid[p]),
-      .wrap0   (write_flags[p][0]),
-      .wrap1   (write_flags[p][1]),
-      .rep_end (write_flags[p][2]),
+      .wrap0   (walk_flags[0]),
+      .wrap1   (walk_flags[1]),
+      .rep_end (walk_flags[2]),
       .addr    (write_addr[p])
     );
   end
