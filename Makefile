@@ -54,7 +54,7 @@ $(LIB_CACHE)/%.lib: $(LIB_SOURCE)/%.lib
 	@mkdir -p $(@D)
 	cp $< $@
 
-LIBS := $(SLOW_LIBS) $(FAST_LIBS) $(TYPICAL_LIBS)
+LIBS := $(SLOW_LIBS) $(FAST_LIBS)
 
 # ENVIRONMENT OF A STAGE
 level_env = $(foreach v,$(filter $(1).%,$(.VARIABLES)),$(patsubst $(1).%,%,$(v))='$($(v))') \
@@ -71,7 +71,7 @@ build/%/synth.stamp: FORCE
 build/%/1_synth.v: build/%/synth.stamp | $(LIBS)
 	@echo "synth $*"
 	@$(call level_env,$*) RTL_FILES='$($*.RTL)' LIB_FILES='$(SLOW_LIBS)' DFF_LIB_FILE=$(DFF_LIB) \
-	  MACRO_LIB_FILES='$(RAM_LIB) $($*.MACRO_LIBS)' DONT_USE_CELLS='$(DONT_USE_CELLS)' \
+	  MACRO_LIB_FILES='$(RAM_LIB)' \
 	  TIEHI_CELL='$(TIEHI_CELL)' TIELO_CELL='$(TIELO_CELL)' BUFFER_CELL='$(BUFFER_CELL)' \
 	  ABC_DRIVER_CELL=$(ABC_DRIVER_CELL) ABC_LOAD_FF=$(ABC_LOAD_FF) \
 	  $(YOSYS) -q -l build/$*/synth.log -c flow/synth.tcl > /dev/null
@@ -171,7 +171,8 @@ IMAGE_WIDTH.msm_engine := 1000
 # The tile is placed through global placement with scan, while the top is synthesised beside it
 # and checked on its netlist.
 SIGNOFF ?= signoff
-SIGNOFF_CI_CHECKS ?= lock,design,bench
+SIGNOFF_TILE_CHECKS ?= lock,design,bench
+SIGNOFF_TOP_CHECKS ?= lock,design,bench,mutants
 
 ci-flow: build/msm_tile/3_place.odb build/msm_engine/1_synth.v
 
@@ -196,7 +197,14 @@ ci-early-top:
 	$(SIGNOFF) run signoff/msm_engine.toml --early build/msm_engine/1_synth.v
 
 ci-signoff-tile:
-	$(SIGNOFF) run signoff/msm_tile.toml --only $(SIGNOFF_CI_CHECKS)
+	$(SIGNOFF) run signoff/msm_tile.toml --only $(SIGNOFF_TILE_CHECKS) --out build/signoff/ci_tile
 
 ci-signoff-top:
-	$(SIGNOFF) run signoff/msm_engine.toml --only $(SIGNOFF_CI_CHECKS)
+	$(SIGNOFF) run signoff/msm_engine.toml --only $(SIGNOFF_TOP_CHECKS) --out build/signoff/ci_top
+
+# MODEL
+# The reference model, the schedule's checks and the Murphi link model; outside CI.
+.PHONY: model
+model:
+	python3 model/run_model.py
+	python3 model/link_check.py

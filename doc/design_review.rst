@@ -5,7 +5,8 @@ The plan was reviewed before any design work, with only the requirements and
 the plan itself to go on. Every finding below came with a concrete failing case, and the
 plan was fixed before the RTL was written. A second review of the fixed plan
 found four more faults (SR-1 to SR-4), and one of their fixes changed the
-restriction schedule (SR-5).
+restriction schedule (SR-5). Five more items came up while the design was
+built and integrated (IR-1 to IR-5), and IR-5 is still open.
 
 Bench runs are named by their ``+test`` argument of the top-level testbench.
 
@@ -59,8 +60,8 @@ Bench runs are named by their ``+test`` argument of the top-level testbench.
        most one source per write port in a phase, so every word is written
        at a fixed latency as it arrives.
      - ``link_stress`` (random word and credit latency and jitter on every
-       link direction), skid overflow assertions in the link and output
-       FIFO, potentials compared with the model
+       link direction), overflow assertions on the link receive register and
+       the output FIFO, potentials compared with the model
    * - DR-4
      - BIST is started over AHB during a solve. The collars cut off station
        writes, so a neighbour's words are lost, and the station sends March
@@ -175,7 +176,8 @@ Bench runs are named by their ``+test`` argument of the top-level testbench.
        or tile 3's ghosts landed inside the solve.
      - minor
      - Two write ports a tile. The load has a port to itself, and the x
-       ghosts of a tile are exchanged once its part of the load has ended.
+       ghosts of a tile are exchanged once its part of the load has ended
+       (changed by IR-2).
      - ``workload``, which fails if ``grid_in_ready`` drops during a
        full-rate load
    * - DR-16
@@ -235,3 +237,60 @@ Bench runs are named by their ``+test`` argument of the top-level testbench.
        the charges and their x ghosts from the banks. Its cost is in the
        fixed part of the budget.
      - as SR-4, and ``workload`` for the budget
+   * - IR-1
+     - The fine z pass reads the slab (B0, B1), its ghosts (B2, B3) and the
+       accumulation target (B4, B5), so no static pair of banks behind one
+       2:1 select after the macro can feed the lanes.
+     - change
+     - A registered one-hot AND-OR select over the six banks, about three
+       gate levels. The read still reaches the lane operand register in the
+       same cycle, about 313 ps of the 889 ps cycle with the macro's 218 ps.
+     - the tile unit testbench (``tests/unit/msm_tile_unit_tb.sv``), and
+       sign-off timing of ``msm_tile``
+   * - IR-2
+     - With the load split into copies of half a tile, a phase could not
+       end before its load copy, and the input paused between copies (329
+       cycles after tile 3's first half in the previous schedule). So
+       ``grid_in_ready`` dropped during a full-rate load and DR-15 was not
+       met.
+     - minor
+     - The whole load is one background copy that runs across phase
+       boundaries. Every END_PHASE carries the number of load words that the
+       next phase needs, and the sequencer preloads phase 0 while idle, so
+       ready stays high from beat 0 to beat 2,047. The solve is 1 to 2%
+       longer in the model, because all of tile 3's fine work follows the
+       last charge beat.
+     - ``workload`` (the DR-15 check), and the model's check that the
+       program is refused with any raised threshold lowered by one word
+   * - IR-3
+     - The crossbar had paths between tiles two apart (tile t-2 read port 1
+       to write port 0, tile t+2 read port 0 to write port 1) that only a
+       few coarse z ghost planes at levels 2 and 3 used, in a top already
+       over its cell limit (IR-5).
+     - change
+     - The paths are removed. Such a plane is written into a staging bank in
+       one phase and read into the target tile in a later phase, so both
+       staging banks serve every three-level solve.
+     - the model's label check of every word in the tile and staging banks,
+       and potentials compared with the model in ``workload`` and ``levels``
+   * - IR-4
+     - A framing error aborts one chip's frame while the chip keeps a credit
+       granted for the aborted exchange. It opens the next frame and sends a
+       word on that credit, and the receiver, still in the old frame, writes
+       the word into it. A receiving chip reset on its own fails in the same
+       way. The Murphi link model found both (shortest trace eight steps).
+     - serious
+     - After any abort or core reset, software resets every engine of the
+       machine together and sets ``RUN`` only once every engine is out of
+       reset. Words of an exchange in flight at an abort are flagged as
+       unexpected words.
+     - ``model/link_check.py`` (the model passes with the rule and must fail
+       without it), ``framing`` and ``reset_exchange``
+   * - IR-5
+     - The top's own logic synthesized to 74,468 cells (run record r01),
+       against a limit of 42,000 (1.5 times the planned 28,000). After its
+       area pass it is 48,355 cells at commit 04f05a0, still over the limit.
+     - serious
+     - open. The area pass gave the station address walkers, leaner filter
+       pipes and a single receive register a link.
+     - the run records (r01)

@@ -157,13 +157,17 @@ Bring-up:
    every chip.
 
 From then on every chip takes a frame from its charge-spreading pipelines
-whenever one begins, and returns the potentials. ``FRAMES`` counts completed
-frames, and ``STATUS.ERROR`` shows an error.
+whenever one begins, and returns the potentials. The pipelines may send a
+frame at one beat a cycle, and ``grid_in_ready`` stays high through it.
+``FRAMES`` counts a frame when its last potential beat is taken, and
+``STATUS.ERROR`` shows an error.
 
 ``WATCHDOG`` must exceed the longest phase with a link copy, including the
 time that a neighbour takes to reach the same exchange. Chips begin a solve
 when their own frame arrives, so the spread of frame arrival across the
-machine adds to it. The reset value is 65,536 cycles (58 us).
+machine adds to it. The reset value is 65,536 cycles (58 us). A phase times
+out when its cycle count reaches ``WATCHDOG``, so a value written below the
+count of the running phase times it out at once.
 
 Recovery after an error on any chip:
 
@@ -176,9 +180,16 @@ Recovery after an error on any chip:
    their reset values with the core reset and must be written again.
 
 A framing error on one chip also needs this recovery, because that chip's
-aborted solve leaves its neighbours waiting. The frames in flight at the
+aborted solve leaves its neighbours waiting. Words of an exchange that were
+already on a link at the abort still arrive and are flagged as unexpected
+words, so ``ERRORS`` bit 1 may be set beside bit 2. The frames in flight at the
 error give no potentials, and the output resumes with a frame that begins
 with ``grid_out_first``.
+
+Recovery of a single chip is not safe. The link model in the specification
+(section Link model) shows a word written into the wrong frame when an aborted
+or reset chip carries on alone, and an exchange that times out when ``RUN`` is
+set while a neighbour is still in reset.
 
 Memory BIST
 -----------
@@ -193,7 +204,8 @@ controlled over the register port.
 2. Write ``BIST_CTRL`` with 1. ERROR means that the start was refused because
    the engine was not idle.
 3. Poll ``STATUS`` until ``BIST_DONE`` is set. ``BIST_CYCLES`` gives the
-   length of the run, which is below 6,000 core cycles.
+   length of the run, which is below 6,000 core cycles (5,129 in bench run
+   ``workload`` at commit a78dc40).
 4. ``BIST_PASS`` set means every macro passed. Otherwise ``BIST_FAIL_MAP``
    names the failing macros (bit ``6 * tile + bank``, 24 and 25 for the
    staging banks) and ``BIST_FIRST_FAIL`` the first failing macro, word and

@@ -184,8 +184,9 @@ change of state shows on ready one cycle later.
   first beat of the next frame, takes at most one beat after it, and then
   holds ready low.
 - A solve starts when the first beat is at the head of the skid, the engine is
-  idle, ``RUN`` is set and BIST is not running. Ready then stays high through
-  the load.
+  idle, ``RUN`` is set and BIST is not running. The first phase is preloaded
+  while the engine is idle, so the load starts in the same cycle and ready
+  stays high from beat 0 to beat 2,047 of a full-rate load.
 - During the load, a ``grid_in_first`` on any beat but beat 0, a
   ``grid_in_last`` on any beat but 2,047, or a beat 2,047 without
   ``grid_in_last`` is a framing error. So is a beat without
@@ -197,7 +198,8 @@ change of state shows on ready one cycle later.
   dropped, and it starts the next frame.
 
 The load accepts one beat a cycle, so a producer at full rate loads a frame
-in 2,048 cycles.
+in 2,048 cycles, and its last beat comes 2,047 cycles after its first. A frame
+that arrives in the cycle BIST starts is held in the input until BIST ends.
 
 Grid output
 -----------
@@ -213,9 +215,10 @@ resynchronises on ``grid_out_first`` never merges two frames.
 
 The solve time is ``b - a``, where the frame's last charge beat is taken at
 core edge ``a`` and ``grid_out_valid`` of the first potential beat is first
-sampled high at edge ``b``. ``SOLVE_CYCLES`` counts the same interval between
-events inside the input and output registers, and it is within two cycles of
-``b - a``.
+sampled high at edge ``b``. ``SOLVE_CYCLES`` counts this interval from the
+pins, from the cycle in which the last charge beat is accepted to the cycle in
+which the first potential beat is valid. ``FRAMES`` counts a frame when its
+last potential beat is taken.
 
 Chip links
 ----------
@@ -232,26 +235,34 @@ more words in flight on a direction than the credits it has received.
 On the receive side the engine raises ``link_D_rx_credit`` for one cycle for
 each word that it has reserved. The credits of an exchange start when its
 receive copy starts and follow one a cycle until the copy's word count is
-reached, and they are only given inside a solve. A neighbour may delay words and credits by any number of cycles, but
-must deliver each direction's words in order.
+reached, and they are only given inside a solve. A neighbour may delay words
+and credits by any number of cycles, but must deliver each direction's words
+in order.
 
-- Every word that arrives while ``link_D_rx_valid`` is high is written into
-  the bank address reserved for it, so the engine never stalls a link word.
+- Every word that arrives while ``link_D_rx_valid`` is high is held in one
+  receive register and written in the next cycle into the bank address
+  reserved for it, so the engine never stalls a link word.
 - A word that arrives when no receive copy is open on that link, or beyond
   the credits given, is an unexpected word. It is dropped and sets ``ERRORS``
   bit 1, and a running solve is aborted.
-- A phase that contains a link copy and has not ended ``WATCHDOG`` core cycles
-  after it started is a timeout. It sets ``ERRORS`` bit 0 and aborts the
-  solve. A ``WATCHDOG`` of 0 makes every such phase time out at once.
+- A phase that contains a link copy times out when its cycle count reaches
+  ``WATCHDOG`` (count >= ``WATCHDOG``). It sets ``ERRORS`` bit 0 and aborts
+  the solve. A ``WATCHDOG`` of 0 makes every such phase time out at once, and
+  a value written below the count of the running phase times out at once.
 - While ``core_rst_n`` is low the credit count is cleared, arriving words are
   dropped without an error, and neither ``tx_valid`` nor ``rx_credit`` is
   raised.
 - While BIST runs no credit is given, and a word that arrives is unexpected.
+- A link copy that is loaded but not started, such as one in the preloaded
+  first phase, does not make the link busy and does not block a BIST start.
 
-An abort closes every open exchange and stops the credits. It does not clear
-the transmit credit count, so credits that a neighbour gave for the aborted
-exchange remain counted. This is one reason why the whole machine is reset
-after an error.
+An abort closes every open exchange and stops the credits. Words that a
+neighbour, or on a looped-back link this chip itself, had already sent for
+the aborted exchange still arrive, and each is dropped as an unexpected word
+(``ERRORS`` bit 1). The abort does not clear the transmit credit count, so
+credits that a neighbour gave for the aborted exchange remain counted. Either
+effect can put a word into the wrong frame, which is why the whole machine is
+reset after any abort, as shown by the link model in the specification.
 
 AHB-Lite port
 -------------
@@ -269,7 +280,8 @@ zero-wait OKAY.
 - ERROR is the two-cycle response, with ``ahb_hreadyout`` low and ``ahb_hresp``
   high, then both high.
 - A write to a read-only register gets OKAY and changes nothing. A read of the
-  write-only ``BIST_CTRL`` returns 0. No register has a side effect on read.
+  write-only ``BIST_CTRL`` returns 0. A ``COEF`` read returns bits 15:0 with
+  bits 31:16 at 0. No register has a side effect on read.
 
 Register map
 ------------
@@ -320,12 +332,12 @@ as 0 and are ignored on write.
      - FRAMES
      - RO
      - 0
-     - bits 15:0 frames completed, wrapping
+     - bits 15:0 frames completed (last potential beat taken), wrapping
    * - 0x1C
      - SOLVE_CYCLES
      - RO
      - 0
-     - bits 19:0 solve time of the last completed solve
+     - bits 19:0 solve time of the last completed solve, from the pins
    * - 0x20
      - BIST_CTRL
      - WO
@@ -554,6 +566,8 @@ The station ports have fixed latencies and no back-pressure.
   of each line on ``rd1_data`` with ``rd1_data_valid``, in the order given in
   the specification, and takes the pipe's output words from ``wr1_valid`` and
   ``wr1_data`` in arrival order, ignoring ``wr1_addr``.
+- A restriction sends one word a cycle and a prolongation one word every two
+  cycles, with one idle cycle between lines.
 
 Commands
 ~~~~~~~~
@@ -561,9 +575,11 @@ Commands
 The top sends the 15 coefficients over ``cfg`` at the start of every solve,
 before the first pass. A pass starts with a one-cycle ``cmd_valid``, and its
 ``cmd_done_conv`` or ``cmd_done_stream`` pulse follows when its last write is
-in the bank. ``cmd_abort`` is registered at the pin like every other input,
-and the tile is idle one cycle after it has been captured. A stopped pass gives
-no done pulse after that.
+in the bank. A command that arrives while a pass of the same kind runs is
+ignored, which is a program error. The top's pipe for the tile takes
+``cmd_done_stream`` as the end of its pass. ``cmd_abort`` is registered at the
+pin like every other input, and the tile is idle one cycle after it has been
+captured. A stopped pass gives no done pulse after that.
 
 BIST
 ~~~~
@@ -588,21 +604,27 @@ of the listed outcomes.
      - Outcome
    * - ``LEVELS`` or ``COEF`` write while ``BUSY``
      - ERROR, no change
-   * - ``LEVELS`` or ``COEF`` write acted on in the cycle a solve starts
-     - ERROR, no change, because the start has already latched the values
+   * - ``LEVELS``, ``COEF`` or ``BIST_CTRL`` write acted on in the cycle a
+       solve starts
+     - ERROR, no change and no BIST run, because the start has already
+       latched the values
    * - ``LEVELS`` write of 0
      - ERROR, no change
    * - ``CTRL`` or ``WATCHDOG`` write during a solve
      - OKAY. ``RUN`` is read only when a frame starts, so clearing it lets
        the running solve finish and starts no new frame. A new ``WATCHDOG``
-       applies at once, also to the phase in progress.
+       applies at once, also to the phase in progress, which times out at
+       once if its count has already reached the new value.
+   * - ``LEVELS`` write while idle with the first phase preloaded
+     - OKAY. The preloaded phase is dropped and loaded again with the new
+       level count.
    * - ``BIST_CTRL.START`` while a solve runs, the input is in a frame or
-       holds a beat, a link copy is open, a link skid holds a word, or BIST
-       runs
-     - ERROR, no BIST run
-   * - ``BIST_CTRL.START`` and a frame's first beat in the same cycle
-     - order free. Either BIST starts and the frame waits in the input until
-       BIST is done, or the start gets ERROR and the solve runs.
+       holds a beat, a link copy is open, a link receive register holds a
+       word, or BIST runs
+     - ERROR, no BIST run. The preloaded first phase does not count as an
+       open link copy.
+   * - Frame start arriving in the cycle BIST starts
+     - held in the input until BIST ends, then the solve runs
    * - Frame offered while BIST runs
      - no beat taken until BIST is done
    * - ``BIST_CTRL`` write with bit 0 clear
@@ -623,7 +645,8 @@ of the listed outcomes.
    * - Misplaced ``grid_in_first`` or ``grid_in_last`` during a load
      - framing error, solve aborted, input resynchronises on the next
        ``grid_in_first`` (a beat with a misplaced ``grid_in_first`` is that
-       next first beat)
+       next first beat). Words of an exchange already in flight arrive as
+       unexpected words.
    * - Beat without ``grid_in_first`` at the head of the input while idle and
        in sync
      - framing error, ``IN_SYNC`` cleared, the beat is dropped
@@ -670,15 +693,15 @@ of the listed outcomes.
 
    * - Case
      - Outcome
-   * - Returned word (``wr1`` in a streaming pass) and a read of the same
-       pass on one bank in a cycle
-     - the write takes the bank and the read waits a cycle
+   * - Returned word (``wr1`` in a streaming pass) and a stream read on one
+       bank in a cycle
+     - the write takes the bank and the read is retried in the next cycle
    * - Two users of one bank in a cycle otherwise (lanes, streaming pass,
        ``wr0``, ``wr1``, ``rd0``, ``rd1``)
      - never issued, because the program gives every bank one user a phase
        and the model checks it
    * - Second pass of the same kind while one runs
-     - never issued by the sequencer
+     - ignored, a program error that the sequencer never issues
    * - ``cfg`` write during a pass
      - never issued, coefficients are loaded before the first pass
    * - ``cmd_abort`` in the cycle a pass ends

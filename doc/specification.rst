@@ -16,9 +16,16 @@ macros. The top sits in a vertical spine between two mirrored pairs of tiles.
 It contains the sequencer, the halo station that moves words between tiles,
 chip links and streams, the restriction and prolongation pipes with two staging
 macros, six chip links, the AHB-Lite register port and the memory BIST
-controller. The engine has 26 ``fakeram_256x64`` macros and an estimated
-114,000 cells (about 25,000 in each tile and 14,000 of the top's own). Measured
-cell counts are kept in the run records under ``runs/``.
+controller. The engine has 26 ``fakeram_256x64`` macros.
+
+The plan estimated 114,000 cells, about 25,000 in each tile and 14,000 of the
+top's own. The first synthesis at four lanes gave 53,079 cells a tile and
+74,468 for the top's own logic (run record r01). No lane count in the allowed
+range comes near the estimate, so we build the smallest, three lanes. At three
+lanes the tile synthesized to 42,836 cells (6,738 flops) before its area pass,
+and the top to 48,355 cells (8,156 flops) after its area pass at commit
+04f05a0. The top is still over its limit of 42,000 cells (1.5 times the
+planned 28,000), which remains open.
 
 Solve
 -----
@@ -76,8 +83,9 @@ side. A prolongation needs 1 coarse point below and 2 above.
 
 Every level has halos on all six faces. At level 3 a tile's slab is a single
 plane, so its z ghosts come from tiles up to two away and from the z links.
-This is why every station transfer is a general copy rather than a fixed
-neighbour exchange.
+A plane from a tile two away is relayed through a staging bank, as described
+under Staging banks. This is why every station transfer is a general copy
+rather than a fixed neighbour exchange.
 
 Every pass reads true neighbour values from its ghosts and rounds once per
 axis. The result therefore does not depend on where tile or brick boundaries
@@ -213,24 +221,31 @@ its dimensions are those of the input array.
   write port, and the tile writes them in arrival order into the output array
   at ``dst``. The output array has the input's dimensions with the pass axis
   halved (restriction) or doubled (prolongation).
+- A restriction streams one input word a cycle, and a prolongation one word
+  every two cycles, because it returns two output words for each input word.
+  One idle cycle separates two lines.
 - Lines are taken in order ``l = 0, 1, ...``, rows for x and word-lines for y
   and z.
 - A streaming pass may write a bank that it also reads. When a returned word
-  and a read of the pass meet on that bank in one cycle, the write takes the
-  bank and the read waits a cycle.
+  and a stream read meet on that bank in one cycle, the write takes the bank
+  and the read is retried in the next cycle.
 - One convolution pass and one streaming pass may run at the same time, on
   disjoint banks. ``cmd_done_conv`` and ``cmd_done_stream`` pulse for one
-  cycle when the last write of the pass is in its bank.
+  cycle when the last write of the pass is in its bank. A command that
+  arrives while a pass of the same kind runs is ignored, which is a program
+  error.
 
 Each lane does one 16 x 32 multiply a cycle into a 48-bit accumulator, with a
 five-point operand window. A convolution pass of ``p`` output points should
 take no more than ``1.15 * 5 * p / LANES + 40`` cycles. ``LANES`` is a package
-parameter of 3 to 6, set to 4.
+parameter of 3 to 6, set to 3 for the cell count given above.
 
 A bank read is captured in a lane operand register one cycle after the macro
-samples the address, through exactly one 2:1 bank select. The pair of banks
-that feeds the select is chosen at the start of the pass and held, so the
-select is quasi-static.
+samples the address. The macro outputs pass a one-hot AND-OR select over all
+six banks, about three gate levels deep, whose select bits are registered. A
+static pair of banks with one 2:1 select is not enough, because the fine z
+pass reads the slab (B0, B1), its ghosts (B2, B3) and the accumulation target
+(B4, B5). The path still fits in the cycle, as shown under Bank pins.
 
 The 15 coefficients sit in registers inside each tile and are loaded over the
 ``cfg`` port at the start of every solve.
@@ -265,7 +280,7 @@ has a 5-bit id.
      - staging bank s, write
 
 The crossbar is sparse. Only the connections below exist, and the program uses
-no other.
+no other. There is no path between tiles two apart.
 
 .. list-table:: Station connections
    :header-rows: 1
@@ -273,11 +288,11 @@ no other.
    * - Destination
      - Sources
    * - tile t, write port 0
-     - grid in, link xm, link ym, link zm (tiles 0 and 1 only), tile t-1 and
-       t-2 read port 1, either staging bank, tile t read port 1
+     - grid in, link xm, link ym, link zm (tiles 0 and 1 only), tile t-1 read
+       port 1, either staging bank, tile t read port 1
    * - tile t, write port 1
-     - link xp, link yp, link zp (tiles 2 and 3 only), tile t+1 and t+2 read
-       port 0, either staging bank, tile t read port 0
+     - link xp, link yp, link zp (tiles 2 and 3 only), tile t+1 read port 0,
+       either staging bank, tile t read port 0
    * - link xm, ym, zm transmit
      - read port 0 of any tile
    * - link xp, yp, zp transmit
@@ -299,13 +314,17 @@ bits.
 
 Within one phase every endpoint is used by at most one copy, counting the
 endpoint of every repeat, and never by a tile pass. A phase has at most 12
-copies. A copy is done when its last word is written.
+copies. A copy is done when its last word is written. Each of the 18
+addressed ports (the four ports of every tile and the two staging banks) has
+its own address walker, which steps through the strides of the copy that
+owns the port.
 
 The station issues a source read only when the destination is sure to take
 the word. Tile and staging writes always take it. A link transmit needs a
 credit, which is reserved when the read is issued, and grid out needs space in
-its output FIFO, which is also reserved at issue. Every word then moves at a
-fixed latency and is written as soon as it arrives, with its bank address.
+its seven-entry output FIFO, which is also reserved at issue. Every word then
+moves at a fixed latency and is written as soon as it arrives, with its bank
+address.
 A tile has two write ports, and the program gives it at most one source per
 port in a phase, so no word ever waits for a port.
 
@@ -329,6 +348,27 @@ Tile to tile, a word takes six edges from read to write:
    * - 5
      - destination macro samples the write
 
+Staging banks
+~~~~~~~~~~~~~
+
+The two staging banks at the top are ``fakeram_256x64`` macros behind the same
+wrapper as the tile banks, with their own BIST engine. They relay planes
+between tiles two apart. Such a transfer is a staging write in one phase (a
+tile read port into a staging bank) and a staging read into the target tile's
+write port in a later phase. Low ghosts are read from read port 0 and high
+ghosts from read port 1, and of the two target tiles of a pair the first is
+served by S0 and the second by S1.
+
+- In the present program the relayed planes are the coarse z ghosts of r2xy,
+  c3xy and p3xy at levels 2 and 3, so both banks serve every three-level
+  solve.
+- A staging bank has one reader or one writer in a phase.
+- A far plane that crosses the z link goes straight over the link, not
+  through a staging bank.
+
+The relay lets the crossbar drop its paths between tiles two apart, which
+served only these few coarse planes.
+
 Chip links
 ----------
 
@@ -338,9 +378,10 @@ carries one word a core cycle.
 
 - Receiving. When a copy whose source is a link starts, the link gives one
   credit for every word of the copy, as one-cycle ``rx_credit`` pulses at most
-  one a cycle, and accepts that many words. Words pass through a two-entry skid
-  register to the station, which writes them at once. A credit therefore
-  stands for a bank address that the receiver has already reserved.
+  one a cycle, and accepts that many words. Every accepted word is held in
+  one receive register and written by the station in the next cycle. A
+  credit therefore stands for a bank address that the receiver has already
+  reserved.
 - Sending. ``tx_credit`` pulses increment a credit counter at any time, also
   before this chip has opened the matching exchange. A copy to a link issues a
   read only while the counter is above zero, and decrements it.
@@ -363,7 +404,8 @@ restriction or prolongation pass to tile t, pipe t gets the same command. It
 takes the words that the tile streams out of read port 1 and returns its
 results into the tile's write port 1, at a fixed latency. An x pass works on
 the points within the words of a row. A y or z pass treats each word as two
-independent point lines.
+independent point lines. The pipe learns that its pass has ended from the
+tile's ``cmd_done_stream`` pulse (``pipe_done``).
 
 .. list-table:: Words per line
    :header-rows: 1
@@ -386,12 +428,6 @@ independent point lines.
 
 Here ``n`` is the number of points along the pass axis.
 
-The two staging banks at the top are ``fakeram_256x64`` macros behind the same
-wrapper as the tile banks, with their own BIST engine. The station reaches
-them as endpoints 15 and 16, for coarse planes that must be gathered or
-redistributed between tiles. The present program does not use them, as
-described under Phases.
-
 Sequencer and program
 ---------------------
 
@@ -403,34 +439,82 @@ level count are skipped. A pass entry's accumulate mode is never, always, with
 two or more levels, or with three levels, and the sequencer resolves it into
 ``cmd_acc``.
 
-For each phase the sequencer reads the entries one a cycle, loads the copies
-into the station and holds the pass commands. It then starts the copies
-together and issues the pass commands one a cycle. The phase ends when every
-copy and every pass in it is done, and the next phase starts. The sequencer
-changes the user of a bank only between phases, so two users never contend for
-a bank port. The one exception is a streaming pass that writes a bank it reads.
+The sequencer reads the ROM one entry a cycle. For each phase it loads the
+copies into the station and holds the pass commands, then starts the copies
+together (``phase_go``) and issues the pass commands one a cycle. A phase ends
+when every copy and every pass in it is done, the background load aside. The
+copies of the next phase are loaded once those of the current phase are done
+and the load threshold of the next phase is met. The sequencer changes the
+user of a bank only between phases, so two users never contend for a bank
+port. The one exception is a streaming pass that writes a bank it reads.
 
 A solve starts when a beat with ``grid_in_first`` is at the head of the input
 while the engine is idle, ``CTRL.RUN`` is set and BIST is not running. The
 sequencer then latches the level count and the 15 coefficients, sends the
-coefficients to every tile, and runs the program. The first phase is the load
-and the last is the unload.
+coefficients to every tile, and runs the program. The first phase holds the
+load and the last is the unload.
+
+Background load
+~~~~~~~~~~~~~~~
+
+The load of a frame is one copy, from grid in to write port 0 of tiles 0 to 3
+(words 0 to 511 of each tile, four repeats, tile 0 first). It is the first
+entry of the program and the only entry of phase 0. A grid-in copy that moves
+a whole frame (2,048 words) is a background copy, and at most one exists. It
+starts with its phase like any copy, but it never holds up the end of that
+phase or of a later one. It keeps its copy slot and its endpoints (grid in
+and the write port 0 it is writing) until its last word is written, and it
+writes one word a cycle as the beats arrive.
+
+Every END_PHASE entry carries a load threshold (``load_words``, payload bits
+11:0). The next phase starts only when the load has written at least that
+many words of the frame, and 0 means no wait. The station reports the count
+as ``load_words_done``, which is 2,048 once the load has finished.
+
+- The thresholds rise in steps of 256 words up to 2,048 and never fall. The
+  END_PHASE before the unload asks for 2,048.
+- A phase skipped at a lower level count takes its END_PHASE with it, so each
+  END_PHASE carries the largest need of the phases that can follow it at any
+  level count. Phase 4 holds only an R1x pass, which runs from two levels, so
+  the END_PHASE of phase 3 carries 768 for phase 5.
+
+While the engine is idle, the sequencer preloads phase 0, so ``phase_go``
+comes in the same cycle as the frame start and the two-entry input skid never
+fills. ``grid_in_ready`` therefore stays high from beat 0 to beat 2,047 of a
+full-rate load, and the last charge beat arrives 2,047 cycles after the first.
+If ``LEVELS`` changes while the engine waits, the preloaded copy is unloaded
+(``copy_unload``) and phase 0 is loaded again with the new level count.
+
+The program obeys two rules while the load runs, and the model checks both:
+
+- While the load may still write tile t, no other item of the phase uses that
+  tile's write port 0 or a bank the load has still to write (B0 for words 0 to
+  255 of the tile, B1 for words 256 to 511).
+- No item reads a loaded word before the phase's threshold guarantees that it
+  has been written.
+
+The load keeps one of the 12 copy slots until it finishes, and the present
+program runs at most 10 copies beside it.
 
 Phases and bank maps
 ~~~~~~~~~~~~~~~~~~~~
 
-The program has 68 phases in 374 ROM entries, with at most 11 entries and 10
-copies in a phase. ``model/program.py`` builds it from the data dependencies
-of the solve. It lists every copy and pass with the words it reads and
-writes, and packs operations that are ready into one phase when their banks,
-station endpoints and tile pass slots are disjoint. The most critical ready
-operation opens a phase, and shorter ones join it.
+The program has 76 phases in 403 ROM entries (326 copy and pass entries, one
+END_PHASE a phase and one END_PROGRAM). A phase has at most 10 entries, 10
+copies and 8 pass entries. ``model/program.py`` builds it from the data
+dependencies of the solve. It lists every copy and pass with the words it
+reads and writes, and packs operations that are ready into one phase when
+their banks, station endpoints and tile pass slots are disjoint. A phase opens
+with the most critical operation whose words are already loaded, or with the
+one that needs the fewest load words if none is, and shorter ones join it.
+The convolutions of tile 3 get priority, because its lanes set the pace once
+the load has ended.
 
-Every tile uses the same address map.
+Every tile uses the same address map (bank = address >> 8).
 
 .. list-table:: Tile address map
    :header-rows: 1
-   :widths: 22 24 14 40
+   :widths: 20 26 14 40
 
    * - Region
      - Addresses
@@ -451,55 +535,63 @@ Every tile uses the same address map.
      - B2, B3
      - y ghosts of c1x at stride 2
    * - level-2 convolution
-     - 512 to 575 (c2x, c2xy), 768 to 799 (y ghosts), 800 to 927 (z ghosts)
+     - 512 to 575 (c2x, c2xy), 768 to 799 (y ghosts), 768 to 895 (z ghosts)
      - B2, B3
-     - after the fine x and y passes
-   * - r1x
-     - 1280 to 1535
-     - B5
-     - charges restricted along x (4 x 16 x 4 words)
-   * - r1x y ghosts, r1xy
-     - 1024 to 1119, 1152 to 1279
-     - B4
-     - ghost stride 3
-   * - r1xy z ghosts, q2
-     - 1280 to 1471, 1024 to 1087
+     - once every fine x pass is done
+   * - level-2 prolongation
+     - 512 to 639 (p2x), 768 to 831 (p2x y ghosts), 832 to 863 (c2 x ghosts)
+     - B2, B3
+     - after C2z
+   * - z ghosts of p2xy, then of c1xy
+     - 512 to 767 (low), 768 to 1023 (high)
+     - B2, B3
+     - ghost stride 2, once every fine y pass is done
+   * - r1x, r1x y ghosts
+     - 1280 to 1535, 1024 to 1119
      - B5, B4
      - ghost stride 3
-   * - level 2 and 3 work
-     - 1024 to 1375
+   * - r1xy, r1xy z ghosts
+     - 1152 to 1279, 1280 to 1471
      - B4, B5
-     - r2x, r2xy, q3, the level-3 arrays, p3x, p3xy and p3 (also c2), with
-       their ghosts, alternating between B4 and B5
-   * - p2x, p2x y ghosts
-     - 1408 to 1535, 1024 to 1087
-     - B5, B4
+     - ghost stride 3
+   * - level 2 and 3 arrays
+     - q2 1024, r2x 1088, r2xy 1120, q3 and c3 1136, c3x and c3xy 1144,
+       p3x 1152, p3xy 1024, p3 and c2 1056
+     - B4
+     -
+   * - level 2 and 3 ghosts
+     - q2 x 1280, r2x y 1344, r2xy z 1368, q3 x 1416, c3x y 1424, c3xy z
+       1432, c3 x 1464, p3x y 1472, p3xy z 1280
+     - B5
      -
    * - p2xy
      - 1152 to 1407
      - B4 (plane 0), B5 (plane 1)
      - prolonged in place along z into the final array
-   * - z ghosts of p2xy, then of c1xy
-     - 512 to 767 (low), 768 to 1023 (high)
-     - B2, B3
-     - ghost stride 2
    * - final potentials
      - 1024 to 1535
      - B4, B5
      - result of the prolongation to level 1, accumulated by the fine z pass
        and unloaded tile 0 first
+   * - staging
+     - 0 to 63
+     - S0, S1
+     - far z ghost planes, r2xy at 0 to 15, c3xy at 16 to 31, p3xy at 32
+       to 63
 
 The operations in the phase table are named as follows.
 
-- ``load tT hH`` copies half H (words ``256 H`` to ``256 H + 255``) of tile
-  T's charges from the input.
-- ``A D low`` and ``A D high`` exchange the low or high ghosts of array A along
-  axis D. ``tT hH`` limits an exchange to tile T and plane pair H, and ``dN``
-  takes z ghosts from N tiles away, or over the z link at the ends of the
-  slab stack.
+- ``load`` is the background load.
+- ``A D low`` and ``A D high`` exchange the low or high ghosts of array A
+  along axis D. ``tT hH`` limits an exchange to tile T and plane pair H,
+  ``tT-U`` to tiles T to U and ``zP`` to plane P. ``far link`` is the part of
+  a far z exchange that crosses the z link, and ``far tT stage`` and ``far tT
+  unstage`` are the staging write and the staging read for target tile T. An
+  exchange named without low or high moves both sides, and the p2xy z
+  exchange is split into two parts (0 and 1).
 - ``CnD``, ``RnD`` and ``PnD`` are the convolution, restriction and
   prolongation passes of level n along axis D, on every tile unless ``tT``
-  names one. ``zP`` limits a pass to plane P and ``yR`` to the eight rows from
+  names one. ``zP`` limits a pass to plane P and ``rR`` to the eight rows from
   row R.
 - The arrays are named after the work done on them. q1, q2 and q3 are the
   charges of each level, c is a convolution result, r a restriction result
@@ -507,355 +599,475 @@ The operations in the phase table are named as follows.
   q1 after the level-1 x and y passes).
 
 In the bank column, L is the lanes, S a streaming pass, r0 and r1 the station
-read ports and w0 and w1 the station write ports. Cycles are the model's
-estimate of each phase at four lanes.
+read ports, w0 and w1 the station write ports, and S0 and S1 the staging banks
+(r or w). A "load holds" line lists what the load may still write during the
+phase. Cycles are the model's estimate of each phase at four lanes, and phase
+0 ends at once. Load words is the threshold that the phase waits for, carried
+by the END_PHASE before it. The table is produced by ``model/program.py``.
 
 .. list-table:: Phases of the program
    :header-rows: 1
-   :widths: 6 44 8 42
+   :widths: 6 40 8 8 38
 
    * - Phase
      - Work
      - Cycles
+     - Load words
      - Bank users
    * - 0
-     - ``load t0 h0``
-     - 273
-     - tile 0 B0 w0
+     - ``load``
+     - 0
+     - 0
+     - load holds every tile B0, B1, w0
    * - 1
-     - ``load t0 h1``, ``q1 x high t0 h0``
-     - 275
-     - tile 0 B0 r0, B1 w0, B2 w1
+     - ``q1 x high t0 h0``
+     - 76
+     - 256
+     - | tile 0 B0 r0, B2 w1
+       | load holds tile 0 B1, w0
+       | load holds tiles 1 to 3 B0, B1, w0
    * - 2
-     - ``load t1 h0``, ``q1 x low t0 h0``, ``q1 x high t0 h1``
-     - 277
+     - ``q1 x low t0 h0``, ``q1 x high t0 h1``
+     - 76
+     - 512
      - | tile 0 B0 r1, B1 r0, B2 w0, B3 w1
-       | tile 1 B0 w0
+       | load holds tiles 1 to 3 B0, B1, w0
    * - 3
-     - ``load t1 h1``, ``q1 x low t0 h1``, ``q1 x high t1 h0``
-     - 277
+     - ``q1 x low t0 h1``
+     - 76
+     - 512
      - | tile 0 B1 r1, B3 w0
-       | tile 1 B0 r0, B1 w0, B2 w1
+       | load holds tiles 1 to 3 B0, B1, w0
    * - 4
-     - ``load t2 h0``, ``q1 x low t1 h0``, ``q1 x high t1 h1``, ``R1x t0 z0``
-     - 278
+     - ``R1x t0 z0``
+     - 204
+     - 768
      - | tile 0 B0 S, B2 S, B5 S
-       | tile 1 B0 r1, B1 r0, B2 w0, B3 w1
-       | tile 2 B0 w0
+       | load holds tile 1 B1, w0
+       | load holds tiles 2 and 3 B0, B1, w0
    * - 5
-     - ``load t2 h1``, ``q1 x low t1 h1``, ``q1 x high t2 h0``, ``R1x t0 z1``
-     - 278
-     - | tile 0 B0 S, B2 S, B5 S
-       | tile 1 B1 r1, B3 w0
-       | tile 2 B0 r0, B1 w0, B2 w1
+     - ``q1 x high t1 h0``
+     - 76
+     - 768
+     - | tile 1 B0 r0, B2 w1
+       | load holds tile 1 B1, w0
+       | load holds tiles 2 and 3 B0, B1, w0
    * - 6
-     - ``load t3 h0``, ``q1 x low t2 h0``, ``q1 x high t2 h1``, ``R1x t0 z2``, ``R1x t1 z0``, ``C1x t0 z0 y0``
-     - 280
-     - | tile 0 B0 L, B1 S, B2 L, B3 S, B5 S
-       | tile 1 B0 S, B2 S, B5 S
-       | tile 2 B0 r1, B1 r0, B2 w0, B3 w1
-       | tile 3 B0 w0
+     - ``q1 x low t1 h0``, ``q1 x high t1 h1``
+     - 76
+     - 1,024
+     - | tile 1 B0 r1, B1 r0, B2 w0, B3 w1
+       | load holds tiles 2 and 3 B0, B1, w0
    * - 7
-     - ``load t3 h1``, ``q1 x low t2 h1``, ``q1 x high t3 h0``, ``R1x t0 z3``, ``R1x t1 z1``, ``C1x t0 z0 y8``
-     - 280
+     - ``C1x t0 r0``, ``R1x t1 z0``, ``R1x t0 z3``
+     - 216
+     - 1,024
      - | tile 0 B0 L, B1 S, B2 L, B3 S, B5 S
        | tile 1 B0 S, B2 S, B5 S
-       | tile 2 B1 r1, B3 w0
-       | tile 3 B0 r0, B1 w0, B2 w1
+       | load holds tiles 2 and 3 B0, B1, w0
    * - 8
-     - ``q1 x low t3 h0``, ``q1 x high t3 h1``, ``r1x y low t0``
-     - 92
-     - | tile 0 B4 w0, B5 r1
-       | tile 3 B0 r1, B1 r0, B2 w0, B3 w1
+     - ``R1x t1 z1``, ``q1 x high t2 h0``, ``R1x t0 z2``, ``C1x t0 r8``
+     - 216
+     - 1,280
+     - | tile 0 B0 L, B1 S, B2 L, B3 S, B5 S
+       | tile 1 B0 S, B2 S, B5 S
+       | tile 2 B0 r0, B2 w1
+       | load holds tile 2 B1, w0
+       | load holds tile 3 B0, B1, w0
    * - 9
-     - ``q1 x low t3 h1``, ``r1x y high t0``
-     - 90
-     - | tile 0 B4 w1, B5 r0
-       | tile 3 B1 r1, B3 w0
+     - ``q1 x low t2 h0``, ``q1 x high t2 h1``
+     - 76
+     - 1,536
+     - | tile 2 B0 r1, B1 r0, B2 w0, B3 w1
+       | load holds tile 3 B0, B1, w0
    * - 10
-     - ``R1x t1 z2``, ``R1x t2 z0``, ``R1x t3 z0``, ``C1x t0 z1 y0``, ``C1x t1 z0 y0``
-     - 231
-     - | tile 0 B0 L, B2 L
-       | tile 1 B0 L, B1 S, B2 L, B3 S, B5 S
-       | tile 2 B0 S, B2 S, B5 S
-       | tile 3 B0 S, B2 S, B5 S
+     - ``R1x t2 z0``, ``R1x t0 z1``, ``q1 x low t1 h1``
+     - 204
+     - 1,536
+     - | tiles 0 and 2 B0 S, B2 S, B5 S
+       | tile 1 B1 r1, B3 w0
+       | load holds tile 3 B0, B1, w0
    * - 11
-     - ``R1x t1 z3``, ``R1x t2 z1``, ``R1x t3 z1``, ``C1x t0 z1 y8``, ``C1x t1 z0 y8``
-     - 231
+     - ``q1 x high t3 h0``, ``q1 x low t2 h1``
+     - 76
+     - 1,792
+     - | tile 2 B1 r1, B3 w0
+       | tile 3 B0 r0, B2 w1
+       | load holds tile 3 B1, w0
+   * - 12
+     - ``q1 x low t3 h0``, ``q1 x high t3 h1``
+     - 76
+     - 2,048
+     - tile 3 B0 r1, B1 r0, B2 w0, B3 w1
+   * - 13
+     - ``R1x t3 z0``, ``C1x t1 r0``, ``R1x t2 z2``, ``C1x t2 r0``, ``R1x t1 z2``, ``C1x t0 r16``
+     - 216
+     - 2,048
+     - | tile 0 B0 L, B2 L
+       | tiles 1 and 2 B0 L, B1 S, B2 L, B3 S, B5 S
+       | tile 3 B0 S, B2 S, B5 S
+   * - 14
+     - ``C1x t3 r0``, ``q1 x low t3 h1``, ``R1x t2 z1``, ``C1x t1 r8``, ``R1x t1 z3``, ``C1x t0 r24``
+     - 216
+     - 2,048
      - | tile 0 B0 L, B2 L
        | tile 1 B0 L, B1 S, B2 L, B3 S, B5 S
        | tile 2 B0 S, B2 S, B5 S
-       | tile 3 B0 S, B2 S, B5 S
-   * - 12
-     - ``R1x t2 z2``, ``R1x t3 z2``, ``r1x y low t1``, ``C1x t1 z1 y0``, ``C1x t2 z0 y0``, ``C1x t3 z0 y0``, ``C1x t0 z2 y0``, ``c1x y high t0 h0``
-     - 236
-     - | tile 0 B0 r0, B1 L, B2 w1, B3 L
-       | tile 1 B0 L, B2 L, B4 w0, B5 r1
-       | tile 2 B0 L, B1 S, B2 L, B3 S, B5 S
-       | tile 3 B0 L, B1 S, B2 L, B3 S, B5 S
-   * - 13
-     - ``R1x t2 z3``, ``R1x t3 z3``, ``r1x y high t1``, ``C1x t1 z1 y8``, ``C1x t2 z0 y8``, ``C1x t3 z0 y8``, ``C1x t0 z2 y8``, ``c1x y low t0 h0``
-     - 236
-     - | tile 0 B0 r1, B1 L, B2 w0, B3 L
-       | tile 1 B0 L, B2 L, B4 w1, B5 r0
-       | tile 2 B0 L, B1 S, B2 L, B3 S, B5 S
-       | tile 3 B0 L, B1 S, B2 L, B3 S, B5 S
-   * - 14
-     - ``r1x y low t2``, ``r1x y high t3``
-     - 74
-     - | tile 2 B4 w0, B5 r1
-       | tile 3 B4 w1, B5 r0
+       | tile 3 B0 L, B1 r1, B2 L, B3 w0
    * - 15
-     - ``r1x y high t2``, ``r1x y low t3``
-     - 74
-     - | tile 2 B4 w1, B5 r0
-       | tile 3 B4 w0, B5 r1
+     - ``C1x t3 r8``, ``R1x t3 z2``, ``R1x t2 z3``, ``r1x y high t0-1``, ``C1x t2 r8``, ``C1x t1 r24``, ``C1x t0 r32``
+     - 216
+     - 2,048
+     - | tile 0 B1 L, B3 L, B4 w1, B5 r0
+       | tile 1 B0 L, B2 L, B4 w1, B5 r0
+       | tiles 2 and 3 B0 L, B1 S, B2 L, B3 S, B5 S
    * - 16
-     - ``R1y t0``, ``R1y t1``, ``R1y t2``, ``R1y t3``, ``C1x t2 z1 y0``, ``C1x t3 z1 y0``, ``C1x t0 z3 y0``, ``C1x t1 z2 y0``
-     - 417
-     - | tile 0 B1 L, B3 L, B4 S, B5 S
-       | tile 1 B1 L, B3 L, B4 S, B5 S
-       | tile 2 B0 L, B2 L, B4 S, B5 S
-       | tile 3 B0 L, B2 L, B4 S, B5 S
+     - ``R1x t3 z1``, ``r1x y low t0-1``, ``r1x y high t2``, ``C1x t3 r32``, ``C1x t2 r16``, ``C1x t1 r16``, ``C1x t0 r40``
+     - 216
+     - 2,048
+     - | tile 0 B1 L, B3 L, B4 w0, B5 r1
+       | tile 1 B0 L, B2 L, B4 w0, B5 r1
+       | tile 2 B0 L, B2 L, B4 w1, B5 r0
+       | tile 3 B0 S, B1 L, B2 S, B3 L, B5 S
    * - 17
-     - ``r1xy z low``, ``C1x t2 z1 y8``, ``C1x t3 z1 y8``, ``C1x t0 z3 y8``, ``C1x t1 z2 y8``, ``c1x y high t1 h0``
-     - 237
-     - | tile 0 B1 L, B3 L, B4 r1, B5 w0
-       | tile 1 B0 r0, B1 L, B2 w1, B3 L, B4 r1, B5 w0
-       | tile 2 B0 L, B2 L, B4 r1, B5 w0
-       | tile 3 B0 L, B2 L, B4 r1, B5 w0
+     - ``C1x t3 r16``, ``R1x t3 z3``, ``r1x y low t2``, ``C1x t2 r24``, ``C1x t1 r32``, ``C1x t0 r48``
+     - 216
+     - 2,048
+     - | tiles 0 and 1 B1 L, B3 L
+       | tile 2 B0 L, B2 L, B4 w0, B5 r1
+       | tile 3 B0 L, B1 S, B2 L, B3 S, B5 S
    * - 18
-     - ``r1xy z high``, ``C1x t1 z3 y0``, ``C1x t2 z2 y0``, ``C1x t3 z2 y0``, ``c1x y low t0 h1``
-     - 236
-     - | tile 0 B1 r1, B3 w0, B4 r0, B5 w1
-       | tile 1 B1 L, B3 L, B4 r0, B5 w1
-       | tile 2 B1 L, B3 L, B4 r0, B5 w1
-       | tile 3 B1 L, B3 L, B4 r0, B5 w1
+     - ``r1x y low t3``, ``c1x y high z0``
+     - 76
+     - 2,048
+     - | tiles 0, 1 and 2 B0 r0, B2 w1
+       | tile 3 B0 r0, B2 w1, B4 w0, B5 r1
    * - 19
-     - ``R1z``, ``C1x t1 z3 y8``, ``C1x t2 z2 y8``, ``C1x t3 z2 y8``, ``C1y t0 z0``
-     - 407
-     - | tile 0 B0 L, B2 L, B4 S, B5 S
-       | tile 1 B1 L, B3 L, B4 S, B5 S
-       | tile 2 B1 L, B3 L, B4 S, B5 S
-       | tile 3 B1 L, B3 L, B4 S, B5 S
+     - ``c1x y low z0``, ``r1x y high t3``
+     - 76
+     - 2,048
+     - | tiles 0, 1 and 2 B0 r1, B2 w0
+       | tile 3 B0 r1, B2 w0, B4 w1, B5 r0
    * - 20
-     - ``q2 x low``, ``C1x t2 z3 y0``, ``C1x t3 z3 y0``, ``c1x y high t0 h1``
-     - 232
-     - | tile 0 B1 r0, B3 w1, B4 r1, B5 w0
-       | tile 1 B4 r1, B5 w0
-       | tile 2 B1 L, B3 L, B4 r1, B5 w0
-       | tile 3 B1 L, B3 L, B4 r1, B5 w0
+     - ``C1y t3 z0``, ``R1y t2``, ``R1y t0-1``, ``R1y t3``, ``C1y t2 z0``, ``C1y t0 z0``, ``C1y t1 z0``
+     - 399
+     - 2,048
+     - every tile B0 L, B2 L, B4 S, B5 S
    * - 21
-     - ``q2 x high``, ``C1x t2 z3 y8``, ``C1x t3 z3 y8``, ``c1x y low t1 h1``
-     - 232
-     - | tile 0 B4 r0, B5 w1
-       | tile 1 B1 r1, B3 w0, B4 r0, B5 w1
-       | tile 2 B1 L, B3 L, B4 r0, B5 w1
-       | tile 3 B1 L, B3 L, B4 r0, B5 w1
+     - ``C1x t3 r24``, ``r1xy z high t2``, ``r1xy z high t3``, ``r1xy z high t1``, ``r1xy z high t0``, ``C1x t2 r32``, ``C1x t1 r40``, ``C1x t0 r56``
+     - 216
+     - 2,048
+     - | tiles 0, 1 and 2 B1 L, B3 L, B4 r0, B5 w1
+       | tile 3 B0 L, B2 L, B4 r0, B5 w1
    * - 22
-     - ``R2x``
-     - 167
-     - every tile B4 S, B5 S
+     - ``C1x t3 r40``, ``c1x y high z1``, ``r1xy z low t3``, ``r1xy z low t1``, ``r1xy z low t2``, ``r1xy z low t0``, ``C1x t1 r48``, ``C1x t2 r40``
+     - 216
+     - 2,048
+     - | tile 0 B0 r0, B2 w1, B4 r1, B5 w0
+       | tiles 1, 2 and 3 B0 r0, B1 L, B2 w1, B3 L, B4 r1, B5 w0
    * - 23
-     - ``C2x``, ``c1x y high t1 h1``, ``c1x y low t2 h1``
-     - 231
-     - | tile 0 B2 L, B4 L, B5 L
-       | tile 1 B1 r0, B2 L, B3 w1, B4 L, B5 L
-       | tile 2 B1 r1, B2 L, B3 w0, B4 L, B5 L
-       | tile 3 B2 L, B4 L, B5 L
+     - ``c1x y low z1``, ``c1x y high z2``
+     - 76
+     - 2,048
+     - every tile B0 r1, B1 r0, B2 w0, B3 w1
    * - 24
-     - ``r2x y low``, ``c1x y high t2 h1``
-     - 74
-     - | tile 0 B4 w0, B5 r1
-       | tile 1 B4 w0, B5 r1
-       | tile 2 B1 r0, B3 w1, B4 w0, B5 r1
-       | tile 3 B4 w0, B5 r1
+     - ``C1y t3 z1``, ``R1z t3``, ``C1y t1 z1``, ``C1y t0 z1``, ``R1z t0``, ``R1z t1``, ``R1z t2``, ``C1y t2 z1``
+     - 392
+     - 2,048
+     - every tile B0 L, B2 L, B4 S, B5 S
    * - 25
-     - ``r2x y high``, ``c1x y low t3 h1``
-     - 74
-     - | tile 0 B4 w1, B5 r0
-       | tile 1 B4 w1, B5 r0
-       | tile 2 B4 w1, B5 r0
-       | tile 3 B1 r1, B3 w0, B4 w1, B5 r0
+     - ``q2 x high t2-3``, ``q2 x low t0-1``
+     - 76
+     - 2,048
+     - | tiles 0 and 1 B4 r1, B5 w0
+       | tiles 2 and 3 B4 r0, B5 w1
    * - 26
-     - ``R2y``
-     - 86
-     - every tile B4 S, B5 S
+     - ``C1x t3 r48``, ``q2 x high t0-1``, ``C1x t1 r56``, ``C1x t2 r48``, ``q2 x low t2-3``
+     - 216
+     - 2,048
+     - | tile 0 B4 r0, B5 w1
+       | tile 1 B1 L, B3 L, B4 r0, B5 w1
+       | tiles 2 and 3 B1 L, B3 L, B4 r1, B5 w0
    * - 27
-     - ``r2xy z low d1``
-     - 43
-     - every tile B4 r1, B5 w0
+     - ``R2x``, ``C1x t3 r56``, ``C1x t2 r56``
+     - 216
+     - 2,048
+     - | tiles 0 and 1 B4 S, B5 S
+       | tiles 2 and 3 B1 L, B3 L, B4 S, B5 S
    * - 28
-     - ``r2xy z high d1``
-     - 43
-     - every tile B4 r0, B5 w1
+     - ``r2x y high t2-3``, ``r2x y low t0-1``
+     - 36
+     - 2,048
+     - | tiles 0 and 1 B4 r1, B5 w0
+       | tiles 2 and 3 B4 r0, B5 w1
    * - 29
-     - ``r2xy z low d2``
-     - 42
-     - every tile B4 r1, B5 w0
+     - ``r2x y high t0-1``, ``r2x y low t2-3``
+     - 36
+     - 2,048
+     - | tiles 0 and 1 B4 r0, B5 w1
+       | tiles 2 and 3 B4 r1, B5 w0
    * - 30
-     - ``r2xy z high d2``
-     - 42
-     - every tile B4 r0, B5 w1
+     - ``C2x``, ``c1x y low z2``
+     - 216
+     - 2,048
+     - every tile B1 r1, B2 L, B3 w0, B4 L, B5 L
    * - 31
-     - ``R2z``
-     - 93
-     - every tile B4 S, B5 S
+     - ``C1y t3 z2``, ``R2y``, ``C1y t2 z2``, ``C1y t0 z2``, ``C1y t1 z2``
+     - 392
+     - 2,048
+     - every tile B1 L, B3 L, B4 S, B5 S
    * - 32
-     - ``q3 x low``
-     - 40
-     - every tile B4 w0, B5 r1
+     - ``r2xy z low far link``, ``r2xy z low far t3 stage``, ``r2xy z low far t2 stage``
+     - 28
+     - 2,048
+     - | tiles 0 and 1 B4 r0, B5 w0
+       | tiles 2 and 3 B4 r1
+       | staging S0 w, S1 w
    * - 33
-     - ``q3 x high``
-     - 40
-     - every tile B4 w1, B5 r0
+     - ``r2xy z high far link``, ``r2xy z high far t0 stage``, ``r2xy z high far t1 stage``
+     - 28
+     - 2,048
+     - | tiles 0 and 1 B4 r0
+       | tiles 2 and 3 B4 r1, B5 w1
+       | staging S0 w, S1 w
    * - 34
-     - ``C3x``, ``c1x y high t3 h1``, ``c1x y low t1 h0``
-     - 77
-     - | tile 0 B4 L, B5 L
-       | tile 1 B0 r1, B2 w0, B4 L, B5 L
-       | tile 2 B4 L, B5 L
-       | tile 3 B1 r0, B3 w1, B4 L, B5 L
+     - ``r2xy z low far t3 unstage``, ``r2xy z high far t0 unstage``
+     - 14
+     - 2,048
+     - | tile 0 B5 w1
+       | tile 3 B5 w0
+       | staging S0 r, S1 r
    * - 35
-     - ``c3x y low``
-     - 40
-     - every tile B4 w0, B5 r1
+     - ``r2xy z low``
+     - 28
+     - 2,048
+     - every tile B4 r1, B5 w0
    * - 36
-     - ``c3x y high``
-     - 40
-     - every tile B4 w1, B5 r0
+     - ``r2xy z high``
+     - 28
+     - 2,048
+     - every tile B4 r0, B5 w1
    * - 37
-     - ``C3y``, ``c1x y low t2 h0``, ``c1x y high t3 h0``
-     - 77
-     - | tile 0 B4 L, B5 L
-       | tile 1 B4 L, B5 L
-       | tile 2 B0 r1, B2 w0, B4 L, B5 L
-       | tile 3 B0 r0, B2 w1, B4 L, B5 L
+     - ``r2xy z high far t1 unstage``, ``r2xy z low far t2 unstage``
+     - 14
+     - 2,048
+     - | tile 1 B5 w1
+       | tile 2 B5 w0
+       | staging S0 r, S1 r
    * - 38
-     - ``c3xy z low d2``
-     - 42
-     - every tile B4 w0, B5 r1
-   * - 39
-     - ``c3xy z high d2``
-     - 42
-     - every tile B4 w1, B5 r0
-   * - 40
-     - ``c3xy z low d1``
-     - 35
-     - every tile B4 w0, B5 r1
-   * - 41
-     - ``c3xy z high d1``
-     - 35
-     - every tile B4 w1, B5 r0
-   * - 42
-     - ``C3z``, ``c1x y high t2 h0``, ``c1x y low t3 h0``
-     - 77
-     - | tile 0 B4 L, B5 L
-       | tile 1 B4 L, B5 L
-       | tile 2 B0 r0, B2 w1, B4 L, B5 L
-       | tile 3 B0 r1, B2 w0, B4 L, B5 L
-   * - 43
-     - ``c3 x low``
-     - 40
-     - every tile B4 w0, B5 r1
-   * - 44
-     - ``c3 x high``
-     - 40
-     - every tile B4 w1, B5 r0
-   * - 45
-     - ``P3x``
-     - 47
+     - ``R2z``
+     - 78
+     - 2,048
      - every tile B4 S, B5 S
+   * - 39
+     - ``q3 x high t2-3``, ``q3 x low t0-1``
+     - 20
+     - 2,048
+     - | tiles 0 and 1 B4 r1, B5 w0
+       | tiles 2 and 3 B4 r0, B5 w1
+   * - 40
+     - ``q3 x low t2-3``, ``q3 x high t0-1``
+     - 20
+     - 2,048
+     - | tiles 0 and 1 B4 r0, B5 w1
+       | tiles 2 and 3 B4 r1, B5 w0
+   * - 41
+     - ``C3x``, ``c2x y high t0-1``, ``c2x y low t2-3``
+     - 62
+     - 2,048
+     - | tiles 0 and 1 B2 r0, B3 w1, B4 L, B5 L
+       | tiles 2 and 3 B2 r1, B3 w0, B4 L, B5 L
+   * - 42
+     - ``c3x y high t2-3``, ``c3x y low t0-1``
+     - 20
+     - 2,048
+     - | tiles 0 and 1 B4 r1, B5 w0
+       | tiles 2 and 3 B4 r0, B5 w1
+   * - 43
+     - ``c3x y low t2-3``, ``c3x y high t0-1``
+     - 20
+     - 2,048
+     - | tiles 0 and 1 B4 r0, B5 w1
+       | tiles 2 and 3 B4 r1, B5 w0
+   * - 44
+     - ``C3y``, ``c1x y high z3``
+     - 76
+     - 2,048
+     - every tile B1 r0, B3 w1, B4 L, B5 L
+   * - 45
+     - ``c3xy z high``
+     - 20
+     - 2,048
+     - every tile B4 r0, B5 w1
    * - 46
-     - ``p3x y low``
-     - 56
+     - ``c3xy z low``
+     - 20
+     - 2,048
      - every tile B4 r1, B5 w0
    * - 47
-     - ``p3x y high``
-     - 56
-     - every tile B4 r0, B5 w1
+     - ``c3xy z low far link``, ``c3xy z low far t3 stage``, ``c3xy z low far t2 stage``
+     - 28
+     - 2,048
+     - | tiles 0 and 1 B4 r0, B5 w0
+       | tiles 2 and 3 B4 r1
+       | staging S0 w, S1 w
    * - 48
-     - ``C1y t0 z2``, ``C1y t1 z2``, ``C1y t2 z2``, ``C1y t3 z2``, ``P3y``
-     - 407
-     - every tile B1 L, B3 L, B4 S, B5 S
+     - ``c3xy z high far link``, ``c3xy z high far t1 stage``, ``c3xy z high far t0 stage``
+     - 28
+     - 2,048
+     - | tiles 0 and 1 B4 r0
+       | tiles 2 and 3 B4 r1, B5 w1
+       | staging S0 w, S1 w
    * - 49
-     - ``C1y t0 z3``, ``C1y t1 z3``, ``C1y t2 z3``, ``C1y t3 z3``, ``p3xy z high d2``
-     - 410
-     - every tile B1 L, B3 L, B4 w1, B5 r0
+     - ``c3xy z high far t1 unstage``, ``c3xy z low far t2 unstage``
+     - 14
+     - 2,048
+     - | tile 1 B5 w1
+       | tile 2 B5 w0
+       | staging S0 r, S1 r
    * - 50
-     - ``c2x y low``, ``p3xy z high d1``
-     - 93
-     - every tile B2 r1, B3 w0, B4 w1, B5 r0
+     - ``c3xy z high far t0 unstage``, ``c3xy z low far t3 unstage``
+     - 14
+     - 2,048
+     - | tile 0 B5 w1
+       | tile 3 B5 w0
+       | staging S0 r, S1 r
    * - 51
-     - ``c2x y high``, ``p3xy z low d1``
-     - 93
-     - every tile B2 r0, B3 w1, B4 w0, B5 r1
+     - ``C3z``, ``c2x y high t2-3``, ``c2x y low t0-1``
+     - 62
+     - 2,048
+     - | tiles 0 and 1 B2 r1, B3 w0, B4 L, B5 L
+       | tiles 2 and 3 B2 r0, B3 w1, B4 L, B5 L
    * - 52
-     - ``C2y``, ``P3z``
-     - 228
-     - every tile B2 L, B3 L, B4 S, B5 S
+     - ``c3 x high t2-3``, ``c3 x low t0-1``
+     - 20
+     - 2,048
+     - | tiles 0 and 1 B4 r1, B5 w0
+       | tiles 2 and 3 B4 r0, B5 w1
    * - 53
-     - ``c2xy z low d1``
-     - 91
-     - every tile B2 r1, B3 w0
+     - ``c3 x high t0-1``, ``c3 x low t2-3``
+     - 20
+     - 2,048
+     - | tiles 0 and 1 B4 r0, B5 w1
+       | tiles 2 and 3 B4 r1, B5 w0
    * - 54
-     - ``c2xy z high d1``
-     - 91
-     - every tile B2 r0, B3 w1
+     - ``P3x``
+     - 36
+     - 2,048
+     - every tile B4 S, B5 S
    * - 55
-     - ``C2z``
-     - 227
-     - every tile B2 L, B3 L, B5 L
+     - ``p3x y low t0-1``, ``p3x y high t2-3``
+     - 28
+     - 2,048
+     - | tiles 0 and 1 B4 r1, B5 w0
+       | tiles 2 and 3 B4 r0, B5 w1
    * - 56
-     - ``c2 x low``
-     - 88
-     - every tile B4 w0, B5 r1
+     - ``p3x y high t0-1``, ``p3x y low t2-3``
+     - 28
+     - 2,048
+     - | tiles 0 and 1 B4 r0, B5 w1
+       | tiles 2 and 3 B4 r1, B5 w0
    * - 57
-     - ``c2 x high``
-     - 88
-     - every tile B4 w1, B5 r0
+     - ``C2y``, ``P3y``
+     - 216
+     - 2,048
+     - every tile B2 L, B3 L, B4 S, B5 S
    * - 58
-     - ``P2x``, ``C1y t0 z1``, ``C1y t1 z0``, ``C1y t2 z0``, ``C1y t3 z0``
-     - 407
-     - every tile B0 L, B2 L, B4 S, B5 S
+     - ``p3xy z high far t1 stage``, ``p3xy z high far t0 stage``
+     - 38
+     - 2,048
+     - | tiles 2 and 3 B4 r1
+       | staging S0 w, S1 w
    * - 59
-     - ``p2x y low``
-     - 152
-     - every tile B4 w0, B5 r1
+     - ``p3xy z high far link``, ``p3xy z high far t0 unstage``, ``p3xy z high far t1 unstage``, ``c2xy z low``
+     - 76
+     - 2,048
+     - | tiles 0 and 1 B2 r1, B3 w0, B4 r0, B5 w1
+       | tiles 2 and 3 B2 r1, B3 w0, B5 w1
+       | staging S0 r, S1 r
    * - 60
-     - ``p2x y high``
-     - 152
-     - every tile B4 w1, B5 r0
+     - ``c2xy z high``, ``p3xy z low``
+     - 76
+     - 2,048
+     - every tile B2 r0, B3 w1, B4 r1, B5 w0
    * - 61
-     - ``P2y``, ``C1y t1 z1``, ``C1y t2 z1``, ``C1y t3 z1``
-     - 406
-     - | tile 0 B4 S, B5 S
-       | tile 1 B0 L, B2 L, B4 S, B5 S
-       | tile 2 B0 L, B2 L, B4 S, B5 S
-       | tile 3 B0 L, B2 L, B4 S, B5 S
+     - ``c1x y low z3``, ``p3xy z high``
+     - 76
+     - 2,048
+     - every tile B1 r1, B3 w0, B4 r0, B5 w1
    * - 62
-     - ``p2xy z low + high 0``
-     - 160
-     - every tile B2 w0, B3 w1, B4 r0, B5 r1
+     - ``C1y t3 z3``, ``P3z``, ``C1y t1 z3``, ``C1y t2 z3``, ``C1y t0 z3``
+     - 392
+     - 2,048
+     - every tile B1 L, B3 L, B4 S, B5 S
    * - 63
-     - ``p2xy z high 1``
-     - 155
-     - every tile B3 w1, B5 r0
+     - ``C2z``
+     - 216
+     - 2,048
+     - every tile B2 L, B3 L, B4 L
    * - 64
-     - ``P2z``
-     - 765
-     - every tile B2 S, B3 S, B4 S, B5 S
+     - ``c2 x low t0-1``, ``c2 x high t2-3``
+     - 44
+     - 2,048
+     - | tiles 0 and 1 B3 w0, B4 r1
+       | tiles 2 and 3 B3 w1, B4 r0
    * - 65
-     - ``c1xy z low d1``, ``c1xy z high d1``
-     - 288
-     - every tile B0 r0, B1 r1, B2 w0, B3 w1
+     - ``c2 x low t2-3``, ``c2 x high t0-1``
+     - 44
+     - 2,048
+     - | tiles 0 and 1 B3 w1, B4 r0
+       | tiles 2 and 3 B3 w0, B4 r1
    * - 66
-     - ``C1z``
-     - 1,459
-     - every tile B0 L, B1 L, B2 L, B3 L, B4 L, B5 L
+     - ``P2x``
+     - 108
+     - 2,048
+     - every tile B2 S, B3 S, B4 S
    * - 67
+     - ``p2x y low t2-3``, ``p2x y high t0-1``
+     - 76
+     - 2,048
+     - | tiles 0 and 1 B2 r0, B3 w1
+       | tiles 2 and 3 B2 r1, B3 w0
+   * - 68
+     - ``p2x y high t2-3``, ``p2x y low t0-1``
+     - 76
+     - 2,048
+     - | tiles 0 and 1 B2 r1, B3 w0
+       | tiles 2 and 3 B2 r0, B3 w1
+   * - 69
+     - ``P2y``
+     - 188
+     - 2,048
+     - every tile B2 S, B3 S, B4 S, B5 S
+   * - 70
+     - ``p2xy z low and high 0``
+     - 140
+     - 2,048
+     - every tile B2 w0, B3 w1, B4 r0, B5 r1
+   * - 71
+     - ``p2xy z high 1``
+     - 140
+     - 2,048
+     - every tile B3 w1, B5 r0
+   * - 72
+     - ``P2z``
+     - 754
+     - 2,048
+     - every tile B2 S, B3 S, B4 S, B5 S
+   * - 73
+     - ``c1xy z``
+     - 268
+     - 2,048
+     - every tile B0 r0, B1 r1, B2 w0, B3 w1
+   * - 74
+     - ``C1z``
+     - 1,448
+     - 2,048
+     - every tile B0 L, B1 L, B2 L, B3 L, B4 L, B5 L
+   * - 75
      - ``unload``
-     - 2,065
+     - 2,054
+     - 2,048
      - every tile B4 r0, B5 r0
 
 
@@ -866,34 +1078,37 @@ The program relies on these rules, which the model checks:
   link to a tile write port, with the same word count and order. No exchange
   spans two phases. Low ghosts always arrive on an m link into write port 0,
   and high ghosts on a p link into write port 1.
+- A far ghost plane is a staging write followed in a later phase by a staging
+  read, as described under Staging banks.
 - Every pass entry has ``cmd_acc`` at 0, and its accumulate mode alone decides
   accumulation. The level-2 z pass accumulates with three levels and the fine
   z pass with two or more.
 - The end-of-phase entry carries the smallest level count of its phase, so a
   phase whose entries are all skipped disappears. The fine level runs at every
   level count, R1, level 2 and P2 from two levels, and R2, level 3 and P3 only
-  with three.
-- A phase can hold several pass entries with disjoint tile masks, but a tile
-  runs at most one convolution and one streaming pass in a phase.
-- Every restriction pass except R1x, and every prolongation pass, writes a
-  bank that it also reads, as allowed under Passes. P2z runs in place,
-  turning p2xy at 1152 into planes 1 and 2 of the final array at 1024, and
-  every output word lands on an address that only its own line reads, earlier
-  in that line.
+  with three. The load entry has a minimum level count of 1.
+- A phase can hold up to 8 pass entries with disjoint tile masks, and one pass
+  entry may cover several tiles. A tile runs at most one convolution and one
+  streaming pass in a phase.
+- The restrictions y1, z1, x2, y2 and z2 and the prolongations along x, y and z
+  at level 3 and along z at level 2 write a bank that they also read, as
+  allowed under Passes. P2z runs in place, turning p2xy at 1152 into planes 1
+  and 2 of the final array at 1024, and every output word lands on an address
+  that only its own line reads, earlier in that line.
 - A convolution pass reads up to six banks. The fine z pass reads the slab in
   B0 and B1, its ghosts in B2 and B3 and the accumulation target in B4 and
-  B5.
+  B5. C2z reads c2xy and its ghosts in B2 and B3 and accumulates onto p3 in
+  B4.
 
-The staging banks are not used by this program. Every transfer between tiles
-spans at most two tiles and goes direct, and a relay through a staging bank
-would cost a phase because a source bank has one reader in a phase.
-
-Every word in the model carries the identity of the grid point that it holds,
-and every pass checks each word it reads (interior, ghosts and accumulation
-target) against the point it expects. Stale, unwritten and overwritten data
-is therefore caught whatever its value. The potentials are compared bit for
-bit with the whole-grid reference on tori of 1 x 1 x 1, 2 x 1 x 1 and 1 x 2 x 2
-nodes, for every level count, back to back and with saturating data.
+Every word in the model, in the tile banks and in the staging banks, carries
+the identity of the grid point that it holds, and every pass checks each word
+it reads (interior, ghosts and accumulation target) against the point it
+expects. Stale, unwritten and overwritten data is therefore caught whatever
+its value. The model's load writes exactly the words guaranteed before each
+phase, so a read ahead of the threshold finds an unwritten word. The
+potentials are compared bit for bit with the whole-grid reference
+(``model/msm_math.py``) on tori of 1 x 1 x 1, 2 x 1 x 1 and 1 x 2 x 2 nodes,
+for every level count, back to back and with saturating data.
 
 Grid streams
 ------------
@@ -905,6 +1120,8 @@ and a solve takes one frame in and gives one frame out.
 - The input has a two-entry skid and a registered ready. Ready is high while
   a load runs, while the input discards beats, and when the engine is idle
   with ``RUN`` set and waiting for a first beat. It is low while BIST runs.
+- Because phase 0 is preloaded, the load starts with the first beat, and
+  ready stays high through a full-rate load.
 - After a core reset or an error, the input discards beats up to the next beat
   with ``grid_in_first``, which starts the next frame. A good first frame
   after power-up is therefore kept, and all chips stay on the same frame.
@@ -914,9 +1131,9 @@ and a solve takes one frame in and gives one frame out.
   under Errors. A beat with a misplaced ``first`` is kept and begins the next
   frame.
 - The output sends the potentials from B4 and B5 of tile 0 first, with
-  ``grid_out_first`` on beat 0 and ``grid_out_last`` on beat 2,047. A consumer
-  that is not ready holds the unload, and the engine stays busy until the last
-  beat is taken.
+  ``grid_out_first`` on beat 0 and ``grid_out_last`` on beat 2,047, through a
+  seven-entry FIFO. A consumer that is not ready holds the unload, and the
+  engine stays busy until the last beat is taken.
 
 Load and unload are paced by the streams at 2,048 beats each and do not depend
 on ``LANES``.
@@ -925,9 +1142,10 @@ Cycle budget
 ------------
 
 The solve must take no more than 40,000 / ``LANES`` core cycles, which is
-10,000 cycles with four lanes. The solve time is counted from the cycle after
+13,333 cycles with three lanes. The solve time is counted from the cycle after
 the last charge beat is taken to the cycle in which the first potential beat
-is valid, so the load and the unload are outside it.
+is valid, so the unload is outside it. The load overlaps the first phases,
+but only the work after its last beat counts.
 
 Lane work per tile is three passes at each level over 1,024, 128 and 16
 points, with 5 taps each, which is 17,520 multiply-accumulates. The rest of the
@@ -935,63 +1153,83 @@ solve is exchanges, restriction and prolongation passes, and phase overhead.
 At level 1 the y exchange is bound by a link (256 words a face) and the z
 exchange by a tile's two write ports (512 words).
 
-The first estimate took the lane work at 85% occupancy and 2,000 cycles for
-everything else. The model's estimate costs every operation of the committed
-program and adds the phase barriers, with these rules:
+The model (``model/machine.py``) costs every operation of the committed
+program and adds the phase overhead, with these rules:
 
-- A copy takes its word count plus 12 cycles over a link, or plus 6 between
-  tile ports.
+- A copy takes its word count over all repeats plus 12 cycles over a link, or
+  plus 6 between tile or staging ports.
 - A convolution pass of ``p`` points takes ``1.1 * 5 * p / LANES + 40``
   cycles.
 - A streaming pass takes its input words with ghosts, plus 12, plus the
   cycles that its reads wait for pipe writes.
-- A phase takes its longest operation, plus one cycle for each entry, plus 10.
+- A phase takes its longest operation plus its overhead, which is one cycle
+  for each entry plus 10, and phase 0 is preloaded.
+- The load writes word k at cycle k + 6 after the first beat. A phase starts
+  at the later of the previous phase's end and its threshold plus 6 cycles.
+- The solve time is the cycle of the first potential beat less 2,048, with
+  the first charge beat at cycle 0.
 
-.. list-table:: Solve time in core cycles
+The dependency bound puts every operation in a phase of its own, with its own
+overhead, and ignores banks, ports, links, staging and the serial use of a
+tile's pipe. The last column gives the model's estimate for a sequencer that
+prefetches the next phase in 3 cycles, which we have not built.
+
+.. list-table:: Solve time in core cycles (levels 3, one node)
    :header-rows: 1
 
    * - Lanes
      - Budget
-     - First estimate
      - Model estimate
      - Model estimate x lanes
+     - Dependency bound
+     - With 3-cycle phase fetch
    * - 3
      - 13,333
-     - 8,870
-     - 12,223
-     - 36,669
+     - 11,595
+     - 34,784
+     - 6,512
+     - 10,782
    * - 4
      - 10,000
-     - 7,160
-     - 10,487
-     - 41,948
+     - 9,853
+     - 39,412
+     - 5,962
+     - 9,126
    * - 5
      - 8,000
-     - 6,120
-     - 9,582
-     - 47,911
+     - 9,081
+     - 45,407
+     - 5,632
+     - 8,354
    * - 6
-     - 6,667
-     - 5,440
-     - 9,075
-     - 54,450
+     - 6,666
+     - 8,630
+     - 51,778
+     - 5,412
+     - 7,903
 
-In the model's estimate the program meets the budget with three lanes and
-misses it by 5% with four, and by more with five and six. The dependency
-chain alone, with every operation in a phase of its own, is about 6,400
-cycles at four lanes and 5,800 at six. The other 4,000 cycles are lost to
-serialization:
+The bench measures the RTL at three lanes. Bench run ``workload`` at commit
+a78dc40 gives ``solve_cycles`` 11,273, which is 33,819 lane-cycles against
+40,000, and 15,368 cycles for the whole frame. That is 322 cycles below the
+model's estimate.
 
-- A long lane pass stretches every short exchange that shares its phase.
+In the model's estimate three lanes meet the budget with 13% to spare, four
+lanes by 1.5% (8.7% with the faster phase fetch), and five and six lanes miss
+it. Tile 3 sets the pace:
+
+- Tile 3's low x ghosts arrive on its write port 0, which the load holds until
+  its last word. All of tile 3's fine work (x exchanges, four R1x planes on
+  its pipe, the x pass and the y pass) therefore comes after the last charge
+  beat. Tiles 0 to 2 overlap the load but were never on the critical path.
+- At four lanes every tile still has 5,578 cycles of lane work after the last
+  beat, and the lanes of tiles 0 to 2 run in the same phases as tile 3's.
+- About 2,500 cycles at the end are fixed (P2z, the fine z ghosts and C1z).
+- The level-2 prolongation chain (C2z to the p2xy z exchange, about 1,050
+  cycles at four lanes) shares B2 and B3 with tile 3's fine ghosts, so it
+  cannot overlap tile 3's y passes.
 - A bank has one reader in a phase, so the low and high ghosts of one array
-  need two phases.
-- A link direction carries one copy in a phase.
-- Each of the 68 phases pays its entry fetch and barrier, and each exchange
-  its link latency. The level-2 and level-3 chain alone has about 40
-  phases.
-
-The testbench measures the solve time on the RTL, and the measured figures are
-kept in ``runs/``.
+  need two phases, and each of the 76 phases pays its entry fetch and
+  barrier.
 
 Errors and recovery
 -------------------
@@ -999,24 +1237,82 @@ Errors and recovery
 The engine stops a solve on three kinds of error, and sets a sticky bit in the
 ``ERRORS`` register for each:
 
-- A link timeout, when a phase with a link copy has not finished within
-  ``WATCHDOG`` core cycles.
+- A link timeout, when the cycle count of a phase with a link copy reaches
+  ``WATCHDOG``.
 - An unexpected link word, which arrives when no receive copy is open on that
   link or beyond the credits given.
 - A framing error on the input.
 
-An abort stops every copy and pass (``cmd_abort`` to the tiles), drops the
-words in flight, stops the credits, and sends no further potentials for the
-frame. The input then discards up to the next ``grid_in_first``, and ``BUSY``
-clears.
+An abort stops every copy and pass (``cmd_abort`` to the tiles), stops the
+credits, and sends no further potentials for the frame. The input then
+discards up to the next ``grid_in_first``, and ``BUSY`` clears. Words of an
+exchange that were already on a link still arrive after the abort. No receive
+copy is open for them, so each is dropped and flagged as an unexpected word,
+and a framing error during an exchange can also set ``ERRORS`` bit 1.
 
 A link error leaves the neighbours in the middle of exchanges that will never
 finish, and a chip that is reset alone drops words in flight to it. Software
-therefore recovers by resetting the engines of the whole machine together, and
-sets ``CTRL.RUN`` again on every chip only once all of them are out of reset.
-The integration notes give the sequence. The watchdog also catches a
-machine whose chips disagree on the level count, since their programs then
-wait for exchanges that never come.
+therefore recovers from any abort or core reset by resetting the engines of
+the whole machine together, and sets ``CTRL.RUN`` again on every chip only once
+all of them are out of reset. The integration notes give the sequence. The
+watchdog also catches a machine whose chips disagree on the level count, since
+their programs then wait for exchanges that never come.
+
+Link model
+~~~~~~~~~~
+
+We check the recovery rule with a Murphi model of the link protocol,
+``model/link_credit.m``. ``model/link_check.py`` runs it through rumur
+(deadlock detection on, compiled with ``cc -O2 -mcx16``), outside CI.
+
+The model has one direction of one link between a sending chip and a
+receiving chip, with frames, exchanges, credits and words in flight, one open
+exchange at a time, and the watchdog, which aborts a chip whose exchange can no
+longer move. Up to three faults of one chip (a core reset, or a framing error
+that aborts its frame) may happen at any time. A core reset clears the credit
+counter, and an abort does not. After a fault no chip starts another frame.
+Software then puts both chips into reset in one step, holds them there until
+nothing is left on the wires, and sets ``RUN`` on both once both are out of
+reset.
+
+.. list-table:: Link model runs
+   :header-rows: 1
+   :widths: 28 14 58
+
+   * - Configuration
+     - ``GUARDED``
+     - Result
+   * - machine reset together (default)
+     - true
+     - no word written outside its reservation, no credit counter overflow,
+       no timeout and no unexpected word outside a fault, no deadlock.
+       34,683 states in well under a second, with ``FRAMES`` 4,
+       ``EXCHANGES`` 3, ``WORDS`` 3 and ``FAULTS`` 3.
+   * - a chip carries on alone after a fault
+     - false
+     - fails as expected with "word written without its reservation"
+
+``link_check.py`` fails if either result differs. The unguarded run uses one
+thread, so the breadth-first search returns a shortest counterexample of eight
+steps:
+
+1. Both chips open frame 0, and the receiver grants a credit, which reaches
+   the sender.
+2. A framing error aborts the sender's frame 0. The sender keeps the credit.
+3. The sender opens frame 1 and sends a frame-1 word on the frame-0 credit.
+4. The receiver, still in frame 0, writes that word into frame 0.
+
+A receiving chip reset on its own gives a trace of the same length. It comes
+back counting frame 0 as lost, opens frame 1 and grants a credit, and the
+sender, still in frame 0, sends a frame-0 word on it. This counterexample is
+the reason for the machine-wide reset after any abort. Each part of the
+procedure is needed. If a chip may leave the machine reset while a credit or
+word is still on the wire, a stale word arrives after recovery. If ``RUN`` is
+set while the other chip is still in reset, its credits are lost and the
+exchange times out.
+
+The model leaves out data values, the pin registers, exact timing, the other
+link direction, and a second reset of a chip that is still in reset.
 
 Clocks, resets and modes
 ------------------------
@@ -1165,10 +1461,13 @@ a bitmap of the 26 macros, the first failing macro, address and bit, and the
 cycle count of the run. March C- is 10 operations a word, so two backgrounds
 on 256 words take 2 x 10 x 256 = 5,120 cycles. With the select waits and the
 controller's handshakes a run stays below 5,200 cycles, which leaves 800 of
-the 6,000 allowed.
+the 6,000 allowed. Bench run ``workload`` at commit a78dc40 measures 5,129
+cycles.
 
 Software starts BIST over AHB. The start is refused with ERROR unless the
-sequencer, the streams and every link are idle. While BIST runs,
+sequencer, the streams and every link are idle. The preloaded phase 0 does not
+count, because a link copy that is loaded but not started leaves the links
+idle. While BIST runs,
 ``grid_in_ready`` is low and no credit is given, and a link word that arrives
 is dropped and counted as unexpected. BIST overwrites the banks, which hold no
 state between frames.
@@ -1227,11 +1526,12 @@ Tile
 ~~~~
 
 A tile holds six macros of 16.72 x 42.0 um, 4,213 um2 in all. At about
-0.14 um2 a cell, 25,000 cells take 3,500 um2. At the starting utilization of
+0.14 um2 a cell, the planned 25,000 cells take 3,500 um2. At the starting utilization of
 56% (cells and macros over the core area) that is 13,770 um2, or 96 x 144 um
 as a 3:2 rectangle, and about 97 x 146 um with the row margins. The flow
 applies the same formula to the cell area of the first scan netlist, and the
-outline it gives is recorded in ``runs/``. A column of three macros is 126 um
+outline it gives is recorded in ``runs/``. The synthesized tile has far more
+cells than planned, so the netlist's figure sets the outline. A column of three macros is 126 um
 tall, and the two columns with their channel are 53 um wide, which leaves
 about 43 um for the lanes and the pass controller.
 
@@ -1266,11 +1566,11 @@ main timing risk, because BIST collars, test muxes and hold buffers compete
 for the same slack and area.
 
 - Read. The macro samples the address at edge 0. ``rd_out`` arrives 218 ps
-  later in the Liberty view (240 ps with the 10% derate we apply because the
-  view is typical only), passes one 2:1 bank select and is captured in the
-  lane operand register at edge 1. That uses about 380 ps of the 862 ps left
-  after setup uncertainty. The collar only observes ``rd_out``, so it adds
-  neither a cycle nor a gate to this path.
+  later in the Liberty view, passes the registered one-hot bank select (about
+  three gate levels) and is captured in the lane operand register at edge 1.
+  That is about 313 ps of the 889 ps cycle, which leaves room for the 10%
+  derate we apply because the view is typical only. The collar only observes
+  ``rd_out``, so it adds neither a cycle nor a gate to this path.
 - Halo. The halo path above takes five cycles from read to write, against the
   six allowed, so one cycle is spare.
 - Every tile port is a register with nothing between it and the pin. The tile

@@ -23,7 +23,7 @@ msm_engine.MACRO_FAST_LIBS := build/msm_tile/abstract/msm_tile_fast.lib
 msm_engine.MACRO_VIEWS := $(msm_engine.MACRO_LEFS) $(msm_engine.MACRO_SLOW_LIBS) $(msm_engine.MACRO_FAST_LIBS)
 
 # SCAN
-msm_engine.SCAN_CHAINS := 8
+msm_engine.SCAN_CHAINS := 16
 msm_engine.SCAN_MAX_LENGTH := 600
 msm_engine.SCAN_SYNC_FIRST_STAGE := \.meta_reg
 

@@ -15,6 +15,11 @@ set_case_analysis 0 [get_ports scan_en]
 repair_tie_fanout -separation 1 TIELOx1_ASAP7_75t_L/L
 repair_tie_fanout -separation 1 TIEHIx1_ASAP7_75t_L/H
 
+# SETUP REPAIR
+# Placed timing is judged at the real clock, so the worst paths are sized and buffered here
+# instead of being left to the tree stage.
+repair_timing -setup -repair_tns 100 -max_utilization 80
+
 # LEGAL PLACEMENT
 # The port registers and buffers crowd the spine's ends, so cells may move further than
 # the default before they find a row.
@@ -22,9 +27,6 @@ set_placement_padding -global -left $::env(CELL_PAD) -right $::env(CELL_PAD)
 detailed_placement -max_displacement {60 60}
 check_placement -verbose
 global_connect
-check_supplies
-check_macros
-check_constraints $::env(BUILD_DIR)/3_place_check_setup.rpt
 
 # REPORTS
 estimate_parasitics -placement
@@ -38,5 +40,11 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_design_area
 report_cell_usage
 sta::redirect_file_end
+
+# CHECKS
+# The reports above stay for diagnosis when a check stops the stage.
+check_supplies
+check_macros
+check_constraints $::env(BUILD_DIR)/3_place_check_setup.rpt
 
 write_db $::env(BUILD_DIR)/3_place.odb

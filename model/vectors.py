@@ -4,12 +4,14 @@ import numpy as np
 
 import msm_math
 
+# The second three-level case keeps the first one's coefficients, so that the
+# bench can stream the two frames back to back without reprogramming.
 CASES = (
-    # name, levels, seed
-    ('levels3_random', 3, 301),
-    ('levels3_second', 3, 302),
-    ('levels2_random', 2, 201),
-    ('levels1_random', 1, 101),
+    # name, levels, charge seed, coefficient seed
+    ('levels3_random', 3, 301, 301),
+    ('levels3_second', 3, 302, 301),
+    ('levels2_random', 2, 201, 201),
+    ('levels1_random', 1, 101, 101),
 )
 
 
@@ -31,14 +33,19 @@ def point_charge_case():
     return charges, coefs, 3
 
 
-def case_data(levels, seed):
+def case_data(levels, seed, coef_seed):
     rng = np.random.default_rng(seed)
     charges = rng.integers(-(1 << 24), 1 << 24, (16, 16, 16), endpoint=True)
-    return charges, random_coefs(rng), levels
+    coefs = random_coefs(rng)
+    if coef_seed != seed:
+        coef_rng = np.random.default_rng(coef_seed)
+        coef_rng.integers(-(1 << 24), 1 << 24, (16, 16, 16), endpoint=True)
+        coefs = random_coefs(coef_rng)
+    return charges, coefs, levels
 
 
 def all_cases():
-    cases = [(name, case_data(levels, seed)) for name, levels, seed in CASES]
+    cases = [(name, case_data(levels, seed, coef_seed)) for name, levels, seed, coef_seed in CASES]
     cases.append(('point_charge', point_charge_case()))
     return cases
 

@@ -193,14 +193,20 @@ module msm_bist_engine #(
   end
 
   // CAPTURE
-  // Each bank's read word is compared as it leaves the macro, and the capture
-  // register keeps only the outcome: a fail flag and the lowest failing bit.
-  // It loads every cycle, and only checked reads count. A background word
+  // Each bank's read word is compared as it leaves the macro. The capture
+  // registers keep every bank's fail flag and the difference word of the lowest
+  // failing bank, and the lowest failing bit is found from them a cycle later.
+  // They load every cycle, and only checked reads count. A background word
   // repeats its two lowest bits, so every bank gets its own copy of those two
   // bits instead of a 64-bit expected word spread over all the macros.
   logic [NBANKS-1:0][1:0]  expect_2;
+  logic [NBANKS-1:0][63:0] difference;
+  logic [NBANKS-1:0]       bank_fail;
+  logic [BANK_BITS-1:0]    low_bank;
+  logic [63:0]             low_difference;
   logic [NBANKS-1:0]       capture_fail;
-  logic [NBANKS-1:0][5:0]  capture_bit;
+  logic [BANK_BITS-1:0]    capture_bank;
+  logic [63:0]             capture_difference;
 
   for (genvar b = 0; b < NBANKS; b++) begin : g_expect
     (* keep *)
@@ -209,11 +215,25 @@ module msm_bist_engine #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_comb begin
     for (int b = 0; b < NBANKS; b++) begin
-      capture_fail[b] <= (rdata[b] != {32{expect_2[b]}});
-      capture_bit[b] <= lowest_bit(rdata[b] ^ {32{expect_2[b]}});
+      difference[b] = rdata[b] ^ {32{expect_2[b]}};
+      bank_fail[b] = |difference[b];
     end
+    low_bank = '0;
+    low_difference = difference[0];
+    for (int b = NBANKS - 1; b >= 0; b--) begin
+      if (bank_fail[b]) begin
+        low_bank = BANK_BITS'(b);
+        low_difference = difference[b];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    capture_fail <= bank_fail;
+    capture_bank <= low_bank;
+    capture_difference <= low_difference;
   end
 
   // FIRST FAILURE
@@ -223,9 +243,10 @@ module msm_bist_engine #(
   logic [5:0]              first_bit;
 
   always_comb begin
-    for (int b = 0; b < NBANKS; b++) begin
-      bank_mismatch[b] = check_3 && capture_fail[b];
-    end
+    bank_mismatch = capture_fail & {NBANKS{check_3}};
+    any_mismatch = |bank_mismatch;
+    first_bank = capture_bank;
+    first_bit = lowest_bit(capture_difference);
   end
 
   // Lowest set bit, found by halving so the depth grows with the log of the width.
@@ -260,18 +281,6 @@ module msm_bist_engine #(
     end
     return (any_4[0] || any_4[1]) ? {1'b0, pos_5[0]} : {1'b1, pos_5[1]};
   endfunction
-
-  always_comb begin
-    any_mismatch = |bank_mismatch;
-    first_bank = '0;
-    first_bit = capture_bit[0];
-    for (int b = NBANKS - 1; b >= 0; b--) begin
-      if (bank_mismatch[b]) begin
-        first_bank = BANK_BITS'(b);
-        first_bit = capture_bit[b];
-      end
-    end
-  end
 
   // RESULT REGISTERS
   always_ff @(posedge clk) begin

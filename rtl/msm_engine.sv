@@ -295,6 +295,11 @@ module msm_engine
   logic [3:0]  pipe_cmd_valid;
   pass_cmd_t   pipe_cmd;
   logic        solve_active;
+  logic        seq_armed;
+  logic        input_run;
+
+  // The input waits for the sequencer to have the first phase ready before it takes a frame.
+  assign input_run = run & seq_armed;
   logic [3:0]  cmd_valid;
   pass_cmd_t   cmd;
   logic        cmd_abort;
@@ -321,6 +326,7 @@ module msm_engine
     .coef            (coef),
     .bist_active     (bist_active),
     .solve_start     (solve_start),
+    .armed           (seq_armed),
     .busy            (solve_busy),
     .frames          (frames),
     .solve_cycles    (solve_cycles),
@@ -387,7 +393,7 @@ module msm_engine
     .link_error_link        (link_error_link),
     .links_idle             (links_idle),
     .bist_active            (bist_active),
-    .run                    (run),
+    .run                    (input_run),
     .solve_active           (solve_active),
     .frame_start            (frame_start),
     .framing_error          (framing_error),

@@ -15,8 +15,10 @@ module msm_lane #(
 
   // SLOT AND COEFFICIENT CHAIN
   input  logic [3:0]       slot_prev,
+  input  logic             fresh_prev,
   input  logic [7:0][2:0]  digits_prev,
   output logic [3:0]       slot,
+  output logic             fresh,           // first slot after the phase was set
   output logic [7:0][2:0]  digits,          // {negative, two, one} per radix-4 digit
 
   // LINE RECORDS
@@ -55,63 +57,93 @@ module msm_lane #(
   localparam int COUNT_BITS = $clog2(DEPTH + 1);
 
   // SLOT CHAIN
+  // The phase is set afresh at a pass start, and the jump takes a few cycles to
+  // reach each lane. A lane begins no line before the 'fresh' mark of the new
+  // phase has passed it, so that no period is cut short by the jump.
   logic [STAGGER-1:0][3:0]      slot_delay;
-  logic [3:0]                   slot_next;
+  logic [STAGGER-1:0]           fresh_delay;
   logic [STAGGER-1:0][7:0][2:0] digits_delay;
+  logic                         armed;
 
   always_ff @(posedge clk) begin
     for (int j = 0; j < STAGGER; j++) begin
-      if (!rst_n)
+      if (!rst_n) begin
         slot_delay[j] <= 4'd0;
-      else
+        fresh_delay[j] <= 1'b0;
+      end else begin
         slot_delay[j] <= (j == 0) ? slot_prev : slot_delay[(j == 0) ? 0 : j-1];
+        fresh_delay[j] <= (j == 0) ? fresh_prev : fresh_delay[(j == 0) ? 0 : j-1];
+      end
       digits_delay[j] <= (j == 0) ? digits_prev : digits_delay[(j == 0) ? 0 : j-1];
     end
   end
 
   assign slot = slot_delay[STAGGER-1];
+  assign fresh = fresh_delay[STAGGER-1];
   assign digits = digits_delay[STAGGER-1];
-  assign slot_next = (STAGGER == 1) ? slot_prev : slot_delay[(STAGGER == 1) ? 0 : STAGGER-2];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear)
+      armed <= 1'b0;
+    else if (fresh)
+      armed <= 1'b1;
+  end
 
   // SLOT MAP
   // A period is ten slots: slot 2k is tap k of the low point, slot 2k+1 tap k of
   // the high point. A y or z window holds five words, one per tap. An x window
   // holds three words: the low point of an output word reads points 0-4 of the
-  // window, the high point points 1-5.
+  // window, the high point points 1-5. The map is decoded a slot ahead.
+  logic [3:0] slot_ahead;
+  logic [2:0] ahead_word;
+  logic       ahead_half;
+  logic       ahead_first;
   logic [2:0] slot_word;
   logic       slot_half;
   logic       slot_first;                   // first slot that reads the word
   logic       before_last;                  // the next slot is the last of its word
+  logic       tap_six;
   logic [2:0] window_words;
 
+  assign slot_ahead = (STAGGER == 1) ? slot_prev : slot_delay[(STAGGER == 1) ? 0 : STAGGER-2];
+  assign window_words = axis_x ? 3'd3 : 3'd5;
+
   always_comb begin
-    window_words = axis_x ? 3'd3 : 3'd5;
     if (axis_x) begin
-      case (slot)
-        4'd0: {slot_word, slot_half, slot_first} = {3'd0, 2'b01};
-        4'd1: {slot_word, slot_half, slot_first} = {3'd0, 2'b10};
-        4'd2: {slot_word, slot_half, slot_first} = {3'd0, 2'b10};
-        4'd3: {slot_word, slot_half, slot_first} = {3'd1, 2'b01};
-        4'd4: {slot_word, slot_half, slot_first} = {3'd1, 2'b00};
-        4'd5: {slot_word, slot_half, slot_first} = {3'd1, 2'b10};
-        4'd6: {slot_word, slot_half, slot_first} = {3'd1, 2'b10};
-        4'd7: {slot_word, slot_half, slot_first} = {3'd2, 2'b01};
-        4'd8: {slot_word, slot_half, slot_first} = {3'd2, 2'b00};
-        default: {slot_word, slot_half, slot_first} = {3'd2, 2'b10};
+      case (slot_ahead)
+        4'd0: {ahead_word, ahead_half, ahead_first} = {3'd0, 2'b01};
+        4'd1: {ahead_word, ahead_half, ahead_first} = {3'd0, 2'b10};
+        4'd2: {ahead_word, ahead_half, ahead_first} = {3'd0, 2'b10};
+        4'd3: {ahead_word, ahead_half, ahead_first} = {3'd1, 2'b01};
+        4'd4: {ahead_word, ahead_half, ahead_first} = {3'd1, 2'b00};
+        4'd5: {ahead_word, ahead_half, ahead_first} = {3'd1, 2'b10};
+        4'd6: {ahead_word, ahead_half, ahead_first} = {3'd1, 2'b10};
+        4'd7: {ahead_word, ahead_half, ahead_first} = {3'd2, 2'b01};
+        4'd8: {ahead_word, ahead_half, ahead_first} = {3'd2, 2'b00};
+        default: {ahead_word, ahead_half, ahead_first} = {3'd2, 2'b10};
       endcase
-      before_last = (slot == 4'd1) || (slot == 4'd5) || (slot == 4'd8);
     end else begin
-      before_last = !slot[0];
-      slot_word = slot[3:1];
-      slot_half = slot[0];
-      slot_first = !slot[0];
+      ahead_word = slot_ahead[3:1];
+      ahead_half = slot_ahead[0];
+      ahead_first = !slot_ahead[0];
     end
+  end
+
+  always_ff @(posedge clk) begin
+    slot_word <= ahead_word;
+    slot_half <= ahead_half;
+    slot_first <= ahead_first;
+    tap_six <= axis_x && (slot_ahead == 4'd6);
+    if (axis_x)
+      before_last <= (slot_ahead == 4'd1) || (slot_ahead == 4'd5) || (slot_ahead == 4'd8);
+    else
+      before_last <= !slot_ahead[0];
   end
 
   // READ SEQUENCE
   // Low ghosts, interior and high ghosts of a line, requested ahead of use as far
-  // as the staging words allow. A grant comes back registered, so the lane asks
-  // again one cycle after the pointer has moved.
+  // as the staging words allow. The pointer moves in the cycle after a grant,
+  // and the arbiter leaves the lane out in that cycle.
   logic             read_active;
   logic [1:0]       read_seg;
   logic [4:0]       read_left;              // words left in the segment, minus one
@@ -126,7 +158,7 @@ module msm_lane #(
   logic             line_start;             // the multiplier takes the waiting line
 
   assign line_ready = !read_active && !next_valid;
-  assign read_req = read_active && !read_granted && (reserved != COUNT_BITS'(DEPTH) || pop);
+  assign read_req = read_active && (reserved != COUNT_BITS'(DEPTH) || pop);
   assign read_urgent = (staged == '0);
 
   always_ff @(posedge clk) begin
@@ -135,7 +167,7 @@ module msm_lane #(
       next_valid <= 1'b0;
       read_granted <= 1'b0;
     end else begin
-      read_granted <= read_req && read_grant;
+      read_granted <= read_grant;
       if (line_take) begin
         read_active <= 1'b1;
         next_valid <= 1'b1;
@@ -201,11 +233,13 @@ module msm_lane #(
   // already in the history: the previous period's slots (a repeat) or, after a
   // good period, its slots shifted by one word ('advance'). Later words come from
   // the staging head, each at its own slots. A word that is missing at its first
-  // slot spoils the period, which is repeated from that word on.
+  // slot spoils the period, which is repeated from that word on. The known words
+  // are kept as a mask of slots, which turns with the slot.
   logic        line_active;
   logic [4:0]  out_left;                    // outputs left in the line, minus one
   logic [10:0] out_ptr;
   logic [2:0]  known;
+  logic [9:0]  known_slots;                 // bit 0 is the current slot
   logic        advance;
   logic        missed;
   logic [2:0]  missed_word;
@@ -219,16 +253,14 @@ module msm_lane #(
   logic        old_valid;
   logic        old_pending;
 
-  // The phase is set afresh at a pass start, so a period ends only where slot 9
-  // is followed by slot 0.
-  assign period_end = (slot == 4'd9) && (slot_next == 4'd0);
-  assign from_history = (slot_word < known);
+  assign period_end = (slot == 4'd9);
+  assign from_history = known_slots[0];
   assign from_stage = line_active && !from_history && !missed && (staged != '0);
   assign miss = line_active && !from_history && !missed && slot_first && (staged == '0);
 
   assign period_good = line_active && !missed && (!accumulate || old_valid);
   assign line_done = period_good && (out_left == 5'd0);
-  assign line_start = period_end && (!line_active || line_done) && next_valid;
+  assign line_start = period_end && (!line_active || line_done) && next_valid && armed;
 
   // A word read at the slot before its last is sure to be popped at its last slot,
   // so the pop is registered and read credit comes back a cycle early.
@@ -242,7 +274,6 @@ module msm_lane #(
   always_ff @(posedge clk) begin
     if (!rst_n || clear) begin
       line_active <= 1'b0;
-      known <= 3'd0;
       advance <= 1'b0;
       missed <= 1'b0;
       good <= 1'b0;
@@ -251,19 +282,44 @@ module msm_lane #(
       if (period_end) begin
         good <= period_good;
         if (!line_active || line_done) begin
-          line_active <= next_valid;
-          known <= 3'd0;
+          line_active <= next_valid && armed;
           advance <= 1'b0;
-        end else if (period_good) begin
-          known <= window_words - 3'd1;
-          advance <= 1'b1;
         end else begin
-          known <= missed ? missed_word : window_words;
-          advance <= 1'b0;
+          advance <= period_good;
         end
       end
     end
   end
+
+  always_comb begin
+    if (!line_active || line_done)
+      known = 3'd0;
+    else if (period_good)
+      known = window_words - 3'd1;
+    else if (missed)
+      known = missed_word;
+    else
+      known = window_words;
+  end
+
+  always_ff @(posedge clk) begin
+    if (period_end)
+      known_slots <= slot_mask(known, axis_x);
+    else
+      known_slots <= {known_slots[0], known_slots[9:1]};
+  end
+
+  // Slots whose word is below the given count.
+  function automatic logic [9:0] slot_mask(input logic [2:0] words, input logic x);
+    logic [9:0] mask;
+    for (int t = 0; t < 10; t++) begin
+      if (x)
+        mask[t] = (t < 3) ? (words > 3'd0) : (t < 7) ? (words > 3'd1) : (words > 3'd2);
+      else
+        mask[t] = (3'(t / 2) < words);
+    end
+    return mask;
+  endfunction
 
   always_ff @(posedge clk) begin
     if (miss)
@@ -294,7 +350,7 @@ module msm_lane #(
   always_comb begin
     if (!axis_x)
       advance_point = ~history[7];
-    else if (slot == 4'd6)
+    else if (tap_six)
       advance_point = history[6];
     else
       advance_point = ~history[5];
@@ -321,7 +377,7 @@ module msm_lane #(
   logic old_granted;
 
   assign old_addr = line_active ? out_ptr : next_dst;
-  assign old_req = accumulate && !old_valid && !old_pending && !old_granted && (line_active || next_valid);
+  assign old_req = accumulate && !old_valid && !old_pending && (line_active || next_valid);
 
   always_ff @(posedge clk) begin
     if (!rst_n || clear) begin
@@ -329,7 +385,7 @@ module msm_lane #(
       old_pending <= 1'b0;
       old_granted <= 1'b0;
     end else begin
-      old_granted <= old_req && old_grant;
+      old_granted <= old_grant;
       if (old_granted)
         old_pending <= 1'b1;
       else if (old_load)

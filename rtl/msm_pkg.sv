@@ -10,7 +10,7 @@ package msm_pkg;
 
   // SCAN
   localparam int TILE_SCAN_CHAINS = 10;
-  localparam int TOP_SCAN_CHAINS = 8;
+  localparam int TOP_SCAN_CHAINS = 16;
   localparam int SCAN_CHAINS = TOP_SCAN_CHAINS + TILES * TILE_SCAN_CHAINS;
 
   // LINK INDEX

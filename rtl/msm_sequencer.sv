@@ -11,6 +11,7 @@ module msm_sequencer
   input  logic [239:0]        coef,         // 15 x 16 bits, index 5*level+tap
   input  logic                bist_active,  // BIST starting or running
   output logic                solve_start,
+  output logic                armed,          // first phase loaded for the current level count
   output logic                busy,
   output logic [15:0]         frames,
   output logic [19:0]         solve_cycles,
@@ -73,6 +74,10 @@ module msm_sequencer
   assign solve_start = (state == S_READY) && (levels == level_count) && (frame_start || start_pending) &&
                        run && !bist_active;
   assign failed = busy && (link_error || framing_error);
+
+  // The input takes a frame's first beat only once the first phase is loaded, so that the load
+  // copy drains the input skid from that beat on and ready never drops inside the frame.
+  assign armed = (state == S_READY) && (levels == level_count);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

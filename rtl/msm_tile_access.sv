@@ -70,8 +70,19 @@ module msm_tile_access (
   // BANK SELECT
   // Every macro input comes from a register loaded here. The program never gives
   // a bank to two users in a phase, and the lanes and the stream keep their own
-  // accesses apart, so the sources are merged without priority. Station ports
-  // arrive late in the cycle and are merged last.
+  // accesses apart, so the sources are merged without priority. Station words
+  // and addresses are gated by their valid bits once, for all banks, so that a
+  // bank selects them by the address decode alone.
+  logic [63:0]       wr0_word;
+  logic [63:0]       port1_word;
+  logic [7:0]        wr0_offset;
+  logic [7:0]        port1_offset;
+  logic [7:0]        rd0_offset;
+  logic [7:0]        rd1_offset;
+  logic [NBANKS-1:0] wr0_bank;
+  logic [NBANKS-1:0] port1_bank;
+  logic [NBANKS-1:0] rd0_bank;
+  logic [NBANKS-1:0] rd1_bank;
   logic [NBANKS-1:0] wr0_hit;
   logic [NBANKS-1:0] wr1_hit;
   logic [NBANKS-1:0] rd0_hit;
@@ -86,12 +97,23 @@ module msm_tile_access (
   logic [NBANKS-1:0][7:0]  bank_addr;
   logic [NBANKS-1:0][63:0] bank_wdata;
 
+  assign wr0_word = wr0_data & {64{wr0_valid}};
+  assign port1_word = port1_data & {64{port1_write}};
+  assign wr0_offset = wr0_addr[7:0] & {8{wr0_valid}};
+  assign port1_offset = port1_addr[7:0] & {8{port1_write}};
+  assign rd0_offset = rd0_addr[7:0] & {8{rd0_valid}};
+  assign rd1_offset = rd1_addr[7:0] & {8{rd1_valid}};
+
   always_comb begin
     for (int b = 0; b < NBANKS; b++) begin
-      wr0_hit[b] = wr0_valid && (wr0_addr[10:8] == 3'(b));
-      wr1_hit[b] = port1_write && (port1_addr[10:8] == 3'(b));
-      rd0_hit[b] = rd0_valid && (rd0_addr[10:8] == 3'(b));
-      rd1_hit[b] = rd1_valid && (rd1_addr[10:8] == 3'(b));
+      wr0_bank[b] = (wr0_addr[10:8] == 3'(b));
+      port1_bank[b] = (port1_addr[10:8] == 3'(b));
+      rd0_bank[b] = (rd0_addr[10:8] == 3'(b));
+      rd1_bank[b] = (rd1_addr[10:8] == 3'(b));
+      wr0_hit[b] = wr0_valid && wr0_bank[b];
+      wr1_hit[b] = port1_write && port1_bank[b];
+      rd0_hit[b] = rd0_valid && rd0_bank[b];
+      rd1_hit[b] = rd1_valid && rd1_bank[b];
       stream_hit[b] = stream_read && (stream_read_addr[10:8] == 3'(b));
       conv_write_hit[b] = conv_write_valid && (conv_write_addr[10:8] == 3'(b));
       conv_a_hit[b] = conv_read_a_valid && (conv_read_a_addr[10:8] == 3'(b));
@@ -113,13 +135,13 @@ module msm_tile_access (
         bank_ce[b] <= (wr0_hit[b] || wr1_hit[b] || rd0_hit[b] || rd1_hit[b])
                     || (stream_hit[b] || conv_write_hit[b] || conv_a_hit[b] || conv_b_hit[b]);
       end
-      bank_addr[b] <= (wr0_addr[7:0] & {8{wr0_hit[b]}})
-                    | (port1_addr[7:0] & {8{wr1_hit[b]}})
-                    | (rd0_addr[7:0] & {8{rd0_hit[b]}})
-                    | (rd1_addr[7:0] & {8{rd1_hit[b]}})
+      bank_addr[b] <= (wr0_offset & {8{wr0_bank[b]}})
+                    | (port1_offset & {8{port1_bank[b]}})
+                    | (rd0_offset & {8{rd0_bank[b]}})
+                    | (rd1_offset & {8{rd1_bank[b]}})
                     | inner_addr[b];
-      bank_wdata[b] <= (wr0_data & {64{wr0_hit[b]}})
-                     | (port1_data & {64{wr1_hit[b]}})
+      bank_wdata[b] <= (wr0_word & {64{wr0_bank[b]}})
+                     | (port1_word & {64{port1_bank[b]}})
                      | (conv_write_data & {64{conv_write_hit[b]}});
     end
   end

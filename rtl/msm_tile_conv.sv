@@ -37,6 +37,7 @@ module msm_tile_conv (
   localparam int LANES = msm_pkg::LANES;
   // Lanes two slots apart spread their result writes over the period, which
   // keeps them from shutting a shared bank to the fill reads of the next lane.
+  // Six lanes would share write slots that way, so they run one slot apart.
   localparam int STAGGER = (LANES <= 5) ? 2 : 1;
 
   // PASS SETTINGS
@@ -174,6 +175,7 @@ module msm_tile_conv (
   // every further lane by STAGGER more.
   logic [3:0]      phase;
   logic [3:0]      phase_q;
+  logic [1:0]      fresh;
   logic [2:0]      phase_tap;
   logic [15:0]     tap_coef;
   logic [7:0][2:0] tap_digits;
@@ -195,6 +197,13 @@ module msm_tile_conv (
   always_comb begin
     phase_tap = (phase == 4'd0) ? 3'd4 : 3'((phase - 4'd1) >> 1);
     tap_coef = coef[4'(5 * level_q) + 4'(phase_tap)];
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      fresh <= 2'b00;
+    else
+      fresh <= {fresh[0], start};
   end
 
   always_ff @(posedge clk) begin
@@ -220,6 +229,7 @@ module msm_tile_conv (
     lane_clear <= start || abort;
   end
   logic [LANES:0][3:0]    chain_slot;
+  logic [LANES:0]         chain_fresh;
   logic [LANES:0][7:0][2:0] chain_digits;
   logic [LANES-1:0]       read_req;
   logic [LANES-1:0]       read_urgent;
@@ -238,6 +248,7 @@ module msm_tile_conv (
   logic [LANES-1:0][63:0] lane_write_data;
 
   assign chain_slot[0] = phase_q;
+  assign chain_fresh[0] = fresh[1];
   assign chain_digits[0] = tap_digits;
 
   for (genvar i = 0; i < LANES; i++) begin : g_lane
@@ -252,8 +263,10 @@ module msm_tile_conv (
       .stride      (stride),
       .line_last   (line_last),
       .slot_prev   (chain_slot[i]),
+      .fresh_prev  (chain_fresh[i]),
       .digits_prev (chain_digits[i]),
       .slot        (chain_slot[i+1]),
+      .fresh       (chain_fresh[i+1]),
       .digits      (chain_digits[i+1]),
       .line_ready  (lane_ready[i]),
       .line_take   (lane_take[i]),
@@ -283,84 +296,105 @@ module msm_tile_conv (
 
   // READ ARBITRATION
   // A lane's result goes to its bank at a fixed slot, so reads keep off the bank
-  // of a result due next cycle. Channel A serves starved lanes first. Channel B
-  // takes an old value if one is wanted, else an operand read of a second lane
-  // from the top, in another bank than channel A.
-  logic             result_due;
-  logic [2:0]       result_bank;
-  logic [LANES-1:0] read_open;
-  logic [LANES-1:0] old_open;
-  logic [LANES-1:0] a_pick;
-  logic [LANES-1:0] b_pick;
-  logic             a_any;
-  logic             b_any;
-  logic             b_old;
-  logic [2:0]       a_bank;
-  logic [2:0]       a_lane;
-  logic [2:0]       b_lane;
-  logic [10:0]      a_addr;
-  logic [10:0]      b_addr;
+  // of a result due next cycle. A lane granted in one cycle moves its pointer in
+  // the next and is not picked then. Channel A serves starved lanes first, then
+  // the lowest lane. Channel B takes an old value if one is wanted, else an
+  // operand read of the highest lane, in another lane and bank than channel A.
+  // Picks are one-hot.
+  logic [LANES-1:0]            read_open;
+  logic [LANES-1:0]            old_open;
+  logic [LANES-1:0]            read_granted;
+  logic [LANES-1:0]            old_granted;
+  logic [LANES-1:0][LANES-1:0] read_clash;    // [a][b]: same bank
+  logic [LANES-1:0][LANES-1:0] old_clash;
+  logic [LANES-1:0]            a_first;
+  logic [LANES-1:0]            a_pick;
+  logic [LANES-1:0]            b_read;
+  logic [LANES-1:0]            b_old;
+  logic [LANES:0][LANES-1:0]   old_given;
+  logic [LANES:0][LANES-1:0]   read_given;
+  logic                        a_any;
+  logic                        b_is_old;
+  logic                        b_any;
+  logic [2:0]                  a_lane;
+  logic [2:0]                  b_lane;
+  logic [10:0]                 a_addr;
+  logic [10:0]                 b_addr;
 
   always_comb begin
-    result_due = |write_soon;
-    result_bank = 3'd0;
     for (int i = 0; i < LANES; i++) begin
-      if (write_soon[i])
-        result_bank = write_bank[i];
-    end
-    for (int i = 0; i < LANES; i++) begin
-      read_open[i] = read_req[i] && !(result_due && read_addr[i][10:8] == result_bank);
-      old_open[i] = old_req[i] && !(result_due && old_addr[i][10:8] == result_bank);
-    end
-
-    a_pick = '0;
-    a_lane = 3'd0;
-    a_addr = read_addr[0];
-    for (int i = LANES - 1; i >= 0; i--) begin
-      if (read_open[i]) begin
-        a_pick = '0;
-        a_pick[i] = 1'b1;
-        a_lane = 3'(i);
-        a_addr = read_addr[i];
+      read_open[i] = read_req[i] && !read_granted[i];
+      old_open[i] = old_req[i] && !old_granted[i];
+      for (int j = 0; j < LANES; j++) begin
+        if (write_soon[j] && write_bank[j] == read_addr[i][10:8])
+          read_open[i] = 1'b0;
+        if (write_soon[j] && write_bank[j] == old_addr[i][10:8])
+          old_open[i] = 1'b0;
+        read_clash[i][j] = (read_addr[i][10:8] == read_addr[j][10:8]);
+        old_clash[i][j] = (read_addr[i][10:8] == old_addr[j][10:8]);
       end
     end
+
+    a_first = '0;
     for (int i = LANES - 1; i >= 0; i--) begin
-      if (read_open[i] && read_urgent[i]) begin
-        a_pick = '0;
-        a_pick[i] = 1'b1;
-        a_lane = 3'(i);
-        a_addr = read_addr[i];
+      if (read_open[i] && read_urgent[i])
+        a_first = LANES'(1) << i;
+    end
+    a_pick = a_first;
+    if (a_first == '0) begin
+      for (int i = LANES - 1; i >= 0; i--) begin
+        if (read_open[i])
+          a_pick = LANES'(1) << i;
       end
     end
     a_any = |read_open;
-    a_bank = a_addr[10:8];
 
-    b_pick = '0;
+    // Channel B's choice for every possible pick of channel A, the last entry
+    // for no pick, so that A's pick only selects among them.
+    for (int i = 0; i <= LANES; i++) begin
+      old_given[i] = '0;
+      read_given[i] = '0;
+      for (int j = LANES - 1; j >= 0; j--) begin
+        if (old_open[j] && (i == LANES || !old_clash[(i == LANES) ? 0 : i][j]))
+          old_given[i] = LANES'(1) << j;
+      end
+      for (int j = 0; j < LANES; j++) begin
+        if (read_open[j] && (i == LANES || (i != j && !read_clash[(i == LANES) ? 0 : i][j])))
+          read_given[i] = LANES'(1) << j;
+      end
+      if (old_given[i] != '0)
+        read_given[i] = '0;
+    end
+    b_old = a_any ? '0 : old_given[LANES];
+    b_read = a_any ? '0 : read_given[LANES];
+    for (int i = 0; i < LANES; i++) begin
+      b_old = b_old | (old_given[i] & {LANES{a_pick[i]}});
+      b_read = b_read | (read_given[i] & {LANES{a_pick[i]}});
+    end
+    b_is_old = |b_old;
+    b_any = b_is_old || (|b_read);
+
+    a_lane = 3'd0;
     b_lane = 3'd0;
-    b_addr = read_addr[0];
-    b_old = 1'b0;
+    a_addr = '0;
+    b_addr = '0;
     for (int i = 0; i < LANES; i++) begin
-      if (read_open[i] && !a_pick[i] && !(a_any && read_addr[i][10:8] == a_bank)) begin
-        b_pick = '0;
-        b_pick[i] = 1'b1;
-        b_lane = 3'(i);
-        b_addr = read_addr[i];
-      end
+      a_lane = a_lane | (3'(i) & {3{a_pick[i]}});
+      b_lane = b_lane | (3'(i) & {3{b_old[i] || b_read[i]}});
+      a_addr = a_addr | (read_addr[i] & {11{a_pick[i]}});
+      b_addr = b_addr | (old_addr[i] & {11{b_old[i]}}) | (read_addr[i] & {11{b_read[i]}});
+      read_grant[i] = a_pick[i] || b_read[i];
+      old_grant[i] = b_old[i];
     end
-    for (int i = LANES - 1; i >= 0; i--) begin
-      if (old_open[i] && !(a_any && old_addr[i][10:8] == a_bank)) begin
-        b_pick = '0;
-        b_pick[i] = 1'b1;
-        b_lane = 3'(i);
-        b_addr = old_addr[i];
-        b_old = 1'b1;
-      end
-    end
-    b_any = |b_pick;
+  end
 
-    for (int i = 0; i < LANES; i++) begin
-      read_grant[i] = a_pick[i] || (b_pick[i] && !b_old);
-      old_grant[i] = b_pick[i] && b_old;
+  always_ff @(posedge clk) begin
+    if (!rst_n || abort) begin
+      read_granted <= '0;
+      old_granted <= '0;
+    end else begin
+      read_granted <= read_grant;
+      old_granted <= old_grant;
     end
   end
 
@@ -405,7 +439,7 @@ module msm_tile_conv (
     b_lane_0 <= b_lane;
     b_lane_1 <= b_lane_0;
     b_lane_2 <= b_lane_1;
-    b_old_q <= {b_old_q[1:0], b_old};
+    b_old_q <= {b_old_q[1:0], b_is_old};
   end
 
   always_comb begin
@@ -433,29 +467,33 @@ module msm_tile_conv (
   // PASS STATE
   // The pass is done in the cycle after its last word is written into its bank.
   logic [9:0] words_left;
-  logic       final_write;
   logic       count_words;
+  logic       final_soon;
+  logic       final_write;
 
+  // Writes are counted a cycle ahead, from the lanes' notice of a result.
   always_ff @(posedge clk) begin
     setup <= start;
     count_words <= setup;
     if (count_words)
       words_left <= 10'(plane * nz_q);
-    else if (write_valid)
+    else if (running && (|write_soon))
       words_left <= words_left - 10'd1;
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n || abort) begin
       running <= 1'b0;
+      final_soon <= 1'b0;
       final_write <= 1'b0;
       done <= 1'b0;
     end else begin
-      final_write <= running && write_valid && (words_left == 10'd1);
+      final_soon <= running && (|write_soon) && (words_left == 10'd1);
+      final_write <= final_soon;
       done <= final_write;
       if (start)
         running <= 1'b1;
-      else if (final_write)
+      else if (final_soon)
         running <= 1'b0;
     end
   end

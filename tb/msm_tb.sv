@@ -997,6 +997,10 @@ module msm_tb;
     $display("FIGURE frame_cycles %0d", frame_cycles);
     $display("frame time %0.1f ns from the first charge to the last potential", real'(frame_cycles) * core_period);
     check_solve_register(solve_second);
+    if (same_config() && in_first_taken <= out_last_taken[0]) begin
+      fail($sformatf("beat 0 of the second frame taken in cycle %0d, before the first frame's last potential in cycle %0d",
+                     in_first_taken, out_last_taken[0]));
+    end
     reg_expect(REG_FRAMES, 32'hFFFF, 32'd2);
     check_clean_status();
   endtask
