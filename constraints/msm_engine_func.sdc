@@ -42,26 +42,32 @@ set core [at_mean_arrival core_clk]
 set fabric [at_mean_arrival fab_clk]
 
 # grid streams
-set_input_delay {*}$core -max 355 [get_ports grid_*]
-set_input_delay {*}$core -min 0 [get_ports grid_*]
-set_output_delay {*}$core -max 355 [get_ports grid_*]
-set_output_delay {*}$core -min 0 [get_ports grid_*]
+set inputs [get_ports -filter "direction == input" grid_*]
+set outputs [get_ports -filter "direction == output" grid_*]
+set_input_delay {*}$core -max 355 $inputs
+set_input_delay {*}$core -min 0 $inputs
+set_output_delay {*}$core -max 355 $outputs
+set_output_delay {*}$core -min 0 $outputs
 
 # chip links
-set_input_delay {*}$core -max 480 [get_ports link_*]
-set_input_delay {*}$core -min 0 [get_ports link_*]
-set_output_delay {*}$core -max 480 [get_ports link_*]
-set_output_delay {*}$core -min 0 [get_ports link_*]
+set inputs [get_ports -filter "direction == input" link_*]
+set outputs [get_ports -filter "direction == output" link_*]
+set_input_delay {*}$core -max 480 $inputs
+set_input_delay {*}$core -min 0 $inputs
+set_output_delay {*}$core -max 480 $outputs
+set_output_delay {*}$core -min 0 $outputs
 
 # register port
-set_input_delay {*}$fabric -max 600 [get_ports {ahb_* fab_rst_n}]
-set_input_delay {*}$fabric -min 0 [get_ports {ahb_* fab_rst_n}]
-set_output_delay {*}$fabric -max 600 [get_ports ahb_*]
-set_output_delay {*}$fabric -min 0 [get_ports ahb_*]
+set inputs [get_ports -filter "direction == input" {ahb_* fab_rst_n}]
+set outputs [get_ports -filter "direction == output" ahb_*]
+set_input_delay {*}$fabric -max 600 $inputs
+set_input_delay {*}$fabric -min 0 $inputs
+set_output_delay {*}$fabric -max 600 $outputs
+set_output_delay {*}$fabric -min 0 $outputs
 
 # reset and test
-set test_ports [get_ports {core_rst_n test_mode test_clk scan_en scan_in*}]
-set_input_delay {*}$core -max 355 $test_ports
-set_input_delay {*}$core -min 0 $test_ports
+set inputs [get_ports {core_rst_n test_mode test_clk scan_en scan_in*}]
+set_input_delay {*}$core -max 355 $inputs
+set_input_delay {*}$core -min 0 $inputs
 set_output_delay {*}$core -max 355 [get_ports scan_out*]
 set_output_delay {*}$core -min 0 [get_ports scan_out*]

@@ -92,9 +92,15 @@ else:
         keep_out(tile, halo)
         print(f"tile {tile.getName()}: {tile.getOrient()} at {tile.getLocation()}")
 
-    # The top's cells stay in the spine, which leaves the channels between tiles plain.
-    odb.dbBlockage_create(block, die.xMin(), die.yMin(), middle_x - spine // 2, die.yMax())
-    odb.dbBlockage_create(block, middle_x + spine // 2, die.yMin(), die.xMax(), die.yMax())
+    # SPINE ROWS
+    # The top's rows span the spine only, which leaves the channels between tiles plain.
+    left = snap(middle_x - spine // 2 + halo, site_width, core.xMin())
+    right = snap(middle_x + spine // 2 - halo, site_width, core.xMin())
+    for row in list(block.getRows()):
+        site = row.getSite()
+        name, y, orient = row.getName(), row.getOrigin()[1], row.getOrient()
+        odb.dbRow_destroy(row)
+        odb.dbRow_create(block, name, site, left, y, orient, "HORIZONTAL", (right - left) // site.getWidth(), site.getWidth())
 
     # STAGING BANKS
     # The two staging banks stand in the middle of the spine, one above the other.

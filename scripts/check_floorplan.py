@@ -13,6 +13,7 @@ TILE_ASPECT = 1.5
 COLUMN_CHANNEL_MAX = 10.0
 CHAIN_MAX = 600
 CHAIN_SPREAD = 0.10
+SLVT_SHARE = 0.25
 TOP_LAYER = {"msm_tile": "M6", "msm_engine": "M7"}
 SUPPLY_LAYER = {"msm_tile": "M6", "msm_engine": "M9"}
 
@@ -72,6 +73,11 @@ cells = [inst for inst in block.getInsts() if not inst.getMaster().isBlock()]
 # PLACEMENT
 unplaced = [inst.getName() for inst in block.getInsts() if not inst.isPlaced()]
 check(not unplaced, f"every instance placed ({len(unplaced)} not)")
+
+# THRESHOLD VOLTAGES
+logic = [inst for inst in cells if not inst.getMaster().getName().startswith(("TAPCELL", "FILLER", "DECAP"))]
+slvt = [inst for inst in logic if inst.getMaster().getName().endswith("_SL")]
+check(len(slvt) <= SLVT_SHARE * len(logic), f"{len(slvt)} of {len(logic)} cells SLVT ({100.0 * len(slvt) / max(len(logic), 1):.1f}%), at most 25%")
 
 # KEEP-OUTS
 halo = round(float(settings["MACRO_HALO"]) * dbu)
@@ -229,11 +235,26 @@ check(len(lengths) == int(settings["SCAN_CHAINS"]), f"{len(lengths)} chains, set
 if lengths:
     check(max(lengths) <= CHAIN_MAX, f"longest chain {max(lengths)} flops, at most {CHAIN_MAX}")
     check(max(lengths) <= (1 + CHAIN_SPREAD) * min(lengths), f"chain lengths {min(lengths)} to {max(lengths)} within 10%")
+
+
+def reached(net):
+    # Everything a net drives, through inverters and buffers.
+    found = set()
+    for iterm in net.getITerms():
+        if not iterm.isInputSignal():
+            continue
+        inst = iterm.getInst()
+        if inst.getMaster().getName().startswith(("INV", "BUF")):
+            found |= reached(inst.findITerm("Y").getNet())
+        else:
+            found.add(inst.getName())
+    return found
+
+
 for inst in block.getInsts():
     if first_stage.search(inst.getName()):
-        loads = [it for it in inst.findITerm("QN").getNet().getITerms() if it.isInputSignal()]
-        if len({it.getInst().getName() for it in loads}) > 1:
-            check(False, f"synchroniser stage {inst.getName()} drives only its second stage")
+        loads = reached(inst.findITerm("QN").getNet())
+        check(len(loads) == 1, f"synchroniser stage {inst.getName()} drives only its second stage ({len(loads)} loads)")
 
 print(f"{len(failures)} failures")
 sys.exit(1 if failures else 0)
