@@ -12,7 +12,7 @@ set_clock_uncertainty -hold 8 [get_clocks fab_clk]
 # The BIST-active register is left free, so that the collar selects of the staging banks
 # are timed at speed.
 set_case_analysis 0 [get_ports test_mode] ;# functional clocks through both muxes
-set_case_analysis 0 [get_ports scan_en] ;# scan idle
+set_case_analysis 0 [get_ports scan_en] ;# scan shift stays idle
 
 # REGISTER PORT CROSSING
 # The AHB handshake crosses between the asynchronous clocks through two-flop synchronisers,
@@ -20,8 +20,8 @@ set_case_analysis 0 [get_ports scan_en] ;# scan idle
 # words settle before the synchronised request, and has no hold check.
 set_max_delay 888.9 -ignore_clock_latency -from [get_clocks fab_clk] -to [get_clocks core_clk] ;# request, address, data
 set_max_delay 888.9 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks fab_clk] ;# acknowledge, read data
-set_false_path -hold -from [get_clocks fab_clk] -to [get_clocks core_clk] ;# asynchronous crossing
-set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fab_clk] ;# asynchronous crossing
+set_false_path -hold -from [get_clocks fab_clk] -to [get_clocks core_clk] ;# no hold check across the asynchronous crossing
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fab_clk] ;# no hold check across the asynchronous crossing
 
 # DERATES
 set_timing_derate -early 0.95 -cell_delay

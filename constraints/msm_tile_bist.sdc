@@ -4,7 +4,7 @@ set_clock_uncertainty -setup 27 [get_clocks core_clk]
 set_clock_uncertainty -hold 8 [get_clocks core_clk]
 
 # MODE
-set_case_analysis 0 [get_ports scan_en] ;# scan idle
+set_case_analysis 0 [get_ports scan_en] ;# scan shift stays idle
 # The BIST engine owns the banks for the whole run. Its register has only an inverted
 # output, so QN at 0 holds bist_active at 1 and selects the collar side of every mux.
 set_case_analysis 0 [get_pins *bist_active_reg/QN]

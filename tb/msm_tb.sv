@@ -1595,6 +1595,25 @@ module msm_tb;
     end
     reg_expect(REG_FRAMES, 32'hFFFF, 32'd1);
     check_clean_status();
+
+    // Once in step with the frames, the input takes no beat at all while RUN is clear.
+    wait_idle(1000);
+    set_run(1'b0);
+    credit_mode[LINK_XP] = 2'd0;
+    expect_frame(0);
+    fork
+      send_frame(0, WORDS - 1, WORDS - 1, 1'b0);
+      begin
+        repeat (400) core_edge();
+        if (beats_taken != 0) begin
+          fail($sformatf("%0d charge beats taken with CTRL.RUN clear after a frame", beats_taken));
+        end
+        set_run(1'b1);
+      end
+    join
+    wait_frames(2, 80000);
+    reg_expect(REG_FRAMES, 32'hFFFF, 32'd2);
+    check_clean_status();
   endtask
 
   // RUN SELECTION

@@ -1,0 +1,76 @@
+Runs
+====
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - area (um2, cells and macros)
+     - record
+   * - r01
+     - both
+     - synthesis, four lanes
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - tile 10,828 cells only; top 10,869 cells only
+     - r01_first_synthesis.rst
+   * - r02a
+     - msm_tile
+     - placement, four lanes
+     - -671.6
+     - -324,251
+     - not run
+     - not run
+     - not run
+     - 12,152
+     - r02_tile_placement.rst
+   * - r02b
+     - msm_tile
+     - placement, three lanes
+     - -263.5
+     - -79,124
+     - not run
+     - not run
+     - not run
+     - \-
+     - r02_tile_placement.rst
+   * - r02c
+     - msm_tile
+     - placement
+     - -405.1
+     - -115,730
+     - -11 at FF before the tree
+     - not run
+     - not run
+     - 8,728
+     - r02_tile_placement.rst
+   * - r02d
+     - msm_tile
+     - placement with setup repair
+     - -5.1
+     - -48.7
+     - not run
+     - not run
+     - not run
+     - 8,435
+     - r02_tile_placement.rst
+   * - r03
+     - msm_engine
+     - trial placement (tile views estimated)
+     - -379.0
+     - -429,049
+     - not run
+     - not run
+     - not run
+     - 71,726 (tiles as macros)
+     - r03_top_trial_placement.rst
