@@ -90,10 +90,10 @@ module msm_lane #(
   end
 
   // SLOT MAP
-  // A period is ten slots: slot 2k is tap k of the low point, slot 2k+1 tap k of
-  // the high point. A y or z window holds five words, one per tap. An x window
-  // holds three words: the low point of an output word reads points 0-4 of the
-  // window, the high point points 1-5. The map is decoded a slot ahead.
+  // A period is ten slots. Slot 2k is tap k of the low point and slot 2k+1 tap k
+  // of the high point. A y or z window holds five words, one per tap. An x window
+  // holds three words, of which the low point of an output word reads points 0-4
+  // and the high point points 1-5. The map is decoded a slot ahead.
   logic [3:0] slot_ahead;
   logic [2:0] ahead_word;
   logic       ahead_half;
@@ -230,11 +230,11 @@ module msm_lane #(
 
   // PERIOD CONTROL
   // A period computes one output word. Words of the window below 'known' are
-  // already in the history: the previous period's slots (a repeat) or, after a
-  // good period, its slots shifted by one word ('advance'). Later words come from
-  // the staging head, each at its own slots. A word that is missing at its first
-  // slot spoils the period, which is repeated from that word on. The known words
-  // are kept as a mask of slots, which turns with the slot.
+  // already in the history, as the previous period's slots (a repeat) or, after
+  // a good period, as its slots shifted by one word (an advance). Later words come
+  // from the staging head, each at its own slots. A word that is missing at its
+  // first slot spoils the period, which is repeated from that word on. The known
+  // words are kept as a mask of slots, which turns with the slot.
   logic        line_active;
   logic [4:0]  out_left;                    // outputs left in the line, minus one
   logic [10:0] out_ptr;
@@ -373,8 +373,7 @@ module msm_lane #(
   // The old word is added with the last tap of each point, so it is needed from
   // slot 9 and is released at the end of a good period.
   logic [63:0] old_word;
-
-  logic old_granted;
+  logic        old_granted;
 
   assign old_addr = line_active ? out_ptr : next_dst;
   assign old_req = accumulate && !old_valid && !old_pending && (line_active || next_valid);

@@ -261,7 +261,7 @@ module msm_tile (
     .conv_write_data     (conv_write_data),
     .conv_read_a_data    (conv_read_a_data),
     .conv_read_b_data    (conv_read_b_data),
-    .bist_active         (bist_active),
+    .bist_engine_active  (bist_active),
     .bist_ce             (bist_ce),
     .bist_we             (bist_we),
     .bist_addr           (bist_addr),

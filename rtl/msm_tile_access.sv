@@ -44,7 +44,7 @@ module msm_tile_access (
   output logic [63:0]         conv_read_b_data,
 
   // BIST COLLAR
-  input  logic                bist_active,
+  input  logic                bist_engine_active,
   input  logic                bist_ce,
   input  logic                bist_we,
   input  logic [7:0]          bist_addr,
@@ -59,20 +59,20 @@ module msm_tile_access (
   logic        stream_read;
   logic        port1_write;
   logic [10:0] port1_addr;
-  logic [63:0] port1_data;
 
   assign stream_read_blocked = stream_write_valid && (stream_write_addr[10:8] == stream_read_addr[10:8]);
   assign stream_read = stream_read_valid && !stream_read_blocked;
   assign port1_write = stream_active ? stream_write_valid : wr1_valid;
   assign port1_addr = stream_active ? stream_write_addr : wr1_addr;
-  assign port1_data = stream_active ? stream_write_data : wr1_data;
 
   // BANK SELECT
   // Every macro input comes from a register loaded here. The program never gives
   // a bank to two users in a phase, and the lanes and the stream keep their own
   // accesses apart, so the sources are merged without priority. Station words
   // and addresses are gated by their valid bits once, for all banks, so that a
-  // bank selects them by the address decode alone.
+  // bank selects them by the address decode alone. The stream's result address
+  // only ever names the stream's own banks, which no other source writes, so its
+  // words need no gating.
   logic [63:0]       wr0_word;
   logic [63:0]       port1_word;
   logic [7:0]        wr0_offset;
@@ -98,7 +98,7 @@ module msm_tile_access (
   logic [NBANKS-1:0][63:0] bank_wdata;
 
   assign wr0_word = wr0_data & {64{wr0_valid}};
-  assign port1_word = port1_data & {64{port1_write}};
+  assign port1_word = stream_active ? stream_write_data : (wr1_data & {64{wr1_valid}});
   assign wr0_offset = wr0_addr[7:0] & {8{wr0_valid}};
   assign port1_offset = port1_addr[7:0] & {8{port1_write}};
   assign rd0_offset = rd0_addr[7:0] & {8{rd0_valid}};
@@ -147,19 +147,19 @@ module msm_tile_access (
   end
 
   // COLLAR SELECT
-  // Each bank has its own copy of the BIST-active register, a cycle behind the
-  // engine's, which keeps the select of 74 collar muxes local to the bank. The
-  // engine leaves two cycles between a change of bist_active and its first or
-  // last access, so the copies change in time.
-  logic [NBANKS-1:0] collar_bist;
-
+  // Each bank has its own BIST-active register, a cycle behind the engine's,
+  // which keeps the select of 74 collar muxes local to the bank. The engine
+  // leaves two cycles between a change of its register and its first or last
+  // access, so the copies change in time.
   for (genvar b = 0; b < NBANKS; b++) begin : g_collar
+    logic bist_active;
+
     (* keep *)
     always_ff @(posedge clk) begin
       if (!rst_n)
-        collar_bist[b] <= 1'b0;
+        bist_active <= 1'b0;
       else
-        collar_bist[b] <= bist_active;
+        bist_active <= bist_engine_active;
     end
   end
 
@@ -172,7 +172,7 @@ module msm_tile_access (
       .func_addr   (bank_addr[b]),
       .func_wdata  (bank_wdata[b]),
       .rdata       (bank_rdata[b]),
-      .bist_active (collar_bist[b]),
+      .bist_active (g_collar[b].bist_active),
       .bist_ce     (bist_ce),
       .bist_we     (bist_we),
       .bist_addr   (bist_addr),

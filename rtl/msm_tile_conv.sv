@@ -120,7 +120,8 @@ module msm_tile_conv (
   end
 
   // LINE DISPENSER
-  // The walkers hold the record of the next line, which the first ready lane takes.
+  // The walker and the ghost registers hold the record of the next line, which
+  // the first ready lane takes.
   logic [10:0]      src_line;
   logic [10:0]      low_line;
   logic [10:0]      high_line;
@@ -223,11 +224,6 @@ module msm_tile_conv (
 
   // LANES
   logic                   lane_clear;
-
-  // Lanes are cleared a cycle after a start or an abort, before the first line is offered.
-  always_ff @(posedge clk) begin
-    lane_clear <= start || abort;
-  end
   logic [LANES:0][3:0]    chain_slot;
   logic [LANES:0]         chain_fresh;
   logic [LANES:0][7:0][2:0] chain_digits;
@@ -246,6 +242,11 @@ module msm_tile_conv (
   logic [LANES-1:0]       lane_write;
   logic [LANES-1:0][10:0] lane_write_addr;
   logic [LANES-1:0][63:0] lane_write_data;
+
+  // Lanes are cleared a cycle after a start or an abort, before the first line is offered.
+  always_ff @(posedge clk) begin
+    lane_clear <= start || abort;
+  end
 
   assign chain_slot[0] = phase_q;
   assign chain_fresh[0] = fresh[1];
@@ -305,7 +306,7 @@ module msm_tile_conv (
   logic [LANES-1:0]            old_open;
   logic [LANES-1:0]            read_granted;
   logic [LANES-1:0]            old_granted;
-  logic [LANES-1:0][LANES-1:0] read_clash;    // [a][b]: same bank
+  logic [LANES-1:0][LANES-1:0] read_clash;    // lanes a and b read one bank
   logic [LANES-1:0][LANES-1:0] old_clash;
   logic [LANES-1:0]            a_first;
   logic [LANES-1:0]            a_pick;
