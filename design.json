@@ -82,7 +82,8 @@
       "+test=bist_during_solve",
       "+test=framing",
       "+test=busy_writes",
-      "+test=late_neighbour"
+      "+test=late_neighbour",
+      "+test=alignment"
     ]
   },
   "spec": "doc/specification.rst",

@@ -65,7 +65,8 @@
       "+test=bist_during_solve",
       "+test=framing",
       "+test=busy_writes",
-      "+test=late_neighbour"
+      "+test=late_neighbour",
+      "+test=alignment"
     ],
     "instance": "dut.u_tile0"
   },

@@ -200,6 +200,7 @@ module msm_tb;
   longint core_reset_low;
   logic   reset_acted;
   event   ahb_address_taken;
+  logic   address_in_core_reset;           // the last address phase was taken with core_rst_n low
 
   int     expect_slot [8];
   int     expect_count;
@@ -307,6 +308,7 @@ module msm_tb;
     cycle = 0;
     core_reset_low = 0;
     reset_acted = 1'b0;
+    address_in_core_reset = 1'b0;
     s_fab_rst_n = 1'b0;
     s_in_valid = 1'b0;
     s_in_ready = 1'b0;
@@ -549,6 +551,7 @@ module msm_tb;
       end
     end
     ->ahb_address_taken;
+    address_in_core_reset = !core_rst_n;
     ahb_hsel <= 1'b0;
     ahb_htrans <= HTRANS_IDLE;
     ahb_hwdata <= write ? wdata : 32'h0;
@@ -1364,6 +1367,55 @@ module msm_tb;
     end
   endtask
 
+  // WATCHDOG writes follow each other through a core reset of the given length. Every
+  // write whose address phase is taken while core_rst_n is low must end with ERROR, and
+  // only a write answered OKAY may be left in the register. A reset longer than the
+  // round trip of the reset-seen handshake checks that the level stays up until the
+  // release, so that no write slips in as the core leaves reset.
+  task automatic core_reset_hold_trial(input int length);
+    int response;
+    int writes;
+    logic [31:0] rdata;
+    logic [31:0] wdata;
+    logic [31:0] kept;
+    logic reset_done;
+    string label;
+    label = $sformatf("writes through a core reset of %0d cycles", length);
+    writes = 0;
+    kept = WATCHDOG_RESET;
+    reset_done = 1'b0;
+    fork
+      begin
+        core_edge();
+        core_rst_n <= 1'b0;
+        repeat (length) core_edge();
+        core_rst_n <= 1'b1;
+        reset_done = 1'b1;
+      end
+      begin
+        fab_edge();
+        while (!reset_done) begin
+          wdata = 32'h000B_0000 | 32'(length << 8) | 32'(writes);
+          ahb_access(1'b1, REG_WATCHDOG, wdata, HSIZE_WORD, rdata, response);
+          writes = writes + 1;
+          if (address_in_core_reset && response != AHB_ERROR) begin
+            fail($sformatf("%s: write %0d, started in the reset, got response %s", label, writes, response_name(response)));
+          end
+          if (response == AHB_OKAY) begin
+            kept = wdata;
+          end
+        end
+      end
+    join
+
+    repeat (60) core_edge();
+    ahb_settle();
+    reg_read(REG_WATCHDOG, rdata);
+    if (rdata[19:0] != kept[19:0]) begin
+      fail($sformatf("%s: WATCHDOG reads 0x%08h, expected 0x%08h", label, rdata, kept));
+    end
+  endtask
+
   task automatic test_ahb_resets();
     power_up();
     reg_expect(REG_ID, 32'hFFFF_FFFF, ID_VALUE);
@@ -1382,6 +1434,11 @@ module msm_tb;
       end
     end
     fab_reset_trial(2, 4, 1);
+
+    // releases on successive cycles
+    for (int length = 20; length < 48; length++) begin
+      core_reset_hold_trial(length);
+    end
     reg_expect(REG_ID, 32'hFFFF_FFFF, ID_VALUE);
   endtask
 
@@ -1616,6 +1673,31 @@ module msm_tb;
     check_clean_status();
   endtask
 
+  // RUN: PASS ALIGNMENT
+  // A tile's lanes keep a ten-cycle period that runs on between passes, and a pass may
+  // start at any point of it. The frames here differ in the gap before them and in the
+  // word latency of each link axis, which moves the passes that follow the load or an
+  // exchange to other points of the period.
+  task automatic test_alignment();
+    int latency_step [3];
+    latency_step = '{1, 3, 7};
+    load_case(0, "levels1_random");
+    power_up();
+    program_case(0);
+    set_run(1'b1);
+    for (int frame = 0; frame < 10; frame++) begin
+      for (int link = 0; link < LINKS; link++) begin
+        word_latency[link] = 8'(1 + (frame * latency_step[link / 2]) % 10);
+      end
+      expect_frame(0);
+      send_frame(0, WORDS - 1, WORDS - 1, 1'b1);
+      wait_frames(frame + 1, 60000);
+      repeat (frame) core_edge();
+    end
+    reg_expect(REG_FRAMES, 32'hFFFF, 32'd10);
+    check_clean_status();
+  endtask
+
   // RUN SELECTION
   initial begin
     if (!$value$plusargs("test=%s", test_name)) begin
@@ -1641,6 +1723,7 @@ module msm_tb;
       "framing": test_framing();
       "busy_writes": test_busy_writes();
       "late_neighbour": test_late_neighbour();
+      "alignment": test_alignment();
       default: fail($sformatf("unknown run %s", test_name));
     endcase
     repeat (20) core_edge();
