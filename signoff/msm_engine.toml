@@ -39,3 +39,28 @@ reason = "scan flops are swapped and stitched into chains after synthesis"
 scheme = "synchroniser"
 from = ["fab_rst_n"]
 reason = "the fabric reset is asynchronous to the core clock"
+
+[[coverage.exclude]]
+module = "msm_sequencer"
+text = ["2'd1: entry_acc = 1'b1;"]
+reason = "the program ROM has no pass entry with accumulate mode 1, only modes 0, 2 and 3"
+
+[[coverage.exclude]]
+module = "msm_bist_engine"
+text = ["default: state <= IDLE;"]
+reason = "the state register is only loaded with the five named states, so codes 5 to 7 never occur"
+
+[[coverage.exclude]]
+module = "msm_bist_engine"
+text = ["if (any_mismatch && !fail_any) begin"]
+reason = "a read mismatch needs a faulty macro, which no port of the design can cause, and the stuck cell of the macro model is set only by the tile and station unit benches"
+
+[[coverage.exclude]]
+module = "msm_bist_ctrl"
+text = ["if (fail_new[e]) begin", "if (first_found & !first_fail[31]) begin"]
+reason = "an engine flags a failure only on a read mismatch, which needs a faulty macro"
+
+[[coverage.exclude]]
+module = "msm_filter_pipe"
+text = ["end else if (take_q) begin"]
+reason = "in a row prolongation the tile streams one word every second cycle, so no word arrives in the cycle after the first result of an event"

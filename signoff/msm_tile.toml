@@ -45,3 +45,13 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped and stitched into chains after synthesis"
+
+[[coverage.exclude]]
+module = "msm_bist_engine"
+text = ["default: state <= IDLE;"]
+reason = "the state register is only loaded with the five named states, so codes 5 to 7 never occur"
+
+[[coverage.exclude]]
+module = "msm_bist_engine"
+text = ["if (any_mismatch && !fail_any) begin"]
+reason = "a read mismatch needs a faulty macro, which no port of the design can cause, and the stuck cell of the macro model is set only by the tile and station unit benches"
