@@ -25,6 +25,10 @@ module msm_tb;
   localparam int BIST_MIN_CYCLES = 2 * 10 * 256;
   localparam int BIST_MAX_CYCLES = 6000;
   localparam real DRIVE_SKEW = 0.1;
+  localparam int SOLVE_LANE_CYCLES = 40000;  // solve cycles times lanes, at most
+  localparam int FINE_Z_POINTS = 1024;       // output points of a tile's fine z pass
+  localparam int FINE_Z_CYCLES = (115 * 5 * FINE_Z_POINTS) / (100 * LANES) + 40;
+  localparam int TAIL_OVERHEAD = 60;         // two phase ends, the pass command and the first unload word
 
   // CLOCKS AND RESETS
   logic core_clk;
@@ -213,6 +217,8 @@ module msm_tb;
   logic   out_hold_first;
   logic   out_hold_last;
   longint out_first_valid [8];
+  longint out_tail [8];                     // cycles from the last link word to the first potential beat
+  longint last_link_word;
   longint out_last_taken [8];
   logic   out_random_ready;
 
@@ -278,6 +284,9 @@ module msm_tb;
     s_in_ready = grid_in_ready;
     for (int link = 0; link < LINKS; link++) begin
       s_tx_valid[link] = tx_valid[link];
+      if (tx_valid[link]) begin
+        last_link_word = cycle;
+      end
     end
     if (core_rst_n) begin
       core_reset_low = 0;
@@ -358,6 +367,7 @@ module msm_tb;
     for (int frame = 0; frame < 8; frame++) begin
       expect_slot[frame] = 0;
       out_first_valid[frame] = -1;
+      out_tail[frame] = -1;
       out_last_taken[frame] = -1;
     end
     drive_pause = 1'b0;
@@ -370,6 +380,7 @@ module msm_tb;
     watch_from = -1;
     watch_ready_high = -1;
     watch_credit = -1;
+    last_link_word = 0;
   end
 
   // REPORTING
@@ -778,6 +789,8 @@ module msm_tb;
 
     if (grid_out_valid && out_beat == 0 && out_frame < expect_count && out_first_valid[out_frame] < 0) begin
       out_first_valid[out_frame] = cycle;
+      out_tail[out_frame] = cycle - last_link_word;
+      check_tail(out_tail[out_frame]);
     end
 
     if (grid_out_valid && grid_out_ready) begin
@@ -809,6 +822,23 @@ module msm_tb;
           out_beat = out_beat + 1;
         end
       end
+    end
+  endtask
+
+  // The fine z pass is the last pass of every solve and follows the last link exchange, so the
+  // time from the last link word to the first potential beat bounds that pass. The receiving
+  // end of the exchange lags the last word sent by the link delay.
+  task automatic check_tail(input longint tail);
+    int delay;
+    delay = 0;
+    for (int link = 0; link < LINKS; link++) begin
+      if (int'(word_latency[link]) + int'(link_jitter[link]) > delay) begin
+        delay = int'(word_latency[link]) + int'(link_jitter[link]);
+      end
+    end
+    if (tail > longint'(FINE_Z_CYCLES + TAIL_OVERHEAD + delay)) begin
+      fail($sformatf("%0d cycles from the last link word to the first potential beat, more than the fine z pass allows (%0d + %0d + %0d)",
+                     tail, FINE_Z_CYCLES, TAIL_OVERHEAD, delay));
     end
   endtask
 
@@ -1000,6 +1030,9 @@ module msm_tb;
     $display("FIGURE frame_cycles %0d", frame_cycles);
     $display("frame time %0.1f ns from the first charge to the last potential", real'(frame_cycles) * core_period);
     check_solve_register(solve_second);
+    if (solve_first * LANES > SOLVE_LANE_CYCLES || solve_second * LANES > SOLVE_LANE_CYCLES) begin
+      fail($sformatf("solve cycles %0d and %0d at %0d lanes exceed %0d lane-cycles", solve_first, solve_second, LANES, SOLVE_LANE_CYCLES));
+    end
     if (same_config() && in_first_taken <= out_last_taken[0]) begin
       fail($sformatf("beat 0 of the second frame taken in cycle %0d, before the first frame's last potential in cycle %0d",
                      in_first_taken, out_last_taken[0]));
