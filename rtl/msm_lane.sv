@@ -412,6 +412,7 @@ module msm_lane #(
   logic             first_tap;
   logic [32:0]      old_part;
   logic [9:0][47:0] rows;
+  logic [2:0]       booth_digit;
   logic [47:0]      pair_sum;
   logic [47:0]      pair_carry;
   logic [47:0]      acc;
@@ -431,8 +432,9 @@ module msm_lane #(
       old_part = 33'd0;
     rows[8] = {old_part, 15'd0};
     for (int j = 0; j < 8; j++) begin
-      rows[j] = partial(history[0], digits[j]) << (2 * j);
-      rows[8][2*j] = digits[j][2];
+      booth_digit = digits[j];
+      rows[j] = partial(history[0], booth_digit) << (2 * j);
+      rows[8][2*j] = booth_digit[2];
     end
     rows[9] = first_tap ? 48'h4000 : acc;
   end

@@ -266,7 +266,7 @@ module msm_sequencer
             copies_over <= 1'b1;
           end
           if (end_now) begin
-            state <= (entry.kind == ENTRY_END_PROGRAM) ? S_FINAL : S_RUN;
+            state <= state_e'((entry.kind == ENTRY_END_PROGRAM) ? S_FINAL : S_RUN);
             first_phase <= 1'b0;
             copies_over <= 1'b0;
             load_words <= entry_end_fields.load_words;

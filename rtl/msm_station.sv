@@ -126,9 +126,12 @@ module msm_station
   endfunction
 
   // A count n - 1 of the form 2^k - 1 adds k to the log of the word count.
-  function automatic logic [3:0] count_log(input logic [7:0] count_last, output logic power);
-    power = ((count_last & (count_last + 8'd1)) == 8'd0);
+  function automatic logic [3:0] count_log(input logic [7:0] count_last);
     return 4'($countones(count_last));
+  endfunction
+
+  function automatic logic count_power(input logic [7:0] count_last);
+    return ((count_last & (count_last + 8'd1)) == 8'd0);
   endfunction
 
   // BACKGROUND LOAD
@@ -145,9 +148,12 @@ module msm_station
   logic       power_reps;
 
   always_comb begin
-    log_n0 = count_log(copy_desc.n0_m1, power_n0);
-    log_n1 = count_log(copy_desc.n1_m1, power_n1);
-    log_n2 = count_log(copy_desc.n2_m1, power_n2);
+    log_n0 = count_log(copy_desc.n0_m1);
+    power_n0 = count_power(copy_desc.n0_m1);
+    log_n1 = count_log(copy_desc.n1_m1);
+    power_n1 = count_power(copy_desc.n1_m1);
+    log_n2 = count_log(copy_desc.n2_m1);
+    power_n2 = count_power(copy_desc.n2_m1);
     power_reps = (copy_desc.reps_m1 != 2'd2);
     whole_frame = power_n0 && power_n1 && power_n2 && power_reps &&
                   (5'(log_n0) + 5'(log_n1) + 5'(log_n2) + 5'($countones(copy_desc.reps_m1)) == 5'd11);
@@ -188,6 +194,7 @@ module msm_station
 
   for (genvar k = 0; k < PORTS; k++) begin : g_slot
     localparam logic [9:0] DESTINATIONS = slot_destinations(k);
+    localparam bit GRID_INPUT = (k == 14);
 
     msm_copy_engine #(
       .TILE_SOURCE       (k < 8),
@@ -202,7 +209,7 @@ module msm_station
       .unload     (copy_unload),
       .load       (copy_load && copy_desc.src_id == 5'(k)),
       .desc       (copy_desc),
-      .background (k == 14 && whole_frame),
+      .background (GRID_INPUT && whole_frame),
       .go         (phase_go),
       .src_ready  (src_ready[k]),
       .dst_ready  (dst_ready),

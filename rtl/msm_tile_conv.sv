@@ -306,8 +306,10 @@ module msm_tile_conv (
   logic [LANES-1:0]            old_open;
   logic [LANES-1:0]            read_granted;
   logic [LANES-1:0]            old_granted;
-  logic [LANES-1:0][LANES-1:0] read_clash;    // lanes a and b read one bank
-  logic [LANES-1:0][LANES-1:0] old_clash;
+  logic [LANES-1:0][2:0]       read_bank;
+  logic [LANES-1:0][2:0]       old_bank;
+  logic [LANES-1:0]            read_clash [LANES];    // lanes a and b read one bank
+  logic [LANES-1:0]            old_clash [LANES];
   logic [LANES-1:0]            a_first;
   logic [LANES-1:0]            a_pick;
   logic [LANES-1:0]            b_read;
@@ -322,17 +324,22 @@ module msm_tile_conv (
   logic [10:0]                 a_addr;
   logic [10:0]                 b_addr;
 
+  for (genvar i = 0; i < LANES; i++) begin : g_bank
+    assign read_bank[i] = read_addr[i][10:8];
+    assign old_bank[i] = old_addr[i][10:8];
+  end
+
   always_comb begin
     for (int i = 0; i < LANES; i++) begin
       read_open[i] = read_req[i] && !read_granted[i];
       old_open[i] = old_req[i] && !old_granted[i];
       for (int j = 0; j < LANES; j++) begin
-        if (write_soon[j] && write_bank[j] == read_addr[i][10:8])
+        if (write_soon[j] && write_bank[j] == read_bank[i])
           read_open[i] = 1'b0;
-        if (write_soon[j] && write_bank[j] == old_addr[i][10:8])
+        if (write_soon[j] && write_bank[j] == old_bank[i])
           old_open[i] = 1'b0;
-        read_clash[i][j] = (read_addr[i][10:8] == read_addr[j][10:8]);
-        old_clash[i][j] = (read_addr[i][10:8] == old_addr[j][10:8]);
+        read_clash[i][j] = (read_bank[i] == read_bank[j]);
+        old_clash[i][j] = (read_bank[i] == old_bank[j]);
       end
     end
 
