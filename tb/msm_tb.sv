@@ -217,7 +217,6 @@ module msm_tb;
   logic   out_hold_first;
   logic   out_hold_last;
   longint out_first_valid [8];
-  longint out_tail [8];                     // cycles from the last link word to the first potential beat
   longint last_link_word;
   longint out_last_taken [8];
   logic   out_random_ready;
@@ -367,7 +366,6 @@ module msm_tb;
     for (int frame = 0; frame < 8; frame++) begin
       expect_slot[frame] = 0;
       out_first_valid[frame] = -1;
-      out_tail[frame] = -1;
       out_last_taken[frame] = -1;
     end
     drive_pause = 1'b0;
@@ -789,8 +787,7 @@ module msm_tb;
 
     if (grid_out_valid && out_beat == 0 && out_frame < expect_count && out_first_valid[out_frame] < 0) begin
       out_first_valid[out_frame] = cycle;
-      out_tail[out_frame] = cycle - last_link_word;
-      check_tail(out_tail[out_frame]);
+      check_tail(cycle - last_link_word);
     end
 
     if (grid_out_valid && grid_out_ready) begin
