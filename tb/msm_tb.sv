@@ -81,6 +81,7 @@ module msm_tb;
   logic [3:0]  link_jitter [LINKS];
   logic [1:0]  credit_mode [LINKS];
   logic [15:0] hold_cycles [LINKS];
+  logic        inject_word [LINKS];         // by receiving link
   int          words_sent [LINKS];
   int          credits_given [LINKS];
   int          credits_held [LINKS];
@@ -173,6 +174,7 @@ module msm_tb;
       .jitter        (link_jitter[source]),
       .credit_mode   (credit_mode[source]),
       .hold_cycles   (hold_cycles[source]),
+      .inject        (inject_word[source ^ 1]),
       .tx_data       (tx_data[source]),
       .tx_valid      (tx_valid[source]),
       .tx_credit     (tx_credit[source]),
@@ -220,6 +222,7 @@ module msm_tb;
   longint last_link_word;
   longint out_last_taken [8];
   logic   out_random_ready;
+  logic   out_stall;
 
   logic   drive_pause;
   int     beats_taken;
@@ -352,6 +355,7 @@ module msm_tb;
       link_jitter[link] = 4'd0;
       credit_mode[link] = 2'd0;
       hold_cycles[link] = 16'd0;
+      inject_word[link] = 1'b0;
     end
     expect_count = 0;
     out_frame = 0;
@@ -363,6 +367,7 @@ module msm_tb;
     out_hold_first = 1'b0;
     out_hold_last = 1'b0;
     out_random_ready = 1'b0;
+    out_stall = 1'b0;
     for (int frame = 0; frame < 8; frame++) begin
       expect_slot[frame] = 0;
       out_first_valid[frame] = -1;
@@ -767,7 +772,9 @@ module msm_tb;
   // OUTPUT STREAM
   always begin
     core_edge();
-    if (out_random_ready) begin
+    if (out_stall) begin
+      grid_out_ready = 1'b0;
+    end else if (out_random_ready) begin
       grid_out_ready = ($urandom % 8) != 0;
     end else begin
       grid_out_ready = 1'b1;
@@ -1120,6 +1127,36 @@ module msm_tb;
       fail($sformatf("STATUS 0x%08h after the second BIST", rdata));
     end
     reg_expect(REG_ERRORS, 32'h707, 32'h0);
+
+    // words that no receive copy waits for, while idle
+    for (int link = 0; link < LINKS; link++) begin
+      unexpected_word_trial(link, (link + 1) % LINKS);
+    end
+  endtask
+
+  // Two links each get a word nobody sent. Both are dropped, ERRORS names the first,
+  // and with no solve running nothing is aborted.
+  task automatic unexpected_word_trial(input int first, input int second);
+    logic [31:0] errors;
+    logic [31:0] status;
+    for (int word = 0; word < 2; word++) begin
+      core_edge();
+      inject_word[(word == 0) ? first : second] = 1'b1;
+      core_edge();
+      inject_word[(word == 0) ? first : second] = 1'b0;
+      repeat (8) core_edge();
+    end
+    reg_read(REG_ERRORS, errors);
+    if (errors[2:0] != 3'b010 || errors[10:8] != 3'(first)) begin
+      fail($sformatf("ERRORS 0x%08h after unexpected words on links %0d and %0d, expected 0x%03h", errors, first, second,
+                     (first << 8) | 2));
+    end
+    read_status(status);
+    if (!status[STATUS_ERROR] || status[STATUS_BUSY]) begin
+      fail($sformatf("STATUS 0x%08h after unexpected words while idle", status));
+    end
+    reg_write(REG_ERRORS, 32'h7);
+    reg_expect(REG_ERRORS, 32'h7, 32'h0);
   endtask
 
   // RUN: RESET DURING AN EXCHANGE
@@ -1613,11 +1650,14 @@ module msm_tb;
   endtask
 
   // RUN: WRITES WHILE BUSY
+  // The watchdog is set above the longest exchange phase (about 270 cycles) and below the
+  // fine z pass and the unload, which have no link copy and so must never time out.
   task automatic test_busy_writes();
     logic [31:0] status;
     load_case(0, "levels3_random");
     power_up();
     program_case(0);
+    reg_write(REG_WATCHDOG, 32'd1000);
     set_run(1'b1);
     expect_frame(0);
     fork
@@ -1640,7 +1680,22 @@ module msm_tb;
     reg_expect(REG_COEF + 12'(4 * 7), 32'hFFFF, coef_value(0, 7));
     reg_expect(REG_COEF + 12'(4 * 14), 32'hFFFF, coef_value(0, 14));
     reg_expect(REG_LEVELS, 32'h3, config_word(0, 0));
-    wait_frames(1, 60000);
+
+    // unload held for three watchdog periods
+    fork
+      wait_frames(1, 60000);
+      begin
+        wait (out_first_valid[0] >= 0);
+        out_stall = 1'b1;
+        repeat (2000) core_edge();
+        read_status(status);
+        if (!status[STATUS_BUSY] || status[STATUS_ERROR]) begin
+          fail($sformatf("STATUS 0x%08h while the unload is held, expected BUSY and no error", status));
+        end
+        repeat (1000) core_edge();
+        out_stall = 1'b0;
+      end
+    join
     wait_idle(1000);
     reg_write(REG_COEF + 12'(4 * 3), 32'h0000_1111);
     reg_expect(REG_COEF + 12'(4 * 3), 32'hFFFF, 32'h1111);

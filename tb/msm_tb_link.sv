@@ -8,6 +8,7 @@ module msm_tb_link (
   input  logic [3:0]  jitter,
   input  logic [1:0]  credit_mode,          // 0 pass, 1 withhold, 2 hold then release
   input  logic [15:0] hold_cycles,
+  input  logic        inject,               // one word nobody sent, at the next falling edge
   input  logic [63:0] tx_data,
   input  logic        tx_valid,
   output logic        tx_credit,
@@ -113,7 +114,10 @@ module msm_tb_link (
     end
 
     // DELIVERY
-    if (word_head != word_tail && word_due[word_head % DEPTH] <= now) begin
+    if (inject) begin
+      rx_valid = 1'b1;
+      rx_data = 64'h5A5A_0000_DEAD_0000;
+    end else if (word_head != word_tail && word_due[word_head % DEPTH] <= now) begin
       rx_valid = 1'b1;
       rx_data = word_buffer[word_head % DEPTH];
       word_head = word_head + 1;
