@@ -209,6 +209,8 @@ module msm_tb;
   logic   address_in_core_reset;           // the last address phase was taken with core_rst_n low
 
   int     expect_slot [8];
+  int     expect_shift [8];
+  int     send_shift;                      // move of the case, as a beat (word, row, plane)
   int     expect_count;
   int     out_frame;
   int     out_beat;
@@ -370,10 +372,12 @@ module msm_tb;
     out_stall = 1'b0;
     for (int frame = 0; frame < 8; frame++) begin
       expect_slot[frame] = 0;
+      expect_shift[frame] = 0;
       out_first_valid[frame] = -1;
       out_last_taken[frame] = -1;
     end
     drive_pause = 1'b0;
+    send_shift = 0;
     beats_taken = 0;
     in_first_taken = -1;
     in_last_taken = -1;
@@ -473,6 +477,19 @@ module msm_tb;
 
   function automatic logic [63:0] potential_word(input int slot, input int beat);
     return (slot == 0) ? potentials_a[beat] : potentials_b[beat];
+  endfunction
+
+  // The looped-back grid is periodic, so charges moved by whole words, rows and planes give
+  // potentials moved the same way at one level. Returns the beat of the case that lands on
+  // the given beat after the move.
+  function automatic int moved_beat(input int beat, input int shift);
+    int x;
+    int y;
+    int z;
+    x = (beat % 8 - shift % 8 + 8) % 8;
+    y = ((beat / 8) % 16 - (shift / 8) % 16 + 16) % 16;
+    z = (beat / 128 - shift / 128 + 16) % 16;
+    return x + 8 * y + 128 * z;
   endfunction
 
   function automatic logic [31:0] config_word(input int slot, input int index);
@@ -734,7 +751,7 @@ module msm_tb;
         grid_in_valid <= 1'b0;
       end else begin
         grid_in_valid <= 1'b1;
-        grid_in_data <= charge_word(slot, beat);
+        grid_in_data <= charge_word(slot, moved_beat(beat, send_shift));
         grid_in_first <= (beat == 0);
         grid_in_last <= (beat == last_beat);
       end
@@ -804,11 +821,11 @@ module msm_tb;
         end
         out_unexpected = out_unexpected + 1;
       end else begin
-        if (grid_out_data != potential_word(expect_slot[out_frame], out_beat)) begin
+        if (grid_out_data != potential_word(expect_slot[out_frame], moved_beat(out_beat, expect_shift[out_frame]))) begin
           if (out_mismatches < 8) begin
             $display("%0.1f ns cycle %0d potential mismatch frame %0d (%s) beat %0d: got 0x%016h expected 0x%016h",
                      $realtime, cycle, out_frame, case_name[expect_slot[out_frame]], out_beat, grid_out_data,
-                     potential_word(expect_slot[out_frame], out_beat));
+                     potential_word(expect_slot[out_frame], moved_beat(out_beat, expect_shift[out_frame])));
           end
           out_mismatches = out_mismatches + 1;
         end
@@ -848,6 +865,7 @@ module msm_tb;
 
   task automatic expect_frame(input int slot);
     expect_slot[expect_count] = slot;
+    expect_shift[expect_count] = send_shift;
     expect_count = expect_count + 1;
   endtask
 
@@ -1762,7 +1780,8 @@ module msm_tb;
   // A tile's lanes keep a ten-cycle period that runs on between passes, and a pass may
   // start at any point of it. The frames here differ in the gap before them and in the
   // word latency of each link axis, which moves the passes that follow the load or an
-  // exchange to other points of the period.
+  // exchange to other points of the period. Each frame also moves the case through the
+  // grid, so every lane and tile works on other data.
   task automatic test_alignment();
     int latency_step [3];
     latency_step = '{1, 3, 7};
@@ -1774,11 +1793,13 @@ module msm_tb;
       for (int link = 0; link < LINKS; link++) begin
         word_latency[link] = 8'(1 + (frame * latency_step[link / 2]) % 10);
       end
+      send_shift = (frame % 8) + 8 * ((3 * frame) % 16) + 128 * ((5 * frame) % 16);
       expect_frame(0);
       send_frame(0, WORDS - 1, WORDS - 1, 1'b1);
       wait_frames(frame + 1, 60000);
       repeat (frame) core_edge();
     end
+    send_shift = 0;
     reg_expect(REG_FRAMES, 32'hFFFF, 32'd10);
     check_clean_status();
   endtask
