@@ -208,3 +208,4 @@ ci-signoff-top:
 model:
 	python3 model/run_model.py
 	python3 model/link_check.py
+include flow/checks.mk

@@ -1,0 +1,22 @@
+# PROJECT CHECKS
+# Simulations that the sign-off command does not run. Each bad-case target runs its check on a
+# broken input from tests/cases and fails unless the check reports that fault.
+PYTHON ?= python3
+
+.PHONY: reset-sim reset-sim-bad
+
+# FOUR-STATE RESET
+reset-sim:
+	$(PYTHON) scripts/reset_sim.py --rtl $(RTL_DIR) --work build/reset_sim
+
+# The bad copy of the potential output FIFO leaves its word count without a reset.
+reset-sim-bad:
+	rm -rf build/reset_sim_bad && mkdir -p build/reset_sim_bad
+	cp -r $(RTL_DIR) build/reset_sim_bad/rtl
+	patch -s -p1 -d build/reset_sim_bad < tests/cases/reset_sim_bad.patch
+	@if $(PYTHON) scripts/reset_sim.py --rtl build/reset_sim_bad/rtl --work build/reset_sim_bad \
+	    > build/reset_sim_bad/report.txt 2>&1; then \
+	  cat build/reset_sim_bad/report.txt; echo "reset simulation passed a design with a missing reset"; exit 1; fi
+	@cat build/reset_sim_bad/report.txt
+	@grep -q "FAIL .* grid_out_valid is unknown" build/reset_sim_bad/report.txt
+	@echo "reset simulation fails on the bad case, as it must"
