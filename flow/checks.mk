@@ -3,7 +3,7 @@
 # broken input from tests/cases and fails unless the check reports that fault.
 PYTHON ?= python3
 
-.PHONY: reset-sim reset-sim-bad
+.PHONY: reset-sim reset-sim-bad bist-fault-sim bist-fault-sim-bad
 
 # FOUR-STATE RESET
 reset-sim:
@@ -20,3 +20,17 @@ reset-sim-bad:
 	@cat build/reset_sim_bad/report.txt
 	@grep -q "FAIL .* grid_out_valid is unknown" build/reset_sim_bad/report.txt
 	@echo "reset simulation fails on the bad case, as it must"
+
+# MEMORY BIST WITH STUCK CELLS
+bist-fault-sim:
+	$(PYTHON) scripts/bist_fault_sim.py --cases tests/cases/bist_faults.txt --work build/bist_fault_sim
+
+# Every run of the bad case expects a report that differs from its planted cell.
+bist-fault-sim-bad:
+	@mkdir -p build/bist_fault_sim
+	@if $(PYTHON) scripts/bist_fault_sim.py --cases tests/cases/bist_faults_bad.txt --work build/bist_fault_sim \
+	    > build/bist_fault_sim/bad_report.txt 2>&1; then \
+	  cat build/bist_fault_sim/bad_report.txt; echo "BIST simulation passed wrong expectations"; exit 1; fi
+	@cat build/bist_fault_sim/bad_report.txt
+	@if grep -q "^PASS " build/bist_fault_sim/bad_report.txt; then echo "a bad run passed"; exit 1; fi
+	@echo "BIST simulation fails on the bad case, as it must"
