@@ -3,7 +3,7 @@
 # broken input from tests/cases and fails unless the check reports that fault.
 PYTHON ?= python3
 
-.PHONY: reset-sim reset-sim-bad bist-fault-sim bist-fault-sim-bad
+.PHONY: reset-sim reset-sim-bad bist-fault-sim bist-fault-sim-bad scan-sim scan-sim-bad
 
 # FOUR-STATE RESET
 reset-sim:
@@ -34,3 +34,23 @@ bist-fault-sim-bad:
 	@cat build/bist_fault_sim/bad_report.txt
 	@if grep -q "^PASS " build/bist_fault_sim/bad_report.txt; then echo "a bad run passed"; exit 1; fi
 	@echo "BIST simulation fails on the bad case, as it must"
+
+# SCAN SHIFT
+# LEVEL=msm_tile or msm_engine, on the level's latest netlist with the slow cell functions.
+scan-sim: $(SLOW_LIBS)
+	$(PYTHON) scripts/scan_sim.py --level $(LEVEL) --work build/scan_sim
+
+# The bad tile netlist has the scan input of its first listed flop cut.
+scan-sim-bad: $(SLOW_LIBS)
+	@mkdir -p build/scan_sim_bad
+	netlist=$$($(PYTHON) scripts/scan_sim.py --level msm_tile --work build/scan_sim_bad --write-netlist | tail -1) && \
+	  sed -f tests/cases/scan_sim_bad.sed $$netlist > build/scan_sim_bad/msm_tile_cut.v
+	@if cmp -s build/scan_sim_bad/msm_tile_cut.v $$($(PYTHON) scripts/scan_sim.py --level msm_tile \
+	    --work build/scan_sim_bad --write-netlist | tail -1); then echo "the cut changed nothing"; exit 1; fi
+	@if $(PYTHON) scripts/scan_sim.py --level msm_tile --netlist build/scan_sim_bad/msm_tile_cut.v \
+	    --work build/scan_sim_bad > build/scan_sim_bad/report.txt 2>&1; then \
+	  cat build/scan_sim_bad/report.txt; echo "scan simulation passed a cut chain"; exit 1; fi
+	@cat build/scan_sim_bad/report.txt
+	@grep -q "^FAIL  every chain of the netlist" build/scan_sim_bad/report.txt
+	@grep -q "FAIL  every chain shifts" build/scan_sim_bad/report.txt
+	@echo "scan simulation fails on the bad case, as it must"
