@@ -51,21 +51,22 @@ def run(command, log, shown=None):
 
 
 # NETLISTS
-# The latest database of a level gives its netlist: the final one when it exists, else the
-# placed database written out by OpenROAD.
+# The latest database of a level gives its netlist: the final netlist when it exists, else the
+# last database of the flow from scan stitching on, written out by OpenROAD.
 def level_netlist(level):
     final = pathlib.Path(f"build/{level}/6_final.v")
     if final.exists():
         return final
-    placed = pathlib.Path(f"build/{level}/3_place.odb")
-    if not placed.exists():
-        check(False, f"{level} has a netlist (no {final} and no {placed})")
+    stitched = sorted(p for p in pathlib.Path(f"build/{level}").glob("*.odb") if p.name >= "3_2")
+    if not stitched:
+        check(False, f"{level} has a netlist (no {final} and no database from 3_2_scan.odb on)")
         verdict()
+    database = stitched[-1]
     written = work / f"{level}.v"
-    if not written.exists() or written.stat().st_mtime < placed.stat().st_mtime:
+    if not written.exists() or written.stat().st_mtime < database.stat().st_mtime:
         script = work / f"write_{level}.tcl"
-        script.write_text(f"read_db {placed}\nwrite_verilog {written}\n")
-        run(["openroad", "-exit", "-no_splash", str(script)], f"write_{level}.log")
+        script.write_text(f"read_db {database}\nwrite_verilog {written}\n")
+        run(["openroad", "-exit", "-no_splash", str(script)], f"write_{level}.log", f"write_verilog from {database}")
     return written
 
 
