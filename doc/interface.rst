@@ -12,7 +12,7 @@ Engine ports
 ------------
 
 ``SCAN_CHAINS`` is ``TOP_SCAN_CHAINS + 4 * TILE_SCAN_CHAINS`` from
-``msm_pkg``, which is 48. Every port other than the clocks, resets and test
+``msm_pkg``, which is 56. Every port other than the clocks, resets and test
 inputs is synchronous to ``core_clk``, except the AHB port, which is
 synchronous to ``fab_clk``.
 
