@@ -1,0 +1,56 @@
+# PROJECT CHECKS
+# Simulations that the sign-off command does not run. Each bad-case target runs its check on a
+# broken input from tests/cases and fails unless the check reports that fault.
+PYTHON ?= python3
+
+.PHONY: reset-sim reset-sim-bad bist-fault-sim bist-fault-sim-bad scan-sim scan-sim-bad
+
+# FOUR-STATE RESET
+reset-sim:
+	$(PYTHON) scripts/reset_sim.py --rtl $(RTL_DIR) --work build/reset_sim
+
+# The bad copy of the potential output FIFO leaves its word count without a reset.
+reset-sim-bad:
+	rm -rf build/reset_sim_bad && mkdir -p build/reset_sim_bad
+	cp -r $(RTL_DIR) build/reset_sim_bad/rtl
+	patch -s -p1 -d build/reset_sim_bad < tests/cases/reset_sim_bad.patch
+	@if $(PYTHON) scripts/reset_sim.py --rtl build/reset_sim_bad/rtl --work build/reset_sim_bad \
+	    > build/reset_sim_bad/report.txt 2>&1; then \
+	  cat build/reset_sim_bad/report.txt; echo "reset simulation passed a design with a missing reset"; exit 1; fi
+	@cat build/reset_sim_bad/report.txt
+	@grep -q "FAIL .* grid_out_valid is unknown" build/reset_sim_bad/report.txt
+	@echo "reset simulation fails on the bad case, as it must"
+
+# MEMORY BIST WITH STUCK CELLS
+bist-fault-sim:
+	$(PYTHON) scripts/bist_fault_sim.py --cases tests/cases/bist_faults.txt --work build/bist_fault_sim
+
+# Every run of the bad case expects a report that differs from its planted cell.
+bist-fault-sim-bad:
+	@mkdir -p build/bist_fault_sim
+	@if $(PYTHON) scripts/bist_fault_sim.py --cases tests/cases/bist_faults_bad.txt --work build/bist_fault_sim \
+	    > build/bist_fault_sim/bad_report.txt 2>&1; then \
+	  cat build/bist_fault_sim/bad_report.txt; echo "BIST simulation passed wrong expectations"; exit 1; fi
+	@cat build/bist_fault_sim/bad_report.txt
+	@if grep -q "^PASS " build/bist_fault_sim/bad_report.txt; then echo "a bad run passed"; exit 1; fi
+	@echo "BIST simulation fails on the bad case, as it must"
+
+# SCAN SHIFT
+# LEVEL=msm_tile or msm_engine, on the level's latest netlist with the slow cell functions.
+scan-sim: $(SLOW_LIBS)
+	$(PYTHON) scripts/scan_sim.py --level $(LEVEL) --work build/scan_sim
+
+# The bad tile netlist has the scan input of its first listed flop cut.
+scan-sim-bad: $(SLOW_LIBS)
+	@mkdir -p build/scan_sim_bad
+	netlist=$$($(PYTHON) scripts/scan_sim.py --level msm_tile --work build/scan_sim_bad --write-netlist | tail -1) && \
+	  sed -f tests/cases/scan_sim_bad.sed $$netlist > build/scan_sim_bad/msm_tile_cut.v
+	@if cmp -s build/scan_sim_bad/msm_tile_cut.v $$($(PYTHON) scripts/scan_sim.py --level msm_tile \
+	    --work build/scan_sim_bad --write-netlist | tail -1); then echo "the cut changed nothing"; exit 1; fi
+	@if $(PYTHON) scripts/scan_sim.py --level msm_tile --netlist build/scan_sim_bad/msm_tile_cut.v \
+	    --work build/scan_sim_bad > build/scan_sim_bad/report.txt 2>&1; then \
+	  cat build/scan_sim_bad/report.txt; echo "scan simulation passed a cut chain"; exit 1; fi
+	@cat build/scan_sim_bad/report.txt
+	@grep -q "^FAIL  every chain of the netlist" build/scan_sim_bad/report.txt
+	@grep -q "FAIL  every chain shifts" build/scan_sim_bad/report.txt
+	@echo "scan simulation fails on the bad case, as it must"
