@@ -54,4 +54,4 @@ reason = "the state register is only loaded with the five named states, so codes
 [[coverage.exclude]]
 module = "msm_bist_engine"
 text = ["if (any_mismatch && !fail_any) begin"]
-reason = "a read mismatch needs a faulty macro, which no port of the design can cause, and the stuck cell of the macro model is set only by the tile and station unit benches"
+reason = "a read mismatch needs a faulty macro, which no port of the design can cause, and the BIST fault bench covers it with a stuck-cell macro model"
