@@ -8,28 +8,29 @@ module msm_copy_engine
   parameter logic [4:0] DST_FIXED = 5'h00,        // and the value of the others
   parameter bit         ISSUE_AT_GO = 1'b0        // may issue in the cycle of phase_go
 ) (
-  input  logic       clk,
-  input  logic       rst_n,
-  input  logic       clear,                 // abort
-  input  logic       unload,                // drop a copy that has not started
-  input  logic       load,
-  input  copy_desc_t desc,
-  input  logic       background,            // with load: the copy does not belong to a phase
-  input  logic       go,
-  input  logic       src_ready,
-  input  logic [6:0] dst_ready,             // link tx 0-5 and grid out
-  output logic       loaded,
-  output logic       running,
-  output logic       foreground,            // loaded and part of the phase
-  output logic       issue,
-  output logic [1:0] src_tile,
-  output logic [4:0] dst_id,
-  output logic       wrap0,
-  output logic       wrap1,
-  output logic       rep_end,
-  output logic [7:0] n0_last,               // counts of the loaded copy, for the link credits
-  output logic [7:0] n1_last,
-  output logic [7:0] n2_last
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        clear,               // abort
+  input  logic        unload,              // drop a copy that has not started
+  input  logic        load,
+  input  copy_desc_t  desc,
+  input  logic        background,          // with load: the copy does not belong to a phase
+  input  logic        go,
+  input  logic        src_ready,
+  input  logic [6:0]  dst_ready,           // link tx 0-5 and grid out
+  output logic        loaded,
+  output logic        running,
+  output logic        foreground,          // loaded and part of the phase
+  output logic        issue,
+  output logic [1:0]  src_tile,
+  output logic [4:0]  dst_id,
+  output logic        wrap0,
+  output logic        wrap1,
+  output logic        rep_end,
+  output logic [7:0]  n0_last,             // counts of the loaded copy, for the link credits
+  output logic [7:0]  n1_last,
+  output logic [7:0]  n2_last,
+  output logic [16:0] route                // one-hot dst_id while the copy may issue
 );
 
   // DESCRIPTOR
@@ -128,6 +129,21 @@ module msm_copy_engine
       end
     end
   end
+
+  // ROUTE
+  // The crossbar selects with a one-hot copy of dst_id kept in step with it, rather than with a
+  // decode of dst_id.
+  logic [16:0] route_q;
+
+  always_ff @(posedge clk) begin
+    if (load) begin
+      route_q <= 17'd1 << ((desc.dst_id & DST_MASK) | DST_FIXED);
+    end else if (issue && rep_end && !last_word && dst_id < EP_LINK) begin
+      route_q <= 17'd1 << {dst_id[4:2], dst_id[1:0] + dst_step};
+    end
+  end
+
+  assign route = (ISSUE_AT_GO ? loaded : running) ? route_q : 17'd0;
 
   // STATE
   always_ff @(posedge clk) begin

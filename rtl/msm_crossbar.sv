@@ -1,7 +1,7 @@
-// Sparse word switch from station sources to station destinations.
+// Sparse word switch from station sources to station destinations, selected by registered routes.
 module msm_crossbar (
   input  logic [16:0]       src_valid,
-  input  logic [16:0][4:0]  src_dst,
+  input  logic [16:0][16:0] src_route,    // one-hot destination of each source
   input  logic [16:0][1:0]  src_step,
   input  logic [16:0][63:0] src_data,
   output logic [16:0]       dst_valid,
@@ -31,14 +31,16 @@ module msm_crossbar (
     return allowed;
   endfunction
 
+  // The data select uses the route alone, so no valid or decode sits on the 64-bit paths. That
+  // relies on a destination having at most one routed source at a time.
   for (genvar d = 0; d < 17; d++) begin : g_dst
-    logic [16:0] hit;
+    logic [16:0] select;
 
     for (genvar s = 0; s < 17; s++) begin : g_src
       if (connected(s, d)) begin : g_link
-        assign hit[s] = src_valid[s] && (src_dst[s] == 5'(d));
+        assign select[s] = src_route[s][d];
       end else begin : g_none
-        assign hit[s] = 1'b0;
+        assign select[s] = 1'b0;
       end
     end
 
@@ -46,12 +48,12 @@ module msm_crossbar (
       dst_step[d] = 2'd0;
       dst_data[d] = 64'd0;
       for (int s = 0; s < 17; s++) begin
-        dst_step[d] = dst_step[d] | ({2{hit[s]}} & src_step[s]);
-        dst_data[d] = dst_data[d] | ({64{hit[s]}} & src_data[s]);
+        dst_step[d] = dst_step[d] | ({2{select[s]}} & src_step[s]);
+        dst_data[d] = dst_data[d] | ({64{select[s]}} & src_data[s]);
       end
     end
 
-    assign dst_valid[d] = |hit;
+    assign dst_valid[d] = |(select & src_valid);
   end
 
 endmodule

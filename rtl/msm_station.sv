@@ -157,18 +157,19 @@ module msm_station
   // Each copy goes to the slot of its first source endpoint. A phase uses every endpoint at most
   // once, so no two copies of a phase meet in one slot, and a tile read port is fed by at most the
   // four slots of its own kind.
-  logic [PORTS-1:0]      slot_loaded;
-  logic [PORTS-1:0]      slot_running;
-  logic [PORTS-1:0]      slot_foreground;
-  logic [PORTS-1:0]      slot_issue;
-  logic [PORTS-1:0]      src_ready;
-  logic [6:0]            dst_ready;
-  logic [PORTS-1:0][1:0] slot_src_tile;
-  logic [PORTS-1:0][4:0] slot_dst;
-  logic [PORTS-1:0][2:0] slot_flags;
-  logic [PORTS-1:0][7:0] slot_n0_last;
-  logic [PORTS-1:0][7:0] slot_n1_last;
-  logic [PORTS-1:0][7:0] slot_n2_last;
+  logic [PORTS-1:0]       slot_loaded;
+  logic [PORTS-1:0]       slot_running;
+  logic [PORTS-1:0]       slot_foreground;
+  logic [PORTS-1:0]       slot_issue;
+  logic [PORTS-1:0]       src_ready;
+  logic [6:0]             dst_ready;
+  logic [PORTS-1:0][1:0]  slot_src_tile;
+  logic [PORTS-1:0][4:0]  slot_dst;
+  logic [PORTS-1:0][16:0] slot_route;
+  logic [PORTS-1:0][2:0]  slot_flags;
+  logic [PORTS-1:0][7:0]  slot_n0_last;
+  logic [PORTS-1:0][7:0]  slot_n1_last;
+  logic [PORTS-1:0][7:0]  slot_n2_last;
 
   // A link receive slot writes wr0 (m side) or wr1 (p side) of some tile, the grid input wr0, and
   // a staging read either tile port, so their slots keep only the destination bits that vary.
@@ -217,7 +218,8 @@ module msm_station
       .rep_end    (slot_flags[k][2]),
       .n0_last    (slot_n0_last[k]),
       .n1_last    (slot_n1_last[k]),
-      .n2_last    (slot_n2_last[k])
+      .n2_last    (slot_n2_last[k]),
+      .route      (slot_route[k])
     );
   end
 
@@ -307,8 +309,9 @@ module msm_station
   endfunction
 
   logic [7:0]       read_valid [TILE_READ_DELAY+1];
-  logic [7:0][2:0]  read_route [TILE_READ_DELAY+1];
+  logic [7:0][2:0]  read_route [TILE_READ_DELAY];
   logic [7:0][1:0]  read_step [TILE_READ_DELAY+1];
+  logic [7:0][16:0] read_select;
   logic [7:0][10:0] read_addr;
   logic [7:0][63:0] read_data;
   logic [7:0][63:0] tile_read_data;
@@ -317,15 +320,21 @@ module msm_station
   assign tile_read_data = {tile_rd1_data, tile_rd0_data};
   assign tile_read_data_valid = {tile_rd1_data_valid, tile_rd0_data_valid};
 
+  // The route code is decoded into a one-hot crossbar select a cycle before the word arrives.
   always_ff @(posedge clk) begin
     if (!rst_n || abort) begin
       for (int s = 0; s <= TILE_READ_DELAY; s++) begin
         read_valid[s] <= 8'd0;
       end
+      read_select <= '0;
     end else begin
       read_valid[0] <= port_issue[7:0];
       for (int s = 1; s <= TILE_READ_DELAY; s++) begin
         read_valid[s] <= read_valid[s-1];
+      end
+      for (int q = 0; q < 8; q++) begin
+        read_select[q] <= {17{read_valid[TILE_READ_DELAY-1][q]}} &
+                          (17'd1 << route_dst(q, read_route[TILE_READ_DELAY-1][q]));
       end
     end
   end
@@ -335,8 +344,10 @@ module msm_station
       read_route[0][q] <= route_code(q, port_dst[q]);
     end
     read_step[0] <= port_step[7:0];
-    for (int s = 1; s <= TILE_READ_DELAY; s++) begin
+    for (int s = 1; s < TILE_READ_DELAY; s++) begin
       read_route[s] <= read_route[s-1];
+    end
+    for (int s = 1; s <= TILE_READ_DELAY; s++) begin
       read_step[s] <= read_step[s-1];
     end
   end
@@ -382,7 +393,7 @@ module msm_station
   // One register set per bank carries either a station write or a read request to the macro, and
   // one walker per bank gives the address of either, since a phase never reads and writes a bank.
   logic [16:0]       xbar_src_valid;
-  logic [16:0][4:0]  xbar_src_dst;
+  logic [16:0][16:0] xbar_src_route;
   logic [16:0][1:0]  xbar_src_step;
   logic [16:0][63:0] xbar_src_data;
   logic [16:0]       xbar_valid;
@@ -395,7 +406,8 @@ module msm_station
   logic [1:0][63:0]  bank_wdata;
   logic [1:0][63:0]  bank_rdata;
   logic [1:0]        stage_read_valid [2];
-  logic [1:0][4:0]   stage_read_dst [2];
+  logic [1:0][4:0]   stage_read_dst;
+  logic [1:0][16:0]  stage_read_select;
   logic [1:0][1:0]   stage_read_step [2];
   logic [1:0]        stage_write;
   logic [1:0]        stage_read;
@@ -409,11 +421,15 @@ module msm_station
       bank_we <= 2'd0;
       stage_read_valid[0] <= 2'd0;
       stage_read_valid[1] <= 2'd0;
+      stage_read_select <= '0;
     end else begin
       bank_ce <= stage_write | stage_read;
       bank_we <= stage_write;
       stage_read_valid[0] <= stage_read & ~stage_write;
       stage_read_valid[1] <= stage_read_valid[0];
+      for (int s = 0; s < 2; s++) begin
+        stage_read_select[s] <= {17{stage_read_valid[0][s]}} & (17'd1 << stage_read_dst[s]);
+      end
     end
   end
 
@@ -427,9 +443,8 @@ module msm_station
     always_ff @(posedge clk) begin
       bank_step[s] <= stage_write[s] ? xbar_step[15+s] : port_step[15+s];
       bank_wdata[s] <= xbar_data[15+s];
-      stage_read_dst[0][s] <= port_dst[15+s];
+      stage_read_dst[s] <= port_dst[15+s];
       stage_read_step[0][s] <= port_step[15+s];
-      stage_read_dst[1][s] <= stage_read_dst[0][s];
       stage_read_step[1][s] <= stage_read_step[0][s];
     end
 
@@ -691,33 +706,33 @@ module msm_station
   // CROSSBAR
   for (genvar p = 0; p < 8; p++) begin : g_xbar_tile
     assign xbar_src_valid[p] = read_valid[TILE_READ_DELAY][p];
-    assign xbar_src_dst[p] = route_dst(p, read_route[TILE_READ_DELAY][p]);
+    assign xbar_src_route[p] = read_select[p];
     assign xbar_src_step[p] = read_step[TILE_READ_DELAY][p];
     assign xbar_src_data[p] = read_data[p];
   end
 
   for (genvar d = 0; d < 6; d++) begin : g_xbar_link
     assign xbar_src_valid[8+d] = port_issue[8+d];
-    assign xbar_src_dst[8+d] = port_dst[8+d];
+    assign xbar_src_route[8+d] = slot_route[8+d];
     assign xbar_src_step[8+d] = port_step[8+d];
     assign xbar_src_data[8+d] = link_head_data[d];
   end
 
   assign xbar_src_valid[EP_GRID] = port_issue[EP_GRID];
-  assign xbar_src_dst[EP_GRID] = port_dst[EP_GRID];
+  assign xbar_src_route[EP_GRID] = slot_route[EP_GRID];
   assign xbar_src_step[EP_GRID] = port_step[EP_GRID];
   assign xbar_src_data[EP_GRID] = grid_head_data;
 
   for (genvar s = 0; s < 2; s++) begin : g_xbar_stage
     assign xbar_src_valid[15+s] = stage_read_valid[1][s];
-    assign xbar_src_dst[15+s] = stage_read_dst[1][s];
+    assign xbar_src_route[15+s] = stage_read_select[s];
     assign xbar_src_step[15+s] = stage_read_step[1][s];
     assign xbar_src_data[15+s] = bank_rdata[s];
   end
 
   msm_crossbar u_crossbar (
     .src_valid (xbar_src_valid),
-    .src_dst   (xbar_src_dst),
+    .src_route (xbar_src_route),
     .src_step  (xbar_src_step),
     .src_data  (xbar_src_data),
     .dst_valid (xbar_valid),
@@ -725,12 +740,13 @@ module msm_station
     .dst_data  (xbar_data)
   );
 
-  // Only the link receive slots lend their counts, and a word for a link or the grid output
-  // needs no address step.
+  // Only the link receive slots lend their counts, only the link and grid input slots their
+  // routes, and a word for a link or the grid output needs no address step.
   logic unused;
 
   assign unused = ^{slot_n0_last[7:0], slot_n0_last[16:14], slot_n1_last[7:0], slot_n1_last[16:14],
-                    slot_n2_last[7:0], slot_n2_last[16:14], xbar_step[14:8]};
+                    slot_n2_last[7:0], slot_n2_last[16:14], slot_route[7:0], slot_route[16:15],
+                    xbar_step[14:8]};
 
   // FILTER PIPES
   // A pipe takes its tile's rd1 words from the station input register.
