@@ -22,14 +22,80 @@ proc load_design {odb} {
 
 # FLOW CHECKS
 # A stage stops on an unconstrained endpoint or port, an illegal macro or an open supply pin.
+# An endpoint fed only by a tie cell has no timing path to constrain, so it is listed in the
+# report instead (reserved register bits, command fields that the program never sets).
 proc check_constraints {report} {
   check_setup -verbose -unconstrained_endpoints -generated_clocks -loops > $report
   set handle [open $report]
-  set text [read $handle]
+  set lines [split [read $handle] \n]
   close $handle
-  if {[regexp {There (is|are) \d+ [^\n]*} $text problem]} {
-    error "constraints: $problem (see $report)"
+
+  set problems {}
+  set tied {}
+  set listing 0
+  foreach line $lines {
+    if {[regexp {There (is|are) \d+ unconstrained endpoints?} $line]} {
+      set listing 1
+    } elseif {[regexp {There (is|are) \d+ [^\n]*} $line problem]} {
+      set listing 0
+      lappend problems $problem
+    } elseif {$listing && [regexp {^\s+(\S+)$} $line -> name]} {
+      set tie [tie_source $name]
+      if {$tie eq ""} {
+        lappend problems "unconstrained endpoint $name"
+      } else {
+        lappend tied "$name $tie"
+      }
+    }
   }
+
+  set handle [open $report a]
+  puts $handle "Endpoints driven only by a tie cell (no timing path): [llength $tied]"
+  foreach line $tied {
+    puts $handle "  $line"
+  }
+  close $handle
+  if {[llength $problems]} {
+    error "constraints: [lindex $problems 0], [llength $problems] in all (see $report)"
+  }
+}
+
+# The tie cell that drives a port or pin, past any buffers and inverters, or empty.
+proc tie_source {name} {
+  set block [ord::get_db_block]
+  set term [$block findBTerm $name]
+  if {$term eq "NULL"} {
+    set term [$block findITerm $name]
+  }
+  if {$term eq "NULL"} {
+    return ""
+  }
+  set net [$term getNet]
+  while {$net ne "NULL"} {
+    set inputs {}
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    if {[[$driver getMaster] getType] in {CORE_TIEHIGH CORE_TIELOW}} {
+      return [[$driver getMaster] getName]
+    }
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend inputs $iterm
+      }
+    }
+    if {[llength $inputs] != 1} {
+      return ""
+    }
+    set net [[lindex $inputs 0] getNet]
+  }
+  return ""
 }
 
 proc check_macros {} {
