@@ -132,7 +132,8 @@ module msm_copy_engine
 
   // ROUTE
   // The crossbar selects with a one-hot copy of dst_id kept in step with it, rather than with a
-  // decode of dst_id.
+  // decode of dst_id. A slot that may issue in the cycle of phase_go routes from its load on,
+  // which is safe because a copy is loaded early only once the running phase's copies are done.
   logic [16:0] route_q;
 
   always_ff @(posedge clk) begin

@@ -361,11 +361,19 @@ module msm_sequencer
     end
   end
 
+  // The frame count follows the consumer's ready a cycle late, which keeps the input budget of
+  // grid_out_ready off the counter's carry chain.
+  logic unload_last_q;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      unload_last_q <= 1'b0;
       frames <= '0;
-    end else if (unload_last) begin
-      frames <= frames + 16'd1;
+    end else begin
+      unload_last_q <= unload_last;
+      if (unload_last_q) begin
+        frames <= frames + 16'd1;
+      end
     end
   end
 
