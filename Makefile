@@ -4,6 +4,7 @@ NUM_THREADS ?= 4
 OPENROAD ?= openroad
 YOSYS ?= yosys
 KLAYOUT ?= klayout
+SIGNOFF ?= signoff
 
 include flow/config.mk
 include flow/msm_tile.mk
@@ -12,11 +13,12 @@ include flow/msm_engine.mk
 BUILD := build/$(LEVEL)
 
 # The top reads the tile as a macro: an abstract and one Liberty view per corner, written
-# from the placed tile, so that top figures resting on them are estimates.
+# from the routed tile with its extracted parasitics.
 TILE_VIEWS := build/msm_tile/abstract/msm_tile.lef build/msm_tile/abstract/msm_tile_slow.lib build/msm_tile/abstract/msm_tile_fast.lib
 export FLOW_HOME PLATFORM_DIR NUM_THREADS
 
-.PHONY: all synth floorplan pdn place abstract image ci ci-flow check-floorplan check-floorplan-bad FORCE
+.PHONY: all synth floorplan pdn place cts grt route final gds abstract image signoff ci ci-flow check-floorplan \
+  check-floorplan-bad FORCE
 .SECONDARY:
 
 all: place
@@ -25,6 +27,11 @@ synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_3_pins.odb
 pdn: $(BUILD)/2_4_pdn.odb
 place: $(BUILD)/3_place.odb
+cts: $(BUILD)/4_cts.odb
+grt: $(BUILD)/5_1_grt.odb
+route: $(BUILD)/5_2_route.odb
+final: $(BUILD)/6_final.odb
+gds: $(BUILD)/6_final.gds
 abstract: $(TILE_VIEWS)
 
 # TOOL RUNS
@@ -62,7 +69,8 @@ level_env = $(foreach v,$(filter $(1).%,$(.VARIABLES)),$(patsubst $(1).%,%,$(v))
   TECH_LEF='$(TECH_LEF)' CELL_LEFS='$(CELL_LEFS)' RAM_LEF='$(RAM_LEF)' RAM_LIB='$(RAM_LIB)' \
   SLOW_LIBS='$(SLOW_LIBS)' FAST_LIBS='$(FAST_LIBS)' MACRO_LEFS='$(RAM_LEF) $($(1).MACRO_LEFS)' \
   MACRO_SLOW_LIBS='$(RAM_LIB) $($(1).MACRO_SLOW_LIBS)' MACRO_FAST_LIBS='$(RAM_LIB) $($(1).MACRO_FAST_LIBS)' \
-  FLOW_SDC=$($(1).FLOW_SDC) DONT_USE_CELLS='$(DONT_USE_CELLS)' SITE=$(SITE) TAP_CELL=$(TAP_CELL)
+  FLOW_SDC=$($(1).FLOW_SDC) DONT_USE_CELLS='$(DONT_USE_CELLS)' SITE=$(SITE) TAP_CELL=$(TAP_CELL) \
+  PRIMARY_VT=$(PRIMARY_VT) HOLD_MARGIN=$(HOLD_MARGIN) LAYER_ADJUSTMENTS='$(LAYER_ADJUSTMENTS)'
 
 # SYNTHESIS
 build/%/synth.stamp: FORCE
@@ -140,12 +148,68 @@ check-floorplan-bad: build/msm_tile/3_place.odb
 	@grep -q "FAIL  every flop on a chain" build/msm_tile/floorplan_bad.rpt
 	@echo "floorplan check fails on the bad case, as it must"
 
+# CLOCK TREE
+build/%/cts.stamp: build/%/3_place.odb FORCE
+	$(call stamp,build/$*/3_place.odb flow/load.tcl flow/stage.tcl flow/cts.tcl $($*.FLOW_SDC),$($*.CELL_PAD) $(HOLD_MARGIN) $(DONT_USE_CELLS))
+
+build/%/4_cts.odb: build/%/cts.stamp build/%/3_place.odb
+	@echo "clock tree $*"
+	$(call openroad_tcl,$*,flow/cts.tcl,,4_cts)
+
+# GLOBAL ROUTE
+build/%/grt.stamp: build/%/4_cts.odb FORCE
+	$(call stamp,build/$*/4_cts.odb flow/load.tcl flow/stage.tcl flow/global_route.tcl $($*.FLOW_SDC),$($*.MAX_LAYER) $(LAYER_ADJUSTMENTS) $(HOLD_MARGIN))
+
+build/%/5_1_grt.odb: build/%/grt.stamp build/%/4_cts.odb
+	@echo "global route $*"
+	$(call openroad_tcl,$*,flow/global_route.tcl,,5_1_grt)
+
+# DETAILED ROUTE
+build/%/route.stamp: build/%/5_1_grt.odb FORCE
+	$(call stamp,build/$*/5_1_grt.odb flow/load.tcl flow/stage.tcl flow/detail_route.tcl,$($*.MAX_LAYER))
+
+build/%/5_2_route.odb: build/%/route.stamp build/%/5_1_grt.odb
+	@echo "detailed route $*"
+	$(call openroad_tcl,$*,flow/detail_route.tcl,,5_2_route)
+
+# FINISHING
+# One session writes the final database, DEF, netlist, SPEF of each corner and SDC.
+build/%/final.stamp: build/%/5_2_route.odb FORCE
+	$(call stamp,build/$*/5_2_route.odb flow/load.tcl flow/stage.tcl flow/final.tcl $($*.FLOW_SDC),)
+
+build/%/6_final.odb: build/%/final.stamp build/%/5_2_route.odb
+	@echo "finishing $*"
+	$(call openroad_tcl,$*,flow/final.tcl,,6_final)
+
+build/%/6_final.def build/%/6_final.v build/%/6_final.sdc build/%/6_final_slow.spef build/%/6_final_fast.spef: build/%/6_final.odb
+	@test -f $@
+
+# GDS
+# The top's layout takes the routed tile's GDS in place of its abstract.
+CELL_GDS := $(foreach vt,$(VT_FLAVOURS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+TILE_GDS := build/msm_tile/6_final.gds
+level_gds = $(CELL_GDS) $(if $(filter msm_engine,$(1)),$(TILE_GDS))
+
+build/%/gds.stamp: build/%/6_final.def FORCE
+	$(call stamp,build/$*/6_final.def flow/gds.py $(call level_gds,$*),)
+
+build/%/6_final.gds: build/%/gds.stamp build/%/6_final.def
+	@echo "gds $*"
+	@$(KLAYOUT) -zz -r flow/gds.py -rd design=$* -rd def_file=build/$*/6_final.def \
+	  -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  -rd lefs="$(abspath $(TECH_LEF) $(CELL_LEFS) $(RAM_LEF) $($*.MACRO_LEFS))" \
+	  -rd gds_files="$(call level_gds,$*)" -rd allow_empty="fakeram_.*" \
+	  -rd out_file=$@ > build/$*/6_final_gds.log 2>&1 || { tail -20 build/$*/6_final_gds.log; exit 1; }
+
+build/msm_engine/6_final.gds: $(TILE_GDS)
+
 # TILE VIEWS
+# The top reads the routed tile through its abstract and one Liberty view per corner.
+build/msm_tile/abstract.stamp: build/msm_tile/6_final.odb FORCE
+	$(call stamp,build/msm_tile/6_final.odb build/msm_tile/6_final_slow.spef build/msm_tile/6_final_fast.spef \
+	  flow/abstract.tcl $(msm_tile.FLOW_SDC),)
 
-build/msm_tile/abstract.stamp: build/msm_tile/3_place.odb FORCE
-	$(call stamp,build/msm_tile/3_place.odb flow/abstract.tcl $(msm_tile.FLOW_SDC),)
-
-$(TILE_VIEWS) &: build/msm_tile/abstract.stamp build/msm_tile/3_place.odb
+$(TILE_VIEWS) &: build/msm_tile/abstract.stamp build/msm_tile/6_final.odb
 	@echo "views msm_tile"
 	$(call openroad_tcl,msm_tile,flow/abstract.tcl,VIEW_CORNER=slow,abstract_slow)
 	$(call openroad_tcl,msm_tile,flow/abstract.tcl,VIEW_CORNER=fast,abstract_fast)
@@ -154,23 +218,36 @@ build/msm_engine/floorplan.stamp: $(TILE_VIEWS)
 build/msm_engine/2_3_pins.odb: $(TILE_VIEWS)
 
 # LAYOUT PICTURE
-IMAGE_NAME.msm_tile := tile_place
-IMAGE_NAME.msm_engine := top_place
+IMAGE_NAME.msm_tile := tile_route
+IMAGE_NAME.msm_engine := top_route
+IMAGE_WIDTH.msm_tile := 820
+IMAGE_WIDTH.msm_engine := 1000
 
-image: $(BUILD)/3_place.odb
-	$(call openroad_tcl,$(LEVEL),flow/write_def.tcl,,write_def)
+image: $(BUILD)/6_final.def
 	@mkdir -p runs/img
-	$(KLAYOUT) -zz -r flow/image.py -rd def_file=$(BUILD)/3_place.def \
+	$(KLAYOUT) -zz -r flow/image.py -rd def_file=$(BUILD)/6_final.def \
 	  -rd lefs="$(TECH_LEF) $(CELL_LEFS) $(RAM_LEF) $($(LEVEL).MACRO_LEFS)" \
 	  -rd image=runs/img/$(IMAGE_NAME.$(LEVEL)).png -rd width=$(IMAGE_WIDTH.$(LEVEL)) -rd height=1200
 
-IMAGE_WIDTH.msm_tile := 820
-IMAGE_WIDTH.msm_engine := 1000
+# SIGN-OFF
+# Both levels are rebuilt to GDS, the tile first since the top reads its views and GDS. Every
+# run goes ahead when an earlier one fails, and the target fails if any did. The project's own
+# scripts go in SIGNOFF_SCRIPTS, one command each, run from the root.
+SIGNOFF_SCRIPTS :=
+
+signoff:
+	$(MAKE) gds LEVEL=msm_tile
+	$(MAKE) abstract
+	$(MAKE) gds LEVEL=msm_engine
+	@status=0; \
+	$(SIGNOFF) run signoff/msm_tile.toml --out build/signoff/msm_tile || status=1; \
+	$(SIGNOFF) run signoff/msm_engine.toml --out build/signoff/msm_engine || status=1; \
+	for script in $(SIGNOFF_SCRIPTS); do $$script || status=1; done; \
+	exit $$status
 
 # CONTINUOUS INTEGRATION
 # The tile is placed through global placement with scan, while the top is synthesised beside it
 # and checked on its netlist.
-SIGNOFF ?= signoff
 SIGNOFF_TILE_CHECKS ?= lock,design,bench
 SIGNOFF_TOP_CHECKS ?= lock,design,bench,mutants
 

@@ -36,3 +36,12 @@ ABC_LOAD_FF := 3.898
 # PLACEMENT CELLS
 SITE := asap7sc7p5t
 TAP_CELL := TAPCELL_ASAP7_75t_$(PRIMARY_VT)
+
+# CLOCK TREE AND TIMING REPAIR
+# Hold is repaired with margin because a tile's hold reads a few picoseconds worse in flat
+# timing than alone (ps).
+HOLD_MARGIN := 15
+
+# GLOBAL ROUTE
+# Share of each layer's tracks held back from the global router.
+LAYER_ADJUSTMENTS := M2 0.5 M3 0.3 M4 0.25 M5 0.25 M6 0.25 M7 0.25

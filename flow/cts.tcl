@@ -1,0 +1,125 @@
+source flow/stage.tcl
+load_design $::env(BUILD_DIR)/3_place.odb
+read_sdc $::env(FLOW_SDC)
+set_dont_use $::env(DONT_USE_CELLS)
+
+# BANK CLOCK PINS
+# The tree builder would give the banks a macro tree of their own, clocked apart from the
+# registers around them. Their clock pins are taken off the net here and fed from the
+# register tree once it is built.
+set block [ord::get_db_block]
+set bank_clocks {}
+foreach inst [$block getInsts] {
+  if {![string match fakeram* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set pin [$inst findITerm clk]
+  lappend bank_clocks [list $pin [[$pin getNet] getName]]
+  $pin disconnect
+}
+puts "bank clock pins set aside: [llength $bank_clocks]"
+
+# CORE CLOCK MUX
+# At the top, the core clock mux that drives the tiles' clock pins is moved to the middle of
+# the spine, so that the four tile branches and the spine's registers start from one point.
+set mux ""
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "msm_tile"} {
+    continue
+  }
+  foreach iterm [[[$inst findITerm core_clk] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set mux [$iterm getInst]
+    }
+  }
+}
+if {$mux ne ""} {
+  set die [$block getDieArea]
+  set core [$block getCoreArea]
+  $mux setLocation [expr {([$die xMin] + [$die xMax]) / 2}] [expr {([$core yMin] + [$core yMax]) / 2}]
+  $mux setPlacementStatus PLACED
+  puts "core clock mux [$mux getName] at the spine's centre"
+}
+
+# CLOCK TREE
+# The primary flavour's BUFx12 drives every level, and M5 carries the clock wires (set by
+# load_design). Balancing loads are left out, since the builder picks an inverter for them
+# that has no layout view here (CTS-0118).
+set clock_buffer BUFx12_ASAP7_75t_$::env(PRIMARY_VT)
+clock_tree_synthesis -root_buf $clock_buffer -buf_list $clock_buffer \
+  -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
+
+# BANKS ON THE TREE
+# A bank clock pin loads its net with 25 fF, as much as fifty flops. Each bank therefore gets
+# a clock buffer of its own, fed from the net that feeds the leaf buffer nearest to its pin,
+# so that it is clocked at the registers' latency without slowing their leaf.
+set leaves {}
+foreach iterm [get_pins -of_objects [all_registers -edge_triggered] -filter "is_clock"] {
+  set net [[sta::sta_to_db_pin $iterm] getNet]
+  if {$net ne "NULL"} {
+    dict set leaves [$net getName] $net
+  }
+}
+set buffer_master [[ord::get_db] findMaster $clock_buffer]
+set index 0
+foreach entry $bank_clocks {
+  lassign $entry pin root
+  lassign [$pin getAvgXY] found x y
+  set leaf ""
+  set best_distance 1e30
+  dict for {name net} $leaves {
+    foreach driver [$net getITerms] {
+      if {![$driver isOutputSignal]} {
+        continue
+      }
+      set location [[$driver getInst] getLocation]
+      set distance [expr {abs([lindex $location 0] - $x) + abs([lindex $location 1] - $y)}]
+      if {$distance < $best_distance} {
+        set leaf [$driver getInst]
+        set best_distance $distance
+      }
+    }
+  }
+  if {$leaf eq ""} {
+    error "no leaf of the $root tree for [[$pin getInst] getName]"
+  }
+  set parent [[$leaf findITerm A] getNet]
+  set buffer [odb::dbInst_create $block $buffer_master clkbuf_bank_$index]
+  set net [odb::dbNet_create $block clknet_bank_$index]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm Y] connect $net
+  $pin connect $net
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  puts "[[$pin getInst] getName]/clk from [$parent getName] beside leaf [$leaf getName]"
+  incr index
+}
+
+# LEGAL PLACEMENT
+set_placement_padding -global -left $::env(CELL_PAD) -right $::env(CELL_PAD)
+detailed_placement
+estimate_parasitics -placement
+
+# PORT BUDGETS ON THE BUILT TREE
+read_constraints
+
+# TIMING REPAIR
+# Setup is repaired at the slow corner and hold at both. The scan enable is left free for hold
+# repair so that the shift paths between flops are repaired as well.
+repair_timing -setup -repair_tns 100 -max_utilization 80
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 30 -max_utilization 80
+set_case_analysis 0 [get_ports scan_en]
+repair_timing -setup -repair_tns 100 -max_utilization 80 -skip_buffer_removal
+detailed_placement
+check_placement -verbose
+global_connect
+
+# REPORTS
+estimate_parasitics -placement
+report_stage 4_cts
+check_supplies
+check_macros
+
+write_db $::env(BUILD_DIR)/4_cts.odb

@@ -1,0 +1,65 @@
+source flow/stage.tcl
+load_design $::env(BUILD_DIR)/4_cts.odb
+set_dont_use $::env(DONT_USE_CELLS)
+estimate_parasitics -placement
+read_constraints
+
+# ROUTING LAYERS
+# M1 is left to the cell pins. M2 carries the rails' neighbours and most pin access, so it
+# keeps half its tracks in reserve.
+set top_layer $::env(MAX_LAYER)
+set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+set tech [ord::get_db_tech]
+set top_level [[$tech findLayer $top_layer] getRoutingLevel]
+foreach {layer adjustment} $::env(LAYER_ADJUSTMENTS) {
+  if {[[$tech findLayer $layer] getRoutingLevel] <= $top_level} {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+}
+
+# GLOBAL ROUTE
+# The router stops with an error while any edge overflows, and the congestion report is
+# kept for the stage that follows.
+pin_access
+global_route -congestion_iterations 50 -verbose \
+  -congestion_report_file $::env(BUILD_DIR)/5_1_congestion.rpt
+
+# REPAIR ON ROUTED PARASITICS
+estimate_parasitics -global_routing
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(BUILD_DIR)/5_1_congestion_design.rpt
+
+estimate_parasitics -global_routing
+repair_timing -setup -repair_tns 100 -max_utilization 85
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 30 -max_utilization 85
+set_case_analysis 0 [get_ports scan_en]
+# Resized port buffers can leave a long input net just over the slew limit, so the
+# electrical repair runs once more on the repaired netlist.
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -verbose -congestion_report_file $::env(BUILD_DIR)/5_1_congestion_timing.rpt
+
+# ANTENNAS
+# The kit has no diode cell, so a violation is repaired by layer jumpers alone. The technology
+# LEF carries no antenna rules, and the check is expected to find nothing.
+set antenna_report $::env(BUILD_DIR)/5_1_antennas.rpt
+if {[check_antennas -report_file $antenna_report] > 0} {
+  repair_antennas -jumper_only -iterations 3
+  if {[check_antennas -report_file $antenna_report] > 0} {
+    error "antenna violations remain (see $antenna_report)"
+  }
+}
+check_placement -verbose
+global_connect
+
+# REPORTS
+estimate_parasitics -global_routing
+report_stage 5_1_grt
+check_supplies
+check_macros
+
+write_db $::env(BUILD_DIR)/5_1_grt.odb

@@ -1,0 +1,32 @@
+# Stages from the clock tree on read their constraints and report in the same way.
+source flow/load.tcl
+
+# CONSTRAINTS ON A BUILT TREE
+# The port budgets count from the registers' mean clock arrival, so the constraints are read
+# once the tree exists and the parasitics are estimated or extracted.
+proc read_constraints {} {
+  set ::clock_tree_built 1
+  read_sdc $::env(FLOW_SDC)
+  set_propagated_clock [all_clocks]
+}
+
+# STAGE REPORT
+proc report_stage {stage} {
+  sta::redirect_file_begin $::env(BUILD_DIR)/$stage.rpt
+  report_checks -path_delay max -corner slow -fields {slew cap fanout} -digits 1
+  report_checks -path_delay min -corner slow -digits 1
+  report_checks -path_delay min -corner fast -digits 1
+  report_checks -path_delay max -corner slow -group_path_count 100 -endpoint_path_count 1 -format end
+  report_checks -path_delay min -corner fast -group_path_count 50 -endpoint_path_count 1 -format end
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+  report_clock_skew
+  report_design_area
+  report_cell_usage
+  sta::redirect_file_end
+  set setup [sta::worst_slack_scene [sta::find_scene slow] max]
+  set hold_slow [sta::worst_slack_scene [sta::find_scene slow] min]
+  set hold_fast [sta::worst_slack_scene [sta::find_scene fast] min]
+  puts [format "%s: setup wns %.1f tns %.1f, hold slow %.1f fast %.1f (ps)" $stage \
+    [sta::time_sta_ui $setup] [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
+    [sta::time_sta_ui $hold_slow] [sta::time_sta_ui $hold_fast]]
+}
