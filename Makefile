@@ -127,7 +127,7 @@ build/%/3_2_scan.odb: build/%/scan.stamp build/%/3_1_global.odb
 	$(call openroad_python,$*,flow/scan_stitch.py,3_2_scan)
 
 build/%/place.stamp: build/%/3_2_scan.odb FORCE
-	$(call stamp,build/$*/3_2_scan.odb flow/load.tcl flow/place.tcl $($*.FLOW_SDC),$($*.CELL_PAD) $(DONT_USE_CELLS))
+	$(call stamp,build/$*/3_2_scan.odb flow/load.tcl flow/place.tcl $($*.FLOW_SDC),$($*.CELL_PAD) $($*.MAX_UTILISATION) $(DONT_USE_CELLS))
 
 build/%/3_place.odb: build/%/place.stamp build/%/3_2_scan.odb
 	@echo "placement repair $*"
@@ -150,7 +150,7 @@ check-floorplan-bad: build/msm_tile/3_place.odb
 
 # CLOCK TREE
 build/%/cts.stamp: build/%/3_place.odb FORCE
-	$(call stamp,build/$*/3_place.odb flow/load.tcl flow/stage.tcl flow/cts.tcl $($*.FLOW_SDC),$($*.CELL_PAD) $(HOLD_MARGIN) $(DONT_USE_CELLS))
+	$(call stamp,build/$*/3_place.odb flow/load.tcl flow/stage.tcl flow/cts.tcl $($*.FLOW_SDC),$($*.CELL_PAD) $($*.MAX_UTILISATION) $(HOLD_MARGIN) $(DONT_USE_CELLS))
 
 build/%/4_cts.odb: build/%/cts.stamp build/%/3_place.odb
 	@echo "clock tree $*"
@@ -158,7 +158,7 @@ build/%/4_cts.odb: build/%/cts.stamp build/%/3_place.odb
 
 # GLOBAL ROUTE
 build/%/grt.stamp: build/%/4_cts.odb FORCE
-	$(call stamp,build/$*/4_cts.odb flow/load.tcl flow/stage.tcl flow/global_route.tcl $($*.FLOW_SDC),$($*.MAX_LAYER) $(LAYER_ADJUSTMENTS) $(HOLD_MARGIN))
+	$(call stamp,build/$*/4_cts.odb flow/load.tcl flow/stage.tcl flow/global_route.tcl $($*.FLOW_SDC),$($*.MAX_LAYER) $($*.MAX_UTILISATION) $(LAYER_ADJUSTMENTS) $(HOLD_MARGIN))
 
 build/%/5_1_grt.odb: build/%/grt.stamp build/%/4_cts.odb
 	@echo "global route $*"

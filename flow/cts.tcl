@@ -107,11 +107,11 @@ read_constraints
 # TIMING REPAIR
 # Setup is repaired at the slow corner and hold at both. The scan enable is left free for hold
 # repair so that the shift paths between flops are repaired as well.
-repair_timing -setup -repair_tns 100 -max_utilization 80
+repair_timing -setup -repair_tns 100 -max_utilization $::env(MAX_UTILISATION)
 unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 30 -max_utilization 80
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 30 -max_utilization $::env(MAX_UTILISATION)
 set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup -repair_tns 100 -max_utilization 80 -skip_buffer_removal
+repair_timing -setup -repair_tns 100 -max_utilization $::env(MAX_UTILISATION) -skip_buffer_removal
 detailed_placement
 check_placement -verbose
 global_connect

@@ -32,9 +32,9 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $::env(BUILD_DIR)/5_1_congestion_design.rpt
 
 estimate_parasitics -global_routing
-repair_timing -setup -repair_tns 100 -max_utilization 85
+repair_timing -setup -repair_tns 100 -max_utilization $::env(MAX_UTILISATION)
 unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 30 -max_utilization 85
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 30 -max_utilization $::env(MAX_UTILISATION)
 set_case_analysis 0 [get_ports scan_en]
 # Resized port buffers can leave a long input net just over the slew limit, so the
 # electrical repair runs once more on the repaired netlist.

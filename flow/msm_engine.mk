@@ -6,11 +6,11 @@ msm_engine.CLOCK_PERIOD := 888.9
 
 # FLOORPLAN
 msm_engine.FLOW_SDC := constraints/msm_engine_func.sdc
-msm_engine.DIE_WIDTH := 253
+msm_engine.DIE_WIDTH := 260
 msm_engine.DIE_HEIGHT := 314
 msm_engine.CORE_MARGIN_X := 1.08
 msm_engine.CORE_MARGIN_ROWS := 4
-msm_engine.SPINE_WIDTH := 44
+msm_engine.SPINE_WIDTH := 52
 msm_engine.TILE_GAP := 4
 msm_engine.MACRO_HALO := 1.0
 msm_engine.PIN_LAYERS := M3 M5 M7
@@ -30,3 +30,5 @@ msm_engine.SCAN_SYNC_FIRST_STAGE := \.meta_reg
 # PLACEMENT
 msm_engine.PLACE_DENSITY := 0.60
 msm_engine.CELL_PAD := 1
+# The resizer counts the tiles as placed area, so the top's cap stands near full.
+msm_engine.MAX_UTILISATION := 98

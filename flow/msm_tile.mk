@@ -23,3 +23,4 @@ msm_tile.SCAN_MAX_LENGTH := 600
 # PLACEMENT
 msm_tile.PLACE_DENSITY := 0.70
 msm_tile.CELL_PAD := 1
+msm_tile.MAX_UTILISATION := 85

@@ -18,7 +18,7 @@ repair_tie_fanout -separation 1 TIEHIx1_ASAP7_75t_L/H
 # SETUP REPAIR
 # Placed timing is judged at the real clock, so the worst paths are sized and buffered here
 # instead of being left to the tree stage.
-repair_timing -setup -repair_tns 100 -max_utilization 80
+repair_timing -setup -repair_tns 100 -max_utilization $::env(MAX_UTILISATION)
 
 # LEGAL PLACEMENT
 # The port registers and buffers crowd the spine's ends, so cells may move further than

@@ -1,0 +1,94 @@
+# Flat timing of the engine: the top's final netlist with the tile's netlist in each of the four
+# tile instances, every instance annotated with its own extracted parasitics.
+# Run by make flat-timing, once per mode and corner: sta -no_splash -exit scripts/flat_timing.tcl
+set mode $::env(FLAT_MODE)
+set corner $::env(FLAT_CORNER)
+set report_dir $::env(FLAT_REPORT_DIR)
+set tile_dir $::env(FLAT_TILE_DIR)
+set top_dir $::env(FLAT_TOP_DIR)
+file mkdir $report_dir
+set stem $report_dir/${mode}_$corner
+
+# Every input must exist, so that a missing view fails the run instead of timing less.
+set inputs [list $tile_dir/6_final.v $top_dir/6_final.v \
+  $tile_dir/6_final_$corner.spef $top_dir/6_final_$corner.spef constraints/msm_engine_$mode.sdc]
+foreach path $inputs {
+  if {![file exists $path]} {
+    error "flat timing: $path is missing"
+  }
+}
+
+# LIBRARIES
+# One corner a session, as sign-off times it.
+foreach lib [concat $::env([string toupper $corner]_LIBS) $::env(RAM_LIB)] {
+  read_liberty $lib
+}
+
+# NETLISTS AND PARASITICS
+read_verilog $tile_dir/6_final.v
+read_verilog $top_dir/6_final.v
+link_design msm_engine
+read_spef $top_dir/6_final_$corner.spef
+set tiles [get_cells -filter "ref_name == msm_tile" *]
+if {[llength $tiles] != 4} {
+  error "flat timing: [llength $tiles] tile instances linked, four expected"
+}
+foreach tile $tiles {
+  read_spef -path [get_full_name $tile] $tile_dir/6_final_$corner.spef
+}
+
+# CONSTRAINTS
+# The top's sign-off constraints, with the tile's own mode setting applied inside each instance:
+# in bist the BIST-active registers of every bank collar are held as the tile's constraints hold them.
+read_sdc constraints/msm_engine_$mode.sdc
+if {$mode eq "bist"} {
+  set_case_analysis 0 [get_pins -hierarchical *bist_active_reg/QN]
+}
+set_propagated_clock [all_clocks]
+
+# REPORTS
+if {$corner eq "slow"} {
+  set checks {max min}
+} else {
+  set checks {min}
+}
+report_parasitic_annotation > $stem.annotation.rpt
+sta::redirect_file_begin $stem.rpt
+foreach check $checks {
+  report_checks -path_delay $check -group_path_count 5 -fields {slew cap fanout} -digits 1
+  report_checks -path_delay $check -group_path_count 100 -endpoint_path_count 1 -format end -digits 1
+}
+report_check_types -max_slew -max_capacitance -violators
+sta::redirect_file_end
+
+# SUMMARY
+# One line for each check, read by make: a negative slack or an unannotated net fails the run.
+set summary [open $stem.summary w]
+set failed 0
+foreach check $checks {
+  if {$check eq "max"} {
+    set slack [sta::worst_slack_cmd max]
+    set total [sta::total_negative_slack_cmd max]
+  } else {
+    set slack [sta::worst_slack_cmd min]
+    set total [sta::total_negative_slack_cmd min]
+  }
+  set slack_ps [format %.1f [expr {[sta::time_sta_ui $slack]}]]
+  set total_ps [format %.1f [expr {[sta::time_sta_ui $total]}]]
+  puts $summary "$mode $corner [expr {$check eq {max} ? {setup} : {hold}}] wns_ps $slack_ps tns_ps $total_ps"
+  if {$slack < 0} {
+    set failed 1
+  }
+}
+set handle [open $stem.annotation.rpt]
+set annotation [read $handle]
+close $handle
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
+  set unannotated -1
+}
+puts $summary "$mode $corner unannotated_drivers $unannotated"
+close $summary
+if {$unannotated != 0} {
+  set failed 1
+}
+exit $failed
