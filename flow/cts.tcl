@@ -44,10 +44,12 @@ if {$mux ne ""} {
 # CLOCK TREE
 # The primary flavour's BUFx12 drives every level, and M5 carries the clock wires (set by
 # load_design). Balancing loads are left out, since the builder picks an inverter for them
-# that has no layout view here (CTS-0118).
+# that has no layout view here (CTS-0118). Leaf clusters are held to 20 um, because the
+# builder's own choice of 50 um put port registers 45 ps after the mean arrival.
 set clock_buffer BUFx12_ASAP7_75t_$::env(PRIMARY_VT)
 clock_tree_synthesis -root_buf $clock_buffer -buf_list $clock_buffer \
-  -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
+  -sink_clustering_enable -sink_clustering_size 10 -sink_clustering_max_diameter 20 \
+  -repair_clock_nets -dont_use_dummy_load
 
 # BANKS ON THE TREE
 # A bank clock pin loads its net with 25 fF, as much as fifty flops. Each bank therefore gets

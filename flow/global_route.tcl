@@ -25,8 +25,10 @@ global_route -congestion_iterations 50 -verbose \
   -congestion_report_file $::env(BUILD_DIR)/5_1_congestion.rpt
 
 # REPAIR ON ROUTED PARASITICS
+# Extracted slews came out up to 13% above the global route estimate on long data nets into
+# the port registers, so electrical repair keeps a 20% margin.
 estimate_parasitics -global_routing
-repair_design
+repair_design -slew_margin 20 -cap_margin 20
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(BUILD_DIR)/5_1_congestion_design.rpt
@@ -38,7 +40,7 @@ repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 30 -max
 set_case_analysis 0 [get_ports scan_en]
 # Resized port buffers can leave a long input net just over the slew limit, so the
 # electrical repair runs once more on the repaired netlist.
-repair_design
+repair_design -slew_margin 20 -cap_margin 20
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -verbose -congestion_report_file $::env(BUILD_DIR)/5_1_congestion_timing.rpt
