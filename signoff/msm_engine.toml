@@ -19,6 +19,13 @@ sdc = ["constraints/msm_engine_shift.sdc"]
 name = "bist"
 sdc = ["constraints/msm_engine_bist.sdc"]
 
+# The chip's bumps feed the top: VDD and VSS each on a 50 um grid of 16 um pads, offset by
+# half a pitch. Each point is the middle of an M9 strap of the pad's own net under the pad, as
+# flow/bump_sources.py finds them.
+[power.sources]
+VDD = [["M9", 27.007, 25.0], ["M9", 17.803, 25.0], ["M9", 125.807, 25.0], ["M9", 226.783, 25.0], ["M9", 217.692, 25.0], ["M9", 27.007, 75.0], ["M9", 17.803, 75.0], ["M9", 125.807, 75.0], ["M9", 226.783, 75.0], ["M9", 217.692, 75.0], ["M9", 27.007, 125.0], ["M9", 17.803, 125.0], ["M9", 125.807, 125.0], ["M9", 226.783, 125.0], ["M9", 217.692, 125.0], ["M9", 27.007, 175.0], ["M9", 17.803, 175.0], ["M9", 125.807, 175.0], ["M9", 226.783, 175.0], ["M9", 217.692, 175.0], ["M9", 27.007, 225.0], ["M9", 17.803, 225.0], ["M9", 125.807, 225.0], ["M9", 226.783, 225.0], ["M9", 217.692, 225.0], ["M9", 27.007, 275.0], ["M9", 17.803, 275.0], ["M9", 125.807, 275.0], ["M9", 226.783, 275.0], ["M9", 217.692, 275.0]]
+VSS = [["M9", 42.904, 50.0], ["M9", 103.407, 50.0], ["M9", 143.407, 50.0], ["M9", 203.983, 50.0], ["M9", 194.383, 50.0], ["M9", 42.904, 100.0], ["M9", 103.407, 100.0], ["M9", 143.407, 100.0], ["M9", 203.983, 100.0], ["M9", 194.383, 100.0], ["M9", 42.904, 150.0], ["M9", 103.407, 150.0], ["M9", 143.407, 150.0], ["M9", 203.983, 150.0], ["M9", 194.383, 150.0], ["M9", 42.904, 200.0], ["M9", 103.407, 200.0], ["M9", 143.407, 200.0], ["M9", 203.983, 200.0], ["M9", 194.383, 200.0], ["M9", 42.904, 250.0], ["M9", 103.407, 250.0], ["M9", 143.407, 250.0], ["M9", 203.983, 250.0], ["M9", 194.383, 250.0], ["M9", 42.904, 300.0], ["M9", 103.407, 300.0], ["M9", 143.407, 300.0], ["M9", 203.983, 300.0], ["M9", 194.383, 300.0]]
+
 [[macro]]
 name = "fakeram_256x64"
 model = ["tb/fakeram_256x64.v"]
