@@ -26,9 +26,11 @@ foreach start [list $west_column $east_column] {
   add_pdn_stripe -grid core -layer M9 -width 2.4 -spacing 1.2 -pitch 9.6 -offset [expr {$start + 0.8}] \
     -number_of_straps [expr {int($column / 9.6)}]
 }
+# Between the columns each net's straps stand 12 um apart, so that every 16 um bump lands on
+# a strap of its own net.
 set middle_start [expr {$west_column + $column + 4.0}]
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 0.8 -pitch 20.0 -offset $middle_start \
-  -number_of_straps [expr {int(($east_column - $middle_start - 4.0) / 20.0) + 1}]
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 4.4 -pitch 12.0 -offset $middle_start \
+  -number_of_straps [expr {int(($east_column - $middle_start - 4.0) / 12.0) + 1}]
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
