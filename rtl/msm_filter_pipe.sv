@@ -148,8 +148,20 @@ module msm_filter_pipe
     end
   end
 
+  // ASSERTION ENABLE
+  // The checks wait for the first reset, because the flops hold their power-up
+  // contents until then. The flag takes its start value from the declaration, so
+  // that no power-up state can turn the checks on early.
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_seen) begin
       assert (!(first_valid && second_valid));
     end
   end

@@ -385,8 +385,20 @@ module msm_station
     read_data <= tile_read_data;
   end
 
+  // ASSERTION ENABLE
+  // The checks wait for the first reset, because the flops hold their power-up
+  // contents until then. The flag takes its start value from the declaration, so
+  // that no power-up state can turn the checks on early.
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_seen) begin
       assert ((read_valid[TILE_READ_DELAY-1] & ~tile_read_data_valid) == 8'd0);
     end
   end
@@ -471,7 +483,7 @@ module msm_station
   end
 
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_seen) begin
       assert ((stage_write & stage_read) == 2'd0);
     end
   end
@@ -846,7 +858,7 @@ module msm_station
   assign tile_wr1_addr = write_addr[7:4];
 
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_seen) begin
       assert ((pipe_valid & xbar_valid[7:4]) == 4'd0);
     end
   end
