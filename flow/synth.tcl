@@ -20,8 +20,11 @@ read_slang {*}$slang_args {*}$::env(RTL_FILES)
 setattr -unset init
 
 # ELABORATE
+# A constant case table becomes a ROM, and merging the register on its address
+# into the read port would move that register behind the table under a new name.
+# -nordff keeps every register where the RTL has it.
 hierarchy -check -top $top
-synth -top $top -flatten -noabc -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
+synth -top $top -flatten -noabc -nordff -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
 chformal -remove
 delete t:\$print
 

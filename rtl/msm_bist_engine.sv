@@ -52,8 +52,7 @@ module msm_bist_engine #(
   logic        check_1;
   logic        check_2;
   logic        check_3;
-  logic [1:0]  expect_1;                    // odd and even bits of the expected word
-  logic [7:0]  check_addr_1;
+  logic [1:0]  write_pattern;               // odd and even bits of the operation word
   logic [7:0]  check_addr_2;
   logic [7:0]  check_addr_3;
 
@@ -171,14 +170,15 @@ module msm_bist_engine #(
   end
 
   // OPERATION REGISTERS
+  // The address and the two pattern bits are held once and shared by the write
+  // port and the read check. Copies loaded side by side would be merged by
+  // synthesis, and they are not equal before the first operation.
   always_ff @(posedge clk) begin
     if (state == RUN) begin
       bist_addr <= address;
-      bist_wdata <= op_pattern;
-      expect_1 <= op_pattern[1:0];
-      check_addr_1 <= address;
+      write_pattern <= op_pattern[1:0];
     end
-    check_addr_2 <= check_addr_1;
+    check_addr_2 <= bist_addr;
     check_addr_3 <= check_addr_2;
   end
 
@@ -191,6 +191,8 @@ module msm_bist_engine #(
       check_3 <= check_2;
     end
   end
+
+  assign bist_wdata = {32{write_pattern}};
 
   // CAPTURE
   // Each bank's read word is compared as it leaves the macro. The capture
@@ -211,7 +213,7 @@ module msm_bist_engine #(
   for (genvar b = 0; b < NBANKS; b++) begin : g_expect
     (* keep *)
     always_ff @(posedge clk) begin
-      expect_2[b] <= expect_1;
+      expect_2[b] <= write_pattern;
     end
   end
 
