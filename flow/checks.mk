@@ -54,3 +54,38 @@ scan-sim-bad: $(SLOW_LIBS)
 	@grep -q "^FAIL  every chain of the netlist" build/scan_sim_bad/report.txt
 	@grep -q "FAIL  every chain shifts" build/scan_sim_bad/report.txt
 	@echo "scan simulation fails on the bad case, as it must"
+
+# FLAT TIMING
+# The top's netlist with the tile's in all four instances, each with its own parasitics, in every
+# mode at both corners. A run with negative slack, an unannotated net or no summary fails.
+STA ?= sta
+FLAT_RUNS := func_slow func_fast shift_slow shift_fast bist_slow bist_fast
+FLAT_INPUTS := build/msm_tile/6_final.v build/msm_tile/6_final_slow.spef build/msm_tile/6_final_fast.spef \
+  build/msm_engine/6_final.v build/msm_engine/6_final_slow.spef build/msm_engine/6_final_fast.spef
+
+.PHONY: flat-timing
+build/flat_timing/%.summary: $(FLAT_INPUTS) scripts/flat_timing.tcl $(wildcard constraints/msm_engine_*.sdc) | $(LIBS)
+	@mkdir -p $(@D)
+	@rm -f $@
+	-@FLAT_MODE=$(firstword $(subst _, ,$*)) FLAT_CORNER=$(lastword $(subst _, ,$*)) FLAT_REPORT_DIR=$(@D) \
+	  FLAT_TILE_DIR=build/msm_tile FLAT_TOP_DIR=build/msm_engine PLATFORM_DIR=$(PLATFORM_DIR) \
+	  SLOW_LIBS='$(SLOW_LIBS)' FAST_LIBS='$(FAST_LIBS)' RAM_LIB=$(RAM_LIB) \
+	  $(STA) -no_splash -exit scripts/flat_timing.tcl > $(@D)/$*.log 2>&1; echo "$* exit $$?" >> $@
+
+flat-timing: $(addprefix build/flat_timing/,$(addsuffix .summary,$(FLAT_RUNS)))
+	@cat $^
+	@if grep -q -v -E "exit 0$$|wns_ps [0-9]|unannotated_drivers 0$$" $^; then echo "flat timing: FAIL"; exit 1; fi
+	@test $$(cat $^ | grep -c "exit 0$$") -eq $(words $(FLAT_RUNS)) || { echo "flat timing: FAIL"; exit 1; }
+	@echo "flat timing: PASS"
+
+# MACRO POWER
+# Every bank macro draws at least 3 mW in sign-off's power table of its level.
+.PHONY: macro-power macro-power-bad
+macro-power:
+	$(PYTHON) scripts/check_macro_power.py build/signoff/msm_tile/power/instances.tsv \
+	  build/signoff/msm_engine/power/instances.tsv
+
+macro-power-bad:
+	@if $(PYTHON) scripts/check_macro_power.py tests/cases/macro_power_low.tsv; then \
+	  echo "macro power check passed a macro under 3 mW"; exit 1; fi
+	@echo "macro power check fails on the bad case, as it must"

@@ -96,8 +96,20 @@ check(settings.get("MAX_LAYER") == TOP_LAYER[level], f"signal routing stops at {
 limit = layer_number(TOP_LAYER[level])
 high_pins = [term.getName() for term in signal_terms() for pin in term.getBPins() for box in pin.getBoxes() if layer_number(box.getTechLayer().getName()) > limit]
 check(not high_pins, f"signal pins on {TOP_LAYER[level]} or below ({len(high_pins)} above)")
+
+
+def wire_layers(wire):
+    decoder = odb.dbWireDecoder()
+    decoder.begin(wire)
+    layers = set()
+    while decoder.next() != odb.dbWireDecoder.END_DECODE:
+        if decoder.getLayer() is not None:
+            layers.add(decoder.getLayer().getName())
+    return layers
+
+
 high_wires = [net.getName() for net in block.getNets() if not net.isSpecial() and net.getWire() is not None
-              and any(layer_number(shape.getTechLayer().getName()) > limit for shape in net.getWire().getShapes() if shape.getTechLayer())]
+              and any(layer_number(name) > limit for name in wire_layers(net.getWire()))]
 check(not high_wires, f"signal wires on {TOP_LAYER[level]} or below ({len(high_wires)} above)")
 supply_limit = layer_number(SUPPLY_LAYER[level])
 high_supply = [net.getName() for net in block.getNets() if net.isSpecial()
