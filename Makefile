@@ -222,12 +222,18 @@ IMAGE_NAME.msm_tile := tile_route
 IMAGE_NAME.msm_engine := top_route
 IMAGE_WIDTH.msm_tile := 820
 IMAGE_WIDTH.msm_engine := 1000
+IMAGE_HIDDEN := M1 M7 M8 M9 V0 V1 V2 V3 V4 V5 V6 V7 V8
 
 image: $(BUILD)/6_final.def
 	@mkdir -p runs/img
 	$(KLAYOUT) -zz -r flow/image.py -rd def_file=$(BUILD)/6_final.def \
-	  -rd lefs="$(TECH_LEF) $(CELL_LEFS) $(RAM_LEF) $($(LEVEL).MACRO_LEFS)" \
+	  -rd lefs="$(TECH_LEF) $(CELL_LEFS) $(RAM_LEF) $($(LEVEL).MACRO_LEFS)" -rd outlines=0 -rd hide="$(IMAGE_HIDDEN)" \
 	  -rd image=runs/img/$(IMAGE_NAME.$(LEVEL)).png -rd width=$(IMAGE_WIDTH.$(LEVEL)) -rd height=1200
+
+# BUMP FEED POINTS
+# The top's IR sources for sign-off, written as a [power.sources] table from the routed top.
+build/msm_engine/bump_sources.toml: build/msm_engine/6_final.odb flow/bump_sources.py
+	$(call openroad_python,msm_engine,flow/bump_sources.py,bump_sources)
 
 # SIGN-OFF
 # Both levels are rebuilt to GDS, the tile first since the top reads its views and GDS. Every

@@ -5,7 +5,7 @@ We hand the engine over as one hard macro, ``msm_engine``, that contains
 four placed instances of the hardened tile ``msm_tile``. It sits on the chip
 beside the pairwise-force pipelines, with its chip links toward the link
 serdes on its north edge and its grid streams, register port, clocks, resets
-and test pins on its south edge, all of them over the middle 34 um of the
+and test pins on its south edge, all of them over the middle 52 um of the
 edge. The ports and registers are listed in the interface document.
 
 Views

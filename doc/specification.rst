@@ -1504,7 +1504,7 @@ holds the top's logic and staging banks.
   operand registers, collars and hold buffers. The lanes and the pass
   controller fill the rest of the tile up to the pin edge and reach the channel
   over the inner column on M5 and M6.
-- The spine is about 34 um wide. The staging banks sit in its middle beside
+- The spine is 52 um wide. The staging banks sit in its middle beside
   the pipes and the BIST controller. The links and their registers take the
   north end, and the streams, AHB and test logic the south end.
 - The chip link pins sit on the north edge over the spine, and the stream,
@@ -1542,16 +1542,23 @@ pins take about 17% of them and can follow the order of the spine's logic.
 Die
 ~~~
 
-The die is two tiles and the spine wide, 97 + 34 + 97 = 228 um, which comes
-near 235 um with the margins to the die edge. It is two tiles and the channel
-between them tall, 2 x 146 um plus a channel of 4 um (10 um at most), which
-comes near 300 um. The outline is fixed at 235 x 300 um.
+The plan gave the spine 34 um for 14,000 cells of the top's own logic. The
+top synthesizes to about 49,500 cells, and its placed cells and repair
+buffers take about 9,400 um2. In a 44 um spine they filled 83% of the free
+rows and left no room for the clock tree and routing, so the spine is 52 um
+wide, where they fill 68% (runs r03 and r05).
+
+The routed tile is 101.4 x 151.2 um. The die is two tiles and the spine
+wide, 2 x 101.4 + 52 = 254.8 um, and 260 um with the margins to the die
+edge. It is two tiles and the channel between them tall, 2 x 151.2 um plus
+a channel of 4 um (10 um at most), and 314 um with the margins. The die is
+therefore 260 x 314 um (81,640 um2) against the plan's 235 x 300 um.
 
 Pins
 ~~~~
 
 The six links have 132 pins each (64 data, valid and credit each way), 792 in
-all. Over the 34 um of the spine, every second track of the vertical layers
+all. Even over the plan's 34 um of spine, every second track of the vertical layers
 M3 (72 nm), M5 (96 nm) and M7 (128 nm) gives 472 + 354 + 265 = 1,091 places,
 so the link pins use about 73% of them. Spreading them over the whole north
 edge would put about 340 pins over the west tiles, where the top has only M7.

@@ -63,7 +63,7 @@ FLAT_RUNS := func_slow func_fast shift_slow shift_fast bist_slow bist_fast
 FLAT_INPUTS := build/msm_tile/6_final.v build/msm_tile/6_final_slow.spef build/msm_tile/6_final_fast.spef \
   build/msm_engine/6_final.v build/msm_engine/6_final_slow.spef build/msm_engine/6_final_fast.spef
 
-.PHONY: flat-timing
+.PHONY: flat-timing flat-timing-bad
 build/flat_timing/%.summary: $(FLAT_INPUTS) scripts/flat_timing.tcl $(wildcard constraints/msm_engine_*.sdc) | $(LIBS)
 	@mkdir -p $(@D)
 	@rm -f $@
@@ -77,6 +77,18 @@ flat-timing: $(addprefix build/flat_timing/,$(addsuffix .summary,$(FLAT_RUNS)))
 	@if grep -q -v -E "exit 0$$|wns_ps [0-9]|unannotated_drivers 0$$" $^; then echo "flat timing: FAIL"; exit 1; fi
 	@test $$(cat $^ | grep -c "exit 0$$") -eq $(words $(FLAT_RUNS)) || { echo "flat timing: FAIL"; exit 1; }
 	@echo "flat timing: PASS"
+
+# The bad case tightens the core clock to 500 ps, which the routed design can't meet.
+flat-timing-bad: $(FLAT_INPUTS) | $(LIBS)
+	@mkdir -p build/flat_timing_bad
+	@if FLAT_MODE=func FLAT_CORNER=slow FLAT_REPORT_DIR=build/flat_timing_bad FLAT_TILE_DIR=build/msm_tile \
+	    FLAT_TOP_DIR=build/msm_engine FLAT_EXTRA_SDC=tests/cases/flat_timing_bad.sdc PLATFORM_DIR=$(PLATFORM_DIR) \
+	    SLOW_LIBS='$(SLOW_LIBS)' FAST_LIBS='$(FAST_LIBS)' RAM_LIB=$(RAM_LIB) \
+	    $(STA) -no_splash -exit scripts/flat_timing.tcl > build/flat_timing_bad/func_slow.log 2>&1; then \
+	  echo "flat timing passed a 500 ps core clock"; exit 1; fi
+	@cat build/flat_timing_bad/func_slow.summary
+	@grep -q "setup wns_ps -" build/flat_timing_bad/func_slow.summary
+	@echo "flat timing fails on the bad case, as it must"
 
 # MACRO POWER
 # Every bank macro draws at least 3 mW in sign-off's power table of its level.

@@ -3,19 +3,19 @@ import pya
 # LAYOUT
 options = pya.LoadLayoutOptions()
 options.lefdef_config.lef_files = lefs.split()
-options.lefdef_config.produce_cell_outlines = True
+options.lefdef_config.produce_cell_outlines = outlines == "1"
 options.lefdef_config.cell_outline_layer = "OUTLINE"
 options.lefdef_config.macro_resolution_mode = 1
 layout = pya.Layout()
 layout.read(def_file, options)
 
 # VIEW
-# Cell outlines, macros and the M3 and M4 pins; rails and straps are left out so that the
-# placement stays visible.
+# A placed block shows cell outlines, macros and the M3 and M4 pins. A routed one shows its
+# signal layers without outlines, since the filler cells would cover everything.
 view = pya.LayoutView()
 view.show_layout(layout, False)
 view.max_hier()
-hidden = ("M1", "M2", "M5", "M6", "M7", "M8", "M9", "V0", "V1", "V2", "V3", "V4", "V5", "V6", "V7", "V8")
+hidden = tuple(hide.split())
 iterator = view.begin_layers()
 while not iterator.at_end():
     properties = iterator.current().dup()

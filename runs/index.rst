@@ -74,3 +74,23 @@ Runs
      - not run
      - 71,726 (tiles as macros)
      - r03_top_trial_placement.rst
+   * - r04
+     - msm_tile
+     - GDS and a full sign-off run (commit a1ef94d)
+     - +7.8
+     - 0
+     - +4.4 at FF
+     - 0
+     - 0 (router and deck)
+     - 15,333 die (59% utilization)
+     - r04_tile_route.rst
+   * - r05
+     - msm_engine
+     - global route, 52 um spine (commit a1ef94d)
+     - -3.3 placed, +0.3 after the tree
+     - -14.9 placed, 0 after the tree
+     - +6.5 at FF after the tree
+     - 0
+     - not run
+     - 81,640 die (tiles as macros)
+     - r05_top_route.rst

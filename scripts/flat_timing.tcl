@@ -44,6 +44,9 @@ read_sdc constraints/msm_engine_$mode.sdc
 if {$mode eq "bist"} {
   set_case_analysis 0 [get_pins -hierarchical *bist_active_reg/QN]
 }
+if {[info exists ::env(FLAT_EXTRA_SDC)]} {
+  source $::env(FLAT_EXTRA_SDC)
+}
 set_propagated_clock [all_clocks]
 
 # REPORTS
