@@ -29,6 +29,7 @@ module msm_tb;
   localparam int FINE_Z_POINTS = 1024;       // output points of a tile's fine z pass
   localparam int FINE_Z_CYCLES = (115 * 5 * FINE_Z_POINTS) / (100 * LANES) + 40;
   localparam int TAIL_OVERHEAD = 60;         // two phase ends, the pass command and the first unload word
+  localparam int FAULT_LEAD = 4000;          // BIST start to the stuck cell, past a quick march's end
 
   // CLOCKS AND RESETS
   logic core_clk;
@@ -951,25 +952,9 @@ module msm_tb;
   endtask
 
   // BIST
-  // Starts BIST over AHB and waits for done; returns the BIST_CYCLES reading.
-  task automatic run_bist(output int bist_cycles);
-    logic [31:0] status;
-    logic [31:0] rdata;
-    longint issued;
-    longint answered;
+  // Polls STATUS until the run that was started at the given cycle is done.
+  task automatic wait_bist(input longint issued, output logic [31:0] status);
     logic busy_seen;
-    int response;
-    issued = cycle;
-    ahb_write(REG_BIST_CTRL, 32'h1, response);
-    answered = cycle;
-    if (response != AHB_OKAY) begin
-      fail($sformatf("BIST start while idle: response %s, expected OKAY", response_name(response)));
-      bist_cycles = 0;
-      return;
-    end
-    watch_ready_high = -1;
-    watch_credit = -1;
-    watch_from = answered + 2;
     busy_seen = 1'b0;
     forever begin
       read_status(status);
@@ -985,18 +970,13 @@ module msm_tb;
       end
       repeat (64) core_edge();
     end
-    watch_from = -1;
     if (!busy_seen) begin
       fail("STATUS.BIST_BUSY never seen during BIST");
     end
-    if (!status[STATUS_BIST_PASS]) begin
-      fail($sformatf("BIST failed (STATUS 0x%08h)", status));
-    end
-    reg_expect(REG_BIST_FAIL_MAP, 32'h03FF_FFFF, 32'h0);
-    reg_read(REG_BIST_FIRST_FAIL, rdata);
-    if (rdata[31]) begin
-      fail($sformatf("BIST_FIRST_FAIL 0x%08h on a good memory", rdata));
-    end
+  endtask
+
+  task automatic check_bist_cycles(input longint issued, output int bist_cycles);
+    logic [31:0] rdata;
     reg_read(REG_BIST_CYCLES, rdata);
     bist_cycles = int'(rdata);
     $display("BIST done: BIST_CYCLES %0d, %0d cycles from the AHB start to the STATUS read showing done",
@@ -1007,12 +987,94 @@ module msm_tb;
     if (longint'(bist_cycles) > cycle - issued) begin
       fail("BIST_CYCLES exceeds the time the run took");
     end
+  endtask
+
+  // Starts BIST over AHB and waits for done; returns the BIST_CYCLES reading.
+  task automatic run_bist(output int bist_cycles);
+    logic [31:0] status;
+    logic [31:0] rdata;
+    longint issued;
+    longint answered;
+    int response;
+    issued = cycle;
+    ahb_write(REG_BIST_CTRL, 32'h1, response);
+    answered = cycle;
+    if (response != AHB_OKAY) begin
+      fail($sformatf("BIST start while idle: response %s, expected OKAY", response_name(response)));
+      bist_cycles = 0;
+      return;
+    end
+    watch_ready_high = -1;
+    watch_credit = -1;
+    watch_from = answered + 2;
+    wait_bist(issued, status);
+    watch_from = -1;
+    if (!status[STATUS_BIST_PASS]) begin
+      fail($sformatf("BIST failed (STATUS 0x%08h)", status));
+    end
+    reg_expect(REG_BIST_FAIL_MAP, 32'h03FF_FFFF, 32'h0);
+    reg_read(REG_BIST_FIRST_FAIL, rdata);
+    if (rdata[31]) begin
+      fail($sformatf("BIST_FIRST_FAIL 0x%08h on a good memory", rdata));
+    end
+    check_bist_cycles(issued, bist_cycles);
     if (watch_ready_high >= 0 && watch_ready_high < issued + longint'(bist_cycles) - 4) begin
       fail($sformatf("grid_in_ready high during BIST at cycle %0d", watch_ready_high));
     end
     if (watch_credit >= 0 && watch_credit < issued + longint'(bist_cycles) - 4) begin
       fail($sformatf("rx_credit during BIST at cycle %0d", watch_credit));
     end
+  endtask
+
+  // The bench's macro model turns one cell of every macro stuck at the rising
+  // edge given by +fault_cycle, and the run starts BIST FAULT_LEAD cycles before
+  // it. The cell then fails in the checkerboard background's down elements, so
+  // an engine that ended its march early leaves its macros out of the map. Every
+  // macro fails in the same cycle, so the first failure is macro 0.
+  task automatic run_bist_fault();
+    logic [31:0] status;
+    logic [31:0] rdata;
+    logic [31:0] expected;
+    longint issued;
+    int fault_cycle;
+    int fault_addr;
+    int fault_bit;
+    int fault_value;
+    int response;
+    int bist_cycles;
+    if (!$value$plusargs("fault_cycle=%d", fault_cycle) || !$value$plusargs("fault_addr=%d", fault_addr) ||
+        !$value$plusargs("fault_bit=%d", fault_bit) || !$value$plusargs("fault_value=%d", fault_value)) begin
+      fail("no stuck cell given (+fault_cycle, +fault_addr, +fault_bit, +fault_value), so BIST fail capture is untested");
+      return;
+    end
+    if (cycle > longint'(fault_cycle - FAULT_LEAD)) begin
+      fail($sformatf("cycle %0d is already past the BIST start for the stuck cell at cycle %0d", cycle, fault_cycle));
+      return;
+    end
+    while (cycle < longint'(fault_cycle - FAULT_LEAD)) begin
+      core_edge();
+    end
+    $display("stuck-at-%0d cell at address %0d, bit %0d of every macro from cycle %0d", fault_value, fault_addr,
+             fault_bit, fault_cycle);
+    issued = cycle;
+    ahb_write(REG_BIST_CTRL, 32'h1, response);
+    if (response != AHB_OKAY) begin
+      fail($sformatf("BIST start before the stuck cell: response %s, expected OKAY", response_name(response)));
+      return;
+    end
+    wait_bist(issued, status);
+    if (status[STATUS_BIST_PASS]) begin
+      fail($sformatf("BIST passed with a stuck cell (STATUS 0x%08h)", status));
+    end
+    reg_expect(REG_BIST_FAIL_MAP, 32'hFFFF_FFFF, 32'h03FF_FFFF);
+    expected = 32'h8000_0000 | (32'(fault_addr) << 8) | 32'(fault_bit);
+    reg_read(REG_BIST_FIRST_FAIL, rdata);
+    $display("BIST_FIRST_FAIL 0x%08h after the run with the stuck cell", rdata);
+    if (rdata != expected) begin
+      fail($sformatf("BIST_FIRST_FAIL 0x%08h, expected 0x%08h (macro 0, address %0d, bit %0d)", rdata, expected,
+                     fault_addr, fault_bit));
+    end
+    check_bist_cycles(issued, bist_cycles);
   endtask
 
   // RUN: WORKLOAD
@@ -1150,6 +1212,9 @@ module msm_tb;
     for (int link = 0; link < LINKS; link++) begin
       unexpected_word_trial(link, (link + 1) % LINKS);
     end
+
+    // fail capture
+    run_bist_fault();
   endtask
 
   // Two links each get a word nobody sent. Both are dropped, ERRORS names the first,
@@ -1183,6 +1248,7 @@ module msm_tb;
     logic [31:0] status;
     longint start;
     int words_before;
+    int words_per_solve;
     int xp_before;
     load_case(0, "levels3_random");
     load_case(1, "levels3_second");
@@ -1256,10 +1322,56 @@ module msm_tb;
     program_case(0);
     set_run(1'b1);
     expect_frame(0);
+    words_before = link_words_total();
     send_frame(0, WORDS - 1, WORDS - 1, 1'b0);
     wait_frames(1, 60000);
+    words_per_solve = link_words_total() - words_before;
     reg_expect(REG_FRAMES, 32'hFFFF, 32'd1);
     check_clean_status();
+
+    // An unexpected word after the last exchange aborts the fine z pass. With no
+    // word or credit left in flight nothing stale remains, so the next frame
+    // follows without a reset and must load over banks that the stopped pass used.
+    words_before = link_words_total();
+    send_frame(0, WORDS - 1, WORDS - 1, 1'b0);
+    start = cycle;
+    while (link_words_total() - words_before < words_per_solve) begin
+      core_edge();
+      if (cycle - start > 40000) begin
+        fail($sformatf("the solve sent %0d of its %0d link words", link_words_total() - words_before, words_per_solve));
+        finish_run();
+      end
+    end
+    repeat (int'(word_latency[LINK_ZM]) + 40) core_edge();
+    read_status(status);
+    if (!status[STATUS_BUSY]) begin
+      fail($sformatf("STATUS 0x%08h after the last exchange, expected BUSY", status));
+    end
+    core_edge();
+    inject_word[LINK_ZP] = 1'b1;
+    core_edge();
+    inject_word[LINK_ZP] = 1'b0;
+    wait_error(1, 200, errors);
+    if (errors[2:0] != 3'b010 || errors[10:8] != 3'(LINK_ZP)) begin
+      fail($sformatf("ERRORS 0x%08h after an unexpected word on link %0d during the fine z pass", errors, LINK_ZP));
+    end
+    wait_idle(200);
+    read_status(status);
+    if (!status[STATUS_ERROR] || status[STATUS_IN_SYNC]) begin
+      fail($sformatf("STATUS 0x%08h after the abort, expected ERROR set and IN_SYNC clear", status));
+    end
+    reg_write(REG_ERRORS, 32'h7);
+    expect_frame(0);
+    send_frame(0, WORDS - 1, WORDS - 1, 1'b0);
+    wait_frames(2, 60000);
+    reg_expect(REG_FRAMES, 32'hFFFF, 32'd2);
+
+    // LINK is left open once bits 0 and 1 are clear, so only bits 2:0 are checked
+    reg_expect(REG_ERRORS, 32'h7, 32'h0);
+    read_status(status);
+    if (status[STATUS_BUSY] || status[STATUS_ERROR] || !status[STATUS_IN_SYNC]) begin
+      fail($sformatf("STATUS 0x%08h after the frame that followed the abort", status));
+    end
   endtask
 
   // RUN: RESETS OF ONE DOMAIN AROUND AHB ACCESSES
