@@ -57,7 +57,7 @@
     "plusargs": [
       "+test=workload",
       "+test=levels",
-      "+test=bist",
+      "+test=bist +fault_cycle=18000 +fault_addr=90 +fault_bit=22 +fault_value=1",
       "+test=reset_exchange",
       "+test=ahb_resets",
       "+test=link_stress",
