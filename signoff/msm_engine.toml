@@ -51,16 +51,6 @@ text = ["default: state <= IDLE;"]
 reason = "the state register is only loaded with the five named states, so codes 5 to 7 never occur"
 
 [[coverage.exclude]]
-module = "msm_bist_engine"
-text = ["if (any_mismatch && !fail_any) begin"]
-reason = "a read mismatch needs a faulty macro, which no port of the design can cause, and the BIST fault bench covers it with a stuck-cell macro model"
-
-[[coverage.exclude]]
-module = "msm_bist_ctrl"
-text = ["if (fail_new[e]) begin", "if (first_found & !first_fail[31]) begin"]
-reason = "an engine flags a failure only on a read mismatch, which needs a faulty macro"
-
-[[coverage.exclude]]
 module = "msm_filter_pipe"
 text = ["end else if (take_q) begin"]
 reason = "in a row prolongation the tile streams one word every second cycle, so no word arrives in the cycle after the first result of an event"

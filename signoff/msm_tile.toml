@@ -50,8 +50,3 @@ reason = "scan flops are swapped and stitched into chains after synthesis"
 module = "msm_bist_engine"
 text = ["default: state <= IDLE;"]
 reason = "the state register is only loaded with the five named states, so codes 5 to 7 never occur"
-
-[[coverage.exclude]]
-module = "msm_bist_engine"
-text = ["if (any_mismatch && !fail_any) begin"]
-reason = "a read mismatch needs a faulty macro, which no port of the design can cause, and the BIST fault bench covers it with a stuck-cell macro model"
