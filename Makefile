@@ -17,7 +17,7 @@ BUILD := build/$(LEVEL)
 TILE_VIEWS := build/msm_tile/abstract/msm_tile.lef build/msm_tile/abstract/msm_tile_slow.lib build/msm_tile/abstract/msm_tile_fast.lib
 export FLOW_HOME PLATFORM_DIR NUM_THREADS
 
-.PHONY: all synth floorplan pdn place cts grt route final gds abstract image signoff ci ci-flow check-floorplan \
+.PHONY: all synth floorplan pdn place cts grt route eco final gds abstract image signoff ci ci-flow check-floorplan \
   check-floorplan-bad FORCE
 .SECONDARY:
 
@@ -30,6 +30,7 @@ place: $(BUILD)/3_place.odb
 cts: $(BUILD)/4_cts.odb
 grt: $(BUILD)/5_1_grt.odb
 route: $(BUILD)/5_2_route.odb
+eco: $(BUILD)/5_3_eco.odb
 final: $(BUILD)/6_final.odb
 gds: $(BUILD)/6_final.gds
 abstract: $(TILE_VIEWS)
@@ -172,12 +173,23 @@ build/%/5_2_route.odb: build/%/route.stamp build/%/5_1_grt.odb
 	@echo "detailed route $*"
 	$(call openroad_tcl,$*,flow/detail_route.tcl,,5_2_route)
 
+# ECO
+# The last setup misses are repaired on the routed database, judged with extracted
+# parasitics, by threshold swaps that leave every cell and wire in place.
+build/%/eco.stamp: build/%/5_2_route.odb FORCE
+	$(call stamp,build/$*/5_2_route.odb flow/load.tcl flow/stage.tcl flow/eco_extract.tcl flow/eco.tcl $($*.FLOW_SDC),)
+
+build/%/5_3_eco.odb: build/%/eco.stamp build/%/5_2_route.odb
+	@echo "eco $*"
+	$(call openroad_tcl,$*,flow/eco_extract.tcl,,5_3_eco_extract)
+	$(call openroad_tcl,$*,flow/eco.tcl,,5_3_eco)
+
 # FINISHING
 # One session writes the final database, DEF, netlist, SPEF of each corner and SDC.
-build/%/final.stamp: build/%/5_2_route.odb FORCE
-	$(call stamp,build/$*/5_2_route.odb flow/load.tcl flow/stage.tcl flow/final.tcl $($*.FLOW_SDC),)
+build/%/final.stamp: build/%/5_3_eco.odb FORCE
+	$(call stamp,build/$*/5_3_eco.odb flow/load.tcl flow/stage.tcl flow/final.tcl $($*.FLOW_SDC),)
 
-build/%/6_final.odb: build/%/final.stamp build/%/5_2_route.odb
+build/%/6_final.odb: build/%/final.stamp build/%/5_3_eco.odb
 	@echo "finishing $*"
 	$(call openroad_tcl,$*,flow/final.tcl,,6_final)
 

@@ -1,5 +1,5 @@
 source flow/stage.tcl
-load_design $::env(BUILD_DIR)/5_2_route.odb
+load_design $::env(BUILD_DIR)/5_3_eco.odb
 global_connect
 set out $::env(BUILD_DIR)
 
