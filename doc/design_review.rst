@@ -102,7 +102,7 @@ Bench runs are named by their ``+test`` argument of the top-level testbench.
      - The tile is sized from the first scan netlist at 56%, near 97 x
        146 um.
      - ``scripts/check_floorplan.py`` in CI, which holds the placed tile's
-       utilization to 56%
+       utilization to 56% (run r06: 56.0% from the scan netlist)
    * - DR-8
      - 792 link pins spread along a 250 um north edge put about 340 of them
        over the west tiles, where the top has only M7 (vertical), so all
@@ -112,7 +112,7 @@ Bench runs are named by their ``+test`` argument of the top-level testbench.
        (about 1,090 places in 34 um). The link registers stay in the spine's
        north end.
      - the pin-side checks of ``scripts/check_floorplan.py`` in CI, and
-       global-route overflow of the top
+       global-route overflow of the top (run r05: none)
    * - DR-9
      - With 1.0% of IR drop in the tile and 1.5% at the top, six macros at
        3 mW in two columns draw 2.7 W/mm2 locally. Scaling a drop of 1.3% at
@@ -124,7 +124,8 @@ Bench runs are named by their ``+test`` argument of the top-level testbench.
        Liberty 3.03 mW. A drop estimate on the floorplan comes before the
        outline is frozen.
      - static IR drop at sign-off at both levels, and a check that every
-       macro's power in the power report is at least 3 mW
+       macro's power in the power report is at least 3 mW (run r06: tile
+       0.37% and 3.17 mW or more; the top is not routed yet)
    * - DR-10
      - The collar select came from a register held by case analysis in both
        func and bist, so its path to the 444 mux selects of a tile was timed
@@ -133,7 +134,8 @@ Bench runs are named by their ``+test`` argument of the top-level testbench.
      - minor
      - func leaves the BIST-active register free, so the select is timed at
        speed. The engines wait two cycles after the select changes.
-     - sign-off timing in func and bist, and ``bist``
+     - sign-off timing in func and bist, and ``bist`` (run r06: the tile
+       meets both)
    * - DR-11
      - The flow's shift constraints held ``scan_en`` at 1, and a clock gate
        with its test enable at 1 passes no edge in the timer. Registers
@@ -143,7 +145,8 @@ Bench runs are named by their ``+test`` argument of the top-level testbench.
      - The flow's constraints leave ``scan_en`` free, and only the sign-off
        constraints hold it. The design has since dropped clock gates
        altogether.
-     - sign-off hold in shift at the fast corner
+     - sign-off hold in shift at the fast corner (run r06: the tile meets
+       it)
    * - DR-12
      - The streams had no frame marker. A core reset after 1,000 beats
        leaves the producer at beat 1,001, which the engine takes as beat 0,

@@ -1548,10 +1548,10 @@ buffers take about 9,400 um2. In a 44 um spine they filled 83% of the free
 rows and left no room for the clock tree and routing, so the spine is 52 um
 wide, where they fill 68% (runs r03 and r05).
 
-The routed tile is 101.4 x 151.2 um. The die is two tiles and the spine
-wide, 2 x 101.4 + 52 = 254.8 um, and 260 um with the margins to the die
-edge. It is two tiles and the channel between them tall, 2 x 151.2 um plus
-a channel of 4 um (10 um at most), and 314 um with the margins. The die is
+The routed tile is 100.9 x 150.7 um (run r06). The die is two tiles and the
+spine wide, 2 x 100.9 + 52 = 253.8 um, and 260 um with the margins to the
+die edge. It is two tiles and the channel between them tall, 2 x 150.7 um
+plus a channel of 4 um (10 um at most), and 314 um with the margins. The die is
 therefore 260 x 314 um (81,640 um2) against the plan's 235 x 300 um.
 
 Pins

@@ -86,7 +86,7 @@ Runs
      - r04_tile_route.rst
    * - r05
      - msm_engine
-     - global route, 52 um spine (commit a1ef94d)
+     - global route without overflow, then DPL-0036 (commit a1ef94d)
      - -3.3 placed, +0.3 after the tree
      - -14.9 placed, 0 after the tree
      - +6.5 at FF after the tree
@@ -94,3 +94,13 @@ Runs
      - not run
      - 81,640 die (tiles as macros)
      - r05_top_route.rst
+   * - r06
+     - msm_tile
+     - GDS, ECO and a full sign-off run
+     - +3.6
+     - 0
+     - +6.1 at FF
+     - 0
+     - 0 (router and deck)
+     - 15,206 die (60% utilization)
+     - r06_tile_rebuild.rst

@@ -56,7 +56,25 @@ fields that the program never sets, two reserved read-data bits) are listed
 in the placement stage's report instead of stopping it, while any other
 unconstrained endpoint still stops the stage.
 
-Global route needed 36 of its 50 extra iterations, with M3 the fullest layer
-at 62%. The spine carries every tile port, link and stream, so a narrower
-spine is not an option without fewer station paths. Detailed route, GDS and
-the top's sign-off run had not finished when this record was written.
+Global route needed 36 of its 50 extra iterations (30 minutes), with M3 the
+fullest layer at 62%. The spine carries every tile port, link and stream, so
+a narrower spine is not an option without fewer station paths.
+
+The stage then failed. After the electrical repair on the routed estimates,
+detailed placement could not place four of the new wire-repair buffers:
+
+.. code-block:: text
+
+   Diamond Move Failure:              4
+   [INFO DPL-0034] Detailed placement failed on the following 4 instances:
+   [INFO DPL-0035]  wire17096
+   [ERROR DPL-0036] Detailed placement failed.
+
+The top has rows only in the spine, and the resizer puts a wire buffer on the
+straight line of a long net, which can lie over a tile. The placement stage
+allows a displacement of 60 um for that reason, while the later stages use
+the placer's default of 500 sites (27 um), which doesn't reach the spine from
+the middle of a 101 um tile. The next run needs the same allowance after
+every repair, or a repair that keeps its buffers off the tiles. Incremental
+global route after the repair also took over half an hour, so the top's
+detailed route, GDS and sign-off run were not reached.
