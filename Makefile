@@ -17,7 +17,7 @@ BUILD := build/$(LEVEL)
 TILE_VIEWS := build/msm_tile/abstract/msm_tile.lef build/msm_tile/abstract/msm_tile_slow.lib build/msm_tile/abstract/msm_tile_fast.lib
 export FLOW_HOME PLATFORM_DIR NUM_THREADS
 
-.PHONY: all synth floorplan pdn place cts grt route eco final gds abstract image signoff ci ci-flow check-floorplan \
+.PHONY: all synth floorplan pdn place cts grt route eco final check-final gds abstract image signoff ci ci-flow check-floorplan \
   check-floorplan-bad FORCE
 .SECONDARY:
 
@@ -250,8 +250,12 @@ build/msm_engine/bump_sources.toml: build/msm_engine/6_final.odb flow/bump_sourc
 # SIGN-OFF
 # Both levels are rebuilt to GDS, the tile first since the top reads its views and GDS. Every
 # run goes ahead when an earlier one fails, and the target fails if any did. The project's own
-# scripts go in SIGNOFF_SCRIPTS, one command each, run from the root.
-SIGNOFF_SCRIPTS :=
+# checks follow the two sign-off runs: the floorplan and scan check and the scan shift
+# simulation on each level's final database, then the rest in flow/checks.mk.
+PROJECT_CHECKS := reset-sim bist-fault-sim flat-timing macro-power
+
+check-final: $(BUILD)/6_final.odb
+	$(OPENROAD) -python -exit scripts/check_floorplan.py $(LEVEL) $(BUILD)/6_final.odb $(BUILD)/2_0_scan.odb
 
 signoff:
 	$(MAKE) gds LEVEL=msm_tile
@@ -260,7 +264,8 @@ signoff:
 	@status=0; \
 	$(SIGNOFF) run signoff/msm_tile.toml --out build/signoff/msm_tile || status=1; \
 	$(SIGNOFF) run signoff/msm_engine.toml --out build/signoff/msm_engine || status=1; \
-	for script in $(SIGNOFF_SCRIPTS); do $$script || status=1; done; \
+	for level in msm_tile msm_engine; do $(MAKE) check-final scan-sim LEVEL=$$level || status=1; done; \
+	$(MAKE) -k $(PROJECT_CHECKS) || status=1; \
 	exit $$status
 
 # CONTINUOUS INTEGRATION
