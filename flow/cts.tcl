@@ -100,7 +100,7 @@ foreach entry $bank_clocks {
 
 # LEGAL PLACEMENT
 set_placement_padding -global -left $::env(CELL_PAD) -right $::env(CELL_PAD)
-detailed_placement
+legalise
 estimate_parasitics -placement
 
 # PORT BUDGETS ON THE BUILT TREE
@@ -114,7 +114,7 @@ unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 30 -max_utilization $::env(MAX_UTILISATION)
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -repair_tns 100 -max_utilization $::env(MAX_UTILISATION) -skip_buffer_removal
-detailed_placement
+legalise
 check_placement -verbose
 global_connect
 

@@ -30,7 +30,7 @@ global_route -congestion_iterations 50 -verbose \
 estimate_parasitics -global_routing
 repair_design -slew_margin 20 -cap_margin 20
 global_route -start_incremental
-detailed_placement
+legalise
 global_route -end_incremental -congestion_report_file $::env(BUILD_DIR)/5_1_congestion_design.rpt
 
 estimate_parasitics -global_routing
@@ -42,7 +42,7 @@ set_case_analysis 0 [get_ports scan_en]
 # electrical repair runs once more on the repaired netlist.
 repair_design -slew_margin 20 -cap_margin 20
 global_route -start_incremental
-detailed_placement
+legalise
 global_route -end_incremental -verbose -congestion_report_file $::env(BUILD_DIR)/5_1_congestion_timing.rpt
 
 # ANTENNAS

@@ -1,3 +1,7 @@
+# THREADS
+# Every stage runs at a fixed thread count, so that a run repeats exactly.
+msm_engine.NUM_THREADS := 8
+
 # SYNTHESIS
 # The tile is a hardened block: its RTL gives the ports of a black box.
 msm_engine.RTL := $(RTL_DIR)/msm_pkg.sv $(filter-out $(RTL_DIR)/msm_pkg.sv,$(sort $(wildcard $(RTL_DIR)/*.sv)))
@@ -6,13 +10,17 @@ msm_engine.CLOCK_PERIOD := 888.9
 
 # FLOORPLAN
 msm_engine.FLOW_SDC := constraints/msm_engine_func.sdc
-msm_engine.DIE_WIDTH := 260
+msm_engine.DIE_WIDTH := 264
 msm_engine.DIE_HEIGHT := 314
 msm_engine.CORE_MARGIN_X := 1.08
 msm_engine.CORE_MARGIN_ROWS := 4
-msm_engine.SPINE_WIDTH := 52
+msm_engine.SPINE_WIDTH := 56
 msm_engine.TILE_GAP := 4
-msm_engine.MACRO_HALO := 1.0
+# The keep-out round each tile is a routing channel of 3 um, free of cells, along its pin edge.
+# The nets that a pair of tiles shares run up and down there into the pins: with 1 um, the
+# global router first took them over the tiles' edges, where only M7 is free, and needed 36
+# extra iterations to clear them. The staging banks get the same keep-out.
+msm_engine.MACRO_HALO := 3.0
 msm_engine.PIN_LAYERS := M3 M5 M7
 msm_engine.SPINE_PIN_MARGIN := 0.5
 msm_engine.MAX_LAYER := M7

@@ -1,3 +1,7 @@
+# THREADS
+# Every stage runs at a fixed thread count, so that a run repeats exactly.
+msm_tile.NUM_THREADS := 8
+
 # SYNTHESIS
 msm_tile.RTL := $(addprefix $(RTL_DIR)/,msm_pkg.sv msm_bank.sv msm_bist_engine.sv msm_line_walk.sv msm_lane.sv \
   msm_tile_access.sv msm_tile_conv.sv msm_tile_stream.sv msm_tile.sv)

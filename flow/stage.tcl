@@ -10,6 +10,15 @@ proc read_constraints {} {
   set_propagated_clock [all_clocks]
 }
 
+# LEGAL PLACEMENT
+# The top has rows only in its spine, and the resizer puts a wire buffer on the straight line
+# of a long net, which can lie over a tile. Every legalisation after placement therefore gets
+# the placement stage's allowance of 60 um, since the placer's default of 500 sites (27 um)
+# doesn't reach the spine from the middle of a tile.
+proc legalise {} {
+  detailed_placement -max_displacement {60 60}
+}
+
 # STAGE REPORT
 proc report_stage {stage} {
   sta::redirect_file_begin $::env(BUILD_DIR)/$stage.rpt
