@@ -1504,7 +1504,8 @@ holds the top's logic and staging banks.
   operand registers, collars and hold buffers. The lanes and the pass
   controller fill the rest of the tile up to the pin edge and reach the channel
   over the inner column on M5 and M6.
-- The spine is 52 um wide. The staging banks sit in its middle beside
+- The spine is 56 um wide: 50 um of rows and, along each tile's pin edge, a
+  routing channel of 3 um that holds no cells. The staging banks sit in its middle beside
   the pipes and the BIST controller. The links and their registers take the
   north end, and the streams, AHB and test logic the south end.
 - The chip link pins sit on the north edge over the spine, and the stream,
@@ -1545,14 +1546,21 @@ Die
 The plan gave the spine 34 um for 14,000 cells of the top's own logic. The
 top synthesizes to about 49,500 cells, and its placed cells and repair
 buffers take about 9,400 um2. In a 44 um spine they filled 83% of the free
-rows and left no room for the clock tree and routing, so the spine is 52 um
-wide, where they fill 68% (runs r03 and r05).
+rows and left no room for the clock tree and routing, so the spine has 50 um
+of rows, where they fill 68 to 71% (runs r03, r05 and r07).
+
+With the rows reaching to 1 um from the tiles, the global router's first pass
+put 8,400 of its 10,800 overflowing edges over the east tiles' pin edges, where
+the top has only M7 (run r05's database), and the route took 36 extra
+iterations (30 minutes). The nets that a pair of tiles shares run up and down along the pin
+edge, so a channel of 3 um without cells now lies between each pin edge and
+the rows, and the spine is 56 um wide.
 
 The routed tile is 100.9 x 150.7 um (run r06). The die is two tiles and the
-spine wide, 2 x 100.9 + 52 = 253.8 um, and 260 um with the margins to the
+spine wide, 2 x 100.9 + 56 = 257.9 um, and 264 um with the margins to the
 die edge. It is two tiles and the channel between them tall, 2 x 150.7 um
 plus a channel of 4 um (10 um at most), and 314 um with the margins. The die is
-therefore 260 x 314 um (81,640 um2) against the plan's 235 x 300 um.
+therefore 264 x 314 um (82,896 um2) against the plan's 235 x 300 um.
 
 Pins
 ~~~~

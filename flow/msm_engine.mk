@@ -18,8 +18,8 @@ msm_engine.SPINE_WIDTH := 56
 msm_engine.TILE_GAP := 4
 # The keep-out round each tile is a routing channel of 3 um, free of cells, along its pin edge.
 # The nets that a pair of tiles shares run up and down there into the pins: with 1 um, the
-# global router first took them over the tiles' edges, where only M7 is free, and needed 36
-# extra iterations to clear them. The staging banks get the same keep-out.
+# global router's first pass put most of its overflow over the tiles' pin edges, where only M7
+# is free (run r05). The staging banks get the same keep-out.
 msm_engine.MACRO_HALO := 3.0
 msm_engine.PIN_LAYERS := M3 M5 M7
 msm_engine.SPINE_PIN_MARGIN := 0.5

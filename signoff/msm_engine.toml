@@ -20,11 +20,12 @@ name = "bist"
 sdc = ["constraints/msm_engine_bist.sdc"]
 
 # The chip's bumps feed the top: VDD and VSS each on a 50 um grid of 16 um pads, offset by
-# half a pitch. Each point is the middle of an M9 strap of the pad's own net under the pad, as
-# flow/bump_sources.py finds them.
+# half a pitch. Each point is the middle of an M9 strap of the pad's own net under the pad.
+# Generated: the table below is written by flow/bump_sources.py (make
+# build/msm_engine/bump_sources.toml) from the top's power grid, and pasted here.
 [power.sources]
-VDD = [["M9", 27.007, 25.0], ["M9", 17.803, 25.0], ["M9", 125.807, 25.0], ["M9", 226.783, 25.0], ["M9", 217.692, 25.0], ["M9", 27.007, 75.0], ["M9", 17.803, 75.0], ["M9", 125.807, 75.0], ["M9", 226.783, 75.0], ["M9", 217.692, 75.0], ["M9", 27.007, 125.0], ["M9", 17.803, 125.0], ["M9", 125.807, 125.0], ["M9", 226.783, 125.0], ["M9", 217.692, 125.0], ["M9", 27.007, 175.0], ["M9", 17.803, 175.0], ["M9", 125.807, 175.0], ["M9", 226.783, 175.0], ["M9", 217.692, 175.0], ["M9", 27.007, 225.0], ["M9", 17.803, 225.0], ["M9", 125.807, 225.0], ["M9", 226.783, 225.0], ["M9", 217.692, 225.0], ["M9", 27.007, 275.0], ["M9", 17.803, 275.0], ["M9", 125.807, 275.0], ["M9", 226.783, 275.0], ["M9", 217.692, 275.0]]
-VSS = [["M9", 42.904, 50.0], ["M9", 103.407, 50.0], ["M9", 143.407, 50.0], ["M9", 203.983, 50.0], ["M9", 194.383, 50.0], ["M9", 42.904, 100.0], ["M9", 103.407, 100.0], ["M9", 143.407, 100.0], ["M9", 203.983, 100.0], ["M9", 194.383, 100.0], ["M9", 42.904, 150.0], ["M9", 103.407, 150.0], ["M9", 143.407, 150.0], ["M9", 203.983, 150.0], ["M9", 194.383, 150.0], ["M9", 42.904, 200.0], ["M9", 103.407, 200.0], ["M9", 143.407, 200.0], ["M9", 203.983, 200.0], ["M9", 194.383, 200.0], ["M9", 42.904, 250.0], ["M9", 103.407, 250.0], ["M9", 143.407, 250.0], ["M9", 203.983, 250.0], ["M9", 194.383, 250.0], ["M9", 42.904, 300.0], ["M9", 103.407, 300.0], ["M9", 143.407, 300.0], ["M9", 203.983, 300.0], ["M9", 194.383, 300.0]]
+VDD = [["M9", 26.65, 25.0], ["M9", 17.625, 25.0], ["M9", 81.05, 25.0], ["M9", 69.05, 25.0], ["M9", 129.05, 25.0], ["M9", 117.425, 25.0], ["M9", 177.05, 25.0], ["M9", 228.502, 25.0], ["M9", 218.902, 25.0], ["M9", 26.65, 75.0], ["M9", 17.625, 75.0], ["M9", 81.05, 75.0], ["M9", 69.05, 75.0], ["M9", 129.05, 75.0], ["M9", 117.425, 75.0], ["M9", 177.05, 75.0], ["M9", 228.502, 75.0], ["M9", 218.902, 75.0], ["M9", 26.65, 125.0], ["M9", 17.625, 125.0], ["M9", 81.05, 125.0], ["M9", 69.05, 125.0], ["M9", 129.05, 125.0], ["M9", 117.425, 125.0], ["M9", 177.05, 125.0], ["M9", 228.502, 125.0], ["M9", 218.902, 125.0], ["M9", 26.65, 175.0], ["M9", 17.625, 175.0], ["M9", 81.05, 175.0], ["M9", 69.05, 175.0], ["M9", 129.05, 175.0], ["M9", 117.425, 175.0], ["M9", 177.05, 175.0], ["M9", 228.502, 175.0], ["M9", 218.902, 175.0], ["M9", 26.65, 225.0], ["M9", 17.625, 225.0], ["M9", 81.05, 225.0], ["M9", 69.05, 225.0], ["M9", 129.05, 225.0], ["M9", 117.425, 225.0], ["M9", 177.05, 225.0], ["M9", 228.502, 225.0], ["M9", 218.902, 225.0], ["M9", 26.65, 275.0], ["M9", 17.625, 275.0], ["M9", 81.05, 275.0], ["M9", 69.05, 275.0], ["M9", 129.05, 275.0], ["M9", 117.425, 275.0], ["M9", 177.05, 275.0], ["M9", 228.502, 275.0], ["M9", 218.902, 275.0]]
+VSS = [["M9", 42.725, 50.0], ["M9", 99.05, 50.0], ["M9", 147.05, 50.0], ["M9", 195.05, 50.0], ["M9", 205.702, 50.0], ["M9", 244.102, 50.0], ["M9", 42.725, 100.0], ["M9", 99.05, 100.0], ["M9", 147.05, 100.0], ["M9", 195.05, 100.0], ["M9", 205.702, 100.0], ["M9", 244.102, 100.0], ["M9", 42.725, 150.0], ["M9", 99.05, 150.0], ["M9", 147.05, 150.0], ["M9", 195.05, 150.0], ["M9", 205.702, 150.0], ["M9", 244.102, 150.0], ["M9", 42.725, 200.0], ["M9", 99.05, 200.0], ["M9", 147.05, 200.0], ["M9", 195.05, 200.0], ["M9", 205.702, 200.0], ["M9", 244.102, 200.0], ["M9", 42.725, 250.0], ["M9", 99.05, 250.0], ["M9", 147.05, 250.0], ["M9", 195.05, 250.0], ["M9", 205.702, 250.0], ["M9", 244.102, 250.0], ["M9", 42.725, 300.0], ["M9", 99.05, 300.0], ["M9", 147.05, 300.0], ["M9", 195.05, 300.0], ["M9", 205.702, 300.0], ["M9", 244.102, 300.0]]
 
 [[macro]]
 name = "fakeram_256x64"
