@@ -33,7 +33,7 @@ route: $(BUILD)/5_2_route.odb
 eco: $(BUILD)/5_3_eco.odb
 final: $(BUILD)/6_final.odb
 gds: $(BUILD)/6_final.gds
-abstract: $(TILE_VIEWS)
+abstract: $(TILE_VIEWS) $(TILE_TYPICAL_VIEW)
 
 # TOOL RUNS
 # A Tcl stage also fails when a constraint names an object that doesn't exist.
@@ -68,7 +68,7 @@ LIBS := $(SLOW_LIBS) $(FAST_LIBS)
 level_env = $(foreach v,$(filter $(1).%,$(.VARIABLES)),$(patsubst $(1).%,%,$(v))='$($(v))') \
   DESIGN=$(1) BUILD_DIR=build/$(1) \
   TECH_LEF='$(TECH_LEF)' CELL_LEFS='$(CELL_LEFS)' RAM_LEF='$(RAM_LEF)' RAM_LIB='$(RAM_LIB)' \
-  SLOW_LIBS='$(SLOW_LIBS)' FAST_LIBS='$(FAST_LIBS)' MACRO_LEFS='$(RAM_LEF) $($(1).MACRO_LEFS)' \
+  SLOW_LIBS='$(SLOW_LIBS)' FAST_LIBS='$(FAST_LIBS)' TYPICAL_LIBS='$(TYPICAL_LIBS)' MACRO_LEFS='$(RAM_LEF) $($(1).MACRO_LEFS)' \
   MACRO_SLOW_LIBS='$(RAM_LIB) $($(1).MACRO_SLOW_LIBS)' MACRO_FAST_LIBS='$(RAM_LIB) $($(1).MACRO_FAST_LIBS)' \
   FLOW_SDC=$($(1).FLOW_SDC) DONT_USE_CELLS='$(DONT_USE_CELLS)' SITE=$(SITE) TAP_CELL=$(TAP_CELL) \
   PRIMARY_VT=$(PRIMARY_VT) HOLD_MARGIN=$(HOLD_MARGIN) LAYER_ADJUSTMENTS='$(LAYER_ADJUSTMENTS)'
@@ -228,6 +228,21 @@ $(TILE_VIEWS) &: build/msm_tile/abstract.stamp build/msm_tile/6_final.odb
 
 build/msm_engine/floorplan.stamp: $(TILE_VIEWS)
 build/msm_engine/2_3_pins.odb: $(TILE_VIEWS)
+
+# Sign-off also times the top at a typical corner, so the tile gets a typical view too, written
+# in the same way in a session of its own. The top's flow doesn't read it. The kit has one set
+# of RC rules for every corner, so the typical corner reads the slow corner's parasitics.
+TILE_TYPICAL_VIEW := build/msm_tile/abstract/msm_tile_typical.lib
+
+build/msm_tile/6_final_typical.spef: build/msm_tile/6_final_slow.spef
+	cp $< $@
+
+build/msm_tile/typical_view.stamp: build/msm_tile/6_final.odb FORCE
+	$(call stamp,build/msm_tile/6_final.odb build/msm_tile/6_final_slow.spef flow/abstract.tcl $(msm_tile.FLOW_SDC),)
+
+$(TILE_TYPICAL_VIEW): build/msm_tile/typical_view.stamp build/msm_tile/6_final_typical.spef | $(TYPICAL_LIBS)
+	@echo "typical view msm_tile"
+	$(call openroad_tcl,msm_tile,flow/abstract.tcl,VIEW_CORNER=typical,abstract_typical)
 
 # LAYOUT PICTURE
 IMAGE_NAME.msm_tile := tile_route

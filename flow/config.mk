@@ -22,6 +22,8 @@ lib_names = $(foreach vt,$(VT_FLAVOURS),\
   asap7sc7p5t_SEQ_$(vt)VT_$(1)_nldm_220123.lib)
 SLOW_LIBS := $(addprefix $(LIB_CACHE)/,$(call lib_names,SS))
 FAST_LIBS := $(addprefix $(LIB_CACHE)/,$(call lib_names,FF))
+# Sign-off also times a typical corner, which the flow itself doesn't use.
+TYPICAL_LIBS := $(addprefix $(LIB_CACHE)/,$(call lib_names,TT))
 DFF_LIB := $(LIB_CACHE)/asap7sc7p5t_SEQ_$(PRIMARY_VT)VT_SS_nldm_220123.lib
 
 # SYNTHESIS CELLS

@@ -35,7 +35,7 @@ model = ["tb/fakeram_256x64.v"]
 name = "msm_tile"
 lef = "build/msm_tile/abstract/msm_tile.lef"
 gds = "build/msm_tile/6_final.gds"
-lib = { slow = "build/msm_tile/abstract/msm_tile_slow.lib", fast = "build/msm_tile/abstract/msm_tile_fast.lib" }
+lib = { slow = "build/msm_tile/abstract/msm_tile_slow.lib", fast = "build/msm_tile/abstract/msm_tile_fast.lib", typical = "build/msm_tile/abstract/msm_tile_typical.lib" }
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
