@@ -41,8 +41,11 @@ add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # TILES
-# Each tile's M6 straps are its supply pins, reached from the M7 straps above them.
-define_pdn_grid -name tiles -macro -cells msm_tile -halo {0 0 0 0}
+# Each tile's M6 straps are its supply pins, reached from the M7 straps above them. The spine's
+# M5 and M6 straps stop 3 um short of a tile, so that none runs along the tile's M6 pins in the
+# routing channel: an M6 strap that ended 0.11 um from the west tiles left 84 spacing
+# violations at their pins after detailed route (run r07, first route).
+define_pdn_grid -name tiles -macro -cells msm_tile -halo {3 3 3 3}
 add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch 0.078
 
 # STAGING BANKS
