@@ -15,6 +15,7 @@ BUILD := build/$(LEVEL)
 # The top reads the tile as a macro: an abstract and one Liberty view per corner, written
 # from the routed tile with its extracted parasitics.
 TILE_VIEWS := build/msm_tile/abstract/msm_tile.lef build/msm_tile/abstract/msm_tile_slow.lib build/msm_tile/abstract/msm_tile_fast.lib
+TILE_TYPICAL_VIEW := build/msm_tile/abstract/msm_tile_typical.lib
 export FLOW_HOME PLATFORM_DIR NUM_THREADS
 
 .PHONY: all synth floorplan pdn place cts grt route eco final check-final gds abstract image signoff ci ci-flow check-floorplan \
@@ -232,8 +233,6 @@ build/msm_engine/2_3_pins.odb: $(TILE_VIEWS)
 # Sign-off also times the top at a typical corner, so the tile gets a typical view too, written
 # in the same way in a session of its own. The top's flow doesn't read it. The kit has one set
 # of RC rules for every corner, so the typical corner reads the slow corner's parasitics.
-TILE_TYPICAL_VIEW := build/msm_tile/abstract/msm_tile_typical.lib
-
 build/msm_tile/6_final_typical.spef: build/msm_tile/6_final_slow.spef
 	cp $< $@
 
