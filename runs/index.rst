@@ -104,3 +104,13 @@ Runs
      - 0 (router and deck)
      - 15,206 die (60% utilization)
      - r06_tile_rebuild.rst
+   * - r07
+     - msm_engine
+     - GDS, ECO and a full sign-off run (SIGNOFF FAIL, commit 288ceed)
+     - -4.7
+     - -9.9
+     - -197 in shift at SS; +9.6 at FF in func
+     - 0
+     - 0 (router and deck)
+     - 82,896 die (tiles as macros)
+     - r07_top_route.rst
