@@ -78,3 +78,11 @@ to match the core tree; that change has not been made. The slew misses lie
 on long nets between the tiles' pins and the spine's registers, which the
 repair at global route did not see. The tile's own run, repeated on the new
 machine at the same commit, gave SIGNOFF PASS (27 checks).
+
+.. image:: img/top_route.png
+   :width: 400
+
+The picture (``make image LEVEL=msm_engine``) is the routed top of run r07:
+the four tiles as abstracts around the spine, whose two staging banks sit in
+its middle, the link pins on the north edge and the streams and AHB port on
+the south edge.
