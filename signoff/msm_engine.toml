@@ -43,10 +43,35 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped and stitched into chains after synthesis"
 
+# AHB REQUEST AND ACKNOWLEDGE CROSSING
+# Six handshake levels cross between fab_clk and core_clk, each into a two-stage synchroniser
+# of the receiving clock. The held words are written only while their handshake is idle and
+# are read on the other side only when a synchronised level says that they are stable.
 [[crossing]]
 scheme = "synchroniser"
-from = ["fab_rst_n"]
-reason = "the fabric reset is asynchronous to the core clock"
+from = ["u_ahb_cdc.req_reg", "u_ahb_cdc.cancel_reg", "u_ahb_cdc.reset_ack_reg", "u_ahb_cdc.ack_reg", "u_ahb_cdc.cancel_ack_reg", "u_ahb_cdc.reset_seen_reg"]
+reason = "handshake levels of the AHB crossing; each is held until the other side echoes it"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_cdc.held_write_reg", "u_ahb_cdc.held_addr*", "u_ahb_cdc.held_wdata*"]
+reason = "the access held on fab_clk is read on core_clk only while the synchronised request is up"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_cdc.held_rdata*", "u_ahb_cdc.held_error_reg"]
+reason = "the answer held on core_clk is read on fab_clk only while the synchronised acknowledge is up"
+
+# UNUSED AHB FIELDS
+[[allow]]
+what = "unread_input"
+names = ["ahb_hburst", "ahb_hprot", "ahb_htrans[0]", "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
+reason = "the register map has no writable field in bits 31 to 20, every access is a single word so burst and protection carry nothing, and HTRANS[1] alone tells a transfer from IDLE and BUSY"
+
+[[allow]]
+what = "constant_output"
+names = ["ahb_hrdata[28]", "ahb_hrdata[29]"]
+reason = "no register in the map has a field in bits 29 and 28, so they read as zero"
 
 [[coverage.exclude]]
 module = "msm_sequencer"
