@@ -98,6 +98,52 @@ foreach entry $bank_clocks {
   incr index
 }
 
+# FABRIC TREE DELAY
+# In the test modes the test clock runs through both clock muxes, and the fabric tree, which
+# clocks only the AHB port, is far shorter than the core tree (run r07: 128 ps against 412 ps
+# at SS). Every path between the two domains then missed hold by the difference, and the AHB
+# outputs missed their hold budget. A chain of buffers at the fabric root brings the fabric
+# registers' mean arrival up to the core registers'. The three clock pins sit side by side
+# on the south edge, so the functional clocks' arrivals stand for the test clock's.
+proc mean_arrivals {} {
+  estimate_parasitics -placement
+  return [list [mean_clock_arrival core_clk slow] [mean_clock_arrival fab_clk slow]]
+}
+
+proc add_fabric_delay {index} {
+  insert_buffer -net fab_root -buffer_cell $::fabric_delay_cell \
+    -buffer_name fab_delay_$index -net_name fab_delay_net_$index
+}
+
+if {[$block findNet fab_root] ne "NULL"} {
+  set ::clock_tree_built 1
+  set ::fabric_delay_cell BUFx2_ASAP7_75t_$::env(PRIMARY_VT)
+  lassign [mean_arrivals] core fabric
+  puts [format "fabric tree: mean arrival %.1f ps against the core's %.1f ps" $fabric $core]
+  set count 0
+  add_fabric_delay $count
+  incr count
+  lassign [mean_arrivals] core later
+  set step [expr {$later - $fabric}]
+  if {$step <= 0} {
+    error "a fabric delay buffer added no delay"
+  }
+  set wanted [expr {int(round(($core - $fabric) / $step))}]
+  while {$count < $wanted} {
+    add_fabric_delay $count
+    incr count
+  }
+  lassign [mean_arrivals] core fabric
+  # One buffer more or less, whichever comes nearer the core.
+  while {$core - $fabric > $step / 2} {
+    add_fabric_delay $count
+    incr count
+    lassign [mean_arrivals] core fabric
+  }
+  puts [format "fabric tree: %d delay buffers of %.1f ps, mean arrival %.1f ps against the core's %.1f ps" \
+    $count $step $fabric $core]
+}
+
 # LEGAL PLACEMENT
 set_placement_padding -global -left $::env(CELL_PAD) -right $::env(CELL_PAD)
 legalise

@@ -34,8 +34,11 @@ proc fastest_flavour {inst} {
   return [[ord::get_db] findMaster ${stem}SL]
 }
 
+# Paths within 10 ps of failing are swapped too: sign-off's extraction read a link input path
+# 8 ps worse than this stage's in run r07 (+3.7 ps here, -4.7 ps there).
+set margin 10
 for {set round 0} {$round < 4} {incr round} {
-  set paths [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max 0]
+  set paths [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max $margin]
   if {[llength $paths] == 0} {
     break
   }

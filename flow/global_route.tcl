@@ -26,9 +26,11 @@ global_route -congestion_iterations 50 -verbose \
 
 # REPAIR ON ROUTED PARASITICS
 # Extracted slews came out up to 13% above the global route estimate on long data nets into
-# the port registers, so electrical repair keeps a 20% margin.
+# the tile's port registers, so electrical repair keeps a margin (SLEW_MARGIN, in percent).
+# At the top, run r07 missed the slew limit on long nets between the tiles' pins and the
+# spine's registers with a margin of 20%.
 estimate_parasitics -global_routing
-repair_design -slew_margin 20 -cap_margin 20
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(SLEW_MARGIN)
 global_route -start_incremental
 legalise
 global_route -end_incremental -congestion_report_file $::env(BUILD_DIR)/5_1_congestion_design.rpt
@@ -40,7 +42,7 @@ repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 30 -max
 set_case_analysis 0 [get_ports scan_en]
 # Resized port buffers can leave a long input net just over the slew limit, so the
 # electrical repair runs once more on the repaired netlist.
-repair_design -slew_margin 20 -cap_margin 20
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(SLEW_MARGIN)
 global_route -start_incremental
 legalise
 global_route -end_incremental -verbose -congestion_report_file $::env(BUILD_DIR)/5_1_congestion_timing.rpt

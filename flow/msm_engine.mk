@@ -40,3 +40,9 @@ msm_engine.PLACE_DENSITY := 0.60
 msm_engine.CELL_PAD := 1
 # The resizer counts the tiles as placed area, so the top's cap stands near full.
 msm_engine.MAX_UTILISATION := 98
+
+# GLOBAL ROUTE
+# Electrical repair on the global route keeps this margin (percent) below the slew and
+# capacitance limits. With 20%, run r07 missed the slew limit on 78 pins of long nets
+# between the tiles' pins and the spine's registers (up to 0.46 ns against 0.32 at SS).
+msm_engine.SLEW_MARGIN := 40

@@ -28,3 +28,8 @@ msm_tile.SCAN_MAX_LENGTH := 600
 msm_tile.PLACE_DENSITY := 0.70
 msm_tile.CELL_PAD := 1
 msm_tile.MAX_UTILISATION := 85
+
+# GLOBAL ROUTE
+# Electrical repair on the global route keeps this margin (percent) below the slew and
+# capacitance limits, for the difference between its estimate and extraction.
+msm_tile.SLEW_MARGIN := 20
