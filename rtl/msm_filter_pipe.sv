@@ -108,8 +108,8 @@ module msm_filter_pipe
   // of that cycle. In a lane restriction only the odd points of a lane (even word indices) meet
   // the weights of 9 and -1, and the even points are centers, so the two kinds of word go into
   // separate chains. Every other mode puts all words into the odd chain.
-  logic [63:0] odd_chain [4];
-  logic [63:0] even_chain [2];
+  logic [3:0][63:0] odd_chain;
+  logic [1:0][63:0] even_chain;
   logic        take_odd;
   logic        take_even;
   logic        take_q;

@@ -31,7 +31,7 @@ module msm_grid_in (
   localparam logic [10:0] LAST_BEAT = 11'd2047;
 
   // SKID
-  logic [63:0] entry_data [2];
+  logic [1:0][63:0] entry_data;
   logic [1:0]  entry_first;
   logic [1:0]  entry_last;
   logic [1:0]  count;

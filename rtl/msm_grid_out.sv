@@ -31,7 +31,7 @@ module msm_grid_out (
   // STORAGE
   // The library flops have an inverted output only, so the entries hold the complement and the
   // read multiplexer inverts once.
-  logic [63:0] entry_n [DEPTH];
+  logic [DEPTH-1:0][63:0] entry_n;
   logic [2:0]  write_index;
   logic [2:0]  read_index;
   logic [2:0]  count;

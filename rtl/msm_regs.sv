@@ -106,7 +106,7 @@ module msm_regs (
   assign reg_error = !mapped | (reg_write & (refuse_levels | refuse_coef | refuse_bist));
 
   // CONTROL REGISTERS
-  logic [15:0] coef_word [15];
+  logic [14:0][15:0] coef_word;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

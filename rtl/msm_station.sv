@@ -315,9 +315,9 @@ module msm_station
     return code;
   endfunction
 
-  logic [7:0]       read_valid [TILE_READ_DELAY+1];
-  logic [7:0][2:0]  read_route [TILE_READ_DELAY];
-  logic [7:0][1:0]  read_step [TILE_READ_DELAY+1];
+  logic [TILE_READ_DELAY:0][7:0]      read_valid;
+  logic [TILE_READ_DELAY-1:0][7:0][2:0] read_route;
+  logic [TILE_READ_DELAY:0][7:0][1:0] read_step;
   logic [7:0][16:0] read_select;
   logic [7:0][10:0] read_addr;
   logic [7:0][63:0] read_data;
@@ -424,10 +424,10 @@ module msm_station
   logic [1:0][7:0]   bank_addr;
   logic [1:0][63:0]  bank_wdata;
   logic [1:0][63:0]  bank_rdata;
-  logic [1:0]        stage_read_valid [2];
+  logic [1:0][1:0]   stage_read_valid;
   logic [1:0][4:0]   stage_read_dst;
   logic [1:0][16:0]  stage_read_select;
-  logic [1:0][1:0]   stage_read_step [2];
+  logic [1:0][1:0][1:0] stage_read_step;
   logic [1:0]        stage_write;
   logic [1:0]        stage_read;
 
