@@ -120,28 +120,31 @@ if {[$block findNet fab_root] ne "NULL"} {
   set ::fabric_delay_cell BUFx2_ASAP7_75t_$::env(PRIMARY_VT)
   lassign [mean_arrivals] core fabric
   puts [format "fabric tree: mean arrival %.1f ps against the core's %.1f ps" $fabric $core]
+  # Buffers are added in rounds of four fifths of the estimated count, each round measured, so
+  # that the chain approaches the core's arrival from below: a removed clock buffer would
+  # leave a hole in the placement. One round of 24 at once overshot by 94 ps.
   set count 0
-  add_fabric_delay $count
-  incr count
-  lassign [mean_arrivals] core later
-  set step [expr {$later - $fabric}]
-  if {$step <= 0} {
-    error "a fabric delay buffer added no delay"
-  }
-  set wanted [expr {int(round(($core - $fabric) / $step))}]
-  while {$count < $wanted} {
-    add_fabric_delay $count
-    incr count
-  }
-  lassign [mean_arrivals] core fabric
-  # One buffer more or less, whichever comes nearer the core.
-  while {$core - $fabric > $step / 2} {
-    add_fabric_delay $count
-    incr count
+  set step 0
+  while {$count < 60} {
+    set gap [expr {$core - $fabric}]
+    if {$step > 0 && $gap < $step / 2} {
+      break
+    }
+    set round [expr {$step > 0 ? max(1, int(0.8 * $gap / $step)) : 1}]
+    for {set i 0} {$i < $round} {incr i} {
+      add_fabric_delay $count
+      incr count
+    }
+    set before $fabric
     lassign [mean_arrivals] core fabric
+    set step [expr {($fabric - $before) / $round}]
+    if {$step <= 0} {
+      error "fabric delay buffers added no delay"
+    }
+    puts [format "fabric tree: %d buffers, mean arrival %.1f ps against the core's %.1f ps" $count $fabric $core]
   }
-  puts [format "fabric tree: %d delay buffers of %.1f ps, mean arrival %.1f ps against the core's %.1f ps" \
-    $count $step $fabric $core]
+  puts [format "fabric tree: %d delay buffers, mean arrival %.1f ps against the core's %.1f ps" \
+    $count $fabric $core]
 }
 
 # LEGAL PLACEMENT
