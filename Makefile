@@ -152,11 +152,13 @@ check-floorplan-bad: build/msm_tile/3_place.odb
 
 # CLOCK TREE
 build/%/cts.stamp: build/%/3_place.odb FORCE
-	$(call stamp,build/$*/3_place.odb flow/load.tcl flow/stage.tcl flow/cts.tcl $($*.FLOW_SDC),$($*.CELL_PAD) $($*.MAX_UTILISATION) $(HOLD_MARGIN) $(DONT_USE_CELLS))
+	$(call stamp,build/$*/3_place.odb flow/load.tcl flow/stage.tcl flow/cts.tcl $($*.FLOW_SDC) $($*.CTS_EXTRA),$($*.CELL_PAD) $($*.MAX_UTILISATION) $(HOLD_MARGIN) $(DONT_USE_CELLS))
 
+# A level with SHIFT_SDC gets a second hold repair under its shift constraints.
 build/%/4_cts.odb: build/%/cts.stamp build/%/3_place.odb
 	@echo "clock tree $*"
 	$(call openroad_tcl,$*,flow/cts.tcl,,4_cts)
+	$(call openroad_tcl,$*,flow/shift_hold.tcl,,4_cts_shift)
 
 # GLOBAL ROUTE
 build/%/grt.stamp: build/%/4_cts.odb FORCE

@@ -26,11 +26,9 @@ global_route -congestion_iterations 50 -verbose \
 
 # REPAIR ON ROUTED PARASITICS
 # Extracted slews came out up to 13% above the global route estimate on long data nets into
-# the tile's port registers, so electrical repair keeps a margin (SLEW_MARGIN, in percent).
-# At the top, run r07 missed the slew limit on long nets between the tiles' pins and the
-# spine's registers with a margin of 20%.
+# the tile's port registers, so electrical repair keeps a margin of 20%.
 estimate_parasitics -global_routing
-repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(SLEW_MARGIN)
+repair_design -slew_margin 20 -cap_margin 20
 global_route -start_incremental
 legalise
 global_route -end_incremental -congestion_report_file $::env(BUILD_DIR)/5_1_congestion_design.rpt
@@ -41,7 +39,12 @@ unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 30 -max_utilization $::env(MAX_UTILISATION)
 set_case_analysis 0 [get_ports scan_en]
 # Resized port buffers can leave a long input net just over the slew limit, so the
-# electrical repair runs once more on the repaired netlist.
+# electrical repair runs once more on the repaired netlist, with the level's margin
+# (SLEW_MARGIN, in percent). At the top, sign-off read slews up to 45% above this estimate on
+# long nets between the tiles' pins and the spine's registers (run r07: 0.46 ns at SS against
+# 0.32, with 20% here). A margin of 40% in both repairs made the timing repair between them
+# run for over 40 minutes, so the wider margin is kept to this last repair, which buffers
+# long wires and so shortens their paths.
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(SLEW_MARGIN)
 global_route -start_incremental
 legalise

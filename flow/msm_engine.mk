@@ -42,7 +42,15 @@ msm_engine.CELL_PAD := 1
 msm_engine.MAX_UTILISATION := 98
 
 # GLOBAL ROUTE
-# Electrical repair on the global route keeps this margin (percent) below the slew and
-# capacitance limits. With 20%, run r07 missed the slew limit on 78 pins of long nets
-# between the tiles' pins and the spine's registers (up to 0.46 ns against 0.32 at SS).
-msm_engine.SLEW_MARGIN := 40
+# The last electrical repair on the global route keeps this margin (percent) below the slew
+# and capacitance limits. With 20%, run r07 missed the slew limit on 78 pins of long nets
+# between the tiles' pins and the spine's registers (up to 0.46 ns against 0.32 at SS), where
+# sign-off read about 45% above the global route estimate: 35% brings 0.22 ns here to
+# about 0.32 there.
+msm_engine.SLEW_MARGIN := 35
+
+# SHIFT HOLD
+# The crossings between the core and fabric trees are timed under the test clock in the test
+# modes, so the clock tree stage repairs hold once more under the flow's shift constraints.
+msm_engine.SHIFT_SDC := constraints/msm_engine_shift_flow.sdc
+msm_engine.CTS_EXTRA := flow/shift_hold.tcl constraints/msm_engine_shift_flow.sdc constraints/msm_engine_shift.sdc

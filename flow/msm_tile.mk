@@ -30,6 +30,6 @@ msm_tile.CELL_PAD := 1
 msm_tile.MAX_UTILISATION := 85
 
 # GLOBAL ROUTE
-# Electrical repair on the global route keeps this margin (percent) below the slew and
+# The last electrical repair on the global route keeps this margin (percent) below the slew and
 # capacitance limits, for the difference between its estimate and extraction.
 msm_tile.SLEW_MARGIN := 20

@@ -1,0 +1,51 @@
+# SHIFT HOLD
+# In the test modes the test clock drives both the core and the fabric tree, so the crossings
+# between the two domains, which the functional constraints leave to their synchronisers, are
+# timed as paths of one clock. Their launch and capture registers sit on different trees,
+# and after the trees' mean arrivals were matched a few still missed hold by up to 62 ps at SS
+# on placement estimates. Hold is therefore repaired once more under the flow's shift
+# constraints (scan_en free), on the database of the clock tree stage. A level without shift
+# constraints of its own for this stage (SHIFT_SDC unset) leaves the database as it is.
+source flow/stage.tcl
+if {![info exists ::env(SHIFT_SDC)] || $::env(SHIFT_SDC) eq ""} {
+  puts "shift hold: no SHIFT_SDC for this level, database left as it is"
+  exit
+}
+load_design $::env(BUILD_DIR)/4_cts.odb
+set_dont_use $::env(DONT_USE_CELLS)
+estimate_parasitics -placement
+set ::clock_tree_built 1
+read_sdc $::env(SHIFT_SDC)
+set_propagated_clock [all_clocks]
+# The link receive ports are left out: their paths are the top's tightest in setup under the
+# functional clock, their hold is repaired under the functional constraints, and under the
+# test clock they stood 7 ps above 0 at FF on placement estimates.
+set_false_path -hold -from [get_ports -filter "direction == input" link_*]
+
+proc shift_hold_summary {label} {
+  set slow [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] min]]
+  set fast [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene fast] min]]
+  set failing [llength [find_timing_paths -path_delay min -group_path_count 10000 -endpoint_path_count 1 -slack_max 0]]
+  puts [format "shift hold %s: worst slow %.1f fast %.1f ps, %d endpoints below 0" $label $slow $fast $failing]
+}
+
+shift_hold_summary before
+sta::redirect_file_begin $::env(BUILD_DIR)/4_cts_shift_before.rpt
+report_checks -path_delay min -corner slow -group_path_count 50 -endpoint_path_count 1 -format end
+report_checks -path_delay min -corner fast -group_path_count 50 -endpoint_path_count 1 -format end
+sta::redirect_file_end
+
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 5 -max_utilization $::env(MAX_UTILISATION)
+legalise
+check_placement -verbose
+global_connect
+estimate_parasitics -placement
+shift_hold_summary after
+sta::redirect_file_begin $::env(BUILD_DIR)/4_cts_shift.rpt
+report_checks -path_delay min -corner slow -group_path_count 50 -endpoint_path_count 1 -format end
+report_checks -path_delay min -corner fast -group_path_count 50 -endpoint_path_count 1 -format end
+report_design_area
+sta::redirect_file_end
+
+write_db $::env(BUILD_DIR)/4_cts_shift.odb
+file rename -force $::env(BUILD_DIR)/4_cts_shift.odb $::env(BUILD_DIR)/4_cts.odb
