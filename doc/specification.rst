@@ -1562,6 +1562,18 @@ die edge. It is two tiles and the channel between them tall, 2 x 150.7 um
 plus a channel of 4 um (10 um at most), and 314 um with the margins. The die is
 therefore 264 x 314 um (82,896 um2) against the plan's 235 x 300 um.
 
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit d58cd1b. That commit made the last change that a
+run called for: sign-off's rtl check could not pair the bits of unpacked
+register arrays in the top with the RTL, so those arrays are packed, with no
+change of function. From this commit on, the die outline is held at 264 x
+314 um (82,896 um2): two tiles of 100.9 x 150.7 um each way, sized from the
+scan netlist at 56% starting utilization, the 56 um spine between them, and
+the margins above. A later change to the RTL needs a reason from a report, a
+review or a failing test, and the outline does not grow.
+
 Pins
 ~~~~
 
