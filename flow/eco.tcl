@@ -37,6 +37,11 @@ proc fastest_flavour {inst} {
 # Paths within 10 ps of failing are swapped too: sign-off's extraction read a link input path
 # 8 ps worse than this stage's in run r07 (+3.7 ps here, -4.7 ps there).
 set margin 10
+# With ECO_KEEP_CLOCK set, cells of the clock network keep their flavour. At the top, the
+# swaps sped up the core tree (run r08: 42 clock cells) but not the fabric tree's delay chain,
+# so under the test clock the fabric registers came 210 ps after the core's reference register
+# and 68 endpoints missed hold in shift.
+set keep_clock [expr {[info exists ::env(ECO_KEEP_CLOCK)] && $::env(ECO_KEEP_CLOCK)}]
 for {set round 0} {$round < 4} {incr round} {
   set paths [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max $margin]
   if {[llength $paths] == 0} {
@@ -45,6 +50,9 @@ for {set round 0} {$round < 4} {incr round} {
   set swapped 0
   foreach path $paths {
     foreach pin [[$path path] pins] {
+      if {$keep_clock && [sta::is_clock $pin]} {
+        continue
+      }
       set iterm [sta::sta_to_db_pin $pin]
       if {$iterm eq "NULL"} {
         continue

@@ -54,3 +54,8 @@ msm_engine.SLEW_MARGIN := 35
 # modes, so the clock tree stage repairs hold once more under the flow's shift constraints.
 msm_engine.SHIFT_SDC := constraints/msm_engine_shift_flow.sdc
 msm_engine.CTS_EXTRA := flow/shift_hold.tcl constraints/msm_engine_shift_flow.sdc constraints/msm_engine_shift.sdc
+
+# ECO
+# The threshold swaps leave the clock network alone, so that the core tree keeps the balance
+# with the fabric tree's delay chain that the clock tree stage set.
+msm_engine.ECO_KEEP_CLOCK := 1
