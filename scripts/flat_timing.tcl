@@ -40,6 +40,9 @@ foreach tile $tiles {
 # CONSTRAINTS
 # The top's sign-off constraints, with the tile's own mode setting applied inside each instance:
 # in bist the BIST-active registers of every bank collar are held as the tile's constraints hold them.
+# The port budgets count from the mean clock arrival at the registers only once the tree is
+# taken as built; before that they fall back to the ideal clock.
+set ::clock_tree_built 1
 read_sdc constraints/msm_engine_$mode.sdc
 if {$mode eq "bist"} {
   set_case_analysis 0 [get_pins -hierarchical *bist_active_reg/QN]
@@ -55,7 +58,7 @@ if {$corner eq "slow"} {
 } else {
   set checks {min}
 }
-report_parasitic_annotation > $stem.annotation.rpt
+report_parasitic_annotation -report_unannotated > $stem.annotation.rpt
 sta::redirect_file_begin $stem.rpt
 foreach check $checks {
   report_checks -path_delay $check -group_path_count 5 -fields {slew cap fanout} -digits 1

@@ -52,6 +52,14 @@ scheme = "synchroniser"
 from = ["u_ahb_cdc.req_reg", "u_ahb_cdc.cancel_reg", "u_ahb_cdc.reset_ack_reg", "u_ahb_cdc.ack_reg", "u_ahb_cdc.cancel_ack_reg", "u_ahb_cdc.reset_seen_reg"]
 reason = "handshake levels of the AHB crossing; each is held until the other side echoes it"
 
+# A scan chain may end on a held register of the fabric side. Its scan output port carries
+# data only in shift, where every register runs on the test clock.
+[[crossing]]
+scheme = "other"
+from = ["u_ahb_cdc.held_*"]
+to = ["scan_out*"]
+reason = "scan output port, read only in shift mode under the test clock"
+
 [[crossing]]
 scheme = "qualified"
 from = ["u_ahb_cdc.held_write_reg", "u_ahb_cdc.held_addr*", "u_ahb_cdc.held_wdata*"]
