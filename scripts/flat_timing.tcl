@@ -89,9 +89,26 @@ foreach check $checks {
 set handle [open $stem.annotation.rpt]
 set annotation [read $handle]
 close $handle
+# An input port whose net reaches no pin (the AHB fields that the register map leaves unread)
+# has no parasitics to annotate; it is counted apart, and every other driver must be annotated.
+set unread 0
 if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
   set unannotated -1
+} else {
+  foreach line [split $annotation \n] {
+    set name [string trim $line]
+    if {![regexp {^\S+$} $name] || [string match Found* $name]} {
+      continue
+    }
+    set port [get_ports -quiet $name]
+    set net [get_nets -quiet $name]
+    if {[llength $port] == 1 && ([llength $net] == 0 || [llength [get_pins -quiet -of_objects $net]] == 0)} {
+      incr unread
+    }
+  }
+  set unannotated [expr {$unannotated - $unread}]
 }
+puts $summary "$mode $corner unread_input_ports $unread"
 puts $summary "$mode $corner unannotated_drivers $unannotated"
 close $summary
 if {$unannotated != 0} {
