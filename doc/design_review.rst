@@ -83,7 +83,8 @@ Bench runs are named by their ``+test`` argument of the top-level testbench.
      - Concurrent station channels as in DR-3. The budget is tabled with its
        fixed and lane-scaled parts for three to six lanes.
      - ``workload`` prints ``solve_cycles``, and sign-off holds
-       ``solve_cycles * lanes`` at or below 40,000
+       ``solve_cycles * lanes`` at or below 40,000 (run r08: 11,273 x 3 =
+       33,819, goals pass at both levels)
    * - DR-6
      - In C1, B2 and B3 were to hold the x and y ghosts and the prolonged
        level-2 array, 640 words against 512, while the lanes own those banks
@@ -102,7 +103,7 @@ Bench runs are named by their ``+test`` argument of the top-level testbench.
      - The tile is sized from the first scan netlist at 56%, near 97 x
        146 um.
      - ``scripts/check_floorplan.py`` in CI, which holds the placed tile's
-       utilization to 56% (run r06: 56.0% from the scan netlist)
+       utilization to 56% (runs r06 and r08: 56.0% from the scan netlist)
    * - DR-8
      - 792 link pins spread along a 250 um north edge put about 340 of them
        over the west tiles, where the top has only M7 (vertical), so all
@@ -112,7 +113,7 @@ Bench runs are named by their ``+test`` argument of the top-level testbench.
        (about 1,090 places in 34 um). The link registers stay in the spine's
        north end.
      - the pin-side checks of ``scripts/check_floorplan.py`` in CI, and
-       global-route overflow of the top (run r05: none)
+       global-route overflow of the top (runs r05, r07 and r08: none)
    * - DR-9
      - With 1.0% of IR drop in the tile and 1.5% at the top, six macros at
        3 mW in two columns draw 2.7 W/mm2 locally. Scaling a drop of 1.3% at
@@ -125,7 +126,9 @@ Bench runs are named by their ``+test`` argument of the top-level testbench.
        outline is frozen.
      - static IR drop at sign-off at both levels, and a check that every
        macro's power in the power report is at least 3 mW (run r06: tile
-       0.37% and 3.17 mW or more; the top is not routed yet)
+       0.37% and 3.17 mW or more). Run r08 fails at the top: with the tiles'
+       power counted the drop is 3.44% on VDD and 5.77% on VSS, worst over
+       the tiles, against 2.0%; every macro draws 3.16 mW or more
    * - DR-10
      - The collar select came from a register held by case analysis in both
        func and bist, so its path to the 444 mux selects of a tile was timed
@@ -134,8 +137,9 @@ Bench runs are named by their ``+test`` argument of the top-level testbench.
      - minor
      - func leaves the BIST-active register free, so the select is timed at
        speed. The engines wait two cycles after the select changes.
-     - sign-off timing in func and bist, and ``bist`` (run r06: the tile
-       meets both)
+     - sign-off timing in func and bist, and ``bist`` (runs r06 and r08:
+       the tile meets both; the top of run r08 misses setup in both modes by
+       12.4 ps on the same link input paths, none of them a BIST path)
    * - DR-11
      - The flow's shift constraints held ``scan_en`` at 1, and a clock gate
        with its test enable at 1 passes no edge in the timer. Registers
@@ -145,8 +149,9 @@ Bench runs are named by their ``+test`` argument of the top-level testbench.
      - The flow's constraints leave ``scan_en`` free, and only the sign-off
        constraints hold it. The design has since dropped clock gates
        altogether.
-     - sign-off hold in shift at the fast corner (run r06: the tile meets
-       it)
+     - sign-off hold in shift at the fast corner (runs r06 and r08: the
+       tile meets it; the top of run r08 misses by 4.8 ps on one scan path
+       and by 1.3 ps at SS on one AHB input)
    * - DR-12
      - The streams had no frame marker. A core reset after 1,000 beats
        leaves the producer at beat 1,001, which the engine takes as beat 0,

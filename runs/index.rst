@@ -114,3 +114,23 @@ Runs
      - 0 (router and deck)
      - 82,896 die (tiles as macros)
      - r07_top_route.rst
+   * - r08
+     - msm_tile
+     - GDS, ECO with a 10 ps margin, full sign-off (SIGNOFF PASS, commit 83c3ccf)
+     - +18.7
+     - 0
+     - +7.6 at FF
+     - 0
+     - 0 (router and deck)
+     - 15,206 die (60% utilization)
+     - r08_top_route.rst
+   * - r08
+     - msm_engine
+     - GDS, ECO, full sign-off (SIGNOFF FAIL, commit fcafc5b), flat timing
+     - -12.4
+     - -39.1
+     - -4.8 at FF; -1.3 in shift at SS
+     - 0
+     - 0 (router and deck)
+     - 82,896 die (tiles as macros)
+     - r08_top_route.rst
