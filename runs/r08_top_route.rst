@@ -62,7 +62,8 @@ SIGNOFF FAIL (``runs/excerpts/top_signoff_r08.txt``). 21 checks passed, among
 them rtl, equiv, gatesim, bench, coverage, mutants, drc, lvs, routing,
 power, corners and sdc. The structure, crossings and levels checks found
 nothing to fail: they failed only on their stale pending rows, which are now
-removed. Open on the pending list: size, slack (setup -12.4 ps at SS on 8
+removed, and a run of these three checks alone then passed
+(``runs/excerpts/top_signoff_r08_config.txt``). Open on the pending list: size, slack (setup -12.4 ps at SS on 8
 link input paths, hold -4.8 ps at FF on one scan path and -1.3 ps at SS in
 shift on one AHB input), clocks (64.6 ps of clock slew at TT against 60) and
 electrical (22 pins over the slew limit at SS, 1 at TT). The ir check failed:
