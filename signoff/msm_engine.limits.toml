@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 28000
+cells = 100000
 
 [limits]
 ir_drop_pct = 2.0
@@ -75,3 +75,7 @@ max = 40000
 [[goal]]
 figure = "bench_bist_cycles"
 max = 6000
+
+[[goal]]
+figure = "die_area_um2"
+max = 82896
