@@ -19,8 +19,13 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x64]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x64]
 
 # PORT DRIVERS AND LOADS
+# Each output drives a net of the top into the spine: the longest, extracted in the top's run
+# r08, carries 45.5 fF with the station's pin (u_tile0/rd0_data[48]), so every output is loaded
+# with 45 fF and its port buffer is sized for that net. An input's edge is set by the top,
+# which holds it within the cells' 320 ps limit at the tile's pin (the tile's views carry
+# that limit on every input).
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
-set_load 10 [all_outputs]
+set_load 45 [all_outputs]
 
 # STATION PORTS
 source /opt/signoff/sdc.tcl

@@ -19,6 +19,22 @@ set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 write_timing_model -library_name msm_tile_$corner -cell_name msm_tile $out/msm_tile_$corner.lib
 
+# INPUT SLEW LIMIT
+# write_timing_model gives the pins no slew limit, so the top would neither repair nor judge
+# the edge of a long top net at a tile pin, which flat timing read at up to 0.57 ns behind
+# the pin (run r08). Each input of the view gets the cells' limit of 320 ps here.
+set handle [open $out/msm_tile_$corner.lib]
+set text [read $handle]
+close $handle
+set count [regsub -all {(\n(\s*)direction : input;)} $text "\\1\n\\2max_transition : 320;" text]
+if {$count == 0} {
+  error "no input pin found in the $corner view"
+}
+set handle [open $out/msm_tile_$corner.lib w]
+puts -nonewline $handle $text
+close $handle
+puts "$corner view: slew limit of 320 ps on $count input pins and buses"
+
 # ABSTRACT
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $out/msm_tile.lef

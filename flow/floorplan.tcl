@@ -14,37 +14,28 @@ set row_height [expr {double([$site getHeight]) / $dbu}]
 set site_width [expr {double([$site getWidth]) / $dbu}]
 
 # OUTLINE
-# A tile is sized from its scan netlist: cells and macros over the core at the starting
-# utilisation, three rows high for every two wide. The top's outline is fixed.
-if {[info exists ::env(UTILISATION)] && $::env(UTILISATION) ne ""} {
-  set area 0.0
-  foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
-  }
-  set core_area [expr {$area / ($::env(UTILISATION) / 100.0)}]
-  set core_width [expr {sqrt($core_area / $::env(ASPECT))}]
-  set core_height [expr {$core_width * $::env(ASPECT)}]
-  set core_width [expr {ceil($core_width / $site_width) * $site_width}]
-  set core_height [expr {ceil($core_height / (2 * $row_height)) * 2 * $row_height}]
-  set margin_x $::env(CORE_MARGIN_X)
-  set margin_y [expr {$::env(CORE_MARGIN_ROWS) * $row_height}]
-  set die_width [expr {$core_width + 2 * $margin_x}]
-  set die_height [expr {$core_height + 2 * $margin_y}]
-  puts [format "outline: cells and macros %.1f um2, core %.3f x %.3f um, die %.3f x %.3f um" \
-    $area $core_width $core_height $die_width $die_height]
-} else {
-  set die_width $::env(DIE_WIDTH)
-  set die_height $::env(DIE_HEIGHT)
-  set margin_x $::env(CORE_MARGIN_X)
-  set margin_y [expr {$::env(CORE_MARGIN_ROWS) * $row_height}]
-  set core_width [expr {floor(($die_width - 2 * $margin_x) / $site_width) * $site_width}]
-  set core_height [expr {floor(($die_height - 2 * $margin_y) / (2 * $row_height)) * 2 * $row_height}]
+# Each level's die and core are fixed boxes (DIE_AREA and CORE_AREA: x0 y0 x1 y1 in um), so that
+# no change of the netlist can move them. The tile's box was derived from its scan netlist at
+# a starting utilisation of 56%, three rows high for every two wide; the floorplan check
+# reports the utilisation that the netlist now gives in it.
+lassign $::env(DIE_AREA) die_x0 die_y0 die_x1 die_y1
+lassign $::env(CORE_AREA) core_x0 core_y0 core_x1 core_y1
+set area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+}
+set core_area [expr {($core_x1 - $core_x0) * ($core_y1 - $core_y0)}]
+puts [format "outline: die %.3f x %.3f um, core %.3f x %.3f um; cells and macros %.1f um2, %.1f%% of the core" \
+  [expr {$die_x1 - $die_x0}] [expr {$die_y1 - $die_y0}] [expr {$core_x1 - $core_x0}] [expr {$core_y1 - $core_y0}] \
+  $area [expr {100.0 * $area / $core_area}]]
+if {abs(($core_y1 - $core_y0) / $row_height - round(($core_y1 - $core_y0) / $row_height)) > 1e-6} {
+  error "the core's height is not a whole number of rows"
 }
 
 initialize_floorplan -site $::env(SITE) \
-  -die_area [list 0 0 $die_width $die_height] \
-  -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
+  -die_area [list $die_x0 $die_y0 $die_x1 $die_y1] \
+  -core_area [list $core_x0 $core_y0 $core_x1 $core_y1]
 source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 
 write_db $::env(BUILD_DIR)/2_1_floorplan.odb

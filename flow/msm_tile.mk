@@ -10,10 +10,12 @@ msm_tile.CLOCK_PERIOD := 888.9
 
 # FLOORPLAN
 msm_tile.FLOW_SDC := constraints/msm_tile_func.sdc
+# The outline is a fixed box. It was derived from the scan netlist at the starting utilisation of
+# 56% (UTILISATION, which the floorplan check reads), three rows high for every two wide, with
+# 1.08 um (four rows) between core and die: 15,205.5 um2, within the 15,206 um2 goal.
 msm_tile.UTILISATION := 56
-msm_tile.ASPECT := 1.5
-msm_tile.CORE_MARGIN_X := 1.08
-msm_tile.CORE_MARGIN_ROWS := 4
+msm_tile.DIE_AREA := 0 0 100.926 150.66
+msm_tile.CORE_AREA := 1.08 1.08 99.846 149.58
 msm_tile.BANK_CHANNEL := 20
 msm_tile.MACRO_HALO := 1.0
 msm_tile.PIN_LAYERS := M4 M6
@@ -25,9 +27,14 @@ msm_tile.SCAN_CHAINS := 10
 msm_tile.SCAN_MAX_LENGTH := 600
 
 # PLACEMENT
+# Each output drives up to 45 fF of the top's net into the spine (the constraints' load).
+msm_tile.OUTPUT_BUFFER := BUFx4f_ASAP7_75t_L
 msm_tile.PLACE_DENSITY := 0.70
 msm_tile.CELL_PAD := 1
 msm_tile.MAX_UTILISATION := 85
+
+# CLOCK TREE
+msm_tile.CLUSTER_DIAMETER := 20
 
 # GLOBAL ROUTE
 # The last electrical repair on the global route keeps this margin (percent) below the slew and

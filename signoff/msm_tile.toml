@@ -19,14 +19,15 @@ sdc = ["constraints/msm_tile_shift.sdc"]
 name = "bist"
 sdc = ["constraints/msm_tile_bist.sdc"]
 
-# The tile's own port budgets: 45% of the core period on each side.
+# The tile's own port budgets: 45% of the core period on each side; each output drives up to
+# 45 fF of the top's net.
 [[timing.port]]
 name = "*"
 modes = ["func", "bist"]
 input_ns = [0.0, 0.400]
 output_ns = [0.0, 0.400]
 driver = "BUFx2_ASAP7_75t_L"
-load_ff = 10
+load_ff = 45
 
 [[timing.port]]
 name = "*"
@@ -34,7 +35,7 @@ modes = ["shift"]
 input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 driver = "BUFx2_ASAP7_75t_L"
-load_ff = 10
+load_ff = 45
 
 [[macro]]
 name = "fakeram_256x64"
