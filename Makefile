@@ -5,6 +5,7 @@ OPENROAD ?= openroad
 YOSYS ?= yosys
 KLAYOUT ?= klayout
 SIGNOFF ?= signoff
+SIGNOFF_JOBS ?= 8
 
 include flow/config.mk
 include flow/msm_tile.mk
@@ -90,7 +91,7 @@ FORCE:
 
 # FLOORPLAN
 FLOORPLAN_SCRIPTS := flow/load.tcl flow/scan_swap.py flow/floorplan.tcl flow/place_macros.py flow/place_pins.py
-floorplan_settings = $(foreach v,UTILISATION ASPECT CORE_MARGIN_X CORE_MARGIN_ROWS DIE_WIDTH DIE_HEIGHT BANK_CHANNEL \
+floorplan_settings = $(foreach v,UTILISATION DIE_AREA CORE_AREA BANK_CHANNEL \
   MACRO_HALO PIN_LAYERS PIN_STEP SPINE_WIDTH SPINE_PIN_MARGIN TILE_GAP BANK_COLUMN_WIDTH,$(v)=$($(1).$(v)))
 
 build/%/floorplan.stamp: build/%/1_synth.v FORCE
@@ -129,7 +130,7 @@ build/%/3_2_scan.odb: build/%/scan.stamp build/%/3_1_global.odb
 	$(call openroad_python,$*,flow/scan_stitch.py,3_2_scan)
 
 build/%/place.stamp: build/%/3_2_scan.odb FORCE
-	$(call stamp,build/$*/3_2_scan.odb flow/load.tcl flow/place.tcl $($*.FLOW_SDC),$($*.CELL_PAD) $($*.MAX_UTILISATION) $(DONT_USE_CELLS))
+	$(call stamp,build/$*/3_2_scan.odb flow/load.tcl flow/place.tcl $($*.FLOW_SDC),$($*.CELL_PAD) $($*.MAX_UTILISATION) $($*.OUTPUT_BUFFER) $(DONT_USE_CELLS))
 
 build/%/3_place.odb: build/%/place.stamp build/%/3_2_scan.odb
 	@echo "placement repair $*"
@@ -139,7 +140,8 @@ build/%/3_place.odb: build/%/place.stamp build/%/3_2_scan.odb
 check-floorplan: $(BUILD)/3_place.odb
 	$(OPENROAD) -python -exit scripts/check_floorplan.py $(LEVEL) $(BUILD)/3_place.odb $(BUILD)/2_0_scan.odb
 
-# The check must fail on a tile with a turned bank, a clock pin off its edge and a broken chain.
+# The check must fail on a tile with a turned bank, a clock pin off its edge, a broken chain and a
+# third of its cells in SLVT.
 check-floorplan-bad: build/msm_tile/3_place.odb
 	$(OPENROAD) -exit -no_splash tests/cases/floorplan_bad.tcl > build/msm_tile/floorplan_bad.log 2>&1
 	@if $(OPENROAD) -python -exit scripts/check_floorplan.py msm_tile build/msm_tile/floorplan_bad.odb \
@@ -148,25 +150,27 @@ check-floorplan-bad: build/msm_tile/3_place.odb
 	@grep -q "FAIL  inner column upright" build/msm_tile/floorplan_bad.rpt
 	@grep -q "FAIL  every pin on the long east edge" build/msm_tile/floorplan_bad.rpt
 	@grep -q "FAIL  every flop on a chain" build/msm_tile/floorplan_bad.rpt
+	@grep -q "FAIL  .* cells SLVT" build/msm_tile/floorplan_bad.rpt
 	@echo "floorplan check fails on the bad case, as it must"
 
 # CLOCK TREE
 build/%/cts.stamp: build/%/3_place.odb FORCE
-	$(call stamp,build/$*/3_place.odb flow/load.tcl flow/stage.tcl flow/cts.tcl $($*.FLOW_SDC) $($*.CTS_EXTRA),$($*.CELL_PAD) $($*.MAX_UTILISATION) $(HOLD_MARGIN) $(DONT_USE_CELLS))
+	$(call stamp,build/$*/3_place.odb flow/load.tcl flow/stage.tcl flow/cts.tcl $($*.FLOW_SDC) $($*.CTS_EXTRA),$($*.CELL_PAD) $($*.MAX_UTILISATION) $($*.CLUSTER_DIAMETER) $($*.PORT_HOLD_STAGE) $(HOLD_MARGIN) $(DONT_USE_CELLS))
 
 # A level with SHIFT_SDC gets a second hold repair under its shift constraints.
 build/%/4_cts.odb: build/%/cts.stamp build/%/3_place.odb
 	@echo "clock tree $*"
 	$(call openroad_tcl,$*,flow/cts.tcl,,4_cts)
-	$(call openroad_tcl,$*,flow/shift_hold.tcl,,4_cts_shift)
+	$(call openroad_tcl,$*,flow/shift_hold.tcl,SHIFT_HOLD_STAGE=cts,4_cts_shift)
 
 # GLOBAL ROUTE
 build/%/grt.stamp: build/%/4_cts.odb FORCE
-	$(call stamp,build/$*/4_cts.odb flow/load.tcl flow/stage.tcl flow/global_route.tcl $($*.FLOW_SDC),$($*.MAX_LAYER) $($*.MAX_UTILISATION) $($*.SLEW_MARGIN) $(LAYER_ADJUSTMENTS) $(HOLD_MARGIN))
+	$(call stamp,build/$*/4_cts.odb flow/load.tcl flow/stage.tcl flow/global_route.tcl $($*.FLOW_SDC) $($*.CTS_EXTRA),$($*.MAX_LAYER) $($*.MAX_UTILISATION) $($*.SLEW_MARGIN) $(LAYER_ADJUSTMENTS) $(HOLD_MARGIN))
 
 build/%/5_1_grt.odb: build/%/grt.stamp build/%/4_cts.odb
 	@echo "global route $*"
 	$(call openroad_tcl,$*,flow/global_route.tcl,,5_1_grt)
+	$(call openroad_tcl,$*,flow/shift_hold.tcl,SHIFT_HOLD_STAGE=grt,5_1_grt_shift)
 
 # DETAILED ROUTE
 build/%/route.stamp: build/%/5_1_grt.odb FORCE
@@ -268,7 +272,7 @@ build/msm_engine/bump_sources.toml: build/msm_engine/6_final.odb flow/bump_sourc
 # run goes ahead when an earlier one fails, and the target fails if any did. The project's own
 # checks follow the two sign-off runs: the floorplan and scan check and the scan shift
 # simulation on each level's final database, then the rest in flow/checks.mk.
-PROJECT_CHECKS := reset-sim bist-fault-sim flat-timing macro-power
+PROJECT_CHECKS := reset-sim bist-fault-sim flat-timing macro-power ir-sum
 
 check-final: $(BUILD)/6_final.odb
 	$(OPENROAD) -python -exit scripts/check_floorplan.py $(LEVEL) $(BUILD)/6_final.odb $(BUILD)/2_0_scan.odb
@@ -278,8 +282,8 @@ signoff:
 	$(MAKE) abstract
 	$(MAKE) gds LEVEL=msm_engine
 	@status=0; \
-	$(SIGNOFF) run signoff/msm_tile.toml --out build/signoff/msm_tile || status=1; \
-	$(SIGNOFF) run signoff/msm_engine.toml --out build/signoff/msm_engine || status=1; \
+	$(SIGNOFF) run signoff/msm_tile.toml -j $(SIGNOFF_JOBS) --record --out build/signoff/msm_tile || status=1; \
+	$(SIGNOFF) run signoff/msm_engine.toml -j $(SIGNOFF_JOBS) --record --out build/signoff/msm_engine || status=1; \
 	for level in msm_tile msm_engine; do $(MAKE) check-final scan-sim LEVEL=$$level || status=1; done; \
 	$(MAKE) -k $(PROJECT_CHECKS) || status=1; \
 	exit $$status
@@ -287,8 +291,8 @@ signoff:
 # CONTINUOUS INTEGRATION
 # The tile is placed through global placement with scan, while the top is synthesised beside it
 # and checked on its netlist.
-SIGNOFF_TILE_CHECKS ?= lock,design,bench
-SIGNOFF_TOP_CHECKS ?= lock,design,bench,mutants
+SIGNOFF_TILE_CHECKS ?= lock,design,bench,coverage,mutants
+SIGNOFF_TOP_CHECKS ?= lock,design,bench,coverage,mutants
 
 ci-flow: build/msm_tile/3_place.odb build/msm_engine/1_synth.v
 

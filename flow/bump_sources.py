@@ -4,7 +4,8 @@ from openroad import Design, Tech
 
 # The top is fed from the chip's bumps: VDD and VSS each on a 50 um grid of 16 um pads, the
 # two grids offset by half a pitch in x and y. A pad feeds the M9 straps of its own net that
-# run under it, at the middle of each overlap.
+# run under it over their whole overlap. Sign-off takes each feed point as a square of the
+# strap's width, so the points stand one strap width apart along each overlap.
 environment = os.environ
 build = environment["BUILD_DIR"]
 pitch = 50.0
@@ -36,7 +37,11 @@ for net_name, (start_x, start_y) in offsets.items():
                 low_x, high_x = max(left, x - pad / 2), min(right, x + pad / 2)
                 low_y, high_y = max(bottom, y - pad / 2), min(top, y + pad / 2)
                 if low_x < high_x and low_y < high_y:
-                    points.append((round((low_x + high_x) / 2, 3), round((low_y + high_y) / 2, 3)))
+                    strap_width = right - left
+                    count = max(1, int((high_y - low_y) / strap_width))
+                    first = (low_y + high_y) / 2 - (count - 1) * strap_width / 2
+                    for index in range(count):
+                        points.append((round((low_x + high_x) / 2, 3), round(first + index * strap_width, 3)))
             x += pitch
         y += pitch
     if not points:

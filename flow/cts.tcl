@@ -38,17 +38,55 @@ if {$mux ne ""} {
   set core [$block getCoreArea]
   $mux setLocation [expr {([$die xMin] + [$die xMax]) / 2}] [expr {([$core yMin] + [$core yMax]) / 2}]
   $mux setPlacementStatus PLACED
+  # An AO21x1 took 63 ps at SS with its output wire (run r08).
+  $mux swapMaster [[ord::get_db] findMaster AO21x2_ASAP7_75t_R]
   puts "core clock mux [$mux getName] at the spine's centre"
+
+  # The mux's select and test clock inputs come from gates beside the south pins. The resizer
+  # leaves them alone as clock nets, and in run r08 they reached the moved mux at 0.41 ns, so
+  # each gets a chain of repeaters, one every 40 um from its driver to the mux.
+  set repeater [[ord::get_db] findMaster BUFx4f_ASAP7_75t_$::env(PRIMARY_VT)]
+  set chain 0
+  foreach iterm [$mux getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set net [$iterm getNet]
+    set driver ""
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver [$other getInst]
+      }
+    }
+    if {$driver eq "" || [string match clkbuf* [$driver getName]] || [string match wire* [$driver getName]]} {
+      continue
+    }
+    lassign [$driver getLocation] x0 y0
+    lassign [$mux getLocation] x1 y1
+    set length [expr {double(abs($x1 - $x0) + abs($y1 - $y0)) / [$block getDbUnitsPerMicron]}]
+    set count [expr {int($length / 40.0)}]
+    set load [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    for {set index $count} {$index >= 1} {incr index -1} {
+      set fraction [expr {double($index) / ($count + 1)}]
+      set x [expr {($x0 + $fraction * ($x1 - $x0)) / double([$block getDbUnitsPerMicron])}]
+      set y [expr {($y0 + $fraction * ($y1 - $y0)) / double([$block getDbUnitsPerMicron])}]
+      insert_buffer -buffer_cell [$repeater getName] -load_pins [get_pins $load] -location [list $x $y] \
+        -buffer_name mux_repeater_$chain -net_name mux_repeater_net_$chain
+      set load mux_repeater_$chain/A
+      incr chain
+    }
+    puts [format "clock mux input %s: %.0f um from %s, %d repeaters" [[$iterm getMTerm] getName] $length [$driver getName] $count]
+  }
 }
 
 # CLOCK TREE
 # The primary flavour's BUFx12 drives every level, and M5 carries the clock wires (set by
 # load_design). Balancing loads are left out, since the builder picks an inverter for them
-# that has no layout view here (CTS-0118). Leaf clusters are held to 20 um, because the
-# builder's own choice of 50 um put port registers 45 ps after the mean arrival.
+# that has no layout view here (CTS-0118). Leaf clusters are held to CLUSTER_DIAMETER, because
+# the builder's own choice of 50 um put port registers 45 ps after the mean arrival.
 set clock_buffer BUFx12_ASAP7_75t_$::env(PRIMARY_VT)
 clock_tree_synthesis -root_buf $clock_buffer -buf_list $clock_buffer \
-  -sink_clustering_enable -sink_clustering_size 10 -sink_clustering_max_diameter 20 \
+  -sink_clustering_enable -sink_clustering_size 10 -sink_clustering_max_diameter $::env(CLUSTER_DIAMETER) \
   -repair_clock_nets -dont_use_dummy_load
 
 # BANKS ON THE TREE
@@ -160,6 +198,13 @@ read_constraints
 # repair so that the shift paths between flops are repaired as well.
 repair_timing -setup -repair_tns 100 -max_utilization $::env(MAX_UTILISATION)
 unset_case_analysis [get_ports scan_en]
+# A level with PORT_HOLD_STAGE=grt leaves its input ports to the hold repair at global route.
+# Here, on placement estimates, the top's link inputs got up to six hold buffers, which cost
+# 270 ps at SS and missed setup by 12 ps, while sign-off read 72 ps of hold slack at FF on the
+# same path (run r08).
+if {[info exists ::env(PORT_HOLD_STAGE)] && $::env(PORT_HOLD_STAGE) eq "grt"} {
+  set_false_path -hold -from [all_inputs]
+}
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 30 -max_utilization $::env(MAX_UTILISATION)
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -repair_tns 100 -max_utilization $::env(MAX_UTILISATION) -skip_buffer_removal

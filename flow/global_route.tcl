@@ -31,13 +31,10 @@ estimate_parasitics -global_routing
 repair_design -slew_margin 20 -cap_margin 20
 global_route -start_incremental
 legalise
-global_route -end_incremental -congestion_report_file $::env(BUILD_DIR)/5_1_congestion_design.rpt
+global_route -end_incremental -congestion_report_file $::env(BUILD_DIR)/5_1_congestion_first.rpt
 
 estimate_parasitics -global_routing
 repair_timing -setup -repair_tns 100 -max_utilization $::env(MAX_UTILISATION)
-unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 30 -max_utilization $::env(MAX_UTILISATION)
-set_case_analysis 0 [get_ports scan_en]
 # Resized port buffers can leave a long input net just over the slew limit, so the
 # electrical repair runs once more on the repaired netlist, with the level's margin
 # (SLEW_MARGIN, in percent). At the top, sign-off read slews up to 45% above this estimate on
@@ -46,6 +43,20 @@ set_case_analysis 0 [get_ports scan_en]
 # run for over 40 minutes, so the wider margin is kept to this last repair, which buffers
 # long wires and so shortens their paths.
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(SLEW_MARGIN)
+global_route -start_incremental
+legalise
+global_route -end_incremental -congestion_report_file $::env(BUILD_DIR)/5_1_congestion_design.rpt
+
+# FINAL HOLD REPAIR
+# Hold is repaired after the last repair that moves or resizes cells: in run r08 the last
+# electrical repair ran after the hold repair and shortened a scan path at the top to -4.8 ps
+# at FF. Both corners are repaired under the functional constraints with the scan enable free;
+# a level with shift constraints for the flow (SHIFT_SDC) gets one more hold repair under them
+# in a session of its own (flow/shift_hold.tcl), which only adds delay.
+estimate_parasitics -global_routing
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 30 -max_utilization $::env(MAX_UTILISATION)
+set_case_analysis 0 [get_ports scan_en]
 global_route -start_incremental
 legalise
 global_route -end_incremental -verbose -congestion_report_file $::env(BUILD_DIR)/5_1_congestion_timing.rpt

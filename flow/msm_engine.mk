@@ -10,10 +10,9 @@ msm_engine.CLOCK_PERIOD := 888.9
 
 # FLOORPLAN
 msm_engine.FLOW_SDC := constraints/msm_engine_func.sdc
-msm_engine.DIE_WIDTH := 264
-msm_engine.DIE_HEIGHT := 314
-msm_engine.CORE_MARGIN_X := 1.08
-msm_engine.CORE_MARGIN_ROWS := 4
+# The outline is a fixed box of 82,896 um2, the goal's bound, with 1.08 um between core and die.
+msm_engine.DIE_AREA := 0 0 264 314
+msm_engine.CORE_AREA := 1.08 1.08 262.872 312.66
 msm_engine.SPINE_WIDTH := 56
 msm_engine.TILE_GAP := 4
 # The keep-out round each tile is a routing channel of 3 um, free of cells, along its pin edge.
@@ -48,6 +47,13 @@ msm_engine.MAX_UTILISATION := 98
 # sign-off read about 45% above the global route estimate: 35% brings 0.22 ns here to
 # about 0.32 there.
 msm_engine.SLEW_MARGIN := 35
+
+# CLOCK TREE
+# Leaf clusters of 20 um left a leaf wire round a staging bank at 68.8 ps of slew at SS, and
+# four of its pins at 64.6 ps against 60 at TT (run r08).
+msm_engine.CLUSTER_DIAMETER := 15
+# Input ports get their hold repair at global route only (see flow/cts.tcl).
+msm_engine.PORT_HOLD_STAGE := grt
 
 # SHIFT HOLD
 # The crossings between the core and fabric trees are timed under the test clock in the test

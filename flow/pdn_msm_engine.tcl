@@ -8,29 +8,18 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offse
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 
 # UPPER MESH
-# M7 to M9 run over the whole die, and the M9 straps are the supply pins under the bumps. Over the bank columns of the tiles, where six macros draw
-# their current, M9 straps are wider and closer.
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-set core_x [expr {double([[$block getCoreArea] xMin]) / $dbu}]
-set core_right [expr {double([[$block getCoreArea] xMax]) / $dbu}]
-set column $::env(BANK_COLUMN_WIDTH)
-set spine_low [expr {($core_x + $core_right) / 2 - $::env(SPINE_WIDTH) / 2.0}]
-set tile_width [expr {double([[[ord::get_db] findMaster msm_tile] getWidth]) / $dbu}]
-set west_column [expr {$spine_low - $tile_width - $core_x}]
-set east_column [expr {$core_right - $west_column - $column - $core_x}]
-
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.224 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.8 -pitch 20.0 -offset 4.0
-foreach start [list $west_column $east_column] {
-  add_pdn_stripe -grid core -layer M9 -width 2.4 -spacing 1.2 -pitch 9.6 -offset [expr {$start + 0.8}] \
-    -number_of_straps [expr {int($column / 9.6)}]
-}
-# Between the columns each net's straps stand 12 um apart, so that every 16 um bump lands on
-# a strap of its own net.
-set middle_start [expr {$west_column + $column + 4.0}]
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 4.4 -pitch 12.0 -offset $middle_start \
-  -number_of_straps [expr {int(($east_column - $middle_start - 4.0) / 12.0) + 1}]
+# M7 to M9 run over the whole die, and the M9 straps are the supply pins under the bumps.
+# Each tile draws 38 mW (54 mA) through the top's grid, which sign-off feeds into the tile at
+# one point, so the drop over the tiles is set by how densely M7 to M9 spread that current
+# from the pads. With M7 at 10.8 um, M8 at 20 um and M9 in columns (run r08) the drop was
+# 3.4% on VDD and 5.8% on VSS, and a VSS pad of the middle columns landed on a single strap.
+# M8 and M9 carry no signals: both are filled to a third for each net, so that every 16 um
+# pad covers two or three straps of its own net, and M7 is drawn at 7.2 um, which takes 15% of
+# its tracks from the top's signals. M8 stays below the 1.805 um at which the deck asks for
+# two cuts from above.
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.224 -pitch 7.2 -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.8 -pitch 4.8 -offset 1.0
+add_pdn_stripe -grid core -layer M9 -width 2.4 -spacing 1.2 -pitch 7.2 -offset 1.0
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

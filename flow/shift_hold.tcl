@@ -4,16 +4,38 @@
 # timed as paths of one clock. Their launch and capture registers sit on different trees,
 # and after the trees' mean arrivals were matched a few still missed hold by up to 62 ps at SS
 # on placement estimates. Hold is therefore repaired once more under the flow's shift
-# constraints (scan_en free), on the database of the clock tree stage. A level without shift
-# constraints of its own for this stage (SHIFT_SDC unset) leaves the database as it is.
+# constraints (scan_en free): after the clock tree stage on placement estimates
+# (SHIFT_HOLD_STAGE=cts), and after global route on its estimates (SHIFT_HOLD_STAGE=grt), as
+# the last repair there. A level without shift constraints of its own for this stage
+# (SHIFT_SDC unset) leaves the database as it is.
 source flow/stage.tcl
 if {![info exists ::env(SHIFT_SDC)] || $::env(SHIFT_SDC) eq ""} {
   puts "shift hold: no SHIFT_SDC for this level, database left as it is"
   exit
 }
-load_design $::env(BUILD_DIR)/4_cts.odb
+set stage $::env(SHIFT_HOLD_STAGE)
+set database [dict get {cts 4_cts grt 5_1_grt} $stage]
+proc estimate {} {
+  if {$::stage eq "grt"} {
+    estimate_parasitics -global_routing
+  } else {
+    estimate_parasitics -placement
+  }
+}
+load_design $::env(BUILD_DIR)/$database.odb
 set_dont_use $::env(DONT_USE_CELLS)
-estimate_parasitics -placement
+if {$stage eq "grt"} {
+  set_routing_layers -signal M2-$::env(MAX_LAYER) -clock M4-$::env(MAX_LAYER)
+  set tech [ord::get_db_tech]
+  set top_level [[$tech findLayer $::env(MAX_LAYER)] getRoutingLevel]
+  foreach {layer adjustment} $::env(LAYER_ADJUSTMENTS) {
+    if {[[$tech findLayer $layer] getRoutingLevel] <= $top_level} {
+      set_global_routing_layer_adjustment $layer $adjustment
+    }
+  }
+  global_route -start_incremental
+}
+estimate
 set ::clock_tree_built 1
 read_sdc $::env(SHIFT_SDC)
 set_propagated_clock [all_clocks]
@@ -30,22 +52,25 @@ proc shift_hold_summary {label} {
 }
 
 shift_hold_summary before
-sta::redirect_file_begin $::env(BUILD_DIR)/4_cts_shift_before.rpt
+sta::redirect_file_begin $::env(BUILD_DIR)/${database}_shift_before.rpt
 report_checks -path_delay min -corner slow -group_path_count 50 -endpoint_path_count 1 -format end
 report_checks -path_delay min -corner fast -group_path_count 50 -endpoint_path_count 1 -format end
 sta::redirect_file_end
 
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 5 -max_utilization $::env(MAX_UTILISATION)
 legalise
+if {$stage eq "grt"} {
+  global_route -end_incremental -verbose -congestion_report_file $::env(BUILD_DIR)/5_1_congestion_shift.rpt
+}
 check_placement -verbose
 global_connect
-estimate_parasitics -placement
+estimate
 shift_hold_summary after
-sta::redirect_file_begin $::env(BUILD_DIR)/4_cts_shift.rpt
+sta::redirect_file_begin $::env(BUILD_DIR)/${database}_shift.rpt
 report_checks -path_delay min -corner slow -group_path_count 50 -endpoint_path_count 1 -format end
 report_checks -path_delay min -corner fast -group_path_count 50 -endpoint_path_count 1 -format end
 report_design_area
 sta::redirect_file_end
 
-write_db $::env(BUILD_DIR)/4_cts_shift.odb
-file rename -force $::env(BUILD_DIR)/4_cts_shift.odb $::env(BUILD_DIR)/4_cts.odb
+write_db $::env(BUILD_DIR)/${database}_shift.odb
+file rename -force $::env(BUILD_DIR)/${database}_shift.odb $::env(BUILD_DIR)/$database.odb
