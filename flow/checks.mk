@@ -101,3 +101,15 @@ macro-power-bad:
 	@if $(PYTHON) scripts/check_macro_power.py tests/cases/macro_power_low.tsv; then \
 	  echo "macro power check passed a macro under 3 mW"; exit 1; fi
 	@echo "macro power check fails on the bad case, as it must"
+
+# SUPPLY DROP OVER BOTH LEVELS
+# The tile's drop and the top's drop on each rail, from the two sign-off runs, add to at most 2.5%.
+.PHONY: ir-sum ir-sum-bad
+ir-sum:
+	$(PYTHON) scripts/check_ir_sum.py build/signoff/msm_tile/report.json build/signoff/msm_engine/report.json
+
+# The bad case keeps each level within its own limit and the VDD sum above 2.5%.
+ir-sum-bad:
+	@if $(PYTHON) scripts/check_ir_sum.py tests/cases/ir_sum_tile_high.json tests/cases/ir_sum_top_high.json; then \
+	  echo "drop sum check passed 2.8% on VDD"; exit 1; fi
+	@echo "drop sum check fails on the bad case, as it must"

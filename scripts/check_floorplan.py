@@ -79,6 +79,21 @@ logic = [inst for inst in cells if not inst.getMaster().getName().startswith(("T
 slvt = [inst for inst in logic if inst.getMaster().getName().endswith("_SL")]
 check(len(slvt) <= SLVT_SHARE * len(logic), f"{len(slvt)} of {len(logic)} cells SLVT ({100.0 * len(slvt) / max(len(logic), 1):.1f}%), at most 25%")
 
+# The assembled engine counts each tile instance's cells with the top's own.
+if level == "msm_engine":
+    tile_path = placed_path.replace("msm_engine", "msm_tile")
+    tile_db = odb.dbDatabase.create()
+    odb.read_db(tile_db, tile_path)
+    tile_logic = [inst for inst in tile_db.getChip().getBlock().getInsts() if not inst.getMaster().isBlock()
+                  and not inst.getMaster().getName().startswith(("TAPCELL", "FILLER", "DECAP"))]
+    tile_slvt = sum(inst.getMaster().getName().endswith("_SL") for inst in tile_logic)
+    tiles = sum(inst.getMaster().getName() == "msm_tile" for inst in macros)
+    total = len(logic) + tiles * len(tile_logic)
+    total_slvt = len(slvt) + tiles * tile_slvt
+    check(tiles == 4 and total_slvt <= SLVT_SHARE * total,
+          f"assembled engine ({tiles} tiles from {tile_path}): {total_slvt} of {total} cells SLVT "
+          f"({100.0 * total_slvt / max(total, 1):.1f}%), at most 25%")
+
 # KEEP-OUTS
 halo = round(float(settings["MACRO_HALO"]) * dbu)
 blockages = [blockage.getBBox() for blockage in block.getBlockages()]

@@ -1,5 +1,6 @@
-# A placed tile with three faults that the floorplan check must report: an inner bank turned
-# to face the lanes, the clock pin moved to the north edge and one flop taken off its chain.
+# A placed tile with four faults that the floorplan check must report: an inner bank turned
+# to face the lanes, the clock pin moved to the north edge, one flop taken off its chain and
+# every third logic cell swapped to its SLVT twin.
 read_db build/msm_tile/3_place.odb
 set block [ord::get_db_block]
 
@@ -29,6 +30,17 @@ foreach inst [$block getInsts] {
   if {[string match SDF* [[$inst getMaster] getName]]} {
     [$inst findITerm SI] disconnect
     break
+  }
+}
+
+set index 0
+foreach inst [$block getInsts] {
+  set name [[$inst getMaster] getName]
+  if {[regexp {^(.*_ASAP7_75t_)[LR]$} $name -> stem] && [incr index] % 3 == 0} {
+    set twin [[ord::get_db] findMaster ${stem}SL]
+    if {$twin ne "NULL"} {
+      $inst swapMaster $twin
+    }
   }
 }
 
