@@ -72,7 +72,13 @@ if {$mux ne ""} {
       set y [expr {($y0 + $fraction * ($y1 - $y0)) / double([$block getDbUnitsPerMicron])}]
       insert_buffer -buffer_cell [$repeater getName] -load_pins [get_pins $load] -location [list $x $y] \
         -buffer_name mux_repeater_$chain -net_name mux_repeater_net_$chain
-      set load mux_repeater_$chain/A
+      # The command appends to the name it is given, so the new repeater is found as the
+      # driver of the pin that it now feeds.
+      foreach other [[[sta::sta_to_db_pin [get_pins $load]] getNet] getITerms] {
+        if {[$other isOutputSignal]} {
+          set load [[$other getInst] getName]/A
+        }
+      }
       incr chain
     }
     puts [format "clock mux input %s: %.0f um from %s, %d repeaters" [[$iterm getMTerm] getName] $length [$driver getName] $count]
