@@ -6,6 +6,7 @@ YOSYS ?= yosys
 KLAYOUT ?= klayout
 SIGNOFF ?= signoff
 SIGNOFF_JOBS ?= 8
+SIGNOFF_TILE_JOBS ?= 4
 
 include flow/config.mk
 include flow/msm_tile.mk
@@ -268,8 +269,9 @@ build/msm_engine/bump_sources.toml: build/msm_engine/6_final.odb flow/bump_sourc
 	$(call openroad_python,msm_engine,flow/bump_sources.py,bump_sources)
 
 # SIGN-OFF
-# Both levels are rebuilt to GDS, the tile first since the top reads its views and GDS. Every
-# run goes ahead when an earlier one fails, and the target fails if any did. The project's own
+# Both levels are rebuilt to GDS, the tile first since the top reads its views and GDS, and
+# the tile's sign-off runs beside the top's build. Every run goes ahead when an earlier one
+# fails, and the target fails if any did. The project's own
 # checks follow the two sign-off runs: the floorplan and scan check and the scan shift
 # simulation on each level's final database, then the rest in flow/checks.mk.
 PROJECT_CHECKS := reset-sim bist-fault-sim flat-timing macro-power ir-sum
@@ -280,9 +282,12 @@ check-final: $(BUILD)/6_final.odb
 signoff:
 	$(MAKE) gds LEVEL=msm_tile
 	$(MAKE) abstract
-	$(MAKE) gds LEVEL=msm_engine
+	@mkdir -p build/signoff
 	@status=0; \
-	$(SIGNOFF) run signoff/msm_tile.toml -j $(SIGNOFF_JOBS) --record --out build/signoff/msm_tile || status=1; \
+	{ $(SIGNOFF) run signoff/msm_tile.toml -j $(SIGNOFF_TILE_JOBS) --record --out build/signoff/msm_tile \
+	  > build/signoff/msm_tile.log 2>&1; echo $$? > build/signoff/msm_tile.status; } & \
+	$(MAKE) gds LEVEL=msm_engine || status=1; \
+	wait; cat build/signoff/msm_tile.log; test "$$(cat build/signoff/msm_tile.status)" = 0 || status=1; \
 	$(SIGNOFF) run signoff/msm_engine.toml -j $(SIGNOFF_JOBS) --record --out build/signoff/msm_engine || status=1; \
 	for level in msm_tile msm_engine; do $(MAKE) check-final scan-sim LEVEL=$$level || status=1; done; \
 	$(MAKE) -k $(PROJECT_CHECKS) || status=1; \

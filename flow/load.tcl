@@ -16,6 +16,16 @@ proc load_design {odb} {
   }
 
   source $::env(PLATFORM_DIR)/setRC.tcl
+
+  # Layer RC fitted to extraction on the routed tile (wire length by layer against extracted
+  # net capacitance, and two-pin net resistance). The platform's values put M3 capacitance 9%
+  # low and M2 to M4 resistance 13 to 50% high, so the global-route estimate read two-pin
+  # resistance 9 to 13% above extraction on nets of 1 to 10 fF.
+  set_layer_rc -layer M2 -resistance 0.0302 -capacitance 0.1717
+  set_layer_rc -layer M3 -resistance 0.0314 -capacitance 0.1688
+  set_layer_rc -layer M4 -resistance 0.0180 -capacitance 0.1872
+  set_layer_rc -layer M5 -resistance 0.0187 -capacitance 0.1713
+  set_layer_rc -layer M6 -resistance 0.0116 -capacitance 0.1745
   set_wire_rc -clock -layer M5
   set_thread_count $::env(NUM_THREADS)
 }
