@@ -299,15 +299,38 @@ signoff:
 SIGNOFF_TILE_CHECKS ?= lock,design,bench,coverage,mutants
 SIGNOFF_TOP_CHECKS ?= lock,design,bench,coverage,mutants
 
-ci-flow: build/msm_tile/3_place.odb build/msm_engine/1_synth.v
-
-# Every check runs even when an earlier one fails, and ci fails if any did.
-CI_CHECKS := ci-floorplan ci-floorplan-bad ci-early-tile ci-early-top ci-signoff-tile ci-signoff-top
-.PHONY: $(CI_CHECKS)
+# CI shares its machine and is held to four threads: two lanes of two, one for the tile and one
+# for the top's sign-off checks. The Liberty files are unpacked first, so that the lanes never
+# write them together.
+CI_LANE_THREADS ?= 3
+CI_TILE_CHECKS := ci-floorplan ci-floorplan-bad ci-early-tile
+.PHONY: ci-tile ci-top ci-signoff-tile ci-signoff-top ci-early-top $(CI_TILE_CHECKS)
 
 ci:
-	$(MAKE) -j2 ci-flow
-	$(MAKE) -k $(CI_CHECKS)
+	$(MAKE) $(LIBS)
+	$(MAKE) -k -j2 ci-tile ci-top msm_tile.NUM_THREADS=$(CI_LANE_THREADS) msm_engine.NUM_THREADS=$(CI_LANE_THREADS)
+
+# Each lane goes on to its next check when one fails, and fails if any did. The tile lane also
+# synthesises the top, on one thread beside the tile's synthesis, floorplan and power grid, which
+# get the other; global placement waits for both. The checks on a placed tile are not run when
+# its flow fails.
+ci-tile:
+	@status=0; \
+	$(MAKE) build/msm_engine/1_synth.v & synthesis=$$!; \
+	$(MAKE) build/msm_tile/2_4_pdn.odb msm_tile.NUM_THREADS=1; grid=$$?; \
+	wait $$synthesis || status=1; \
+	if [ $$grid = 0 ] && $(MAKE) build/msm_tile/3_place.odb; then \
+	  for check in $(CI_TILE_CHECKS); do $(MAKE) $$check || status=1; done; \
+	else status=1; fi; \
+	$(MAKE) ci-signoff-tile || status=1; \
+	exit $$status
+
+# The top's early run reads the netlist that the tile lane wrote in its first minutes.
+ci-top:
+	@status=0; \
+	$(MAKE) ci-signoff-top || status=1; \
+	$(MAKE) ci-early-top || status=1; \
+	exit $$status
 
 ci-floorplan:
 	$(MAKE) check-floorplan LEVEL=msm_tile
@@ -316,16 +339,16 @@ ci-floorplan-bad:
 	$(MAKE) check-floorplan-bad
 
 ci-early-tile:
-	$(SIGNOFF) run signoff/msm_tile.toml --early build/msm_tile/3_place.odb
+	$(SIGNOFF) run signoff/msm_tile.toml -j $(CI_LANE_THREADS) --early build/msm_tile/3_place.odb
 
 ci-early-top:
-	$(SIGNOFF) run signoff/msm_engine.toml --early build/msm_engine/1_synth.v
+	$(SIGNOFF) run signoff/msm_engine.toml -j $(CI_LANE_THREADS) --early build/msm_engine/1_synth.v
 
 ci-signoff-tile:
-	$(SIGNOFF) run signoff/msm_tile.toml --only $(SIGNOFF_TILE_CHECKS) --out build/signoff/ci_tile
+	$(SIGNOFF) run signoff/msm_tile.toml -j $(CI_LANE_THREADS) --only $(SIGNOFF_TILE_CHECKS) --out build/signoff/ci_tile
 
 ci-signoff-top:
-	$(SIGNOFF) run signoff/msm_engine.toml --only $(SIGNOFF_TOP_CHECKS) --out build/signoff/ci_top
+	$(SIGNOFF) run signoff/msm_engine.toml -j $(CI_LANE_THREADS) --only $(SIGNOFF_TOP_CHECKS) --out build/signoff/ci_top
 
 # MODEL
 # The reference model, the schedule's checks and the Murphi link model; outside CI.

@@ -108,8 +108,21 @@ macro-power-bad:
 ir-sum:
 	$(PYTHON) scripts/check_ir_sum.py build/signoff/msm_tile/report.json build/signoff/msm_engine/report.json
 
-# The bad case keeps each level within its own limit and the VDD sum above 2.5%.
+# The two limits (0.5% and 2.0%) add up to exactly 2.5%, so the sum can only fail where one
+# level is over its own limit. The bad case has the tile at 0.9% on VDD, and the target looks
+# for that rail's failing line, so that a parse error doesn't pass for the expected failure.
 ir-sum-bad:
-	@if $(PYTHON) scripts/check_ir_sum.py tests/cases/ir_sum_tile_high.json tests/cases/ir_sum_top_high.json; then \
-	  echo "drop sum check passed 2.8% on VDD"; exit 1; fi
+	@if $(PYTHON) scripts/check_ir_sum.py tests/cases/ir_sum_tile_high.json tests/cases/ir_sum_top_high.json \
+	  > build/ir_sum_bad.txt 2>&1; then cat build/ir_sum_bad.txt; echo "drop sum check passed 2.8% on VDD"; exit 1; fi
+	@cat build/ir_sum_bad.txt
+	@grep -q "^FAIL  VDD: tile_high 0.90% + top_high 1.90% = 2.80%" build/ir_sum_bad.txt
 	@echo "drop sum check fails on the bad case, as it must"
+
+# LAYER RC
+# The fit behind the layer RC in flow/load.tcl: routed wire length by layer against extraction,
+# and the global-route estimate against extraction by net size.
+.PHONY: rc-fit
+rc-fit: $(BUILD)/5_3_eco.odb
+	$(call openroad_tcl,$(LEVEL),flow/rc_estimate.tcl,,rc_estimate)
+	$(OPENROAD) -python -exit scripts/rc_fit.py --routed $(BUILD)/5_2_route.odb \
+	  --extracted $(BUILD)/5_3_eco_before.spef --estimate $(BUILD)/5_1_grt_estimate_slow.spef
