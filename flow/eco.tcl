@@ -83,6 +83,74 @@ if {$moved > 0} {
   error "eco: $moved cells were added, resized or moved, which the routed wires don't allow"
 }
 
+# ELECTRICAL REPAIR ON THE ROUTED WIRES
+# A long net in a bundle of parallel wires can end over the slew limit once extracted: run
+# r09's tile read 16.8 fF at global route on a 97 um read-data net between a bank's output
+# mux and the port register, and 27.6 fF extracted (0.24 fF/um, against 0.17 fF/um on its
+# layer alone), for 0.330 ns against 0.32. Each such net gets double spacing on every layer
+# and is routed again, with no cell added or moved: a repair that moved cells left a pin
+# nearby without an access point (DRT-1231).
+sta::redirect_string_begin
+report_check_types -max_slew -max_capacitance -violators
+set violators [sta::redirect_string_end]
+set repaired {}
+foreach line [split $violators \n] {
+  if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name]} {
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL" || $pin eq ""} {
+      continue
+    }
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] eq "SIGNAL"} {
+      dict set repaired [$net getName] $net
+    }
+  }
+}
+puts "eco electrical: [dict size $repaired] nets over the slew or capacitance limit on extracted parasitics"
+if {[dict size $repaired] > 0} {
+  set top_layer $::env(MAX_LAYER)
+  set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+  set tech [ord::get_db_tech]
+  set top_level [[$tech findLayer $top_layer] getRoutingLevel]
+  foreach {layer adjustment} $::env(LAYER_ADJUSTMENTS) {
+    if {[[$tech findLayer $layer] getRoutingLevel] <= $top_level} {
+      set_global_routing_layer_adjustment $layer $adjustment
+    }
+  }
+  set spacing [odb::dbTechNonDefaultRule_create $block eco_double_spacing]
+  foreach layer [$tech getLayers] {
+    if {[$layer getType] eq "ROUTING"} {
+      set rule [odb::dbTechLayerRule_create $spacing $layer]
+      $rule setWidth [$layer getWidth]
+      $rule setSpacing [expr {2 * [$layer getSpacing]}]
+    }
+  }
+
+  global_route -start_incremental
+  dict for {name net} $repaired {
+    puts "eco electrical: $name routed again with double spacing"
+    $net setNonDefaultRule $spacing
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+
+  set violations $::env(BUILD_DIR)/5_3_eco_drc.rpt
+  detailed_route -output_drc $violations -drc_report_iter_step 5 -verbose 1
+  set count 0
+  if {[file exists $violations]} {
+    set handle [open $violations]
+    set count [regexp -all -line {^violation type} [read $handle]]
+    close $handle
+  }
+  puts "eco router violations: $count"
+  if {$count > 0} {
+    write_db $out/5_3_eco_failed.odb
+    error "eco: detailed route left $count violations (see $violations)"
+  }
+}
+
 report_stage 5_3_eco
 check_placement -verbose
 global_connect
