@@ -31,7 +31,9 @@ estimate_parasitics -global_routing
 repair_design -slew_margin 20 -cap_margin 20
 global_route -start_incremental
 legalise
-global_route -end_incremental -congestion_report_file $::env(BUILD_DIR)/5_1_congestion_first.rpt
+# An incremental route cannot rip up the routes around it, so it may leave a few overflowed
+# edges. It is allowed to here, and the full route at the end of the stage must clear them.
+global_route -end_incremental -allow_congestion -congestion_report_file $::env(BUILD_DIR)/5_1_congestion_first.rpt
 
 estimate_parasitics -global_routing
 repair_timing -setup -repair_tns 100 -max_utilization $::env(MAX_UTILISATION)
@@ -45,7 +47,7 @@ repair_timing -setup -repair_tns 100 -max_utilization $::env(MAX_UTILISATION)
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(SLEW_MARGIN)
 global_route -start_incremental
 legalise
-global_route -end_incremental -congestion_report_file $::env(BUILD_DIR)/5_1_congestion_design.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $::env(BUILD_DIR)/5_1_congestion_design.rpt
 
 # FINAL HOLD REPAIR
 # Hold is repaired after the last repair that moves or resizes cells: in run r08 the last
@@ -59,7 +61,15 @@ repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 30 -max
 set_case_analysis 0 [get_ports scan_en]
 global_route -start_incremental
 legalise
-global_route -end_incremental -verbose -congestion_report_file $::env(BUILD_DIR)/5_1_congestion_timing.rpt
+global_route -end_incremental -allow_congestion -verbose \
+  -congestion_report_file $::env(BUILD_DIR)/5_1_congestion_timing.rpt
+
+# FULL ROUTE
+# Run r09's top left two overflowed edges (M3 and M5) after the 542 buffers of the first
+# electrical repair, and the stage stopped there (GRT-0116). A full route of the repaired
+# netlist cleared them in seven extra iterations, so every net is routed again once the
+# repairs are done, and the stage stops if any overflow remains.
+global_route -congestion_iterations 50 -verbose -congestion_report_file $::env(BUILD_DIR)/5_1_congestion.rpt
 
 # ANTENNAS
 # The kit has no diode cell, so a violation is repaired by layer jumpers alone. The technology

@@ -60,7 +60,10 @@ sta::redirect_file_end
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 5 -max_utilization $::env(MAX_UTILISATION)
 legalise
 if {$stage eq "grt"} {
-  global_route -end_incremental -verbose -congestion_report_file $::env(BUILD_DIR)/5_1_congestion_shift.rpt
+  # As in the global route stage, overflow left by the incremental route is cleared by a
+  # full route, and the stage stops if any remains.
+  global_route -end_incremental -allow_congestion -verbose
+  global_route -congestion_iterations 50 -verbose -congestion_report_file $::env(BUILD_DIR)/5_1_congestion_shift.rpt
 }
 check_placement -verbose
 global_connect
