@@ -84,8 +84,8 @@ Bench runs are named by their ``+test`` argument of the top-level testbench.
      - Concurrent station channels as in DR-3. The budget is tabled with its
        fixed and lane-scaled parts for three to six lanes.
      - ``workload`` prints ``solve_cycles``, and sign-off holds
-       ``solve_cycles * lanes`` at or below 40,000 (run r08: 11,273 x 3 =
-       33,819, goals pass at both levels)
+       ``solve_cycles * lanes`` at or below 40,000 (runs r08 and r09: 11,273
+       x 3 = 33,819, goals pass at both levels)
    * - DR-6
      - In C1, B2 and B3 were to hold the x and y ghosts and the prolonged
        level-2 array, 640 words against 512, while the lanes own those banks
@@ -104,7 +104,8 @@ Bench runs are named by their ``+test`` argument of the top-level testbench.
      - The tile is sized from the first scan netlist at 56%, near 97 x
        146 um.
      - ``scripts/check_floorplan.py`` in CI, which holds the placed tile's
-       utilization to 56% (runs r06 and r08: 56.0% from the scan netlist)
+       utilization to 56% (runs r06, r08 and r09: 56.0% from the scan
+       netlist, in a fixed box of 15,206 um2 since run r09)
    * - DR-8
      - 792 link pins spread along a 250 um north edge put about 340 of them
        over the west tiles, where the top has only M7 (vertical), so all
@@ -114,7 +115,9 @@ Bench runs are named by their ``+test`` argument of the top-level testbench.
        (about 1,090 places in 34 um). The link registers stay in the spine's
        north end.
      - the pin-side checks of ``scripts/check_floorplan.py`` in CI, and
-       global-route overflow of the top (runs r05, r07 and r08: none)
+       global-route overflow of the top (runs r05, r07 and r08: none; run r09
+       stopped on two overflowed edges after an incremental route, which a
+       full route clears)
    * - DR-9
      - With 1.0% of IR drop in the tile and 1.5% at the top, six macros at
        3 mW in two columns draw 2.7 W/mm2 locally. Scaling a drop of 1.3% at
@@ -129,7 +132,10 @@ Bench runs are named by their ``+test`` argument of the top-level testbench.
        macro's power in the power report is at least 3 mW (run r06: tile
        0.37% and 3.17 mW or more). Run r08 fails at the top: with the tiles'
        power counted the drop is 3.44% on VDD and 5.77% on VSS, worst over
-       the tiles, against 2.0%; every macro draws 3.16 mW or more
+       the tiles, against 2.0%; every macro draws 3.16 mW or more. Run r09's
+       tile reads 0.234% on VDD and 0.50029% on VSS against 0.5% (fails);
+       the top's rebuilt grid is not yet measured at sign-off, and the drop
+       sum of both levels against 2.5% is checked by ``make ir-sum``
    * - DR-10
      - The collar select came from a register held by case analysis in both
        func and bist, so its path to the 444 mux selects of a tile was timed

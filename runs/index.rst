@@ -134,3 +134,33 @@ Runs
      - 0 (router and deck)
      - 82,896 die (tiles as macros)
      - r08_top_route.rst
+   * - r09a
+     - msm_tile
+     - GDS, ECO and a full sign-off run from a clean checkout (SIGNOFF FAIL, commit 6da0fa6)
+     - +9.4
+     - 0
+     - +10.0
+     - 0
+     - 0 (router and deck)
+     - 15,206 die (56.0% starting)
+     - r09_closure.rst
+   * - r09b
+     - msm_tile
+     - rebuilt with fitted layer RC, ``make signoff`` (SIGNOFF FAIL, commit 53e1cde)
+     - +13.4
+     - 0
+     - +5.5
+     - 0
+     - 0 (router and deck)
+     - 15,206 die (56.0% starting)
+     - r09_closure.rst
+   * - r09b
+     - msm_engine
+     - stopped at global route (overflow after the incremental route, commit 53e1cde)
+     - -2.0 after the tree
+     - -2.0 after the tree
+     - +13.2 at FF after the tree
+     - 2 edges after repair
+     - not run
+     - 82,896 die (tiles as macros)
+     - r09_closure.rst
