@@ -76,10 +76,20 @@ SS and +5.8 ps at FF). Its views differ from r09b's by up to 0.05 ps, so
 the top must be built on them again.
 
 The VSS drop of r09b is 0.50029% against 0.5%, and it was 0.484% in r09a,
-at the same clock buffer. VDD reads 0.234% there. The tile's grid is the same
-for both nets (M5 straps at a 2.7 um pitch, M6 straps at 5.4 um with every
-strap a pin), so the difference of two between VSS and VDD is not yet
-explained. It is listed as pending.
+at the same place. VDD reads 0.234%. The worst nodes sit at the west end of
+the rows that start just east of the inner bank column's keep-out (x =
+55.6 um, y = 132.84 um), where two BUFx12 clock buffers of the tree's fourth
+level (clkbuf_5_22 and clkbuf_5_23) stand one above the other on the VSS
+rail that their two rows share. The nearest VSS strap on M5 at 55.32 um lies
+over the keep-out, which has no rail, so the rail's end is fed from the next
+strap at 58.02 um, 2.4 um away. The map (``scripts/ir_map.py``, VDD left and
+VSS right, 0 to 3.5 mV) shows the same short hot segments from the bank
+column's edge on many rows, brighter on VSS. The fix for the next build is a
+strap of each net within a row's first micron beside the keep-out, or clock
+buffers kept off the rail ends, and it is not yet made.
+
+.. image:: img/tile_ir_r09.png
+   :width: 400
 
 Layer RC calibration
 --------------------
