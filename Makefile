@@ -357,3 +357,5 @@ model:
 	python3 model/run_model.py
 	python3 model/link_check.py
 include flow/checks.mk
+include flow/handoff.mk
+include flow/bist_netlist.mk

@@ -3,47 +3,148 @@ Integration notes
 
 We hand the engine over as one hard macro, ``msm_engine``, that contains
 four placed instances of the hardened tile ``msm_tile``. It sits on the chip
-beside the pairwise-force pipelines, with its chip links toward the link
-serdes on its north edge and its grid streams, register port, clocks, resets
-and test pins on its south edge, all of them over the middle 52 um of the
-edge. The ports and registers are listed in the interface document.
+beside the pairwise-force pipelines. Its chip links leave on the north edge,
+and its grid streams, register port, clocks, resets and test pins leave on
+the south edge. The ports and registers are specified in the interface
+document. The tile can also be placed in another top, and its outline, pins
+and budgets are given at the end of these notes.
 
 Views
 -----
 
+``make handoff`` builds the views from a clean checkout into
+``build/handoff``. Nothing built is committed.
+
 .. list-table::
    :header-rows: 1
-   :widths: 22 18 60
+   :widths: 34 66
 
-   * - View
-     - Levels
-     - Use
-   * - GDS
-     - both
-     - chip assembly, DRC and LVS
-   * - LEF abstract
-     - both
-     - placement and routing of the level above
-   * - Liberty timing model
-     - both
-     - timing of the level above, including the clock insertion delay
-   * - Verilog netlist with scan
-     - both
-     - simulation, equivalence and chip-level scan stitching
-   * - SPEF
-     - both
-     - flat timing with extracted parasitics
-   * - SDC for func, shift and bist
-     - msm_engine
-     - the engine's clocks, port delays and case analysis
+   * - File
+     - Content
+   * - ``msm_engine.gds``, ``msm_tile.gds``
+     - layout. The engine's contains the routed tile in all four instances,
+       which the target checks layer by layer against ``msm_tile.gds``.
+   * - ``msm_tile.lef``
+     - tile abstract, for a top of its own
+   * - ``msm_tile_slow.lib``, ``msm_tile_fast.lib``, ``msm_tile_typical.lib``
+     - tile timing model with its clock insertion delay
+   * - ``msm_engine.v``, ``msm_tile.v``
+     - final netlists with scan. The engine's netlist instantiates
+       ``msm_tile``, whose module is in ``msm_tile.v``.
+   * - ``LEVEL_slow.spef``, ``LEVEL_fast.spef``, ``LEVEL_typical.spef``
+     - parasitics of the level's nets, which end at the tile pins in the
+       engine's files
+   * - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``, ``LEVEL_bist.sdc``
+     - constraints of each mode
+   * - ``MANIFEST.tsv``
+     - commit, and for each file its level, the stage that wrote it, its
+       source in the build, its corner or mode and its sha256
 
-The ``Makefile`` builds every view from a clean checkout. Cell counts,
-timing and IR drop of each build are recorded in ``runs/``. The SRAM timing
-rests on a typical-only ``fakeram_256x64`` view with a 10% derate, so every
-timing figure that crosses a macro is an estimate.
+The corners are SS (0.63 V, 100 C), FF (0.77 V, 0 C) and TT (0.70 V,
+25 C). Setup is signed off at SS and hold at SS and FF. The kit has one set of
+RC rules, so the three SPEF files of a level hold the same extraction.
 
-The engine routes signals on M1 to M7 and owns M8 and M9 for its power mesh,
-so the chip routes nothing over it.
+- Each tile Liberty view is written in an OpenROAD session with only its own
+  corner loaded, and with no driving cell on the ports, so that no port
+  driver is counted into its arcs.
+- Each SDC is written by ``write_sdc`` from the mode's constraints on the
+  finished level, and it reads without any project script. The port delays
+  name a reference pin, the clock pin of the register nearest the mean clock
+  arrival, so the SDC applies to the final netlist with propagated clocks.
+  The target reads each SDC back alone and stops unless it gives the same
+  SDC and the same slack at all three corners.
+- For flat timing, link ``msm_engine.v`` with ``msm_tile.v``, read the
+  tile's SPEF once for each instance (``u_tile0`` to ``u_tile3``) beside the
+  engine's own, and read the engine's SDC of the mode. In bist, the tiles'
+  collar registers must be held as the tile's bist SDC holds them
+  (``set_case_analysis 0`` on every ``*bist_active_reg/QN`` inside the
+  tiles). ``scripts/flat_timing.tcl`` runs it in this way.
+- The kit has no layout for ``fakeram_256x64``. Its cells are empty in both
+  GDS files (six in the tile, 26 in the engine) and are filled at chip
+  assembly.
+- The SRAM view is typical only and carries a 10% derate. Timing figures
+  through a bank macro are therefore estimates.
+- The engine has no LEF abstract or Liberty model in this release. Chip
+  timing of the engine is flat, from its netlists and SPEF.
+
+Outline and pins
+----------------
+
+The engine's die is 0 0 264 314 um, with the core at 1.08 1.08 262.872
+312.66. Signals route on M1 to M7, and M8 and M9 carry the engine's power
+mesh, so the chip routes nothing over the engine. All pins lie within x =
+104.5 to 159.5 um, over the spine.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 18 58
+
+   * - Edge
+     - Pins
+     - Layers
+     - Order from west to east
+   * - north
+     - 792
+     - M3, M5, M7
+     - for each link in the order xm, xp, ym, yp, zm, zp, its 66 tx pins
+       and then its 66 rx pins
+   * - south
+     - 348
+     - M3, M5, M7
+     - ``grid_in_*``, ``grid_out_*``, ``core_clk`` (x = 126.0 um),
+       ``core_rst_n``, ``fab_clk``, ``fab_rst_n``, ``scan_en``,
+       ``test_clk``, ``test_mode``, ``scan_in``, ``scan_out``, ``ahb_*``
+
+Pins sit on every second track of their layer and reach 0.3 um into the
+die.
+
+Power
+-----
+
+The engine's supply pins are its vertical M9 straps, 2.4 um wide, which run
+from y = 1.071 to 312.669 um. The left edges of the VDD straps are at x =
+4.48 + 7.2 k um (36 straps) and those of the VSS straps at x = 0.88 + 7.2 k um
+(37 straps).
+
+The engine's drop is analysed with the chip's bump pads placed straight over
+it, VDD and VSS each on a 50 um grid of 16 um pads, the two grids offset
+by half a pitch. Each pad lands on the M9 straps of the same net beneath it.
+
+.. list-table:: Bump plan in engine coordinates (pad centres)
+   :header-rows: 1
+
+   * - Net
+     - x (um)
+     - y (um)
+     - Pads
+   * - VDD
+     - 25, 75, 125, 175, 225
+     - 25, 75, 125, 175, 225, 275
+     - 30
+   * - VSS
+     - 50, 100, 150, 200, 250
+     - 50, 100, 150, 200, 250, 300
+     - 30
+
+The static IR drop limit of 2.5% a rail is shared between the levels,
+because their drops add. A sparser or offset bump map invalidates the engine's
+drop figure, which must then be rerun with the real bump positions.
+
+.. list-table:: IR drop share of each level
+   :header-rows: 1
+
+   * - Level
+     - Share of each rail
+     - Fed from
+   * - ``msm_tile``
+     - 0.5%
+     - its M6 supply pins
+   * - ``msm_engine``
+     - 2.0%
+     - the bump pads above
+
+The bank clocks are never gated, so each of the 26 macros draws 3.03 mW
+whenever ``core_clk`` runs.
 
 Clocks and resets
 -----------------
@@ -66,51 +167,54 @@ Clocks and resets
      - 100 MHz
      - scan shift only, selected on both roots by ``test_mode``
 
-The engine is timed with the external delays below on its inputs and
-outputs. The chip's logic outside the engine must fit in them.
+``core_clk`` enters at the south edge, passes the clock mux in the middle of
+the spine and branches to the spine's registers and to the four tile clock
+pins. The engine's tree already allows for the tiles' insertion delay.
+
+Both resets are synchronous and active low:
+
+- Each reset must be driven from its own clock domain, with both edges
+  synchronised by the chip, and its clock must run while it is low.
+- The engine needs a reset low for one cycle only. It reports a core reset
+  to the register port however short the reset is.
+- ``fab_rst_n`` alone leaves the core domain running, so a solve, a BIST run,
+  the streams and the links carry on.
+- A core reset of one chip alone breaks the exchanges of its neighbours, so
+  the core resets of a machine are only used together, as under Software
+  below.
+- ``test_mode`` and ``scan_en`` must be held at 0 in functional and BIST use.
+
+Port budgets of the engine
+--------------------------
+
+The engine is timed with the external delays below, counted from the mean
+clock arrival at its registers. The chip's logic outside the engine must fit
+in them. Each input is timed with a ``BUFx2_ASAP7_75t_L`` driving it and
+each output with a 10 fF load.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 30 40
+   :widths: 40 20 40
 
    * - Ports
      - Clock
-     - Input and output delay
+     - Input and output delay, max (min 0)
    * - ``grid_*``
      - ``core_clk``
      - 355 ps
    * - ``link_*``
      - ``core_clk``
      - 480 ps
-   * - ``ahb_*``
+   * - ``ahb_*``, ``fab_rst_n``
      - ``fab_clk``
      - 600 ps
-   * - every port in shift mode
+   * - ``core_rst_n``, ``test_mode``, ``test_clk``, ``scan_en``,
+       ``scan_in``, ``scan_out`` in func and bist
+     - ``core_clk``
+     - 355 ps
+   * - all ports in shift
      - ``test_clk``
      - 4 ns
-
-``core_rst_n`` and ``fab_rst_n`` are synchronous and active low. Each must be
-driven from its own clock domain, with both edges synchronised by the chip,
-and its clock must run while it is low. The engine itself needs the reset low
-for one cycle only, and it reports a core reset to the register port however
-short it is. A core reset of one chip alone breaks the exchanges of its
-neighbours, so the core resets of a machine are only used together, as below.
-
-Power
------
-
-The static IR drop limit of 2.5% a rail is shared between the levels because
-their drops add. A tile is allowed 0.5% and the top 2.0%. The top's analysis
-assumes that the engine is fed straight from the chip's bump pads, VDD and VSS
-each on a 50 um grid of 16 um pads over the whole engine, landing on its top
-power straps. A sparser or offset bump map invalidates the top's drop figure,
-which must then be rerun with the real bump positions. This follows the usual
-practice of spreading supply pads evenly and placing them over the block's own
-supply entry ("Chip IO ring and pad planning, from structure to IP checklist",
-section 4.4).
-
-The bank clocks are never gated, so each of the 26 macros draws 3.03 mW
-whenever ``core_clk`` runs.
 
 Chip links
 ----------
@@ -195,21 +299,22 @@ Memory BIST
 -----------
 
 BIST runs at speed on the functional clocks (``test_mode`` at 0) and is
-controlled over the register port.
+controlled over the AHB-Lite port. It tests all 26 macros at once with March
+C-, each through its own engine.
 
 1. Make sure that no solve runs (``STATUS.BUSY`` clear), that no frame is
    offered, and that no neighbour sends link words. Right after a machine
    reset and before ``RUN`` is set is the simplest point, and every chip can
    run BIST at once.
-2. Write ``BIST_CTRL`` with 1. ERROR means that the start was refused because
-   the engine was not idle.
-3. Poll ``STATUS`` until ``BIST_DONE`` is set. ``BIST_CYCLES`` gives the
-   length of the run, which is below 6,000 core cycles (5,129 in bench run
-   ``workload`` at commit a78dc40).
-4. ``BIST_PASS`` set means every macro passed. Otherwise ``BIST_FAIL_MAP``
-   names the failing macros (bit ``6 * tile + bank``, 24 and 25 for the
-   staging banks) and ``BIST_FIRST_FAIL`` the first failing macro, word and
-   bit.
+2. Write 1 to ``BIST_CTRL`` (0x20). ERROR means that the start was refused
+   because the engine was not idle.
+3. Poll ``STATUS`` (0x08) until ``BIST_DONE`` (bit 2) is set.
+   ``BIST_CYCLES`` (0x2C) gives the length of the run, which is below 6,000
+   core cycles (5,129 in bench run ``workload`` at commit a78dc40).
+4. ``BIST_PASS`` (bit 3) set means every macro passed. Otherwise
+   ``BIST_FAIL_MAP`` (0x24) names the failing macros (bit ``6 * tile +
+   bank``, 24 and 25 for the staging banks) and ``BIST_FIRST_FAIL`` (0x28)
+   the first failing macro, word and bit.
 5. Clear ``ERRORS``, since a stray link word during BIST is counted as
    unexpected.
 
@@ -219,15 +324,219 @@ coefficients are in registers, so nothing needs to be reloaded.
 Scan
 ----
 
-Scan is inserted by the flow, and every flop is on a chain. The RTL has
-``SCAN_CHAINS`` = 48 ports each way (8 of the top's own and 10 for each tile),
-and the counts are fixed after synthesis and recorded in ``runs/``. Ports 0 to
-7 carry the top's chains, and ports ``8 + 10 * t`` to ``17 + 10 * t`` the
-chains of tile ``t``, which stay inside their tile and pass straight between
-the engine's scan ports and the tile's. No chain is longer than 600 flops, and
-lengths are within 10% of each other.
+Scan is inserted by the flow, and every flop is on a chain. The engine has
+56 chains, each from ``scan_in[n]`` to ``scan_out[n]``. The tile chains stay
+inside their tile and pass straight between the engine's scan ports and the
+tile's. No chain is longer than 600 flops, and lengths are within 10% of
+each other.
+
+.. list-table:: Scan chains (run r09)
+   :header-rows: 1
+
+   * - Ports n
+     - Chains
+     - Flops a chain
+     - Flops
+   * - 0 to 15
+     - the engine's own logic
+     - 512 or 513
+     - 8,205
+   * - 16 + 10 t + k, k = 0 to 9
+     - chain k of tile t, t = 0 to 3
+     - 441 or 442
+     - 4,416 a tile
 
 For shift, set ``test_mode`` and ``scan_en`` to 1 and clock ``test_clk`` at up
 to 100 MHz. ``test_mode`` moves both clock roots to ``test_clk``. Shift is the
-only test mode that is timed. In functional and BIST use, ``test_mode`` and
-``scan_en`` must be held at 0.
+only test mode that is timed.
+
+The tile as a block
+-------------------
+
+The tile is a hard block of its own, with the abstract, Liberty views and SDC
+listed above. Another top can place it by the figures in this section
+without reading the flow.
+
+Outline and orientation
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The die is 0 0 100.926 150.66 um and the core 1.08 1.08 99.846 149.58
+(15,205.5 um2 of die). The tile may be placed in R0 or MY only. MY puts the
+pins on the west edge and keeps their order along it, so a tile on either
+side of a spine faces it with the same order. MX and R180 would reverse the
+order, and no orientation other than R0 and MY is timed or verified. The engine places tiles 0 and 1 in
+R0 west of the spine and tiles 2 and 3 in MY east of it, with 3.9 um between
+the tiles of a column.
+
+Pins
+~~~~
+
+All 445 signal pins lie on the east edge, 0.3 um deep, on the horizontal
+layers M4 (223 pins) and M6 (222), alternating from pin to pin at a pitch of
+about 0.24 um. ``core_clk`` is on M6 in the middle of the edge. From it, the
+groups run north and south in the order below, and within a group the ports
+are in name order with bits ascending away from the clock pin.
+
+.. list-table:: Pin groups from north to south (R0)
+   :header-rows: 1
+
+   * - Group
+     - Pins
+     - y (um)
+   * - ``rd1_*``
+     - 77
+     - 128.844 to 110.604
+   * - ``wr1_*``
+     - 76
+     - 110.352 to 92.364
+   * - ``cmd_*``
+     - 69
+     - 92.112 to 75.792
+   * - ``core_rst_n``
+     - 1
+     - 75.564
+   * - ``core_clk``
+     - 1
+     - 75.344
+   * - ``scan_*``
+     - 21
+     - 75.084 to 70.284
+   * - ``cfg_*``
+     - 21
+     - 70.032 to 65.232
+   * - ``bist_*``
+     - 26
+     - 65.004 to 59.024
+   * - ``wr0_*``
+     - 76
+     - 58.764 to 40.784
+   * - ``rd0_*``
+     - 77
+     - 40.524 to 22.284
+
+Supply pins and blockages
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The supply pins are horizontal M6 straps, 0.288 um wide, that run from x =
+1.08 to 99.846 um, 28 for each net every 5.4 um. VSS straps start at y =
+1.449 um and VDD straps at y = 1.833 um (lower edges). The top reaches them
+from vertical M7 straps with M6 to M7 vias. The engine draws those vias with
+a cut pitch of 0.078 um, because the default via arrays break the deck's cut
+spacing.
+
+The abstract obstructs M1 to M6 (and the threshold-voltage layers) over x =
+1.08 to 100.926 um and y = 1.057 to 149.603 um, so a top can cross the tile
+on M7 and above only. The engine keeps its own cells 3 um off every tile,
+which leaves a routing channel along the pin edge, and its M5 and M6 straps
+stop there too.
+
+Clock insertion delay
+~~~~~~~~~~~~~~~~~~~~~
+
+The Liberty views give the delay from the ``core_clk`` pin to the tile's
+clock sinks as clock tree paths, for a rising edge at the pin and without
+derates. The top's tree starts the tile's clock pin earlier than its own
+registers by about this delay.
+
+.. list-table:: Clock insertion delay of the tile (run r09, rising edge, ps)
+   :header-rows: 1
+
+   * - Corner
+     - Shortest
+     - Longest (estimate)
+   * - SS
+     - 137.0
+     - 195.3
+   * - TT
+     - 106.6
+     - 154.1
+   * - FF
+     - 89.7
+     - 130.7
+
+The longest path ends at a bank macro's clock pin, whose load comes from the
+typical-only view, so that column is an estimate.
+
+Port budgets
+~~~~~~~~~~~~
+
+Every tile port apart from the clock, the reset and the scan ports is a
+register at the pin. Each side of the boundary owns 45% of the core period:
+
+- An input must arrive at the pin within 400 ps of the ``core_clk`` edge at
+  the tile's registers, and may change from that edge on (input delay 400 ps
+  max and 0 min, counted from the registers' mean clock arrival).
+- An output is valid at the pin at least 400 ps before the next edge at the
+  tile's registers and holds until that edge (output delay 400 ps max and 0
+  min).
+- Each input is timed with a ``BUFx2_ASAP7_75t_L`` driving the pin, and the
+  top must hold its transition at the pin within 320 ps. Every input of the
+  Liberty views carries that limit.
+- Each output is driven by a ``BUFx4f_ASAP7_75t_L`` at the pin and is timed
+  with 45 fF, the longest net of the engine into its spine. The top's net
+  and pins on an output must stay within 45 fF.
+- In shift, ``test_clk`` reaches the tile on ``core_clk``, and every port
+  gets 4 ns each way (min 0) with the same driver and load.
+
+.. list-table:: Tile port budgets against ``core_clk`` in func and bist (888.9 ps)
+   :header-rows: 1
+   :widths: 22 40 8 30
+
+   * - Interface
+     - Ports
+     - Dir
+     - Budget
+   * - station write
+     - ``wrN_valid``, ``wrN_addr[10:0]``, ``wrN_data[63:0]`` (N = 0, 1)
+     - in
+     - 400 ps, 320 ps transition
+   * - station read request
+     - ``rdN_valid``, ``rdN_addr[10:0]``
+     - in
+     - 400 ps, 320 ps transition
+   * - station read data
+     - ``rdN_data[63:0]``, ``rdN_data_valid``
+     - out
+     - 400 ps, 45 fF
+   * - pass command
+     - ``cmd_valid``, ``cmd_kind``, ``cmd_level``, ``cmd_axis``,
+       ``cmd_acc``, ``cmd_nxw``, ``cmd_ny``, ``cmd_nz``, ``cmd_src``,
+       ``cmd_dst``, ``cmd_ghost_lo``, ``cmd_ghost_hi``,
+       ``cmd_ghost_stride``, ``cmd_abort``
+     - in
+     - 400 ps, 320 ps transition
+   * - pass done
+     - ``cmd_done_conv``, ``cmd_done_stream``
+     - out
+     - 400 ps, 45 fF
+   * - coefficient load
+     - ``cfg_valid``, ``cfg_addr[3:0]``, ``cfg_data[15:0]``
+     - in
+     - 400 ps, 320 ps transition
+   * - BIST start
+     - ``bist_start``
+     - in
+     - 400 ps, 320 ps transition
+   * - BIST result
+     - ``bist_done``, ``bist_fail_any``, ``bist_fail_map[5:0]``,
+       ``bist_fail_bank[2:0]``, ``bist_fail_addr[7:0]``,
+       ``bist_fail_bit[5:0]``
+     - out
+     - 400 ps, 45 fF
+   * - reset
+     - ``core_rst_n``
+     - in
+     - 400 ps, 320 ps transition
+   * - scan
+     - ``scan_en``, ``scan_in[9:0]``
+     - in
+     - 400 ps, 320 ps transition
+   * - scan
+     - ``scan_out[9:0]``
+     - out
+     - 400 ps, 45 fF
+
+The budgets hold only if the clock edge at the tile's registers lines up
+with the top's registers that face them, which is what the insertion delay
+above is for. The tile's IR drop share is 0.5% of each rail, counted from its
+M6 pins, and the top's drop adds to it.
