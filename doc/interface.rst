@@ -416,7 +416,11 @@ as 0 and are ignored on write.
        (read only)
 
 Writing 1 to bits 2:0 of ``ERRORS`` clears them. An error event in the same
-cycle as the clear wins, so the bit stays set.
+cycle as the clear wins, so the bit stays set. Clearing bits 0 and 1 leaves
+``LINK`` unchanged, so it reads the link of the last recorded link error until
+a link error arrives while both bits are clear and replaces it. A link error
+in the cycle of the clear sets its bit but leaves ``LINK`` as it was. A core
+reset sets ``LINK`` to 0.
 
 ``BIST_FAIL_MAP`` bit ``6 * t + b`` is bank ``b`` of tile ``t``, and bits 24
 and 25 are the two staging banks. ``BIST_FIRST_FAIL`` holds the first failure

@@ -1455,6 +1455,16 @@ collar observes ``rd_out`` through a capture register one cycle after the read
 edge and never sits between the macro and the lanes, so BIST changes neither
 bank pin latency.
 
+The five engines run in lockstep. The controller sends the start to the
+tiles, whose start pin is registered once, and to the staging engine one
+cycle later, so every engine begins in the same cycle. From then on all 26
+macros see the same operation (enable, write enable, address and write word)
+in every cycle of the run, and every engine raises its fail flag from result
+registers at the same depth. A fault at the same word and bit of every macro
+therefore fails in all 26 in one cycle, and the tie rule of
+``BIST_FIRST_FAIL`` (lowest macro number) reports it as macro 0, bank 0 of
+tile 0.
+
 Every engine reports a fail bit for each bank and the first failure (bank,
 address and lowest failing bit). The controller gathers them into a pass flag,
 a bitmap of the 26 macros, the first failing macro, address and bit, and the

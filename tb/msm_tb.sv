@@ -30,6 +30,7 @@ module msm_tb;
   localparam int FINE_Z_CYCLES = (115 * 5 * FINE_Z_POINTS) / (100 * LANES) + 40;
   localparam int TAIL_OVERHEAD = 60;         // two phase ends, the pass command and the first unload word
   localparam int FAULT_LEAD = 4000;          // BIST start to the stuck cell, past a quick march's end
+  localparam int HALO_WORDS [3] = '{1536, 3648, 3984};   // tile-to-tile copy words of the program at 1, 2 and 3 levels
 
   // CLOCKS AND RESETS
   logic core_clk;
@@ -206,6 +207,8 @@ module msm_tb;
   longint cycle;
   longint core_reset_low;
   logic   reset_acted;
+  int     halo_expected;                   // tile-to-tile words of the frames expected, for the bank-pin probes
+  logic   halo_open;                       // a reset cut solves short, so the count is unknown
   event   ahb_address_taken;
   logic   address_in_core_reset;           // the last address phase was taken with core_rst_n low
 
@@ -285,25 +288,26 @@ module msm_tb;
   // A cycle's number is that of the rising edge that opens it.
   always @(negedge core_clk) begin
     cycle = cycle + 1;
-    s_in_valid = grid_in_valid;
-    s_in_ready = grid_in_ready;
-    for (int link = 0; link < LINKS; link++) begin
-      s_tx_valid[link] = tx_valid[link];
-      if (tx_valid[link]) begin
-        last_link_word = cycle;
-      end
-    end
     if (core_rst_n) begin
       core_reset_low = 0;
     end else begin
       core_reset_low = core_reset_low + 1;
     end
 
-    // outputs mean nothing before the first reset has acted
+    // Outputs mean nothing before the first reset has acted, and a netlist
+    // starts from any fill, so nothing is sampled before then.
     if (core_reset_low >= 4) begin
       reset_acted = 1'b1;
     end
     if (reset_acted) begin
+      s_in_valid = grid_in_valid;
+      s_in_ready = grid_in_ready;
+      for (int link = 0; link < LINKS; link++) begin
+        s_tx_valid[link] = tx_valid[link];
+        if (tx_valid[link] && core_rst_n) begin
+          last_link_word = cycle;
+        end
+      end
       check_reset_state();
       watch_bist_window();
       check_output();
@@ -322,6 +326,8 @@ module msm_tb;
     cycle = 0;
     core_reset_low = 0;
     reset_acted = 1'b0;
+    halo_expected = 0;
+    halo_open = 1'b0;
     address_in_core_reset = 1'b0;
     s_fab_rst_n = 1'b0;
     s_in_valid = 1'b0;
@@ -727,6 +733,7 @@ module msm_tb;
   endtask
 
   task automatic core_reset(input int length);
+    halo_open = 1'b1;
     core_edge();
     core_rst_n <= 1'b0;
     repeat (length) core_edge();
@@ -865,6 +872,7 @@ module msm_tb;
   endtask
 
   task automatic expect_frame(input int slot);
+    halo_expected = halo_expected + HALO_WORDS[config_word(slot, 0) - 1];
     expect_slot[expect_count] = slot;
     expect_shift[expect_count] = send_shift;
     expect_count = expect_count + 1;
@@ -1029,8 +1037,9 @@ module msm_tb;
   // The bench's macro model turns one cell of every macro stuck at the rising
   // edge given by +fault_cycle, and the run starts BIST FAULT_LEAD cycles before
   // it. The cell then fails in the checkerboard background's down elements, so
-  // an engine that ended its march early leaves its macros out of the map. Every
-  // macro fails in the same cycle, so the first failure is macro 0.
+  // an engine that ended its march early leaves its macros out of the map. The
+  // engines run in lockstep, so every macro fails in the same cycle and the
+  // first failure reported is macro 0.
   task automatic run_bist_fault();
     logic [31:0] status;
     logic [31:0] rdata;
@@ -1218,7 +1227,8 @@ module msm_tb;
   endtask
 
   // Two links each get a word nobody sent. Both are dropped, ERRORS names the first,
-  // and with no solve running nothing is aborted.
+  // and with no solve running nothing is aborted. Clearing bits 0 and 1 leaves
+  // LINK as it was, and the next link error replaces it.
   task automatic unexpected_word_trial(input int first, input int second);
     logic [31:0] errors;
     logic [31:0] status;
@@ -1239,7 +1249,7 @@ module msm_tb;
       fail($sformatf("STATUS 0x%08h after unexpected words while idle", status));
     end
     reg_write(REG_ERRORS, 32'h7);
-    reg_expect(REG_ERRORS, 32'h7, 32'h0);
+    reg_expect(REG_ERRORS, 32'h707, 32'(first) << 8);
   endtask
 
   // RUN: RESET DURING AN EXCHANGE
@@ -1366,8 +1376,8 @@ module msm_tb;
     wait_frames(2, 60000);
     reg_expect(REG_FRAMES, 32'hFFFF, 32'd2);
 
-    // LINK is left open once bits 0 and 1 are clear, so only bits 2:0 are checked
-    reg_expect(REG_ERRORS, 32'h7, 32'h0);
+    // the cleared bits leave LINK at the link of the last error
+    reg_expect(REG_ERRORS, 32'h707, 32'(LINK_ZP) << 8);
     read_status(status);
     if (status[STATUS_BUSY] || status[STATUS_ERROR] || !status[STATUS_IN_SYNC]) begin
       fail($sformatf("STATUS 0x%08h after the frame that followed the abort", status));
