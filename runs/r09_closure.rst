@@ -19,6 +19,13 @@ repair changes written after run r08. The run is in three parts.
   double spacing (5c0e60f) was run on r09b's routed tile in a scratch folder
   and not yet in a ``make signoff``.
 
+- r09c, commit fa817bc: ``make signoff`` again, started at the end of this
+  record's work. The tile was rebuilt from global route with the full route
+  at the end of the stage and with the new ECO. Its figures so far are in the
+  table's last column. It reached the ECO, which routed three nets over the
+  slew limit again with no router violation, and the top was being built on
+  its views when this record was written.
+
 Tile
 ----
 
@@ -32,24 +39,31 @@ SLVT (``runs/excerpts/tile_check_final_r09.txt``).
    * - stage (setup WNS, hold at SS and FF, ps)
      - r09a, platform layer RC
      - r09b, fitted layer RC
+     - r09c, full route at global route
    * - clock tree
      - +0.1, 31.1, 14.0
      - +0.2, 30.8, 14.0
+     - as r09b
    * - global route
      - +0.5, 27.3, 14.7
      - +1.7, 27.1, 14.5
+     - -4.9, 27.1, 6.8
    * - extracted, before the ECO
      - -12.8, 19.9, 8.7
      - -23.4, 13.8, 5.8
-   * - after the ECO's threshold swaps
+     - -27.8, 18.6, 2.5
+   * - after the ECO
      - +11.4, 16.6, 9.6
      - +10.0, 15.4, 6.4
+     - +10.7, 20.2, 3.1
    * - finished (6_final)
      - +10.8, 20.3, 10.2
      - +13.1, 12.7, 5.8
+     - not reached when written
    * - sign-off setup and hold slack
      - +9.4, +10.0
      - +13.4, +5.5
+     - not reached when written
 
 Sign-off failed in both parts on the electrical check, on one pin each:
 
@@ -191,3 +205,10 @@ because the top had no power report.
    :width: 300
 
 The picture (``make image LEVEL=msm_tile``) is the routed tile of run r09b.
+
+In r09c the full route at the end of global route comes after the final
+hold repair, and it left the tile's hold at FF at 6.8 ps at global route and
+2.5 ps once extracted, against 14.5 and 5.8 ps in r09b. Flat timing reads
+hold inside a tile 4 to 6 ps worse than the tile alone, so the hold repair
+must move after the full route (then an incremental route of its buffers
+only) before the next build. This is not yet changed.
