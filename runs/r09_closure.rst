@@ -59,11 +59,11 @@ SLVT (``runs/excerpts/tile_check_final_r09.txt``).
    * - finished (6_final)
      - +10.8, 20.3, 10.2
      - +13.1, 12.7, 5.8
-     - not reached when written
+     - +12.4, 17.9, 3.0
    * - sign-off setup and hold slack
      - +9.4, +10.0
      - +13.4, +5.5
-     - not reached when written
+     - not read when written
 
 Sign-off failed in both parts on the electrical check, on one pin each:
 
@@ -212,3 +212,11 @@ hold repair, and it left the tile's hold at FF at 6.8 ps at global route and
 hold inside a tile 4 to 6 ps worse than the tile alone, so the hold repair
 must move after the full route (then an incremental route of its buffers
 only) before the next build. This is not yet changed.
+
+The r09c tile's sign-off then failed on slew at 13 pins, worst 0.340 ns, all
+on ``_09665_``, one of the three nets that the ECO had routed again with
+double spacing. That net has seven loads, and the wider spacing made its
+route longer, so its slew got worse, not better. The ECO's reroute helps a
+two-pin net in a bundle (r09b) but is no fix for a net with several loads,
+which needs a buffer or a stronger driver, and so a repair that moves cells
+and survives the router's pin access (DRT-1231).
