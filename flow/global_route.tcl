@@ -44,10 +44,28 @@ repair_timing -setup -repair_tns 100 -max_utilization $::env(MAX_UTILISATION)
 # 0.32, with 20% here). A margin of 40% in both repairs made the timing repair between them
 # run for over 40 minutes, so the wider margin is kept to this last repair, which buffers
 # long wires and so shortens their paths.
-repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(SLEW_MARGIN)
+# A level may also cap the length of a wire that one driver drives (MAX_WIRE_LENGTH, in um):
+# in run r09c the tile's nets of 50 to 120 um behind x1 drivers (read data into the port
+# registers, multiplexer selects of seven loads) came out at 0.26 to 0.34 ns at SS after
+# extraction against the limit of 0.32, and one of them (run r09b) 64% above its estimate here
+# where it ran bundled on M6, more than a margin on the estimate covers.
+set wire_limit {}
+if {[info exists ::env(MAX_WIRE_LENGTH)] && $::env(MAX_WIRE_LENGTH) ne ""} {
+  set wire_limit [list -max_wire_length $::env(MAX_WIRE_LENGTH)]
+}
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(SLEW_MARGIN) {*}$wire_limit
 global_route -start_incremental
 legalise
 global_route -end_incremental -allow_congestion -congestion_report_file $::env(BUILD_DIR)/5_1_congestion_design.rpt
+
+# FULL ROUTE
+# Run r09's top left two overflowed edges (M3 and M5) after the 542 buffers of the first
+# electrical repair, and the stage stopped there (GRT-0116). A full route of the repaired
+# netlist cleared them in seven extra iterations, so every net is routed again once the
+# repairs that move or resize cells are done, and the stage stops if any overflow remains. It
+# comes before the final hold repair: in run r09c it came after, rerouted the short hold paths
+# shorter and left hold at FF at 3.1 ps on the tile.
+global_route -congestion_iterations 50 -verbose -congestion_report_file $::env(BUILD_DIR)/5_1_congestion.rpt
 
 # FINAL HOLD REPAIR
 # Hold is repaired after the last repair that moves or resizes cells: in run r08 the last
@@ -61,15 +79,23 @@ repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 30 -max
 set_case_analysis 0 [get_ports scan_en]
 global_route -start_incremental
 legalise
-global_route -end_incremental -allow_congestion -verbose \
-  -congestion_report_file $::env(BUILD_DIR)/5_1_congestion_timing.rpt
-
-# FULL ROUTE
-# Run r09's top left two overflowed edges (M3 and M5) after the 542 buffers of the first
-# electrical repair, and the stage stopped there (GRT-0116). A full route of the repaired
-# netlist cleared them in seven extra iterations, so every net is routed again once the
-# repairs are done, and the stage stops if any overflow remains.
-global_route -congestion_iterations 50 -verbose -congestion_report_file $::env(BUILD_DIR)/5_1_congestion.rpt
+# The router writes the congestion report only when an edge overflows. Should the hold
+# buffers' incremental route leave any, every net is routed again and hold repaired once more
+# on those routes; an overflow after that stops the stage.
+set hold_report $::env(BUILD_DIR)/5_1_congestion_timing.rpt
+file delete -force $hold_report
+global_route -end_incremental -allow_congestion -verbose -congestion_report_file $hold_report
+if {[file exists $hold_report] && [file size $hold_report] > 0} {
+  puts "global route: the hold buffers' incremental route overflowed, routing every net again"
+  global_route -congestion_iterations 50 -verbose -congestion_report_file $::env(BUILD_DIR)/5_1_congestion.rpt
+  estimate_parasitics -global_routing
+  unset_case_analysis [get_ports scan_en]
+  repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 30 -max_utilization $::env(MAX_UTILISATION)
+  set_case_analysis 0 [get_ports scan_en]
+  global_route -start_incremental
+  legalise
+  global_route -end_incremental -verbose -congestion_report_file $hold_report
+}
 
 # ANTENNAS
 # The kit has no diode cell, so a violation is repaired by layer jumpers alone. The technology

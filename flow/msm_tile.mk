@@ -39,4 +39,6 @@ msm_tile.CLUSTER_DIAMETER := 20
 # GLOBAL ROUTE
 # The last electrical repair on the global route keeps this margin (percent) below the slew and
 # capacitance limits, for the difference between its estimate and extraction.
-msm_tile.SLEW_MARGIN := 20
+msm_tile.SLEW_MARGIN := 30
+# Wires longer than this (um) behind one driver are buffered in that repair (flow/global_route.tcl).
+msm_tile.MAX_WIRE_LENGTH := 60

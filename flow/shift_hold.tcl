@@ -60,10 +60,17 @@ sta::redirect_file_end
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 5 -max_utilization $::env(MAX_UTILISATION)
 legalise
 if {$stage eq "grt"} {
-  # As in the global route stage, overflow left by the incremental route is cleared by a
-  # full route, and the stage stops if any remains.
-  global_route -end_incremental -allow_congestion -verbose
-  global_route -congestion_iterations 50 -verbose -congestion_report_file $::env(BUILD_DIR)/5_1_congestion_shift.rpt
+  # A full route here would reroute the hold paths just repaired (in run r09c the tile's hold
+  # at FF fell to 3.1 ps so), so it runs only when the incremental route leaves an overflowed
+  # edge (the router writes the report only then), and the stage stops if any remains after it.
+  # The ECO stage repairs hold again on extracted parasitics.
+  set shift_report $::env(BUILD_DIR)/5_1_congestion_shift.rpt
+  file delete -force $shift_report
+  global_route -end_incremental -allow_congestion -verbose -congestion_report_file $shift_report
+  if {[file exists $shift_report] && [file size $shift_report] > 0} {
+    puts "shift hold: the hold buffers' incremental route overflowed, routing every net again"
+    global_route -congestion_iterations 50 -verbose -congestion_report_file $::env(BUILD_DIR)/5_1_congestion.rpt
+  }
 }
 check_placement -verbose
 global_connect
