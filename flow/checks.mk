@@ -57,7 +57,8 @@ scan-sim-bad: $(SLOW_LIBS)
 
 # FLAT TIMING
 # The top's netlist with the tile's in all four instances, each with its own parasitics, in every
-# mode at both corners. A run with negative slack, an unannotated net or no summary fails.
+# mode at both corners. A run with negative slack, an unannotated net, a pin over its slew or
+# capacitance limit or no summary fails.
 STA ?= sta
 FLAT_RUNS := func_slow func_fast shift_slow shift_fast bist_slow bist_fast
 FLAT_INPUTS := build/msm_tile/6_final.v build/msm_tile/6_final_slow.spef build/msm_tile/6_final_fast.spef \
@@ -74,11 +75,12 @@ build/flat_timing/%.summary: $(FLAT_INPUTS) scripts/flat_timing.tcl $(wildcard c
 
 flat-timing: $(addprefix build/flat_timing/,$(addsuffix .summary,$(FLAT_RUNS)))
 	@cat $^
-	@if grep -q -v -E "exit 0$$|wns_ps [0-9]|unannotated_drivers 0$$|unread_input_ports [0-9]+$$" $^; then echo "flat timing: FAIL"; exit 1; fi
+	@if grep -q -v -E "exit 0$$|wns_ps [0-9]|unannotated_drivers 0$$|unread_input_ports [0-9]+$$|slew_violations 0$$|cap_violations 0$$" $^; then echo "flat timing: FAIL"; exit 1; fi
 	@test $$(cat $^ | grep -c "exit 0$$") -eq $(words $(FLAT_RUNS)) || { echo "flat timing: FAIL"; exit 1; }
 	@echo "flat timing: PASS"
 
-# The bad case tightens the core clock to 500 ps, which the routed design can't meet.
+# The bad case tightens the core clock to 500 ps and the slew limit to 20 ps, which the routed
+# design can't meet.
 flat-timing-bad: $(FLAT_INPUTS) | $(LIBS)
 	@mkdir -p build/flat_timing_bad
 	@if FLAT_MODE=func FLAT_CORNER=slow FLAT_REPORT_DIR=build/flat_timing_bad FLAT_TILE_DIR=build/msm_tile \
@@ -88,6 +90,7 @@ flat-timing-bad: $(FLAT_INPUTS) | $(LIBS)
 	  echo "flat timing passed a 500 ps core clock"; exit 1; fi
 	@cat build/flat_timing_bad/func_slow.summary
 	@grep -q "setup wns_ps -" build/flat_timing_bad/func_slow.summary
+	@grep -q "slew_violations [1-9]" build/flat_timing_bad/func_slow.summary
 	@echo "flat timing fails on the bad case, as it must"
 
 # MACRO POWER

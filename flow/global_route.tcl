@@ -58,6 +58,16 @@ global_route -start_incremental
 legalise
 global_route -end_incremental -allow_congestion -congestion_report_file $::env(BUILD_DIR)/5_1_congestion_design.rpt
 
+# SETUP AFTER THE WIRE BUFFERS
+# The buffers of that repair lengthen some paths that the timing repair above had just met: in
+# run r10's first attempt the tile's 871 wire buffers left setup at -23.1 ps on the BIST compare
+# paths, which nothing repaired before the ECO. Setup is therefore repaired once more.
+estimate_parasitics -global_routing
+repair_timing -setup -repair_tns 100 -max_utilization $::env(MAX_UTILISATION)
+global_route -start_incremental
+legalise
+global_route -end_incremental -allow_congestion -congestion_report_file $::env(BUILD_DIR)/5_1_congestion_setup.rpt
+
 # FULL ROUTE
 # Run r09's top left two overflowed edges (M3 and M5) after the 542 buffers of the first
 # electrical repair, and the stage stopped there (GRT-0116). A full route of the repaired

@@ -68,7 +68,8 @@ report_check_types -max_slew -max_capacitance -violators
 sta::redirect_file_end
 
 # SUMMARY
-# One line for each check, read by make: a negative slack or an unannotated net fails the run.
+# One line for each check, read by make: a negative slack, an unannotated net or a pin over its
+# slew or capacitance limit fails the run.
 set summary [open $stem.summary w]
 set failed 0
 foreach check $checks {
@@ -110,8 +111,15 @@ if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
 }
 puts $summary "$mode $corner unread_input_ports $unread"
 puts $summary "$mode $corner unannotated_drivers $unannotated"
+# Slew and capacitance against the cells' and the constraints' limits, over both levels at once:
+# a long top net into a tile pin shows here on the tile's first cell, which neither level's own
+# run sees.
+set slew_violations [sta::max_slew_violation_count]
+set cap_violations [sta::max_capacitance_violation_count]
+puts $summary "$mode $corner slew_violations $slew_violations"
+puts $summary "$mode $corner cap_violations $cap_violations"
 close $summary
-if {$unannotated != 0} {
+if {$unannotated != 0 || $slew_violations != 0 || $cap_violations != 0} {
   set failed 1
 }
 exit $failed
