@@ -33,6 +33,7 @@ global_route -start_incremental
 legalise
 # An incremental route cannot rip up the routes around it, so it may leave a few overflowed
 # edges. It is allowed to here, and the full route at the end of the stage must clear them.
+file delete -force $::env(BUILD_DIR)/5_1_congestion_first.rpt
 global_route -end_incremental -allow_congestion -congestion_report_file $::env(BUILD_DIR)/5_1_congestion_first.rpt
 
 estimate_parasitics -global_routing
@@ -56,6 +57,7 @@ if {[info exists ::env(MAX_WIRE_LENGTH)] && $::env(MAX_WIRE_LENGTH) ne ""} {
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(SLEW_MARGIN) {*}$wire_limit
 global_route -start_incremental
 legalise
+file delete -force $::env(BUILD_DIR)/5_1_congestion_design.rpt
 global_route -end_incremental -allow_congestion -congestion_report_file $::env(BUILD_DIR)/5_1_congestion_design.rpt
 
 # SETUP AFTER THE WIRE BUFFERS
@@ -66,16 +68,31 @@ estimate_parasitics -global_routing
 repair_timing -setup -repair_tns 100 -max_utilization $::env(MAX_UTILISATION)
 global_route -start_incremental
 legalise
+file delete -force $::env(BUILD_DIR)/5_1_congestion_setup.rpt
 global_route -end_incremental -allow_congestion -congestion_report_file $::env(BUILD_DIR)/5_1_congestion_setup.rpt
 
 # FULL ROUTE
 # Run r09's top left two overflowed edges (M3 and M5) after the 542 buffers of the first
 # electrical repair, and the stage stopped there (GRT-0116). A full route of the repaired
-# netlist cleared them in seven extra iterations, so every net is routed again once the
-# repairs that move or resize cells are done, and the stage stops if any overflow remains. It
-# comes before the final hold repair: in run r09c it came after, rerouted the short hold paths
-# shorter and left hold at FF at 3.1 ps on the tile.
-global_route -congestion_iterations 50 -verbose -congestion_report_file $::env(BUILD_DIR)/5_1_congestion.rpt
+# netlist cleared them in seven extra iterations, and the stage stops if any overflow remains
+# after it. It comes before the final hold repair: in run r09c it came after, rerouted the short
+# hold paths shorter and left hold at FF at 3.1 ps on the tile. A level with FULL_ROUTE=always
+# is routed again in full here in every run (the tile, whose run r10 was built so); any other
+# only when an incremental route above left an overflowed edge (the router writes its report
+# only then). The top's full route moved long nets between layers in the probe of run r10
+# and took setup from +0.2 ps to -76.5 ps (a tile's scan output into its port), which one more
+# setup repair brought back only to -45.8 ps.
+set overflowed {}
+foreach name {first design setup} {
+  set report $::env(BUILD_DIR)/5_1_congestion_$name.rpt
+  if {[file exists $report] && [file size $report] > 0} {
+    lappend overflowed $name
+  }
+}
+if {([info exists ::env(FULL_ROUTE)] && $::env(FULL_ROUTE) eq "always") || [llength $overflowed] > 0} {
+  puts "global route: routing every net again (FULL_ROUTE [expr {[info exists ::env(FULL_ROUTE)] ? $::env(FULL_ROUTE) : {unset}}], overflow after: [join $overflowed {, }])"
+  global_route -congestion_iterations 50 -verbose -congestion_report_file $::env(BUILD_DIR)/5_1_congestion.rpt
+}
 
 # FINAL HOLD REPAIR
 # Hold is repaired after the last repair that moves or resizes cells: in run r08 the last

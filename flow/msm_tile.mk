@@ -43,3 +43,5 @@ msm_tile.SLEW_MARGIN := 30
 # Wires longer than this (um) behind one driver are buffered in that repair (flow/global_route.tcl).
 # At 60 um, 871 buffers went into 617 nets and cost the BIST compare paths 23 ps of setup.
 msm_tile.MAX_WIRE_LENGTH := 80
+# Every net is routed again after the repairs (flow/global_route.tcl).
+msm_tile.FULL_ROUTE := always
