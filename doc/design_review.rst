@@ -117,7 +117,8 @@ Bench runs are named by their ``+test`` argument of the top-level testbench.
      - the pin-side checks of ``scripts/check_floorplan.py`` in CI, and
        global-route overflow of the top (runs r05, r07 and r08: none; run r09
        stopped on two overflowed edges after an incremental route, which a
-       full route clears)
+       full route clears; run r10: none, and detailed route ended with no
+       violation)
    * - DR-9
      - With 1.0% of IR drop in the tile and 1.5% at the top, six macros at
        3 mW in two columns draw 2.7 W/mm2 locally. Scaling a drop of 1.3% at
@@ -133,9 +134,13 @@ Bench runs are named by their ``+test`` argument of the top-level testbench.
        0.37% and 3.17 mW or more). Run r08 fails at the top: with the tiles'
        power counted the drop is 3.44% on VDD and 5.77% on VSS, worst over
        the tiles, against 2.0%; every macro draws 3.16 mW or more. Run r09's
-       tile reads 0.234% on VDD and 0.50029% on VSS against 0.5% (fails);
-       the top's rebuilt grid is not yet measured at sign-off, and the drop
-       sum of both levels against 2.5% is checked by ``make ir-sum``
+       tile read 0.234% on VDD and 0.50029% on VSS against 0.5% (failed, at
+       a rail end 2.4 um from its strap beside a bank column); with M5 straps
+       every 2.16 um run r10's tile reads 0.164% and 0.213% (passes);
+       the top's rebuilt grid reads 1.05% on VDD and 0.88% on VSS at
+       sign-off in run r10 (passes), and the drop sum of both levels against
+       2.5% is checked by ``make ir-sum`` (run r10: 1.21% and 1.09%); every
+       macro draws 3.16 mW or more
    * - DR-10
      - The collar select came from a register held by case analysis in both
        func and bist, so its path to the 444 mux selects of a tile was timed

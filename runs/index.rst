@@ -164,3 +164,23 @@ Runs
      - not run
      - 82,896 die (tiles as macros)
      - r09_closure.rst
+   * - r10
+     - msm_tile
+     - ``make signoff`` in a clean checkout (SIGNOFF FAIL on port skew, commit 710135f)
+     - +13.2
+     - 0
+     - +6.5 at FF
+     - 0
+     - 0 (router and deck)
+     - 15,206 die (55.9% starting)
+     - r10_closure.rst
+   * - r10
+     - msm_engine
+     - GDS, ECO and sign-off in the same checkout (SIGNOFF FAIL on slack, commit 534ccf7), flat timing
+     - -53.8
+     - -121
+     - -5.8 in shift at SS; -0.9 in shift at FF
+     - 0
+     - 0 (router); deck: see the record
+     - 82,896 die (tiles as macros)
+     - r10_closure.rst
