@@ -139,7 +139,7 @@ Bench runs are named by their ``+test`` argument of the top-level testbench.
        every 2.16 um run r10's tile reads 0.164% and 0.213% (passes);
        the top's rebuilt grid reads 1.05% on VDD and 0.88% on VSS at
        sign-off in run r10 (passes), and the drop sum of both levels against
-       2.5% is checked by ``make ir-sum`` (run r10: 1.21% and 1.09%); every
+       2.5% is checked by ``make ir-sum`` (run r10: 1.21% and 1.10%); every
        macro draws 3.16 mW or more
    * - DR-10
      - The collar select came from a register held by case analysis in both

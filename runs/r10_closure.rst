@@ -1,5 +1,5 @@
 r10: both levels rebuilt with the tile's grid, slew and hold-order fixes
-=======================================================================
+========================================================================
 
 Run r10 is ``make signoff`` in a clean checkout (empty build folder, eight
 threads a level), started at commit eaacd27 and carried on at later commits
@@ -210,14 +210,17 @@ Sign-off of the top
 ~~~~~~~~~~~~~~~~~~~
 
 ``signoff run signoff/msm_engine.toml -j 8 --record``, started by ``make
-signoff`` on the top's GDS (``runs/excerpts/top_signoff_r10.txt``). Against
-run r08, the drop, the slew and the clock checks now pass. They failed here
+signoff`` on the top's GDS (``runs/excerpts/top_signoff_r10.txt``): SIGNOFF
+FAIL. Against
+run r08, the drop, the slew and the clock checks now pass, and 24 checks
+pass in all, DRC among them (58 minutes). The levels check fails because the
+tile's report says FAIL. They failed here
 only on their pending rows, which had nothing left to cover and are now
 removed:
 
 - ir: VDD 1.05% and VSS 0.88% against 2.0% (r08: 3.44% and 5.77%), worst at
   x = 210.5 um over the east tiles, from the 360 bump feed points. With the
-  tile's 0.164% and 0.213% the sums are 1.21% and 1.09% against 2.5%.
+  tile's 0.164% and 0.213% the sums are 1.21% and 1.10% against 2.5%.
 - electrical: no pin over its slew or capacitance limit (r08: 22 pins up to
   0.41 ns).
 - clocks: clock slew and port skew within their limits (r08: 64.6 ps at TT
@@ -263,6 +266,7 @@ Run on the final databases of r10 (``runs/excerpts/check_final_r10.txt``,
 - scan shift simulation: every chain shifts, 10 of 441 to 442 flops in the
   tile and 16 of 512 to 513 at the top.
 - reset simulation and BIST fault simulation: pass.
+- drop sum: 1.21% on VDD and 1.10% on VSS against 2.5%, passes.
 - macro power: every bank macro 3.16 to 3.19 mW, at least 3 mW.
 - flat timing: FAIL in all six runs. Setup -84.2 ps at SS on
   ``u_tile1/u_access.bank_wdata[179]_reg/SI``, the scan input of the top's
@@ -277,5 +281,6 @@ Run on the final databases of r10 (``runs/excerpts/check_final_r10.txt``,
 
 Not run in r10: ``make handoff``, BIST and the bank-pin probes on the top's
 final netlist (the bank-pin probes on the tile's final netlist with the top's
-RTL were still running when this record was written), and ``signoff run
+RTL were still running when this record was written, the workload and bist runs
+from the zero fill having passed), and ``signoff run
 --release``.
