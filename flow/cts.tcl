@@ -142,6 +142,60 @@ foreach entry $bank_clocks {
   incr index
 }
 
+# CLOCK BUFFERS AMONG THEIR LOADS
+# The builder sets each branch buffer where the tree's geometry puts it, and a position over a
+# bank is legalised to the nearest free row beside it. In run r10 the tile's clkbuf_5_17 sat at
+# x = 57.6 um with its 16 leaves and 2 bank buffers in the bank channel 25 to 37 um west: its
+# routed net was 126 um long with 25 fF of wire, the leaves' inputs saw 150 to 190 ps of slew,
+# and the bank write-data registers behind them were clocked 50 ps after the mean, past the
+# port skew limit. A branch buffer with at least three loads that sits more than
+# CLOCK_BUFFER_SHIFT um from the centre of its loads is moved to that centre, deepest level
+# first, so that the long wire carries one load instead of all of them.
+if {[info exists ::env(CLOCK_BUFFER_SHIFT)]} {
+  set dbu [$block getDbUnitsPerMicron]
+  set branches {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[regexp {^clkbuf_([0-9]+)_} $name -> level]} {
+      lappend branches [list $level $inst]
+    }
+  }
+  set moved 0
+  foreach entry [lsort -integer -decreasing -index 0 $branches] {
+    set inst [lindex $entry 1]
+    set net [[$inst findITerm Y] getNet]
+    set count 0
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      lassign [$iterm getAvgXY] found x y
+      if {$found} {
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+        incr count
+      }
+    }
+    if {$count < 3} {
+      continue
+    }
+    set master [$inst getMaster]
+    set x [expr {round($sum_x / $count - [$master getWidth] / 2.0)}]
+    set y [expr {round($sum_y / $count - [$master getHeight] / 2.0)}]
+    lassign [$inst getLocation] x0 y0
+    set distance [expr {double(abs($x - $x0) + abs($y - $y0)) / $dbu}]
+    if {$distance > $::env(CLOCK_BUFFER_SHIFT)} {
+      $inst setLocation $x $y
+      $inst setPlacementStatus PLACED
+      puts [format "clock buffer %s moved %.1f um to the centre of its %d loads" [$inst getName] $distance $count]
+      incr moved
+    }
+  }
+  puts "clock buffers moved among their loads: $moved"
+}
+
 # FABRIC TREE DELAY
 # In the test modes the test clock runs through both clock muxes, and the fabric tree, which
 # clocks only the AHB port, is far shorter than the core tree (run r07: 128 ps against 412 ps

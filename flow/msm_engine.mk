@@ -52,6 +52,10 @@ msm_engine.SLEW_MARGIN := 35
 # Leaf clusters of 20 um left a leaf wire round a staging bank at 68.8 ps of slew at SS, and
 # four of its pins at 64.6 ps against 60 at TT (run r08).
 msm_engine.CLUSTER_DIAMETER := 15
+# A branch buffer further than this (um) from the centre of its loads is moved there (flow/cts.tcl).
+# In run r10 the 22-load clkbuf_6_63_0 sat 19 um from its loads, and the link receive registers
+# behind it were clocked 55.8 ps after the reference register at FF.
+msm_engine.CLOCK_BUFFER_SHIFT := 10
 # Input ports get their hold repair at global route only (see flow/cts.tcl).
 msm_engine.PORT_HOLD_STAGE := grt
 

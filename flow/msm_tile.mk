@@ -35,6 +35,8 @@ msm_tile.MAX_UTILISATION := 85
 
 # CLOCK TREE
 msm_tile.CLUSTER_DIAMETER := 20
+# A branch buffer further than this (um) from the centre of its loads is moved there (flow/cts.tcl).
+msm_tile.CLOCK_BUFFER_SHIFT := 10
 
 # GLOBAL ROUTE
 # The last electrical repair on the global route keeps this margin (percent) below the slew and
