@@ -11,10 +11,16 @@ foreach lib [concat $::env([string toupper $corner]_LIBS) $::env(RAM_LIB)] {
 read_spef $::env(BUILD_DIR)/6_final_$corner.spef
 
 # TIMING VIEW
-# The view is written without port drivers, since write_timing_model would count the
-# driving cell into every arc.
+# The view is written without port drivers or output loads. write_timing_model would count
+# the driving cell into every arc, and it builds each output's table from the arrival at the
+# port, which already holds the output buffer's delay into the constraints' 45 fF, plus that
+# buffer's delay at each tabled load: run r10's views read every clock-to-output arc 47 to
+# 61 ps slower than the tile's own timing, and the top's hold repair missed the tile outputs
+# by that much.
 rename set_driving_cell sdc_set_driving_cell
 proc set_driving_cell {args} {}
+rename set_load sdc_set_load
+proc set_load {args} {}
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 write_timing_model -library_name msm_tile_$corner -cell_name msm_tile $out/msm_tile_$corner.lib
