@@ -62,13 +62,17 @@ legalise
 if {$stage eq "grt"} {
   # A full route here would reroute the hold paths just repaired (in run r09c the tile's hold
   # at FF fell to 3.1 ps so), so it runs only when the incremental route leaves an overflowed
-  # edge (the router writes the report only then), and the stage stops if any remains after it.
-  # The ECO stage repairs hold again on extracted parasitics.
+  # edge, and the stage stops if any remains after it. The router writes its congestion report
+  # only when it stops on an overflow, so the incremental route runs without
+  # -allow_congestion and its error is caught: with that option the top's probe of this stage
+  # left six overflowed edges and no report.
   set shift_report $::env(BUILD_DIR)/5_1_congestion_shift.rpt
   file delete -force $shift_report
-  global_route -end_incremental -allow_congestion -verbose -congestion_report_file $shift_report
-  if {[file exists $shift_report] && [file size $shift_report] > 0} {
-    puts "shift hold: the hold buffers' incremental route overflowed, routing every net again"
+  if {[catch {global_route -end_incremental -verbose -congestion_report_file $shift_report} message]} {
+    if {![string match *GRT-0116* $message] && ![string match -nocase *congestion* $message]} {
+      error $message
+    }
+    puts "shift hold: the hold buffers' incremental route overflowed ($message), routing every net again"
     global_route -congestion_iterations 50 -verbose -congestion_report_file $::env(BUILD_DIR)/5_1_congestion.rpt
   }
 }

@@ -42,8 +42,32 @@ foreach tile $tiles {
 # in bist the BIST-active registers of every bank collar are held as the tile's constraints hold them.
 # The port budgets count from the mean clock arrival at the registers only once the tree is
 # taken as built; before that they fall back to the ideal clock.
+# The top's sign-off takes that mean over the top's own registers, with tiles and banks as
+# macros. Here the tiles' registers and every bank would count as well, and at SS they sit
+# about 55 ps before the top's registers, which moved every port reference 36 ps early in
+# run r10. Their clock inputs are therefore taken off the clock while the constraints are read.
+set macro_clocks {}
+foreach tile $tiles {
+  lappend macro_clocks {*}[get_pins -of_objects [get_nets [get_full_name $tile]/core_clk]]
+}
+lappend macro_clocks {*}[get_pins -of_objects [get_cells -hierarchical -filter "ref_name == fakeram_256x64" *] -filter "is_clock"]
+if {[llength $macro_clocks] != 30} {
+  error "flat timing: [llength $macro_clocks] tile and bank clock inputs found, 30 expected"
+}
+set_disable_timing $macro_clocks
 set ::clock_tree_built 1
 read_sdc constraints/msm_engine_$mode.sdc
+unset_disable_timing $macro_clocks
+if {![array exists ::clock_arrival::chosen]} {
+  error "flat timing: the port budgets' reference registers can't be read"
+}
+foreach {key pin} [array get ::clock_arrival::chosen] {
+  set reference [lindex [split $key ,] 1]
+  if {[string match u_tile* $reference] || [string match */u_ram/* $reference]} {
+    error "flat timing: port budgets count from $reference, which the top's sign-off leaves out"
+  }
+  puts "port budgets of [lindex [split $key ,] 0] count from $reference"
+}
 if {$mode eq "bist"} {
   set_case_analysis 0 [get_pins -hierarchical *bist_active_reg/QN]
 }
