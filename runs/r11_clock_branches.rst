@@ -1,0 +1,137 @@
+r11: clock branches among their loads, tile views without the output load
+==========================================================================
+
+Run r11 is ``make signoff`` at commit 457e07e in a scratch checkout. The
+tile's stages up to placement were taken from run r10, whose inputs to
+those stages are unchanged since 710135f (same stamps), and the tile was
+built from its clock tree on. The top's synthesis netlist was taken from r10
+for the same reason, and the top was built from its floorplan on the new
+tile views. Eight threads a level; the tile's sign-off ran beside the top's
+build at four.
+
+Tile clock tree
+---------------
+
+In r10 the tile missed the port skew limit (50.3 ps at SS, 55.7 ps at FF
+against 44.4 ps) on 107 bank write-data registers. Reading the routed tree
+from the root down showed the cause in one branch buffer:
+
+.. code-block:: text
+
+   clkbuf_5_17__f_core_clk (57.6,92.1) out 143.1 ps: 18 bufs
+     clkbuf_bank_3 (35.7,96.1) out 256.7 ps
+     clkbuf_bank_2 (19.1,96.7) out 269.2 ps
+     clkbuf_leaf_59_core_clk (31.6,104.0) out 244.3 ps
+     ...
+     clkbuf_leaf_21_core_clk (35.2,97.7) out 261.9 ps
+   clknet_5_17__leaf_core_clk  wire 24.9 fF, 126.5 um routed (M4 40.7, M5 64.0, M6 17.1)
+   clkbuf_leaf_21_core_clk/A   slew 188.9 ps (a sibling branch's leaf: 48.1 ps)
+
+The builder had set the branch buffer where the tree's geometry put it, over
+the bank column, and legalisation moved it to the first free row east of the
+column, 25 to 37 um from its 16 leaves in the bank channel. The two bank
+clock buffers added after the tree hang on the same net. The placement
+estimate saw 14.3 fF of wire and leaves within 9 ps of their siblings; the
+routed net, through the channel's write-data wiring, was twice as long and
+its leaves came 40 to 60 ps later than the rest of the tree.
+
+Fix (``flow/cts.tcl``, ``CLOCK_BUFFER_SHIFT``): after the tree and the bank
+buffers, every branch buffer with three or more loads that sits more than
+10 um from the centre of its loads is moved there, deepest level first. At
+the tile this moved 14 buffers (10 of level 5, 3 of level 3), between 11.7
+and 38.9 um.
+
+.. list-table:: Tile, routed tree at SS (leaf and bank buffer outputs)
+   :header-rows: 1
+
+   * - 
+     - r10
+     - r11
+   * - clkbuf_5_17 net
+     - 126.5 um, 24.9 fF
+     - 55.6 um
+   * - its leaves
+     - 244.3 to 261.9 ps
+     - 200.8 to 203.6 ps
+   * - all 450 leaves and bank buffers
+     - 173.7 to 269.2 ps, mean 207.2
+     - 180.7 to 232.9 ps, mean 202.4
+
+.. list-table:: Tile, run r11 (setup WNS, hold at SS and FF, ps)
+   :header-rows: 1
+
+   * - stage
+     - r10
+     - r11
+   * - clock tree
+     - +0.2, 30.8, 14.0
+     - +0.8, 34.2, 14.7
+   * - global route
+     - -59.8, 32.4, 11.5
+     - +2.6, 38.0, 12.3
+   * - extracted, before the ECO
+     - -69.9, 33.3, 1.4
+     - -18.7, 35.8, 8.2
+   * - finished (6_final)
+     - +13.2, 28.2, 6.5
+     - +18.9, 28.4, 5.5
+
+With the write-data registers on time, the final hold repair at global route
+found 157 endpoints and put in 167 buffers (r10: 732), and the scan inputs
+that had needed up to six hold buffers no longer do. The ECO swapped 286 and
+19 cells in two rounds. Detailed route took 31 minutes and ended with no
+violation.
+
+Sign-off (``runs/excerpts/tile_signoff_r11.txt``): SIGNOFF PASS with 28
+checks passed, the tile's first. The first run of it failed clocks only
+because the pending row for the port skew had nothing left to cover, so the
+row was removed and the sign-off run again on the same layout.
+
+.. list-table:: Tile sign-off, r10 against r11
+   :header-rows: 1
+
+   * - figure
+     - r10
+     - r11
+   * - port skew at SS, FF (limit 44.4 ps)
+     - 50.3, 55.7 ps
+     - 19.9, 10.5 ps
+   * - setup, hold slack
+     - +13.2, +6.5 ps
+     - +19.5, +5.5 ps
+   * - drop on VDD, VSS (limit 0.5%)
+     - 0.164%, 0.213%
+     - 0.152%, 0.152%
+   * - worst slew at SS (limit 0.32 ns)
+     - 0.298 ns
+     - 0.315 ns
+   * - clock pin slew at TT (limit 60 ps)
+     - \-
+     - 16.5 ps
+   * - power
+     - 38.4 mW
+     - 38.3 mW
+
+.. image:: img/tile_route.png
+   :width: 300
+
+Tile views
+----------
+
+Flat timing of r10 read the tile's read-data outputs into the station's
+registers 47 ps worse in hold than the top's sign-off did on the same paths.
+The clock arrival at the tile pin, the capture clock and the pessimism
+removal agreed; the tile's Liberty arc did not. Written again in a session of
+its own, every clock-to-output arc of the r10 slow view came out 47 to 61 ps
+(median 54) above the tile's own timing of the same path, with or without
+derates. ``write_timing_model`` builds an output's table from the path's
+arrival at the port, which already holds the output buffer's delay into the
+constraints' 45 fF, and adds the buffer's delay at each tabled load on top,
+less its delay at the port's own load without that 45 fF. With the
+constraints' output load left out of the view session (``flow/abstract.tcl``),
+the arc of ``rd1_data[16]`` reads 320.2 ps at 46 fF against 322.5 ps from the
+tile's timing at 45 fF (before: 382.6 ps).
+
+The top's hold repair had been working to a view that made every tile
+output look 50 ps later than it is, and the top's setup to tile outputs had
+as much to spare.
