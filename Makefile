@@ -5,7 +5,7 @@ OPENROAD ?= openroad
 YOSYS ?= yosys
 KLAYOUT ?= klayout
 SIGNOFF ?= signoff
-SIGNOFF_JOBS ?= 8
+SIGNOFF_JOBS ?= 14
 SIGNOFF_TILE_JOBS ?= 4
 
 include flow/config.mk

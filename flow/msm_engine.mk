@@ -1,6 +1,6 @@
 # THREADS
 # Every stage runs at a fixed thread count, so that a run repeats exactly.
-msm_engine.NUM_THREADS := 8
+msm_engine.NUM_THREADS := 14
 
 # SYNTHESIS
 # The tile is a hardened block: its RTL gives the ports of a black box.
