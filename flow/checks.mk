@@ -93,6 +93,36 @@ flat-timing-bad: $(FLAT_INPUTS) | $(LIBS)
 	@grep -q "slew_violations [1-9]" build/flat_timing_bad/func_slow.summary
 	@echo "flat timing fails on the bad case, as it must"
 
+# PORT BUDGET USE
+# The flat func session at SS, with each tile interface's worst arrival at the tile pins taken
+# against the tile's own port budgets. An interface over its budget or with no arrival at all, a
+# port of the budget table missing from an instance, or a tile pin in no interface fails.
+FLAT_SESSION = FLAT_MODE=func FLAT_CORNER=slow FLAT_TILE_DIR=build/msm_tile FLAT_TOP_DIR=build/msm_engine \
+  PLATFORM_DIR=$(PLATFORM_DIR) SLOW_LIBS='$(SLOW_LIBS)' FAST_LIBS='$(FAST_LIBS)' RAM_LIB=$(RAM_LIB)
+
+.PHONY: budget-use budget-use-bad
+budget-use: $(FLAT_INPUTS) | $(LIBS)
+	@mkdir -p build/flat_timing
+	@rm -f build/flat_timing/budget_use.txt
+	@$(FLAT_SESSION) FLAT_REPORT_DIR=build/flat_timing $(STA) -no_splash -exit scripts/flat_budgets.tcl \
+	  > build/flat_timing/budget_use.log 2>&1; status=$$?; \
+	  cat build/flat_timing/budget_use.txt || tail -20 build/flat_timing/budget_use.log; \
+	  if [ $$status -ne 0 ] || [ "$$(tail -1 build/flat_timing/budget_use.txt)" != PASS ]; then \
+	    echo "budget use: FAIL"; exit 1; fi
+	@echo "budget use: PASS"
+
+# The bad case is flat timing's own, whose 500 ps core clock leaves every output 100 ps.
+budget-use-bad: $(FLAT_INPUTS) | $(LIBS)
+	@mkdir -p build/flat_timing_bad
+	@rm -f build/flat_timing_bad/budget_use.txt
+	@if $(FLAT_SESSION) FLAT_REPORT_DIR=build/flat_timing_bad FLAT_EXTRA_SDC=tests/cases/flat_timing_bad.sdc \
+	    $(STA) -no_splash -exit scripts/flat_budgets.tcl > build/flat_timing_bad/budget_use.log 2>&1; then \
+	  cat build/flat_timing_bad/budget_use.txt; echo "budget use passed a 500 ps core clock"; exit 1; fi
+	@cat build/flat_timing_bad/budget_use.txt
+	@grep -q -E "^station read data +output .* 100.0 " build/flat_timing_bad/budget_use.txt
+	@grep -q "^FAIL station read data output: " build/flat_timing_bad/budget_use.txt
+	@echo "budget use fails on the bad case, as it must"
+
 # MACRO POWER
 # Every bank macro draws at least 3 mW in sign-off's power table of its level.
 .PHONY: macro-power macro-power-bad

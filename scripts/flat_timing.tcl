@@ -76,6 +76,11 @@ if {[info exists ::env(FLAT_EXTRA_SDC)]} {
 }
 set_propagated_clock [all_clocks]
 
+# Another script sources this one for the session alone and reports on its own.
+if {[info exists flat_setup_only]} {
+  return
+}
+
 # REPORTS
 if {$corner eq "slow"} {
   set checks {max min}
