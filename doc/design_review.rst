@@ -118,7 +118,11 @@ Bench runs are named by their ``+test`` argument of the top-level testbench.
        global-route overflow of the top (runs r05, r07 and r08: none; run r09
        stopped on two overflowed edges after an incremental route, which a
        full route clears; run r10: none, and detailed route ended with no
-       violation)
+       violation; the router writes its congestion report only when it
+       stops, so before run r11 an overflow after an incremental route with
+       congestion allowed went unseen; run r11's shift hold stage caught 20
+       overflowed edges and a full route cleared them, and detailed route
+       ended with no violation)
    * - DR-9
      - With 1.0% of IR drop in the tile and 1.5% at the top, six macros at
        3 mW in two columns draw 2.7 W/mm2 locally. Scaling a drop of 1.3% at
@@ -136,7 +140,8 @@ Bench runs are named by their ``+test`` argument of the top-level testbench.
        the tiles, against 2.0%; every macro draws 3.16 mW or more. Run r09's
        tile read 0.234% on VDD and 0.50029% on VSS against 0.5% (failed, at
        a rail end 2.4 um from its strap beside a bank column); with M5 straps
-       every 2.16 um run r10's tile reads 0.164% and 0.213% (passes);
+       every 2.16 um run r10's tile reads 0.164% and 0.213%, and run r11's
+       0.152% on each rail (passes);
        the top's rebuilt grid reads 1.05% on VDD and 0.88% on VSS at
        sign-off in run r10 (passes), and the drop sum of both levels against
        2.5% is checked by ``make ir-sum`` (run r10: 1.21% and 1.10%); every

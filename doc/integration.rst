@@ -438,21 +438,21 @@ clock sinks as clock tree paths, for a rising edge at the pin and without
 derates. The top's tree starts the tile's clock pin earlier than its own
 registers by about this delay.
 
-.. list-table:: Clock insertion delay of the tile (run r09, rising edge, ps)
+.. list-table:: Clock insertion delay of the tile (run r11, rising edge, ps)
    :header-rows: 1
 
    * - Corner
      - Shortest
      - Longest (estimate)
    * - SS
-     - 137.0
-     - 195.3
+     - 141.2
+     - 196.7
    * - TT
-     - 106.6
-     - 154.1
+     - 109.0
+     - 154.3
    * - FF
-     - 89.7
-     - 130.7
+     - 91.2
+     - 130.5
 
 The longest path ends at a bank macro's clock pin, whose load comes from the
 typical-only view, so that column is an estimate.
@@ -535,6 +535,102 @@ register at the pin. Each side of the boundary owns 45% of the core period:
      - ``scan_out[9:0]``
      - out
      - 400 ps, 45 fF
+
+The views are written without the constraints' output load. With it,
+``write_timing_model`` counted the output buffer's delay into 45 fF twice,
+and run r10's views read every clock-to-output arc 47 to 61 ps slower than
+the tile's own timing, which hides hold misses at the top.
+
+``make budget-use`` times the engine flat in func at SS and takes, for each
+interface, the latest and the earliest arrival at the tile pins over the
+four instances, each counted from the mean clock arrival at that instance's
+own registers. It fails when an interface uses more than its budget, changes
+before the mean edge, or has no pin or no timed arrival. A pin is read at the
+first cell inside the tile, so the tile's short wire to the pin is left out.
+It has run on run r10's layout only, whose tile views still had the slow arcs.
+
+.. list-table:: Use of the tile port budgets in the engine (run r10, func, SS)
+   :header-rows: 1
+
+   * - Interface
+     - Dir
+     - Latest arrival (ps)
+     - Budget (ps)
+     - Use
+     - Hold margin (ps)
+   * - station write
+     - in
+     - 360.5
+     - 400.0
+     - 90.1%
+     - 73.9
+   * - station read request
+     - in
+     - 471.1
+     - 400.0
+     - 117.8%
+     - 109.6
+   * - station read data
+     - out
+     - 212.1
+     - 488.9
+     - 43.4%
+     - 49.8
+   * - pass command
+     - in
+     - 411.9
+     - 400.0
+     - 103.0%
+     - 96.1
+   * - pass done
+     - out
+     - 160.3
+     - 488.9
+     - 32.8%
+     - 73.4
+   * - coefficient load
+     - in
+     - 423.2
+     - 400.0
+     - 105.8%
+     - 111.0
+   * - BIST start
+     - in
+     - 402.6
+     - 400.0
+     - 100.6%
+     - 134.6
+   * - BIST result
+     - out
+     - 169.6
+     - 488.9
+     - 34.7%
+     - 67.0
+   * - reset
+     - in
+     - 589.7
+     - 400.0
+     - 147.4%
+     - 200.3
+   * - scan
+     - in
+     - 679.6
+     - 400.0
+     - 169.9%
+     - 77.5
+   * - scan
+     - out
+     - 289.2
+     - 488.9
+     - 59.1%
+     - 90.5
+
+In run r10 the tile registers' mean clock arrival was 430.0 to 434.4 ps and
+the top's own 487.0 ps, so the tiles' clock ran 53 to 57 ps early and every
+input budget carried that skew. The tiles' scan inputs come straight from the
+engine's scan pins, so their use includes the engine's own input budget on
+those pins, and the tiles' reset comes from the top's reset register through
+a tree of buffers.
 
 The budgets hold only if the clock edge at the tile's registers lines up
 with the top's registers that face them, which is what the insertion delay

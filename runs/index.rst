@@ -184,3 +184,23 @@ Runs
      - 0 (router); deck: see the record
      - 82,896 die (tiles as macros)
      - r10_closure.rst
+   * - r11
+     - msm_tile
+     - ``make signoff`` from the clock tree at 457e07e (SIGNOFF PASS)
+     - +19.5
+     - 0
+     - +5.5 at FF
+     - 0
+     - 0 (router and deck)
+     - 15,206 die (55.9% starting)
+     - r11_clock_branches.rst
+   * - r11
+     - msm_engine
+     - floorplan to ECO at 1e8cdc8; the ECO's reroute stopped on DRT-1231
+     - -88.2 before the ECO
+     - -2,909
+     - -7.1 at FF
+     - 0
+     - 0 (router)
+     - 82,896 die (tiles as macros)
+     - r11_clock_branches.rst

@@ -135,3 +135,74 @@ tile's timing at 45 fF (before: 382.6 ps).
 The top's hold repair had been working to a view that made every tile
 output look 50 ps later than it is, and the top's setup to tile outputs had
 as much to spare.
+
+Top
+---
+
+The top was built from its floorplan on the new views, with the same branch
+buffer move (39 buffers moved, between 10.2 and 29.9 um). A probe of the
+top's clock tree and global route on r10's views, before the real run, read
+setup -9.6 ps at global route against r10's -28.9 ps, and hold 22.7 ps at SS
+and 6.5 ps at FF against 7.4 and 2.2. The core tree's mean arrival came down
+from 487.7 to 466.7 ps. The top's stages from detailed route on ran at 14
+threads (1e8cdc8), after the tile's sign-off had freed the cores; the run was
+stopped between global route and detailed route and started again there.
+
+.. list-table:: Top, run r11 (setup WNS, hold at SS and FF, ps)
+   :header-rows: 1
+
+   * - stage
+     - r10
+     - r11
+   * - clock tree
+     - -24.8, 28.0, 13.4
+     - +0.9, 23.3, 13.3
+   * - global route
+     - -28.9, 7.4, 2.2
+     - -11.6, 5.3, -6.8
+   * - extracted, before the ECO
+     - -74.6, 9.0, 5.7
+     - -88.2, 5.5, -7.1
+   * - after the ECO's threshold swaps
+     - -53.8
+     - 40 endpoints still failing, figure not written
+
+The final hold repair at global route found 907 endpoints (r10: 743) at
+-69.8 ps, most of them link inputs, and put in 105 buffers. The shift hold
+stage then added 18 buffers, and its incremental route left 20 overflowed
+edges, which the stage now catches (GRT-0116) and clears by routing every
+net again. That full route came after the last setup repair, as in r10's
+probe of the same order (+0.2 to -76.5 ps): the extracted setup before the
+ECO is -88.2 ps on ``u_station.wr1_data_n[41]`` from the filter pipe's carry
+register, followed by station paths (link credits, copy slots, write walks)
+at -20 to -49 ps. No tile input, where r10's worst paths ended, is among
+the 100 worst endpoints of the report. Detailed route took 44 minutes at 14 threads and left
+no violation (``runs/excerpts/top_eco_r11.txt``).
+
+The ECO stopped the run. After four rounds of threshold swaps (397, 197, 8
+and 2 cells) 40 endpoints still failed, and three nets over the slew or
+capacitance limit were routed again with double spacing. The detailed
+router then stopped on an ECO pin access:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin u_station.g_link\[4\].u_link.tx_data_n\[20\]_reg/SE does not have access point
+
+No cell had moved (the stage checks it), so the pin lost its access to the
+routed wires around it. The top has no finished layout, no sign-off and no
+flat timing in r11.
+
+What r11 leaves for the next run
+--------------------------------
+
+- The shift hold stage's full route must not come after the last setup
+  repair. Either its buffers go in before global route's final repairs, or a
+  setup repair follows the full route.
+- The extracted setup at the top is 60 to 77 ps below the global route's
+  estimate in both r10 and r11; the global route's layer RC is not yet
+  calibrated against extraction.
+- The ECO's double-spacing reroute needs a way round DRT-1231, for example
+  rerouting only nets whose pins keep their access, or leaving such nets to
+  the global route's repair.
+- Link input hold at FF (-7.1 ps extracted) stays open.
+- Flat timing and the tile port budget use were not run on r11.
