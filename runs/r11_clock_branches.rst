@@ -188,9 +188,51 @@ router then stopped on an ECO pin access:
 
    [ERROR DRT-1231] Pin u_station.g_link\[4\].u_link.tx_data_n\[20\]_reg/SE does not have access point
 
-No cell had moved (the stage checks it), so the pin lost its access to the
-routed wires around it. The top has no finished layout, no sign-off and no
-flat timing in r11.
+No cell had moved (the stage checks it), so the router found no access
+point for the pin among the wires already routed around it. The top has no
+finished layout from the flow and no full sign-off in r11.
+
+Probe: the ECO without its reroute
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+To read the assembled engine on the new views, the ECO was run once more
+from the routed top with a copy of ``flow/eco.tcl`` that leaves out the
+double-spacing reroute, and finished with ``flow/final.tcl``. This layout is
+a probe, not a flow result: the three nets stay over the slew limit. Its
+timing by sign-off (``signoff run --only slack,clocks,electrical``), flat
+timing and the tile port budget use:
+
+.. list-table:: Top, r11 probe layout (ps)
+   :header-rows: 1
+
+   * - check
+     - top sign-off timing (tile views)
+     - flat timing
+   * - setup at SS, func and bist
+     - -25.6 (24 endpoints)
+     - -25.6
+   * - hold at FF, func and bist
+     - -6.4
+     - -6.4
+   * - hold in shift at SS and FF
+     - -9.7, -13.7
+     - -9.7, -13.7
+   * - slew over 0.32 ns
+     - 3 pins, worst 0.409 ns (``wire11497/A``, ``u_station.read_data[16]_reg/D``)
+     - 3 pins
+
+Flat timing and the top's sign-off now agree to the picosecond on every
+miss, where in r10 they stood 30 to 47 ps apart. The threshold swaps took
+setup from -88.2 to -25.6 ps; what remains is the filter pipe's carry into
+``u_station.wr1_data_n`` and a few station paths, and hold on two link
+inputs (``runs/excerpts/flat_timing_r11.txt``).
+
+The tile port budget use on this layout (``runs/excerpts/budget_use_r11.txt``)
+still has four input interfaces over 400 ps: station read request 446.8 ps,
+pass command 412.7 ps, reset 632.2 ps and scan 663.5 ps. The tiles'
+registers are clocked at 413.9 to 420.1 ps against the top's 464.8 ps, 45 to
+51 ps early (r10: 53 to 57 ps), and every input carries that skew. Every
+output interface stays under half its budget.
 
 What r11 leaves for the next run
 --------------------------------
@@ -205,4 +247,5 @@ What r11 leaves for the next run
   rerouting only nets whose pins keep their access, or leaving such nets to
   the global route's repair.
 - Link input hold at FF (-7.1 ps extracted) stays open.
-- Flat timing and the tile port budget use were not run on r11.
+- The tiles' clock pins are reached about 50 ps early against the top's
+  registers, which the input budgets pay for.
