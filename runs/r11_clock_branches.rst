@@ -115,6 +115,11 @@ row was removed and the sign-off run again on the same layout.
 .. image:: img/tile_route.png
    :width: 300
 
+The floorplan and scan check and the scan shift simulation pass on the
+final tile: 11.6% of 29,896 cells SLVT, 56.0% starting utilisation, ten
+chains of 441 to 442 flops that all shift
+(``runs/excerpts/tile_check_final_r11.txt``).
+
 Tile views
 ----------
 
