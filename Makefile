@@ -269,7 +269,8 @@ build/msm_engine/bump_sources.toml: build/msm_engine/6_final.odb flow/bump_sourc
 	$(call openroad_python,msm_engine,flow/bump_sources.py,bump_sources)
 
 # SIGN-OFF
-# Both levels are rebuilt to GDS, the tile first since the top reads its views and GDS, and
+# Both levels are rebuilt to GDS, the tile first since the top reads its views and GDS (the
+# top's synthesis, which needs neither, runs beside the tile's flow), and
 # the tile's sign-off runs beside the top's build. Every run goes ahead when an earlier one
 # fails, and the target fails if any did. The project's own
 # checks follow the two sign-off runs: the floorplan and scan check and the scan shift
@@ -282,8 +283,11 @@ check-final: $(BUILD)/6_final.odb
 	$(OPENROAD) -python -exit scripts/check_floorplan.py $(LEVEL) $(BUILD)/6_final.odb $(BUILD)/2_0_scan.odb
 
 signoff:
-	$(MAKE) gds LEVEL=msm_tile
-	$(MAKE) abstract
+	$(MAKE) $(LIBS)
+	@status=0; \
+	$(MAKE) build/msm_engine/1_synth.v & synthesis=$$!; \
+	$(MAKE) gds LEVEL=msm_tile && $(MAKE) abstract || status=1; \
+	wait $$synthesis && exit $$status
 	@mkdir -p build/signoff
 	@status=0; \
 	{ $(SIGNOFF) run signoff/msm_tile.toml -j $(SIGNOFF_TILE_JOBS) --record --out build/signoff/msm_tile \
