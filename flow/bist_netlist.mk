@@ -70,8 +70,8 @@ bank-pin-sim:
 	  $(foreach run,$(PIN_RUNS),$(call pin_run,$(run)); ) \
 	done; if [ $$status -ne 0 ]; then echo "bank pins: FAIL"; exit 1; fi; echo "bank pins: PASS"
 
-# The bad cases expect the operand capture two edges after the bank read, and the halo words
-# within four cycles, which the design must fail.
+# The bad cases expect the operand capture two edges after the bank read, at the lane's load
+# pins and at its registers, and the halo words within four cycles, which the design must fail.
 bank-pin-sim-bad:
 	@if $(MAKE) --no-print-directory bank-pin-sim PIN_TILE_NETLIST= PIN_TOP_NETLIST= PIN_RUNS=workload PIN_FILLS=0 \
 	    PIN_PLUSARGS=+capture_edges=2 PIN_WORK=$(PIN_WORK)_bad > $(PIN_WORK)_bad.txt 2>&1; then \
@@ -80,5 +80,6 @@ bank-pin-sim-bad:
 	    grep -q "^BANK PINS PASS" $(PIN_WORK)_bad/halo.log; then echo "bank-pin probes passed halo words over 4 cycles"; exit 1; fi
 	@grep -h -E "^(LATENCY|FAIL)" $(PIN_WORK)_bad/workload_fill0.log $(PIN_WORK)_bad/halo.log
 	@grep -q "^FAIL [0-9]* lane and [0-9]* read port captures not 2 edge after their bank read$$" $(PIN_WORK)_bad/workload_fill0.log
+	@grep -q "^FAIL [0-9]* words arrived in a lane register not 2 edge after their bank read$$" $(PIN_WORK)_bad/workload_fill0.log
 	@grep -q "^FAIL [0-9]* halo words over 4 cycles" $(PIN_WORK)_bad/halo.log
 	@echo "bank-pin probes fail on the bad cases, as they must"

@@ -56,6 +56,7 @@ package msm_tb_probe_pkg;
 
   // PENDING EVENTS
   capture_t lane_pending [$];
+  capture_t register_pending [$];
   halo_t    halo_pending [$];
   request_t requests [TILES][2][$];
   return_t  returns [TILES][2][$];
@@ -79,9 +80,13 @@ package msm_tb_probe_pkg;
   int     macro_probes = 0;
   int     port_probes = 0;
   int     lane_probes = 0;
+  int     register_probes = 0;
   longint lane_count;
   int     lane_worst;
   longint lane_bad;
+  longint register_count;
+  int     register_worst;
+  longint register_bad;
   longint port_count;
   longint port_bad;
   longint halo_count;
@@ -100,6 +105,9 @@ package msm_tb_probe_pkg;
     lane_count = 0;
     lane_worst = 0;
     lane_bad = 0;
+    register_count = 0;
+    register_worst = 0;
+    register_bad = 0;
     port_count = 0;
     port_bad = 0;
     halo_count = 0;
@@ -255,6 +263,31 @@ package msm_tb_probe_pkg;
     end
   endfunction
 
+  // The same rule for a word seen arriving in a lane register, where the netlist
+  // has no load pins to watch.
+  function automatic void judge_register(input capture_t capture);
+    longint read_at;
+    int latency;
+    read_at = latest_read(capture.tile, capture.word, capture.when - 1);
+    latency = (read_at < 0) ? SEARCH + 1 : int'(capture.when - read_at);
+    register_count = register_count + 1;
+    if (latency > register_worst) begin
+      register_worst = latency;
+    end
+    if (latency != capture_expected) begin
+      register_bad = register_bad + 1;
+      if (register_bad <= REPORTED) begin
+        if (read_at < 0) begin
+          $display("FAIL lane register of tile %0d took 0x%016h at edge %0d, which no bank of the tile read in the %0d edges before",
+                   capture.tile, capture.word, capture.when, SEARCH);
+        end else begin
+          $display("FAIL lane register of tile %0d took its word at edge %0d, %0d edges after the bank read, expected %0d",
+                   capture.tile, capture.when, latency, capture_expected);
+        end
+      end
+    end
+  endfunction
+
   // READ PORT CAPTURE
   // A station read taken at the pin at edge e reads its bank at edge e + 1, and
   // the output register takes the macro's word capture_expected edges later.
@@ -401,6 +434,9 @@ package msm_tb_probe_pkg;
     while (lane_pending.size() != 0) begin
       judge_lane(lane_pending.pop_front());
     end
+    while (register_pending.size() != 0) begin
+      judge_register(register_pending.pop_front());
+    end
     while (halo_pending.size() != 0 && halo_pending[0].pin_edge + SEARCH <= edge_now) begin
       judge_halo(halo_pending.pop_front());
     end
@@ -435,6 +471,7 @@ package msm_tb_probe_pkg;
   // waiting is judged.
   function automatic void drop_pending();
     lane_pending.delete();
+    register_pending.delete();
     halo_pending.delete();
     for (int t = 0; t < TILES; t++) begin
       for (int p = 0; p < 2; p++) begin
@@ -624,15 +661,80 @@ module msm_tb_lane_probe (
     lane_probes = lane_probes + 1;
   end
 
-  // A load seen at a falling edge takes the bus word at the next rising edge.
+  // A load seen at a falling edge takes the bus word at the next rising edge. An
+  // operand from bus A and an old value from bus B can arrive at the same edge.
   always @(negedge clk) begin
     capture_t capture;
-    if (settled && (load_a || load_b || old_load)) begin
-      capture.tile = tile;
-      capture.when = edge_now + 1;
-      capture.word = (load_b || old_load) ? bus_b : bus_a;
+    capture.tile = tile;
+    capture.when = edge_now + 1;
+    if (settled && (load_a || load_b)) begin
+      capture.word = load_b ? bus_b : bus_a;
       lane_pending.push_back(capture);
     end
+    if (settled && old_load) begin
+      capture.word = bus_b;
+      lane_pending.push_back(capture);
+    end
+  end
+
+endmodule
+
+// Follows the staging words and the old word of one lane from its registers.
+module msm_tb_lane_register_probe #(
+  parameter int STAGE_WORDS = 3,
+  parameter int COUNT_BITS = $clog2(STAGE_WORDS + 1)
+) (
+  input logic                         clk,
+  input logic [COUNT_BITS-1:0]        staged,
+  input logic                         pop,
+  input logic                         old_valid,
+  input logic [STAGE_WORDS-1:0][63:0] stage,
+  input logic [63:0]                  old_word
+);
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import msm_tb_probe_pkg::*;
+
+  int                    tile;
+  bit                    primed;
+  logic [COUNT_BITS-1:0] staged_before;
+  logic                  pop_before;
+  logic                  old_valid_before;
+  logic [COUNT_BITS-1:0] pushed;
+
+  initial begin
+    tile = tile_of($sformatf("%m"));
+    if (tile < 0) begin
+      $fatal(1, "cannot tell the tile of %m, so its lane registers cannot be checked");
+    end
+    primed = 1'b0;
+    register_probes = register_probes + 1;
+  end
+
+  // The staged count rises by each word loaded and falls by each pop, and a word
+  // goes in at the old count less the pop. An old value is loaded only while
+  // none is held, so old_valid rises with every load. A clear that empties the
+  // lane gives a step that is neither 0 nor 1 and is passed over.
+  always @(negedge clk) begin
+    capture_t capture;
+    if (settled && primed) begin
+      capture.tile = tile;
+      capture.when = edge_now;
+      pushed = staged - staged_before + COUNT_BITS'(pop_before);
+      if (pushed == COUNT_BITS'(1)) begin
+        capture.word = stage[staged_before - COUNT_BITS'(pop_before)];
+        register_pending.push_back(capture);
+      end
+      if (old_valid && !old_valid_before) begin
+        capture.word = old_word;
+        register_pending.push_back(capture);
+      end
+    end
+    primed = settled;
+    staged_before = staged;
+    pop_before = pop;
+    old_valid_before = old_valid;
   end
 
 endmodule
@@ -654,6 +756,7 @@ module msm_tb_pin_check (
   localparam int CAPTURE_EDGES = 1;          // bank read to operand capture
   localparam int HALO_LIMIT = 6;             // bank read to the neighbour's bank write
   localparam int SETTLE_CYCLES = 4;          // core reset high before bank traffic counts
+  localparam int PROGRESS_EDGES = 2000;
 
   int reset_low;
   int reset_high;
@@ -705,16 +808,28 @@ module msm_tb_pin_check (
     settled = now_settled;
   end
 
+  // A netlist run is slow and may be stopped at its time limit, so the log is
+  // written out as the run goes.
+  always @(posedge core_clk) begin
+    if (edge_now % PROGRESS_EDGES == 0) begin
+      $display("progress edge %0d: %0d lane register words, %0d read port captures, %0d halo words judged", edge_now,
+               register_count, port_count, halo_count);
+      $fflush;
+    end
+  end
+
   // VERDICT
   final begin
     int faults;
     faults = 0;
     if (lane_probes == 0) begin
-      $display("LATENCY lane operand capture: no lane in this netlist, so not measured here");
+      $display("LATENCY lane operand capture: no lane load pins in this netlist, judged at the lane registers");
     end else begin
       $display("LATENCY lane operand capture: %0d captures, worst %0d edges after the bank read, expected %0d",
                lane_count, lane_worst, capture_expected);
     end
+    $display("LATENCY lane registers: %0d words arriving in %0d lanes, worst %0d edges after the bank read, expected %0d",
+             register_count, register_probes, register_worst, capture_expected);
     $display("LATENCY read port capture: %0d captures, %0d not %0d edge after the read of their bank", port_count,
              port_bad, capture_expected);
     $display("LATENCY halo: %0d words tile to tile, worst %0d cycles from bank read to bank write, limit %0d",
@@ -731,6 +846,19 @@ module msm_tb_pin_check (
       $display("FAIL %0d lane probes bound, expected %0d", lane_probes, LANES_BOUND);
       faults = faults + 1;
     end
+    if (register_probes != LANES_BOUND) begin
+      $display("FAIL %0d lane register probes bound, expected %0d", register_probes, LANES_BOUND);
+      faults = faults + 1;
+    end
+    if (lane_probes != 0 && register_count != lane_count) begin
+      $display("FAIL the lane registers show %0d words arriving, the lane load pins %0d", register_count, lane_count);
+      faults = faults + 1;
+    end
+    if (register_bad != 0) begin
+      $display("FAIL %0d words arrived in a lane register not %0d edge after their bank read", register_bad,
+               capture_expected);
+      faults = faults + 1;
+    end
     if (lane_bad != 0 || port_bad != 0) begin
       $display("FAIL %0d lane and %0d read port captures not %0d edge after their bank read", lane_bad, port_bad,
                capture_expected);
@@ -741,7 +869,7 @@ module msm_tb_pin_check (
       faults = faults + 1;
     end
     if (frames_done > 0 && frames_done == frames_expected) begin
-      if (port_count == 0 || (lane_probes != 0 && lane_count == 0)) begin
+      if (port_count == 0 || register_count == 0 || (lane_probes != 0 && lane_count == 0)) begin
         $display("FAIL solves ran but no capture of a bank read was seen, so the latency is not measured");
         faults = faults + 1;
       end
@@ -766,7 +894,8 @@ endmodule
 
 // BINDINGS
 // By module name, so that the probes find the macros and tiles in RTL and in
-// every netlist. A tile netlist has no lanes, and no lane probe is bound there.
+// every netlist. A tile netlist is flat, so the lane register probes of a netlist
+// run are bound to its register pins by a file written from the netlist.
 bind msm_tb msm_tb_pin_check u_pin_check (
   .core_clk        (core_clk),
   .core_rst_n      (core_rst_n),
@@ -801,6 +930,15 @@ bind msm_tile msm_tb_port_probe u_pin_probe (
   .rd1_data_valid (rd1_data_valid),
   .bist_start     (bist_start),
   .bist_done      (bist_done)
+);
+
+bind msm_lane msm_tb_lane_register_probe #(.STAGE_WORDS(STAGE_WORDS)) u_register_probe (
+  .clk       (clk),
+  .staged    (staged),
+  .pop       (pop),
+  .old_valid (old_valid),
+  .stage     (stage),
+  .old_word  (old_word)
 );
 
 bind msm_lane msm_tb_lane_probe u_pin_probe (
