@@ -274,10 +274,10 @@ build/msm_engine/bump_sources.toml: build/msm_engine/6_final.odb flow/bump_sourc
 # the tile's sign-off runs beside the top's build. Every run goes ahead when an earlier one
 # fails, and the target fails if any did. The project's own
 # checks follow the two sign-off runs: the floorplan and scan check and the scan shift
-# simulation on each level's final database, then the rest in flow/checks.mk and BIST on the
-# assembled final netlists (flow/bist_netlist.mk, about 30 minutes at two jobs). The bank-pin
-# probes are left out: on the final netlists the workload run needs about 2.6 hours.
-PROJECT_CHECKS := reset-sim bist-fault-sim flat-timing macro-power ir-sum bist-netlist-sim
+# simulation on each level's final database, then the rest in flow/checks.mk, and BIST and the
+# bank-pin probes on the assembled final netlists (flow/bist_netlist.mk, about 30 minutes at two
+# jobs and about 5 minutes at four).
+PROJECT_CHECKS := reset-sim bist-fault-sim flat-timing macro-power ir-sum bist-netlist-sim bank-pin-netlist-sim
 
 check-final: $(BUILD)/6_final.odb
 	$(OPENROAD) -python -exit scripts/check_floorplan.py $(LEVEL) $(BUILD)/6_final.odb $(BUILD)/2_0_scan.odb

@@ -96,6 +96,12 @@ bank-pin-sim:
 	@if [ $$(cat $(pin_verdicts) | grep -c "^PASS ") -ne $(words $(pin_verdicts)) ]; then echo "bank pins: FAIL"; exit 1; fi; \
 	echo "bank pins: PASS"
 
+# The probes on the netlists that BIST runs on, the final ones in make signoff.
+.PHONY: bank-pin-netlist-sim
+bank-pin-netlist-sim:
+	$(MAKE) --no-print-directory bank-pin-sim PIN_TILE_NETLIST=$(BIST_TILE_NETLIST) PIN_TOP_NETLIST=$(BIST_TOP_NETLIST) \
+	  PIN_WORK=$(BIST_WORK)/bank_pin_netlist_sim
+
 # The bad cases expect the operand capture two edges after the bank read, at the lane's load
 # pins and at its registers, and the halo words within four cycles, which the design must fail.
 bank-pin-sim-bad:
