@@ -714,8 +714,8 @@ module msm_tb_lane_register_probe #(
 
   // The staged count rises by each word loaded and falls by each pop, and a word
   // goes in at the old count less the pop. An old value is loaded only while
-  // none is held, so old_valid rises with every load. A clear that empties the
-  // lane gives a step that is neither 0 nor 1 and is passed over.
+  // none is held, so old_valid rises with every load. A clear empties the lane,
+  // which never reads as a load. On RTL the count must equal the load pins'.
   always @(negedge clk) begin
     capture_t capture;
     if (settled && primed) begin
