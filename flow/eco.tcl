@@ -22,7 +22,7 @@ foreach inst [$block getInsts] {
 }
 # The resizer's own swap crashes on a routed database, so the swap is done here, cell by
 # cell along the failing paths, to the fastest flavour.
-# Hold buffers and flops keep their flavour, so that no hold path gets faster.
+# Hold buffers and flops keep their flavour here, so that no hold path gets faster.
 proc fastest_flavour {inst} {
   set master [$inst getMaster]
   if {[string match hold* [$inst getName]] || [$master isSequential]} {
@@ -70,6 +70,54 @@ for {set round 0} {$round < 4} {incr round} {
     break
   }
 }
+
+# HOLD BUFFERS ON FAILING SETUP PATHS
+# A path that still fails after the swaps may carry more hold buffers than its hold needs:
+# in run r13 a link input crossed seven of them after the hold repairs at global route and
+# failed setup by 1.6 ps at SS, with 71.5 ps of hold slack at FF. Such a buffer takes the
+# fastest flavour when it drives a single pin and its endpoint keeps the hold floor at both
+# corners afterwards, else it is swapped back. The floor stands 20 ps above the hold margin,
+# since on link inputs the shift mode reads up to 7 ps (FF) and 17 ps (SS) less hold slack
+# than the functional mode, which is the only one loaded here.
+set hold_floor [expr {$::env(HOLD_MARGIN) + 20}]
+proc endpoint_slack {pin kind corners} {
+  set worst 1e30
+  foreach corner $corners {
+    set path [find_timing_paths -path_delay $kind -corner $corner -to $pin]
+    if {$path ne ""} {
+      set worst [expr {min($worst, [get_property $path slack])}]
+    }
+  }
+  return $worst
+}
+set hold_swapped 0
+set hold_kept 0
+foreach path [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max 0] {
+  set endpoint [get_property $path endpoint]
+  foreach pin [[$path path] pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || ![$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {![string match hold* [$inst getName]] || [llength [[$iterm getNet] getITerms]] != 2
+        || ![regexp {^(.*_ASAP7_75t_)(L|R)$} [$master getName] -> stem]} {
+      continue
+    }
+    $inst swapMaster [[ord::get_db] findMaster ${stem}SL]
+    if {[endpoint_slack $endpoint min {slow fast}] < $hold_floor} {
+      $inst swapMaster $master
+      incr hold_kept
+    } else {
+      incr hold_swapped
+    }
+    if {[endpoint_slack $endpoint max slow] >= $margin} {
+      break
+    }
+  }
+}
+puts "eco hold buffers: $hold_swapped swapped on failing setup paths, $hold_kept kept for hold"
 
 set moved 0
 foreach inst [$block getInsts] {
