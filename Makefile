@@ -20,7 +20,7 @@ TILE_VIEWS := build/msm_tile/abstract/msm_tile.lef build/msm_tile/abstract/msm_t
 TILE_TYPICAL_VIEW := build/msm_tile/abstract/msm_tile_typical.lib
 export FLOW_HOME PLATFORM_DIR NUM_THREADS
 
-.PHONY: all synth floorplan pdn place cts grt route eco final check-final gds abstract image signoff ci ci-flow check-floorplan \
+.PHONY: all synth floorplan pdn place cts grt route eco final check-final gds abstract image engine-image signoff ci ci-flow check-floorplan \
   check-floorplan-bad FORCE
 .SECONDARY:
 
@@ -262,6 +262,14 @@ image: $(BUILD)/6_final.def
 	$(KLAYOUT) -zz -r flow/image.py -rd def_file=$(BUILD)/6_final.def \
 	  -rd lefs="$(TECH_LEF) $(CELL_LEFS) $(RAM_LEF) $($(LEVEL).MACRO_LEFS)" -rd outlines=0 -rd hide="$(IMAGE_HIDDEN)" \
 	  -rd image=runs/img/$(IMAGE_NAME.$(LEVEL)).png -rd width=$(IMAGE_WIDTH.$(LEVEL)) -rd height=1200
+
+# The assembled engine for the README, drawn from the top's GDS with the tiles merged in: M3, M4
+# and M6 with the cell boundaries. The bank macros have no layout, so they show as gaps.
+ENGINE_IMAGE_LAYERS := 30/0 40/0 60/0 235/0 235/5
+engine-image: build/msm_engine/6_final.gds
+	@mkdir -p runs/img
+	$(KLAYOUT) -zz -r flow/gds_image.py -rd gds_file=$< -rd layer_props=$(PLATFORM_DIR)/KLayout/asap7.lyp \
+	  -rd show="$(ENGINE_IMAGE_LAYERS)" -rd image=runs/img/engine.png -rd width=660 -rd height=785
 
 # BUMP FEED POINTS
 # The top's IR sources for sign-off, written as a [power.sources] table from the routed top.
