@@ -224,3 +224,23 @@ Runs
      - \-
      - 82,896 die (tiles as macros)
      - r12_global_route.rst
+   * - r13
+     - msm_tile
+     - ``make signoff`` at 6908003 from a clean checkout (SIGNOFF PASS)
+     - +19.5
+     - 0
+     - +5.5 at FF
+     - 0
+     - 0 (router and deck)
+     - 15,206 die (55.9% starting)
+     - r13_signoff.rst
+   * - r13
+     - msm_engine
+     - ``make signoff`` at 6908003 from a clean checkout (SIGNOFF OPEN on slack, one endpoint)
+     - -1.6
+     - -1.6
+     - +8.6 in shift at FF
+     - 0
+     - 0 (router and deck)
+     - 82,896 die (tiles as macros)
+     - r13_signoff.rst
