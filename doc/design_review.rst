@@ -122,7 +122,8 @@ Bench runs are named by their ``+test`` argument of the top-level testbench.
        stops, so before run r11 an overflow after an incremental route with
        congestion allowed went unseen; run r11's shift hold stage caught 20
        overflowed edges and a full route cleared them, and detailed route
-       ended with no violation)
+       ended with no violation; run r13: no overflow after any route, two
+       full routes after detours, detailed route with no violation)
    * - DR-9
      - With 1.0% of IR drop in the tile and 1.5% at the top, six macros at
        3 mW in two columns draw 2.7 W/mm2 locally. Scaling a drop of 1.3% at
@@ -145,7 +146,9 @@ Bench runs are named by their ``+test`` argument of the top-level testbench.
        the top's rebuilt grid reads 1.05% on VDD and 0.88% on VSS at
        sign-off in run r10 (passes), and the drop sum of both levels against
        2.5% is checked by ``make ir-sum`` (run r10: 1.21% and 1.10%); every
-       macro draws 3.16 mW or more
+       macro draws 3.16 mW or more. Run r13 at 6908003: tile 0.15% on each
+       rail, top 1.04% on VDD and 0.88% on VSS, sums 1.20% and 1.03%, every
+       macro 3.159 mW or more (all pass)
    * - DR-10
      - The collar select came from a register held by case analysis in both
        func and bist, so its path to the 444 mux selects of a tile was timed
@@ -156,7 +159,9 @@ Bench runs are named by their ``+test`` argument of the top-level testbench.
        speed. The engines wait two cycles after the select changes.
      - sign-off timing in func and bist, and ``bist`` (runs r06 and r08:
        the tile meets both; the top of run r08 misses setup in both modes by
-       12.4 ps on the same link input paths, none of them a BIST path)
+       12.4 ps on the same link input paths, none of them a BIST path; run
+       r13 misses by 1.6 ps on one link input in both modes, and run r13b,
+       its ECO at ca2ef86, meets both with +9.0 ps)
    * - DR-11
      - The flow's shift constraints held ``scan_en`` at 1, and a clock gate
        with its test enable at 1 passes no edge in the timer. Registers

@@ -244,3 +244,13 @@ Runs
      - 0 (router and deck)
      - 82,896 die (tiles as macros)
      - r13_signoff.rst
+   * - r13b
+     - msm_engine
+     - ECO stage again at ca2ef86 on r13's routed top, final, GDS and sign-off (SIGNOFF PASS)
+     - +9.0
+     - 0
+     - +8.6 in shift at FF
+     - 0
+     - 0 (router and deck)
+     - 82,896 die (tiles as macros)
+     - r13_signoff.rst

@@ -120,9 +120,64 @@ read the same -1.6 ps setup at SS in func and bist as the top's own
 sign-off, hold +5.5 ps at FF inside the tile and no slew or capacitance
 miss, so it failed on that one path only.
 
+Run r13b: the ECO again at ca2ef86
+----------------------------------
+
+The top's ECO stage ran again with the hold-buffer swap (commit ca2ef86) on
+r13's routed database, outside make, so that the tile kept r13's build.
+Nothing before the ECO changed between 6908003 and ca2ef86. The swaps were
+those of r13, and then one hold buffer on the open path took the SLVT
+flavour, with no buffer swapped back for hold.
+
+::
+
+  eco hold buffers: 1 swapped on failing setup paths, 0 kept for hold
+  5_3_eco: setup wns 8.6 tns 0.0, hold slow 38.0 fast 10.7 (ps)
+  6_final: setup wns 9.0 tns 0.0, hold slow 38.0 fast 10.7 (ps)
+
+The top's sign-off on that layout (``runs/excerpts/top_signoff_r13b.txt``),
+with r13's tile run beside it, gave SIGNOFF PASS with 28 checks: setup
++9.0 ps at SS, hold +8.6 ps at FF in shift, drop 1.04% on VDD and 0.88% on
+VSS, port skew 25.3 ps at SS against 44.4. A first run had failed on
+levels and record only because the tile's sign-off run was not in its
+build folder, and on slack only for the pending row, which nothing failed
+any more. The project's checks, run by their scripts since make would have
+rebuilt the tile's ECO (its stamp hashes the changed script), all passed:
+the floorplan and scan check and scan shift of the top, flat timing in six
+runs (``runs/excerpts/flat_timing_r13b.txt``: setup +9.0 ps, hold +5.5 ps
+inside the tile, no slew or capacitance miss), the bank-pin probes on the
+final netlists (12 runs), BIST on the final netlists (every macro passes in
+5,129 cycles, and both planted cells are reported at macro, address and
+bit), macro power and the drop sum (1.20% and 1.03%).
+
+.. list-table:: Top, r13 against r13b
+   :header-rows: 1
+
+   * - figure
+     - r13 (6908003)
+     - r13b (ECO at ca2ef86)
+   * - sign-off
+     - SIGNOFF OPEN (slack)
+     - SIGNOFF PASS
+   * - setup at SS
+     - -1.6 ps, 1 endpoint
+     - +9.0 ps
+   * - hold
+     - +8.6 ps (shift, FF)
+     - +8.6 ps (shift, FF)
+   * - flat timing
+     - fails on the same path
+     - passes
+
 Not run or not closed
 ---------------------
 
-- The top is not signed off at 6908003 (slack, above).
+- The top is not signed off at 6908003 (slack, above). r13b is signed off,
+  but it is not one ``make signoff`` of one commit: that run at the current
+  commit is still to be made.
 - The bank-pin probes on the final netlists were added after 6908003, and
-  ``make signoff`` at that commit does not run them.
+  ``make signoff`` at that commit does not run them. They ran on r13b.
+- ``make handoff`` was not run on these layouts.
+- The shift mode's extra hold need on link inputs is covered in the ECO by
+  a fixed 20 ps above the margin, read off r13, not by loading the shift
+  constraints.
