@@ -547,9 +547,12 @@ four instances, each counted from the mean clock arrival at that instance's
 own registers. It fails when an interface uses more than its budget, changes
 before the mean edge, or has no pin or no timed arrival. A pin is read at the
 first cell inside the tile, so the tile's short wire to the pin is left out.
-It has run on run r10's layout only, whose tile views still had the slow arcs.
+The figures below come from run r13b, the signed-off layouts (r13's tile
+in r13b's top), with the script run by hand on those databases
+(``runs/excerpts/budget_use_r13b.txt``). They rest on the typical-only SRAM
+view where a path touches a bank, so they are estimates.
 
-.. list-table:: Use of the tile port budgets in the engine (run r10, func, SS)
+.. list-table:: Use of the tile port budgets in the engine (run r13b, func, SS)
    :header-rows: 1
 
    * - Interface
@@ -560,77 +563,80 @@ It has run on run r10's layout only, whose tile views still had the slow arcs.
      - Hold margin (ps)
    * - station write
      - in
-     - 360.5
+     - 326.0
      - 400.0
-     - 90.1%
-     - 73.9
+     - 81.5%
+     - 51.5
    * - station read request
      - in
-     - 471.1
+     - 397.9
      - 400.0
-     - 117.8%
-     - 109.6
+     - 99.5%
+     - 86.6
    * - station read data
      - out
-     - 212.1
+     - 206.4
      - 488.9
-     - 43.4%
-     - 49.8
+     - 42.2%
+     - 57.5
    * - pass command
      - in
-     - 411.9
+     - 395.5
      - 400.0
-     - 103.0%
-     - 96.1
+     - 98.9%
+     - 78.9
    * - pass done
      - out
-     - 160.3
+     - 151.2
      - 488.9
-     - 32.8%
-     - 73.4
+     - 30.9%
+     - 69.2
    * - coefficient load
      - in
-     - 423.2
+     - 373.0
      - 400.0
-     - 105.8%
-     - 111.0
+     - 93.2%
+     - 102.7
    * - BIST start
      - in
-     - 402.6
+     - 366.5
      - 400.0
-     - 100.6%
-     - 134.6
+     - 91.6%
+     - 133.5
    * - BIST result
      - out
-     - 169.6
+     - 165.2
      - 488.9
-     - 34.7%
-     - 67.0
+     - 33.8%
+     - 62.8
    * - reset
      - in
-     - 589.7
+     - 628.9
      - 400.0
-     - 147.4%
-     - 200.3
+     - 157.2%
+     - 187.1
    * - scan
      - in
-     - 679.6
+     - 643.2
      - 400.0
-     - 169.9%
-     - 77.5
+     - 160.8%
+     - 67.9
    * - scan
      - out
-     - 289.2
+     - 239.3
      - 488.9
-     - 59.1%
-     - 90.5
+     - 49.0%
+     - 87.2
 
-In run r10 the tile registers' mean clock arrival was 430.0 to 434.4 ps and
-the top's own 487.0 ps, so the tiles' clock ran 53 to 57 ps early and every
-input budget carried that skew. The tiles' scan inputs come straight from the
-engine's scan pins, so their use includes the engine's own input budget on
-those pins, and the tiles' reset comes from the top's reset register through
-a tree of buffers.
+In run r13b the tile registers' mean clock arrival was 414.0 to 439.1 ps and
+the top's own 459.9 ps, so the tiles' clock ran 21 to 46 ps early and every
+input budget carried that skew. Every interface but two stays within its
+budget. The tiles' scan inputs come straight from the engine's scan pins,
+so their use includes the engine's own input budget on those pins, and the
+tiles' reset comes from the top's reset register through a tree of buffers.
+Both go over their 400 ps (157% and 161%), which flat timing covers: the
+engine meets setup and hold flat in every mode (run r13b), but a top that
+reuses the tile must give these two inputs the same room.
 
 The budgets hold only if the clock edge at the tile's registers lines up
 with the top's registers that face them, which is what the insertion delay
