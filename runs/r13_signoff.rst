@@ -177,7 +177,8 @@ Not run or not closed
   commit is still to be made.
 - The bank-pin probes on the final netlists were added after 6908003, and
   ``make signoff`` at that commit does not run them. They ran on r13b.
-- ``make handoff`` was not run on these layouts.
+- ``make handoff`` ran on r13's layouts in its clone after ``make signoff``
+  (20 minutes, ``runs/excerpts/handoff_r13.txt``), not on r13b's.
 - The shift mode's extra hold need on link inputs is covered in the ECO by
   a fixed 20 ps above the margin, read off r13, not by loading the shift
   constraints.
