@@ -254,3 +254,23 @@ Runs
      - 0 (router and deck)
      - 82,896 die (tiles as macros)
      - r13_signoff.rst
+   * - r14
+     - msm_tile
+     - release 1.0: ``make signoff`` at b33e17b from a clean checkout (SIGNOFF PASS, and with ``--release``)
+     - +19.5
+     - 0
+     - +5.5 at FF
+     - 0
+     - 0 (router and deck)
+     - 15,206 die (55.9% starting)
+     - r14_release.rst
+   * - r14
+     - msm_engine
+     - release 1.0: ``make signoff`` at b33e17b from a clean checkout (SIGNOFF PASS, and with ``--release``)
+     - +9.0
+     - 0
+     - +8.6 in shift at FF
+     - 0
+     - 0 (router and deck)
+     - 82,896 die (tiles as macros)
+     - r14_release.rst
