@@ -123,7 +123,8 @@ Bench runs are named by their ``+test`` argument of the top-level testbench.
        congestion allowed went unseen; run r11's shift hold stage caught 20
        overflowed edges and a full route cleared them, and detailed route
        ended with no violation; run r13: no overflow after any route, two
-       full routes after detours, detailed route with no violation)
+       full routes after detours, detailed route with no violation; run r14,
+       the release run, repeats r13 exactly)
    * - DR-9
      - With 1.0% of IR drop in the tile and 1.5% at the top, six macros at
        3 mW in two columns draw 2.7 W/mm2 locally. Scaling a drop of 1.3% at
@@ -148,7 +149,8 @@ Bench runs are named by their ``+test`` argument of the top-level testbench.
        2.5% is checked by ``make ir-sum`` (run r10: 1.21% and 1.10%); every
        macro draws 3.16 mW or more. Run r13 at 6908003: tile 0.15% on each
        rail, top 1.04% on VDD and 0.88% on VSS, sums 1.20% and 1.03%, every
-       macro 3.159 mW or more (all pass)
+       macro 3.159 mW or more (all pass); run r14, the release run at
+       b33e17b, gives the same figures
    * - DR-10
      - The collar select came from a register held by case analysis in both
        func and bist, so its path to the 444 mux selects of a tile was timed
@@ -161,7 +163,9 @@ Bench runs are named by their ``+test`` argument of the top-level testbench.
        the tile meets both; the top of run r08 misses setup in both modes by
        12.4 ps on the same link input paths, none of them a BIST path; run
        r13 misses by 1.6 ps on one link input in both modes, and run r13b,
-       its ECO at ca2ef86, meets both with +9.0 ps)
+       its ECO at ca2ef86, meets both with +9.0 ps; run r14, the release run
+       at b33e17b built by ``make signoff`` from a clean checkout, meets both
+       with +9.0 ps at sign-off and in flat timing)
    * - DR-11
      - The flow's shift constraints held ``scan_en`` at 1, and a clock gate
        with its test enable at 1 passes no edge in the timer. Registers

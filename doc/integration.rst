@@ -330,7 +330,7 @@ inside their tile and pass straight between the engine's scan ports and the
 tile's. No chain is longer than 600 flops, and lengths are within 10% of
 each other.
 
-.. list-table:: Scan chains (run r09)
+.. list-table:: Scan chains (runs r09 and r14)
    :header-rows: 1
 
    * - Ports n
@@ -438,7 +438,7 @@ clock sinks as clock tree paths, for a rising edge at the pin and without
 derates. The top's tree starts the tile's clock pin earlier than its own
 registers by about this delay.
 
-.. list-table:: Clock insertion delay of the tile (run r11, rising edge, ps)
+.. list-table:: Clock insertion delay of the tile (runs r11 and r14, rising edge, ps)
    :header-rows: 1
 
    * - Corner
@@ -453,6 +453,9 @@ registers by about this delay.
    * - FF
      - 91.2
      - 130.5
+
+The release run r14's tile views in the hand-off folder give the same
+figures to 0.1 ps.
 
 The longest path ends at a bank macro's clock pin, whose load comes from the
 typical-only view, so that column is an estimate.
@@ -547,12 +550,13 @@ four instances, each counted from the mean clock arrival at that instance's
 own registers. It fails when an interface uses more than its budget, changes
 before the mean edge, or has no pin or no timed arrival. A pin is read at the
 first cell inside the tile, so the tile's short wire to the pin is left out.
-The figures below come from run r13b, the signed-off layouts (r13's tile
-in r13b's top), with the script run by hand on those databases
-(``runs/excerpts/budget_use_r13b.txt``). They rest on the typical-only SRAM
+The figures below come from run r14, the release run, with ``make
+budget-use`` in its clean checkout after ``make signoff``
+(``runs/excerpts/budget_use_r14.txt``). They equal run r13b's, whose
+netlists and DEF r14 repeats byte for byte. They rest on the typical-only SRAM
 view where a path touches a bank, so they are estimates.
 
-.. list-table:: Use of the tile port budgets in the engine (run r13b, func, SS)
+.. list-table:: Use of the tile port budgets in the engine (run r14, func, SS)
    :header-rows: 1
 
    * - Interface
@@ -628,14 +632,14 @@ view where a path touches a bank, so they are estimates.
      - 49.0%
      - 87.2
 
-In run r13b the tile registers' mean clock arrival was 414.0 to 439.1 ps and
+In run r14 the tile registers' mean clock arrival was 414.0 to 439.1 ps and
 the top's own 459.9 ps, so the tiles' clock ran 21 to 46 ps early and every
 input budget carried that skew. Every interface but two stays within its
 budget. The tiles' scan inputs come straight from the engine's scan pins,
 so their use includes the engine's own input budget on those pins, and the
 tiles' reset comes from the top's reset register through a tree of buffers.
 Both go over their 400 ps (157% and 161%), which flat timing covers: the
-engine meets setup and hold flat in every mode (run r13b), but a top that
+engine meets setup and hold flat in every mode (run r14), but a top that
 reuses the tile must give these two inputs the same room.
 
 The budgets hold only if the clock edge at the tile's registers lines up
