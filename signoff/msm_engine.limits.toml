@@ -79,3 +79,7 @@ max = 6000
 [[goal]]
 figure = "die_area_um2"
 max = 82896
+
+[[goal]]
+figure = "power_mw"
+max = 175.0

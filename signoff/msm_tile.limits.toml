@@ -24,3 +24,7 @@ uncertainty_ns = [0.008, 0.300]
 [[goal]]
 figure = "die_area_um2"
 max = 15206
+
+[[goal]]
+figure = "power_mw"
+max = 36.0
