@@ -74,11 +74,12 @@ level_env = $(foreach v,$(filter $(1).%,$(.VARIABLES)),$(patsubst $(1).%,%,$(v))
   SLOW_LIBS='$(SLOW_LIBS)' FAST_LIBS='$(FAST_LIBS)' TYPICAL_LIBS='$(TYPICAL_LIBS)' MACRO_LEFS='$(RAM_LEF) $($(1).MACRO_LEFS)' \
   MACRO_SLOW_LIBS='$(RAM_LIB) $($(1).MACRO_SLOW_LIBS)' MACRO_FAST_LIBS='$(RAM_LIB) $($(1).MACRO_FAST_LIBS)' \
   FLOW_SDC=$($(1).FLOW_SDC) DONT_USE_CELLS='$(DONT_USE_CELLS)' SITE=$(SITE) TAP_CELL=$(TAP_CELL) \
-  PRIMARY_VT=$(PRIMARY_VT) HOLD_MARGIN=$(HOLD_MARGIN) LAYER_ADJUSTMENTS='$(LAYER_ADJUSTMENTS)'
+  PRIMARY_VT=$(PRIMARY_VT) HOLD_MARGIN=$(HOLD_MARGIN) LAYER_ADJUSTMENTS='$(LAYER_ADJUSTMENTS)' \
+  GATE_CLUSTER_SIZE=$(GATE_CLUSTER_SIZE) BALANCE_TOLERANCE=$(BALANCE_TOLERANCE)
 
 # SYNTHESIS
 build/%/synth.stamp: FORCE
-	$(call stamp,$($*.RTL) flow/synth.tcl,$($*.BLACKBOXES) $($*.CLOCK_PERIOD) $(VT_FLAVOURS) $(DONT_USE_CELLS))
+	$(call stamp,$($*.RTL) flow/synth.tcl,$($*.BLACKBOXES) $($*.CLOCK_PERIOD) $(VT_FLAVOURS) $(DONT_USE_CELLS) $(CLOCK_GATE_CELL) $(CLOCK_GATE_MIN_FLOPS))
 
 build/%/1_synth.v: build/%/synth.stamp | $(LIBS)
 	@echo "synth $*"
@@ -86,6 +87,7 @@ build/%/1_synth.v: build/%/synth.stamp | $(LIBS)
 	  MACRO_LIB_FILES='$(RAM_LIB)' \
 	  TIEHI_CELL='$(TIEHI_CELL)' TIELO_CELL='$(TIELO_CELL)' BUFFER_CELL='$(BUFFER_CELL)' \
 	  ABC_DRIVER_CELL=$(ABC_DRIVER_CELL) ABC_LOAD_FF=$(ABC_LOAD_FF) \
+	  CLOCK_GATE_CELL='$(CLOCK_GATE_CELL)' CLOCK_GATE_MIN_FLOPS=$(CLOCK_GATE_MIN_FLOPS) \
 	  $(YOSYS) -q -l build/$*/synth.log -c flow/synth.tcl > /dev/null
 
 FORCE:
@@ -124,10 +126,11 @@ build/%/3_1_global.odb: build/%/global.stamp build/%/2_4_pdn.odb
 	$(call openroad_tcl,$*,flow/global_place.tcl,,3_1_global)
 
 build/%/scan.stamp: build/%/3_1_global.odb FORCE
-	$(call stamp,build/$*/3_1_global.odb flow/scan_stitch.py,$(call scan_settings,$*))
+	$(call stamp,build/$*/3_1_global.odb flow/spares.py flow/scan_stitch.py,$(call scan_settings,$*) $($*.CELL_PAD) $(PRIMARY_VT))
 
 build/%/3_2_scan.odb: build/%/scan.stamp build/%/3_1_global.odb
-	@echo "scan chains $*"
+	@echo "spares and scan chains $*"
+	$(call openroad_python,$*,flow/spares.py,3_1_spares)
 	$(call openroad_python,$*,flow/scan_stitch.py,3_2_scan)
 
 build/%/place.stamp: build/%/3_2_scan.odb FORCE
@@ -152,11 +155,13 @@ check-floorplan-bad: build/msm_tile/3_place.odb
 	@grep -q "FAIL  every pin on the long east edge" build/msm_tile/floorplan_bad.rpt
 	@grep -q "FAIL  every flop on a chain" build/msm_tile/floorplan_bad.rpt
 	@grep -q "FAIL  .* cells SLVT" build/msm_tile/floorplan_bad.rpt
+	@grep -q "FAIL  every region .* with logic holds a spare" build/msm_tile/floorplan_bad.rpt
+	@grep -q "FAIL  every spare flop on an ungated core clock branch" build/msm_tile/floorplan_bad.rpt
 	@echo "floorplan check fails on the bad case, as it must"
 
 # CLOCK TREE
 build/%/cts.stamp: build/%/3_place.odb FORCE
-	$(call stamp,build/$*/3_place.odb flow/load.tcl flow/stage.tcl flow/cts.tcl $($*.FLOW_SDC) $($*.CTS_EXTRA),$($*.CELL_PAD) $($*.MAX_UTILISATION) $($*.CLUSTER_DIAMETER) $($*.CLOCK_BUFFER_SHIFT) $($*.PORT_HOLD_STAGE) $(HOLD_MARGIN) $(DONT_USE_CELLS))
+	$(call stamp,build/$*/3_place.odb flow/load.tcl flow/stage.tcl flow/cts.tcl $($*.FLOW_SDC) $($*.CTS_EXTRA),$($*.CELL_PAD) $($*.MAX_UTILISATION) $($*.CLUSTER_DIAMETER) $($*.CLOCK_BUFFER_SHIFT) $($*.PORT_HOLD_STAGE) $(HOLD_MARGIN) $(GATE_CLUSTER_SIZE) $(BALANCE_TOLERANCE) $(DONT_USE_CELLS))
 
 # A level with SHIFT_SDC gets a second hold repair under its shift constraints.
 build/%/4_cts.odb: build/%/cts.stamp build/%/3_place.odb

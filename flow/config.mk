@@ -33,6 +33,13 @@ TIEHI_CELL := TIEHIx1_ASAP7_75t_$(PRIMARY_VT) H
 TIELO_CELL := TIELOx1_ASAP7_75t_$(PRIMARY_VT) L
 BUFFER_CELL := BUFx2_ASAP7_75t_$(PRIMARY_VT) A Y
 ABC_DRIVER_CELL := BUFx2_ASAP7_75t_$(PRIMARY_VT)
+
+# CLOCK GATES
+# The gate's clock pin costs about 0.6 of a flop's clock-pin energy in every cycle (TT, 20 ps
+# slew) and its area is 0.262 um2, about two hold multiplexers. From four registers a group
+# saves area, and saves clock power whenever it is idle in more than about one cycle in six.
+CLOCK_GATE_CELL := ICGx1_ASAP7_75t_$(PRIMARY_VT) ENA:CLK:GCLK
+CLOCK_GATE_MIN_FLOPS := 4
 ABC_LOAD_FF := 3.898
 
 # PLACEMENT CELLS
@@ -43,6 +50,12 @@ TAP_CELL := TAPCELL_ASAP7_75t_$(PRIMARY_VT)
 # Hold is repaired with margin because a tile's hold reads a few picoseconds worse in flat
 # timing than alone (ps).
 HOLD_MARGIN := 15
+# Registers behind one clock gate are split by place into clusters of at most this many, each
+# with a copy of the gate, as many as a leaf buffer of the tree drives (flow/cts.tcl).
+GATE_CLUSTER_SIZE := 10
+# A leaf of the tree whose registers lie further than this (ps, SS) before the mean gets a delay
+# buffer (flow/cts.tcl). One BUFx2 stage adds about 20 ps.
+BALANCE_TOLERANCE := 12
 
 # GLOBAL ROUTE
 # Share of each layer's tracks held back from the global router.

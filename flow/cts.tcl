@@ -19,6 +19,139 @@ foreach inst [$block getInsts] {
 }
 puts "bank clock pins set aside: [llength $bank_clocks]"
 
+# CLOCK GATES BY REGION
+# Synthesis gives one gate to each enable, and a gate can clock up to 224 registers spread over
+# a unit. Left to the tree builder, each gate got a tree of its own below a separate tree to the
+# gates, and its registers were clocked up to 30 ps after the free ones (run r15's first tree),
+# which took the mean past the port registers. So each gate's registers are split by place into
+# clusters of at most GATE_CLUSTER_SIZE, each cluster gets a copy of the gate at its centre that
+# drives it directly, and the gates' clock pins are set aside like the banks' and hung on the
+# register tree once it is built, one level above a leaf, so that a gate takes the place of a
+# leaf buffer.
+set dbu [$block getDbUnitsPerMicron]
+set cluster_size $::env(GATE_CLUSTER_SIZE)
+
+proc cluster_by_place {pins count} {
+  # Lloyd's k-means on the pins' places, started from pins evenly spaced in x order.
+  set points {}
+  foreach pin $pins {
+    lassign [$pin getAvgXY] found x y
+    lappend points [list $x $y $pin]
+  }
+  set points [lsort -real -index 0 $points]
+  set centres {}
+  for {set index 0} {$index < $count} {incr index} {
+    set point [lindex $points [expr {int(($index + 0.5) * [llength $points] / $count)}]]
+    lappend centres [lrange $point 0 1]
+  }
+  for {set round 0} {$round < 20} {incr round} {
+    set members [lrepeat $count {}]
+    foreach point $points {
+      lassign $point x y
+      set best 0
+      set best_distance 1e30
+      for {set index 0} {$index < $count} {incr index} {
+        lassign [lindex $centres $index] cx cy
+        set distance [expr {abs($x - $cx) + abs($y - $cy)}]
+        if {$distance < $best_distance} {
+          set best $index
+          set best_distance $distance
+        }
+      }
+      lset members $best [concat [lindex $members $best] [list $point]]
+    }
+    set moved 0
+    for {set index 0} {$index < $count} {incr index} {
+      set group [lindex $members $index]
+      if {![llength $group]} {
+        continue
+      }
+      set sum_x 0.0
+      set sum_y 0.0
+      foreach point $group {
+        set sum_x [expr {$sum_x + [lindex $point 0]}]
+        set sum_y [expr {$sum_y + [lindex $point 1]}]
+      }
+      set centre [list [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]]
+      if {$centre ne [lindex $centres $index]} {
+        set moved 1
+      }
+      lset centres $index $centre
+    }
+    if {!$moved} {
+      break
+    }
+  }
+  set clusters {}
+  foreach group $members {
+    if {[llength $group]} {
+      lappend clusters [lmap point $group {lindex $point 2}]
+    }
+  }
+  return $clusters
+}
+
+set small_gate [[ord::get_db] findMaster ICGx2_ASAP7_75t_$::env(PRIMARY_VT)]
+set large_gate [[ord::get_db] findMaster ICGx4_ASAP7_75t_$::env(PRIMARY_VT)]
+set gate_clocks {}
+set synthesised 0
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend gate_clocks $inst
+  }
+}
+set gates {}
+foreach inst $gate_clocks {
+  incr synthesised
+  set net [[$inst findITerm GCLK] getNet]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  if {![llength $loads]} {
+    error "clock gate [$inst getName] clocks nothing"
+  }
+  set clusters [cluster_by_place $loads [expr {int(ceil(double([llength $loads]) / $cluster_size))}]]
+  set root [[$inst findITerm CLK] getNet]
+  set index 0
+  foreach cluster $clusters {
+    if {$index == 0} {
+      set gate $inst
+      set gate_net $net
+    } else {
+      set gate [odb::dbInst_create $block [$inst getMaster] [$inst getName]_copy_$index]
+      set gate_net [odb::dbNet_create $block [$net getName]_copy_$index]
+      $gate_net setSigType CLOCK
+      foreach pin {ENA SE} {
+        [$gate findITerm $pin] connect [[$inst findITerm $pin] getNet]
+      }
+      [$gate findITerm GCLK] connect $gate_net
+      foreach iterm $cluster {
+        $iterm disconnect
+        $iterm connect $gate_net
+      }
+    }
+    $gate swapMaster [expr {[llength $cluster] > 6 ? $large_gate : $small_gate}]
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach iterm $cluster {
+      lassign [$iterm getAvgXY] found x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    set master [$gate getMaster]
+    $gate setLocation [expr {round($sum_x / [llength $cluster] - [$master getWidth] / 2.0)}] \
+      [expr {round($sum_y / [llength $cluster] - [$master getHeight] / 2.0)}]
+    $gate setPlacementStatus PLACED
+    [$gate findITerm CLK] disconnect
+    lappend gates [list $gate $root]
+    incr index
+  }
+}
+puts "clock gates: $synthesised from synthesis, [llength $gates] after the split by region, clock pins set aside"
+
 # CORE CLOCK MUX
 # At the top, the core clock mux that drives the tiles' clock pins is moved to the middle of
 # the spine, so that the four tile branches and the spine's registers start from one point.
@@ -98,14 +231,39 @@ clock_tree_synthesis -root_buf $clock_buffer -buf_list $clock_buffer \
 # BANKS ON THE TREE
 # A bank clock pin loads its net with 25 fF, as much as fifty flops. Each bank therefore gets
 # a clock buffer of its own, fed from the net that feeds the leaf buffer nearest to its pin,
-# so that it is clocked at the registers' latency without slowing their leaf.
+# so that it is clocked at the registers' latency without slowing their leaf. Only leaves with
+# no clock gate above them are taken, because a bank's clock must run in every cycle.
+proc gated_net {net} {
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return 0
+    }
+    if {[string match ICG* [[$driver getMaster] getName]]} {
+      return 1
+    }
+    set input [$driver findITerm A]
+    if {$input eq "NULL"} {
+      return 0
+    }
+    set net [$input getNet]
+  }
+  return 0
+}
+
 set leaves {}
 foreach iterm [get_pins -of_objects [all_registers -edge_triggered] -filter "is_clock"] {
   set net [[sta::sta_to_db_pin $iterm] getNet]
-  if {$net ne "NULL"} {
+  if {$net ne "NULL" && ![dict exists $leaves [$net getName]] && ![gated_net $net]} {
     dict set leaves [$net getName] $net
   }
 }
+puts "ungated leaf nets for the banks: [dict size $leaves]"
 set buffer_master [[ord::get_db] findMaster $clock_buffer]
 set index 0
 foreach entry $bank_clocks {
@@ -141,6 +299,36 @@ foreach entry $bank_clocks {
   puts "[[$pin getInst] getName]/clk from [$parent getName] beside leaf [$leaf getName]"
   incr index
 }
+
+# GATES ON THE TREE
+# Each gate's clock pin joins the net that feeds the ungated leaf buffer nearest to it, where a
+# leaf buffer's own input would be.
+set hung 0
+foreach entry $gates {
+  lassign $entry gate root
+  lassign [[$gate findITerm GCLK] getAvgXY] found x y
+  set leaf ""
+  set best_distance 1e30
+  dict for {name net} $leaves {
+    foreach driver [$net getITerms] {
+      if {![$driver isOutputSignal]} {
+        continue
+      }
+      set location [[$driver getInst] getLocation]
+      set distance [expr {abs([lindex $location 0] - $x) + abs([lindex $location 1] - $y)}]
+      if {$distance < $best_distance} {
+        set leaf [$driver getInst]
+        set best_distance $distance
+      }
+    }
+  }
+  if {$leaf eq ""} {
+    error "no leaf of the [$root getName] tree for [$gate getName]"
+  }
+  [$gate findITerm CLK] connect [[$leaf findITerm A] getNet]
+  incr hung
+}
+puts "clock gates hung on the register tree: $hung"
 
 # CLOCK BUFFERS AMONG THEIR LOADS
 # The builder sets each branch buffer where the tree's geometry puts it, and a position over a
@@ -195,6 +383,71 @@ if {[info exists ::env(CLOCK_BUFFER_SHIFT)]} {
   }
   puts "clock buffers moved among their loads: $moved"
 }
+
+# LEAF BALANCE
+# The builder's paths to the leaves differ by one buffer level (four or five), so some leaf
+# nets were clocked 30 to 40 ps before the mean, and the port registers on them missed setup
+# from their inputs (run r15). A leaf driver, buffer or gate, whose registers lie more than
+# BALANCE_TOLERANCE ps before the registers' mean at SS gets a delay buffer at its input, in
+# rounds, until every leaf is within it.
+proc leaf_arrivals {} {
+  estimate_parasitics -placement
+  set leaves {}
+  dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] core_clk] {
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      continue
+    }
+    dict lappend leaves $driver [expr {[dict get $corners slow] * 1e12}]
+  }
+  return $leaves
+}
+
+proc balance_leaves {tolerance rounds} {
+  set block [ord::get_db_block]
+  set delay_cell BUFx2_ASAP7_75t_$::env(PRIMARY_VT)
+  set count 0
+  for {set round 0} {$round < $rounds} {incr round} {
+    set leaves [leaf_arrivals]
+    set all {}
+    dict for {driver times} $leaves {
+      lappend all {*}$times
+    }
+    set mean [expr {[tcl::mathop::+ {*}$all] / [llength $all]}]
+    set early {}
+    dict for {driver times} $leaves {
+      set leaf_mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+      if {$leaf_mean < $mean - $tolerance} {
+        lappend early $driver
+      }
+    }
+    puts [format "leaf balance round %d: mean %.1f ps, %d of %d leaves more than %.0f ps early" \
+      $round $mean [llength $early] [dict size $leaves] $tolerance]
+    if {![llength $early]} {
+      break
+    }
+    foreach driver $early {
+      set input [expr {[string match ICG* [[$driver getMaster] getName]] ? "CLK" : "A"}]
+      lassign [$driver getLocation] x y
+      set dbu [$block getDbUnitsPerMicron]
+      insert_buffer -buffer_cell $delay_cell -load_pins [get_pins [$driver getName]/$input] \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name clock_balance_$count -net_name clock_balance_net_$count
+      incr count
+    }
+  }
+  return $count
+}
+
+set_propagated_clock [all_clocks]
+set balance_buffers [balance_leaves $::env(BALANCE_TOLERANCE) 6]
+puts "leaf balance: $balance_buffers delay buffers"
 
 # FABRIC TREE DELAY
 # In the test modes the test clock runs through both clock muxes, and the fabric tree, which
@@ -275,6 +528,7 @@ global_connect
 # REPORTS
 estimate_parasitics -placement
 report_stage 4_cts
+report_clock_latencies core_clk
 check_supplies
 check_macros
 

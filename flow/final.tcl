@@ -39,4 +39,5 @@ foreach corner {slow fast} {
 # TIMING
 read_constraints
 report_stage 6_final
+report_clock_latencies core_clk
 write_sdc -no_timestamp $out/6_final.sdc

@@ -178,6 +178,7 @@ global_connect
 # REPORTS
 estimate_parasitics -global_routing
 report_stage 5_1_grt
+report_clock_latencies core_clk
 check_supplies
 check_macros
 

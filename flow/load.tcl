@@ -75,10 +75,13 @@ proc tie_source {name} {
   set block [ord::get_db_block]
   set term [$block findBTerm $name]
   if {$term eq "NULL"} {
-    set term [$block findITerm $name]
-  }
-  if {$term eq "NULL"} {
-    return ""
+    # The database keeps the netlist's escaped brackets in instance names, so the pin is
+    # found through the timer.
+    set pins [get_pins -quiet $name]
+    if {[llength $pins] != 1} {
+      return ""
+    }
+    set term [sta::sta_to_db_pin [lindex $pins 0]]
   }
   set net [$term getNet]
   while {$net ne "NULL"} {

@@ -10,12 +10,14 @@ msm_tile.CLOCK_PERIOD := 888.9
 
 # FLOORPLAN
 msm_tile.FLOW_SDC := constraints/msm_tile_func.sdc
-# The outline is a fixed box. It was derived from the scan netlist at the starting utilisation of
-# 56% (UTILISATION, which the floorplan check reads), three rows high for every two wide, with
-# 1.08 um (four rows) between core and die: 15,205.5 um2, within the 15,206 um2 goal.
+# The outline is a fixed box. It was derived from the gated scan netlist with its spare cells at
+# the starting utilisation of 56% (UTILISATION, which the floorplan check reads): 3,716 um2 of
+# cells, about 30 um2 of spares and 4,213 um2 of banks over a core of 14,227 um2, 543 rows
+# high. The die is three rows high for every two wide, with 1.08 um (four rows) between core
+# and die: 14,757.7 um2, against 15,205.5 um2 in release 1.0.
 msm_tile.UTILISATION := 56
-msm_tile.DIE_AREA := 0 0 100.926 150.66
-msm_tile.CORE_AREA := 1.08 1.08 99.846 149.58
+msm_tile.DIE_AREA := 0 0 99.198 148.77
+msm_tile.CORE_AREA := 1.08 1.08 98.118 147.69
 msm_tile.BANK_CHANNEL := 20
 msm_tile.MACRO_HALO := 1.0
 msm_tile.PIN_LAYERS := M4 M6

@@ -12,7 +12,7 @@ first_stage = re.compile(environment.get("SCAN_SYNC_FIRST_STAGE", "") or r"(?!)"
 
 tech = Tech()
 design = Design(tech)
-design.readDb(f"{build}/3_1_global.odb")
+design.readDb(f"{build}/3_1_spares.odb")
 block = design.getBlock()
 
 
@@ -97,10 +97,18 @@ core = block.getCoreArea()
 band = design.micronToDBU(float(environment.get("SCAN_BAND", "8")))
 
 
+# A clock gate passes the clock in shift, so its registers belong to the root above it.
+def clock_root(net):
+    for iterm in net.getITerms():
+        if iterm.isOutputSignal() and iterm.getInst().getMaster().getName().startswith("ICG"):
+            return clock_root(iterm.getInst().findITerm("CLK").getNet())
+    return net.getName()
+
+
 def snake_key(unit):
     x, y = unit[0].getLocation()
     row = (y - core.yMin()) // band
-    return (unit[0].findITerm("CLK").getNet().getName(), row, x if row % 2 == 0 else -x)
+    return (clock_root(unit[0].findITerm("CLK").getNet()), row, x if row % 2 == 0 else -x)
 
 
 units.sort(key=snake_key)
@@ -149,7 +157,8 @@ for inst in list(block.getInsts()):
         odb.dbNet_destroy(net)
 
 lengths = [len(chain) for chain in chains]
-print(f"scan chains: {len(chains)}, {total} flops, lengths {min(lengths)} to {max(lengths)}")
+spares = sum(inst.getName().startswith("spare_flop_") for chain in chains for inst in chain)
+print(f"scan chains: {len(chains)}, {total} flops ({spares} spare), lengths {min(lengths)} to {max(lengths)}")
 with open(f"{build}/scan_chains.txt", "w") as report:
     for chain, index in zip(chains, indices):
         report.write(f"chain {index} {len(chain)} {' '.join(inst.getName() for inst in chain)}\n")

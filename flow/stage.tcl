@@ -39,3 +39,28 @@ proc report_stage {stage} {
     [sta::time_sta_ui $setup] [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
     [sta::time_sta_ui $hold_slow] [sta::time_sta_ui $hold_fast]]
 }
+
+# CLOCK LATENCY
+# The core clock's latency at every macro clock pin (banks, and tiles at the top) beside the
+# mean over the registers, at each corner. The banks must sit on ungated branches at about the
+# registers' latency.
+proc report_clock_latencies {clock} {
+  lassign [::clock_arrival::measure $clock] name pins means
+  dict for {corner mean} $means {
+    puts [format "clock latency %s: registers' mean %.1f ps (%s)" $name [sta::time_sta_ui $mean] $corner]
+  }
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach pin [get_pins -quiet -of_objects [get_cells [$inst getName]] -filter "is_clock"] {
+      set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+      if {![dict exists $arrivals $name]} {
+        continue
+      }
+      dict for {corner time} [dict get $arrivals $name] {
+        puts [format "clock latency %s: %s %.1f ps (%s)" $name [get_full_name $pin] [sta::time_sta_ui $time] $corner]
+      }
+    }
+  }
+}

@@ -32,6 +32,17 @@ delete t:\$print
 yosys rename -wire -suffix _reg t:\$*dff* t:\$_*DFF* t:\$_SDFF*
 opt -purge
 
+# CLOCK GATES
+# A register whose synchronous reset wins over its enable is written on either, so its enable
+# first takes the reset in (dfflegalize turns it into a register that resets only when enabled).
+# Identical enables are then merged, and every group of at least CLOCK_GATE_MIN_FLOPS registers
+# that shares one enable gets an integrated clock gate. The gate's test enable is tied low here
+# and joined to scan_en with the scan flops (flow/scan_swap.py).
+dfflegalize -cell {$_DFF_P_} x -cell {$_DFFE_PP_} x -cell {$_SDFF_P??_} x -cell {$_SDFFCE_P???_} x
+opt_merge
+opt_clean
+clockgate -pos {*}$::env(CLOCK_GATE_CELL) -tie_lo SE -min_net_size $::env(CLOCK_GATE_MIN_FLOPS)
+
 # FLOPS
 set dont_use {}
 foreach cell $::env(DONT_USE_CELLS) {

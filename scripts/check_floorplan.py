@@ -1,3 +1,4 @@
+import math
 import re
 import sys
 
@@ -14,6 +15,9 @@ COLUMN_CHANNEL_MAX = 10.0
 CHAIN_MAX = 600
 CHAIN_SPREAD = 0.10
 SLVT_SHARE = 0.25
+SPARE_SHARE = (0.8, 1.5)
+SPARE_KINDS = ("inv", "buf", "nand2", "nor2", "ao21", "oa21", "ao22", "flop")
+SPARE_REGION = 20.0
 TOP_LAYER = {"msm_tile": "M6", "msm_engine": "M7"}
 SUPPLY_LAYER = {"msm_tile": "M6", "msm_engine": "M9"}
 
@@ -70,12 +74,26 @@ def layer_number(name):
 macros = [inst for inst in block.getInsts() if inst.getMaster().isBlock()]
 cells = [inst for inst in block.getInsts() if not inst.getMaster().isBlock()]
 
+
+def is_logic(inst):
+    master = inst.getMaster()
+    return not master.isBlock() and not master.getName().startswith(("TAPCELL", "FILLER", "DECAP"))
+
+
+# Spares are added after global placement, so they are taken from the placed database, each
+# region's tie cell included.
+scan_db = odb.dbDatabase.create()
+odb.read_db(scan_db, scan_path)
+block_scan = scan_db.getChip().getBlock()
+netlist_cells = [inst for inst in block_scan.getInsts() if is_logic(inst)]
+spare_cells = [inst for inst in cells if re.fullmatch(r"spare_[a-z0-9]+_\d+", inst.getName())]
+
 # PLACEMENT
 unplaced = [inst.getName() for inst in block.getInsts() if not inst.isPlaced()]
 check(not unplaced, f"every instance placed ({len(unplaced)} not)")
 
 # THRESHOLD VOLTAGES
-logic = [inst for inst in cells if not inst.getMaster().getName().startswith(("TAPCELL", "FILLER", "DECAP"))]
+logic = [inst for inst in cells if is_logic(inst)]
 slvt = [inst for inst in logic if inst.getMaster().getName().endswith("_SL")]
 check(len(slvt) <= SLVT_SHARE * len(logic), f"{len(slvt)} of {len(logic)} cells SLVT ({100.0 * len(slvt) / max(len(logic), 1):.1f}%), at most 25%")
 
@@ -134,14 +152,13 @@ check(not high_supply, f"supply straps on {SUPPLY_LAYER[level]} or below ({len(h
 
 if level == "msm_tile":
     # OUTLINE AND UTILISATION
-    scan_db = odb.dbDatabase.create()
-    odb.read_db(scan_db, scan_path)
-    block_scan = scan_db.getChip().getBlock()
-    area = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() for inst in block_scan.getInsts()) / dbu / dbu
+    area = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight()
+               for inst in list(block_scan.getInsts()) + spare_cells) / dbu / dbu
     utilisation = 100.0 * area / (um(core.dx()) * um(core.dy()))
     check(float(settings["UTILISATION"]) == UTILISATION, f"utilisation setting {settings['UTILISATION']}% is {UTILISATION}%")
     check(abs(utilisation - UTILISATION) <= UTILISATION_TOLERANCE,
-          f"scan netlist fills {utilisation:.1f}% of the core (cells and macros), target {UTILISATION}%")
+          f"scan netlist and {len(spare_cells)} spare cells fill {utilisation:.1f}% of the core (cells and macros), "
+          f"target {UTILISATION}%")
     aspect = die.dy() / die.dx()
     check(abs(aspect - TILE_ASPECT) < 0.02, f"tile is {um(die.dx()):.2f} x {um(die.dy()):.2f} um, {aspect:.3f} high for 1 wide")
 
@@ -282,6 +299,86 @@ for inst in block.getInsts():
     if first_stage.search(inst.getName()):
         loads = reached(inst.findITerm("QN").getNet())
         check(len(loads) == 1, f"synchroniser stage {inst.getName()} drives only its second stage ({len(loads)} loads)")
+
+# SPARE CELLS
+spares = {}
+for inst in spare_cells:
+    kind = inst.getName().split("_")[1]
+    if kind in SPARE_KINDS:
+        spares.setdefault(kind, []).append(inst)
+count = sum(len(group) for group in spares.values())
+share = 100.0 * count / max(len(netlist_cells), 1)
+check(SPARE_SHARE[0] <= share <= SPARE_SHARE[1],
+      f"{count} spares for {len(netlist_cells)} cells of the scan netlist ({share:.2f}%), "
+      f"{SPARE_SHARE[0]} to {SPARE_SHARE[1]}%")
+absent = [kind for kind in SPARE_KINDS if kind not in spares]
+check(not absent, f"every spare kind present ({', '.join(absent) or 'none'} missing)")
+
+BUFFERS = ("BUF", "INV", "HB")
+
+
+def driver_of(net):
+    return next((iterm.getInst() for iterm in net.getITerms() if iterm.isOutputSignal()), None)
+
+
+def input_net(inst):
+    return next(iterm.getNet() for iterm in inst.getITerms() if iterm.isInputSignal())
+
+
+def from_core_clock_port(net):
+    while net is not None:
+        if any(term.getName() == "core_clk" for term in net.getBTerms()):
+            return True
+        driver = driver_of(net)
+        if driver is None or not driver.getMaster().getName().startswith(BUFFERS):
+            return False
+        net = input_net(driver)
+    return False
+
+
+def on_ungated_core_clock(inst):
+    # Up the tree through buffers and inverters to the core_clk port, or at the top to the
+    # core clock mux that the port feeds. A clock gate on the way ends the walk.
+    net = inst.findITerm("CLK").getNet()
+    while net is not None:
+        if from_core_clock_port(net):
+            return True
+        driver = driver_of(net)
+        if driver is None or driver.getMaster().getName().startswith("ICG"):
+            return False
+        if not driver.getMaster().getName().startswith(BUFFERS):
+            return any(from_core_clock_port(iterm.getNet()) for iterm in driver.getITerms()
+                       if iterm.isInputSignal() and iterm.getNet() is not None)
+        net = input_net(driver)
+    return False
+
+
+spare_flops = spares.get("flop", [])
+unchained = [inst.getName() for inst in spare_flops if inst.getName() not in chained]
+check(spare_flops and not unchained, f"every spare flop on a chain ({len(unchained)} of {len(spare_flops)} off)")
+gated = [inst.getName() for inst in spare_flops if not on_ungated_core_clock(inst)]
+check(spare_flops and not gated,
+      f"every spare flop on an ungated core clock branch ({len(gated)} of {len(spare_flops)} not: {gated[:3]})")
+
+# Regions are cut as flow/spares.py cuts them, and a region has logic when it holds a cell of
+# the scan netlist, so that buffers of later stages don't count.
+columns = math.ceil(core.dx() / (SPARE_REGION * dbu))
+lines = math.ceil(core.dy() / (SPARE_REGION * dbu))
+
+
+def region_of(inst):
+    box = inst.getBBox()
+    x = (box.xMin() + box.xMax()) / 2 - core.xMin()
+    y = (box.yMin() + box.yMax()) / 2 - core.yMin()
+    return (min(max(int(x * columns // core.dx()), 0), columns - 1), min(max(int(y * lines // core.dy()), 0), lines - 1))
+
+
+names = {inst.getName() for inst in netlist_cells}
+with_logic = {region_of(inst) for inst in cells if inst.getName() in names}
+with_spare = {region_of(inst) for group in spares.values() for inst in group}
+bare = sorted(with_logic - with_spare)
+check(not bare, f"every region of {um(core.dx()) / columns:.1f} x {um(core.dy()) / lines:.1f} um with logic holds a spare "
+      f"({len(bare)} of {len(with_logic)} without: {bare[:3]})")
 
 print(f"{len(failures)} failures")
 sys.exit(1 if failures else 0)

@@ -1,6 +1,7 @@
-# A placed tile with four faults that the floorplan check must report: an inner bank turned
-# to face the lanes, the clock pin moved to the north edge, one flop taken off its chain and
-# every third logic cell swapped to its SLVT twin.
+# A placed tile with six faults that the floorplan check must report: an inner bank turned
+# to face the lanes, the clock pin moved to the north edge, one flop taken off its chain, every
+# third logic cell swapped to its SLVT twin, the spares of one region removed and a spare flop
+# clocked from behind a clock gate.
 read_db build/msm_tile/3_place.odb
 set block [ord::get_db_block]
 
@@ -33,9 +34,13 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Spare logic is dont_touch, and odb refuses to swap its master.
 set index 0
 foreach inst [$block getInsts] {
   set name [[$inst getMaster] getName]
+  if {[$inst isDoNotTouch]} {
+    continue
+  }
   if {[regexp {^(.*_ASAP7_75t_)[LR]$} $name -> stem] && [incr index] % 3 == 0} {
     set twin [[ord::get_db] findMaster ${stem}SL]
     if {$twin ne "NULL"} {
@@ -43,5 +48,50 @@ foreach inst [$block getInsts] {
     }
   }
 }
+
+# SPARES
+# Regions are cut as flow/spares.py cuts them, and every spare in the region of spare_tie_0
+# goes, with its tie net.
+set core [$block getCoreArea]
+set dbu [$block getDbUnitsPerMicron]
+set columns [expr {int(ceil(double([$core dx]) / (20.0 * $dbu)))}]
+set lines [expr {int(ceil(double([$core dy]) / (20.0 * $dbu)))}]
+proc region_of {inst} {
+  global core columns lines
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0 - [$core xMin]}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0 - [$core yMin]}]
+  return [list [expr {int($x * $columns / [$core dx])}] [expr {int($y * $lines / [$core dy])}]]
+}
+
+set region [region_of [$block findInst spare_tie_0]]
+set net [$block findNet spare_low_0]
+$net setDoNotTouch 0
+set removed 0
+foreach inst [$block getInsts] {
+  if {![regexp {^spare_[a-z0-9]+_\d+$} [$inst getName]] || [region_of $inst] ne $region} {
+    continue
+  }
+  $inst setDoNotTouch 0
+  odb::dbInst_destroy $inst
+  incr removed
+}
+odb::dbNet_destroy $net
+puts "spares removed from region $region: $removed"
+
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    set gated [[$inst findITerm GCLK] getNet]
+    break
+  }
+}
+foreach inst [$block getInsts] {
+  if {[string match spare_flop_* [$inst getName]]} {
+    set flop $inst
+    break
+  }
+}
+[$flop findITerm CLK] disconnect
+[$flop findITerm CLK] connect $gated
 
 write_db build/msm_tile/floorplan_bad.odb
