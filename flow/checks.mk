@@ -3,7 +3,7 @@
 # broken input from tests/cases and fails unless the check reports that fault.
 PYTHON ?= python3
 
-.PHONY: reset-sim reset-sim-bad bist-fault-sim bist-fault-sim-bad scan-sim scan-sim-bad
+.PHONY: reset-sim reset-sim-bad bist-fault-sim bist-fault-sim-bad scan-sim scan-sim-bad scan-sim-gate-bad
 
 # FOUR-STATE RESET
 reset-sim:
@@ -36,17 +36,22 @@ bist-fault-sim-bad:
 	@echo "BIST simulation fails on the bad case, as it must"
 
 # SCAN SHIFT
-# LEVEL=msm_tile or msm_engine, on the level's latest netlist with the slow cell functions.
-scan-sim: $(SLOW_LIBS)
-	$(PYTHON) scripts/scan_sim.py --level $(LEVEL) --work build/scan_sim
+# LEVEL=msm_tile or msm_engine, on the level's latest netlist with the slow cell functions, or on
+# SCAN_NETLIST when it is given.
+SCAN_NETLIST ?=
+scan_netlist_arg = $(if $(SCAN_NETLIST),--netlist $(SCAN_NETLIST))
 
-# The bad tile netlist has the scan input of its first listed flop cut.
+scan-sim: $(SLOW_LIBS)
+	$(PYTHON) scripts/scan_sim.py --level $(LEVEL) --work build/scan_sim $(scan_netlist_arg)
+
+# The bad tile netlist has the scan input of its first listed flop cut. The tile's netlist is the
+# latest, or SCAN_NETLIST.
 scan-sim-bad: $(SLOW_LIBS)
 	@mkdir -p build/scan_sim_bad
-	netlist=$$($(PYTHON) scripts/scan_sim.py --level msm_tile --work build/scan_sim_bad --write-netlist | tail -1) && \
-	  sed -f tests/cases/scan_sim_bad.sed $$netlist > build/scan_sim_bad/msm_tile_cut.v
-	@if cmp -s build/scan_sim_bad/msm_tile_cut.v $$($(PYTHON) scripts/scan_sim.py --level msm_tile \
-	    --work build/scan_sim_bad --write-netlist | tail -1); then echo "the cut changed nothing"; exit 1; fi
+	netlist=$$($(PYTHON) scripts/scan_sim.py --level msm_tile --work build/scan_sim_bad $(scan_netlist_arg) \
+	    --write-netlist | tail -1) && \
+	  sed -f tests/cases/scan_sim_bad.sed $$netlist > build/scan_sim_bad/msm_tile_cut.v && \
+	  if cmp -s build/scan_sim_bad/msm_tile_cut.v $$netlist; then echo "the cut changed nothing"; exit 1; fi
 	@if $(PYTHON) scripts/scan_sim.py --level msm_tile --netlist build/scan_sim_bad/msm_tile_cut.v \
 	    --work build/scan_sim_bad > build/scan_sim_bad/report.txt 2>&1; then \
 	  cat build/scan_sim_bad/report.txt; echo "scan simulation passed a cut chain"; exit 1; fi
@@ -55,36 +60,55 @@ scan-sim-bad: $(SLOW_LIBS)
 	@grep -q "FAIL  every chain shifts" build/scan_sim_bad/report.txt
 	@echo "scan simulation fails on the bad case, as it must"
 
+# The bad tile netlist has the test enable of its first listed clock gate tied low. The tile's
+# netlist is the latest, or SCAN_NETLIST.
+scan-sim-gate-bad: $(SLOW_LIBS)
+	@mkdir -p build/scan_sim_gate_bad
+	netlist=$$($(PYTHON) scripts/scan_sim.py --level msm_tile --work build/scan_sim_gate_bad $(scan_netlist_arg) \
+	    --write-netlist | tail -1) && \
+	  sed -f tests/cases/scan_sim_gate_bad.sed $$netlist > build/scan_sim_gate_bad/msm_tile_tied.v && \
+	  if cmp -s build/scan_sim_gate_bad/msm_tile_tied.v $$netlist; then echo "the netlist has no clock gate"; exit 1; fi
+	@if $(PYTHON) scripts/scan_sim.py --level msm_tile --netlist build/scan_sim_gate_bad/msm_tile_tied.v \
+	    --work build/scan_sim_gate_bad > build/scan_sim_gate_bad/report.txt 2>&1; then \
+	  cat build/scan_sim_gate_bad/report.txt; echo "scan simulation passed a clock gate with its test enable tied low"; exit 1; fi
+	@cat build/scan_sim_gate_bad/report.txt
+	@grep -q "^FAIL  every clock gate's test enable comes from scan_en (1 not: .*: 1'b0)" build/scan_sim_gate_bad/report.txt
+	@grep -q "^FAIL  every gated flop shifts" build/scan_sim_gate_bad/report.txt
+	@echo "scan simulation fails on the bad case, as it must"
+
 # FLAT TIMING
 # The top's netlist with the tile's in all four instances, each with its own parasitics, in every
 # mode at both corners. A run with negative slack, an unannotated net, a pin over its slew or
-# capacitance limit or no summary fails.
+# capacitance limit, a register without a clock or no summary fails. FLAT_TILE_DIR and
+# FLAT_TOP_DIR can name other views, kept outside build/ so that the flow's rules leave them alone.
 STA ?= sta
 FLAT_RUNS := func_slow func_fast shift_slow shift_fast bist_slow bist_fast
-FLAT_INPUTS := build/msm_tile/6_final.v build/msm_tile/6_final_slow.spef build/msm_tile/6_final_fast.spef \
-  build/msm_engine/6_final.v build/msm_engine/6_final_slow.spef build/msm_engine/6_final_fast.spef
+FLAT_TILE_DIR ?= build/msm_tile
+FLAT_TOP_DIR ?= build/msm_engine
+FLAT_INPUTS := $(foreach dir,$(FLAT_TILE_DIR) $(FLAT_TOP_DIR),$(dir)/6_final.v $(dir)/6_final_slow.spef $(dir)/6_final_fast.spef)
 
-.PHONY: flat-timing flat-timing-bad
+.PHONY: flat-timing flat-timing-bad flat-timing-unclocked-bad
 build/flat_timing/%.summary: $(FLAT_INPUTS) scripts/flat_timing.tcl $(wildcard constraints/msm_engine_*.sdc) | $(LIBS)
 	@mkdir -p $(@D)
 	@rm -f $@
 	-@FLAT_MODE=$(firstword $(subst _, ,$*)) FLAT_CORNER=$(lastword $(subst _, ,$*)) FLAT_REPORT_DIR=$(@D) \
-	  FLAT_TILE_DIR=build/msm_tile FLAT_TOP_DIR=build/msm_engine PLATFORM_DIR=$(PLATFORM_DIR) \
+	  FLAT_TILE_DIR=$(FLAT_TILE_DIR) FLAT_TOP_DIR=$(FLAT_TOP_DIR) PLATFORM_DIR=$(PLATFORM_DIR) \
 	  SLOW_LIBS='$(SLOW_LIBS)' FAST_LIBS='$(FAST_LIBS)' RAM_LIB=$(RAM_LIB) \
 	  $(STA) -no_splash -exit scripts/flat_timing.tcl > $(@D)/$*.log 2>&1; echo "$* exit $$?" >> $@
 
 flat-timing: $(addprefix build/flat_timing/,$(addsuffix .summary,$(FLAT_RUNS)))
 	@cat $^
-	@if grep -q -v -E "exit 0$$|wns_ps [0-9]|unannotated_drivers 0$$|unread_input_ports [0-9]+$$|slew_violations 0$$|cap_violations 0$$" $^; then echo "flat timing: FAIL"; exit 1; fi
+	@if grep -q -v -E "exit 0$$|wns_ps [0-9]|unannotated_drivers 0$$|unread_input_ports [0-9]+$$|slew_violations 0$$|cap_violations 0$$|unclocked_registers 0$$" $^; then echo "flat timing: FAIL"; exit 1; fi
 	@test $$(cat $^ | grep -c "exit 0$$") -eq $(words $(FLAT_RUNS)) || { echo "flat timing: FAIL"; exit 1; }
+	@test $$(cat $^ | grep -c " unclocked_registers 0$$") -eq $(words $(FLAT_RUNS)) || { echo "flat timing: FAIL"; exit 1; }
 	@echo "flat timing: PASS"
 
 # The bad case tightens the core clock to 500 ps and the slew limit to 20 ps, which the routed
 # design can't meet.
 flat-timing-bad: $(FLAT_INPUTS) | $(LIBS)
 	@mkdir -p build/flat_timing_bad
-	@if FLAT_MODE=func FLAT_CORNER=slow FLAT_REPORT_DIR=build/flat_timing_bad FLAT_TILE_DIR=build/msm_tile \
-	    FLAT_TOP_DIR=build/msm_engine FLAT_EXTRA_SDC=tests/cases/flat_timing_bad.sdc PLATFORM_DIR=$(PLATFORM_DIR) \
+	@if FLAT_MODE=func FLAT_CORNER=slow FLAT_REPORT_DIR=build/flat_timing_bad FLAT_TILE_DIR=$(FLAT_TILE_DIR) \
+	    FLAT_TOP_DIR=$(FLAT_TOP_DIR) FLAT_EXTRA_SDC=tests/cases/flat_timing_bad.sdc PLATFORM_DIR=$(PLATFORM_DIR) \
 	    SLOW_LIBS='$(SLOW_LIBS)' FAST_LIBS='$(FAST_LIBS)' RAM_LIB=$(RAM_LIB) \
 	    $(STA) -no_splash -exit scripts/flat_timing.tcl > build/flat_timing_bad/func_slow.log 2>&1; then \
 	  echo "flat timing passed a 500 ps core clock"; exit 1; fi
@@ -93,11 +117,25 @@ flat-timing-bad: $(FLAT_INPUTS) | $(LIBS)
 	@grep -q "slew_violations [1-9]" build/flat_timing_bad/func_slow.summary
 	@echo "flat timing fails on the bad case, as it must"
 
+# The bad case holds scan_en at 1 on the port again, as the sign-off shift constraints do, after
+# the script has moved that case past the clock gates. Every gated register then loses its clock.
+flat-timing-unclocked-bad: $(FLAT_INPUTS) | $(LIBS)
+	@mkdir -p build/flat_timing_unclocked_bad
+	@rm -f build/flat_timing_unclocked_bad/shift_slow.summary
+	@if FLAT_MODE=shift FLAT_CORNER=slow FLAT_REPORT_DIR=build/flat_timing_unclocked_bad FLAT_TILE_DIR=$(FLAT_TILE_DIR) \
+	    FLAT_TOP_DIR=$(FLAT_TOP_DIR) FLAT_EXTRA_SDC=tests/cases/flat_timing_unclocked_bad.sdc PLATFORM_DIR=$(PLATFORM_DIR) \
+	    SLOW_LIBS='$(SLOW_LIBS)' FAST_LIBS='$(FAST_LIBS)' RAM_LIB=$(RAM_LIB) \
+	    $(STA) -no_splash -exit scripts/flat_timing.tcl > build/flat_timing_unclocked_bad/shift_slow.log 2>&1; then \
+	  echo "flat timing passed gated registers without a clock"; exit 1; fi
+	@cat build/flat_timing_unclocked_bad/shift_slow.summary
+	@grep -q "^shift slow unclocked_registers [1-9]" build/flat_timing_unclocked_bad/shift_slow.summary
+	@echo "flat timing fails on the bad case, as it must"
+
 # PORT BUDGET USE
 # The flat func session at SS, with each tile interface's worst arrival at the tile pins taken
 # against the tile's own port budgets. An interface over its budget or with no arrival at all, a
 # port of the budget table missing from an instance, or a tile pin in no interface fails.
-FLAT_SESSION = FLAT_MODE=func FLAT_CORNER=slow FLAT_TILE_DIR=build/msm_tile FLAT_TOP_DIR=build/msm_engine \
+FLAT_SESSION = FLAT_MODE=func FLAT_CORNER=slow FLAT_TILE_DIR=$(FLAT_TILE_DIR) FLAT_TOP_DIR=$(FLAT_TOP_DIR) \
   PLATFORM_DIR=$(PLATFORM_DIR) SLOW_LIBS='$(SLOW_LIBS)' FAST_LIBS='$(FAST_LIBS)' RAM_LIB=$(RAM_LIB)
 
 .PHONY: budget-use budget-use-bad

@@ -63,6 +63,16 @@ def write_models(path):
         text = re.sub(r"\bdelayed_", "", text)
         if "altos_" in text:
             stop(f"a primitive of {sources[0]} is left without a cycle model")
+        # A clock gate becomes a latch that updates only while CLK is low, into an AND with CLK.
+        # GCLK therefore rises on the clock edge itself, with the enable held from before it, and
+        # its flops sample in the same time step as every other flop.
+        gates = re.findall(r"^module (ICG\w+) (.*?)^endmodule", text, re.S | re.M)
+        odd = [gate for gate, body in gates if not re.search(
+            r"\bnot \(int_fwire_clk, CLK\);\s*or \(int_fwire_test, ENA, SE\);\s*reg state;\s*"
+            r"always @\(int_fwire_clk or int_fwire_test\) if \(int_fwire_clk\) state <= int_fwire_test;\s*"
+            r"assign int_fwire_IQ = state;\s*and \(GCLK, CLK, int_fwire_IQ\);", body)]
+        if group == "SEQ" and (not gates or odd):
+            stop(f"clock gates in {sources[0]} are not a latch into an AND with CLK: {' '.join(odd) or 'none found'}")
         for threshold in THRESHOLDS:
             library.append(re.sub(r"_ASAP7_75t_R\b", f"_ASAP7_75t_{threshold}", text))
     path.write_text("\n".join(library))
@@ -91,7 +101,8 @@ for level, name in netlists.items():
     missing = sorted(masters - modelled - {"msm_tile", "fakeram_256x64"})
     if missing:
         stop(f"no model for {len(missing)} cells of {path}: {' '.join(missing[:8])}")
-    print(f"netlist: {path}, {len(placed[level])} instances")
+    gates = sum(master.startswith("ICG") for master, _, _ in placed[level])
+    print(f"netlist: {path}, {len(placed[level])} instances, {gates} clock gates")
 
 # LANE REGISTERS
 # Register instances keep their RTL names through synthesis, scan insertion and layout (a bit k

@@ -87,6 +87,17 @@ def write_models(path):
             text, count = re.subn(r"\t// Additional timing gates\n.*?(?=\tspecify\n)", "", text, flags=re.S)
             if count == 0:
                 stop(f"no timing-check gates found in {source}")
+            # A clock gate keeps the kit's model, a latch open while CLK is low into an AND with
+            # CLK, and GCLK gets no delay. Its flops then take the same edge as every other flop,
+            # with the enable that the latch held before the edge. A delay on GCLK would let them
+            # sample data that the ungated flops had already changed.
+            gates = re.findall(r"^module (ICG\w+) (.*?)^endmodule", text, re.S | re.M)
+            odd = [gate for gate, body in gates if not re.search(
+                r"\bnot \(int_fwire_clk, delayed_CLK\);\s*or \(int_fwire_test, delayed_ENA, delayed_SE\);\s*"
+                r"altos_latch \(int_fwire_IQ, notifier, int_fwire_clk, int_fwire_test\);\s*"
+                r"and \(GCLK, delayed_CLK, int_fwire_IQ\);", body)]
+            if not gates or odd:
+                stop(f"clock gates in {source} are not a latch into an AND with CLK: {' '.join(odd) or 'none found'}")
         for threshold in THRESHOLDS:
             library.append(re.sub(r"_ASAP7_75t_R\b", f"_ASAP7_75t_{threshold}", text))
     path.write_text("\n".join(library))
@@ -156,6 +167,8 @@ modelled = write_models(cells)
 missing = sorted(masters - modelled - {"msm_tile", "fakeram_256x64"})
 if missing:
     stop(f"no model for {len(missing)} cells of the netlists: {' '.join(missing[:8])}")
+gates = {level: sum(master.startswith("ICG") for master, _ in placed) for level, placed in instances.items()}
+print(f"clock gates: {gates['msm_engine']} at the top and {len(tiles)} x {gates['msm_tile']} in the tiles")
 
 # START STATE AND ACCESS COUNT
 # Every flop starts unknown, as the simulator leaves it. The macro models clear their words,

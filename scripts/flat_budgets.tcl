@@ -145,6 +145,13 @@ if {$counted != $listed} {
   puts $table "FAIL $counted tile pins in the interfaces, $listed on the instances"
   set failed 1
 }
+
+# UNCLOCKED REGISTERS
+puts $table "# unclocked registers [llength $unclocked]"
+if {[llength $unclocked]} {
+  puts $table "FAIL [llength $unclocked] registers without a clock, first [lindex $unclocked 0]"
+  set failed 1
+}
 puts $table [expr {$failed ? "FAIL" : "PASS"}]
 close $table
 exit $failed
