@@ -105,6 +105,15 @@ module msm_engine
     rst_n <= core_rst_n;
   end
 
+  // The tiles take their reset one cycle after the spine, from a register that drives only
+  // their four pins. From the spine's own reset tree it reached them 629 ps after their clock,
+  // past the 400 ps that the tile allows an input.
+  logic tile_rst_n;
+
+  always_ff @(posedge clk) begin
+    tile_rst_n <= rst_n;
+  end
+
   always_ff @(posedge fab_root) begin
     fab_rst_q <= fab_rst_n;
   end
@@ -474,7 +483,7 @@ module msm_engine
   // TILES
   msm_tile u_tile0 (
     .core_clk         (clk),
-    .core_rst_n       (rst_n),
+    .core_rst_n       (tile_rst_n),
     .cmd_valid        (cmd_valid[0]),
     .cmd_kind         (cmd.kind),
     .cmd_level        (cmd.level),
@@ -522,7 +531,7 @@ module msm_engine
 
   msm_tile u_tile1 (
     .core_clk         (clk),
-    .core_rst_n       (rst_n),
+    .core_rst_n       (tile_rst_n),
     .cmd_valid        (cmd_valid[1]),
     .cmd_kind         (cmd.kind),
     .cmd_level        (cmd.level),
@@ -570,7 +579,7 @@ module msm_engine
 
   msm_tile u_tile2 (
     .core_clk         (clk),
-    .core_rst_n       (rst_n),
+    .core_rst_n       (tile_rst_n),
     .cmd_valid        (cmd_valid[2]),
     .cmd_kind         (cmd.kind),
     .cmd_level        (cmd.level),
@@ -618,7 +627,7 @@ module msm_engine
 
   msm_tile u_tile3 (
     .core_clk         (clk),
-    .core_rst_n       (rst_n),
+    .core_rst_n       (tile_rst_n),
     .cmd_valid        (cmd_valid[3]),
     .cmd_kind         (cmd.kind),
     .cmd_level        (cmd.level),
