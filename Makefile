@@ -75,7 +75,7 @@ level_env = $(foreach v,$(filter $(1).%,$(.VARIABLES)),$(patsubst $(1).%,%,$(v))
   MACRO_SLOW_LIBS='$(RAM_LIB) $($(1).MACRO_SLOW_LIBS)' MACRO_FAST_LIBS='$(RAM_LIB) $($(1).MACRO_FAST_LIBS)' \
   FLOW_SDC=$($(1).FLOW_SDC) DONT_USE_CELLS='$(DONT_USE_CELLS)' SITE=$(SITE) TAP_CELL=$(TAP_CELL) \
   PRIMARY_VT=$(PRIMARY_VT) HOLD_MARGIN=$(HOLD_MARGIN) LAYER_ADJUSTMENTS='$(LAYER_ADJUSTMENTS)' \
-  GATE_CLUSTER_SIZE=$(GATE_CLUSTER_SIZE) BALANCE_TOLERANCE=$(BALANCE_TOLERANCE)
+  GATE_CLUSTER_SIZE=$(GATE_CLUSTER_SIZE) BALANCE_TOLERANCE=$(or $($(1).BALANCE_TOLERANCE),$(BALANCE_TOLERANCE))
 
 # SYNTHESIS
 build/%/synth.stamp: FORCE
@@ -144,8 +144,8 @@ build/%/3_place.odb: build/%/place.stamp build/%/3_2_scan.odb
 check-floorplan: $(BUILD)/3_place.odb
 	$(OPENROAD) -python -exit scripts/check_floorplan.py $(LEVEL) $(BUILD)/3_place.odb $(BUILD)/2_0_scan.odb
 
-# The check must fail on a tile with a turned bank, a clock pin off its edge, a broken chain and a
-# third of its cells in SLVT.
+# The check must fail on a tile with a turned bank, a clock pin off its edge, a broken chain, a
+# third of its cells in SLVT, a region without its spares and a spare flop behind a clock gate.
 check-floorplan-bad: build/msm_tile/3_place.odb
 	$(OPENROAD) -exit -no_splash tests/cases/floorplan_bad.tcl > build/msm_tile/floorplan_bad.log 2>&1
 	@if $(OPENROAD) -python -exit scripts/check_floorplan.py msm_tile build/msm_tile/floorplan_bad.odb \
@@ -161,7 +161,7 @@ check-floorplan-bad: build/msm_tile/3_place.odb
 
 # CLOCK TREE
 build/%/cts.stamp: build/%/3_place.odb FORCE
-	$(call stamp,build/$*/3_place.odb flow/load.tcl flow/stage.tcl flow/cts.tcl $($*.FLOW_SDC) $($*.CTS_EXTRA),$($*.CELL_PAD) $($*.MAX_UTILISATION) $($*.CLUSTER_DIAMETER) $($*.CLOCK_BUFFER_SHIFT) $($*.PORT_HOLD_STAGE) $(HOLD_MARGIN) $(GATE_CLUSTER_SIZE) $(BALANCE_TOLERANCE) $(DONT_USE_CELLS))
+	$(call stamp,build/$*/3_place.odb flow/load.tcl flow/stage.tcl flow/cts.tcl $($*.FLOW_SDC) $($*.CTS_EXTRA),$($*.CELL_PAD) $($*.MAX_UTILISATION) $($*.CLUSTER_DIAMETER) $($*.CLOCK_BUFFER_SHIFT) $($*.TAP_PORTS) $($*.PORT_HOLD_STAGE) $(HOLD_MARGIN) $(GATE_CLUSTER_SIZE) $(or $($*.BALANCE_TOLERANCE),$(BALANCE_TOLERANCE)) $(DONT_USE_CELLS))
 
 # A level with SHIFT_SDC gets a second hold repair under its shift constraints.
 build/%/4_cts.odb: build/%/cts.stamp build/%/3_place.odb

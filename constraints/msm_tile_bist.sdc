@@ -30,8 +30,20 @@ set_load 45 [all_outputs]
 # STATION PORTS
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
-set tile_inputs [all_inputs -no_clocks]
+set tile_inputs {}
+foreach port [all_inputs -no_clocks] {
+  if {![string match scan_in* [get_name $port]]} {
+    lappend tile_inputs $port
+  }
+}
 set_input_delay {*}$outside -max 400 $tile_inputs
 set_input_delay {*}$outside -min 0 $tile_inputs
+
+# SCAN INPUTS
+# Scan data is taken only in shift. At the top the scan inputs come from the south pins behind
+# the port's own 355 ps and reached the tiles 643 ps after their clock (run r14), so the tile
+# takes 700 ps of the period for them and keeps the rest for its way to each chain's first flop.
+set_input_delay {*}$outside -max 700 [get_ports scan_in*]
+set_input_delay {*}$outside -min 0 [get_ports scan_in*]
 set_output_delay {*}$outside -max 400 [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]

@@ -7,7 +7,7 @@ plan was fixed before the RTL was written. A second review of the fixed plan
 found four more faults (SR-1 to SR-4), and one of their fixes changed the
 restriction schedule (SR-5). Five more items came up while the design was
 built and integrated (IR-1 to IR-5). IR-5 was closed by a corrected plan, not by a change of
-the design.
+the design. The plan of release 1.1 was reviewed on its own (G-1 to G-5, at the end).
 
 Bench runs are named by their ``+test`` argument of the top-level testbench.
 
@@ -173,8 +173,8 @@ Bench runs are named by their ``+test`` argument of the top-level testbench.
        times them.
      - minor
      - The flow's constraints leave ``scan_en`` free, and only the sign-off
-       constraints hold it. The design has since dropped clock gates
-       altogether.
+       constraints hold it. Release 1.1 has clock gates again, with every
+       test enable on ``scan_en`` (G-3).
      - sign-off hold in shift at the fast corner (runs r06 and r08: the
        tile meets it; the top of run r08 misses by 4.8 ps on one scan path
        and by 1.3 ps at SS on one AHB input)
@@ -332,3 +332,81 @@ Bench runs are named by their ``+test`` argument of the top-level testbench.
        the planned size is now 100,000 cells, twice the corrected estimate, as
        for the tile. The design is unchanged.
      - the size check at the top
+
+Release 1.1
+-----------
+
+Release 1.1 keeps the function, modes, clocks and targets of release 1.0 and
+adds clock gates, spare cells and outlines re-derived from the gated
+netlists. Its plan was reviewed in the same way before the flow was changed,
+and the fixes of the five findings below are in the flow. The results of the
+covering runs for release 1.1 are in the run records.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G-1
+     - Every reset is synchronous. A gate built from a register's enable
+       alone stops the clock of a register whose reset wins over its enable
+       (a link's armed and open state, for example) while ``core_rst_n`` is
+       low, so the register keeps a random or old value through the reset.
+     - serious
+     - Before gating, synthesis takes the reset of such a register into its
+       enable, so that it resets only when enabled and its gate opens for the
+       reset. A register whose enable cannot take its reset stays ungated.
+       None has been found so far.
+     - four-state reset simulation, sign-off ``gatesim`` (the bench on the
+       netlists from random starts), and ``equiv`` (each register's reset)
+   * - G-2
+     - A spare flop with a tied clock is an unclocked register, and a spare
+       flop off the chains breaks "every flop on a chain" and the floorplan
+       and scan check.
+     - serious
+     - Spare flops are scan flops on the ungated core clock root with only D
+       tied low, stitched into the chains and counted in their balance (22
+       on the tile, whose chains hold 443 to 444 flops).
+     - the floorplan and scan check (every spare flop on a chain and on an
+       ungated branch) with its bad case, and the scan shift simulation
+   * - G-3
+     - The timer passes no rising edge through a gate whose enable or test
+       enable is held at 1. With ``scan_en`` at 1 in shift every gated
+       register is untimed, in the flow and in flat timing, which still
+       reads PASS.
+     - serious
+     - The flow's constraints leave ``scan_en`` free. Flat timing moves a
+       port's case analysis off the gates' pins onto the port's other loads,
+       and fails on any register that no clock reaches, in every mode.
+     - flat timing's count of unclocked registers, which must be 0, and its
+       bad case ``flat-timing-unclocked-bad``, which holds ``scan_en`` at the
+       port again (6,480 unclocked registers with the tiles of the clock
+       tree stage)
+   * - G-4
+     - A link receive register on a tap near the mean arrival keeps its hold
+       need, about 0.1 x latency + 8 ps with no common-path credit (54 ps at
+       the release 1.0 top's 460 ps), and a gate stage would lengthen the
+       tree.
+     - serious
+     - The registers within three cells of a link receive or credit input
+       are clocked one tree level early, about 25 ps at SS, which takes
+       about 26 ps off the need within the port skew limit of 44.4 ps. A gate
+       copy takes the place of a leaf buffer, so the gates add no level.
+     - hold buffers on the port paths, before and after, in the run record
+   * - G-5
+     - The tree script fed each bank from the nearest leaf driver. With gated
+       registers beside the banks, that driver is a gate or a buffer below
+       one, so a bank's clock stops while a lane group is idle and station
+       ghost writes are lost. DR-9 also needs ungated bank clocks for the
+       macro power.
+     - serious
+     - Each bank gets a buffer of its own on the net that feeds the nearest
+       ungated leaf buffer, and the stage reports give every bank's latency
+       (tile 252 to 264 ps at SS against the registers' mean of about
+       229 ps).
+     - bank-pin probes on the final netlists, and the macro power check
+       (every macro at least 3 mW)

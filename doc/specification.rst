@@ -1345,11 +1345,108 @@ The core clock is one eighth of the 9 Gb/s inter-chip lane rate, so a 64-bit
 link word each core cycle matches eight lanes. The fabric clock is
 asynchronous to the core. A clock mux wrapper (``msm_clock_mux``) on each root
 selects ``test_clk`` when ``test_mode`` is 1. The tiles get the muxed core
-clock. There are no clock gates, and the bank clocks run in every cycle.
+clock. Groups of core registers are behind clock gates, and the bank clocks
+run in every cycle.
+
+Clock gates
+~~~~~~~~~~~
+
+Synthesis merges registers with identical enables and puts an integrated
+clock gate (``ICGx1_ASAP7_75t_L``) on every group of at least four registers
+that share one enable (``CLOCK_GATE_MIN_FLOPS``). On the tile 58 gates clock
+1,620 of its 4,416 registers.
+
+Every reset is synchronous, and in many registers the reset wins over the
+enable (a link's armed and open state, for example). A gate built from such an
+enable alone would stop the clock while ``core_rst_n`` is low, and the register
+would keep its old value through the reset. Such a register therefore takes
+its reset into its enable before gating, which makes it a register that resets
+only when enabled. A register whose enable cannot take its reset would stay
+ungated, and none has been found so far.
+
+The minimum group of four comes from the TT Liberty. A gate's clock pin costs
+about 0.6 of a flop's clock-pin energy in every cycle, and its 0.262 um2 is
+about the area of two hold multiplexers. From four registers on, a group saves
+area, and it saves clock power whenever it is idle in more than about one
+cycle in six.
+
+.. list-table:: Synthesis with clock gates
+   :header-rows: 1
+
+   * - Level
+     - Clock gates
+     - Cells
+     - Cells in release 1.0
+   * - ``msm_tile``
+     - 58
+     - 23,061
+     - 26,123
+   * - ``msm_engine`` (own logic)
+     - 241
+     - 40,598
+     - 49,143
+
+After synthesis the test enable (``SE``) of every gate is joined to
+``scan_en``, so every gate passes the clock in shift, and each gate is named
+after its registers (``<prefix><signal>_clock_gate``). The timer passes no
+clock edge through a gate whose enable or test enable is held at 1 by case
+analysis. The flow's own constraints therefore leave ``scan_en`` free (see
+Modes), and flat timing moves the case analysis of a port off the gates' pins
+onto the port's other loads. Flat timing fails on any register that no clock
+reaches, in every mode and at both corners.
+
+Clock tree
+~~~~~~~~~~
+
+On the tile a tree built through the gates by the tree builder clocked the
+gated registers up to 30 ps late and took 613 clock buffers. The clock tree
+script therefore splits the registers of each gate by place into clusters of
+at most ten (``GATE_CLUSTER_SIZE``), the load of a leaf buffer. Every cluster
+gets its own copy of the gate at its centre, which drives the cluster directly
+(``ICGx2`` up to six registers, ``ICGx4`` above). The clock pin of the copy is
+hung on the register tree one level above the nearest ungated leaf buffer,
+where a leaf buffer's input would be, so the copy takes the place of a leaf
+buffer. On the tile the 58 gates become 191 copies, and the tree has 327 clock
+buffers before balancing.
+
+A leaf (a buffer or a gate copy) whose registers lie more than
+``BALANCE_TOLERANCE`` before the registers' mean at SS gets a ``BUFx2`` at its
+input, in rounds. The tolerance is 12 ps on the tile, which takes 161 buffers.
+At the top it is 20 ps, because 12 ps took 997 buffers on a trial placement.
+
+The bank clocks are never gated. Each bank gets a buffer of its own on the net
+that feeds the nearest ungated leaf buffer, so its clock runs while the lanes
+beside it are idle. The stage reports give every bank's latency against the
+registers' mean. On the tile the banks are at 252 to 264 ps at SS, against a
+mean of about 229 ps.
+
+At the top the registers within three cells of a link receive or credit input
+(``TAP_PORTS``) are clocked one level of the tree early. An ungated one is fed
+from the net above its leaf, and a gated one through a gate copy of its own
+that is hung one level higher. With no common-path credit and 5% OCV each way,
+a register that captures from a port needs this much hold::
+
+    1.05 L_capture - 0.95 L_reference + t_hold + 8 ps
+
+L_reference is the registers' mean, where the port budgets start. With both
+latencies equal to L, the need beyond the flop's own hold time is about
+0.1 L + 8 ps, or 54 ps at the 460 ps of the release 1.0 top. A level of the
+tree is about 25 ps at SS, so the early tap takes about 1.05 x 25 = 26 ps off
+the need and stays within the port skew limit of 44.4 ps. A trial placement of
+the top had 389 such registers.
+
+Resets
+~~~~~~
 
 Both resets are synchronous and active low, one for each domain, because
 ASAP7 has no scan flop with an asynchronous reset. No port takes a transfer
 while the logic behind it is in reset.
+
+The tiles take ``core_rst_n`` from a register of the spine (``tile_rst_n``)
+that follows the spine's own reset register and drives only the four tile
+pins. The tiles therefore enter and leave reset one cycle after the spine. In
+release 1.0 the spine's reset tree reached the tile pins 629 ps after their
+clock, against the 400 ps that a tile gives an input.
 
 Core reset alone
 ~~~~~~~~~~~~~~~~
@@ -1495,6 +1592,59 @@ synchroniser. In RTL the scan outputs are tied low, and scan is inserted by the
 flow. We balance the chains because the longest one sets the test time
 ("Full chip design flow from RTL to GDSII and seal ring", section 2.3).
 
+The test enable of every clock gate is ``scan_en``, so a gated flop shifts
+whatever its functional enable. The spare flops are on the chains and count in
+their balance. The tile's ten chains hold 443 to 444 flops each, with 22
+spare flops among them.
+
+Spare cells
+-----------
+
+About 1% of the cells of each level are spares, so that a later functional fix
+can be made in metal only. They are added after global placement. The core is
+cut into regions of at most 20 um a side, and every region that holds logic
+gets spares in proportion to its cells, at least one. The tile has 221 spares
+for 22,085 placed cells, and a trial placement of the top had 400.
+
+.. list-table:: Spare cells in every ten
+   :header-rows: 1
+
+   * - Cell (LVT)
+     - Count
+   * - ``INVx2``
+     - 2
+   * - ``NAND2x1``
+     - 2
+   * - ``BUFx2``
+     - 1
+   * - ``NOR2x1``
+     - 1
+   * - ``AO21x1``
+     - 1
+   * - ``OA21x2``
+     - 1
+   * - ``AO22x1``
+     - 1
+   * - ``SDFHx1``
+     - 1
+
+The kit has no 2:1 mux, so ``AO22x1`` stands in for one. The inputs of the
+spare logic are tied low by one ``TIELOx1`` in each region, and the spare
+logic cells and their tie nets are dont_touch. To use a spare in a metal-only
+fix, the dont_touch of the spare and of its tie net must be cleared first.
+
+The spare flops are scan flops on the ungated core clock root with D tied low,
+stitched into the chains like every other flop. ``build/<level>/spares.txt``
+lists every spare with its place.
+
+The floorplan check counts the spares in the utilisation (55.9% on the tile)
+and fails unless:
+
+- the spares are 0.8 to 1.5% of the cells of the scan netlist,
+- every kind above is present,
+- every region with logic holds a spare,
+- every spare flop is on a chain and on an ungated branch of the core clock.
+
 Floorplan
 ---------
 
@@ -1514,8 +1664,8 @@ holds the top's logic and staging banks.
   operand registers, collars and hold buffers. The lanes and the pass
   controller fill the rest of the tile up to the pin edge and reach the channel
   over the inner column on M5 and M6.
-- The spine is 56 um wide: 50 um of rows and, along each tile's pin edge, a
-  routing channel of 3 um that holds no cells. The staging banks sit in its middle beside
+- The spine is 51 um wide. It has 45 um of rows and, along each tile's pin
+  edge, a routing channel of 3 um that holds no cells. The staging banks sit in its middle beside
   the pipes and the BIST controller. The links and their registers take the
   north end, and the streams, AHB and test logic the south end.
 - The chip link pins sit on the north edge over the spine, and the stream,
@@ -1546,6 +1696,13 @@ cells than planned, so the netlist's figure sets the outline. A column of three 
 tall, and the two columns with their channel are 53 um wide, which leaves
 about 43 um for the lanes and the pass controller.
 
+Release 1.1 re-derives the outline from the gated scan netlist with its spare
+cells, at the same 56%. The netlist has 3,716 um2 of cells, the spares about
+30 um2 and the banks 4,213 um2, which need a core of 14,227 um2, 543 rows
+high. With three rows high for every two wide and 1.08 um between core and
+die, the tile is 99.198 x 148.77 um (14,757.7 um2). The release 1.0 tile was
+100.926 x 150.66 um (15,205.5 um2).
+
 A tile has 445 signal pins on its 146 um edge, on the horizontal layers M4
 and M6. Every second track of the two layers gives about 2,660 places, so the
 pins take about 17% of them and can follow the order of the spine's logic.
@@ -1553,24 +1710,25 @@ pins take about 17% of them and can follow the order of the spine's logic.
 Die
 ~~~
 
-The plan gave the spine 34 um for 14,000 cells of the top's own logic. The
-top synthesizes to about 49,500 cells, and its placed cells and repair
-buffers take about 9,400 um2. In a 44 um spine they filled 83% of the free
-rows and left no room for the clock tree and routing, so the spine has 50 um
-of rows, where they fill 68 to 71% (runs r03, r05 and r07).
+The plan gave the spine 34 um for 14,000 cells of the top's own logic, and
+the rows are now sized from the top's synthesized logic instead. In release 1.0
+the top's cells and repair buffers filled 83% of the free rows of a 44 um
+spine and left no room for the clock tree and routing, so the spine got 50 um
+of rows, which held 6,440 um2 of synthesized logic and were 68 to 71% full
+after placement (runs r03, r05 and r07). With the rows reaching to 1 um from
+the tiles, the global router put 8,400 of its 10,800 overflowing edges over
+the east tiles' pin edges, where the top has only M7 (run r05). A channel of
+3 um without cells therefore lies between each pin edge and the rows. With
+tiles of 100.9 x 150.7 um this gave a 56 um spine and a die of 264 x 314 um
+(82,896 um2).
 
-With the rows reaching to 1 um from the tiles, the global router's first pass
-put 8,400 of its 10,800 overflowing edges over the east tiles' pin edges, where
-the top has only M7 (run r05's database), and the route took 36 extra
-iterations (30 minutes). The nets that a pair of tiles shares run up and down along the pin
-edge, so a channel of 3 um without cells now lies between each pin edge and
-the rows, and the spine is 56 um wide.
-
-The routed tile is 100.9 x 150.7 um (run r06). The die is two tiles and the
-spine wide, 2 x 100.9 + 56 = 257.9 um, and 264 um with the margins to the
-die edge. It is two tiles and the channel between them tall, 2 x 150.7 um
-plus a channel of 4 um (10 um at most), and 314 um with the margins. The die is
-therefore 264 x 314 um (82,896 um2) against the plan's 235 x 300 um.
+The gated top has 5,635 um2 of synthesized logic. At release 1.0's share of
+logic to rows it needs 45 um of rows, so the spine is 51 um wide with its two
+channels. The die is two tiles and the spine wide, 2 x 99.198 + 51 =
+249.4 um, and 255.582 um with the margins to the die edge. It is two tiles
+and the 4 um channel between them tall (10 um at most), 2 x 148.77 + 4 =
+301.5 um, and 310.23 um with the margins. The die is therefore
+255.582 x 310.23 um (79,289 um2).
 
 RTL freeze
 ~~~~~~~~~~
@@ -1578,11 +1736,15 @@ RTL freeze
 The RTL is frozen at commit d58cd1b. That commit made the last change that a
 run called for: sign-off's rtl check could not pair the bits of unpacked
 register arrays in the top with the RTL, so those arrays are packed, with no
-change of function. From this commit on, the die outline is held at 264 x
-314 um (82,896 um2): two tiles of 100.9 x 150.7 um each way, sized from the
-scan netlist at 56% starting utilization, the 56 um spine between them, and
-the margins above. A later change to the RTL needs a reason from a report, a
-review or a failing test, and the outline does not grow.
+change of function. From this commit on, release 1.0 held the die outline at
+264 x 314 um (82,896 um2), with two tiles of 100.9 x 150.7 um each way and the
+56 um spine between them. A later change to the RTL needs a reason from a
+report, a review or a failing test.
+
+Release 1.1 re-derives both outlines from the gated netlists, as above. The
+tile is 99.198 x 148.77 um, the spine 51 um and the die 255.582 x 310.23 um
+(79,289 um2). Both are fixed boxes in the flow's settings, they are held from
+here on, and neither grows.
 
 Pins
 ~~~~

@@ -19,6 +19,61 @@ foreach inst [$block getInsts] {
 }
 puts "bank clock pins set aside: [llength $bank_clocks]"
 
+# RECEIVE REGISTERS
+# With no common-path credit a register that captures from a port needs about 0.1 times its
+# clock latency plus 8 ps of hold, measured from the registers' mean, where the port budgets
+# start. At the top's 460 ps that was 54 ps, and the link inputs carried up to seven hold
+# buffers (run r13). The registers within three cells of a port named by TAP_PORTS are therefore
+# clocked one level earlier than the rest: ungated ones straight from the net above their leaf
+# buffer, gated ones from a gate of their own hung one level higher. Each level is about 25 ps
+# at SS, which takes about 26 ps off the hold need and stays within the port skew limit.
+proc port_registers {patterns} {
+  set found {}
+  set queue {}
+  foreach term [[ord::get_db_block] getBTerms] {
+    foreach pattern $patterns {
+      if {[string match $pattern [$term getName]] && [$term getIoType] eq "INPUT" && [$term getNet] ne "NULL"} {
+        lappend queue [list [$term getNet] 0]
+      }
+    }
+  }
+  set seen {}
+  while {[llength $queue]} {
+    set queue [lassign $queue item]
+    lassign $item net depth
+    if {[dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match SDF* $master]} {
+        if {[[$iterm getMTerm] getName] eq "D"} {
+          dict set found [$inst getName] $inst
+        }
+      } elseif {$depth < 3 && ![string match ICG* $master] && ![[$inst getMaster] isBlock]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend queue [list [$output getNet] [expr {$depth + 1}]]
+          }
+        }
+      }
+    }
+  }
+  return $found
+}
+
+set ::tapped {}
+if {[info exists ::env(TAP_PORTS)] && $::env(TAP_PORTS) ne ""} {
+  set ::tapped [port_registers $::env(TAP_PORTS)]
+}
+set tapped $::tapped
+puts "receive registers for the early tap: [dict size $tapped]"
+
 # CLOCK GATES BY REGION
 # Synthesis gives one gate to each enable, and a gate can clock up to 224 registers spread over
 # a unit. Left to the tree builder, each gate got a tree of its own below a separate tree to the
@@ -113,10 +168,28 @@ foreach inst $gate_clocks {
   if {![llength $loads]} {
     error "clock gate [$inst getName] clocks nothing"
   }
-  set clusters [cluster_by_place $loads [expr {int(ceil(double([llength $loads]) / $cluster_size))}]]
+  set receive {}
+  set rest {}
+  foreach iterm $loads {
+    if {[dict exists $tapped [[$iterm getInst] getName]]} {
+      lappend receive $iterm
+    } else {
+      lappend rest $iterm
+    }
+  }
+  set clusters {}
+  set early {}
+  foreach group [list $rest $receive] flag {0 1} {
+    if {[llength $group]} {
+      foreach cluster [cluster_by_place $group [expr {int(ceil(double([llength $group]) / $cluster_size))}]] {
+        lappend clusters $cluster
+        lappend early $flag
+      }
+    }
+  }
   set root [[$inst findITerm CLK] getNet]
   set index 0
-  foreach cluster $clusters {
+  foreach cluster $clusters flag $early {
     if {$index == 0} {
       set gate $inst
       set gate_net $net
@@ -146,7 +219,7 @@ foreach inst $gate_clocks {
       [expr {round($sum_y / [llength $cluster] - [$master getHeight] / 2.0)}]
     $gate setPlacementStatus PLACED
     [$gate findITerm CLK] disconnect
-    lappend gates [list $gate $root]
+    lappend gates [list $gate $root $flag]
     incr index
   }
 }
@@ -256,6 +329,16 @@ proc gated_net {net} {
   return 0
 }
 
+# The net that feeds the clock buffer driving a net, or the net itself at the root.
+proc tap_above {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match clkbuf* [[$iterm getInst] getName]]} {
+      return [[[$iterm getInst] findITerm A] getNet]
+    }
+  }
+  return $net
+}
+
 set leaves {}
 foreach iterm [get_pins -of_objects [all_registers -edge_triggered] -filter "is_clock"] {
   set net [[sta::sta_to_db_pin $iterm] getNet]
@@ -305,7 +388,7 @@ foreach entry $bank_clocks {
 # leaf buffer's own input would be.
 set hung 0
 foreach entry $gates {
-  lassign $entry gate root
+  lassign $entry gate root early
   lassign [[$gate findITerm GCLK] getAvgXY] found x y
   set leaf ""
   set best_distance 1e30
@@ -325,10 +408,30 @@ foreach entry $gates {
   if {$leaf eq ""} {
     error "no leaf of the [$root getName] tree for [$gate getName]"
   }
-  [$gate findITerm CLK] connect [[$leaf findITerm A] getNet]
+  set parent [[$leaf findITerm A] getNet]
+  if {$early} {
+    set parent [tap_above $parent]
+  }
+  [$gate findITerm CLK] connect $parent
   incr hung
 }
 puts "clock gates hung on the register tree: $hung"
+
+set moved 0
+dict for {name inst} $tapped {
+  set pin [$inst findITerm CLK]
+  set net [$pin getNet]
+  if {$net eq "NULL" || [gated_net $net]} {
+    continue
+  }
+  set parent [tap_above $net]
+  if {$parent ne $net} {
+    $pin disconnect
+    $pin connect $parent
+    incr moved
+  }
+}
+puts "receive registers clocked from the net above their leaf: $moved"
 
 # CLOCK BUFFERS AMONG THEIR LOADS
 # The builder sets each branch buffer where the tree's geometry puts it, and a position over a
@@ -394,6 +497,9 @@ proc leaf_arrivals {} {
   estimate_parasitics -placement
   set leaves {}
   dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] core_clk] {
+    if {[dict exists $::tapped [[[sta::sta_to_db_pin $pin] getInst] getName]]} {
+      continue
+    }
     set net [[sta::sta_to_db_pin $pin] getNet]
     set driver ""
     foreach iterm [$net getITerms] {

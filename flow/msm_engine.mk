@@ -10,10 +10,15 @@ msm_engine.CLOCK_PERIOD := 888.9
 
 # FLOORPLAN
 msm_engine.FLOW_SDC := constraints/msm_engine_func.sdc
-# The outline is a fixed box of 82,896 um2, the goal's bound, with 1.08 um between core and die.
-msm_engine.DIE_AREA := 0 0 264 314
-msm_engine.CORE_AREA := 1.08 1.08 262.872 312.66
-msm_engine.SPINE_WIDTH := 56
+# The outline is a fixed box with 1.08 um between core and die. The spine's rows hold the same
+# share of the top's logic as in release 1.0, where 50 um of rows took 6,440 um2 of synthesised
+# logic and were 68 to 71% full after placement: the gated netlist has 5,635 um2, which needs
+# 45 um of rows, and the spine is 51 um with its two 3 um channels. The die is two tiles
+# (99.198 x 148.77 um) and the spine wide and two tiles and their 4 um channel tall, with release
+# 1.0's margins to the die edge: 255.582 x 310.23 um (79,289 um2, against 82,896 um2).
+msm_engine.DIE_AREA := 0 0 255.582 310.23
+msm_engine.CORE_AREA := 1.08 1.08 254.502 309.15
+msm_engine.SPINE_WIDTH := 51
 msm_engine.TILE_GAP := 4
 # The keep-out round each tile is a routing channel of 3 um, free of cells, along its pin edge.
 # The nets that a pair of tiles shares run up and down there into the pins: with 1 um, the
@@ -63,6 +68,13 @@ msm_engine.CLUSTER_DIAMETER := 15
 # In run r10 the 22-load clkbuf_6_63_0 sat 19 um from its loads, and the link receive registers
 # behind it were clocked 55.8 ps after the reference register at FF.
 msm_engine.CLOCK_BUFFER_SHIFT := 10
+# The registers that capture from the chip links are clocked one level of the tree early
+# (flow/cts.tcl), which cuts their hold need at the port budget's reference.
+msm_engine.TAP_PORTS := link_*_rx_* link_*_tx_credit
+# The top's tree is twice as deep as the tile's, and balancing its leaves to 12 ps took 997
+# delay buffers on a trial placement, so its leaves are held to 20 ps (the port skew limit is
+# 44.4 ps).
+msm_engine.BALANCE_TOLERANCE := 20
 # Input ports get their hold repair at global route only (see flow/cts.tcl).
 msm_engine.PORT_HOLD_STAGE := grt
 

@@ -50,7 +50,7 @@ proc report_clock_latencies {clock} {
     puts [format "clock latency %s: registers' mean %.1f ps (%s)" $name [sta::time_sta_ui $mean] $corner]
   }
   foreach inst [[ord::get_db_block] getInsts] {
-    if {![[$inst getMaster] isBlock]} {
+    if {![[$inst getMaster] isBlock] || [[get_cells [$inst getName]] liberty_cell] eq "NULL"} {
       continue
     }
     foreach pin [get_pins -quiet -of_objects [get_cells [$inst getName]] -filter "is_clock"] {
