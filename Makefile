@@ -378,3 +378,4 @@ model:
 include flow/checks.mk
 include flow/handoff.mk
 include flow/bist_netlist.mk
+include flow/power.mk

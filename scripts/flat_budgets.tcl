@@ -20,6 +20,9 @@ set interfaces {
 set period [get_property [get_clocks core_clk] period]
 set limit(input) 400.0
 set limit(output) [expr {$period - 400.0}]
+# The tile's constraints give its scan inputs 700 ps outside, since scan data is taken only in
+# shift and the top's scan inputs arrive behind their port's own 355 ps.
+set interface_limit(scan,input) 700.0
 
 # TILE CLOCK REFERENCE
 # Each instance counts from the mean clock arrival at its own registers, taken as the tile's
@@ -125,11 +128,15 @@ foreach {interface direction ports} $interfaces {
     continue
   }
   lassign $worst time instance
-  set use [expr {100.0 * $time / $limit($direction)}]
+  set budget $limit($direction)
+  if {[info exists interface_limit($interface,$direction)]} {
+    set budget $interface_limit($interface,$direction)
+  }
+  set use [expr {100.0 * $time / $budget}]
   puts $table [format "%-22s %-6s %5d %5d %9.1f %9.1f %6.1f %13s %10.1f" $interface $direction \
-    $count $timed $time $limit($direction) $use $instance $hold]
-  if {$time > $limit($direction)} {
-    puts $table "FAIL $interface $direction: $instance arrives [format %.1f $time] ps after its mean clock, over [format %.1f $limit($direction)]"
+    $count $timed $time $budget $use $instance $hold]
+  if {$time > $budget} {
+    puts $table "FAIL $interface $direction: $instance arrives [format %.1f $time] ps after its mean clock, over [format %.1f $budget]"
     set failed 1
   }
   if {$hold < 0} {
