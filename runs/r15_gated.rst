@@ -1,0 +1,140 @@
+r15: clock gates, spare cells and new outlines, first build
+==========================================================
+
+Run r15 is the first build of release 1.1's changes: clock gates from
+synthesis, spare cells, the tile outline re-derived from the gated scan
+netlist and the top's spine and die from the top's gated netlist. It was run
+stage by stage in the working checkout, not from a clean one, while the flow
+was being changed, so it is a development run and not a release run. The
+tile was built with the flow of commits c9f9c85 to a9f561e; the receive
+register tap and the top's balance setting added in a9f561e don't apply to
+the tile, so its clock tree stage was not run again for them. The top was
+built at a9f561e to 231a72d with 10 threads instead of its pinned 14, since
+the tile's sign-off and a power profile ran beside it.
+
+Tile
+----
+
+Synthesis gave 58 clock gates over 1,620 of the 4,416 registers and 23,061
+cells (release 1.0: 26,123). The first clock tree let the tree builder
+buffer each gated net on its own below a separate tree to the gates. It
+clocked the gated registers up to 30 ps after the free ones (registers'
+latency 213 to 272 ps at SS, against 207 to 228 ps in release 1.0) and put
+613 clock buffers in, and global route missed setup by 30.9 ps on the
+station write inputs, whose registers sat 42 ps before the reference.
+
+::
+
+  gated: 1620 regs, min 223.1 p10 228.4 median 244.5 p90 267.9 max 272.1 mean 245.7
+  ungated: 2818 regs, min 213.3 p10 235.6 median 240.4 p90 247.8 max 250.9 mean 240.8
+  5_1_grt: setup wns -30.9 tns -458.2, hold slow 36.8 fast 15.0 (ps)
+
+The clock tree stage now splits each gate's registers by place into clusters
+of ten, each with a copy of the gate that drives it directly, and hangs the
+gates one level above an ungated leaf. The tree builder then builds only the
+register tree (327 clock buffers), and a balance step puts a BUFx2 in front
+of each leaf that is more than 12 ps early. The banks take only ungated
+leaves.
+
+::
+
+  clock gates: 58 from synthesis, 191 after the split by region, clock pins set aside
+  leaf balance round 0: mean 223.8 ps, 84 of 476 leaves more than 12 ps early
+  leaf balance round 4: mean 228.8 ps, 6 of 476 leaves more than 12 ps early
+  leaf balance: 161 delay buffers
+  4_cts: setup wns -1.9 tns -3.7, hold slow 4.4 fast 5.7 (ps)
+  5_1_grt: setup wns -10.8 tns -174.7, hold slow 16.0 fast 5.4 (ps)
+  5_3_eco_before: setup wns -17.5 tns -464.6, hold slow 15.9 fast 6.2 (ps)
+  eco round 0: 196 failing endpoints, 286 cells swapped
+  5_3_eco: setup wns 21.2 tns 0.0, hold slow 7.1 fast 1.0 (ps)
+
+Global route had no overflow and detailed route ended with no violation.
+The misses at global route and extraction were again the station write
+inputs into ``u_access.bank_wdata``, now on leaves 10 to 12 ps before the
+mean, within the balance's tolerance, and the ECO's threshold swaps closed
+them. The tile's sign-off gave SIGNOFF PASS with 28 checks
+(``runs/excerpts/tile_signoff_r15.txt``), power goal included.
+
+.. list-table:: Tile, release 1.0 (r14) against run r15
+   :header-rows: 1
+
+   * - figure
+     - r14
+     - r15
+   * - cells after synthesis
+     - 26,117
+     - 23,055
+   * - die (um2)
+     - 15,205.5
+     - 14,757.7
+   * - sign-off power (mW)
+     - 38.26
+     - 35.26
+   * - banks / flops / clock tree buffers / rest (mW, by cell)
+     - 19.06 / 7.85 / 5.64 (493) / 5.72
+     - 19.06 / 5.82 / 4.33 (494) / 5.90, and 0.15 in 191 gates
+   * - setup / hold slack (ps)
+     - +19.5 / +5.5
+     - +12.1 / +5.5
+   * - port skew (ps, limit 44.4)
+     - 19.9
+     - 33.9
+   * - registers' mean latency at SS (ps)
+     - 220 at the clock tree
+     - 199 extracted
+   * - SLVT share
+     - 11.6%
+     - 16.9%
+   * - hold buffers
+     - 2,661 at the clock tree
+     - 3,799 in the final netlist
+
+The r14 breakdown by cell is that of its sign-off's instance table. The r15
+one is summed the same way from ``power/instances.tsv``. The sign-off groups
+for r15 are clock 4.49, sequential 5.82, combinational 5.90 and macros 19.06
+mW. The floorplan and scan check and the scan shift simulation passed on the
+final tile (10 chains of 443 to 444 flops with 22 spare flops, 221 spares in
+every region with logic, 1,620 gated flops shifting through their gates).
+
+Hold buffers went up by about 1,100. Most of them sit on the scan paths
+(``SI``), which the hold repair times with ``scan_en`` free: the gated
+registers' extra spread adds to the shift paths' hold need. The port skew,
+33.9 ps against 19.9 ps, has the same cause. Both are open.
+
+Power profile
+-------------
+
+``make power-profile`` ran the workload with the final tile netlist in
+``u_tile0`` (``runs/excerpts/power_profile_tile_r15.txt``). It gives 35.0 mW,
+0.3 mW under the sign-off figure. The gates inserted in the lanes are closed
+95 to 96% of the time. The candidates for gating whole units in the RTL
+measure as follows:
+
+.. list-table:: Idle share and the most a unit gate could save
+   :header-rows: 1
+
+   * - unit
+     - idle share
+     - ungated clock-pin power x idle share (mW)
+   * - tile BIST engine
+     - 86%
+     - 0.15
+   * - tile collars
+     - 100%
+     - 0.001 each
+   * - tile lanes
+     - 0% (the history ring shifts in every cycle)
+     - not measurable this way
+   * - top links
+     - 92 to 93%
+     - 0.19 each, 1.1 in all
+   * - top filter pipes
+     - 67%
+     - 0.09 each (already 77% gated)
+   * - top staging BIST
+     - 99%
+     - 0.14
+
+The top's figures come from its synthesised netlist with no wires or clock
+tree (``runs/excerpts/power_profile_top_r15.txt``), so they are a low bound.
+No unit was gated in the RTL in this run.
