@@ -70,10 +70,13 @@ RC rules, so the three SPEF files of a level hold the same extraction.
 Outline and pins
 ----------------
 
-The engine's die is 0 0 264 314 um, with the core at 1.08 1.08 262.872
-312.66. Signals route on M1 to M7, and M8 and M9 carry the engine's power
-mesh, so the chip routes nothing over the engine. All pins lie within x =
-104.5 to 159.5 um, over the spine.
+The engine's die is 0 0 255.582 310.23 um, with the core at 1.08 1.08
+254.502 309.15 (release 1.0: 0 0 264 314 um). Signals route on M1 to M7,
+and M8 and M9 carry the engine's power mesh, so the chip routes nothing over
+the engine. All pins lie within x = 102.8 to 152.7 um, over the spine. The
+chip's bumps must keep the plan of VDD and VSS each on a 50 um grid of 16 um
+pads, offset by half a pitch, which the engine's sign-off takes as its
+supply points.
 
 .. list-table::
    :header-rows: 1
@@ -91,7 +94,7 @@ mesh, so the chip routes nothing over the engine. All pins lie within x =
    * - south
      - 348
      - M3, M5, M7
-     - ``grid_in_*``, ``grid_out_*``, ``core_clk`` (x = 126.0 um),
+     - ``grid_in_*``, ``grid_out_*``, ``core_clk`` (x = 122.3 um),
        ``core_rst_n``, ``fab_clk``, ``fab_rst_n``, ``scan_en``,
        ``test_clk``, ``test_mode``, ``scan_in``, ``scan_out``, ``ahb_*``
 
@@ -360,12 +363,12 @@ without reading the flow.
 Outline and orientation
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The die is 0 0 100.926 150.66 um and the core 1.08 1.08 99.846 149.58
-(15,205.5 um2 of die). The tile may be placed in R0 or MY only. MY puts the
+The die is 0 0 99.198 148.77 um and the core 1.08 1.08 98.118 147.69
+(14,757.7 um2 of die, against 15,205.5 um2 in release 1.0). The tile may be placed in R0 or MY only. MY puts the
 pins on the west edge and keeps their order along it, so a tile on either
 side of a spine faces it with the same order. MX and R180 would reverse the
 order, and no orientation other than R0 and MY is timed or verified. The engine places tiles 0 and 1 in
-R0 west of the spine and tiles 2 and 3 in MY east of it, with 3.9 um between
+R0 west of the spine and tiles 2 and 3 in MY east of it, with 4.1 um between
 the tiles of a column.
 
 Pins
@@ -385,50 +388,66 @@ are in name order with bits ascending away from the clock pin.
      - y (um)
    * - ``rd1_*``
      - 77
-     - 128.844 to 110.604
+     - 127.884 to 109.644
    * - ``wr1_*``
      - 76
-     - 110.352 to 92.364
+     - 109.456 to 91.404
    * - ``cmd_*``
      - 69
-     - 92.112 to 75.792
+     - 91.216 to 74.896
    * - ``core_rst_n``
      - 1
-     - 75.564
+     - 74.604
    * - ``core_clk``
      - 1
-     - 75.344
+     - 74.384
    * - ``scan_*``
      - 21
-     - 75.084 to 70.284
+     - 74.124 to 69.324
    * - ``cfg_*``
      - 21
-     - 70.032 to 65.232
+     - 69.136 to 64.336
    * - ``bist_*``
      - 26
-     - 65.004 to 59.024
+     - 64.044 to 58.064
    * - ``wr0_*``
      - 76
-     - 58.764 to 40.784
+     - 57.804 to 39.824
    * - ``rd0_*``
      - 77
-     - 40.524 to 22.284
+     - 39.564 to 21.324
 
 Supply pins and blockages
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The supply pins are horizontal M6 straps, 0.288 um wide, that run from x =
-1.08 to 99.846 um, 28 for each net every 5.4 um. VSS straps start at y =
-1.449 um and VDD straps at y = 1.833 um (lower edges). The top reaches them
+1.08 to 98.118 um every 5.4 um, 28 for VSS from y = 1.449 um and 27 for VDD
+from y = 1.833 um (lower edges). The top reaches them
 from vertical M7 straps with M6 to M7 vias. The engine draws those vias with
 a cut pitch of 0.078 um, because the default via arrays break the deck's cut
 spacing.
 
-The abstract obstructs M1 to M6 (and the threshold-voltage layers) over x =
-1.08 to 100.926 um and y = 1.057 to 149.603 um, so a top can cross the tile
+The abstract obstructs M1 to M6 (and the threshold-voltage layers) over the
+core, so a top can cross the tile
 on M7 and above only. The engine keeps its own cells 3 um off every tile,
 which leaves a routing channel along the pin edge, and its M5 and M6 straps
 stop there too.
+
+Spare cells
+~~~~~~~~~~~
+
+Each level holds spare cells for a later fix in metal only, 1% of its cells,
+placed after global placement in regions of at most 20 um a side, every
+region with logic holding at least one. In every ten spares there are two
+INVx2, two NAND2x1 and one each of BUFx2, NOR2x1, AO21x1, OA21x2, AO22x1 and
+SDFHx1, all LVT. The kit has no 2:1 mux, so AO22x1 with a spare inverter
+stands in for one. The tile of run r15 has 221 spares. Every input is tied
+low by the region's own ``spare_tie_N`` (net ``spare_low_N``), the logic
+spares and their tie cells and nets are ``dont_touch``, and a fix must clear
+that on the spare and its tie net before it rewires them. The spare flops
+are scan flops on the ungated core clock with D tied low, stitched into the
+chains and counted in their balance. ``build/LEVEL/spares.txt`` lists every
+spare with its master and place.
 
 Clock insertion delay
 ~~~~~~~~~~~~~~~~~~~~~
@@ -438,24 +457,25 @@ clock sinks as clock tree paths, for a rising edge at the pin and without
 derates. The top's tree starts the tile's clock pin earlier than its own
 registers by about this delay.
 
-.. list-table:: Clock insertion delay of the tile (runs r11 and r14, rising edge, ps)
+.. list-table:: Clock insertion delay of the tile (run r15, rising edge, ps)
    :header-rows: 1
 
    * - Corner
      - Shortest
      - Longest (estimate)
    * - SS
-     - 141.2
-     - 196.7
+     - 142.4
+     - 214.4
    * - TT
-     - 109.0
-     - 154.3
+     - 110.4
+     - 161.6
    * - FF
-     - 91.2
-     - 130.5
+     - 92.7
+     - 132.3
 
-The release run r14's tile views in the hand-off folder give the same
-figures to 0.1 ps.
+Release 1.0's views (run r14) gave 141.2 and 196.7 ps at SS. In release 1.1
+the gated registers hang on copies of their gates one level above a leaf,
+and the registers' mean latency is 198.6 ps at SS on the extracted tile.
 
 The longest path ends at a bank macro's clock pin, whose load comes from the
 typical-only view, so that column is an estimate.
@@ -531,9 +551,13 @@ register at the pin. Each side of the boundary owns 45% of the core period:
      - in
      - 400 ps, 320 ps transition
    * - scan
-     - ``scan_en``, ``scan_in[9:0]``
+     - ``scan_en``
      - in
      - 400 ps, 320 ps transition
+   * - scan
+     - ``scan_in[9:0]``
+     - in
+     - 700 ps, 320 ps transition
    * - scan
      - ``scan_out[9:0]``
      - out
@@ -631,6 +655,13 @@ view where a path touches a bank, so they are estimates.
      - 488.9
      - 49.0%
      - 87.2
+
+Release 1.1 removes both misses at their cause. The tiles now take their
+reset from a register of the engine that drives only their four pins, and the
+tile gives its scan inputs 700 ps, since scan data is taken only in shift and
+the engine's scan pins already carry the port's own 355 ps. The budget use of
+release 1.1 has not been measured yet, because the engine of run r15 was not
+routed. The table below is release 1.0's.
 
 In run r14 the tile registers' mean clock arrival was 414.0 to 439.1 ps and
 the top's own 459.9 ps, so the tiles' clock ran 21 to 46 ps early and every

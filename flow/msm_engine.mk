@@ -10,15 +10,18 @@ msm_engine.CLOCK_PERIOD := 888.9
 
 # FLOORPLAN
 msm_engine.FLOW_SDC := constraints/msm_engine_func.sdc
-# The outline is a fixed box with 1.08 um between core and die. The spine's rows hold the same
-# share of the top's logic as in release 1.0, where 50 um of rows took 6,440 um2 of synthesised
-# logic and were 68 to 71% full after placement: the gated netlist has 5,635 um2, which needs
-# 45 um of rows, and the spine is 51 um with its two 3 um channels. The die is two tiles
+# The outline is a fixed box with 1.08 um between core and die. The spine's rows were first
+# sized to hold the same share of the top's logic as in release 1.0 (45 um of rows for the gated
+# netlist's 5,635 um2 of logic, a 51 um spine). The first global route of run r15 on it was still
+# removing overflow after 26 extra iterations (40 minutes), and a probe stopped after three showed
+# 1,440 overflowing edges on M3, M5 and M7, nearly all in a band at y = 180 to 200 um, where the
+# north tiles' read-data pins enter the spine beside the upper staging bank. The spine therefore keeps release
+# 1.0's 56 um, 50 um of rows and two 3 um channels, which routed there. The die is two tiles
 # (99.198 x 148.77 um) and the spine wide and two tiles and their 4 um channel tall, with release
-# 1.0's margins to the die edge: 255.582 x 310.23 um (79,289 um2, against 82,896 um2).
-msm_engine.DIE_AREA := 0 0 255.582 310.23
-msm_engine.CORE_AREA := 1.08 1.08 254.502 309.15
-msm_engine.SPINE_WIDTH := 51
+# 1.0's margins to the die edge: 260.55 x 310.23 um (80,830 um2, against 82,896 um2).
+msm_engine.DIE_AREA := 0 0 260.55 310.23
+msm_engine.CORE_AREA := 1.08 1.08 259.47 309.15
+msm_engine.SPINE_WIDTH := 56
 msm_engine.TILE_GAP := 4
 # The keep-out round each tile is a routing channel of 3 um, free of cells, along its pin edge.
 # The nets that a pair of tiles shares run up and down there into the pins: with 1 um, the
