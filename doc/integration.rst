@@ -70,10 +70,10 @@ RC rules, so the three SPEF files of a level hold the same extraction.
 Outline and pins
 ----------------
 
-The engine's die is 0 0 255.582 310.23 um, with the core at 1.08 1.08
-254.502 309.15 (release 1.0: 0 0 264 314 um). Signals route on M1 to M7,
+The engine's die is 0 0 260.55 310.23 um, with the core at 1.08 1.08
+259.47 309.15 (release 1.0: 0 0 264 314 um). Signals route on M1 to M7,
 and M8 and M9 carry the engine's power mesh, so the chip routes nothing over
-the engine. All pins lie within x = 102.8 to 152.7 um, over the spine. The
+the engine. All pins lie over the spine. The
 chip's bumps must keep the plan of VDD and VSS each on a 50 um grid of 16 um
 pads, offset by half a pitch, which the engine's sign-off takes as its
 supply points.
@@ -94,7 +94,7 @@ supply points.
    * - south
      - 348
      - M3, M5, M7
-     - ``grid_in_*``, ``grid_out_*``, ``core_clk`` (x = 122.3 um),
+     - ``grid_in_*``, ``grid_out_*``, ``core_clk``,
        ``core_rst_n``, ``fab_clk``, ``fab_rst_n``, ``scan_en``,
        ``test_clk``, ``test_mode``, ``scan_in``, ``scan_out``, ``ahb_*``
 

@@ -1664,7 +1664,7 @@ holds the top's logic and staging banks.
   operand registers, collars and hold buffers. The lanes and the pass
   controller fill the rest of the tile up to the pin edge and reach the channel
   over the inner column on M5 and M6.
-- The spine is 51 um wide. It has 45 um of rows and, along each tile's pin
+- The spine is 56 um wide. It has 50 um of rows and, along each tile's pin
   edge, a routing channel of 3 um that holds no cells. The staging banks sit in its middle beside
   the pipes and the BIST controller. The links and their registers take the
   north end, and the streams, AHB and test logic the south end.
@@ -1703,7 +1703,7 @@ high. With three rows high for every two wide and 1.08 um between core and
 die, the tile is 99.198 x 148.77 um (14,757.7 um2). The release 1.0 tile was
 100.926 x 150.66 um (15,205.5 um2).
 
-A tile has 445 signal pins on its 146 um edge, on the horizontal layers M4
+A tile has 445 signal pins on its 149 um edge, on the horizontal layers M4
 and M6. Every second track of the two layers gives about 2,660 places, so the
 pins take about 17% of them and can follow the order of the spine's logic.
 
@@ -1723,12 +1723,16 @@ tiles of 100.9 x 150.7 um this gave a 56 um spine and a die of 264 x 314 um
 (82,896 um2).
 
 The gated top has 5,635 um2 of synthesized logic. At release 1.0's share of
-logic to rows it needs 45 um of rows, so the spine is 51 um wide with its two
-channels. The die is two tiles and the spine wide, 2 x 99.198 + 51 =
-249.4 um, and 255.582 um with the margins to the die edge. It is two tiles
-and the 4 um channel between them tall (10 um at most), 2 x 148.77 + 4 =
-301.5 um, and 310.23 um with the margins. The die is therefore
-255.582 x 310.23 um (79,289 um2).
+logic to rows it needs only 45 um of rows, a 51 um spine. On that spine the
+first global route of run r15 did not converge: a probe showed 1,440
+overflowing edges on the vertical layers, nearly all in a band at y = 180 to
+200 um where the north tiles' read-data pins enter the spine beside the upper
+staging bank. Routing, not cell area, sets the spine, so it keeps 56 um. The
+die is two tiles and the spine wide, 2 x 99.198 + 56 = 254.4 um, and
+260.55 um with the margins to the die edge. It is two tiles and the 4 um
+channel between them tall (10 um at most), 2 x 148.77 + 4 = 301.5 um, and
+310.23 um with the margins. The die is therefore 260.55 x 310.23 um
+(80,830 um2).
 
 RTL freeze
 ~~~~~~~~~~
@@ -1742,8 +1746,8 @@ change of function. From this commit on, release 1.0 held the die outline at
 report, a review or a failing test.
 
 Release 1.1 re-derives both outlines from the gated netlists, as above. The
-tile is 99.198 x 148.77 um, the spine 51 um and the die 255.582 x 310.23 um
-(79,289 um2). Both are fixed boxes in the flow's settings, they are held from
+tile is 99.198 x 148.77 um, the spine 56 um and the die 260.55 x 310.23 um
+(80,830 um2). Both are fixed boxes in the flow's settings, they are held from
 here on, and neither grows.
 
 Pins
@@ -1772,8 +1776,11 @@ for the same slack and area.
   ``rd_out``, so it adds neither a cycle nor a gate to this path.
 - Halo. The halo path above takes five cycles from read to write, against the
   six allowed, so one cycle is spare.
-- Every tile port is a register with nothing between it and the pin. The tile
-  side of every boundary path gets 45% of the period (400 ps).
+- Every tile port apart from the clock, the reset and the scan ports is a
+  register with nothing between it and the pin. Each side of every boundary
+  path gets 45% of the period (400 ps). The scan inputs are the exception:
+  scan data is taken only in shift, and the top's scan pins already carry
+  their own 355 ps, so the tile gives them 700 ps outside.
 - The macro inputs need 50 ps of hold, and all macro pins lie on one edge on
   M4. Hold buffers therefore go in the bank channel, next to the macro pins
   ("Memory Compiler parameter configuration and SRAM generation optimisation",
