@@ -385,7 +385,28 @@ foreach entry $bank_clocks {
 
 # GATES ON THE TREE
 # Each gate's clock pin joins the net that feeds the ungated leaf buffer nearest to it, where a
-# leaf buffer's own input would be.
+# leaf buffer's own input would be, on the tree of the root that clocked the gate before. The top
+# has two trees, and a fabric gate hung on the core tree moved the AHB port's held registers to
+# the core clock (run r15: shift hold at -2.3 ns on u_ahb_cdc.held_wdata).
+proc tree_root {net} {
+  while {1} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      return [$net getName]
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+}
+
+set leaf_roots {}
+dict for {name net} $leaves {
+  dict set leaf_roots $name [tree_root $net]
+}
 set hung 0
 foreach entry $gates {
   lassign $entry gate root early
@@ -393,6 +414,9 @@ foreach entry $gates {
   set leaf ""
   set best_distance 1e30
   dict for {name net} $leaves {
+    if {[dict get $leaf_roots $name] ne [$root getName]} {
+      continue
+    }
     foreach driver [$net getITerms] {
       if {![$driver isOutputSignal]} {
         continue
@@ -417,21 +441,50 @@ foreach entry $gates {
 }
 puts "clock gates hung on the register tree: $hung"
 
-set moved 0
+# Ungated receive registers leave their leaf for a BUFx2 of their own on the net above it,
+# one for each leaf, which is about 20 ps faster than the leaf's BUFx12 at the top's loads.
+# Hung straight on the net above, they came 49 ps early on average (run r15), past the port
+# skew limit.
+set tap_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_$::env(PRIMARY_VT)]
+set taps {}
 dict for {name inst} $tapped {
   set pin [$inst findITerm CLK]
   set net [$pin getNet]
   if {$net eq "NULL" || [gated_net $net]} {
     continue
   }
+  dict lappend taps [$net getName] $pin
+}
+set moved 0
+set index 0
+dict for {leaf_name pins} $taps {
+  set net [$block findNet $leaf_name]
   set parent [tap_above $net]
-  if {$parent ne $net} {
+  if {$parent eq $net} {
+    continue
+  }
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach pin $pins {
+    lassign [$pin getAvgXY] found x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set buffer [odb::dbInst_create $block $tap_master clkbuf_receive_$index]
+  set tap_net [odb::dbNet_create $block clknet_receive_$index]
+  $tap_net setSigType CLOCK
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm Y] connect $tap_net
+  foreach pin $pins {
     $pin disconnect
-    $pin connect $parent
+    $pin connect $tap_net
     incr moved
   }
+  $buffer setLocation [expr {round($sum_x / [llength $pins])}] [expr {round($sum_y / [llength $pins])}]
+  $buffer setPlacementStatus PLACED
+  incr index
 }
-puts "receive registers clocked from the net above their leaf: $moved"
+puts "receive registers on $index early taps: $moved"
 
 # CLOCK BUFFERS AMONG THEIR LOADS
 # The builder sets each branch buffer where the tree's geometry puts it, and a position over a

@@ -138,3 +138,55 @@ measure as follows:
 The top's figures come from its synthesised netlist with no wires or clock
 tree (``runs/excerpts/power_profile_top_r15.txt``), so they are a low bound.
 No unit was gated in the RTL in this run.
+
+Top
+---
+
+The top synthesised gated to 40,598 cells with 241 gates. Its first build
+used a 51 um spine (die 255.582 x 310.23 um). Its clock tree split the
+gates into 599 copies and clocked 394 receive registers one level early,
+and the balance put in 572 delay buffers:
+
+::
+
+  receive registers for the early tap: 394
+  clock gates: 241 from synthesis, 599 after the split by region, clock pins set aside
+  leaf balance round 0: mean 515.6 ps, 201 of 907 leaves more than 20 ps early
+  leaf balance: 572 delay buffers
+  [INFO RSZ-0032] Inserted 5576 hold buffers.
+
+Its global route was still removing overflow after 26 extra iterations and
+40 minutes and was stopped. A probe on the same clock tree database, routed
+with three congestion iterations, left 1,440 overflowing edges on M3, M5 and
+M7, nearly all in a band at y = 180 to 200 um across the spine, where the
+north tiles' read-data pins enter it beside the upper staging bank
+(``runs/excerpts/top_spine51_congestion_r15.txt``). The spine keeps release
+1.0's 56 um, so the die is 260.55 x 310.23 um.
+
+On the 56 um spine the clock tree showed three faults of the new stage:
+
+- Hung straight on the net above their leaf, the receive registers came 49 ps
+  early on average (438 to 522 ps against a mean of 523 ps at SS), past the
+  port skew limit of 44.4 ps. They now get a BUFx2 of their own on that net,
+  one for each leaf.
+- Gates were hung on the nearest ungated leaf of any tree, so a gate of the
+  fabric side's held registers went onto the core tree, and the shift hold
+  stage found the AHB crossing's ``held_wdata`` registers 2.3 ns short of
+  hold. Gates are now hung only on their own root's tree.
+- Gated registers at the top spread to 578 ps at p90 (ungated 536 ps). A
+  trial that hung late gates one level higher overloaded the upper nets
+  (mean latency 5.3 ns) and was taken out again.
+- The first fix for the trees took a tree's root as the first net not
+  driven by a buffer named ``clkbuf``. The tree builder drives the register
+  tree's own root (``clk_regs``) from a buffer of another name, so nearly
+  every gate went onto the few leaves of the top tree (mean latency 914 ps
+  at SS, 2,577 delay buffers). The root is now found through any buffer.
+
+The top's clock tree put 6,078 hold buffers in, 3,500 of them on scan
+paths, against 1,644 in run r13. Its registers' mean latency is 523 ps at SS
+(release 1.0: 460 ps), set by the tiles' branches (258 to 265 ps to the tile
+pins) and the tiles' own insertion delay.
+
+flow/cts.tcl changed three times during the top's build in ways that the
+tile does not use (no receive ports, one tree), so the tile's stage stamps
+were renewed by hand each time to keep make from building the tile again.
