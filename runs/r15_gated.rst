@@ -190,3 +190,74 @@ pins) and the tiles' own insertion delay.
 flow/cts.tcl changed three times during the top's build in ways that the
 tile does not use (no receive ports, one tree), so the tile's stage stamps
 were renewed by hand each time to keep make from building the tile again.
+
+With the fixes, the top's clock tree on the 56 um spine reads:
+
+::
+
+  receive registers on 75 early taps: 386
+  leaf balance round 0: mean 515.0 ps, 214 of 918 leaves more than 20 ps early
+  leaf balance: 919 delay buffers
+  [INFO RSZ-0032] Inserted 6147 hold buffers.
+  4_cts: setup wns -6.9 tns -19.8, hold slow 27.3 fast 12.8 (ps)
+  shift hold after: worst slow 16.5 fast 15.0 ps, 0 endpoints below 0
+
+.. list-table:: Top clock latency at SS on the clock tree database (ps)
+   :header-rows: 1
+
+   * - registers
+     - count
+     - p10
+     - median
+     - p90
+     - mean
+   * - receive registers
+     - 386
+     - 471.5
+     - 500.6
+     - 514.7
+     - 497.4
+   * - gated
+     - 4,811
+     - 505.2
+     - 517.7
+     - 591.4
+     - 529.4
+   * - ungated
+     - 3,346
+     - 502.6
+     - 510.9
+     - 523.2
+     - 514.3
+
+The receive registers are now 27 ps before the mean on average, as
+planned, but a tenth of them are more than 44 ps early. A tenth of the gated
+registers are more than 60 ps late, and the balance, which only delays
+early leaves, does not converge at the top (113 leaves still early after
+five rounds). Both are open.
+
+On the 56 um spine the first global route converged after 10 extra
+iterations with no overflow (``runs/excerpts/top_spine56_route_r15.txt``):
+
+::
+
+  M3              685364        359003           52.38%             0 /  0 /  0
+  M5              562628        265802           47.24%             0 /  0 /  0
+  M7              351232        105007           29.90%             0 /  0 /  0
+  Total          2929671       1043623           35.62%             0 /  0 /  0
+
+The global route stage's repairs were still running when this record was
+written, so the top has no timing at global route, no detailed route and no
+sign-off in this run.
+
+Not run in r15
+--------------
+
+- The top's repairs at global route, detailed route, ECO and GDS, and its
+  sign-off, so the engine's power (goal 175 mW), IR sum, port skew and the
+  hold buffers on its port paths after the early taps are not measured.
+- Flat timing, budget use, scan shift across the assembled netlists, BIST
+  and the bank-pin probes on the final netlists, and macro power at the top.
+- The reset simulation and the BIST fault simulation, whose RTL changed only
+  by the tiles' reset register (the bench passes on it).
+- A release run from a clean checkout.
