@@ -274,3 +274,23 @@ Runs
      - 0 (router and deck)
      - 82,896 die (tiles as macros)
      - r14_release.rst
+   * - r15
+     - msm_tile
+     - clock gates, spares and the 1.1 outline, to GDS and sign-off (SIGNOFF PASS, 35.26 mW)
+     - +12.1
+     - 0
+     - +5.5 at FF
+     - 0
+     - 0 (router and deck)
+     - 14,758 die (55.9% starting)
+     - r15_gated.rst
+   * - r15
+     - msm_engine
+     - gated, 51 um spine: global route stopped (no convergence); 56 um spine: first global route with no overflow, repairs not finished
+     - -6.9 at the clock tree
+     - -19.8 at the clock tree
+     - +12.8 at FF at the clock tree
+     - 0 on the 56 um spine
+     - not run
+     - 80,830 die (tiles as macros)
+     - r15_gated.rst

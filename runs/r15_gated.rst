@@ -1,5 +1,5 @@
 r15: clock gates, spare cells and new outlines, first build
-==========================================================
+===========================================================
 
 Run r15 is the first build of release 1.1's changes: clock gates from
 synthesis, spare cells, the tile outline re-derived from the gated scan
@@ -101,8 +101,15 @@ Hold buffers went up by about 1,100. Most of them sit on the scan paths
 registers' extra spread adds to the shift paths' hold need. The port skew,
 33.9 ps against 19.9 ps, has the same cause. Both are open.
 
+.. image:: img/tile_route_r15.png
+   :width: 300
+
+The routed tile of r15 (M2 to M6), drawn by ``flow/image.py`` from its final
+DEF: the six banks in two columns at the west edge and the lanes and pass
+controller between the inner column and the pin edge.
+
 Power profile
--------------
+--------------
 
 ``make power-profile`` ran the workload with the final tile netlist in
 ``u_tile0`` (``runs/excerpts/power_profile_tile_r15.txt``). It gives 35.0 mW,
