@@ -253,8 +253,12 @@ iterations with no overflow (``runs/excerpts/top_spine56_route_r15.txt``):
   M7              351232        105007           29.90%             0 /  0 /  0
   Total          2929671       1043623           35.62%             0 /  0 /  0
 
-The global route stage's repairs were still running when this record was
-written, so the top has no timing at global route, no detailed route and no
+The stage's electrical and setup repairs then ended at +0.15 ps and
++0.10 ps of setup (estimated from the global route), the first of them from
+-92.2 ps on the enable of a clock gate (``u_regs.coef_word_clock_gate_14``),
+whose clock pin now sits one level above a leaf. The final hold repair had
+found 1,877 endpoints and was still running when this record was written, so
+the top has no hold figure at global route, no detailed route and no
 sign-off in this run.
 
 Not run in r15
