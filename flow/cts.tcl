@@ -341,6 +341,10 @@ proc tap_above {net} {
 
 set leaves {}
 foreach iterm [get_pins -of_objects [all_registers -edge_triggered] -filter "is_clock"] {
+  # The tiles' clock nets are no leaves: a gate hung above them joined the tiles' own tree
+  if {[[[[sta::sta_to_db_pin $iterm] getInst] getMaster] isBlock]} {
+    continue
+  }
   set net [[sta::sta_to_db_pin $iterm] getNet]
   if {$net ne "NULL" && ![dict exists $leaves [$net getName]] && ![gated_net $net]} {
     dict set leaves [$net getName] $net
@@ -382,64 +386,6 @@ foreach entry $bank_clocks {
   puts "[[$pin getInst] getName]/clk from [$parent getName] beside leaf [$leaf getName]"
   incr index
 }
-
-# GATES ON THE TREE
-# Each gate's clock pin joins the net that feeds the ungated leaf buffer nearest to it, where a
-# leaf buffer's own input would be, on the tree of the root that clocked the gate before. The top
-# has two trees, and a fabric gate hung on the core tree moved the AHB port's held registers to
-# the core clock (run r15: shift hold at -2.3 ns on u_ahb_cdc.held_wdata).
-proc tree_root {net} {
-  while {1} {
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
-    }
-    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
-      return [$net getName]
-    }
-    set net [[$driver findITerm A] getNet]
-  }
-}
-
-set leaf_roots {}
-dict for {name net} $leaves {
-  dict set leaf_roots $name [tree_root $net]
-}
-set hung 0
-foreach entry $gates {
-  lassign $entry gate root early
-  lassign [[$gate findITerm GCLK] getAvgXY] found x y
-  set leaf ""
-  set best_distance 1e30
-  dict for {name net} $leaves {
-    if {[dict get $leaf_roots $name] ne [$root getName]} {
-      continue
-    }
-    foreach driver [$net getITerms] {
-      if {![$driver isOutputSignal]} {
-        continue
-      }
-      set location [[$driver getInst] getLocation]
-      set distance [expr {abs([lindex $location 0] - $x) + abs([lindex $location 1] - $y)}]
-      if {$distance < $best_distance} {
-        set leaf [$driver getInst]
-        set best_distance $distance
-      }
-    }
-  }
-  if {$leaf eq ""} {
-    error "no leaf of the [$root getName] tree for [$gate getName]"
-  }
-  set parent [[$leaf findITerm A] getNet]
-  if {$early} {
-    set parent [tap_above $parent]
-  }
-  [$gate findITerm CLK] connect $parent
-  incr hung
-}
-puts "clock gates hung on the register tree: $hung"
 
 # Ungated receive registers leave their leaf for a BUFx2 of their own on the net above it,
 # one for each leaf, which is about 20 ps faster than the leaf's BUFx12 at the top's loads.
@@ -485,6 +431,91 @@ dict for {leaf_name pins} $taps {
   incr index
 }
 puts "receive registers on $index early taps: $moved"
+
+# GATES ON THE TREE
+# Each gate's clock pin joins the net that feeds the ungated leaf buffer nearest to it, where a
+# leaf buffer's own input would be, on the tree of the root that clocked the gate before. The top
+# has two trees, and a fabric gate hung on the core tree moved the AHB port's held registers to
+# the core clock (run r15: shift hold at -2.3 ns on u_ahb_cdc.held_wdata).
+proc tree_root {net} {
+  while {1} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      return [$net getName]
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+}
+
+set leaf_roots {}
+dict for {name net} $leaves {
+  dict set leaf_roots $name [tree_root $net]
+}
+# At the top, the nearest leaf put 89 gates and 10 leaves on one net in the sequencer's corner
+# (run r15), which came 90 ps late, and the leaf balance then delayed most other leaves to
+# match. Where the nearest leaf's net above has more than GATE_NET_LOADS loads, a level that
+# sets it takes the least loaded net above a leaf at most 25 um further. Without that bound,
+# gates 230 um apart shared one net, which came 135 ps late.
+set load_limit [expr {[info exists ::env(GATE_NET_LOADS)] ? $::env(GATE_NET_LOADS) : 0}]
+set spread_reach [expr {25 * [$block getDbUnitsPerMicron]}]
+set hung 0
+set spread 0
+foreach entry $gates {
+  lassign $entry gate root early
+  lassign [[$gate findITerm GCLK] getAvgXY] found x y
+  set candidates {}
+  dict for {name net} $leaves {
+    if {[dict get $leaf_roots $name] ne [$root getName]} {
+      continue
+    }
+    foreach driver [$net getITerms] {
+      if {[$driver isOutputSignal]} {
+        set location [[$driver getInst] getLocation]
+        set distance [expr {abs([lindex $location 0] - $x) + abs([lindex $location 1] - $y)}]
+        lappend candidates [list $distance [$driver getInst]]
+      }
+    }
+  }
+  if {![llength $candidates]} {
+    error "no leaf of the [$root getName] tree for [$gate getName]"
+  }
+  set candidates [lsort -real -index 0 $candidates]
+  set parent ""
+  set nearest ""
+  set fewest 0
+  set reach [expr {[lindex $candidates 0 0] + $spread_reach}]
+  foreach candidate $candidates {
+    if {$parent ne "" && ($load_limit == 0 || [lindex $candidate 0] > $reach)} {
+      break
+    }
+    set above [[[lindex $candidate 1] findITerm A] getNet]
+    if {$early} {
+      set above [tap_above $above]
+    }
+    set count [llength [$above getITerms]]
+    if {$nearest eq ""} {
+      set nearest $above
+    }
+    if {$parent eq "" || $count < $fewest} {
+      set parent $above
+      set fewest $count
+    }
+    if {$count <= $load_limit} {
+      break
+    }
+  }
+  if {$parent ne $nearest} {
+    incr spread
+  }
+  [$gate findITerm CLK] connect $parent
+  incr hung
+}
+puts "clock gates hung on the register tree: $hung, $spread of them beside a farther leaf for the load limit"
 
 # CLOCK BUFFERS AMONG THEIR LOADS
 # The builder sets each branch buffer where the tree's geometry puts it, and a position over a
@@ -607,6 +638,191 @@ proc balance_leaves {tolerance rounds} {
 set_propagated_clock [all_clocks]
 set balance_buffers [balance_leaves $::env(BALANCE_TOLERANCE) 6]
 puts "leaf balance: $balance_buffers delay buffers"
+
+# PORT REGISTER BALANCE
+# Sign-off holds every register on a port path within 5% of the period of the registers' mean
+# arrival. On the top's first gated tree, 206 grid and link output registers behind gates came
+# up to 85 ps late and 57 receive registers up to 66 ps early (run r15). A level that sets
+# PORT_BALANCE (ps) gets, after the leaf balance, rounds in which each leaf driver of port
+# registers outside that window is changed. A late one goes to SLVT, and then past the delay
+# buffer in front of it, and an early one gets a new delay buffer. Gates raised to the branch
+# net above instead took it from 4 to 24 loads, and its other leaves came 60 ps late.
+proc port_path_registers {} {
+  set block [ord::get_db_block]
+  set forward {}
+  set backward {}
+  foreach term [$block getBTerms] {
+    set name [$term getName]
+    if {[$term getNet] eq "NULL" || [$term getSigType] eq "CLOCK" || [[$term getNet] getSigType] eq "CLOCK"
+        || [string match scan_* $name] || [string match test_* $name]} {
+      continue
+    }
+    if {[$term getIoType] eq "INPUT"} {
+      lappend forward [$term getNet]
+    } else {
+      lappend backward [$term getNet]
+    }
+  }
+  set found {}
+  set seen {}
+  while {[llength $forward]} {
+    set forward [lassign $forward net]
+    if {[dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if {![$iterm isInputSignal] || [$master isBlock] || [string match ICG* [$master getName]]} {
+        continue
+      }
+      if {[string match *DF* [$master getName]]} {
+        if {[[$iterm getMTerm] getName] eq "D"} {
+          dict set found [[$iterm getInst] getName] 1
+        }
+        continue
+      }
+      foreach output [[$iterm getInst] getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend forward [$output getNet]
+        }
+      }
+    }
+  }
+  set seen {}
+  while {[llength $backward]} {
+    set backward [lassign $backward net]
+    if {[dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if {![$iterm isOutputSignal] || [$master isBlock]} {
+        continue
+      }
+      if {[string match *DF* [$master getName]]} {
+        dict set found [[$iterm getInst] getName] 1
+        continue
+      }
+      foreach input [[$iterm getInst] getITerms] {
+        if {[$input isInputSignal] && [$input getNet] ne "NULL" && [[$input getNet] getSigType] ne "CLOCK"} {
+          lappend backward [$input getNet]
+        }
+      }
+    }
+  }
+  return $found
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+# {mean {driver {offset ...}}}: each port register's arrival at SS against the mean of all, by its leaf driver
+proc port_offsets {registers} {
+  estimate_parasitics -placement
+  set latencies [dict get [::clock_arrival::latencies [::clock_arrival::macros]] core_clk]
+  set sum 0.0
+  dict for {pin corners} $latencies {
+    set sum [expr {$sum + [dict get $corners slow]}]
+  }
+  set mean [expr {$sum / [dict size $latencies] * 1e12}]
+  set drivers {}
+  dict for {pin corners} $latencies {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {![dict exists $registers [[$iterm getInst] getName]]} {
+      continue
+    }
+    set driver [net_driver [$iterm getNet]]
+    if {$driver ne ""} {
+      dict lappend drivers $driver [expr {[dict get $corners slow] * 1e12 - $mean}]
+    }
+  }
+  return [list $mean $drivers]
+}
+
+proc clock_input {inst} {
+  return [$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]]
+}
+
+proc balance_ports {registers early late rounds} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set delay_cell BUFx2_ASAP7_75t_$::env(PRIMARY_VT)
+  set added 0
+  set raised 0
+  set swapped 0
+  for {set round 0} {$round < $rounds} {incr round} {
+    lassign [port_offsets $registers] mean drivers
+    set low {}
+    set high {}
+    dict for {driver offsets} $drivers {
+      set first [tcl::mathfunc::min {*}$offsets]
+      set last [tcl::mathfunc::max {*}$offsets]
+      if {$last > $late && $first > -$early + 25} {
+        lappend high $driver
+      } elseif {$first < -$early && $last < $late - 25} {
+        lappend low $driver
+      }
+    }
+    puts [format "port balance round %d: mean %.1f ps, %d port leaves late, %d early" $round $mean [llength $high] [llength $low]]
+    set moves [llength $low]
+    foreach driver $high {
+      set master [[$driver getMaster] getName]
+      if {[regsub {_ASAP7_75t_[LR]$} $master _ASAP7_75t_SL fast_master]} {
+        replace_cell [get_cells [$driver getName]] [lindex [get_lib_cells */$fast_master] 0]
+        incr swapped
+        incr moves
+        continue
+      }
+      set input [clock_input $driver]
+      set net [$input getNet]
+      set above [net_driver $net]
+      if {$above eq "" || ![regexp {^(clock|port)_balance_} [$above getName]]} {
+        continue
+      }
+      set parent [[$above findITerm A] getNet]
+      set pin [get_pins [$driver getName]/[[$input getMTerm] getName]]
+      disconnect_pin [$net getName] $pin
+      connect_pin [$parent getName] $pin
+      incr raised
+      incr moves
+      # A delay buffer left without loads goes
+      if {[llength [$net getITerms]] == 1} {
+        set name [$above getName]
+        disconnect_pin [$parent getName] [get_pins $name/A]
+        disconnect_pin [$net getName] [get_pins $name/Y]
+        delete_instance [get_cells $name]
+        delete_net [get_nets [$net getName]]
+      }
+    }
+    # The moves leave the estimate stale, and insert_buffer refuses to start on it
+    estimate_parasitics -placement
+    foreach driver $low {
+      lassign [$driver getLocation] x y
+      insert_buffer -buffer_cell $delay_cell -load_pins [get_pins [$driver getName]/[[[clock_input $driver] getMTerm] getName]] \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name port_balance_$added -net_name port_balance_net_$added
+      incr added
+    }
+    if {!$moves} {
+      break
+    }
+  }
+  return [list $added $raised $swapped]
+}
+
+if {[info exists ::env(PORT_BALANCE)]} {
+  set registers [port_path_registers]
+  lassign [balance_ports $registers $::env(PORT_BALANCE) $::env(PORT_BALANCE) 8] added raised swapped
+  puts "port balance: [dict size $registers] registers on port paths, $added delay buffers, $swapped leaf drivers in SLVT, $raised passed a delay buffer"
+}
 
 # FABRIC TREE DELAY
 # In the test modes the test clock runs through both clock muxes, and the fabric tree, which

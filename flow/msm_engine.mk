@@ -78,6 +78,12 @@ msm_engine.TAP_PORTS := link_*_rx_* link_*_tx_credit
 # delay buffers on a trial placement, so its leaves are held to 20 ps (the port skew limit is
 # 44.4 ps).
 msm_engine.BALANCE_TOLERANCE := 20
+# A gate joins the net above the nearest ungated leaf that has at most this many loads. The
+# 32 nets above the leaves carry about 900 leaves, gates and taps, 28 on average.
+msm_engine.GATE_NET_LOADS := 32
+# Leaf drivers of port registers are moved until those registers lie within this many ps of
+# the mean at SS, 6 ps inside the port skew limit (flow/cts.tcl).
+msm_engine.PORT_BALANCE := 38
 # Input ports get their hold repair at global route only (see flow/cts.tcl).
 msm_engine.PORT_HOLD_STAGE := grt
 
