@@ -1435,6 +1435,23 @@ tree is about 25 ps at SS, so the early tap takes about 1.05 x 25 = 26 ps off
 the need and stays within the port skew limit of 44.4 ps. A trial placement of
 the top had 389 such registers.
 
+The top has about 600 gate copies, 75 early taps and 340 ungated leaves on 32
+branch nets. Left to the nearest leaf, the gates of the sequencer and the
+register block put 89 gates on one branch net, which came 90 ps late, and the
+leaf balance then delayed most other leaves to match it (919 buffers, a mean
+of 523 ps at SS). A gate therefore takes the least loaded branch net above a
+leaf within 25 um of its nearest one once that net has more than 32 loads
+(``GATE_NET_LOADS``). The tiles' clock nets are never candidates.
+
+Sign-off holds every register on a port path within 5% of the period of the
+registers' mean arrival. After the leaf balance the top moves each leaf driver
+of port registers that lies more than 38 ps from the mean at SS
+(``PORT_BALANCE``). A late one is swapped to its SLVT twin and then passes
+the delay buffer in front of it, and an early one gets a delay buffer. On the
+top's placement of run r16 the tree took 165 balance buffers, 18 SLVT swaps
+and 7 delay buffers, and every register lay within -36 to +52 ps of a mean of
+511 ps at SS.
+
 Resets
 ~~~~~~
 
