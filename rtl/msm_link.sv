@@ -61,6 +61,16 @@ module msm_link (
   logic        accept;
   logic        start;
 
+  // UNIT ENABLE
+  // Between exchanges the free registers hold. The data register loads once more after each word,
+  // so the pins still return to zero when an abort has cut off the word's valid.
+  logic tx_sent;
+  logic link_active;
+  logic link_enable;
+
+  assign link_active = armed || open || tx_word_valid || tx_sent;
+  assign link_enable = link_active || !rst_n || abort;
+
   // RECEIVE WORD
   // The pins are registered first, and a word is checked against the open copy and its credits
   // in the next cycle, where the station also writes it. Every accepted word has its receive slot
@@ -76,7 +86,9 @@ module msm_link (
   end
 
   always_ff @(posedge clk) begin
-    head_data <= rx_data;
+    if (link_enable) begin
+      head_data <= rx_data;
+    end
   end
 
   assign head_valid = accept;
@@ -108,25 +120,31 @@ module msm_link (
   always_ff @(posedge clk) begin
     if (!rst_n || abort) begin
       armed <= 1'b0;
-      open <= 1'b0;
-      granting <= 1'b0;
-      outstanding <= 12'd0;
-    end else begin
-      outstanding <= outstanding_next;
-      if (rx_arm) begin
-        armed <= 1'b1;
-      end else if (start || rx_unload) begin
-        armed <= 1'b0;
-      end
-      if (start) begin
-        open <= 1'b1;
-        granting <= 1'b1;
+    end else if (rx_arm) begin
+      armed <= 1'b1;
+    end else if (start || rx_unload) begin
+      armed <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (link_enable) begin
+      if (!rst_n || abort) begin
+        open <= 1'b0;
+        granting <= 1'b0;
+        outstanding <= 12'd0;
       end else begin
-        if (grant && grant_last) begin
-          granting <= 1'b0;
-        end
-        if (!granting && outstanding_next == 12'd0) begin
-          open <= 1'b0;
+        outstanding <= outstanding_next;
+        if (start) begin
+          open <= 1'b1;
+          granting <= 1'b1;
+        end else begin
+          if (grant && grant_last) begin
+            granting <= 1'b0;
+          end
+          if (!granting && outstanding_next == 12'd0) begin
+            open <= 1'b0;
+          end
         end
       end
     end
@@ -162,10 +180,12 @@ module msm_link (
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n || abort) begin
-      rx_credit <= 1'b0;
-    end else begin
-      rx_credit <= grant;
+    if (link_enable) begin
+      if (!rst_n || abort) begin
+        rx_credit <= 1'b0;
+      end else begin
+        rx_credit <= grant;
+      end
     end
   end
 
@@ -201,10 +221,12 @@ module msm_link (
   assign tx_ready = (tx_credits != 13'd0);
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      tx_valid <= 1'b0;
-    end else begin
-      tx_valid <= tx_word_valid && !abort;
+    if (link_enable) begin
+      if (!rst_n) begin
+        tx_valid <= 1'b0;
+      end else begin
+        tx_valid <= tx_word_valid && !abort;
+      end
     end
   end
 
@@ -213,7 +235,10 @@ module msm_link (
   logic [63:0] tx_data_n;
 
   always_ff @(posedge clk) begin
-    tx_data_n <= ~tx_word_data;
+    if (link_enable) begin
+      tx_data_n <= ~tx_word_data;
+      tx_sent <= tx_word_valid;
+    end
   end
 
   assign tx_data = ~tx_data_n;
