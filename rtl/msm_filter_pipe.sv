@@ -101,6 +101,16 @@ module msm_filter_pipe
     end
   end
 
+  // UNIT ENABLE
+  // Outside its passes the pipe's free registers hold, although the station input register
+  // under them keeps changing.
+  logic s1_valid;
+  logic pipe_active;
+  logic pipe_enable;
+
+  assign pipe_active = active || s1_valid;
+  assign pipe_enable = pipe_active || !rst_n || abort;
+
   // WINDOW
   // The input word is already registered by the station. The first result of an event is worked
   // out in the cycle the word arrives, with the word itself as the newest operand, and the second
@@ -128,7 +138,12 @@ module msm_filter_pipe
       even_chain[0] <= in_data;
       even_chain[1] <= even_chain[0];
     end
-    take_q <= take;
+  end
+
+  always_ff @(posedge clk) begin
+    if (pipe_enable) begin
+      take_q <= take;
+    end
   end
 
   // EVENTS
@@ -141,10 +156,12 @@ module msm_filter_pipe
   assign first_valid = take && is_event;
 
   always_ff @(posedge clk) begin
-    if (!rst_n || abort) begin
-      second_valid <= 1'b0;
-    end else begin
-      second_valid <= first_valid;
+    if (pipe_enable) begin
+      if (!rst_n || abort) begin
+        second_valid <= 1'b0;
+      end else begin
+        second_valid <= first_valid;
+      end
     end
   end
 
@@ -254,23 +271,26 @@ module msm_filter_pipe
                     (level3_carry & level2_carry[1])) << 1;
   end
 
-  logic                s1_valid;
   logic                s1_second;
   logic [SUM_BITS-1:0] s1_sum;
   logic [SUM_BITS-1:0] s1_carry;
 
   always_ff @(posedge clk) begin
-    if (!rst_n || abort) begin
-      s1_valid <= 1'b0;
-    end else begin
-      s1_valid <= first_valid || second_valid;
+    if (pipe_enable) begin
+      if (!rst_n || abort) begin
+        s1_valid <= 1'b0;
+      end else begin
+        s1_valid <= first_valid || second_valid;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    s1_second <= second_valid;
-    s1_sum <= level4_sum;
-    s1_carry <= level4_carry;
+    if (pipe_enable) begin
+      s1_second <= second_valid;
+      s1_sum <= level4_sum;
+      s1_carry <= level4_carry;
+    end
   end
 
   // STAGE 2 ROUND, SATURATE AND PACK
@@ -288,7 +308,9 @@ module msm_filter_pipe
   assign result = saturate(scaled);
 
   always_ff @(posedge clk) begin
-    first_result <= result;
+    if (pipe_enable) begin
+      first_result <= result;
+    end
   end
 
   always_comb begin
