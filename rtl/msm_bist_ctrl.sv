@@ -64,31 +64,41 @@ module msm_bist_ctrl (
   assign finished = cleared & engine_done;
   assign all_finished = &finished;
 
+  // UNIT ENABLE
+  // The controller's registers load only from a start to the end of its run.
+  logic ctrl_active;
+  logic ctrl_enable;
+
+  assign ctrl_active = start || busy;
+  assign ctrl_enable = ctrl_active || !rst_n;
+
   // Each tile registers its start at the pin, so the staging start is
   // delayed by one cycle to keep all five engines on the same operation.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      tile_start <= 1'b0;
-      staging_start <= 1'b0;
-    end else begin
-      tile_start <= start;
-      staging_start <= tile_start;
+    if (ctrl_enable) begin
+      if (!rst_n) begin
+        tile_start <= 1'b0;
+        staging_start <= 1'b0;
+      end else begin
+        tile_start <= start;
+        staging_start <= tile_start;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      busy <= 1'b0;
-      done <= 1'b0;
-      cleared <= '0;
-      cycles <= '0;
-    end else begin
-      if (start) begin
+    if (ctrl_enable) begin
+      if (!rst_n) begin
+        busy <= 1'b0;
+        done <= 1'b0;
+        cleared <= '0;
+        cycles <= '0;
+      end else if (start) begin
         busy <= 1'b1;
         done <= 1'b0;
         cleared <= '0;
         cycles <= '0;
-      end else if (busy) begin
+      end else begin
         cleared <= cleared | ~engine_done;
         cycles <= cycles + 16'd1;
         if (all_finished) begin
@@ -122,21 +132,23 @@ module msm_bist_ctrl (
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      fail_seen <= '0;
-      fail_map <= '0;
-      first_fail <= '0;
-    end else if (start) begin
-      fail_seen <= '0;
-      fail_map <= '0;
-      first_fail <= '0;
-    end else if (busy) begin
-      fail_seen <= fail_seen | fail_new;
-      if (all_finished) begin
-        fail_map <= {staging_fail_map, tile_fail_map};
-      end
-      if (first_found & !first_fail[31]) begin
-        first_fail <= {1'b1, 10'd0, engine_macro[first_engine], engine_addr[first_engine], 2'b00, engine_bit[first_engine]};
+    if (ctrl_enable) begin
+      if (!rst_n) begin
+        fail_seen <= '0;
+        fail_map <= '0;
+        first_fail <= '0;
+      end else if (start) begin
+        fail_seen <= '0;
+        fail_map <= '0;
+        first_fail <= '0;
+      end else begin
+        fail_seen <= fail_seen | fail_new;
+        if (all_finished) begin
+          fail_map <= {staging_fail_map, tile_fail_map};
+        end
+        if (first_found & !first_fail[31]) begin
+          first_fail <= {1'b1, 10'd0, engine_macro[first_engine], engine_addr[first_engine], 2'b00, engine_bit[first_engine]};
+        end
       end
     end
   end

@@ -8,6 +8,7 @@ module msm_bist_engine #(
   input  logic                        start,
 
   // COLLAR DRIVE
+  output logic                        engine_enable,
   output logic                        bist_active,
   output logic                        bist_ce,
   output logic                        bist_we,
@@ -56,6 +57,14 @@ module msm_bist_engine #(
   logic [7:0]  check_addr_2;
   logic [7:0]  check_addr_3;
 
+  // UNIT ENABLE
+  // Outside a run the engine and the collar selects hold. The capture registers would otherwise
+  // follow every functional read of the banks.
+  logic engine_active;
+
+  assign engine_active = (state != IDLE) || start;
+  assign engine_enable = engine_active || !rst_n;
+
   // MARCH ELEMENTS
   // 0 up w0, 1 up r0 w1, 2 up r1 w0, 3 down r0 w1, 4 down r1 w0, 5 up r0
   always_comb begin
@@ -87,85 +96,87 @@ module msm_bist_engine #(
 
   // SEQUENCER
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      state <= IDLE;
-      bist_active <= 1'b0;
-      wait_count <= 2'd0;
-      background <= 1'b0;
-      element <= 3'd0;
-      address <= 8'd0;
-      second <= 1'b0;
-      bist_ce <= 1'b0;
-      bist_we <= 1'b0;
-      check_1 <= 1'b0;
-    end else begin
-      bist_ce <= 1'b0;
-      bist_we <= 1'b0;
-      check_1 <= 1'b0;
-      case (state)
-        IDLE: begin
-          if (start) begin
-            state <= ENTER;
-            bist_active <= 1'b1;
-            wait_count <= 2'd0;
-            background <= 1'b0;
-            element <= 3'd0;
-            address <= 8'd0;
-            second <= 1'b0;
-          end
-        end
-
-        ENTER: begin
-          wait_count <= wait_count + 2'd1;
-          if (wait_count == 2'd1)
-            state <= RUN;
-        end
-
-        RUN: begin
-          bist_ce <= 1'b1;
-          bist_we <= op_write;
-          check_1 <= !op_write;
-          if (element_last_op) begin
-            second <= 1'b0;
-            if (address_last) begin
-              if (march_last) begin
-                state <= DRAIN;
-                wait_count <= 2'd0;
-              end else if (element == 3'd5) begin
-                background <= 1'b1;
-                element <= 3'd0;
-                address <= 8'd0;
-              end else begin
-                element <= element + 3'd1;
-                address <= (element == 3'd2 || element == 3'd3) ? 8'd255 : 8'd0;
-              end
-            end else if (element_up) begin
-              address <= address + 8'd1;
-            end else begin
-              address <= address - 8'd1;
+    if (engine_enable) begin
+      if (!rst_n) begin
+        state <= IDLE;
+        bist_active <= 1'b0;
+        wait_count <= 2'd0;
+        background <= 1'b0;
+        element <= 3'd0;
+        address <= 8'd0;
+        second <= 1'b0;
+        bist_ce <= 1'b0;
+        bist_we <= 1'b0;
+        check_1 <= 1'b0;
+      end else begin
+        bist_ce <= 1'b0;
+        bist_we <= 1'b0;
+        check_1 <= 1'b0;
+        case (state)
+          IDLE: begin
+            if (start) begin
+              state <= ENTER;
+              bist_active <= 1'b1;
+              wait_count <= 2'd0;
+              background <= 1'b0;
+              element <= 3'd0;
+              address <= 8'd0;
+              second <= 1'b0;
             end
-          end else begin
-            second <= 1'b1;
           end
-        end
 
-        DRAIN: begin
-          wait_count <= wait_count + 2'd1;
-          if (wait_count == 2'd1) begin
-            state <= LEAVE;
-            bist_active <= 1'b0;
-            wait_count <= 2'd0;
+          ENTER: begin
+            wait_count <= wait_count + 2'd1;
+            if (wait_count == 2'd1)
+              state <= RUN;
           end
-        end
 
-        LEAVE: begin
-          wait_count <= wait_count + 2'd1;
-          if (wait_count == 2'd1)
-            state <= IDLE;
-        end
+          RUN: begin
+            bist_ce <= 1'b1;
+            bist_we <= op_write;
+            check_1 <= !op_write;
+            if (element_last_op) begin
+              second <= 1'b0;
+              if (address_last) begin
+                if (march_last) begin
+                  state <= DRAIN;
+                  wait_count <= 2'd0;
+                end else if (element == 3'd5) begin
+                  background <= 1'b1;
+                  element <= 3'd0;
+                  address <= 8'd0;
+                end else begin
+                  element <= element + 3'd1;
+                  address <= (element == 3'd2 || element == 3'd3) ? 8'd255 : 8'd0;
+                end
+              end else if (element_up) begin
+                address <= address + 8'd1;
+              end else begin
+                address <= address - 8'd1;
+              end
+            end else begin
+              second <= 1'b1;
+            end
+          end
 
-        default: state <= IDLE;
-      endcase
+          DRAIN: begin
+            wait_count <= wait_count + 2'd1;
+            if (wait_count == 2'd1) begin
+              state <= LEAVE;
+              bist_active <= 1'b0;
+              wait_count <= 2'd0;
+            end
+          end
+
+          LEAVE: begin
+            wait_count <= wait_count + 2'd1;
+            if (wait_count == 2'd1)
+              state <= IDLE;
+          end
+
+          default: state <= IDLE;
+        endcase
+      end
     end
   end
 
@@ -178,17 +189,24 @@ module msm_bist_engine #(
       bist_addr <= address;
       write_pattern <= op_pattern[1:0];
     end
-    check_addr_2 <= bist_addr;
-    check_addr_3 <= check_addr_2;
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      check_2 <= 1'b0;
-      check_3 <= 1'b0;
-    end else begin
-      check_2 <= check_1;
-      check_3 <= check_2;
+    if (engine_enable) begin
+      check_addr_2 <= bist_addr;
+      check_addr_3 <= check_addr_2;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (engine_enable) begin
+      if (!rst_n) begin
+        check_2 <= 1'b0;
+        check_3 <= 1'b0;
+      end else begin
+        check_2 <= check_1;
+        check_3 <= check_2;
+      end
     end
   end
 
@@ -213,7 +231,9 @@ module msm_bist_engine #(
   for (genvar b = 0; b < NBANKS; b++) begin : g_expect
     (* keep *)
     always_ff @(posedge clk) begin
-      expect_2[b] <= write_pattern;
+      if (engine_enable) begin
+        expect_2[b] <= write_pattern;
+      end
     end
   end
 
@@ -233,9 +253,11 @@ module msm_bist_engine #(
   end
 
   always_ff @(posedge clk) begin
-    capture_fail <= bank_fail;
-    capture_bank <= low_bank;
-    capture_difference <= low_difference;
+    if (engine_enable) begin
+      capture_fail <= bank_fail;
+      capture_bank <= low_bank;
+      capture_difference <= low_difference;
+    end
   end
 
   // FIRST FAILURE
@@ -286,29 +308,31 @@ module msm_bist_engine #(
 
   // RESULT REGISTERS
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      done <= 1'b0;
-      fail_any <= 1'b0;
-      fail_map <= '0;
-      fail_bank <= '0;
-      fail_addr <= 8'd0;
-      fail_bit <= 6'd0;
-    end else if (start && state == IDLE) begin
-      done <= 1'b0;
-      fail_any <= 1'b0;
-      fail_map <= '0;
-      fail_bank <= '0;
-      fail_addr <= 8'd0;
-      fail_bit <= 6'd0;
-    end else begin
-      if (state == LEAVE && wait_count == 2'd1)
-        done <= 1'b1;
-      fail_map <= fail_map | bank_mismatch;
-      if (any_mismatch && !fail_any) begin
-        fail_any <= 1'b1;
-        fail_bank <= first_bank;
-        fail_addr <= check_addr_3;
-        fail_bit <= first_bit;
+    if (engine_enable) begin
+      if (!rst_n) begin
+        done <= 1'b0;
+        fail_any <= 1'b0;
+        fail_map <= '0;
+        fail_bank <= '0;
+        fail_addr <= 8'd0;
+        fail_bit <= 6'd0;
+      end else if (start && state == IDLE) begin
+        done <= 1'b0;
+        fail_any <= 1'b0;
+        fail_map <= '0;
+        fail_bank <= '0;
+        fail_addr <= 8'd0;
+        fail_bit <= 6'd0;
+      end else begin
+        if (state == LEAVE && wait_count == 2'd1)
+          done <= 1'b1;
+        fail_map <= fail_map | bank_mismatch;
+        if (any_mismatch && !fail_any) begin
+          fail_any <= 1'b1;
+          fail_bank <= first_bank;
+          fail_addr <= check_addr_3;
+          fail_bit <= first_bit;
+        end
       end
     end
   end

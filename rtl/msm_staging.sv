@@ -24,21 +24,22 @@ module msm_staging (
   logic [63:0] bist_wdata;
 
   msm_bist_engine #(.NBANKS(2)) u_bist (
-    .clk         (clk),
-    .rst_n       (rst_n),
-    .start       (bist_start),
-    .bist_active (bist_active),
-    .bist_ce     (bist_ce),
-    .bist_we     (bist_we),
-    .bist_addr   (bist_addr),
-    .bist_wdata  (bist_wdata),
-    .rdata       (rdata),
-    .done        (bist_done),
-    .fail_any    (bist_fail_any),
-    .fail_map    (bist_fail_map),
-    .fail_bank   (bist_fail_bank),
-    .fail_addr   (bist_fail_addr),
-    .fail_bit    (bist_fail_bit)
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .start         (bist_start),
+    .engine_enable (),
+    .bist_active   (bist_active),
+    .bist_ce       (bist_ce),
+    .bist_we       (bist_we),
+    .bist_addr     (bist_addr),
+    .bist_wdata    (bist_wdata),
+    .rdata         (rdata),
+    .done          (bist_done),
+    .fail_any      (bist_fail_any),
+    .fail_map      (bist_fail_map),
+    .fail_bank     (bist_fail_bank),
+    .fail_addr     (bist_fail_addr),
+    .fail_bit      (bist_fail_bit)
   );
 
   // BANKS

@@ -221,6 +221,7 @@ module msm_tile (
   );
 
   // BANKS
+  logic              bist_enable;
   logic              bist_active;
   logic              bist_ce;
   logic              bist_we;
@@ -261,6 +262,7 @@ module msm_tile (
     .conv_write_data     (conv_write_data),
     .conv_read_a_data    (conv_read_a_data),
     .conv_read_b_data    (conv_read_b_data),
+    .bist_engine_enable  (bist_enable),
     .bist_engine_active  (bist_active),
     .bist_ce             (bist_ce),
     .bist_we             (bist_we),
@@ -273,21 +275,22 @@ module msm_tile (
   msm_bist_engine #(
     .NBANKS (msm_pkg::BANKS)
   ) u_bist (
-    .clk         (clk),
-    .rst_n       (rst_n),
-    .start       (bist_start_q),
-    .bist_active (bist_active),
-    .bist_ce     (bist_ce),
-    .bist_we     (bist_we),
-    .bist_addr   (bist_addr),
-    .bist_wdata  (bist_wdata),
-    .rdata       (bank_rdata),
-    .done        (bist_done),
-    .fail_any    (bist_fail_any),
-    .fail_map    (bist_fail_map),
-    .fail_bank   (bist_fail_bank),
-    .fail_addr   (bist_fail_addr),
-    .fail_bit    (bist_fail_bit)
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .start         (bist_start_q),
+    .engine_enable (bist_enable),
+    .bist_active   (bist_active),
+    .bist_ce       (bist_ce),
+    .bist_we       (bist_we),
+    .bist_addr     (bist_addr),
+    .bist_wdata    (bist_wdata),
+    .rdata         (bank_rdata),
+    .done          (bist_done),
+    .fail_any      (bist_fail_any),
+    .fail_map      (bist_fail_map),
+    .fail_bank     (bist_fail_bank),
+    .fail_addr     (bist_fail_addr),
+    .fail_bit      (bist_fail_bit)
   );
 
 endmodule

@@ -44,6 +44,7 @@ module msm_tile_access (
   output logic [63:0]         conv_read_b_data,
 
   // BIST COLLAR
+  input  logic                bist_engine_enable,
   input  logic                bist_engine_active,
   input  logic                bist_ce,
   input  logic                bist_we,
@@ -150,16 +151,19 @@ module msm_tile_access (
   // Each bank has its own BIST-active register, a cycle behind the engine's,
   // which keeps the select of 74 collar muxes local to the bank. The engine
   // leaves two cycles between a change of its register and its first or last
-  // access, so the copies change in time.
+  // access, so the copies change in time. The copies load with the engine's
+  // own registers.
   for (genvar b = 0; b < NBANKS; b++) begin : g_collar
     logic bist_active;
 
     (* keep *)
     always_ff @(posedge clk) begin
-      if (!rst_n)
-        bist_active <= 1'b0;
-      else
-        bist_active <= bist_engine_active;
+      if (bist_engine_enable) begin
+        if (!rst_n)
+          bist_active <= 1'b0;
+        else
+          bist_active <= bist_engine_active;
+      end
     end
   end
 
