@@ -89,6 +89,19 @@ module msm_lane #(
       armed <= 1'b1;
   end
 
+  // UNIT ENABLE
+  // A lane without a line stops its history, slot map, period and multiplier registers, while
+  // the slot chain runs on for the lanes behind it. A line starts with no known words and its
+  // first tap from the rounding constant, so nothing that the stop leaves behind is read again.
+  logic line_active;
+  logic next_valid;                         // a taken line waits for the multiplier
+  logic good;                               // the last period gave a result
+  logic lane_active;
+  logic lane_enable;
+
+  assign lane_active = line_active || next_valid || good;
+  assign lane_enable = lane_active || !rst_n || clear;
+
   // SLOT MAP
   // A period is ten slots. Slot 2k is tap k of the low point and slot 2k+1 tap k
   // of the high point. A y or z window holds five words, one per tap. An x window
@@ -130,14 +143,16 @@ module msm_lane #(
   end
 
   always_ff @(posedge clk) begin
-    slot_word <= ahead_word;
-    slot_half <= ahead_half;
-    slot_first <= ahead_first;
-    tap_six <= axis_x && (slot_ahead == 4'd6);
-    if (axis_x)
-      before_last <= (slot_ahead == 4'd1) || (slot_ahead == 4'd5) || (slot_ahead == 4'd8);
-    else
-      before_last <= !slot_ahead[0];
+    if (lane_enable) begin
+      slot_word <= ahead_word;
+      slot_half <= ahead_half;
+      slot_first <= ahead_first;
+      tap_six <= axis_x && (slot_ahead == 4'd6);
+      if (axis_x)
+        before_last <= (slot_ahead == 4'd1) || (slot_ahead == 4'd5) || (slot_ahead == 4'd8);
+      else
+        before_last <= !slot_ahead[0];
+    end
   end
 
   // READ SEQUENCE
@@ -152,7 +167,6 @@ module msm_lane #(
   logic             read_granted;
   logic [COUNT_BITS-1:0] reserved;          // staged or on the way
   logic [COUNT_BITS-1:0] staged;
-  logic             next_valid;             // a taken line waits for the multiplier
   logic [10:0]      next_dst;
   logic             pop;
   logic             line_start;             // the multiplier takes the waiting line
@@ -162,12 +176,19 @@ module msm_lane #(
   assign read_urgent = (staged == '0);
 
   always_ff @(posedge clk) begin
+    if (lane_enable) begin
+      if (!rst_n || clear)
+        read_granted <= 1'b0;
+      else
+        read_granted <= read_grant;
+    end
+  end
+
+  always_ff @(posedge clk) begin
     if (!rst_n || clear) begin
       read_active <= 1'b0;
       next_valid <= 1'b0;
-      read_granted <= 1'b0;
     end else begin
-      read_granted <= read_grant;
       if (line_take) begin
         read_active <= 1'b1;
         next_valid <= 1'b1;
@@ -219,12 +240,14 @@ module msm_lane #(
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n || clear) begin
-      staged <= '0;
-      reserved <= '0;
-    end else begin
-      staged <= staged + COUNT_BITS'(push) - COUNT_BITS'(pop);
-      reserved <= reserved + COUNT_BITS'(read_granted) - COUNT_BITS'(pop);
+    if (lane_enable) begin
+      if (!rst_n || clear) begin
+        staged <= '0;
+        reserved <= '0;
+      end else begin
+        staged <= staged + COUNT_BITS'(push) - COUNT_BITS'(pop);
+        reserved <= reserved + COUNT_BITS'(read_granted) - COUNT_BITS'(pop);
+      end
     end
   end
 
@@ -235,7 +258,6 @@ module msm_lane #(
   // from the staging head, each at its own slots. A word that is missing at its
   // first slot spoils the period, which is repeated from that word on. The known
   // words are kept as a mask of slots, which turns with the slot.
-  logic        line_active;
   logic [4:0]  out_left;                    // outputs left in the line, minus one
   logic [10:0] out_ptr;
   logic [2:0]  known;
@@ -243,7 +265,6 @@ module msm_lane #(
   logic        advance;
   logic        missed;
   logic [2:0]  missed_word;
-  logic        good;                        // the last period gave a result
   logic        period_end;
   logic        period_good;
   logic        line_done;
@@ -265,27 +286,31 @@ module msm_lane #(
   // A word read at the slot before its last is sure to be popped at its last slot,
   // so the pop is registered and read credit comes back a cycle early.
   always_ff @(posedge clk) begin
-    if (!rst_n || clear)
-      pop <= 1'b0;
-    else
-      pop <= from_stage && before_last;
+    if (lane_enable) begin
+      if (!rst_n || clear)
+        pop <= 1'b0;
+      else
+        pop <= from_stage && before_last;
+    end
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n || clear) begin
-      line_active <= 1'b0;
-      advance <= 1'b0;
-      missed <= 1'b0;
-      good <= 1'b0;
-    end else begin
-      missed <= !period_end && (missed || miss);
-      if (period_end) begin
-        good <= period_good;
-        if (!line_active || line_done) begin
-          line_active <= next_valid && armed;
-          advance <= 1'b0;
-        end else begin
-          advance <= period_good;
+    if (lane_enable) begin
+      if (!rst_n || clear) begin
+        line_active <= 1'b0;
+        advance <= 1'b0;
+        missed <= 1'b0;
+        good <= 1'b0;
+      end else begin
+        missed <= !period_end && (missed || miss);
+        if (period_end) begin
+          good <= period_good;
+          if (!line_active || line_done) begin
+            line_active <= next_valid && armed;
+            advance <= 1'b0;
+          end else begin
+            advance <= period_good;
+          end
         end
       end
     end
@@ -303,10 +328,12 @@ module msm_lane #(
   end
 
   always_ff @(posedge clk) begin
-    if (period_end)
-      known_slots <= slot_mask(known, axis_x);
-    else
-      known_slots <= {known_slots[0], known_slots[9:1]};
+    if (lane_enable) begin
+      if (period_end)
+        known_slots <= slot_mask(known, axis_x);
+      else
+        known_slots <= {known_slots[0], known_slots[9:1]};
+    end
   end
 
   // Slots whose word is below the given count.
@@ -359,14 +386,16 @@ module msm_lane #(
   end
 
   always_ff @(posedge clk) begin
-    if (from_history && advance)
-      history[0] <= advance_point;
-    else if (from_stage)
-      history[0] <= stage_point;
-    else
-      history[0] <= repeat_point;
-    for (int j = 1; j < 10; j++)
-      history[j] <= ~history[j-1];
+    if (lane_enable) begin
+      if (from_history && advance)
+        history[0] <= advance_point;
+      else if (from_stage)
+        history[0] <= stage_point;
+      else
+        history[0] <= repeat_point;
+      for (int j = 1; j < 10; j++)
+        history[j] <= ~history[j-1];
+    end
   end
 
   // OLD VALUE
@@ -379,20 +408,22 @@ module msm_lane #(
   assign old_req = accumulate && !old_valid && !old_pending && (line_active || next_valid);
 
   always_ff @(posedge clk) begin
-    if (!rst_n || clear) begin
-      old_valid <= 1'b0;
-      old_pending <= 1'b0;
-      old_granted <= 1'b0;
-    end else begin
-      old_granted <= old_grant;
-      if (old_granted)
-        old_pending <= 1'b1;
-      else if (old_load)
-        old_pending <= 1'b0;
-      if (old_load)
-        old_valid <= 1'b1;
-      else if (period_end && period_good)
+    if (lane_enable) begin
+      if (!rst_n || clear) begin
         old_valid <= 1'b0;
+        old_pending <= 1'b0;
+        old_granted <= 1'b0;
+      end else begin
+        old_granted <= old_grant;
+        if (old_granted)
+          old_pending <= 1'b1;
+        else if (old_load)
+          old_pending <= 1'b0;
+        if (old_load)
+          old_valid <= 1'b1;
+        else if (period_end && period_good)
+          old_valid <= 1'b0;
+      end
     end
   end
 
@@ -418,9 +449,11 @@ module msm_lane #(
   logic [47:0]      acc;
 
   always_ff @(posedge clk) begin
-    take_old_low <= accumulate && (slot == 4'd8);
-    take_old_high <= accumulate && (slot == 4'd9);
-    first_tap <= (slot == 4'd0) || (slot == 4'd1);
+    if (lane_enable) begin
+      take_old_low <= accumulate && (slot == 4'd8);
+      take_old_high <= accumulate && (slot == 4'd9);
+      first_tap <= (slot == 4'd0) || (slot == 4'd1);
+    end
   end
 
   always_comb begin
@@ -481,9 +514,11 @@ module msm_lane #(
   end
 
   always_ff @(posedge clk) begin
-    pair_sum <= level_5[0];
-    pair_carry <= level_5[1];
-    acc <= pair_sum + pair_carry;
+    if (lane_enable) begin
+      pair_sum <= level_5[0];
+      pair_carry <= level_5[1];
+      acc <= pair_sum + pair_carry;
+    end
   end
 
   // RESULT
@@ -492,14 +527,18 @@ module msm_lane #(
   logic [31:0] low_result;
 
   always_ff @(posedge clk) begin
-    low_result <= saturate(acc);
+    if (lane_enable) begin
+      low_result <= saturate(acc);
+    end
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n || clear)
-      write_soon <= 1'b0;
-    else
-      write_soon <= good && (slot == 4'd0);
+    if (lane_enable) begin
+      if (!rst_n || clear)
+        write_soon <= 1'b0;
+      else
+        write_soon <= good && (slot == 4'd0);
+    end
   end
 
   assign write_bank = write_addr[10:8];
