@@ -1353,8 +1353,8 @@ Clock gates
 
 Synthesis merges registers with identical enables and puts an integrated
 clock gate (``ICGx1_ASAP7_75t_L``) on every group of at least four registers
-that share one enable (``CLOCK_GATE_MIN_FLOPS``). On the tile 58 gates clock
-1,620 of its 4,416 registers.
+that share one enable (``CLOCK_GATE_MIN_FLOPS``). On the tile 62 gates clock
+3,309 of its 4,414 registers.
 
 Every reset is synchronous, and in many registers the reset wins over the
 enable (a link's armed and open state, for example). A gate built from such an
@@ -1375,15 +1375,18 @@ cycle in six.
 
    * - Level
      - Clock gates
+     - Gated registers
      - Cells
      - Cells in release 1.0
    * - ``msm_tile``
-     - 58
-     - 23,061
+     - 62
+     - 3,309 of 4,414
+     - 23,298
      - 26,123
    * - ``msm_engine`` (own logic)
-     - 241
-     - 40,598
+     - 252
+     - 6,267 of 8,210
+     - 40,357
      - 49,143
 
 After synthesis the test enable (``SE``) of every gate is joined to
@@ -1394,6 +1397,81 @@ analysis. The flow's own constraints therefore leave ``scan_en`` free (see
 Modes), and flat timing moves the case analysis of a port off the gates' pins
 onto the port's other loads. Flat timing fails on any register that no clock
 reaches, in every mode and at both corners.
+
+Units that the schedule leaves idle for long stretches also have an enable in
+the RTL. Every register of such a unit that has no enable of its own loads only
+while the unit's enable is high, so synthesis puts those registers behind one
+gate. A unit's enable is decoded from registers, never from a pin, and never
+from a BIST-active register, since the bist mode holds those at 1 by case
+analysis. It includes the reset and the abort or clear of the unit, so that a
+reset reaches every register behind the gate. The idle shares are those of the
+power profile of the workload in run r15, before the unit enables.
+
+.. list-table:: Unit enables
+   :header-rows: 1
+
+   * - Unit
+     - Enable
+     - High while
+     - Registers behind it
+     - Idle in run r15
+   * - Chip link (``msm_link``), six
+     - ``link_enable``
+     - a receive copy is armed or open, a word goes to the transmit register or
+       went in the cycle before (``tx_sent``), reset, abort
+     - 143 of 191 (receive word, copy state and credit count, credit pin,
+       transmit word and valid)
+     - 92% (20% of its registers gated)
+   * - Filter pipe (``msm_filter_pipe``), four
+     - ``pipe_enable``
+     - a pass runs (``active``) or stage 1 holds a result (``s1_valid``),
+       reset, abort
+     - 108 of 478 (both stages and their valid bits)
+     - 67% for the 109 registers without a gate
+   * - BIST engine (``msm_bist_engine``), one a tile and one for the staging
+       banks, with the tile's six collar selects
+     - ``engine_enable``
+     - the state is not IDLE or a start arrives, reset
+     - 117 of 165 in a tile and 93 of 139 for the staging banks (operation
+       outputs, read check, capture and result registers, collar selects)
+     - 86% in the tile
+   * - BIST controller (``msm_bist_ctrl``)
+     - ``ctrl_enable``
+     - a start arrives or a run is busy, reset
+     - 28 of 76 (start pulses, run counters and fail flags)
+     - 100%, with 73 of 76 registers already gated
+   * - Lane (``msm_lane``), three a tile
+     - ``lane_enable``
+     - a line is taken (``next_valid``), runs (``line_active``) or has a result
+       to write (``good``), reset, clear
+     - 524 of 927 (history, slot map, staging counts, period state,
+       multiplier and results)
+     - 0%, since the history turned in every cycle (the lane's other gates
+       were closed in 95% of cycles)
+
+Stopping a lane's history between lines leaves its results unchanged. A line
+starts with no known words, so every word of its first period comes from the
+staging registers, and the history only repeats or advances words loaded
+during the same line. The first tap of every point starts from the rounding
+constant, and ``good`` keeps the lane running until the last result is written
+two slots into the next period. The slot and coefficient chain and ``armed``
+stay ungated, because the lanes behind and the next pass start depend on them.
+
+A few registers of these units stay ungated. A link samples its receive valid
+and credit pins in every cycle, because a word or a credit may arrive at any
+time, and its unexpected-word and timeout flags follow them. The link's
+``armed`` and the lane's ``next_valid`` and ``read_active`` are set by the
+sequencer or the pass controller while the unit is idle. The link's transmit
+word register loads once more after every word, so its pins return to zero as
+before when an abort has taken the word's valid away.
+
+On the synthesised netlists with the workload, the unit enables are low in 79%
+to 87% of cycles on the links, 72% on the pipes and 57% to 66% on the lanes,
+and in every cycle of the workload on the engines. In this estimate, without
+wires or clock tree, the tile falls from 28.38 mW to 25.38 mW (the three lanes
+from 7.29 mW to 4.48 mW), and the top's own logic from 14.02 mW to 12.55 mW
+(the six links from 1.34 mW to 0.42 mW, the four pipes from 2.03 mW to
+1.63 mW).
 
 Clock tree
 ~~~~~~~~~~
