@@ -86,16 +86,6 @@ for inst in cells:
     box = inst.getBBox()
     members.setdefault(region_of((box.xMin() + box.xMax()) / 2, (box.yMin() + box.yMax()) / 2), []).append(inst)
 
-# SHARES
-# Each region gets spares in proportion to its cells, and at least one.
-total = round(SHARE * len(cells))
-regions = sorted(members)
-exact = {region: total * len(members[region]) / len(cells) for region in regions}
-quota = {region: max(1, int(exact[region])) for region in regions}
-left = total - sum(quota.values())
-for region in sorted(regions, key=lambda r: int(exact[r]) - exact[r])[:max(left, 0)]:
-    quota[region] += 1
-
 # FREE SITES
 # Sites under every cell, macro and blockage are taken, cells with their placement padding.
 # Global placement leaves cells overlapping and off the rows, so this is an estimate that
@@ -161,9 +151,13 @@ def place(inst, region):
     if spot is None:
         # No free site is left in the region: the spare goes to the middle of the region's cells
         # and the detailed placer finds it a row.
-        boxes = [member.getBBox() for member in members[region]]
-        x = sum(box.xMin() for box in boxes) // len(boxes)
-        y = sum(box.yMin() for box in boxes) // len(boxes)
+        boxes = [member.getBBox() for member in members.get(region, [])]
+        if boxes:
+            x = sum(box.xMin() for box in boxes) // len(boxes)
+            y = sum(box.yMin() for box in boxes) // len(boxes)
+        else:
+            x = int(core.xMin() + (region[0] + 0.5) * width)
+            y = int(core.yMin() + (region[1] + 0.5) * height)
         inst.setLocation(x - x % site_width, y - y % row_height)
         inst.setPlacementStatus("PLACED")
         return False
@@ -175,6 +169,21 @@ def place(inst, region):
     high = min(site + master.getWidth() // site_width + pad, len(taken[index]))
     taken[index][low:high] = b"\x01" * (high - low)
     return True
+
+
+# SHARES
+# Each region gets spares in proportion to its cells, and at least one. Every region with a
+# free row takes part, not only those with cells here, because legalisation moves cells across
+# region edges: on the tile with unit gates two regions without cells at this stage held
+# netlist cells after placement.
+total = round(SHARE * len(cells))
+regions = sorted(set(members) | {(column, line) for column in range(columns) for line in range(lines)
+                                 if free_spot(masters["tie"], (column, line), 0)})
+exact = {region: total * len(members.get(region, [])) / len(cells) for region in regions}
+quota = {region: max(1, int(exact[region])) for region in regions}
+left = total - sum(quota.values())
+for region in sorted(regions, key=lambda r: int(exact[r]) - exact[r])[:max(left, 0)]:
+    quota[region] += 1
 
 
 # SPARE CELLS
