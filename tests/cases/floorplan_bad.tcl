@@ -50,8 +50,9 @@ foreach inst [$block getInsts] {
 }
 
 # SPARES
-# Regions are cut as flow/spares.py cuts them, and every spare in the region of spare_tie_0
-# goes, with its tie net.
+# Regions are cut as flow/spares.py cuts them, and every spare in the region with the most
+# spares goes, with its tie net. Regions without logic get a spare too, and losing that one
+# would break no rule.
 set core [$block getCoreArea]
 set dbu [$block getDbUnitsPerMicron]
 set columns [expr {int(ceil(double([$core dx]) / (20.0 * $dbu)))}]
@@ -64,13 +65,26 @@ proc region_of {inst} {
   return [list [expr {int($x * $columns / [$core dx])}] [expr {int($y * $lines / [$core dy])}]]
 }
 
-set region [region_of [$block findInst spare_tie_0]]
-set net [$block findNet spare_low_0]
-$net setDoNotTouch 0
+set counts {}
+foreach inst [$block getInsts] {
+  if {[regexp {^spare_[a-z0-9]+_\d+$} [$inst getName]]} {
+    dict incr counts [region_of $inst]
+  }
+}
+set region ""
+dict for {key count} $counts {
+  if {$region eq "" || $count > [dict get $counts $region]} {
+    set region $key
+  }
+}
 set removed 0
 foreach inst [$block getInsts] {
   if {![regexp {^spare_[a-z0-9]+_\d+$} [$inst getName]] || [region_of $inst] ne $region} {
     continue
+  }
+  if {[string match spare_tie_* [$inst getName]]} {
+    set net [[$inst findITerm L] getNet]
+    $net setDoNotTouch 0
   }
   $inst setDoNotTouch 0
   odb::dbInst_destroy $inst
