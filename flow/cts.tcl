@@ -391,7 +391,13 @@ foreach entry $bank_clocks {
 # one for each leaf, which is about 20 ps faster than the leaf's BUFx12 at the top's loads.
 # Hung straight on the net above, they came 49 ps early on average (run r15), past the port
 # skew limit.
-set tap_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_$::env(PRIMARY_VT)]
+# A level may name a faster tap buffer (RECEIVE_TAP_CELL): at the top the BUFx2 took 36 ps
+# from the branch net, which left the receive registers only 9 ps before the mean (run r16).
+set tap_cell BUFx2_ASAP7_75t_$::env(PRIMARY_VT)
+if {[info exists ::env(RECEIVE_TAP_CELL)] && $::env(RECEIVE_TAP_CELL) ne ""} {
+  set tap_cell $::env(RECEIVE_TAP_CELL)
+}
+set tap_master [[ord::get_db] findMaster $tap_cell]
 set taps {}
 dict for {name inst} $tapped {
   set pin [$inst findITerm CLK]

@@ -74,6 +74,9 @@ msm_engine.CLOCK_BUFFER_SHIFT := 10
 # The registers that capture from the chip links are clocked one level of the tree early
 # (flow/cts.tcl), which cuts their hold need at the port budget's reference.
 msm_engine.TAP_PORTS := link_*_rx_* link_*_tx_credit
+# Their taps are SLVT BUFx4f: on r16's placement the receive registers came 19 ps before the
+# mean at SS through it, against 9 ps through the primary BUFx2.
+msm_engine.RECEIVE_TAP_CELL := BUFx4f_ASAP7_75t_SL
 # The top's tree is twice as deep as the tile's, and balancing its leaves to 12 ps took 997
 # delay buffers on a trial placement, so its leaves are held to 20 ps (the port skew limit is
 # 44.4 ps).
