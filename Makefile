@@ -20,7 +20,7 @@ TILE_VIEWS := build/msm_tile/abstract/msm_tile.lef build/msm_tile/abstract/msm_t
 TILE_TYPICAL_VIEW := build/msm_tile/abstract/msm_tile_typical.lib
 export FLOW_HOME PLATFORM_DIR NUM_THREADS
 
-.PHONY: all synth floorplan pdn place cts grt route eco final check-final port-hold-buffers gds abstract image engine-image signoff ci ci-flow check-floorplan \
+.PHONY: all synth floorplan pdn place cts grt route eco final check-final port-hold-buffers clock-spread gds abstract image engine-image signoff ci ci-flow check-floorplan \
   check-floorplan-bad FORCE
 .SECONDARY:
 
@@ -294,6 +294,15 @@ PROJECT_CHECKS := reset-sim bist-fault-sim flat-timing macro-power ir-sum bist-n
 
 check-final: $(BUILD)/6_final.odb
 	$(OPENROAD) -python -exit scripts/check_floorplan.py $(LEVEL) $(BUILD)/6_final.odb $(BUILD)/2_0_scan.odb
+
+# Each register's clock arrival against the mean, by group, at both corners, on a database
+# after the clock tree (a report; STAGE names it, 4_cts by default).
+STAGE ?= 4_cts
+clock-spread: $(BUILD)/$(STAGE).odb
+	$(call level_env,$(LEVEL)) ODB=$(BUILD)/$(STAGE).odb REPORT=$(BUILD)/$(STAGE)_clock_spread.txt \
+	  $(OPENROAD) -exit -no_splash scripts/clock_spread.tcl > $(BUILD)/$(STAGE)_clock_spread.log 2>&1 || \
+	  { tail -5 $(BUILD)/$(STAGE)_clock_spread.log; exit 1; }
+	cat $(BUILD)/$(STAGE)_clock_spread.txt
 
 # Hold buffers on the paths between each port and its first register, by bus (a report).
 port-hold-buffers: $(BUILD)/6_final.odb
