@@ -7,7 +7,7 @@ plan was fixed before the RTL was written. A second review of the fixed plan
 found four more faults (SR-1 to SR-4), and one of their fixes changed the
 restriction schedule (SR-5). Five more items came up while the design was
 built and integrated (IR-1 to IR-5). IR-5 was closed by a corrected plan, not by a change of
-the design. The plan of release 1.1 was reviewed on its own (G-1 to G-5, at the end).
+the design. The plan of release 1.1 was reviewed on its own (G-1 to G-8, at the end).
 
 Bench runs are named by their ``+test`` argument of the top-level testbench.
 
@@ -339,7 +339,8 @@ Release 1.1
 Release 1.1 keeps the function, modes, clocks and targets of release 1.0 and
 adds clock gates, spare cells and outlines re-derived from the gated
 netlists. Its plan was reviewed in the same way before the flow was changed,
-and the fixes of the five findings below are in the flow. The results of the
+and the fixes of the first five findings below are in the flow. G-6 to G-8
+were found in its development runs. The results of the
 covering runs for release 1.1 are in the run records.
 
 .. list-table::
@@ -410,3 +411,33 @@ covering runs for release 1.1 are in the run records.
        229 ps).
      - bank-pin probes on the final netlists, and the macro power check
        (every macro at least 3 mW)
+   * - G-6
+     - At the top a gate copy hung above its nearest ungated leaf lands
+       where the gated logic is dense. One branch net took 89 gates and came
+       90 ps late, and the leaf balance delayed most other leaves to match
+       (919 buffers, 263 port registers outside the port skew limit).
+     - serious
+     - A gate takes the least loaded branch net within 25 um once its
+       nearest has more than 32 loads, and the port balance moves the leaf
+       drivers of port registers into 38 ps of the mean.
+     - ``make clock-spread`` on the top after the clock tree (run r16: every
+       port register within 44.4 ps at both corners)
+   * - G-7
+     - Spares went only to regions with cells after global placement.
+       Legalisation moved netlist cells into two regions of the tile with the
+       unit enables that had none, which were left without a spare.
+     - moderate
+     - Every region with a free row gets its share of spares.
+     - the floorplan and scan check on the placed tile in CI, and its bad
+       case, which clears the region with the most spares
+   * - G-8
+     - The top's receive registers sat only 8 ps before the mean, since the
+       BUFx2 tap took 36 ps, so the link inputs took 1,600 hold buffers at
+       global route. They crowded the spine's north end, and the full route
+       round them left setup 1.6 ns short (run r16).
+     - serious
+     - The receive taps are SLVT ``BUFx4f``, which puts the receive
+       registers 16 ps early on the same placement (run r16b). Open: the
+       global route with them is not judged yet.
+     - the top's global route, and ``make port-hold-buffers`` on the routed
+       top

@@ -294,3 +294,23 @@ Runs
      - not run
      - 80,830 die (tiles as macros)
      - r15_gated.rst
+   * - r16
+     - msm_engine
+     - gates spread by branch load and port register balance; stopped in global route after the second full route (link inputs' hold buffers crowd the spine's north end)
+     - -1,597.3 at global route
+     - -182,660.5 at global route
+     - +15.0 at global route before the second full route
+     - 0 after 48 extra iterations
+     - not run
+     - 80,830 die (tiles as macros)
+     - r16_top_tree.rst
+   * - r16b
+     - msm_engine
+     - r16's placement with SLVT receive taps: clock tree stage (receive registers 16.3 ps early), global route running at the record
+     - \-
+     - \-
+     - \-
+     - \-
+     - not run
+     - 80,830 die (tiles as macros)
+     - r16_top_tree.rst

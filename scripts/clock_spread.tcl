@@ -113,7 +113,7 @@ dict for {pin corners} $latencies {
 
 set handle [open $::env(REPORT) w]
 puts $handle [format "core_clk registers' mean: %.1f ps at SS, %.1f ps at FF" $mean(slow) $mean(fast)]
-puts $handle [format "%-8s %6s  %-34s  %-34s" group count "SS: min p5 p95 max, beyond 44.4 ps" "FF: min p5 p95 max, beyond 44.4 ps"]
+puts $handle [format "%-8s %6s  %-41s  %-41s" group count "SS: mean min p5 p95 max, beyond 44.4 ps" "FF: mean min p5 p95 max, beyond 44.4 ps"]
 foreach group {all gated ungated port receive send} {
   if {![dict exists $offsets(slow) $group]} {
     continue
@@ -128,7 +128,8 @@ foreach group {all gated ungated port receive send} {
         incr beyond
       }
     }
-    append line [format "  %6.1f %6.1f %6.1f %6.1f %6d     " [lindex $values 0] [lindex $values [expr {int(0.05 * ($count - 1))}]] \
+    append line [format "  %6.1f %6.1f %6.1f %6.1f %6.1f %6d    " [expr {[tcl::mathop::+ {*}$values] / $count}] \
+      [lindex $values 0] [lindex $values [expr {int(0.05 * ($count - 1))}]] \
       [lindex $values [expr {int(0.95 * ($count - 1))}]] [lindex $values end] $beyond]
   }
   puts $handle $line
