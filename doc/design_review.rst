@@ -437,7 +437,8 @@ covering runs for release 1.1 are in the run records.
        round them left setup 1.6 ns short (run r16).
      - serious
      - The receive taps are SLVT ``BUFx4f``, which puts the receive
-       registers 16 ps early on the same placement (run r16b). Open: the
-       global route with them is not judged yet.
+       registers 16 ps early on the same placement (run r16b). Hold repair
+       then put in 807 buffers with no overflow, and global route ended at
+       setup -9.6 ps.
      - the top's global route, and ``make port-hold-buffers`` on the routed
        top

@@ -306,11 +306,11 @@ Runs
      - r16_top_tree.rst
    * - r16b
      - msm_engine
-     - r16's placement with SLVT receive taps: clock tree stage (receive registers 16.3 ps early), global route running at the record
-     - \-
-     - \-
-     - \-
-     - \-
+     - r16's placement with SLVT receive taps: global route (807 hold buffers, no overflow)
+     - -9.6 at global route
+     - -11.3 at global route
+     - +14.5 at FF at global route
+     - 0
      - not run
      - 80,830 die (tiles as macros)
      - r16_top_tree.rst

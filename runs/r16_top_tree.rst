@@ -10,8 +10,10 @@ RTL is that of r15, before the unit enables. Floorplan and placement at 14
 threads gave r15's 10-thread placement byte for byte.
 
 The run was stopped in global route, after the second full route, because
-setup there was 1.6 ns short on the link transmit registers. It is a
-development run. Nothing of it was routed in detail or signed off.
+setup there was 1.6 ns short on the link transmit registers. Its follow-up
+r16b, with faster receive taps on the same placement, closed global route.
+Both are development runs. Nothing of them was routed in detail or signed
+off.
 
 Clock tree
 ----------
@@ -95,17 +97,54 @@ The tree script now takes a tap cell per level, and the top uses the SLVT
 receive registers lie 16.3 ps before the mean on average (p5 27.7 ps
 early), and every port register still lies within 44.4 ps at both corners
 (``runs/excerpts/top_clock_spread_r16b.txt``). The clock tree stage put in
-5,852 hold buffers, and 367 in shift. Its global route was still running
-when this record was written.
+5,852 hold buffers, and 367 in shift.
+
+Its global route closed without a second full route. Hold repair found 1,446
+endpoints, worst -38.8 ps, and put in 807 buffers, and their incremental
+route left no overflow and no detour
+(``runs/excerpts/top_grt_r16b.txt``)::
+
+  [INFO RSZ-0032] Inserted 807 hold buffers.
+  incremental route hold: 0 overflowed edges, at most 0 tracks over on one edge
+  5_1_grt: setup wns -9.6 tns -11.3, hold slow 17.5 fast 14.5 (ps)
+
+.. list-table:: Global route of the top
+   :header-rows: 1
+
+   * - figure
+     - r16 (BUFx2 taps)
+     - r16b (SLVT BUFx4f taps)
+   * - worst hold before repair
+     - -68.4 ps
+     - -38.8 ps
+   * - hold buffers at global route
+     - 1,600
+     - 807, and 19 after the last repair
+   * - overflow after hold repair
+     - 165 edges
+     - 0
+   * - setup at the stage's end
+     - -1,597.3 ps (stopped)
+     - -9.6 ps, TNS -11.3 ps
+   * - hold at the stage's end
+     - not reached
+     - +17.5 ps at SS, +14.5 ps at FF
+
+On r16b's global-route database, 1,067 of the top's 8,520 hold buffers lie
+on port paths, 856 of them on the link receive data inputs (2.2 for each
+bit), 99 on the AHB write data and 35 on the scan inputs. Release 1.0's top
+database is not kept, so its count is not known. r16b was not routed in
+detail: with setup 9.6 ps short at global route it is in the range that the
+ECO closed in release 1.0 (r14: +0.1 ps at global route, -15.2 ps extracted,
++8.6 ps after the ECO), but that is not shown for this tree.
 
 Not run or not measured
 -----------------------
 
 - Detailed route, ECO, GDS, sign-off, power and every check on the assembled
   netlists, for both r16 and r16b.
-- Hold buffers on the top's port paths (``make port-hold-buffers``) need a
-  routed database. Release 1.0's top database is not kept, so its count is
-  not known either.
+- Release 1.0's top database is not kept, so its hold buffers on port paths
+  are not known; the before-and-after comparison has only r16b's side.
 - Most of the top's hold buffers at the clock tree stage are on scan paths,
   whose chains cross between leaves. A chain order by leaf after the tree was
   not tried.
