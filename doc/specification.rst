@@ -1499,9 +1499,10 @@ registers' mean. On the tile the banks are at 252 to 264 ps at SS, against a
 mean of about 229 ps.
 
 At the top the registers within three cells of a link receive or credit input
-(``TAP_PORTS``) are clocked one level of the tree early. An ungated one is fed
-from the net above its leaf, and a gated one through a gate copy of its own
-that is hung one level higher. With no common-path credit and 5% OCV each way,
+(``TAP_PORTS``) are clocked one level of the tree early. The ungated ones of
+each leaf are fed through a tap buffer of their own (``RECEIVE_TAP_CELL``, an
+SLVT ``BUFx4f``) from the net above their leaf, and a gated one through a gate
+copy of its own that is hung one level higher. With no common-path credit and 5% OCV each way,
 a register that captures from a port needs this much hold::
 
     1.05 L_capture - 0.95 L_reference + t_hold + 8 ps
@@ -1512,6 +1513,12 @@ latencies equal to L, the need beyond the flop's own hold time is about
 tree is about 25 ps at SS, so the early tap takes about 1.05 x 25 = 26 ps off
 the need and stays within the port skew limit of 44.4 ps. A trial placement of
 the top had 389 such registers.
+
+In practice the branch net above a leaf lies about 48 ps before the mean at
+SS, and a ``BUFx2`` tap took 36 ps of that back, so the receive registers sat
+only 8 ps early and the link inputs took 1,600 hold buffers at global route
+(run r16). Through the SLVT ``BUFx4f`` they sit 16 ps early, and global route
+needed 807 (run r16b).
 
 The top has about 600 gate copies, 75 early taps and 340 ungated leaves on 32
 branch nets. Left to the nearest leaf, the gates of the sequencer and the
