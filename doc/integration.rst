@@ -219,6 +219,21 @@ each output with a 10 fF load.
      - ``test_clk``
      - 4 ns
 
+The minimum of 0 counts from the registers' mean arrival without
+common-path credit, so a register that captures from an input needs this
+much hold beyond its own hold time, with 5% OCV each way and 8 ps of
+uncertainty::
+
+    1.05 L_capture - 0.95 L_mean + 8 ps  =  0.1 L + 8 ps - 1.05 (L_mean - L_capture)
+
+At the engine's mean of about 511 ps at SS that is 59 ps for a register at
+the mean. The link receive registers are clocked early from taps of their own
+(16 ps on average in the development run r16b), and the flow repairs the rest
+with a 15 ps margin. There the link receive data took 856 hold buffers at
+global route, about two for each bit. Release 1.0's count is not known. An
+input path of the engine therefore holds its data at least that long inside
+the engine, and a chip link register outside it can drive the port directly.
+
 Chip links
 ----------
 
