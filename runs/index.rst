@@ -314,3 +314,13 @@ Runs
      - not run
      - 80,830 die (tiles as macros)
      - r16_top_tree.rst
+   * - r17
+     - msm_tile
+     - unit enables, clean clone at 14ef45e: stopped in detailed route (1,286 balance buffers, hold not repaired at global route)
+     - -8.1 at global route
+     - -56.7 at global route
+     - -67.9 at SS at global route
+     - 0
+     - not run
+     - 14,758 die (55.9% starting)
+     - r17_tile_unit_enables.rst
