@@ -158,18 +158,22 @@ module msm_grid_in (
   end
 
   // READY
+  // The units reset a cycle after the pins sample core_rst_n, so ready is held low while the
+  // registered reset is low and no beat is taken by logic in reset.
   logic accepting;
+  logic ready_q;
 
   assign accepting = !in_sync_next || (solve_active && !frame_taken_next) || (!solve_active && run);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      grid_in_ready <= 1'b0;
+      ready_q <= 1'b0;
     end else begin
-      grid_in_ready <= !bist_active && !abort && accepting && (count_next != 2'd2);
+      ready_q <= !bist_active && !abort && accepting && (count_next != 2'd2);
     end
   end
 
+  assign grid_in_ready = ready_q && rst_n;
   assign idle = !stored && (beat == 11'd0);
 
 endmodule

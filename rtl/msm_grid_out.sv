@@ -39,7 +39,8 @@ module msm_grid_out (
   logic        take;
 
   assign take = grid_out_valid && grid_out_ready;
-  assign grid_out_valid = (count != 3'd0);
+  // Held low while the registered reset is low, since the FIFO clears only at the next edge.
+  assign grid_out_valid = (count != 3'd0) && rst_n;
   assign grid_out_data = ~entry_n[read_index];
   assign space = (free != 3'd0);
 

@@ -179,15 +179,21 @@ module msm_link (
     end
   end
 
+  logic credit_q;
+
   always_ff @(posedge clk) begin
     if (link_enable) begin
       if (!rst_n || abort) begin
-        rx_credit <= 1'b0;
+        credit_q <= 1'b0;
       end else begin
-        rx_credit <= grant;
+        credit_q <= grant;
       end
     end
   end
+
+  // The link resets a cycle after the pins sample core_rst_n, so both handshake outputs are held
+  // low while the registered reset is low.
+  assign rx_credit = credit_q && rst_n;
 
   // ERRORS
   always_ff @(posedge clk) begin
@@ -203,6 +209,7 @@ module msm_link (
   // TRANSMIT
   logic        tx_credit_q;
   logic [12:0] tx_credits;
+  logic        tx_valid_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -223,9 +230,9 @@ module msm_link (
   always_ff @(posedge clk) begin
     if (link_enable) begin
       if (!rst_n) begin
-        tx_valid <= 1'b0;
+        tx_valid_q <= 1'b0;
       end else begin
-        tx_valid <= tx_word_valid && !abort;
+        tx_valid_q <= tx_word_valid && !abort;
       end
     end
   end
@@ -242,9 +249,10 @@ module msm_link (
   end
 
   assign tx_data = ~tx_data_n;
+  assign tx_valid = tx_valid_q && rst_n;
 
   // A receive copy that is loaded but not started keeps the link idle, so that a preloaded first
   // phase does not hold off BIST.
-  assign idle = !open && !head_valid && !tx_valid;
+  assign idle = !open && !head_valid && !tx_valid_q;
 
 endmodule

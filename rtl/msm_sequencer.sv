@@ -66,24 +66,31 @@ module msm_sequencer
   logic [1:0] level_count;
   logic       failed;
   logic       start_pending;
+  logic       solving;
+  logic       unloaded;                     // last potential beat taken
+  logic       draining;                     // solve over, potential beats still waiting
+
+  // The engine stays busy until the consumer has taken the last potential beat, so register
+  // writes, BIST and the next solve wait for the output FIFO to drain.
+  assign busy = solving || draining;
 
   // SOLVE START
   // The station announces a waiting frame once. If BIST is starting or running at that moment,
   // or the first phase is still being loaded, the start is kept until both are done, because the
   // head beat stays in the input until the load takes it.
   assign solve_start = (state == S_READY) && (levels == level_count) && (frame_start || start_pending) &&
-                       run && !bist_active;
-  assign failed = busy && (link_error || framing_error);
+                       run && !bist_active && !draining;
+  assign failed = solving && (link_error || framing_error);
 
   // The input takes a frame's first beat only once the first phase is loaded, so that the load
   // copy drains the input skid from that beat on and ready never drops inside the frame.
-  assign armed = (state == S_READY) && (levels == level_count);
+  assign armed = (state == S_READY) && (levels == level_count) && !draining;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       start_pending <= 1'b0;
     end else begin
-      start_pending <= (start_pending || (!busy && frame_start)) && !solve_start;
+      start_pending <= (start_pending || (!solving && frame_start)) && !solve_start;
     end
   end
 
@@ -221,13 +228,13 @@ module msm_sequencer
     if (!rst_n) begin
       state <= S_CLEAR;
       level_count <= 2'd3;
-      busy <= 1'b0;
+      solving <= 1'b0;
       first_phase <= 1'b0;
       copies_over <= 1'b0;
       load_words <= '0;
     end else if (failed) begin
       state <= S_CLEAR;
-      busy <= 1'b0;
+      solving <= 1'b0;
     end else begin
       case (state)
         S_CLEAR: begin
@@ -247,7 +254,7 @@ module msm_sequencer
             state <= S_CLEAR;
           end else if (solve_start) begin
             state <= S_WALK;
-            busy <= 1'b1;
+            solving <= 1'b1;
             first_phase <= 1'b1;
             copies_over <= 1'b0;
             load_words <= '0;
@@ -257,7 +264,7 @@ module msm_sequencer
         S_FINAL: begin
           if (phase_done) begin
             state <= S_CLEAR;
-            busy <= 1'b0;
+            solving <= 1'b0;
           end
         end
 
@@ -278,7 +285,26 @@ module msm_sequencer
     end
   end
 
-  assign solve_active = busy;
+  assign solve_active = solving;
+
+  // UNLOAD DRAIN
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      unloaded <= 1'b0;
+      draining <= 1'b0;
+    end else begin
+      if (solve_start) begin
+        unloaded <= 1'b0;
+      end else if (unload_last) begin
+        unloaded <= 1'b1;
+      end
+      if (unload_last) begin
+        draining <= 1'b0;
+      end else if ((state == S_FINAL) && phase_done && !failed && !unloaded) begin
+        draining <= 1'b1;
+      end
+    end
+  end
 
   // STATION AND TILE COMMANDS
   always_ff @(posedge clk) begin
@@ -315,7 +341,7 @@ module msm_sequencer
 
   // A tile runs at most one pass of each kind, so one pending bit per tile and kind is enough.
   always_ff @(posedge clk) begin
-    if (!rst_n || failed || !busy) begin
+    if (!rst_n || failed || !solving) begin
       conv_pending <= '0;
       stream_pending <= '0;
     end else begin
