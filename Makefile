@@ -161,7 +161,7 @@ check-floorplan-bad: build/msm_tile/3_place.odb
 
 # CLOCK TREE
 build/%/cts.stamp: build/%/3_place.odb FORCE
-	$(call stamp,build/$*/3_place.odb flow/load.tcl flow/stage.tcl flow/cts.tcl $($*.FLOW_SDC) $($*.CTS_EXTRA),$($*.CELL_PAD) $($*.MAX_UTILISATION) $($*.CLUSTER_DIAMETER) $($*.CLOCK_BUFFER_SHIFT) $($*.TAP_PORTS) $($*.RECEIVE_TAP_CELL) $($*.GATE_NET_LOADS) $($*.PORT_BALANCE) $($*.PORT_HOLD_STAGE) $(HOLD_MARGIN) $(GATE_CLUSTER_SIZE) $(or $($*.BALANCE_TOLERANCE),$(BALANCE_TOLERANCE)) $(DONT_USE_CELLS))
+	$(call stamp,build/$*/3_place.odb flow/load.tcl flow/stage.tcl flow/cts.tcl $($*.FLOW_SDC) $($*.CTS_EXTRA),$($*.CELL_PAD) $($*.MAX_UTILISATION) $($*.CLUSTER_DIAMETER) $($*.CLOCK_BUFFER_SHIFT) $($*.TAP_PORTS) $($*.RECEIVE_TAP_CELL) $($*.GATE_NET_LOADS) $($*.GATE_SINKS) $($*.PORT_BALANCE) $($*.PORT_HOLD_STAGE) $(HOLD_MARGIN) $(GATE_CLUSTER_SIZE) $(or $($*.BALANCE_TOLERANCE),$(BALANCE_TOLERANCE)) $(DONT_USE_CELLS))
 
 # A level with SHIFT_SDC gets a second hold repair under its shift constraints.
 build/%/4_cts.odb: build/%/cts.stamp build/%/3_place.odb
@@ -323,7 +323,8 @@ signoff:
 	$(MAKE) gds LEVEL=msm_engine || status=1; \
 	wait; cat build/signoff/msm_tile.log; test "$$(cat build/signoff/msm_tile.status)" = 0 || status=1; \
 	$(SIGNOFF) run signoff/msm_engine.toml -j $(SIGNOFF_JOBS) --record --out build/signoff/msm_engine || status=1; \
-	for level in msm_tile msm_engine; do $(MAKE) check-final scan-sim LEVEL=$$level || status=1; done; \
+	for level in msm_tile msm_engine; do $(MAKE) check-final scan-sim mode-clocks LEVEL=$$level || status=1; done; \
+	$(MAKE) mode-clocks-bad LEVEL=msm_tile || status=1; \
 	$(MAKE) -k $(PROJECT_CHECKS) || status=1; \
 	exit $$status
 
@@ -337,7 +338,7 @@ SIGNOFF_TOP_CHECKS ?= lock,design,bench,coverage,mutants
 # for the top's sign-off checks. The Liberty files are unpacked first, so that the lanes never
 # write them together.
 CI_LANE_THREADS ?= 3
-CI_TILE_CHECKS := ci-floorplan ci-floorplan-bad ci-early-tile
+CI_TILE_CHECKS := ci-floorplan ci-floorplan-bad ci-mode-clocks ci-early-tile
 .PHONY: ci-tile ci-top ci-signoff-tile ci-signoff-top ci-early-top $(CI_TILE_CHECKS)
 
 ci:
@@ -371,6 +372,10 @@ ci-floorplan:
 
 ci-floorplan-bad:
 	$(MAKE) check-floorplan-bad
+
+# The tile's constraints in every mode on its placement, and their bad case.
+ci-mode-clocks:
+	$(MAKE) mode-clocks mode-clocks-bad LEVEL=msm_tile MODE_CLOCKS_ODB=build/msm_tile/3_place.odb
 
 ci-early-tile:
 	$(SIGNOFF) run signoff/msm_tile.toml -j $(CI_LANE_THREADS) --early build/msm_tile/3_place.odb

@@ -5,8 +5,14 @@ set_clock_uncertainty -setup 300 [get_clocks test_clk]
 set_clock_uncertainty -hold 8 [get_clocks test_clk]
 
 # MODE
-# Shift holds every flop in its scan path.
-set_case_analysis 1 [get_ports scan_en]
+# Shift holds every scan flop's SE pin at 1, on the pin itself. The timer passes no clock edge
+# through a clock gate whose test enable is held at 1, so a case on scan_en would leave every
+# register behind a gate without a clock. The gates' test enables therefore stay free.
+set scan_enables [get_pins -quiet -of_objects [get_cells -quiet -hierarchical -filter "ref_name =~ SDF*"] \
+  -filter "lib_pin_name == SE"]
+if {[llength $scan_enables]} {
+  set_case_analysis 1 $scan_enables
+}
 
 # DERATES
 set_timing_derate -early 0.95 -cell_delay

@@ -1,5 +1,7 @@
 source constraints/msm_tile_shift.sdc
 
 # MODE
-# The flow leaves scan_en free in shift, so that hold repair also sees the shift paths.
-unset_case_analysis [get_ports scan_en]
+# The flow leaves the scan enables free in shift, so that hold repair also sees the shift paths.
+if {[llength $scan_enables]} {
+  unset_case_analysis $scan_enables
+}

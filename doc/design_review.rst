@@ -172,12 +172,16 @@ Bench runs are named by their ``+test`` argument of the top-level testbench.
        behind clock gates then got no shift hold repair, though sign-off
        times them.
      - minor
-     - The flow's constraints leave ``scan_en`` free, and only the sign-off
-       constraints hold it. Release 1.1 has clock gates again, with every
-       test enable on ``scan_en`` (G-3).
-     - sign-off hold in shift at the fast corner (runs r06 and r08: the
-       tile meets it; the top of run r08 misses by 4.8 ps on one scan path
-       and by 1.3 ps at SS on one AHB input)
+     - The flow's constraints leave ``scan_en`` free. The sign-off and
+       hand-off shift constraints hold the SE pin of every scan flop at 1,
+       and at the top each tile's ``scan_en`` pin, but never the port, so
+       the gates' test enables stay free and every gated register keeps its
+       clock in shift (G-3).
+     - ``make mode-clocks`` at both levels, which fails on any register
+       that a mode's sign-off constraints leave without a clock, with its
+       bad case ``mode-clocks-bad`` (``scan_en`` held at the port: 3,309 of
+       the tile's 4,420 registers unclocked); sign-off hold in shift at
+       the fast corner
    * - DR-12
      - The streams had no frame marker. A core reset after 1,000 beats
        leaves the producer at beat 1,001, which the engine takes as beat 0,
@@ -380,9 +384,10 @@ covering runs for release 1.1 are in the run records.
        register is untimed, in the flow and in flat timing, which still
        reads PASS.
      - serious
-     - The flow's constraints leave ``scan_en`` free. Flat timing moves a
-       port's case analysis off the gates' pins onto the port's other loads,
-       and fails on any register that no clock reaches, in every mode.
+     - The flow's constraints leave ``scan_en`` free, and the sign-off
+       shift constraints hold the scan flops' own SE pins (DR-11). Flat
+       timing reads the sign-off constraints as they are and fails on any
+       register that no clock reaches, in every mode.
      - flat timing's count of unclocked registers, which must be 0, and its
        bad case ``flat-timing-unclocked-bad``, which holds ``scan_en`` at the
        port again (6,480 unclocked registers with the tiles of the clock

@@ -366,7 +366,10 @@ each other.
 
 For shift, set ``test_mode`` and ``scan_en`` to 1 and clock ``test_clk`` at up
 to 100 MHz. ``test_mode`` moves both clock roots to ``test_clk``. Shift is the
-only test mode that is timed.
+only test mode that is timed. The shift SDC holds the SE pin of every scan
+flop at 1, not ``scan_en``, because the timer passes no clock through a clock
+gate whose test enable is held at 1. Chip-level shift constraints must leave
+the gates' test enables free in the same way.
 
 The tile as a block
 -------------------

@@ -1632,8 +1632,12 @@ Modes
      - test_clk on every flop
      - scan shift only
 
-The flow's own shift constraints leave ``scan_en`` free, so that shift paths
-get hold repair. Only the sign-off constraints hold it at 1. Setup is checked
+The sign-off and hand-off shift constraints hold the SE pin of every scan flop
+at 1, and at the top each tile's ``scan_en`` pin, rather than the ``scan_en``
+port. The timer passes no clock edge through a gate whose test enable is held
+at 1, so a case on the port would leave every register behind a gate
+untimed. The gates' test enables therefore stay free. The flow's own shift
+constraints leave every scan enable free, so that shift paths get hold repair. Setup is checked
 at the slow corner (SS, 0.63 V, 100 C) and hold at the slow and fast corners.
 
 Memory BIST

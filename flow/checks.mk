@@ -3,7 +3,8 @@
 # broken input from tests/cases and fails unless the check reports that fault.
 PYTHON ?= python3
 
-.PHONY: reset-sim reset-sim-bad bist-fault-sim bist-fault-sim-bad scan-sim scan-sim-bad scan-sim-gate-bad
+.PHONY: reset-sim reset-sim-bad bist-fault-sim bist-fault-sim-bad scan-sim scan-sim-bad scan-sim-gate-bad \
+  mode-clocks mode-clocks-bad
 
 # FOUR-STATE RESET
 reset-sim:
@@ -117,8 +118,8 @@ flat-timing-bad: $(FLAT_INPUTS) | $(LIBS)
 	@grep -q "slew_violations [1-9]" build/flat_timing_bad/func_slow.summary
 	@echo "flat timing fails on the bad case, as it must"
 
-# The bad case holds scan_en at 1 on the port again, as the sign-off shift constraints do, after
-# the script has moved that case past the clock gates. Every gated register then loses its clock.
+# The bad case holds scan_en at 1 on the port, which stops the clock at every gate in shift, so
+# every gated register loses its clock.
 flat-timing-unclocked-bad: $(FLAT_INPUTS) | $(LIBS)
 	@mkdir -p build/flat_timing_unclocked_bad
 	@rm -f build/flat_timing_unclocked_bad/shift_slow.summary
@@ -197,3 +198,28 @@ rc-fit: $(BUILD)/5_3_eco.odb
 	$(call openroad_tcl,$(LEVEL),flow/rc_estimate.tcl,,rc_estimate)
 	$(OPENROAD) -python -exit scripts/rc_fit.py --routed $(BUILD)/5_2_route.odb \
 	  --extracted $(BUILD)/5_3_eco_before.spef --estimate $(BUILD)/5_1_grt_estimate_slow.spef
+
+# CLOCKS IN EVERY MODE
+# A level's sign-off constraints must leave no register without a clock in any mode, at SS, on
+# MODE_CLOCKS_ODB (the level's final database by default).
+MODE_CLOCKS_ODB ?= $(BUILD)/6_final.odb
+MODE_CLOCKS := func shift bist
+
+mode-clocks: $(MODE_CLOCKS_ODB) | $(SLOW_LIBS)
+	@status=0; for mode in $(MODE_CLOCKS); do \
+	  $(call level_env,$(LEVEL)) MODE=$$mode ODB=$(MODE_CLOCKS_ODB) REPORT=$(BUILD)/mode_clocks_$$mode.txt \
+	    $(OPENROAD) -exit -no_splash scripts/mode_clocks.tcl > $(BUILD)/mode_clocks_$$mode.log 2>&1 || \
+	    { tail -5 $(BUILD)/mode_clocks_$$mode.log; status=1; continue; }; \
+	  cat $(BUILD)/mode_clocks_$$mode.txt; \
+	  grep -q "^$$mode unclocked_registers 0 of [1-9]" $(BUILD)/mode_clocks_$$mode.txt || status=1; \
+	done; exit $$status
+
+# The bad case holds scan_en at 1 on the port, which stops the clock at every gate in shift.
+mode-clocks-bad: $(MODE_CLOCKS_ODB) | $(SLOW_LIBS)
+	@rm -f $(BUILD)/mode_clocks_bad.txt
+	@$(call level_env,$(LEVEL)) MODE=shift ODB=$(MODE_CLOCKS_ODB) REPORT=$(BUILD)/mode_clocks_bad.txt \
+	  EXTRA_SDC=tests/cases/flat_timing_unclocked_bad.sdc $(OPENROAD) -exit -no_splash scripts/mode_clocks.tcl \
+	  > $(BUILD)/mode_clocks_bad.log 2>&1 || { tail -5 $(BUILD)/mode_clocks_bad.log; exit 1; }
+	@cat $(BUILD)/mode_clocks_bad.txt
+	@grep -q "^shift unclocked_registers [1-9]" $(BUILD)/mode_clocks_bad.txt
+	@echo "the clock check fails on the bad case, as it must"

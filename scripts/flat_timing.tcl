@@ -76,98 +76,14 @@ if {$mode eq "bist"} {
   set_case_analysis 0 [get_pins -hierarchical *bist_active_reg/QN]
 }
 
-# CLOCK GATES
-# OpenSTA passes no rising edge through a clock gate whose enable or test enable is held at 1, so
-# every register behind it would go untimed. A port whose case analysis brings a 1 to a gate pin
-# through buffers and inverters therefore has its case moved onto its other loads, and the gate
-# pins stay free. In shift that keeps every scan flop's SE at 1 while the gates pass the test clock.
-foreach port [all_inputs] {
-  set port_pin [sta::get_port_pin $port]
-  set value [sta::pin_sim_logic_value $port_pin]
-  if {$value ni {0 1}} {
-    continue
-  }
-  set loads(0) {}
-  set loads(1) {}
-  set gate_pins 0
-  set queue [list [list [lindex [$port_pin vertices] 0] $value]]
-  while {[llength $queue]} {
-    set queue [lassign $queue item]
-    lassign $item vertex level
-    set edges [$vertex out_edge_iterator]
-    while {[$edges has_next]} {
-      set edge [$edges next]
-      set load [$edge to_pin]
-      if {[$edge role] ne "wire"} {
-        lappend queue [list [$edge to] $level]
-        continue
-      }
-      if {[$load is_top_level_port]} {
-        continue
-      }
-      set cell [[$load instance] liberty_cell]
-      if {$cell eq "NULL"} {
-        lappend loads($level) $load
-      } elseif {[$cell is_buffer] || [$cell is_inverter]} {
-        lappend queue [list [lindex [$load vertices] 0] [expr {$level ^ [$cell is_inverter]}]]
-      } elseif {[string match ICG* [$cell name]]} {
-        incr gate_pins $level
-      } else {
-        lappend loads($level) $load
-      }
-    }
-    $edges finish
-  }
-  if {$gate_pins == 0} {
-    continue
-  }
-  unset_case_analysis $port
-  foreach level {0 1} {
-    if {[llength $loads($level)]} {
-      set_case_analysis $level $loads($level)
-    }
-  }
-  puts "case analysis of [get_full_name $port] moved off $gate_pins clock gate pins onto\
-    [llength $loads(0)] loads at 0 and [llength $loads(1)] at 1"
-}
-
 if {[info exists ::env(FLAT_EXTRA_SDC)]} {
   source $::env(FLAT_EXTRA_SDC)
 }
 set_propagated_clock [all_clocks]
 
 # UNCLOCKED REGISTERS
-# A register is clocked when a clock reaches its clock pin with the edge that its clock-to-output
-# arc starts from. One without, or without such an arc, is counted, since nothing would time it.
-sta::worst_slack_cmd max
-set unclocked {}
-foreach pin [sta::all_registers -clock_pins] {
-  set vertex [lindex [$pin vertices] 0]
-  set active {}
-  set edges [$vertex out_edge_iterator]
-  while {[$edges has_next]} {
-    set edge [$edges next]
-    if {[$edge role] in {"Reg Clk to Q" "Latch En to Q"}} {
-      foreach arc [$edge timing_arcs] {
-        lappend active [$arc from_edge_name]
-      }
-    }
-  }
-  $edges finish
-  set clocked 0
-  foreach transition [lsort -unique $active] {
-    set paths [$vertex path_iterator $transition max]
-    while {[$paths has_next]} {
-      if {[regexp {\(clock (prop|ideal)\)} [[$paths next] tag]]} {
-        set clocked 1
-      }
-    }
-    $paths finish
-  }
-  if {!$clocked} {
-    lappend unclocked [get_full_name $pin]
-  }
-}
+source scripts/unclocked.tcl
+set unclocked [unclocked_registers]
 puts "unclocked registers: [llength $unclocked] of [llength [sta::all_registers -clock_pins]]"
 foreach name [lrange $unclocked 0 9] {
   puts "  unclocked $name"
