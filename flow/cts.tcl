@@ -146,6 +146,12 @@ proc cluster_by_place {pins count} {
   return $clusters
 }
 
+# A level that sets GATE_SINKS keeps the copies on their root net instead, so that the tree
+# builder takes each gate as a sink among the free registers and builds no tree below it. With
+# gates hung above a leaf, the tile's 362 copies crowded its 16 branch nets and the leaf balance
+# did not converge (run r17). Only the copies for receive registers are still set aside, since
+# they must hang one level early.
+set gate_sinks [expr {[info exists ::env(GATE_SINKS)] && $::env(GATE_SINKS)}]
 set small_gate [[ord::get_db] findMaster ICGx2_ASAP7_75t_$::env(PRIMARY_VT)]
 set large_gate [[ord::get_db] findMaster ICGx4_ASAP7_75t_$::env(PRIMARY_VT)]
 set gate_clocks {}
@@ -218,12 +224,17 @@ foreach inst $gate_clocks {
     $gate setLocation [expr {round($sum_x / [llength $cluster] - [$master getWidth] / 2.0)}] \
       [expr {round($sum_y / [llength $cluster] - [$master getHeight] / 2.0)}]
     $gate setPlacementStatus PLACED
-    [$gate findITerm CLK] disconnect
+    if {$gate_sinks && !$flag} {
+      [$gate findITerm CLK] connect $root
+    } else {
+      [$gate findITerm CLK] disconnect
+    }
     lappend gates [list $gate $root $flag]
     incr index
   }
 }
-puts "clock gates: $synthesised from synthesis, [llength $gates] after the split by region, clock pins set aside"
+puts "clock gates: $synthesised from synthesis, [llength $gates] after the split by region,\
+  [expr {$gate_sinks ? {clock pins on their roots} : {clock pins set aside}}]"
 
 # CORE CLOCK MUX
 # At the top, the core clock mux that drives the tiles' clock pins is moved to the middle of
@@ -291,21 +302,7 @@ if {$mux ne ""} {
   }
 }
 
-# CLOCK TREE
-# The primary flavour's BUFx12 drives every level, and M5 carries the clock wires (set by
-# load_design). Balancing loads are left out, since the builder picks an inverter for them
-# that has no layout view here (CTS-0118). Leaf clusters are held to CLUSTER_DIAMETER, because
-# the builder's own choice of 50 um put port registers 45 ps after the mean arrival.
-set clock_buffer BUFx12_ASAP7_75t_$::env(PRIMARY_VT)
-clock_tree_synthesis -root_buf $clock_buffer -buf_list $clock_buffer \
-  -sink_clustering_enable -sink_clustering_size 10 -sink_clustering_max_diameter $::env(CLUSTER_DIAMETER) \
-  -repair_clock_nets -dont_use_dummy_load
-
-# BANKS ON THE TREE
-# A bank clock pin loads its net with 25 fF, as much as fifty flops. Each bank therefore gets
-# a clock buffer of its own, fed from the net that feeds the leaf buffer nearest to its pin,
-# so that it is clocked at the registers' latency without slowing their leaf. Only leaves with
-# no clock gate above them are taken, because a bank's clock must run in every cycle.
+# Whether a clock gate lies above a net.
 proc gated_net {net} {
   while {$net ne "NULL"} {
     set driver ""
@@ -329,6 +326,32 @@ proc gated_net {net} {
   return 0
 }
 
+# CLOCK TREE
+# The primary flavour's BUFx12 drives every level, and M5 carries the clock wires (set by
+# load_design). Balancing loads are left out, since the builder picks an inverter for them
+# that has no layout view here (CTS-0118). Leaf clusters are held to CLUSTER_DIAMETER, because
+# the builder's own choice of 50 um put port registers 45 ps after the mean arrival.
+set clock_buffer BUFx12_ASAP7_75t_$::env(PRIMARY_VT)
+set tree_nets {}
+if {$gate_sinks} {
+  foreach iterm [get_pins -of_objects [all_registers -edge_triggered] -filter "is_clock"] {
+    set net [[sta::sta_to_db_pin $iterm] getNet]
+    if {$net ne "NULL" && ![gated_net $net] && [lsearch -exact $tree_nets [$net getName]] < 0} {
+      lappend tree_nets [$net getName]
+    }
+  }
+  puts "clock nets for the tree builder: $tree_nets"
+  set tree_nets [list -clk_nets $tree_nets]
+}
+clock_tree_synthesis -root_buf $clock_buffer -buf_list $clock_buffer {*}$tree_nets \
+  -sink_clustering_enable -sink_clustering_size 10 -sink_clustering_max_diameter $::env(CLUSTER_DIAMETER) \
+  -repair_clock_nets -dont_use_dummy_load
+
+# BANKS ON THE TREE
+# A bank clock pin loads its net with 25 fF, as much as fifty flops. Each bank therefore gets
+# a clock buffer of its own, fed from the net that feeds the leaf buffer nearest to its pin,
+# so that it is clocked at the registers' latency without slowing their leaf. Only leaves with
+# no clock gate above them are taken, because a bank's clock must run in every cycle.
 # The net that feeds the clock buffer driving a net, or the net itself at the root.
 proc tap_above {net} {
   foreach iterm [$net getITerms] {
@@ -473,6 +496,9 @@ set hung 0
 set spread 0
 foreach entry $gates {
   lassign $entry gate root early
+  if {$gate_sinks && !$early} {
+    continue
+  }
   lassign [[$gate findITerm GCLK] getAvgXY] found x y
   set candidates {}
   dict for {name net} $leaves {

@@ -37,6 +37,8 @@ msm_tile.MAX_UTILISATION := 85
 
 # CLOCK TREE
 msm_tile.CLUSTER_DIAMETER := 20
+# Clock gates are sinks of the tree, with no tree below them (flow/cts.tcl).
+msm_tile.GATE_SINKS := 1
 # A branch buffer further than this (um) from the centre of its loads is moved there (flow/cts.tcl).
 msm_tile.CLOCK_BUFFER_SHIFT := 10
 
