@@ -105,9 +105,10 @@ module msm_engine
     rst_n <= core_rst_n;
   end
 
-  // The tiles take their reset one cycle after the spine, from a register that drives only
-  // their four pins. From the spine's own reset tree it reached them 629 ps after their clock,
-  // past the 400 ps that the tile allows an input.
+  // The tiles' reset pins come from a register behind the spine's that drives only them, and
+  // each tile registers its pin once more, so the tiles reset two cycles after the spine. From
+  // the spine's own reset tree it reached them 629 ps after their clock, past the 400 ps that the
+  // tile allows an input.
   logic tile_rst_n;
 
   always_ff @(posedge clk) begin

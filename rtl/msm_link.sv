@@ -251,8 +251,7 @@ module msm_link (
   assign tx_data = ~tx_data_n;
   assign tx_valid = tx_valid_q && rst_n;
 
-  // A receive copy that is loaded but not started keeps the link idle, so that a preloaded first
-  // phase does not hold off BIST.
+  // A receive copy counts once it is started, since a copy that is only loaded moves no word.
   assign idle = !open && !head_valid && !tx_valid_q;
 
 endmodule
