@@ -176,13 +176,13 @@ until the beat is taken, and must not wait for ready before raising valid.
 change of state shows on ready one cycle later.
 
 - While ``core_rst_n`` is low, and while BIST runs, ready is low.
-- After a core reset or an error the input is out of sync (``STATUS.IN_SYNC``
-  clear). It takes beats and drops them until a beat with ``grid_in_first``
-  arrives. That beat is kept as beat 0 of the next frame, and ``IN_SYNC``
-  sets.
-- While the engine is idle and ``CTRL.RUN`` is clear, the input keeps the
-  first beat of the next frame, takes at most one beat after it, and then
-  holds ready low.
+- After a core reset, a framing error or an aborted solve the input is out of
+  sync (``STATUS.IN_SYNC`` clear). It takes beats and drops them until a beat
+  with ``grid_in_first`` arrives. That beat is kept as beat 0 of the next
+  frame, and ``IN_SYNC`` sets.
+- While the engine is idle and ``CTRL.RUN`` is clear, the input takes no beat
+  if it is in sync. Out of sync, it keeps the first beat of the next frame,
+  takes at most one beat after it, and then holds ready low.
 - A solve starts when the first beat is at the head of the skid, the engine is
   idle, ``RUN`` is set and BIST is not running. The first phase is preloaded
   while the engine is idle, so the load starts in the same cycle and ready
@@ -392,7 +392,8 @@ as 0 and are ignored on write.
      - any of ``ERRORS`` bits 2:0 is set
    * - 5
      - IN_SYNC
-     - the input has seen ``grid_in_first`` since the last reset or error
+     - the input has seen ``grid_in_first`` since the last core reset,
+       framing error or aborted solve
 
 .. list-table:: ERRORS
    :header-rows: 1
@@ -654,11 +655,12 @@ of the listed outcomes.
    * - Beat without ``grid_in_first`` at the head of the input while idle and
        in sync
      - framing error, ``IN_SYNC`` cleared, the beat is dropped
-   * - Beat without ``grid_in_first`` after a reset or error
+   * - Beat without ``grid_in_first`` after a core reset, a framing error or
+       an aborted solve
      - taken and dropped
    * - First beat offered with ``RUN`` clear
-     - held in the input, at most two beats taken, the frame starts when
-       ``RUN`` is set
+     - not taken while in sync. Out of sync, held in the input with at most
+       one beat after it. The frame starts when ``RUN`` is set.
    * - Beat offered in the first cycle after ``core_rst_n`` rises
      - not taken until ready rises, then handled as any beat after a reset
    * - ``grid_out_ready`` low during the unload

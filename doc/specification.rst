@@ -1122,9 +1122,10 @@ and a solve takes one frame in and gives one frame out.
   with ``RUN`` set and waiting for a first beat. It is low while BIST runs.
 - Because phase 0 is preloaded, the load starts with the first beat, and
   ready stays high through a full-rate load.
-- After a core reset or an error, the input discards beats up to the next beat
-  with ``grid_in_first``, which starts the next frame. A good first frame
-  after power-up is therefore kept, and all chips stay on the same frame.
+- After a core reset, a framing error or an aborted solve, the input discards
+  beats up to the next beat with ``grid_in_first``, which starts the next
+  frame. A good first frame after power-up is therefore kept, and all chips
+  stay on the same frame.
 - During a load, a ``first`` on any beat but 0, or a ``last`` on any beat but
   2,047 or missing there, is a framing error, and so is a beat without
   ``first`` where a frame should begin. The solve is aborted as described
