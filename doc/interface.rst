@@ -247,14 +247,14 @@ in order.
   bit 1, and a running solve is aborted.
 - A phase that contains a link copy times out when its cycle count reaches
   ``WATCHDOG`` (count >= ``WATCHDOG``). It sets ``ERRORS`` bit 0 and aborts
-  the solve. A ``WATCHDOG`` of 0 makes every such phase time out at once, and
-  a value written below the count of the running phase times out at once.
+  the solve. Phase 0 holds only the load, so the first phase counted is
+  phase 1, which starts once 256 charge words are loaded. A ``WATCHDOG`` of 0
+  makes every such phase time out at once, and a value written below the
+  count of the running phase times out at once.
 - While ``core_rst_n`` is low the credit count is cleared, arriving words are
   dropped without an error, and neither ``tx_valid`` nor ``rx_credit`` is
   raised.
 - While BIST runs no credit is given, and a word that arrives is unexpected.
-- A link copy that is loaded but not started, such as one in the preloaded
-  first phase, does not make the link busy and does not block a BIST start.
 
 An abort closes every open exchange and stops the credits. Words that a
 neighbour, or on a looped-back link this chip itself, had already sent for
@@ -626,8 +626,8 @@ of the listed outcomes.
    * - ``BIST_CTRL.START`` while a solve runs, the input is in a frame or
        holds a beat, a link copy is open, a link receive register holds a
        word, or BIST runs
-     - ERROR, no BIST run. The preloaded first phase does not count as an
-       open link copy.
+     - ERROR, no BIST run. The preloaded first phase holds only the load and
+       does not block the start.
    * - Frame start arriving in the cycle BIST starts
      - held in the input until BIST ends, then the solve runs
    * - Frame offered while BIST runs

@@ -1675,12 +1675,10 @@ the 6,000 allowed. Bench run ``workload`` at commit a78dc40 measures 5,129
 cycles.
 
 Software starts BIST over AHB. The start is refused with ERROR unless the
-sequencer, the streams and every link are idle. The preloaded phase 0 does not
-count, because a link copy that is loaded but not started leaves the links
-idle. While BIST runs,
-``grid_in_ready`` is low and no credit is given, and a link word that arrives
-is dropped and counted as unexpected. BIST overwrites the banks, which hold no
-state between frames.
+sequencer, the streams and every link are idle. The preloaded phase 0 holds
+only the load and does not count. While BIST runs, ``grid_in_ready`` is low
+and no credit is given, and a link word that arrives is dropped and counted as
+unexpected. BIST overwrites the banks, which hold no state between frames.
 
 Scan
 ----
