@@ -247,10 +247,14 @@ in order.
   bit 1, and a running solve is aborted.
 - A phase that contains a link copy times out when its cycle count reaches
   ``WATCHDOG`` (count >= ``WATCHDOG``). It sets ``ERRORS`` bit 0 and aborts
-  the solve. Phase 0 holds only the load, so the first phase counted is
-  phase 1, which starts once 256 charge words are loaded. A ``WATCHDOG`` of 0
-  makes every such phase time out at once, and a value written below the
-  count of the running phase times out at once.
+  the solve. Phase 0 holds only the load, so the first phase that the
+  watchdog counts is phase 1, which starts once 256 charge words are loaded.
+  A ``WATCHDOG`` of 0 makes every such phase time out at once, and a value
+  written below the count of the running phase times out at once.
+- A link error sets its ``ERRORS`` bit and aborts the solve three cycles
+  after the edge that samples the word or at which the count reaches
+  ``WATCHDOG``. Credits go on until then, so a phase that times out gives
+  W + 3 credits for a ``WATCHDOG`` of W (3 with ``WATCHDOG`` 0).
 - While ``core_rst_n`` is low the credit count is cleared, arriving words are
   dropped without an error, and neither ``tx_valid`` nor ``rx_credit`` is
   raised.
@@ -639,6 +643,8 @@ of the listed outcomes.
    * - Link errors on several links in the same cycle
      - one error is recorded. An unexpected word wins over a timeout, and
        ``LINK`` holds the lowest link index of that kind.
+   * - Link error one to three cycles after another, up to its abort
+     - its bit is also set, and ``LINK`` keeps the link of the first
    * - Unexpected link word while idle (no solve)
      - word dropped, ``ERRORS`` bit 1 set, nothing to abort
    * - Link word during core reset
