@@ -418,7 +418,8 @@ as 0 and are ignored on write.
    * - 10:8
      - LINK
      - link index of the first link error since bits 0 and 1 were both clear
-       (read only)
+       (read only). A timeout names the lowest link whose receive or
+       transmit copy of the phase is still open.
 
 Writing 1 to bits 2:0 of ``ERRORS`` clears them. An error event in the same
 cycle as the clear wins, so the bit stays set. Clearing bits 0 and 1 leaves
