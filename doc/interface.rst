@@ -341,7 +341,9 @@ as 0 and are ignored on write.
      - SOLVE_CYCLES
      - RO
      - 0
-     - bits 19:0 solve time of the last completed solve, from the pins
+     - bits 19:0 solve time ``b - a`` (Grid output), loaded at edge
+       ``b + 1``. A solve aborted at a later edge still sets it, and one
+       aborted by that edge does not.
    * - 0x20
      - BIST_CTRL
      - WO
