@@ -1687,7 +1687,7 @@ Every flop is on a scan chain, no chain is longer than 600 flops, and chain
 lengths are within 10% of each other. Tile chains are stitched inside their
 tile between the tile's scan ports, and the top's chain ports pass them
 straight to the tile. The package sets ``TILE_SCAN_CHAINS`` = 10 and
-``TOP_SCAN_CHAINS`` = 8, which give 48 chains. The final counts are fixed after
+``TOP_SCAN_CHAINS`` = 16, which give 56 chains. The final counts are fixed after
 synthesis and reported in ``runs/``. No chain ends on the first stage of a
 synchroniser. In RTL the scan outputs are tied low, and scan is inserted by the
 flow. We balance the chains because the longest one sets the test time
@@ -1859,8 +1859,8 @@ all. Even over the plan's 34 um of spine, every second track of the vertical lay
 M3 (72 nm), M5 (96 nm) and M7 (128 nm) gives 472 + 354 + 265 = 1,091 places,
 so the link pins use about 73% of them. Spreading them over the whole north
 edge would put about 340 pins over the west tiles, where the top has only M7.
-The south edge carries 332 signal pins (streams, AHB, clocks, resets, test
-and 48 scan chains each way) in the same 1,091 places.
+The south edge carries 348 signal pins (streams, AHB, clocks, resets, test
+and 56 scan chains each way) in the same 1,091 places.
 
 Bank pins
 ~~~~~~~~~
