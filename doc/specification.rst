@@ -1546,8 +1546,9 @@ ASAP7 has no scan flop with an asynchronous reset. No port takes a transfer
 while the logic behind it is in reset.
 
 The tiles take ``core_rst_n`` from a register of the spine (``tile_rst_n``)
-that follows the spine's own reset register and drives only the four tile
-pins. The tiles therefore enter and leave reset one cycle after the spine. In
+that follows the spine's own reset register (``rst_n``) and drives only the
+four tile pins, and each tile registers its pin once more. The tiles'
+registers therefore enter and leave reset two cycles after the spine's. In
 release 1.0 the spine's reset tree reached the tile pins 629 ps after their
 clock, against the 400 ps that a tile gives an input.
 
