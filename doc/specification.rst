@@ -238,7 +238,8 @@ its dimensions are those of the input array.
 Each lane does one 16 x 32 multiply a cycle into a 48-bit accumulator, with a
 five-point operand window. A convolution pass of ``p`` output points should
 take no more than ``1.15 * 5 * p / LANES + 40`` cycles. ``LANES`` is a package
-parameter of 3 to 6, set to 3 for the cell count given above.
+parameter of 3 to 6, set to 3 for the cell count given above. Five and six
+lanes miss the solve budget (see Cycle budget).
 
 A bank read is captured in a lane operand register one cycle after the macro
 samples the address. The macro outputs pass a one-hot AND-OR select over all
@@ -1146,7 +1147,10 @@ The solve must take no more than 40,000 / ``LANES`` core cycles, which is
 13,333 cycles with three lanes. The solve time is counted from the cycle after
 the last charge beat is taken to the cycle in which the first potential beat
 is valid, so the unload is outside it. The load overlaps the first phases,
-but only the work after its last beat counts.
+but only the work after its last beat counts. The figures below are for one
+chip with ``LEVELS`` 3 and a consumer that is always ready. Its links are
+looped back at one cycle each way, so that a word or a credit reaches the
+other end's pins one cycle after it leaves.
 
 Lane work per tile is three passes at each level over 1,024, 128 and 16
 points, with 5 taps each, which is 17,520 multiply-accumulates. The rest of the
@@ -1175,48 +1179,51 @@ overhead, and ignores banks, ports, links, staging and the serial use of a
 tile's pipe. The last column gives the model's estimate for a sequencer that
 prefetches the next phase in 3 cycles, which we have not built.
 
-.. list-table:: Solve time in core cycles (levels 3, one node)
+.. list-table:: Solve time in core cycles
    :header-rows: 1
 
    * - Lanes
      - Budget
-     - Model estimate
-     - Model estimate x lanes
+     - Measured
+     - Measured x lanes
+     - Budget met
      - Dependency bound
      - With 3-cycle phase fetch
    * - 3
      - 13,333
-     - 11,595
-     - 34,784
+     - 11,273
+     - 33,819
+     - yes
      - 6,512
      - 10,782
    * - 4
      - 10,000
-     - 9,853
-     - 39,412
+     - 9,815
+     - 39,260
+     - yes
      - 5,962
      - 9,126
    * - 5
      - 8,000
-     - 9,081
-     - 45,407
+     - 9,483
+     - 47,415
+     - no
      - 5,632
      - 8,354
    * - 6
      - 6,666
-     - 8,630
-     - 51,778
+     - 9,357
+     - 56,142
+     - no
      - 5,412
      - 7,903
 
-The bench measures the RTL at three lanes. Bench run ``workload`` at commit
-a78dc40 gives ``solve_cycles`` 11,273, which is 33,819 lane-cycles against
-40,000, and 15,368 cycles for the whole frame. That is 322 cycles below the
-model's estimate.
-
-In the model's estimate three lanes meet the budget with 13% to spare, four
-lanes by 1.5% (8.7% with the faster phase fetch), and five and six lanes miss
-it. Tile 3 sets the pace:
+The measured column is bench run ``workload`` on the RTL of commit a03d066,
+with ``LANES`` changed only in a copy of the package for four to six lanes.
+Three lanes meet the budget with 15% to spare and four lanes with 1.9%. Five
+and six lanes miss it by 19% and 40%, and in the model they would miss it
+even with the faster phase fetch. At three lanes the whole frame takes 15,368
+cycles. Tile 3 sets the pace:
 
 - Tile 3's low x ghosts arrive on its write port 0, which the load holds until
   its last word. All of tile 3's fine work (x exchanges, four R1x planes on
