@@ -240,7 +240,9 @@ Chip links
 Each link direction is a 64-bit word with a valid and a one-bit credit that
 runs the other way. The chip's serdes carries them between neighbours at any
 latency, but must deliver each direction's words and credits in order and
-without loss. The links of neighbouring chips are wired as below, and the same
+without loss. The solve time grows with the latency, and the specification
+(Cycle budget) gives the latency up to which three lanes meet the solve
+budget. The links of neighbouring chips are wired as below, and the same
 pattern holds for y and z. The 8 x 4 x 4 torus wraps in every axis.
 
 .. list-table:: Wiring between chip A and its +x neighbour B

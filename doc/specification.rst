@@ -1150,7 +1150,7 @@ is valid, so the unload is outside it. The load overlaps the first phases,
 but only the work after its last beat counts. The figures below are for one
 chip with ``LEVELS`` 3 and a consumer that is always ready. Its links are
 looped back at one cycle each way, so that a word or a credit reaches the
-other end's pins one cycle after it leaves.
+other end's pins one cycle after it leaves, unless a latency is given.
 
 Lane work per tile is three passes at each level over 1,024, 128 and 16
 points, with 5 taps each, which is 17,520 multiply-accumulates. The rest of the
@@ -1238,6 +1238,29 @@ cycles. Tile 3 sets the pace:
 - A bank has one reader in a phase, so the low and high ghosts of one array
   need two phases, and each of the 76 phases pays its entry fetch and
   barrier.
+
+A longer link adds to every exchange on the path. The table gives the solve
+at three lanes with every link direction at one fixed latency, from the same
+run with the testbench's word and credit latencies set alike on all links.
+Three lanes meet the budget up to 26 cycles each way.
+
+.. list-table:: Solve time at three lanes against link latency
+   :header-rows: 1
+
+   * - Latency each way (cycles)
+     - Solve (cycles)
+   * - 1
+     - 11,273
+   * - 16
+     - 12,463
+   * - 24
+     - 13,103
+   * - 26
+     - 13,271
+   * - 27
+     - 13,355
+   * - 32
+     - 13,775
 
 Errors and recovery
 -------------------
