@@ -175,7 +175,9 @@ until the beat is taken, and must not wait for ready before raising valid.
 ``grid_in_ready`` comes from a register in front of a two-entry skid, so a
 change of state shows on ready one cycle later.
 
-- While ``core_rst_n`` is low, and while BIST runs, ready is low.
+- For a core reset sampled low at edges 1 to n, ready is low at edges 2 to
+  n + 2 and rises at edge n + 3 at the earliest. A beat taken at edge 1 is
+  lost with the reset. While BIST runs, ready is low.
 - After a core reset, a framing error or an aborted solve the input is out of
   sync (``STATUS.IN_SYNC`` clear). It takes beats and drops them until a beat
   with ``grid_in_first`` arrives. That beat is kept as beat 0 of the next
@@ -211,7 +213,9 @@ may hold ready low for any time, and the solve then stays busy.
 
 An abort sends no further potentials of its frame. A core reset or an abort
 during the unload ends the frame without ``grid_out_last``, so a consumer that
-resynchronises on ``grid_out_first`` never merges two frames.
+resynchronises on ``grid_out_first`` never merges two frames. For a core reset
+sampled low at edges 1 to n, ``grid_out_valid`` is low from edge 2 until the
+unload of the next solve.
 
 The solve time is ``b - a``, where the frame's last charge beat is taken at
 core edge ``a`` and ``grid_out_valid`` of the first potential beat is first
@@ -255,9 +259,10 @@ in order.
   after the edge that samples the word or at which the count reaches
   ``WATCHDOG``. Credits go on until then, so a phase that times out gives
   W + 3 credits for a ``WATCHDOG`` of W (3 with ``WATCHDOG`` 0).
-- While ``core_rst_n`` is low the credit count is cleared, arriving words are
-  dropped without an error, and neither ``tx_valid`` nor ``rx_credit`` is
-  raised.
+- For a core reset sampled low at edges 1 to n, ``tx_valid`` and
+  ``rx_credit`` are low from edge 2 until the next solve raises them. Words
+  and credits that arrive at edges 1 to n + 1 are dropped without an error,
+  and the credit count is cleared.
 - While BIST runs no credit is given, and a word that arrives is unexpected.
 
 An abort closes every open exchange and stops the credits. Words that a
@@ -650,10 +655,12 @@ of the listed outcomes.
      - its bit is also set, and ``LINK`` keeps the link of the first
    * - Unexpected link word while idle (no solve)
      - word dropped, ``ERRORS`` bit 1 set, nothing to abort
-   * - Link word during core reset
+   * - Link word at edges 1 to n + 1 of a core reset sampled low at edges 1
+       to n
      - dropped, no error
-   * - Link credit during core reset
-     - ignored
+   * - Link credit at edges 1 to n + 1 of a core reset sampled low at edges
+       1 to n
+     - dropped, not counted
    * - Link credit while idle, or before the exchange opens
      - counted for the next exchange in program order
    * - Misplaced ``grid_in_first`` or ``grid_in_last`` during a load
@@ -670,8 +677,10 @@ of the listed outcomes.
    * - First beat offered with ``RUN`` clear
      - not taken while in sync. Out of sync, held in the input with at most
        one beat after it. The frame starts when ``RUN`` is set.
-   * - Beat offered in the first cycle after ``core_rst_n`` rises
-     - not taken until ready rises, then handled as any beat after a reset
+   * - Beat offered during a core reset sampled low at edges 1 to n
+     - taken at edge 1 only if ready was already high, and then lost with the
+       reset. Not taken at edges 2 to n + 2, and after that handled as any
+       beat after a reset.
    * - ``grid_out_ready`` low during the unload
      - the unload waits, the solve stays busy, no timeout (the unload has no
        link copy)
