@@ -1596,9 +1596,8 @@ While ``core_rst_n`` is low:
   no word is sent.
 - An AHB access that is in flight or that starts is ended with ERROR.
 
-The engine registers ``core_rst_n`` once, so the ports and units follow the
-reset from the second edge that samples it low to one edge past its release.
-The interface gives the edges of each port. The bank contents are not
+The engine registers ``core_rst_n`` once, so all of this begins at the second
+edge that samples it low. The interface gives the edges of each port. The bank contents are not
 cleared. After the reset the input discards beats
 up to the next ``grid_in_first``, and it starts no frame until software sets
 ``RUN`` again. A core reset of one chip breaks the exchanges of its
