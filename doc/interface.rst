@@ -653,8 +653,10 @@ of the listed outcomes.
        ``LINK`` holds the lowest link index of that kind.
    * - Link error one to three cycles after another, up to its abort
      - its bit is also set, and ``LINK`` keeps the link of the first
-   * - Unexpected link word while idle (no solve)
-     - word dropped, ``ERRORS`` bit 1 set, nothing to abort
+   * - Unexpected link word while idle (no solve), or while ``BUSY`` once
+       the unload has passed its last word to the seven-entry output FIFO
+     - word dropped, ``ERRORS`` bit 1 set, nothing aborted. The waiting
+       potential beats are still sent.
    * - Link word at edges 1 to n + 1 of a core reset sampled low at edges 1
        to n
      - dropped, no error
