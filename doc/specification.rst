@@ -1218,7 +1218,7 @@ prefetches the next phase in 3 cycles, which we have not built.
      - 5,412
      - 7,903
 
-The measured column is bench run ``workload`` on the RTL of commit a03d066,
+The measured column is bench run ``workload`` on the RTL of commit 9f5c3b6,
 with ``LANES`` changed only in a copy of the package for four to six lanes.
 Three lanes meet the budget with 15% to spare and four lanes with 1.9%. Five
 and six lanes miss it by 19% and 40%, and in the model they would miss it
