@@ -1239,10 +1239,11 @@ cycles. Tile 3 sets the pace:
   need two phases, and each of the 76 phases pays its entry fetch and
   barrier.
 
-A longer link adds to every exchange on the path. The table gives the solve
-at three lanes with every link direction at one fixed latency, from the same
-run with the testbench's word and credit latencies set alike on all links.
-Three lanes meet the budget up to 26 cycles each way.
+Every exchange waits for its words and credits to cross the link, so the
+solve grows with the link latency. The table gives the solve at three lanes
+with every link direction at one fixed latency, from the same run with the
+testbench's word and credit latencies set alike on all links. Three lanes
+meet the budget up to 26 cycles each way.
 
 .. list-table:: Solve time at three lanes against link latency
    :header-rows: 1
@@ -1597,10 +1598,10 @@ While ``core_rst_n`` is low:
 - An AHB access that is in flight or that starts is ended with ERROR.
 
 The engine registers ``core_rst_n`` once, so all of this begins at the second
-edge that samples it low. The interface gives the edges of each port. The bank contents are not
-cleared. After the reset the input discards beats
-up to the next ``grid_in_first``, and it starts no frame until software sets
-``RUN`` again. A core reset of one chip breaks the exchanges of its
+edge that samples it low. The interface gives the edges of each port. The bank
+contents are not cleared. After the reset the input discards beats up to the
+next ``grid_in_first``, and it starts no frame until software sets ``RUN``
+again. A core reset of one chip breaks the exchanges of its
 neighbours, which then time out, so it is only used as part of a reset of the
 whole machine.
 
