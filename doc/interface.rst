@@ -175,14 +175,16 @@ until the beat is taken, and must not wait for ready before raising valid.
 ``grid_in_ready`` comes from a register in front of a two-entry skid, so a
 change of state shows on ready one cycle later.
 
-- While ``core_rst_n`` is low, and while BIST runs, ready is low.
-- After a core reset or an error the input is out of sync (``STATUS.IN_SYNC``
-  clear). It takes beats and drops them until a beat with ``grid_in_first``
-  arrives. That beat is kept as beat 0 of the next frame, and ``IN_SYNC``
-  sets.
-- While the engine is idle and ``CTRL.RUN`` is clear, the input keeps the
-  first beat of the next frame, takes at most one beat after it, and then
-  holds ready low.
+- For a core reset sampled low at edges 1 to n, ready is low at edges 2 to
+  n + 2 and rises at edge n + 3 at the earliest. A beat taken at edge 1 is
+  lost with the reset. While BIST runs, ready is low.
+- After a core reset, a framing error or an aborted solve the input is out of
+  sync (``STATUS.IN_SYNC`` clear). It takes beats and drops them until a beat
+  with ``grid_in_first`` arrives. That beat is kept as beat 0 of the next
+  frame, and ``IN_SYNC`` sets.
+- While the engine is idle and ``CTRL.RUN`` is clear, the input takes no beat
+  if it is in sync. Out of sync, it keeps the first beat of the next frame,
+  takes at most one beat after it, and then holds ready low.
 - A solve starts when the first beat is at the head of the skid, the engine is
   idle, ``RUN`` is set and BIST is not running. The first phase is preloaded
   while the engine is idle, so the load starts in the same cycle and ready
@@ -211,7 +213,9 @@ may hold ready low for any time, and the solve then stays busy.
 
 An abort sends no further potentials of its frame. A core reset or an abort
 during the unload ends the frame without ``grid_out_last``, so a consumer that
-resynchronises on ``grid_out_first`` never merges two frames.
+resynchronises on ``grid_out_first`` never merges two frames. For a core reset
+sampled low at edges 1 to n, ``grid_out_valid`` is low from edge 2 until the
+unload of the next solve.
 
 The solve time is ``b - a``, where the frame's last charge beat is taken at
 core edge ``a`` and ``grid_out_valid`` of the first potential beat is first
@@ -247,14 +251,19 @@ in order.
   bit 1, and a running solve is aborted.
 - A phase that contains a link copy times out when its cycle count reaches
   ``WATCHDOG`` (count >= ``WATCHDOG``). It sets ``ERRORS`` bit 0 and aborts
-  the solve. A ``WATCHDOG`` of 0 makes every such phase time out at once, and
-  a value written below the count of the running phase times out at once.
-- While ``core_rst_n`` is low the credit count is cleared, arriving words are
-  dropped without an error, and neither ``tx_valid`` nor ``rx_credit`` is
-  raised.
+  the solve. Phase 0 holds only the load, so the first phase that the
+  watchdog counts is phase 1, which starts once 256 charge words are loaded.
+  A ``WATCHDOG`` of 0 makes every such phase time out at once, and a value
+  written below the count of the running phase times out at once.
+- A link error sets its ``ERRORS`` bit and aborts the solve three cycles
+  after the edge that samples the word or at which the count reaches
+  ``WATCHDOG``. Credits go on until then, so a phase that times out gives
+  W + 3 credits for a ``WATCHDOG`` of W (3 with ``WATCHDOG`` 0).
+- For a core reset sampled low at edges 1 to n, ``tx_valid`` and
+  ``rx_credit`` are low from edge 2 until the next solve raises them. Words
+  and credits that arrive at edges 1 to n + 1 are dropped without an error,
+  and the credit count is cleared.
 - While BIST runs no credit is given, and a word that arrives is unexpected.
-- A link copy that is loaded but not started, such as one in the preloaded
-  first phase, does not make the link busy and does not block a BIST start.
 
 An abort closes every open exchange and stops the credits. Words that a
 neighbour, or on a looped-back link this chip itself, had already sent for
@@ -337,7 +346,9 @@ as 0 and are ignored on write.
      - SOLVE_CYCLES
      - RO
      - 0
-     - bits 19:0 solve time of the last completed solve, from the pins
+     - bits 19:0 solve time ``b - a`` (Grid output), loaded at edge
+       ``b + 1``. A solve aborted at a later edge still sets it, and one
+       aborted by that edge does not.
    * - 0x20
      - BIST_CTRL
      - WO
@@ -392,7 +403,8 @@ as 0 and are ignored on write.
      - any of ``ERRORS`` bits 2:0 is set
    * - 5
      - IN_SYNC
-     - the input has seen ``grid_in_first`` since the last reset or error
+     - the input has seen ``grid_in_first`` since the last core reset,
+       framing error or aborted solve
 
 .. list-table:: ERRORS
    :header-rows: 1
@@ -413,7 +425,8 @@ as 0 and are ignored on write.
    * - 10:8
      - LINK
      - link index of the first link error since bits 0 and 1 were both clear
-       (read only)
+       (read only). A timeout names the lowest link whose receive or
+       transmit copy of the phase is still open.
 
 Writing 1 to bits 2:0 of ``ERRORS`` clears them. An error event in the same
 cycle as the clear wins, so the bit stays set. Clearing bits 0 and 1 leaves
@@ -625,8 +638,8 @@ of the listed outcomes.
    * - ``BIST_CTRL.START`` while a solve runs, the input is in a frame or
        holds a beat, a link copy is open, a link receive register holds a
        word, or BIST runs
-     - ERROR, no BIST run. The preloaded first phase does not count as an
-       open link copy.
+     - ERROR, no BIST run. The preloaded first phase holds only the load and
+       does not block the start.
    * - Frame start arriving in the cycle BIST starts
      - held in the input until BIST ends, then the solve runs
    * - Frame offered while BIST runs
@@ -638,12 +651,18 @@ of the listed outcomes.
    * - Link errors on several links in the same cycle
      - one error is recorded. An unexpected word wins over a timeout, and
        ``LINK`` holds the lowest link index of that kind.
-   * - Unexpected link word while idle (no solve)
-     - word dropped, ``ERRORS`` bit 1 set, nothing to abort
-   * - Link word during core reset
+   * - Link error one to three cycles after another, up to its abort
+     - its bit is also set, and ``LINK`` keeps the link of the first
+   * - Unexpected link word while idle (no solve), or while ``BUSY`` once
+       the unload has passed its last word to the seven-entry output FIFO
+     - word dropped, ``ERRORS`` bit 1 set, nothing aborted. The waiting
+       potential beats are still sent.
+   * - Link word at edges 1 to n + 1 of a core reset sampled low at edges 1
+       to n
      - dropped, no error
-   * - Link credit during core reset
-     - ignored
+   * - Link credit at edges 1 to n + 1 of a core reset sampled low at edges
+       1 to n
+     - dropped, not counted
    * - Link credit while idle, or before the exchange opens
      - counted for the next exchange in program order
    * - Misplaced ``grid_in_first`` or ``grid_in_last`` during a load
@@ -654,13 +673,16 @@ of the listed outcomes.
    * - Beat without ``grid_in_first`` at the head of the input while idle and
        in sync
      - framing error, ``IN_SYNC`` cleared, the beat is dropped
-   * - Beat without ``grid_in_first`` after a reset or error
+   * - Beat without ``grid_in_first`` after a core reset, a framing error or
+       an aborted solve
      - taken and dropped
    * - First beat offered with ``RUN`` clear
-     - held in the input, at most two beats taken, the frame starts when
-       ``RUN`` is set
-   * - Beat offered in the first cycle after ``core_rst_n`` rises
-     - not taken until ready rises, then handled as any beat after a reset
+     - not taken while in sync. Out of sync, held in the input with at most
+       one beat after it. The frame starts when ``RUN`` is set.
+   * - Beat offered during a core reset sampled low at edges 1 to n
+     - taken at edge 1 only if ready was already high, and then lost with the
+       reset. Not taken at edges 2 to n + 2, and after that handled as any
+       beat after a reset.
    * - ``grid_out_ready`` low during the unload
      - the unload waits, the solve stays busy, no timeout (the unload has no
        link copy)
