@@ -212,6 +212,17 @@ foreach inst $gate_clocks {
         $iterm connect $gate_net
       }
     }
+    # The test enable comes from the scan enable net of a flop in the cluster. Copies that kept
+    # their gate's own net left it with 67 loads over 120 um of the tile, which extraction read
+    # at 342 ps of slew against 320, and the routed repair failed (run r18).
+    foreach iterm $cluster {
+      set scan_enable [[$iterm getInst] findITerm SE]
+      if {$scan_enable ne "NULL" && [$scan_enable getNet] ne "NULL"} {
+        [$gate findITerm SE] disconnect
+        [$gate findITerm SE] connect [$scan_enable getNet]
+        break
+      }
+    }
     $gate swapMaster [expr {[llength $cluster] > 6 ? $large_gate : $small_gate}]
     set sum_x 0.0
     set sum_y 0.0

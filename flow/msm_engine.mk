@@ -81,8 +81,10 @@ msm_engine.RECEIVE_TAP_CELL := BUFx4f_ASAP7_75t_SL
 # delay buffers on a trial placement, so its leaves are held to 20 ps (the port skew limit is
 # 44.4 ps).
 msm_engine.BALANCE_TOLERANCE := 20
-# A gate joins the net above the nearest ungated leaf that has at most this many loads. The
-# 32 nets above the leaves carry about 900 leaves, gates and taps, 28 on average.
+# Clock gates are sinks of the tree, with no tree below them (flow/cts.tcl). Only the gates of
+# receive registers are hung one level early, each on the net above the nearest ungated leaf
+# that has at most GATE_NET_LOADS loads.
+msm_engine.GATE_SINKS := 1
 msm_engine.GATE_NET_LOADS := 32
 # Leaf drivers of port registers are moved until those registers lie within this many ps of
 # the mean at SS, 6 ps inside the port skew limit (flow/cts.tcl).
