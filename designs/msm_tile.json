@@ -61,7 +61,6 @@
       "+test=reset_exchange",
       "+test=ahb_resets",
       "+test=link_stress",
-      "+test=link_stress +seed=2",
       "+test=bist_during_solve",
       "+test=framing",
       "+test=busy_writes",

@@ -1650,25 +1650,29 @@ module msm_tb;
   endtask
 
   // RUN: LINK STRESS
+  // Two frames, each with link delays drawn from its own seed (+seed and the next one).
   task automatic test_link_stress();
     load_case(0, "levels3_random");
-    for (int link = 0; link < LINKS; link++) begin
-      word_latency[link] = 8'($urandom_range(40, 0));
-      credit_latency[link] = 8'($urandom_range(40, 0));
-      link_jitter[link] = 4'($urandom_range(7, 0));
-      $display("link %0d to %0d: word latency %0d, credit latency %0d, jitter %0d", link, link ^ 1,
-               word_latency[link], credit_latency[link], link_jitter[link]);
-    end
     out_random_ready = 1'b1;
     power_up();
     program_case(0);
     set_run(1'b1);
-    expect_frame(0);
-    send_frame(0, WORDS - 1, WORDS - 1, 1'b0);
-    wait_frames(1, 80000);
-    $display("solve cycles %0d with link delays", out_first_valid[0] - in_last_taken);
-    reg_expect(REG_FRAMES, 32'hFFFF, 32'd1);
-    check_clean_status();
+    for (int draw = 0; draw < 2; draw++) begin
+      void'($urandom(seed + draw));
+      for (int link = 0; link < LINKS; link++) begin
+        word_latency[link] = 8'($urandom_range(40, 0));
+        credit_latency[link] = 8'($urandom_range(40, 0));
+        link_jitter[link] = 4'($urandom_range(7, 0));
+        $display("seed %0d, link %0d to %0d: word latency %0d, credit latency %0d, jitter %0d", seed + draw, link,
+                 link ^ 1, word_latency[link], credit_latency[link], link_jitter[link]);
+      end
+      expect_frame(0);
+      send_frame(0, WORDS - 1, WORDS - 1, 1'b0);
+      wait_frames(draw + 1, 80000);
+      $display("solve cycles %0d with link delays", out_first_valid[draw] - in_last_taken);
+      reg_expect(REG_FRAMES, 32'hFFFF, 32'(draw + 1));
+      check_clean_status();
+    end
   endtask
 
   // RUN: BIST DURING A SOLVE
