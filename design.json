@@ -82,7 +82,8 @@
       "+test=framing",
       "+test=busy_writes",
       "+test=late_neighbour",
-      "+test=alignment"
+      "+test=alignment",
+      "+test=reset_ports"
     ]
   },
   "spec": "doc/specification.rst",

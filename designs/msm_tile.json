@@ -65,7 +65,8 @@
       "+test=framing",
       "+test=busy_writes",
       "+test=late_neighbour",
-      "+test=alignment"
+      "+test=alignment",
+      "+test=reset_ports"
     ],
     "instance": "dut.u_tile0"
   },

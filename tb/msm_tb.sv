@@ -31,6 +31,7 @@ module msm_tb;
   localparam int TAIL_OVERHEAD = 60;         // two phase ends, the pass command and the first unload word
   localparam int FAULT_LEAD = 4000;          // BIST start to the stuck cell, past a quick march's end
   localparam int HALO_WORDS [3] = '{1536, 3648, 3984};   // tile-to-tile copy words of the program at 1, 2 and 3 levels
+  localparam int FRAME_SLOTS = 16;           // frames a run may expect
 
   // CLOCKS AND RESETS
   logic core_clk;
@@ -206,14 +207,18 @@ module msm_tb;
   int     failures;
   longint cycle;
   longint core_reset_low;
+  longint core_reset_prior;                // edges before this one that sampled core_rst_n low in a row
+  logic   ready_at_reset;                  // ports active at the first edge that sampled a reset
+  logic   valid_at_reset;
+  logic   link_at_reset;
   logic   reset_acted;
   int     halo_expected;                   // tile-to-tile words of the frames expected, for the bank-pin probes
   logic   halo_open;                       // a reset cut solves short, so the count is unknown
   event   ahb_address_taken;
   logic   address_in_core_reset;           // the last address phase was taken with core_rst_n low
 
-  int     expect_slot [8];
-  int     expect_shift [8];
+  int     expect_slot [FRAME_SLOTS];
+  int     expect_shift [FRAME_SLOTS];
   int     send_shift;                      // move of the case, as a beat (word, row, plane)
   int     expect_count;
   int     out_frame;
@@ -224,9 +229,9 @@ module msm_tb;
   logic [63:0] out_hold_data;
   logic   out_hold_first;
   logic   out_hold_last;
-  longint out_first_valid [8];
+  longint out_first_valid [FRAME_SLOTS];
   longint last_link_word;
-  longint out_last_taken [8];
+  longint out_last_taken [FRAME_SLOTS];
   logic   out_random_ready;
   logic   out_stall;
 
@@ -288,6 +293,7 @@ module msm_tb;
   // A cycle's number is that of the rising edge that opens it.
   always @(negedge core_clk) begin
     cycle = cycle + 1;
+    core_reset_prior = core_reset_low;
     if (core_rst_n) begin
       core_reset_low = 0;
     end else begin
@@ -325,6 +331,10 @@ module msm_tb;
   initial begin
     cycle = 0;
     core_reset_low = 0;
+    core_reset_prior = 0;
+    ready_at_reset = 1'b0;
+    valid_at_reset = 1'b0;
+    link_at_reset = 1'b0;
     reset_acted = 1'b0;
     halo_expected = 0;
     halo_open = 1'b0;
@@ -377,7 +387,7 @@ module msm_tb;
     out_hold_last = 1'b0;
     out_random_ready = 1'b0;
     out_stall = 1'b0;
-    for (int frame = 0; frame < 8; frame++) begin
+    for (int frame = 0; frame < FRAME_SLOTS; frame++) begin
       expect_slot[frame] = 0;
       expect_shift[frame] = 0;
       out_first_valid[frame] = -1;
@@ -443,21 +453,30 @@ module msm_tb;
   end
 
   // RESET BEHAVIOUR
-  // The core reset is registered once inside, so outputs are judged from the fourth cycle of a reset.
+  // The core reset is registered once inside. For a reset sampled low at edges 1 to n the
+  // handshake outputs must be low at edges 2 to n + 1, and edge 1 may still show old values.
   task automatic check_reset_state();
-    if (core_reset_low >= 4 && !core_rst_n) begin
+    if (core_reset_low == 1) begin
+      ready_at_reset = grid_in_ready;
+      valid_at_reset = grid_out_valid;
+      link_at_reset = 1'b0;
+      for (int link = 0; link < LINKS; link++) begin
+        link_at_reset = link_at_reset || tx_valid[link] || rx_credit[link];
+      end
+    end
+    if (core_reset_prior > 0) begin
       if (grid_in_ready) begin
-        fail("grid_in_ready high during core reset");
+        fail($sformatf("grid_in_ready high at edge %0d of a core reset", core_reset_prior + 1));
       end
       if (grid_out_valid) begin
-        fail("grid_out_valid high during core reset");
+        fail($sformatf("grid_out_valid high at edge %0d of a core reset", core_reset_prior + 1));
       end
       for (int link = 0; link < LINKS; link++) begin
         if (rx_credit[link]) begin
-          fail($sformatf("link %0d rx_credit during core reset", link));
+          fail($sformatf("link %0d rx_credit at edge %0d of a core reset", link, core_reset_prior + 1));
         end
         if (tx_valid[link]) begin
-          fail($sformatf("link %0d tx_valid during core reset", link));
+          fail($sformatf("link %0d tx_valid at edge %0d of a core reset", link, core_reset_prior + 1));
         end
       end
     end
@@ -497,6 +516,17 @@ module msm_tb;
     y = ((beat / 8) % 16 - (shift / 8) % 16 + 16) % 16;
     z = (beat / 128 - shift / 128 + 16) % 16;
     return x + 8 * y + 128 * z;
+  endfunction
+
+  // The potentials move with the charges when the move keeps the coarsest grid on itself, so a
+  // frame may move by whole points of its coarsest level along y and z and whole words along x.
+  function automatic int frame_shift(input int frame, input int levels);
+    int step;
+    int word_step;
+    step = 1 << (levels - 1);
+    word_step = (step > 2) ? step / 2 : 1;
+    return word_step * (frame % (8 / word_step)) + 8 * step * ((3 * frame) % (16 / step)) +
+           128 * step * ((5 * frame) % (16 / step));
   endfunction
 
   function automatic logic [31:0] config_word(input int slot, input int index);
@@ -743,6 +773,13 @@ module msm_tb;
   // INPUT STREAM
   // Beats are offered at full rate from beat 0 (first) up to stop_after, with last on last_beat.
   task automatic send_frame(input int slot, input int last_beat, input int stop_after, input logic check_ready);
+    beats_taken = 0;
+    core_edge();
+    offer_frame(slot, last_beat, stop_after, check_ready);
+  endtask
+
+  // As send_frame, with beat 0 driven at once, so that the edge after the caller's is the first to see it.
+  task automatic offer_frame(input int slot, input int last_beat, input int stop_after, input logic check_ready);
     int beat;
     logic started;
     beat = 0;
@@ -753,7 +790,6 @@ module msm_tb;
     ready_drops = 0;
     ready_drop_beat = -1;
     ready_drop_cycle = -1;
-    core_edge();
     forever begin
       if (drive_pause) begin
         grid_in_valid <= 1'b0;
@@ -876,6 +912,15 @@ module msm_tb;
     expect_slot[expect_count] = slot;
     expect_shift[expect_count] = send_shift;
     expect_count = expect_count + 1;
+  endtask
+
+  // A core reset ends the solve of the frame expected next, or cuts its unload short.
+  task automatic cut_frame();
+    if (out_frame < expect_count) begin
+      $display("cycle %0d: frame %0d cut by the reset after %0d potential beats", cycle, out_frame, out_beat);
+      out_frame = out_frame + 1;
+      out_beat = 0;
+    end
   endtask
 
   task automatic wait_frames(input int count, input int limit);
@@ -1930,6 +1975,162 @@ module msm_tb;
     check_clean_status();
   endtask
 
+  // RUN: RESETS AT THE PORTS
+  // check_reset_state judges the handshake outputs at every edge of each reset here. The links
+  // carry words and credits in one cycle, so all that was sent before a reset arrives inside it.
+  task automatic settle_after_reset();
+    logic [31:0] errors;
+    repeat (20) core_edge();
+    ahb_settle();
+    reg_read(REG_ERRORS, errors);
+    if ((errors & 32'h707) != 32'h0) begin
+      fail($sformatf("ERRORS 0x%08h after a core reset, expected 0", errors));
+    end
+    reg_expect(REG_CTRL, 32'h1, 32'h0);
+    reg_expect(REG_FRAMES, 32'hFFFF, 32'h0);
+  endtask
+
+  task automatic program_and_run(input int slot);
+    reg_write(REG_ERRORS, 32'h7);
+    program_case(slot);
+    set_run(1'b1);
+  endtask
+
+  // Waits for a frame after a bring-up and checks FRAMES and STATUS. A frame that never comes is
+  // reported, and the machine is reset so that the run goes on.
+  task automatic wait_solved(input int count, input int limit, input int slot);
+    int waited;
+    waited = 0;
+    while (out_frame < count) begin
+      core_edge();
+      waited = waited + 1;
+      if (waited > limit) begin
+        fail($sformatf("potentials of frame %0d not complete after %0d cycles (beat %0d)", out_frame, limit, out_beat));
+        core_reset(16);
+        cut_frame();
+        settle_after_reset();
+        program_and_run(slot);
+        return;
+      end
+    end
+    reg_expect(REG_FRAMES, 32'hFFFF, 32'd1);
+    check_clean_status();
+  endtask
+
+  // A one-cycle reset cuts a load right after the producer's last beat, and the edge that samples
+  // core_rst_n high again is the first to see beat 0 of the next frame. The beat must be taken
+  // only after the reset, kept as beat 0 and solved once RUN is set again.
+  task automatic reset_before_first(input int stop_after, input int frame);
+    logic [31:0] status;
+    send_shift = frame_shift(frame, 1);
+    send_frame(0, WORDS - 1, stop_after, 1'b0);
+    halo_open = 1'b1;
+    core_rst_n <= 1'b0;
+    core_edge();
+    core_rst_n <= 1'b1;
+    send_shift = frame_shift(frame + 1, 1);
+    expect_frame(0);
+    fork
+      offer_frame(0, WORDS - 1, WORDS - 1, 1'b0);
+      begin
+        core_edge();
+        if (!ready_at_reset) begin
+          fail("grid_in_ready low at the edge that sampled the one-cycle reset, so the reset missed the load");
+        end
+        if (s_in_ready) begin
+          fail("grid_in_ready high at the second edge of a one-cycle core reset, with beat 0 of the next frame offered");
+        end
+        settle_after_reset();
+        read_status(status);
+        if (!status[STATUS_IN_SYNC] || status[STATUS_BUSY] || beats_taken > 2) begin
+          fail($sformatf("STATUS 0x%08h and %0d beats taken with RUN clear after beat 0 was offered through the reset, expected IN_SYNC set (beat 0 kept), BUSY clear and at most two beats",
+                         status, beats_taken));
+        end
+        program_and_run(0);
+      end
+    join
+    wait_solved(expect_count, 40000, 0);
+  endtask
+
+  // Kinds: 0 load, 1 link exchange after the load, 2 unload, 3 unload with the consumer holding
+  // ready low. The moment is a charge beat, a link word after the load or a potential beat.
+  task automatic port_reset_trial(input int kind, input int moment, input int length, input int frame);
+    string label;
+    string place;
+    longint start;
+    int words_before;
+    place = (kind == 0) ? "charge beat" : ((kind == 1) ? "link word" : "potential beat");
+    label = $sformatf("core reset of %0d cycles at %s %0d", length, place, moment);
+    $display("cycle %0d: %s", cycle, label);
+    send_shift = frame_shift(frame, 1);
+    beats_taken = 0;
+    // The producer carries on with a cut load, whose later beats the input drops.
+    if (kind == 0) begin
+      fork
+        send_frame(0, WORDS - 1, WORDS - 1, 1'b0);
+        begin
+          wait (beats_taken >= moment);
+          core_reset(length);
+        end
+      join
+      if (!ready_at_reset) begin
+        fail($sformatf("%s: grid_in_ready low as the reset began, so it missed the load", label));
+      end
+    end else begin
+      if (kind >= 2) begin
+        expect_frame(0);
+      end
+      send_frame(0, WORDS - 1, WORDS - 1, 1'b0);
+      start = cycle;
+      words_before = link_words_total();
+      while ((kind == 1) ? (link_words_total() - words_before < moment) :
+             (out_frame != expect_count - 1 || out_beat < moment)) begin
+        core_edge();
+        if (cycle - start > 40000) begin
+          fail($sformatf("%s: the moment never came", label));
+          finish_run();
+        end
+      end
+      if (kind == 3) begin
+        out_stall = 1'b1;
+        repeat (12) core_edge();
+      end
+      core_reset(length);
+      out_stall = 1'b0;
+      if (kind == 1 && !link_at_reset) begin
+        fail($sformatf("%s: no tx_valid or rx_credit as the reset began, so it missed the exchange", label));
+      end
+      if (kind >= 2) begin
+        if (!valid_at_reset) begin
+          fail($sformatf("%s: grid_out_valid low as the reset began, so it missed the unload", label));
+        end
+        cut_frame();
+      end
+    end
+
+    // bring-up and the next frame
+    settle_after_reset();
+    program_and_run(0);
+    send_shift = frame_shift(frame + 1, 1);
+    expect_frame(0);
+    send_frame(0, WORDS - 1, WORDS - 1, 1'b0);
+    wait_solved(expect_count, 40000, 0);
+  endtask
+
+  task automatic test_reset_ports();
+    load_case(0, "levels1_random");
+    power_up();
+    program_case(0);
+    set_run(1'b1);
+    reset_before_first(700, 0);
+    port_reset_trial(0, 300, 2, 2);
+    port_reset_trial(0, 1800, 5, 4);
+    port_reset_trial(1, 1, 3, 6);
+    port_reset_trial(1, 400, 1, 8);
+    port_reset_trial(2, 40, 4, 10);
+    port_reset_trial(3, 1500, 2, 12);
+  endtask
+
   // RUN SELECTION
   initial begin
     if (!$value$plusargs("test=%s", test_name)) begin
@@ -1956,6 +2157,7 @@ module msm_tb;
       "busy_writes": test_busy_writes();
       "late_neighbour": test_late_neighbour();
       "alignment": test_alignment();
+      "reset_ports": test_reset_ports();
       default: fail($sformatf("unknown run %s", test_name));
     endcase
     repeat (20) core_edge();
