@@ -80,7 +80,7 @@
       "+test=link_stress",
       "+test=bist_during_solve",
       "+test=framing",
-      "+test=busy_writes",
+      "+test=busy_unload",
       "+test=late_neighbour",
       "+test=alignment",
       "+test=reset_ports"

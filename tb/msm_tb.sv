@@ -234,6 +234,7 @@ module msm_tb;
   longint out_last_taken [FRAME_SLOTS];
   logic   out_random_ready;
   logic   out_stall;
+  int     out_hold_beat;                   // the consumer takes beats of a frame up to this one only
 
   logic   drive_pause;
   int     beats_taken;
@@ -387,6 +388,7 @@ module msm_tb;
     out_hold_last = 1'b0;
     out_random_ready = 1'b0;
     out_stall = 1'b0;
+    out_hold_beat = -1;
     for (int frame = 0; frame < FRAME_SLOTS; frame++) begin
       expect_slot[frame] = 0;
       expect_shift[frame] = 0;
@@ -834,6 +836,8 @@ module msm_tb;
   always begin
     core_edge();
     if (out_stall) begin
+      grid_out_ready = 1'b0;
+    end else if (out_hold_beat >= 0 && out_beat > out_hold_beat) begin
       grid_out_ready = 1'b0;
     end else if (out_random_ready) begin
       grid_out_ready = ($urandom % 8) != 0;
@@ -1838,17 +1842,24 @@ module msm_tb;
     check_clean_status();
   endtask
 
-  // RUN: WRITES WHILE BUSY
-  // The watchdog is set above the longest exchange phase (about 270 cycles) and below the
-  // fine z pass and the unload, which have no link copy and so must never time out.
-  task automatic test_busy_writes();
+  // RUN: BUSY UNTIL THE LAST POTENTIAL BEAT
+  // The watchdog is set above the longest exchange phase (about 270 cycles) and below the fine z
+  // pass and the held unloads, which have no link copy and so must never time out.
+  task automatic test_busy_unload();
+    int held [5];
     logic [31:0] status;
+    held = '{1, 2, 7, 8, 10};
     load_case(0, "levels3_random");
+    load_case(1, "levels3_second");
     power_up();
     program_case(0);
     reg_write(REG_WATCHDOG, 32'd1000);
     set_run(1'b1);
+
+    // writes during the load and the solve
     expect_frame(0);
+    out_hold_beat = WORDS - 1 - held[0];
+    beats_taken = 0;
     fork
       send_frame(0, WORDS - 1, WORDS - 1, 1'b0);
       begin
@@ -1870,26 +1881,114 @@ module msm_tb;
     reg_expect(REG_COEF + 12'(4 * 14), 32'hFFFF, coef_value(0, 14));
     reg_expect(REG_LEVELS, 32'h3, config_word(0, 0));
 
-    // unload held for three watchdog periods
+    // first beats held for three watchdog periods
+    wait (out_first_valid[0] >= 0);
+    out_stall = 1'b1;
+    repeat (2000) core_edge();
+    read_status(status);
+    if (!status[STATUS_BUSY] || status[STATUS_ERROR]) begin
+      fail($sformatf("STATUS 0x%08h while the unload is held, expected BUSY and no error", status));
+    end
+    repeat (1000) core_edge();
+    out_stall = 1'b0;
+
+    // last beats held
+    for (int frame = 0; frame < 5; frame++) begin
+      held_unload(frame, held[frame], (frame < 4) ? held[frame + 1] : 0);
+    end
+    wait_frames(6, 60000);
+    reg_expect(REG_FRAMES, 32'hFFFF, 32'd6);
+    check_clean_status();
+  endtask
+
+  // A write that must be refused while the engine is busy. One that is taken is put back, so
+  // that the later frames still match the model.
+  task automatic refused_write(input string label, input logic [11:0] address, input logic [31:0] mask,
+                               input logic [31:0] wdata, input logic [31:0] kept);
+    int response;
+    logic [31:0] rdata;
+    ahb_write(address, wdata, response);
+    reg_read(address, rdata);
+    if (response != AHB_ERROR || (rdata & mask) != (kept & mask)) begin
+      fail($sformatf("%s: write 0x%08h to 0x%03h got %s and the register reads 0x%08h, expected ERROR and 0x%08h",
+                     label, wdata, address, response_name(response), rdata, kept));
+      reg_write(address, kept);
+    end
+  endtask
+
+  // The consumer has taken every beat of the frame but the last few. Until it takes them the
+  // engine must stay busy, refuse LEVELS, COEF and BIST starts and leave the next frame waiting.
+  task automatic held_unload(input int frame, input int held_beats, input int next_held);
+    logic [31:0] status;
+    logic [31:0] coef_changed;
+    longint start;
+    int next;
+    int tap;
+    string label;
+    label = $sformatf("%0d potential beats of frame %0d held back", held_beats, frame);
+    start = cycle;
+    while (out_frame != frame || out_beat <= out_hold_beat) begin
+      core_edge();
+      if (cycle - start > 60000) begin
+        fail($sformatf("%s: the unload never reached beat %0d", label, out_hold_beat));
+        finish_run();
+      end
+    end
+    repeat (30) core_edge();
+    read_status(status);
+    if (!status[STATUS_BUSY] || status[STATUS_ERROR]) begin
+      fail($sformatf("%s: STATUS 0x%08h, expected BUSY set and no error", label, status));
+    end
+    reg_expect(REG_FRAMES, 32'hFFFF, 32'(frame));
+    tap = (4 * frame + 2) % COEFS;
+    coef_changed = coef_value(0, tap) ^ 32'h0000_0F0F;
+    refused_write(label, REG_LEVELS, 32'h3, 32'h2, config_word(0, 0));
+    refused_write(label, REG_COEF + 12'(4 * tap), 32'hFFFF, coef_changed, coef_value(0, tap));
+    refused_write(label, REG_BIST_CTRL, 32'h0, 32'h1, 32'h0);
+    read_status(status);
+    if (status[STATUS_BIST_BUSY] || status[STATUS_BIST_DONE]) begin
+      fail($sformatf("%s: STATUS 0x%08h after a BIST start", label, status));
+    end
+
+    // next frame offered with RUN set
+    next = frame + 1;
+    send_shift = frame_shift(next, 3);
+    expect_frame(next % 2);
+    beats_taken = 0;
     fork
-      wait_frames(1, 60000);
+      send_frame(next % 2, WORDS - 1, WORDS - 1, 1'b0);
       begin
-        wait (out_first_valid[0] >= 0);
-        out_stall = 1'b1;
-        repeat (2000) core_edge();
-        read_status(status);
-        if (!status[STATUS_BUSY] || status[STATUS_ERROR]) begin
-          fail($sformatf("STATUS 0x%08h while the unload is held, expected BUSY and no error", status));
+        repeat (300) core_edge();
+        if (beats_taken > 2) begin
+          fail($sformatf("%s: %0d charge beats of the next frame taken with RUN set, so its solve started", label,
+                         beats_taken));
         end
-        repeat (1000) core_edge();
-        out_stall = 1'b0;
+        read_status(status);
+        if (!status[STATUS_BUSY]) begin
+          fail($sformatf("%s: STATUS 0x%08h with the next frame offered, expected BUSY", label, status));
+        end
+
+        // release with RUN clear, so that the engine is left idle
+        set_run(1'b0);
+        out_hold_beat = -1;
+        wait_frames(frame + 1, 1000);
+        read_status(status);
+        if (status[STATUS_BUSY]) begin
+          fail($sformatf("%s: STATUS 0x%08h after the last beat was taken, expected BUSY clear", label, status));
+        end
+        reg_expect(REG_FRAMES, 32'hFFFF, 32'(frame + 1));
+        reg_write(REG_LEVELS, 32'h2);
+        reg_expect(REG_LEVELS, 32'h3, 32'h2);
+        reg_write(REG_COEF + 12'(4 * tap), coef_changed);
+        reg_expect(REG_COEF + 12'(4 * tap), 32'hFFFF, coef_changed);
+        reg_write(REG_LEVELS, config_word(0, 0));
+        reg_write(REG_COEF + 12'(4 * tap), coef_value(0, tap));
+        reg_expect(REG_LEVELS, 32'h3, config_word(0, 0));
+        reg_expect(REG_COEF + 12'(4 * tap), 32'hFFFF, coef_value(0, tap));
+        out_hold_beat = (next_held > 0) ? WORDS - 1 - next_held : -1;
+        set_run(1'b1);
       end
     join
-    wait_idle(1000);
-    reg_write(REG_COEF + 12'(4 * 3), 32'h0000_1111);
-    reg_expect(REG_COEF + 12'(4 * 3), 32'hFFFF, 32'h1111);
-    reg_expect(REG_FRAMES, 32'hFFFF, 32'd1);
-    check_clean_status();
   endtask
 
   // RUN: LATE NEIGHBOUR
@@ -2154,7 +2253,7 @@ module msm_tb;
       "link_stress": test_link_stress();
       "bist_during_solve": test_bist_during_solve();
       "framing": test_framing();
-      "busy_writes": test_busy_writes();
+      "busy_unload": test_busy_unload();
       "late_neighbour": test_late_neighbour();
       "alignment": test_alignment();
       "reset_ports": test_reset_ports();
