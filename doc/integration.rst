@@ -240,7 +240,9 @@ Chip links
 Each link direction is a 64-bit word with a valid and a one-bit credit that
 runs the other way. The chip's serdes carries them between neighbours at any
 latency, but must deliver each direction's words and credits in order and
-without loss. The links of neighbouring chips are wired as below, and the same
+without loss. The solve time grows with the latency, and the specification
+(Cycle budget) gives the latency up to which three lanes meet the solve
+budget. The links of neighbouring chips are wired as below, and the same
 pattern holds for y and z. The 8 x 4 x 4 torus wraps in every axis.
 
 .. list-table:: Wiring between chip A and its +x neighbour B
@@ -366,7 +368,10 @@ each other.
 
 For shift, set ``test_mode`` and ``scan_en`` to 1 and clock ``test_clk`` at up
 to 100 MHz. ``test_mode`` moves both clock roots to ``test_clk``. Shift is the
-only test mode that is timed.
+only test mode that is timed. The shift SDC holds the SE pin of every scan
+flop at 1, not ``scan_en``, because the timer passes no clock through a clock
+gate whose test enable is held at 1. Chip-level shift constraints must leave
+the gates' test enables free in the same way.
 
 The tile as a block
 -------------------

@@ -238,7 +238,8 @@ its dimensions are those of the input array.
 Each lane does one 16 x 32 multiply a cycle into a 48-bit accumulator, with a
 five-point operand window. A convolution pass of ``p`` output points should
 take no more than ``1.15 * 5 * p / LANES + 40`` cycles. ``LANES`` is a package
-parameter of 3 to 6, set to 3 for the cell count given above.
+parameter of 3 to 6, set to 3 for the cell count given above. Five and six
+lanes miss the solve budget (see Cycle budget).
 
 A bank read is captured in a lane operand register one cycle after the macro
 samples the address. The macro outputs pass a one-hot AND-OR select over all
@@ -1122,9 +1123,10 @@ and a solve takes one frame in and gives one frame out.
   with ``RUN`` set and waiting for a first beat. It is low while BIST runs.
 - Because phase 0 is preloaded, the load starts with the first beat, and
   ready stays high through a full-rate load.
-- After a core reset or an error, the input discards beats up to the next beat
-  with ``grid_in_first``, which starts the next frame. A good first frame
-  after power-up is therefore kept, and all chips stay on the same frame.
+- After a core reset, a framing error or an aborted solve, the input discards
+  beats up to the next beat with ``grid_in_first``, which starts the next
+  frame. A good first frame after power-up is therefore kept, and all chips
+  stay on the same frame.
 - During a load, a ``first`` on any beat but 0, or a ``last`` on any beat but
   2,047 or missing there, is a framing error, and so is a beat without
   ``first`` where a frame should begin. The solve is aborted as described
@@ -1145,7 +1147,10 @@ The solve must take no more than 40,000 / ``LANES`` core cycles, which is
 13,333 cycles with three lanes. The solve time is counted from the cycle after
 the last charge beat is taken to the cycle in which the first potential beat
 is valid, so the unload is outside it. The load overlaps the first phases,
-but only the work after its last beat counts.
+but only the work after its last beat counts. The figures below are for one
+chip with ``LEVELS`` 3 and a consumer that is always ready. Its links are
+looped back at one cycle each way, so that a word or a credit reaches the
+other end's pins one cycle after it leaves, unless a latency is given.
 
 Lane work per tile is three passes at each level over 1,024, 128 and 16
 points, with 5 taps each, which is 17,520 multiply-accumulates. The rest of the
@@ -1174,48 +1179,51 @@ overhead, and ignores banks, ports, links, staging and the serial use of a
 tile's pipe. The last column gives the model's estimate for a sequencer that
 prefetches the next phase in 3 cycles, which we have not built.
 
-.. list-table:: Solve time in core cycles (levels 3, one node)
+.. list-table:: Solve time in core cycles
    :header-rows: 1
 
    * - Lanes
      - Budget
-     - Model estimate
-     - Model estimate x lanes
+     - Measured
+     - Measured x lanes
+     - Budget met
      - Dependency bound
      - With 3-cycle phase fetch
    * - 3
      - 13,333
-     - 11,595
-     - 34,784
+     - 11,273
+     - 33,819
+     - yes
      - 6,512
      - 10,782
    * - 4
      - 10,000
-     - 9,853
-     - 39,412
+     - 9,815
+     - 39,260
+     - yes
      - 5,962
      - 9,126
    * - 5
      - 8,000
-     - 9,081
-     - 45,407
+     - 9,483
+     - 47,415
+     - no
      - 5,632
      - 8,354
    * - 6
      - 6,666
-     - 8,630
-     - 51,778
+     - 9,357
+     - 56,142
+     - no
      - 5,412
      - 7,903
 
-The bench measures the RTL at three lanes. Bench run ``workload`` at commit
-a78dc40 gives ``solve_cycles`` 11,273, which is 33,819 lane-cycles against
-40,000, and 15,368 cycles for the whole frame. That is 322 cycles below the
-model's estimate.
-
-In the model's estimate three lanes meet the budget with 13% to spare, four
-lanes by 1.5% (8.7% with the faster phase fetch), and five and six lanes miss
-it. Tile 3 sets the pace:
+The measured column is bench run ``workload`` on the RTL of commit 9f5c3b6,
+with ``LANES`` changed only in a copy of the package for four to six lanes.
+Three lanes meet the budget with 15% to spare and four lanes with 1.9%. Five
+and six lanes miss it by 19% and 40%, and in the model they would miss it
+even with the faster phase fetch. At three lanes the whole frame takes 15,368
+cycles. Tile 3 sets the pace:
 
 - Tile 3's low x ghosts arrive on its write port 0, which the load holds until
   its last word. All of tile 3's fine work (x exchanges, four R1x planes on
@@ -1230,6 +1238,30 @@ it. Tile 3 sets the pace:
 - A bank has one reader in a phase, so the low and high ghosts of one array
   need two phases, and each of the 76 phases pays its entry fetch and
   barrier.
+
+Every exchange waits for its words and credits to cross the link, so the
+solve grows with the link latency. The table gives the solve at three lanes
+with every link direction at one fixed latency, from the same run with the
+testbench's word and credit latencies set alike on all links. Three lanes
+meet the budget up to 26 cycles each way.
+
+.. list-table:: Solve time at three lanes against link latency
+   :header-rows: 1
+
+   * - Latency each way (cycles)
+     - Solve (cycles)
+   * - 1
+     - 11,273
+   * - 16
+     - 12,463
+   * - 24
+     - 13,103
+   * - 26
+     - 13,271
+   * - 27
+     - 13,355
+   * - 32
+     - 13,775
 
 Errors and recovery
 -------------------
@@ -1545,8 +1577,9 @@ ASAP7 has no scan flop with an asynchronous reset. No port takes a transfer
 while the logic behind it is in reset.
 
 The tiles take ``core_rst_n`` from a register of the spine (``tile_rst_n``)
-that follows the spine's own reset register and drives only the four tile
-pins. The tiles therefore enter and leave reset one cycle after the spine. In
+that follows the spine's own reset register (``rst_n``) and drives only the
+four tile pins, and each tile registers its pin once more. The tiles'
+registers therefore enter and leave reset two cycles after the spine's. In
 release 1.0 the spine's reset tree reached the tile pins 629 ps after their
 clock, against the 400 ps that a tile gives an input.
 
@@ -1564,9 +1597,11 @@ While ``core_rst_n`` is low:
   no word is sent.
 - An AHB access that is in flight or that starts is ended with ERROR.
 
-The bank contents are not cleared. After the reset the input discards beats
-up to the next ``grid_in_first``, and it starts no frame until software sets
-``RUN`` again. A core reset of one chip breaks the exchanges of its
+The engine registers ``core_rst_n`` once, so all of this begins at the second
+edge that samples it low. The interface gives the edges of each port. The bank
+contents are not cleared. After the reset the input discards beats up to the
+next ``grid_in_first``, and it starts no frame until software sets ``RUN``
+again. A core reset of one chip breaks the exchanges of its
 neighbours, which then time out, so it is only used as part of a reset of the
 whole machine.
 
@@ -1632,8 +1667,12 @@ Modes
      - test_clk on every flop
      - scan shift only
 
-The flow's own shift constraints leave ``scan_en`` free, so that shift paths
-get hold repair. Only the sign-off constraints hold it at 1. Setup is checked
+The sign-off and hand-off shift constraints hold the SE pin of every scan flop
+at 1, and at the top each tile's ``scan_en`` pin, rather than the ``scan_en``
+port. The timer passes no clock edge through a gate whose test enable is held
+at 1, so a case on the port would leave every register behind a gate
+untimed. The gates' test enables therefore stay free. The flow's own shift
+constraints leave every scan enable free, so that shift paths get hold repair. Setup is checked
 at the slow corner (SS, 0.63 V, 100 C) and hold at the slow and fast corners.
 
 Memory BIST
@@ -1674,12 +1713,10 @@ the 6,000 allowed. Bench run ``workload`` at commit a78dc40 measures 5,129
 cycles.
 
 Software starts BIST over AHB. The start is refused with ERROR unless the
-sequencer, the streams and every link are idle. The preloaded phase 0 does not
-count, because a link copy that is loaded but not started leaves the links
-idle. While BIST runs,
-``grid_in_ready`` is low and no credit is given, and a link word that arrives
-is dropped and counted as unexpected. BIST overwrites the banks, which hold no
-state between frames.
+sequencer, the streams and every link are idle. The preloaded phase 0 holds
+only the load and does not count. While BIST runs, ``grid_in_ready`` is low
+and no credit is given, and a link word that arrives is dropped and counted as
+unexpected. BIST overwrites the banks, which hold no state between frames.
 
 Scan
 ----
@@ -1688,7 +1725,7 @@ Every flop is on a scan chain, no chain is longer than 600 flops, and chain
 lengths are within 10% of each other. Tile chains are stitched inside their
 tile between the tile's scan ports, and the top's chain ports pass them
 straight to the tile. The package sets ``TILE_SCAN_CHAINS`` = 10 and
-``TOP_SCAN_CHAINS`` = 8, which give 48 chains. The final counts are fixed after
+``TOP_SCAN_CHAINS`` = 16, which give 56 chains. The final counts are fixed after
 synthesis and reported in ``runs/``. No chain ends on the first stage of a
 synchroniser. In RTL the scan outputs are tied low, and scan is inserted by the
 flow. We balance the chains because the longest one sets the test time
@@ -1860,8 +1897,8 @@ all. Even over the plan's 34 um of spine, every second track of the vertical lay
 M3 (72 nm), M5 (96 nm) and M7 (128 nm) gives 472 + 354 + 265 = 1,091 places,
 so the link pins use about 73% of them. Spreading them over the whole north
 edge would put about 340 pins over the west tiles, where the top has only M7.
-The south edge carries 332 signal pins (streams, AHB, clocks, resets, test
-and 48 scan chains each way) in the same 1,091 places.
+The south edge carries 348 signal pins (streams, AHB, clocks, resets, test
+and 56 scan chains each way) in the same 1,091 places.
 
 Bank pins
 ~~~~~~~~~
