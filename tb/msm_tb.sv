@@ -208,6 +208,7 @@ module msm_tb;
   longint cycle;
   longint core_reset_low;
   longint core_reset_prior;                // edges before this one that sampled core_rst_n low in a row
+  longint core_reset_after;                // edges since the last one that sampled core_rst_n low
   logic   ready_at_reset;                  // ports active at the first edge that sampled a reset
   logic   valid_at_reset;
   logic   link_at_reset;
@@ -297,8 +298,10 @@ module msm_tb;
     core_reset_prior = core_reset_low;
     if (core_rst_n) begin
       core_reset_low = 0;
+      core_reset_after = core_reset_after + 1;
     end else begin
       core_reset_low = core_reset_low + 1;
+      core_reset_after = 0;
     end
 
     // Outputs mean nothing before the first reset has acted, and a netlist
@@ -333,6 +336,7 @@ module msm_tb;
     cycle = 0;
     core_reset_low = 0;
     core_reset_prior = 0;
+    core_reset_after = 1000;
     ready_at_reset = 1'b0;
     valid_at_reset = 1'b0;
     link_at_reset = 1'b0;
@@ -456,7 +460,8 @@ module msm_tb;
 
   // RESET BEHAVIOUR
   // The core reset is registered once inside. For a reset sampled low at edges 1 to n the
-  // handshake outputs must be low at edges 2 to n + 1, and edge 1 may still show old values.
+  // handshake outputs must be low at edges 2 to n + 1, and ready at edge n + 2 too, while edge 1
+  // may still show old values.
   task automatic check_reset_state();
     if (core_reset_low == 1) begin
       ready_at_reset = grid_in_ready;
@@ -465,6 +470,9 @@ module msm_tb;
       for (int link = 0; link < LINKS; link++) begin
         link_at_reset = link_at_reset || tx_valid[link] || rx_credit[link];
       end
+    end
+    if (core_reset_after == 2 && grid_in_ready) begin
+      fail("grid_in_ready high at edge n + 2 of a core reset sampled low at edges 1 to n");
     end
     if (core_reset_prior > 0) begin
       if (grid_in_ready) begin
