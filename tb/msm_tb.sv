@@ -2224,6 +2224,29 @@ module msm_tb;
     wait_solved(expect_count, 40000, 0);
   endtask
 
+  // A link word that arrives at edges 1 to n + 1 of a reset sampled low at edges 1 to n is
+  // dropped without an error. At edge n + 2 it is an unexpected word, and with no solve running
+  // nothing is aborted.
+  task automatic reset_word_window(input int length, input int link, input int late);
+    logic [31:0] errors;
+    halo_open = 1'b1;
+    core_edge();
+    core_rst_n <= 1'b0;
+    repeat (length) core_edge();
+    core_rst_n <= 1'b1;
+    repeat (late) core_edge();
+    inject_word[link] = 1'b1;
+    core_edge();
+    inject_word[link] = 1'b0;
+    repeat (20) core_edge();
+    ahb_settle();
+    reg_read(REG_ERRORS, errors);
+    if ((late == 0 && errors[10:0] != 11'h0) || (late > 0 && errors[10:0] != {3'(link), 8'h02})) begin
+      fail($sformatf("ERRORS 0x%08h after a word on link %0d at edge %0d of a core reset of %0d cycles", errors, link,
+                     length + 1 + late, length));
+    end
+  endtask
+
   task automatic test_reset_ports();
     load_case(0, "levels1_random");
     power_up();
@@ -2236,6 +2259,9 @@ module msm_tb;
     port_reset_trial(1, 400, 1, 8);
     port_reset_trial(2, 40, 4, 10);
     port_reset_trial(3, 1500, 2, 12);
+    reset_word_window(1, LINK_YP, 0);
+    reset_word_window(4, LINK_ZM, 0);
+    reset_word_window(2, LINK_XP, 1);
   endtask
 
   // RUN SELECTION
