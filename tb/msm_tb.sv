@@ -2150,8 +2150,8 @@ module msm_tb;
         settle_after_reset();
         read_status(status);
         if (!status[STATUS_IN_SYNC] || status[STATUS_BUSY] || beats_taken > 2) begin
-          fail($sformatf("STATUS 0x%08h and %0d beats taken with RUN clear after beat 0 was offered through the reset, expected IN_SYNC set (beat 0 kept), BUSY clear and at most two beats",
-                         status, beats_taken));
+          fail($sformatf("STATUS 0x%08h and %0d beats taken after beat 0 was offered through the reset, %s", status,
+                         beats_taken, "with RUN clear, expected IN_SYNC set (beat 0 kept), BUSY clear and at most two beats"));
         end
         program_and_run(0);
       end
