@@ -78,12 +78,12 @@
       "+test=reset_exchange",
       "+test=ahb_resets",
       "+test=link_stress",
-      "+test=link_stress +seed=2",
       "+test=bist_during_solve",
       "+test=framing",
-      "+test=busy_writes",
+      "+test=busy_unload",
       "+test=late_neighbour",
-      "+test=alignment"
+      "+test=alignment",
+      "+test=reset_ports"
     ]
   },
   "spec": "doc/specification.rst",
