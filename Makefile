@@ -161,7 +161,7 @@ check-floorplan-bad: build/msm_tile/3_place.odb
 
 # CLOCK TREE
 build/%/cts.stamp: build/%/3_place.odb FORCE
-	$(call stamp,build/$*/3_place.odb flow/load.tcl flow/stage.tcl flow/cts.tcl $($*.FLOW_SDC) $($*.CTS_EXTRA),$($*.CELL_PAD) $($*.MAX_UTILISATION) $($*.CLUSTER_DIAMETER) $($*.CLOCK_BUFFER_SHIFT) $($*.TAP_PORTS) $($*.RECEIVE_TAP_CELL) $($*.GATE_NET_LOADS) $($*.GATE_SINKS) $($*.PORT_BALANCE) $($*.PORT_HOLD_STAGE) $(HOLD_MARGIN) $(GATE_CLUSTER_SIZE) $(or $($*.BALANCE_TOLERANCE),$(BALANCE_TOLERANCE)) $(DONT_USE_CELLS))
+	$(call stamp,build/$*/3_place.odb flow/load.tcl flow/stage.tcl flow/cts.tcl $($*.FLOW_SDC) $($*.CTS_EXTRA),$($*.CELL_PAD) $($*.MAX_UTILISATION) $($*.CLUSTER_DIAMETER) $($*.CLOCK_BUFFER_SHIFT) $($*.TAP_PORTS) $($*.RECEIVE_TAP_CELL) $($*.GATE_NET_LOADS) $($*.GATE_SINKS) $($*.TILE_BALANCE) $($*.PORT_BALANCE) $($*.PORT_HOLD_STAGE) $(HOLD_MARGIN) $(GATE_CLUSTER_SIZE) $(or $($*.BALANCE_TOLERANCE),$(BALANCE_TOLERANCE)) $(DONT_USE_CELLS))
 
 # A level with SHIFT_SDC gets a second hold repair under its shift constraints.
 build/%/4_cts.odb: build/%/cts.stamp build/%/3_place.odb

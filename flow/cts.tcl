@@ -313,6 +313,23 @@ if {$mux ne ""} {
   }
 }
 
+# TILE CLOCK PINS
+# With the gates as sinks, the tree builder gathered the gate copies and the tiles into one tree
+# of macro sinks and clocked the tiles' pins with the gates, so the tiles' registers came about
+# 200 ps after the top's (run r18). The tiles' clock pins are therefore set aside like the
+# banks' and fed after the tree, each through a buffer of its own from the tree's root.
+set tile_clocks {}
+if {$gate_sinks} {
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set pin [$inst findITerm core_clk]
+      lappend tile_clocks [list $pin [$pin getNet]]
+      $pin disconnect
+    }
+  }
+  puts "tile clock pins set aside: [llength $tile_clocks]"
+}
+
 # Whether a clock gate lies above a net.
 proc gated_net {net} {
   while {$net ne "NULL"} {
@@ -867,6 +884,66 @@ if {[info exists ::env(PORT_BALANCE)]} {
   puts "port balance: [dict size $registers] registers on port paths, $added delay buffers, $swapped leaf drivers in SLVT, $raised passed a delay buffer"
 }
 
+# TILES ON THE TREE
+# Each tile's buffer is fed from the root net and then delayed by buffers at its input until
+# the tile's pin arrival plus its own longest clock path (its view's max_clock_tree_path) comes
+# within TILE_BALANCE ps below the registers' mean at SS.
+proc tile_insertion {} {
+  foreach lib $::env(MACRO_SLOW_LIBS) {
+    set handle [open $lib]
+    set text [read $handle]
+    close $handle
+    if {[regexp {timing_type : max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([-0-9.]+)"\)} $text -> value]} {
+      return $value
+    }
+  }
+  error "no max_clock_tree_path in the macro views"
+}
+
+proc tile_arrival {pin} {
+  estimate_parasitics -placement
+  set sta_pin [sta::find_pin [[$pin getInst] getName]/[[$pin getMTerm] getName]]
+  set arrivals [::clock_arrival::at_vertex [lindex [$sta_pin vertices] 0] rise 1]
+  return [sta::time_sta_ui [dict get $arrivals core_clk slow]]
+}
+
+if {[llength $tile_clocks]} {
+  set ::clock_tree_built 1
+  set insertion [tile_insertion]
+  set tile_buffer_master [[ord::get_db] findMaster $clock_buffer]
+  set index 0
+  foreach entry $tile_clocks {
+    lassign $entry pin root
+    lassign [$pin getAvgXY] found x y
+    set buffer [odb::dbInst_create $block $tile_buffer_master clkbuf_tile_$index]
+    set net [odb::dbNet_create $block clknet_tile_$index]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $root
+    [$buffer findITerm Y] connect $net
+    $pin connect $net
+    if {$mux ne ""} {
+      lassign [$mux getLocation] mux_x mux_y
+      set x [expr {round($mux_x + 0.8 * ($x - $mux_x))}]
+      set y [expr {round($mux_y + 0.8 * ($y - $mux_y))}]
+    }
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set target [expr {[mean_clock_arrival core_clk slow] - $insertion}]
+    set delays 0
+    while {[set arrival [tile_arrival $pin]] < $target - $::env(TILE_BALANCE) && $delays < 20} {
+      lassign [$buffer getLocation] bx by
+      set dbu [$block getDbUnitsPerMicron]
+      insert_buffer -buffer_cell BUFx2_ASAP7_75t_$::env(PRIMARY_VT) -load_pins [get_pins clkbuf_tile_$index/A] \
+        -location [list [expr {double($bx) / $dbu}] [expr {double($by) / $dbu}]] \
+        -buffer_name clock_tile_delay_${index}_$delays -net_name clock_tile_delay_net_${index}_$delays
+      incr delays
+    }
+    puts [format "tile %s: clock pin at %.1f ps with %d delay buffers, target %.1f ps (mean less %.1f ps)" \
+      [[$pin getInst] getName] $arrival $delays $target $insertion]
+    incr index
+  }
+}
+
 # FABRIC TREE DELAY
 # In the test modes the test clock runs through both clock muxes, and the fabric tree, which
 # clocks only the AHB port, is far shorter than the core tree (run r07: 128 ps against 412 ps
@@ -907,9 +984,12 @@ if {[$block findNet fab_root] ne "NULL"} {
     set before $fabric
     lassign [mean_arrivals] core fabric
     set step [expr {($fabric - $before) / $round}]
-    if {$step <= 0} {
+    # With the gates as sinks the fabric root drives two root buffers, and the first delay
+    # buffer only takes their load off the clock mux (run r18: -0.4 ps), so it is not judged.
+    if {$step <= 0 && $count > 1} {
       error "fabric delay buffers added no delay"
     }
+    set step [expr {max($step, 0)}]
     puts [format "fabric tree: %d buffers, mean arrival %.1f ps against the core's %.1f ps" $count $fabric $core]
   }
   puts [format "fabric tree: %d delay buffers, mean arrival %.1f ps against the core's %.1f ps" \

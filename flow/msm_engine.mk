@@ -85,6 +85,9 @@ msm_engine.BALANCE_TOLERANCE := 20
 # receive registers are hung one level early, each on the net above the nearest ungated leaf
 # that has at most GATE_NET_LOADS loads.
 msm_engine.GATE_SINKS := 1
+# The tiles' clock pins are fed from the root, each delayed until the tile's registers come
+# within this many ps before the registers' mean at SS (flow/cts.tcl).
+msm_engine.TILE_BALANCE := 10
 msm_engine.GATE_NET_LOADS := 32
 # Leaf drivers of port registers are moved until those registers lie within this many ps of
 # the mean at SS, 6 ps inside the port skew limit (flow/cts.tcl).
