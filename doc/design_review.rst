@@ -6,8 +6,8 @@ the plan itself to go on. Every finding below came with a concrete failing case,
 plan was fixed before the RTL was written. A second review of the fixed plan
 found four more faults (SR-1 to SR-4), and one of their fixes changed the
 restriction schedule (SR-5). Five more items came up while the design was
-built and integrated (IR-1 to IR-5). IR-5 was closed by a corrected plan, not by a change of
-the design. The plan of release 1.1 was reviewed on its own (G-1 to G-8, at the end).
+built and integrated (IR-1 to IR-7). IR-5 was closed by a corrected plan, not by a change of
+the design. The plan of release 1.1 was reviewed on its own (G-1 to G-10, at the end).
 
 Bench runs are named by their ``+test`` argument of the top-level testbench.
 
@@ -199,7 +199,7 @@ Bench runs are named by their ``+test`` argument of the top-level testbench.
      - Both are latched at the solve start, and writes to them get ERROR
        while a solve runs, also in the cycle it starts. The level count must
        be equal on every chip, and the watchdog catches a mismatch.
-     - ``busy_writes``
+     - ``busy_unload`` (writes during the load, the solve and a held unload)
    * - DR-14
      - R2 and C2 exchange on the same links at once, and a credit carried no
        exchange tag. Chip A can spend B's R2 credits on C2 words, which B
@@ -336,6 +336,28 @@ Bench runs are named by their ``+test`` argument of the top-level testbench.
        the planned size is now 100,000 cells, twice the corrected estimate, as
        for the tile. The design is unchanged.
      - the size check at the top
+   * - IR-6
+     - The units reset on the engine's registered copy of ``core_rst_n``, a
+       cycle after the pins sample it, and ``grid_in_ready``,
+       ``grid_out_valid``, ``tx_valid`` and ``rx_credit`` are registers that
+       kept their values through that cycle. A one-cycle reset during a load
+       took beat 0 of the next frame into an input in reset, the input then
+       dropped beats 1 to 2,047, and the frame was never solved. Release 1.0
+       has this fault.
+     - serious
+     - Each of the four outputs is held low while the registered reset is
+       low. The interface gives the edges of each port.
+     - ``reset_ports`` (resets of one to five cycles during a load, an
+       exchange and an unload, every handshake output judged at every edge)
+   * - IR-7
+     - ``STATUS.BUSY`` cleared when the unload had written its last word into
+       the seven-entry output FIFO. With up to seven potential beats waiting,
+       a ``LEVELS`` write was taken and changed the level count, and a next
+       frame could start its solve. Release 1.0 has this fault.
+     - serious
+     - Busy lasts until the last potential beat is taken, and the input is
+       not armed for the next frame before that.
+     - ``busy_unload`` (1 to 10 beats held back, around the FIFO's depth)
 
 Release 1.1
 -----------
@@ -343,7 +365,7 @@ Release 1.1
 Release 1.1 keeps the function, modes, clocks and targets of release 1.0 and
 adds clock gates, spare cells and outlines re-derived from the gated
 netlists. Its plan was reviewed in the same way before the flow was changed,
-and the fixes of the first five findings below are in the flow. G-6 to G-8
+and the fixes of the first five findings below are in the flow. G-6 to G-10
 were found in its development runs. The results of the
 covering runs for release 1.1 are in the run records.
 
@@ -447,3 +469,21 @@ covering runs for release 1.1 are in the run records.
        setup -9.6 ps.
      - the top's global route, and ``make port-hold-buffers`` on the routed
        top
+   * - G-9
+     - With the unit enables the tile's gates split into 362 copies, each
+       hung one level above a leaf. They crowded the tile's 16 branch nets,
+       and the leaf balance took 1,286 delay buffers without converging
+       (run r17).
+     - serious
+     - The gate copies stay on the root net as sinks of the tree builder,
+       which builds no tree below them (``GATE_SINKS``, both levels). Only
+       the gates of the top's receive registers are hung one level early.
+     - the clock tree stage and ``make clock-spread`` (run r18)
+   * - G-10
+     - A gate copy took its gate's ``scan_en`` net, so the lanes' gate copies
+       left nets of 67 loads over 120 um of the tile, at 439 ps of slew
+       against 320 once extracted. The routed repair could not reroute them
+       clean (run r18).
+     - serious
+     - Each copy takes the scan enable net of a flop in its own cluster.
+     - extraction before the ECO, and sign-off's slew check (run r18)

@@ -1513,22 +1513,31 @@ gated registers up to 30 ps late and took 613 clock buffers. The clock tree
 script therefore splits the registers of each gate by place into clusters of
 at most ten (``GATE_CLUSTER_SIZE``), the load of a leaf buffer. Every cluster
 gets its own copy of the gate at its centre, which drives the cluster directly
-(``ICGx2`` up to six registers, ``ICGx4`` above). The clock pin of the copy is
-hung on the register tree one level above the nearest ungated leaf buffer,
-where a leaf buffer's input would be, so the copy takes the place of a leaf
-buffer. On the tile the 58 gates become 191 copies, and the tree has 327 clock
-buffers before balancing.
+(``ICGx2`` up to six registers, ``ICGx4`` above) and takes its test enable from
+the scan enable net of a flop in the cluster. The copies stay on the root net,
+and the tree builder takes them as sinks beside the ungated registers and
+builds no tree below them (``GATE_SINKS``). It gathers the copies into a tree
+of their own, in groups of up to four, and balances its ends against the
+register tree's leaves. On the tile the 62 gates become 362 copies.
+
+Hung one level above the nearest ungated leaf instead, in place of a leaf
+buffer, the 362 copies crowded the tile's 16 branch nets, and the leaf balance
+took 1,286 delay buffers without converging (run r17). A copy that kept its
+gate's own test enable net left nets of 67 loads across the tile, over the
+slew limit once extracted (run r18).
 
 A leaf (a buffer or a gate copy) whose registers lie more than
 ``BALANCE_TOLERANCE`` before the registers' mean at SS gets a ``BUFx2`` at its
-input, in rounds. The tolerance is 12 ps on the tile, which takes 161 buffers.
-At the top it is 20 ps, because 12 ps took 997 buffers on a trial placement.
+input, in rounds. The tolerance is 12 ps on the tile, which took 77 buffers in
+run r18, after which every register lay within -12.3 to +41.1 ps of a mean of
+220.8 ps at SS on placement estimates. At the top it is 20 ps, because 12 ps
+took 997 buffers on a trial placement.
 
 The bank clocks are never gated. Each bank gets a buffer of its own on the net
 that feeds the nearest ungated leaf buffer, so its clock runs while the lanes
 beside it are idle. The stage reports give every bank's latency against the
-registers' mean. On the tile the banks are at 252 to 264 ps at SS, against a
-mean of about 229 ps.
+registers' mean. On the tile of run r18 the banks are at 225 to 275 ps at SS,
+against a mean of 221 ps.
 
 At the top the registers within three cells of a link receive or credit input
 (``TAP_PORTS``) are clocked one level of the tree early. The ungated ones of
@@ -1552,13 +1561,12 @@ only 8 ps early and the link inputs took 1,600 hold buffers at global route
 (run r16). Through the SLVT ``BUFx4f`` they sit 16 ps early, and global route
 needed 807 (run r16b).
 
-The top has about 600 gate copies, 75 early taps and 340 ungated leaves on 32
-branch nets. Left to the nearest leaf, the gates of the sequencer and the
-register block put 89 gates on one branch net, which came 90 ps late, and the
-leaf balance then delayed most other leaves to match it (919 buffers, a mean
-of 523 ps at SS). A gate therefore takes the least loaded branch net above a
-leaf within 25 um of its nearest one once that net has more than 32 loads
-(``GATE_NET_LOADS``). The tiles' clock nets are never candidates.
+The gate copies of receive registers are the only ones hung. Each takes the
+branch net above its nearest ungated leaf, or the least loaded such net within
+25 um once that one has more than 32 loads (``GATE_NET_LOADS``). The tiles'
+clock nets are never candidates. With every copy hung this way the nearest
+leaf put 89 gates on one branch net of the top, which came 90 ps late (run
+r15).
 
 Sign-off holds every register on a port path within 5% of the period of the
 registers' mean arrival. After the leaf balance the top moves each leaf driver
