@@ -321,8 +321,8 @@ if {$mux ne ""} {
 set tile_clocks {}
 if {$gate_sinks} {
   foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-      set pin [$inst findITerm core_clk]
+    set pin [$inst findITerm core_clk]
+    if {[[$inst getMaster] isBlock] && $pin ne "NULL"} {
       lappend tile_clocks [list $pin [$pin getNet]]
       $pin disconnect
     }
