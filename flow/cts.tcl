@@ -903,6 +903,7 @@ proc tile_insertion {} {
 proc tile_arrival {pin} {
   estimate_parasitics -placement
   set sta_pin [sta::find_pin [[$pin getInst] getName]/[[$pin getMTerm] getName]]
+  sta::worst_slack_cmd max
   set arrivals [::clock_arrival::at_vertex [lindex [$sta_pin vertices] 0] rise 1]
   return [sta::time_sta_ui [dict get $arrivals core_clk slow]]
 }
@@ -911,6 +912,27 @@ if {[llength $tile_clocks]} {
   set ::clock_tree_built 1
   set insertion [tile_insertion]
   set tile_buffer_master [[ord::get_db] findMaster $clock_buffer]
+  set dbu [$block getDbUnitsPerMicron]
+
+  # One trunk buffer beside the root's driver feeds the four tile buffers: hung straight on the
+  # clock mux's output they slowed it, and with it the whole tree, by about 40 ps each (run r18).
+  set root [lindex $tile_clocks 0 1]
+  set trunk [odb::dbInst_create $block $tile_buffer_master clkbuf_tile_trunk]
+  set trunk_net [odb::dbNet_create $block clknet_tile_trunk]
+  $trunk_net setSigType CLOCK
+  [$trunk findITerm A] connect $root
+  [$trunk findITerm Y] connect $trunk_net
+  set trunk_x 0
+  set trunk_y 0
+  foreach iterm [$root getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lassign [[$iterm getInst] getLocation] trunk_x trunk_y
+    }
+  }
+  $trunk setLocation $trunk_x $trunk_y
+  $trunk setPlacementStatus PLACED
+
+  set tiles {}
   set index 0
   foreach entry $tile_clocks {
     lassign $entry pin root
@@ -918,29 +940,70 @@ if {[llength $tile_clocks]} {
     set buffer [odb::dbInst_create $block $tile_buffer_master clkbuf_tile_$index]
     set net [odb::dbNet_create $block clknet_tile_$index]
     $net setSigType CLOCK
-    [$buffer findITerm A] connect $root
+    [$buffer findITerm A] connect $trunk_net
     [$buffer findITerm Y] connect $net
     $pin connect $net
-    if {$mux ne ""} {
-      lassign [$mux getLocation] mux_x mux_y
-      set x [expr {round($mux_x + 0.8 * ($x - $mux_x))}]
-      set y [expr {round($mux_y + 0.8 * ($y - $mux_y))}]
-    }
-    $buffer setLocation $x $y
+    $buffer setLocation [expr {round($trunk_x + 0.8 * ($x - $trunk_x))}] [expr {round($trunk_y + 0.8 * ($y - $trunk_y))}]
     $buffer setPlacementStatus PLACED
-    set target [expr {[mean_clock_arrival core_clk slow] - $insertion}]
-    set delays 0
-    while {[set arrival [tile_arrival $pin]] < $target - $::env(TILE_BALANCE) && $delays < 20} {
-      lassign [$buffer getLocation] bx by
-      set dbu [$block getDbUnitsPerMicron]
-      insert_buffer -buffer_cell BUFx2_ASAP7_75t_$::env(PRIMARY_VT) -load_pins [get_pins clkbuf_tile_$index/A] \
-        -location [list [expr {double($bx) / $dbu}] [expr {double($by) / $dbu}]] \
-        -buffer_name clock_tile_delay_${index}_$delays -net_name clock_tile_delay_net_${index}_$delays
-      incr delays
-    }
-    puts [format "tile %s: clock pin at %.1f ps with %d delay buffers, target %.1f ps (mean less %.1f ps)" \
-      [[$pin getInst] getName] $arrival $delays $target $insertion]
+    lappend tiles [list $pin $buffer 0]
     incr index
+  }
+
+  # A tile fed this way can still come late, when the trunk's path to its pin is longer than
+  # the register tree's insertion less the tile's own (run r18: pins at 287 to 292 ps against a
+  # target of 198 ps). The rest of the core tree is then delayed at its root, by one BUFx2 a
+  # round at the root's driver, until the tiles' mean is within TILE_BALANCE of the registers'.
+  set tree_pins {}
+  foreach iterm [$root getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getInst] ne $trunk} {
+      lappend tree_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+  }
+  set root_delays 0
+  for {set round 0} {$round < 12} {incr round} {
+    set late 0.0
+    foreach tile $tiles {
+      set late [expr {$late + [tile_arrival [lindex $tile 0]] + $insertion}]
+    }
+    set late [expr {$late / [llength $tiles] - [mean_clock_arrival core_clk slow]}]
+    if {$late <= $::env(TILE_BALANCE)} {
+      break
+    }
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_$::env(PRIMARY_VT) -load_pins [get_pins $tree_pins] \
+      -location [list [expr {double($trunk_x) / $dbu}] [expr {double($trunk_y) / $dbu}]] \
+      -buffer_name clock_root_delay_$root_delays -net_name clock_root_delay_net_$root_delays
+    incr root_delays
+  }
+  puts [format "core tree delayed at its root by %d buffers, tiles' registers %.1f ps after the mean" $root_delays $late]
+
+  # Rounds of one delay buffer for each tile that is still early, measured again after each.
+  for {set round 0} {$round < 20} {incr round} {
+    set target [expr {[mean_clock_arrival core_clk slow] - $insertion}]
+    set early 0
+    set next {}
+    foreach tile $tiles {
+      lassign $tile pin buffer delays
+      if {[tile_arrival $pin] < $target - $::env(TILE_BALANCE)} {
+        lassign [$buffer getLocation] bx by
+        set name [$buffer getName]
+        insert_buffer -buffer_cell BUFx2_ASAP7_75t_$::env(PRIMARY_VT) -load_pins [get_pins $name/A] \
+          -location [list [expr {double($bx) / $dbu}] [expr {double($by) / $dbu}]] \
+          -buffer_name clock_${name}_delay_$delays -net_name clock_${name}_delay_net_$delays
+        incr delays
+        incr early
+      }
+      lappend next [list $pin $buffer $delays]
+    }
+    set tiles $next
+    if {!$early} {
+      break
+    }
+  }
+  set target [expr {[mean_clock_arrival core_clk slow] - $insertion}]
+  foreach tile $tiles {
+    lassign $tile pin buffer delays
+    puts [format "tile %s: clock pin at %.1f ps with %d delay buffers, target %.1f ps (mean less %.1f ps)" \
+      [[$pin getInst] getName] [tile_arrival $pin] $delays $target $insertion]
   }
 }
 
