@@ -1568,14 +1568,28 @@ clock nets are never candidates. With every copy hung this way the nearest
 leaf put 89 gates on one branch net of the top, which came 90 ps late (run
 r15).
 
+At the top the tree builder put the tiles' clock pins into one tree with the
+692 gate copies and clocked them with the gates, about 200 ps late for the
+tiles' registers (run r18). The tiles' clock pins are therefore set aside
+before the tree and fed afterwards from one trunk buffer beside the clock
+mux, each through a buffer of its own. The tiles' pins must come the tile
+view's longest clock path (``max_clock_tree_path``, 221.7 ps at SS) before the
+registers' mean. Where they come later, the rest of the core tree is delayed
+at its root by a ``BUFx2`` a round, and a tile that comes early gets delay
+buffers at its own input, until each is within ``TILE_BALANCE`` (10 ps). In
+run r18 the root took four buffers. Legalisation then moved the new clock
+buffers, and at the end of the stage the tiles' pins were at 285 to 287 ps
+against a registers' mean of 534.3 ps at SS, so the tiles' registers sit
+about 30 to 40 ps before the spine's, as in run r16.
+
 Sign-off holds every register on a port path within 5% of the period of the
 registers' mean arrival. After the leaf balance the top moves each leaf driver
 of port registers that lies more than 38 ps from the mean at SS
 (``PORT_BALANCE``). A late one is swapped to its SLVT twin and then passes
-the delay buffer in front of it, and an early one gets a delay buffer. On the
-top's placement of run r16 the tree took 165 balance buffers, 18 SLVT swaps
-and 7 delay buffers, and every register lay within -36 to +52 ps of a mean of
-511 ps at SS.
+the delay buffer in front of it, and an early one gets a delay buffer. In run
+r18 the top's tree took 2 leaf balance buffers and 2 port balance buffers.
+Every port register lay within -30.8 to +24.3 ps of the mean at SS, and 164
+ungated registers away from any port came 45 to 82 ps late.
 
 Resets
 ~~~~~~

@@ -324,3 +324,13 @@ Runs
      - not run
      - 14,758 die (55.9% starting)
      - r17_tile_unit_enables.rst
+   * - r18
+     - msm_tile
+     - port and BUSY repairs, unit enables, gates as sinks: to GDS and sign-off (SIGNOFF PASS, 30.53 mW)
+     - +15.0
+     - 0
+     - +2.3 at FF
+     - 0
+     - 0 (router and deck)
+     - 14,758 die (56.0% starting)
+     - r18_repairs.rst

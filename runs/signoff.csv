@@ -21,15 +21,15 @@ msm_tile,bench_bist_cycles,5129
 msm_tile,bench_frame_cycles,15368
 msm_tile,bench_lanes,3
 msm_tile,bench_solve_cycles,11273
-msm_tile,cell_area_um2,4434.96
+msm_tile,cell_area_um2,4471.22
 msm_tile,core_area_um2,14226.7
 msm_tile,die_area_um2,14757.7
 msm_tile,excepted_endpoints,0
 msm_tile,exceptions,4
-msm_tile,hold_slack_ns,0.005545
+msm_tile,hold_slack_ns,0.002259
 msm_tile,period_ns,0.8889
-msm_tile,power_mw,35.2622
-msm_tile,setup_slack_ns,0.012117
-msm_tile,synth_cells,23055
-msm_tile,timed_endpoints,28958
-msm_tile,wire_length_um,210741
+msm_tile,power_mw,30.5283
+msm_tile,setup_slack_ns,0.015019
+msm_tile,synth_cells,23292
+msm_tile,timed_endpoints,29821
+msm_tile,wire_length_um,213097
