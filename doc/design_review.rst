@@ -169,8 +169,9 @@ Bench runs are named by their ``+test`` argument of the top-level testbench.
    * - DR-11
      - The flow's shift constraints held ``scan_en`` at 1, and a clock gate
        with its test enable at 1 passes no edge in the timer. Registers
-       behind clock gates then got no shift hold repair, though sign-off
-       times them.
+       behind clock gates then got no shift hold repair, and the sign-off
+       and hand-off shift constraints, which held ``scan_en`` at 1 as well,
+       left them untimed.
      - minor
      - The flow's constraints leave ``scan_en`` free. The sign-off and
        hand-off shift constraints hold the SE pin of every scan flop at 1,
@@ -180,7 +181,7 @@ Bench runs are named by their ``+test`` argument of the top-level testbench.
      - ``make mode-clocks`` at both levels, which fails on any register
        that a mode's sign-off constraints leave without a clock, with its
        bad case ``mode-clocks-bad`` (``scan_en`` held at the port: 3,309 of
-       the tile's 4,420 registers unclocked); sign-off hold in shift at
+       the tile's 4,442 registers unclocked); sign-off hold in shift at
        the fast corner
    * - DR-12
      - The streams had no frame marker. A core reset after 1,000 beats

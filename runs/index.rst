@@ -334,3 +334,13 @@ Runs
      - 0 (router and deck)
      - 14,758 die (56.0% starting)
      - r18_repairs.rst
+   * - r18
+     - msm_engine
+     - port and BUSY repairs, unit enables, gates as sinks, tiles balanced on their insertion delay: stopped in global route before its full route (detours)
+     - -1,637 at global route
+     - -141,545 at global route
+     - +16.1 at the clock tree
+     - 0
+     - not run
+     - 80,830 die
+     - r18_repairs.rst
