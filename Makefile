@@ -171,7 +171,7 @@ build/%/4_cts.odb: build/%/cts.stamp build/%/3_place.odb
 
 # GLOBAL ROUTE
 build/%/grt.stamp: build/%/4_cts.odb FORCE
-	$(call stamp,build/$*/4_cts.odb flow/load.tcl flow/stage.tcl flow/global_route.tcl flow/incremental.tcl $($*.FLOW_SDC) $($*.CTS_EXTRA),$($*.MAX_LAYER) $($*.MAX_UTILISATION) $($*.SLEW_MARGIN) $($*.MAX_WIRE_LENGTH) $($*.FULL_ROUTE) $($*.ROUTED_LAYER_RC) $(LAYER_ADJUSTMENTS) $(HOLD_MARGIN))
+	$(call stamp,build/$*/4_cts.odb flow/load.tcl flow/stage.tcl flow/global_route.tcl flow/incremental.tcl $($*.FLOW_SDC) $($*.CTS_EXTRA),$($*.MAX_LAYER) $($*.MAX_UTILISATION) $($*.SLEW_MARGIN) $($*.MAX_WIRE_LENGTH) $($*.FULL_ROUTE) $($*.PRE_ROUTE_REPAIR) $($*.ROUTED_LAYER_RC) $(LAYER_ADJUSTMENTS) $(HOLD_MARGIN))
 
 build/%/5_1_grt.odb: build/%/grt.stamp build/%/4_cts.odb
 	@echo "global route $*"

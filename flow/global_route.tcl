@@ -19,12 +19,26 @@ foreach {layer adjustment} $::env(LAYER_ADJUSTMENTS) {
   }
 }
 
+# ELECTRICAL REPAIR BEFORE THE FIRST ROUTE
+# The clock tree stage adds cells (gate copies, balance and hold buffers) and runs no electrical
+# repair after them. At the top, the first repair on the global route then buffered 602 nets
+# (1,418 buffers, mostly the enable nets of the gate copies), and the incremental route of
+# those buffers left 60 nets on detours round the spine's crowded middle (run r18). A level
+# with PRE_ROUTE_REPAIR=1 repairs on placement estimates here, so that those buffers are
+# routed by the full route below with every other net.
+if {[info exists ::env(PRE_ROUTE_REPAIR)] && $::env(PRE_ROUTE_REPAIR)} {
+  repair_design -slew_margin 20 -cap_margin 20
+  legalise
+  estimate_parasitics -placement
+}
+
 # GLOBAL ROUTE
 # The router stops with an error while any edge overflows, and the congestion report is
 # kept for the stage that follows.
 pin_access
 global_route -congestion_iterations 50 -verbose \
   -congestion_report_file $::env(BUILD_DIR)/5_1_congestion.rpt
+report_detours route
 
 # REPAIR ON ROUTED PARASITICS
 # Extracted slews came out up to 13% above the global route estimate on long data nets into
@@ -46,7 +60,27 @@ proc note_overflow {label} {
     lappend ::overflowed $label
   }
 }
-note_overflow first
+# The repairs between the incremental routes below are judged on the routes that they see: in
+# run r18 the top's setup repair ran on 60 detoured nets at -1,243.6 ps and the next one on
+# 128 at -1,637.1 ps, each for over half an hour, and the full route at the end of the stage
+# was never reached. An incremental route that leaves an overflowed edge or a detour is
+# therefore followed at once by a full route of every net. The tile's routes have had neither
+# (run r18), so its stage takes the same path as before.
+set rerouted {}
+proc settle {label} {
+  note_overflow $label
+  if {[lsearch -exact $::overflowed $label] < 0} {
+    return 0
+  }
+  puts "global route: routing every net again after the $label route"
+  global_route -congestion_iterations 50 -verbose \
+    -congestion_report_file $::env(BUILD_DIR)/5_1_congestion.rpt
+  report_detours ${label}_full
+  set ::overflowed [lsearch -all -inline -not -exact $::overflowed $label]
+  lappend ::rerouted $label
+  return 1
+}
+settle first
 
 estimate_parasitics -global_routing
 repair_timing -setup -repair_tns 100 -max_utilization $::env(MAX_UTILISATION)
@@ -69,7 +103,7 @@ if {[info exists ::env(MAX_WIRE_LENGTH)] && $::env(MAX_WIRE_LENGTH) ne ""} {
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(SLEW_MARGIN) {*}$wire_limit
 global_route -start_incremental
 legalise
-note_overflow design
+settle design
 
 # SETUP AFTER THE WIRE BUFFERS
 # The buffers of that repair lengthen some paths that the timing repair above had just met: in
@@ -79,7 +113,7 @@ estimate_parasitics -global_routing
 repair_timing -setup -repair_tns 100 -max_utilization $::env(MAX_UTILISATION)
 global_route -start_incremental
 legalise
-note_overflow setup
+set setup_rerouted [settle setup]
 
 # FULL ROUTE
 # Run r09's top left two overflowed edges (M3 and M5) after the 542 buffers of the first
@@ -88,25 +122,23 @@ note_overflow setup
 # after it. It comes before the final hold repair: in run r09c it came after, rerouted the short
 # hold paths shorter and left hold at FF at 3.1 ps on the tile. A level with FULL_ROUTE=always
 # is routed again in full here in every run (the tile, whose run r10 was built so); any other
-# only when an incremental route above left an overflowed edge. Until run r12 the stage read
-# a missing congestion report as no overflow, though the router writes none with congestion
-# allowed. The top's full route moved long nets between layers in the probe of run r10 and
-# took setup from +0.2 ps to -76.5 ps (a tile's scan output into its port, on views whose
-# output arcs were 47 to 61 ps slow), so a level that is routed again only on an overflow has
-# its setup repaired once more on the new routes.
+# level is routed again right after an incremental route that left an overflowed edge or a
+# detour (settle above). Until run r12 the stage read a missing congestion report as no
+# overflow, though the router writes none with congestion allowed. The top's full route moved
+# long nets between layers in the probe of run r10 and took setup from +0.2 ps to -76.5 ps (a
+# tile's scan output into its port, on views whose output arcs were 47 to 61 ps slow), so when
+# the full route followed the setup repair, setup is repaired once more on the new routes.
 set always [expr {[info exists ::env(FULL_ROUTE)] && $::env(FULL_ROUTE) eq "always"}]
-if {$always || [llength $overflowed] > 0} {
-  puts "global route: routing every net again (FULL_ROUTE [expr {$always ? {always} : {unset}}], overflow after: [join $overflowed {, }])"
+if {$always} {
+  puts "global route: routing every net again (FULL_ROUTE always, routed again before: [join $rerouted {, }])"
   global_route -congestion_iterations 50 -verbose -congestion_report_file $::env(BUILD_DIR)/5_1_congestion.rpt
   report_detours full
-  set overflowed {}
-  if {!$always} {
-    estimate_parasitics -global_routing
-    repair_timing -setup -repair_tns 100 -max_utilization $::env(MAX_UTILISATION)
-    global_route -start_incremental
-    legalise
-    note_overflow full_setup
-  }
+} elseif {$setup_rerouted} {
+  estimate_parasitics -global_routing
+  repair_timing -setup -repair_tns 100 -max_utilization $::env(MAX_UTILISATION)
+  global_route -start_incremental
+  legalise
+  note_overflow full_setup
 }
 
 # FINAL HOLD REPAIR

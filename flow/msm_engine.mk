@@ -62,6 +62,10 @@ msm_engine.SLEW_MARGIN := 35
 # and -88.2 ps extracted on the routed top.
 msm_engine.ROUTED_LAYER_RC := M2 0.0317 0.2044 M3 0.0316 0.1708 M4 0.0182 0.1959 \
   M5 0.0188 0.1935 M6 0.0110 0.1795 M7 0.0121 0.2081
+# Electrical repair on placement estimates before the first route (flow/global_route.tcl): the
+# clock tree's gate copies left 602 nets over the slew or capacitance limits at the first
+# repair on the route of run r18.
+msm_engine.PRE_ROUTE_REPAIR := 1
 
 # CLOCK TREE
 # Leaf clusters of 20 um left a leaf wire round a staging bank at 68.8 ps of slew at SS, and
