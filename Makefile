@@ -68,13 +68,15 @@ $(LIB_CACHE)/%.lib: $(LIB_SOURCE)/%.lib
 LIBS := $(SLOW_LIBS) $(FAST_LIBS)
 
 # ENVIRONMENT OF A STAGE
+# A level may hold back its own share of each layer's tracks from the global router.
+layer_adjustments = $(or $($(1).LAYER_ADJUSTMENTS),$(LAYER_ADJUSTMENTS))
 level_env = $(foreach v,$(filter $(1).%,$(.VARIABLES)),$(patsubst $(1).%,%,$(v))='$($(v))') \
   DESIGN=$(1) BUILD_DIR=build/$(1) \
   TECH_LEF='$(TECH_LEF)' CELL_LEFS='$(CELL_LEFS)' RAM_LEF='$(RAM_LEF)' RAM_LIB='$(RAM_LIB)' \
   SLOW_LIBS='$(SLOW_LIBS)' FAST_LIBS='$(FAST_LIBS)' TYPICAL_LIBS='$(TYPICAL_LIBS)' MACRO_LEFS='$(RAM_LEF) $($(1).MACRO_LEFS)' \
   MACRO_SLOW_LIBS='$(RAM_LIB) $($(1).MACRO_SLOW_LIBS)' MACRO_FAST_LIBS='$(RAM_LIB) $($(1).MACRO_FAST_LIBS)' \
   FLOW_SDC=$($(1).FLOW_SDC) DONT_USE_CELLS='$(DONT_USE_CELLS)' SITE=$(SITE) TAP_CELL=$(TAP_CELL) \
-  PRIMARY_VT=$(PRIMARY_VT) HOLD_MARGIN=$(HOLD_MARGIN) LAYER_ADJUSTMENTS='$(LAYER_ADJUSTMENTS)' \
+  PRIMARY_VT=$(PRIMARY_VT) HOLD_MARGIN=$(HOLD_MARGIN) LAYER_ADJUSTMENTS='$(call layer_adjustments,$(1))' \
   GATE_CLUSTER_SIZE=$(GATE_CLUSTER_SIZE) BALANCE_TOLERANCE=$(or $($(1).BALANCE_TOLERANCE),$(BALANCE_TOLERANCE))
 
 # SYNTHESIS
@@ -171,7 +173,7 @@ build/%/4_cts.odb: build/%/cts.stamp build/%/3_place.odb
 
 # GLOBAL ROUTE
 build/%/grt.stamp: build/%/4_cts.odb FORCE
-	$(call stamp,build/$*/4_cts.odb flow/load.tcl flow/stage.tcl flow/global_route.tcl flow/incremental.tcl $($*.FLOW_SDC) $($*.CTS_EXTRA),$($*.MAX_LAYER) $($*.MAX_UTILISATION) $($*.SLEW_MARGIN) $($*.MAX_WIRE_LENGTH) $($*.FULL_ROUTE) $($*.PRE_ROUTE_REPAIR) $($*.ROUTED_LAYER_RC) $(LAYER_ADJUSTMENTS) $(HOLD_MARGIN))
+	$(call stamp,build/$*/4_cts.odb flow/load.tcl flow/stage.tcl flow/global_route.tcl flow/incremental.tcl $($*.FLOW_SDC) $($*.CTS_EXTRA),$($*.MAX_LAYER) $($*.MAX_UTILISATION) $($*.SLEW_MARGIN) $($*.MAX_WIRE_LENGTH) $($*.FULL_ROUTE) $($*.PRE_ROUTE_REPAIR) $($*.ROUTED_LAYER_RC) $(call layer_adjustments,$*) $(HOLD_MARGIN))
 
 build/%/5_1_grt.odb: build/%/grt.stamp build/%/4_cts.odb
 	@echo "global route $*"
