@@ -69,12 +69,15 @@ msm_engine.PRE_ROUTE_REPAIR := 1
 # Share of each layer's tracks held back from the global router (flow/config.mk for the tile).
 # On run r18's clock tree database, the first route with the tile's shares began with 2,728
 # overflowed edges (M3 1,580, M5 756, M7 334), nearly all at x = 130 to 160 um, y = 180 to 200 um,
-# where the staging banks' read data run north to the logic that takes it. The router
-# needed 33 extra iterations (15 minutes) and left 156 nets on detours of up to 4.5 times their
-# span, such as the tiles' BIST fail address (153 um of span, 697 um of guides); setup at global
-# route then read -1.2 ns. With these shares the same database routed in 3 extra iterations with
-# no detour, 709,641 um against 818,233 um, and setup read -67.1 ps before any repair.
-msm_engine.LAYER_ADJUSTMENTS := M2 0.5 M3 0.25 M4 0.2 M5 0.15 M6 0.2 M7 0.15
+# where the staging banks' read data run north to the logic that takes it. The router needed
+# 33 extra iterations (15 minutes) and left 156 nets on detours of up to 4.5 times their span,
+# such as the tiles' BIST fail address (153 um of span, 697 um of guides); setup at global route
+# then read -1.2 ns. With M3 0.25, M4 and M6 0.2, M5 and M7 0.15 the first route took 3 extra
+# iterations with no detour, but the hold buffers' route overflowed and the full route after it
+# took 36 extra iterations and left setup at -1.08 ns. With the shares below, the first route took
+# 2 extra iterations (704,732 um against 818,233 um, no detour, -48.7 ps before any repair) and
+# the stage ended at -6.4 ps (run r19, runs/excerpts/top_grt_probe_r19.txt).
+msm_engine.LAYER_ADJUSTMENTS := M2 0.5 M3 0.15 M4 0.15 M5 0.1 M6 0.15 M7 0.1
 
 # CLOCK TREE
 # Leaf clusters of 20 um left a leaf wire round a staging bank at 68.8 ps of slew at SS, and
