@@ -192,12 +192,20 @@ build/%/5_2_route.odb: build/%/route.stamp build/%/5_1_grt.odb
 # The last setup misses are repaired on the routed database, judged with extracted
 # parasitics, by threshold swaps that leave every cell and wire in place.
 build/%/eco.stamp: build/%/5_2_route.odb FORCE
-	$(call stamp,build/$*/5_2_route.odb flow/load.tcl flow/stage.tcl flow/eco_extract.tcl flow/eco.tcl $($*.FLOW_SDC),$($*.ECO_KEEP_CLOCK))
+	$(call stamp,build/$*/5_2_route.odb flow/load.tcl flow/stage.tcl flow/eco_extract.tcl flow/eco.tcl $($*.FLOW_SDC) $($*.ECO_EXTRA),$($*.ECO_KEEP_CLOCK))
 
 build/%/5_3_eco.odb: build/%/eco.stamp build/%/5_2_route.odb
 	@echo "eco $*"
 	$(call openroad_tcl,$*,flow/eco_extract.tcl,,5_3_eco_extract)
 	$(call openroad_tcl,$*,flow/eco.tcl,,5_3_eco)
+
+# The top's ECO goes on to a timing repair with placement and routing (flow/eco_repair.tcl).
+build/msm_engine/5_3_eco.odb: build/msm_engine/eco.stamp build/msm_engine/5_2_route.odb
+	@echo "eco msm_engine"
+	$(call openroad_tcl,msm_engine,flow/eco_extract.tcl,,5_3_eco_extract)
+	$(call openroad_tcl,msm_engine,flow/eco.tcl,,5_3_eco)
+	$(call openroad_tcl,msm_engine,flow/eco_repair_extract.tcl,,5_3_eco_repair_extract)
+	$(call openroad_tcl,msm_engine,flow/eco_repair.tcl,,5_3_eco_repair)
 
 # FINISHING
 # One session writes the final database, DEF, netlist, SPEF of each corner and SDC.

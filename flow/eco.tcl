@@ -92,9 +92,15 @@ proc endpoint_slack {pin kind corners} {
 }
 set hold_swapped 0
 set hold_kept 0
+# The failing paths are read into pins before any swap: a swap updates the timing, and a path
+# found before it no longer stands (run r19's top crashed in get_property on the second path).
+set failing {}
 foreach path [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max 0] {
-  set endpoint [get_property $path endpoint]
-  foreach pin [[$path path] pins] {
+  lappend failing [list [get_property $path endpoint] [[$path path] pins]]
+}
+foreach entry $failing {
+  lassign $entry endpoint pins
+  foreach pin $pins {
     set iterm [sta::sta_to_db_pin $pin]
     if {$iterm eq "NULL" || ![$iterm isOutputSignal]} {
       continue

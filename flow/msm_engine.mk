@@ -121,3 +121,6 @@ msm_engine.CTS_EXTRA := flow/shift_hold.tcl constraints/msm_engine_shift_flow.sd
 # The threshold swaps leave the clock network alone, so that the core tree keeps the balance
 # with the fabric tree's delay chain that the clock tree stage set.
 msm_engine.ECO_KEEP_CLOCK := 1
+# After the swaps, the top's ECO repairs timing with resized and added cells, placed and routed
+# again where they changed (flow/eco_repair.tcl, run r19).
+msm_engine.ECO_EXTRA := flow/eco_repair_extract.tcl flow/eco_repair.tcl
