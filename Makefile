@@ -192,7 +192,7 @@ build/%/5_2_route.odb: build/%/route.stamp build/%/5_1_grt.odb
 # The last setup misses are repaired on the routed database, judged with extracted
 # parasitics, by threshold swaps that leave every cell and wire in place.
 build/%/eco.stamp: build/%/5_2_route.odb FORCE
-	$(call stamp,build/$*/5_2_route.odb flow/load.tcl flow/stage.tcl flow/eco_extract.tcl flow/eco.tcl $($*.FLOW_SDC) $($*.ECO_EXTRA),$($*.ECO_KEEP_CLOCK))
+	$(call stamp,build/$*/5_2_route.odb flow/load.tcl flow/stage.tcl flow/eco_extract.tcl flow/eco.tcl $($*.FLOW_SDC) $($*.ECO_EXTRA),$(strip $($*.ECO_KEEP_CLOCK) $($*.ECO_ELECTRICAL)))
 
 build/%/5_3_eco.odb: build/%/eco.stamp build/%/5_2_route.odb
 	@echo "eco $*"

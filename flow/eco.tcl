@@ -161,6 +161,13 @@ foreach line [split $violators \n] {
   }
 }
 puts "eco electrical: [dict size $repaired] nets over the slew or capacitance limit on extracted parasitics"
+# A level with ECO_ELECTRICAL=repair leaves them to its timing repair with placement
+# (flow/eco_repair.tcl): at the top of run r19 the double-spaced route of one such net left 152
+# router violations that did not fall over several passes.
+if {[dict size $repaired] > 0 && [info exists ::env(ECO_ELECTRICAL)] && $::env(ECO_ELECTRICAL) eq "repair"} {
+  puts "eco electrical: left to the timing repair"
+  set repaired {}
+}
 if {[dict size $repaired] > 0} {
   set top_layer $::env(MAX_LAYER)
   set_routing_layers -signal M2-$top_layer -clock M4-$top_layer

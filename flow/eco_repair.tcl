@@ -2,7 +2,8 @@
 # The top repairs what the threshold swaps of flow/eco.tcl left, with cells
 # resized and buffers added, on extracted parasitics. In run r19 the top's extraction read
 # setup at -71.2 ps (-6.4 ps at global route) and hold at -14.5 ps at FF on a link input, and
-# the swaps left 64 endpoints failing with nothing left to swap. Only new and resized cells
+# the swaps left 64 endpoints failing with nothing left to swap. Nets over the slew or
+# capacitance limit are repaired here too (ECO_ELECTRICAL=repair). Only new and resized cells
 # are placed again; every net whose pins changed is routed again, and the rest of the
 # layout keeps its wires.
 source flow/stage.tcl
@@ -45,6 +46,7 @@ foreach {layer adjustment} $::env(LAYER_ADJUSTMENTS) {
   }
 }
 global_route -start_incremental
+repair_design -slew_margin 10 -cap_margin 10 -max_utilization $::env(MAX_UTILISATION)
 repair_timing -setup -repair_tns 100 -skip_buffer_removal -max_utilization $::env(MAX_UTILISATION)
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin 5 -max_utilization $::env(MAX_UTILISATION)

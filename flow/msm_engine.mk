@@ -124,3 +124,4 @@ msm_engine.ECO_KEEP_CLOCK := 1
 # After the swaps, the top's ECO repairs timing with resized and added cells, placed and routed
 # again where they changed (flow/eco_repair.tcl, run r19).
 msm_engine.ECO_EXTRA := flow/eco_repair_extract.tcl flow/eco_repair.tcl
+msm_engine.ECO_ELECTRICAL := repair
