@@ -344,3 +344,13 @@ Runs
      - not run
      - 80,830 die
      - r18_repairs.rst
+   * - r19
+     - msm_engine
+     - r18's tree; repair before the first route, the top's own track shares: routed clean; ECO's timing repair failed (145 router violations); the swapped layout finished and signed off to read its figures (SIGNOFF FAIL on its known misses)
+     - -22.0
+     - -130.6
+     - -14.7 at FF (-21.7 in shift)
+     - 0
+     - 0 (router and deck)
+     - 80,830 die
+     - r19_top.rst
