@@ -11,9 +11,10 @@ set_clock_uncertainty -hold 8 [get_clocks fab_clk]
 # MODE
 set_case_analysis 0 [get_ports test_mode] ;# functional clocks through both muxes
 set_case_analysis 0 [get_ports scan_en] ;# scan shift stays idle
-# The BIST engine of the staging banks owns them for the whole run. Its register has only an
-# inverted output, so QN at 0 holds bist_active at 1 and selects the collar side of every mux.
-set_case_analysis 0 [get_pins *bist_active_reg/QN]
+# Each BIST engine owns its banks for the whole run: the staging banks' engine here and, where
+# the tiles are read flat, each tile's own. The register has only an inverted output, so QN at 0
+# holds bist_active at 1 and selects the collar side of every mux.
+set_case_analysis 0 [get_pins -hierarchical *bist_active_reg/QN]
 
 # REGISTER PORT CROSSING
 # The AHB handshake crosses between the asynchronous clocks through two-flop synchronisers,

@@ -6,14 +6,19 @@ set_clock_uncertainty -hold 8 [get_clocks test_clk]
 
 # MODE
 set_case_analysis 1 [get_ports test_mode] ;# test clock through both muxes
-# Shift holds every scan flop's SE pin and every tile's scan_en pin at 1, on the pins themselves.
-# The timer passes no clock edge through a clock gate whose test enable is held at 1, so a case
-# on scan_en would leave every register behind a gate without a clock. The gates' test enables
-# therefore stay free.
+# Shift holds at 1 the SE pin of every scan flop, the tiles' flops included where the tiles are
+# read flat, and the scan_en pin of a tile only where the tile is read as a block. The timer
+# passes no clock edge through a clock gate whose test enable is held at 1, so a case on
+# scan_en, or on a tile's scan_en pin read flat, whose net reaches the test enables of that
+# tile's clock gates, would leave every register behind a gate without a clock. The gates'
+# test enables therefore stay free.
 set scan_enables [get_pins -quiet -of_objects [get_cells -quiet -hierarchical -filter "ref_name =~ SDF*"] \
   -filter "lib_pin_name == SE"]
-lappend scan_enables {*}[get_pins -quiet -of_objects [get_cells -quiet -hierarchical -filter "ref_name == msm_tile"] \
-  -filter "lib_pin_name == scan_en"]
+foreach tile [get_cells -quiet -hierarchical -filter "ref_name == msm_tile"] {
+  if {![get_property $tile is_hierarchical]} {
+    lappend scan_enables {*}[get_pins -of_objects $tile -filter "lib_pin_name == scan_en"]
+  }
+}
 if {[llength $scan_enables]} {
   set_case_analysis 1 $scan_enables
 }

@@ -53,12 +53,17 @@ RC rules, so the three SPEF files of a level hold the same extraction.
   arrival, so the SDC applies to the final netlist with propagated clocks.
   The target reads each SDC back alone and stops unless it gives the same
   SDC and the same slack at all three corners.
+- The engine's SDC is meant to be read flat. It is the SDC written with the
+  tiles as blocks, as above, with its case analysis taken from the mode's
+  constraints read flat, with the tile's netlist in every tile instance: it
+  holds the SE pin of every scan flop in shift and every BIST-active
+  register in bist, the tiles' included, and no tile pin. The target reads
+  it back flat and stops unless it gives the same SDC and every constraint
+  matches.
 - For flat timing, link ``msm_engine.v`` with ``msm_tile.v``, read the
   tile's SPEF once for each instance (``u_tile0`` to ``u_tile3``) beside the
-  engine's own, and read the engine's SDC of the mode. In bist, the tiles'
-  collar registers must be held as the tile's bist SDC holds them
-  (``set_case_analysis 0`` on every ``*bist_active_reg/QN`` inside the
-  tiles). ``scripts/flat_timing.tcl`` runs it in this way.
+  engine's own, and read the engine's SDC of the mode, with nothing added.
+  ``scripts/flat_timing.tcl`` runs it in this way.
 - The kit has no layout for ``fakeram_256x64``. Its cells are empty in both
   GDS files (six in the tile, 26 in the engine) and are filled at chip
   assembly.
@@ -370,8 +375,10 @@ For shift, set ``test_mode`` and ``scan_en`` to 1 and clock ``test_clk`` at up
 to 100 MHz. ``test_mode`` moves both clock roots to ``test_clk``. Shift is the
 only test mode that is timed. The shift SDC holds the SE pin of every scan
 flop at 1, not ``scan_en``, because the timer passes no clock through a clock
-gate whose test enable is held at 1. Chip-level shift constraints must leave
-the gates' test enables free in the same way.
+gate whose test enable is held at 1. The engine's shift SDC holds the tiles'
+scan flops in the same way and leaves the tiles' ``scan_en`` pins free, since
+each reaches its tile's gates. Chip-level shift constraints must leave the
+gates' test enables free in the same way.
 
 The tile as a block
 -------------------

@@ -1692,10 +1692,16 @@ Modes
      - scan shift only
 
 The sign-off and hand-off shift constraints hold the SE pin of every scan flop
-at 1, and at the top each tile's ``scan_en`` pin, rather than the ``scan_en``
-port. The timer passes no clock edge through a gate whose test enable is held
-at 1, so a case on the port would leave every register behind a gate
-untimed. The gates' test enables therefore stay free. The flow's own shift
+at 1 rather than the ``scan_en`` port. The timer passes no clock edge through
+a gate whose test enable is held at 1, so a case on the port would leave every
+register behind a gate untimed. The gates' test enables therefore stay free.
+Where the top reads a tile as a block, as sign-off does, the top's constraints
+hold the tile's ``scan_en`` pin in place of the tile's scan flops. Read flat,
+as the hand-off's SDC is written and read, they hold the SE pins of the tiles'
+scan flops and leave the tiles' ``scan_en`` pins free, since that pin's net
+reaches the tile's gates. In bist the BIST-active register of every engine is
+held in the same way: the top's own, and each tile's where the tiles are read
+flat. The flow's own shift
 constraints leave every scan enable free, so that shift paths get hold repair. Setup is checked
 at the slow corner (SS, 0.63 V, 100 C) and hold at the slow and fast corners.
 

@@ -78,23 +78,27 @@ scan-sim-gate-bad: $(SLOW_LIBS)
 	@echo "scan simulation fails on the bad case, as it must"
 
 # FLAT TIMING
-# The top's netlist with the tile's in all four instances, each with its own parasitics, in every
-# mode at both corners. A run with negative slack, an unannotated net, a pin over its slew or
-# capacitance limit, a register without a clock or no summary fails. FLAT_TILE_DIR and
-# FLAT_TOP_DIR can name other views, kept outside build/ so that the flow's rules leave them alone.
+# The top's netlist with the tile's in all four instances, each with its own parasitics, and the
+# engine's SDC of the mode from the hand-off, in every mode at both corners, as the integration
+# notes direct chip timing to read them. A run with negative slack, an unannotated net, a pin
+# over its slew or capacitance limit, a register without a clock or no summary fails.
+# FLAT_TILE_DIR, FLAT_TOP_DIR and FLAT_SDC_DIR can name other views, kept outside build/ so that
+# the flow's rules leave them alone.
 STA ?= sta
 FLAT_RUNS := func_slow func_fast shift_slow shift_fast bist_slow bist_fast
 FLAT_TILE_DIR ?= build/msm_tile
 FLAT_TOP_DIR ?= build/msm_engine
-FLAT_INPUTS := $(foreach dir,$(FLAT_TILE_DIR) $(FLAT_TOP_DIR),$(dir)/6_final.v $(dir)/6_final_slow.spef $(dir)/6_final_fast.spef)
+FLAT_SDC_DIR ?= build/handoff
+FLAT_INPUTS := $(foreach dir,$(FLAT_TILE_DIR) $(FLAT_TOP_DIR),$(dir)/6_final.v $(dir)/6_final_slow.spef $(dir)/6_final_fast.spef) \
+  $(foreach mode,func shift bist,$(FLAT_SDC_DIR)/msm_engine_$(mode).sdc)
+FLAT_ENV = FLAT_TILE_DIR=$(FLAT_TILE_DIR) FLAT_TOP_DIR=$(FLAT_TOP_DIR) FLAT_SDC_DIR=$(FLAT_SDC_DIR) \
+  PLATFORM_DIR=$(PLATFORM_DIR) SLOW_LIBS='$(SLOW_LIBS)' FAST_LIBS='$(FAST_LIBS)' RAM_LIB=$(RAM_LIB)
 
 .PHONY: flat-timing flat-timing-bad flat-timing-unclocked-bad
-build/flat_timing/%.summary: $(FLAT_INPUTS) scripts/flat_timing.tcl $(wildcard constraints/msm_engine_*.sdc) | $(LIBS)
+build/flat_timing/%.summary: $(FLAT_INPUTS) scripts/flat_timing.tcl scripts/unclocked.tcl | $(LIBS)
 	@mkdir -p $(@D)
 	@rm -f $@
-	-@FLAT_MODE=$(firstword $(subst _, ,$*)) FLAT_CORNER=$(lastword $(subst _, ,$*)) FLAT_REPORT_DIR=$(@D) \
-	  FLAT_TILE_DIR=$(FLAT_TILE_DIR) FLAT_TOP_DIR=$(FLAT_TOP_DIR) PLATFORM_DIR=$(PLATFORM_DIR) \
-	  SLOW_LIBS='$(SLOW_LIBS)' FAST_LIBS='$(FAST_LIBS)' RAM_LIB=$(RAM_LIB) \
+	-@FLAT_MODE=$(firstword $(subst _, ,$*)) FLAT_CORNER=$(lastword $(subst _, ,$*)) FLAT_REPORT_DIR=$(@D) $(FLAT_ENV) \
 	  $(STA) -no_splash -exit scripts/flat_timing.tcl > $(@D)/$*.log 2>&1; echo "$* exit $$?" >> $@
 
 flat-timing: $(addprefix build/flat_timing/,$(addsuffix .summary,$(FLAT_RUNS)))
@@ -108,36 +112,34 @@ flat-timing: $(addprefix build/flat_timing/,$(addsuffix .summary,$(FLAT_RUNS)))
 # design can't meet.
 flat-timing-bad: $(FLAT_INPUTS) | $(LIBS)
 	@mkdir -p build/flat_timing_bad
-	@if FLAT_MODE=func FLAT_CORNER=slow FLAT_REPORT_DIR=build/flat_timing_bad FLAT_TILE_DIR=$(FLAT_TILE_DIR) \
-	    FLAT_TOP_DIR=$(FLAT_TOP_DIR) FLAT_EXTRA_SDC=tests/cases/flat_timing_bad.sdc PLATFORM_DIR=$(PLATFORM_DIR) \
-	    SLOW_LIBS='$(SLOW_LIBS)' FAST_LIBS='$(FAST_LIBS)' RAM_LIB=$(RAM_LIB) \
-	    $(STA) -no_splash -exit scripts/flat_timing.tcl > build/flat_timing_bad/func_slow.log 2>&1; then \
+	@if FLAT_MODE=func FLAT_CORNER=slow FLAT_REPORT_DIR=build/flat_timing_bad $(FLAT_ENV) \
+	    FLAT_EXTRA_SDC=tests/cases/flat_timing_bad.sdc $(STA) -no_splash -exit scripts/flat_timing.tcl > build/flat_timing_bad/func_slow.log 2>&1; then \
 	  echo "flat timing passed a 500 ps core clock"; exit 1; fi
 	@cat build/flat_timing_bad/func_slow.summary
 	@grep -q "setup wns_ps -" build/flat_timing_bad/func_slow.summary
 	@grep -q "slew_violations [1-9]" build/flat_timing_bad/func_slow.summary
 	@echo "flat timing fails on the bad case, as it must"
 
-# The bad case holds scan_en at 1 on the port, which stops the clock at every gate in shift, so
-# every gated register loses its clock.
+# The bad cases hold at 1 either scan_en on the port or each tile's scan_en pin, as the hand-off's
+# shift SDC did when it was written with the tiles as blocks. Either stops the clock at the tiles'
+# gates in shift, so their gated registers lose their clock.
+FLAT_UNCLOCKED_CASES := flat_timing_unclocked_bad flat_timing_tile_pins_bad
 flat-timing-unclocked-bad: $(FLAT_INPUTS) | $(LIBS)
-	@mkdir -p build/flat_timing_unclocked_bad
-	@rm -f build/flat_timing_unclocked_bad/shift_slow.summary
-	@if FLAT_MODE=shift FLAT_CORNER=slow FLAT_REPORT_DIR=build/flat_timing_unclocked_bad FLAT_TILE_DIR=$(FLAT_TILE_DIR) \
-	    FLAT_TOP_DIR=$(FLAT_TOP_DIR) FLAT_EXTRA_SDC=tests/cases/flat_timing_unclocked_bad.sdc PLATFORM_DIR=$(PLATFORM_DIR) \
-	    SLOW_LIBS='$(SLOW_LIBS)' FAST_LIBS='$(FAST_LIBS)' RAM_LIB=$(RAM_LIB) \
-	    $(STA) -no_splash -exit scripts/flat_timing.tcl > build/flat_timing_unclocked_bad/shift_slow.log 2>&1; then \
-	  echo "flat timing passed gated registers without a clock"; exit 1; fi
-	@cat build/flat_timing_unclocked_bad/shift_slow.summary
-	@grep -q "^shift slow unclocked_registers [1-9]" build/flat_timing_unclocked_bad/shift_slow.summary
-	@echo "flat timing fails on the bad case, as it must"
+	@for case in $(FLAT_UNCLOCKED_CASES); do \
+	  dir=build/flat_timing_unclocked_bad/$$case; mkdir -p $$dir; rm -f $$dir/shift_slow.summary; \
+	  if FLAT_MODE=shift FLAT_CORNER=slow FLAT_REPORT_DIR=$$dir $(FLAT_ENV) FLAT_EXTRA_SDC=tests/cases/$$case.sdc \
+	      $(STA) -no_splash -exit scripts/flat_timing.tcl > $$dir/shift_slow.log 2>&1; then \
+	    echo "flat timing passed gated registers without a clock ($$case)"; exit 1; fi; \
+	  echo "$$case: $$(grep unclocked_registers $$dir/shift_slow.summary)"; \
+	  grep -q "^shift slow unclocked_registers [1-9]" $$dir/shift_slow.summary || exit 1; \
+	done
+	@echo "flat timing fails on the bad cases, as it must"
 
 # PORT BUDGET USE
 # The flat func session at SS, with each tile interface's worst arrival at the tile pins taken
 # against the tile's own port budgets. An interface over its budget or with no arrival at all, a
 # port of the budget table missing from an instance, or a tile pin in no interface fails.
-FLAT_SESSION = FLAT_MODE=func FLAT_CORNER=slow FLAT_TILE_DIR=$(FLAT_TILE_DIR) FLAT_TOP_DIR=$(FLAT_TOP_DIR) \
-  PLATFORM_DIR=$(PLATFORM_DIR) SLOW_LIBS='$(SLOW_LIBS)' FAST_LIBS='$(FAST_LIBS)' RAM_LIB=$(RAM_LIB)
+FLAT_SESSION = FLAT_MODE=func FLAT_CORNER=slow $(FLAT_ENV)
 
 .PHONY: budget-use budget-use-bad
 budget-use: $(FLAT_INPUTS) | $(LIBS)

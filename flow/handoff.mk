@@ -96,9 +96,46 @@ $(HANDOFF)/msm_tile_%.sdc: constraints/msm_tile_%.sdc build/msm_tile/6_final.odb
     build/msm_tile/6_final_fast.spef $(HANDOFF_SDC_INPUTS)
 	$(call handoff_sdc,msm_tile,$*)
 
+# The engine's SDC is read flat at the chip, with the tile's netlist in every instance (see the
+# integration notes). It is the SDC written with the tiles as blocks, as sign-off reads the
+# constraints, and read back there, with its case analysis taken from the mode's constraints read
+# flat (flow/handoff_sdc_flat.tcl), where they reach the pins inside the tiles and hold no tile
+# pin. The port budgets are the block's, since flat they would count from other registers. The
+# result must read back flat as the same SDC, with no constraint that matches nothing.
+handoff_flat_env = HANDOFF_TILE_DIR=build/msm_tile HANDOFF_TOP_DIR=build/msm_engine MODE_SDC=constraints/msm_engine_$*.sdc \
+  HANDOFF_CASE_SDC=build/msm_engine/handoff_sdc_$*_flat_case.sdc HANDOFF_SDC=$@.part \
+  HANDOFF_CHECK=build/msm_engine/handoff_sdc_$*_flat PLATFORM_DIR=$(PLATFORM_DIR) SLOW_LIBS='$(SLOW_LIBS)' RAM_LIB=$(RAM_LIB)
+
+# An sta session whose log must show no constraint that matches nothing.
+define handoff_sta
+	@$(handoff_flat_env) HANDOFF_PASS=$(1) $(STA) -no_splash -exit flow/handoff_sdc_flat.tcl > $(2) 2>&1 \
+	  || { tail -20 $(2); exit 1; }
+	@if grep -E "^Warning( [0-9]+)?: .* not found\.?$$" $(2); then echo "$@: a constraint matches nothing"; exit 1; fi
+endef
+
+# The block's SDC with each of its case analysis lines left out and the flat session's put in
+# the place of the first. The block session reads the banks' one view for each corner, so it
+# writes their derates once a corner; a derate that repeats an earlier one word for word is
+# left out.
+handoff_case_merge = awk 'FNR == NR { if (/^set_case_analysis /) cases = cases $$0 "\n"; next } \
+  /^set_case_analysis / { if (!done) printf "%s", cases; done = 1; next } \
+  /^set_timing_derate / && seen[$$0]++ { next } { print }' $(1) $(2)
+
 $(HANDOFF)/msm_engine_%.sdc: constraints/msm_engine_%.sdc build/msm_engine/6_final.odb build/msm_engine/6_final_slow.spef \
-    build/msm_engine/6_final_fast.spef $(TILE_VIEWS) $(TILE_TYPICAL_VIEW) $(HANDOFF_SDC_INPUTS)
+    build/msm_engine/6_final_fast.spef build/msm_engine/6_final.v build/msm_tile/6_final.v $(TILE_VIEWS) \
+    $(TILE_TYPICAL_VIEW) flow/handoff_sdc_flat.tcl $(HANDOFF_SDC_INPUTS)
 	$(call handoff_sdc,msm_engine,$*)
+	@mv $@ build/msm_engine/handoff_sdc_$*_block.sdc
+	@echo "sdc msm_engine $*: case analysis read flat"
+	$(call handoff_sta,case,build/msm_engine/handoff_sdc_$*_flat_case.log)
+	@$(call handoff_case_merge,build/msm_engine/handoff_sdc_$*_flat_case.sdc,build/msm_engine/handoff_sdc_$*_block.sdc) > $@.part
+	@test $$(grep -c "^set_case_analysis " $@.part) -eq $$(grep -c "^set_case_analysis " build/msm_engine/handoff_sdc_$*_flat_case.sdc) \
+	  || { echo "$@ lost case analysis lines"; exit 1; }
+	$(call handoff_sta,read,build/msm_engine/handoff_sdc_$*_flat_read_back.log)
+	@cmp -s $@.part build/msm_engine/handoff_sdc_$*_flat.sdc || { echo "$@ reads back flat as a different SDC"; exit 1; }
+	@echo "sdc msm_engine $*: case analysis on $$(grep -c '^set_case_analysis ' $@.part) pins and ports flat," \
+	  "$$(grep -c '^set_case_analysis ' build/msm_engine/handoff_sdc_$*_block.sdc) with the tiles as blocks"
+	@mv $@.part $@
 
 # MANIFEST
 # One row a file: its name, level, the stage and script that wrote it, its source in the build,

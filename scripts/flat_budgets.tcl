@@ -1,5 +1,7 @@
 set flat_setup_only 1
 source scripts/flat_timing.tcl
+# The clock arrival procedures of sign-off's SDC helpers, which the hand-off's SDC doesn't read.
+source /opt/signoff/sdc.tcl
 
 # INTERFACES
 # The rows of the tile's port budget table, each with its direction and the tile's port names.

@@ -10,8 +10,9 @@ file mkdir $report_dir
 set stem $report_dir/${mode}_$corner
 
 # Every input must exist, so that a missing view fails the run instead of timing less.
+set sdc $::env(FLAT_SDC_DIR)/msm_engine_$mode.sdc
 set inputs [list $tile_dir/6_final.v $top_dir/6_final.v \
-  $tile_dir/6_final_$corner.spef $top_dir/6_final_$corner.spef constraints/msm_engine_$mode.sdc]
+  $tile_dir/6_final_$corner.spef $top_dir/6_final_$corner.spef $sdc]
 foreach path $inputs {
   if {![file exists $path]} {
     error "flat timing: $path is missing"
@@ -38,58 +39,15 @@ foreach tile $tiles {
 }
 
 # CONSTRAINTS
-# The top's sign-off constraints, with the tile's own mode setting applied inside each instance:
-# in bist the BIST-active registers of every bank collar are held as the tile's constraints hold them.
-# The port budgets count from the mean clock arrival at the registers only once the tree is
-# taken as built; before that they fall back to the ideal clock.
-# The top's sign-off takes that mean over the top's own registers, with tiles and banks as
-# macros. Here the tiles' registers and every bank would count as well, and at SS they sit
-# about 55 ps before the top's registers, which moved every port reference 36 ps early in
-# run r10. Their clock inputs are therefore taken off the clock while the constraints are read.
-# A tile's clock pin can feed more than one root buffer of its tree.
-set macro_clocks [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == fakeram_256x64" *] -filter "is_clock"]
-if {[llength $macro_clocks] != 26} {
-  error "flat timing: [llength $macro_clocks] bank clock inputs found, 26 expected"
-}
-foreach tile $tiles {
-  set roots [get_pins -of_objects [get_nets [get_full_name $tile]/core_clk]]
-  if {![llength $roots]} {
-    error "flat timing: [get_full_name $tile]/core_clk reaches no cell"
-  }
-  lappend macro_clocks {*}$roots
-}
-set_disable_timing $macro_clocks
-set ::clock_tree_built 1
-read_sdc constraints/msm_engine_$mode.sdc
-unset_disable_timing $macro_clocks
-if {![array exists ::clock_arrival::chosen]} {
-  error "flat timing: the port budgets' reference registers can't be read"
-}
-foreach {key pin} [array get ::clock_arrival::chosen] {
-  set reference [lindex [split $key ,] 1]
-  if {[string match u_tile* $reference] || [string match */u_ram/* $reference]} {
-    error "flat timing: port budgets count from $reference, which the top's sign-off leaves out"
-  }
-  puts "port budgets of [lindex [split $key ,] 0] count from $reference"
-}
-if {$mode eq "bist"} {
-  set_case_analysis 0 [get_pins -hierarchical *bist_active_reg/QN]
-}
-# The shift constraints hold each tile's scan_en pin at 1, which at the top is a macro pin.
-# Flat, that pin is a hierarchical pin whose net reaches the tile's clock gates' test enables,
-# and the timer passes no clock through a gate whose test enable is held at 1. The tile's own
-# shift constraints hold only its scan flops' SE pins, which the case on every SDF cell's SE
-# pin above covers inside the tiles as well, so the tiles' pins are freed here.
-if {$mode eq "shift"} {
-  foreach tile $tiles {
-    unset_case_analysis [get_pins [get_full_name $tile]/scan_en]
-  }
-}
-
+# The engine's SDC of the mode from the hand-off, read as the integration notes direct and
+# with nothing added or removed. It was written flat, so it holds the tiles' own mode settings
+# inside each instance, and its port budgets name their reference registers.
+read_sdc $sdc
+# A bad case adds its own constraints after it, and propagates the clocks that it makes.
 if {[info exists ::env(FLAT_EXTRA_SDC)]} {
   source $::env(FLAT_EXTRA_SDC)
+  set_propagated_clock [all_clocks]
 }
-set_propagated_clock [all_clocks]
 
 # UNCLOCKED REGISTERS
 source scripts/unclocked.tcl
