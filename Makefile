@@ -192,7 +192,7 @@ build/%/5_2_route.odb: build/%/route.stamp build/%/5_1_grt.odb
 # The last setup misses are repaired on the routed database, judged with extracted
 # parasitics, by threshold swaps that leave every cell and wire in place.
 build/%/eco.stamp: build/%/5_2_route.odb FORCE
-	$(call stamp,build/$*/5_2_route.odb flow/load.tcl flow/stage.tcl flow/eco_extract.tcl flow/eco.tcl $($*.FLOW_SDC) $($*.ECO_EXTRA) $($*.ECO_SHIFT_SDC),$(strip $($*.ECO_KEEP_CLOCK) $($*.ECO_ELECTRICAL) $($*.ECO_SHIFT_HOLD_LIST) $($*.ECO_CLOCK_SLEW) $($*.ECO_SLEW_LIMIT) $($*.ECO_REPAIR_PASSES)))
+	$(call stamp,build/$*/5_2_route.odb flow/load.tcl flow/stage.tcl flow/eco_extract.tcl flow/eco.tcl $($*.FLOW_SDC) $($*.ECO_EXTRA) $($*.ECO_SHIFT_SDC),$(strip $($*.ECO_KEEP_CLOCK) $($*.ECO_ELECTRICAL) $($*.ECO_SHIFT_HOLD_LIST) $($*.ECO_CLOCK_SLEW) $($*.ECO_SLEW_LIMIT) $($*.ECO_REPAIR_PASSES) $($*.ECO_SWAPS)))
 
 build/%/5_3_eco.odb: build/%/eco.stamp build/%/5_2_route.odb
 	@echo "eco $*"
@@ -200,7 +200,8 @@ build/%/5_3_eco.odb: build/%/eco.stamp build/%/5_2_route.odb
 	$(call openroad_tcl,$*,flow/eco.tcl,,5_3_eco)
 
 # The top's ECO goes on to rounds of timing repair with placement and routing
-# (flow/eco_repair.tcl and flow/eco_route.tcl), each on the extraction of the round before.
+# (flow/eco_repair.tcl and flow/eco_route.tcl), each on the extraction of the round before, and
+# ends with the threshold swaps that ECO_SWAPS names (flow/eco_swap.tcl).
 build/msm_engine/5_3_eco.odb: build/msm_engine/eco.stamp build/msm_engine/5_2_route.odb
 	@echo "eco msm_engine"
 	$(call openroad_tcl,msm_engine,flow/eco_extract.tcl,,5_3_eco_extract)
@@ -221,6 +222,7 @@ build/msm_engine/5_3_eco.odb: build/msm_engine/eco.stamp build/msm_engine/5_2_ro
 	  done; \
 	  if [ $$status -ne 0 ]; then tail -20 $$log; exit 1; fi; \
 	done
+	$(if $(msm_engine.ECO_SWAPS),$(call openroad_tcl,msm_engine,flow/eco_swap.tcl,,5_3_eco_swap))
 
 # FINISHING
 # One session writes the final database, DEF, netlist, SPEF of each corner and SDC.

@@ -123,7 +123,7 @@ msm_engine.CTS_EXTRA := flow/shift_hold.tcl constraints/msm_engine_shift_flow.sd
 msm_engine.ECO_KEEP_CLOCK := 1
 # After the swaps, the top's ECO repairs timing with resized and added cells, placed and routed
 # again where they changed (flow/eco_repair.tcl and flow/eco_route.tcl, runs r19 and r20).
-msm_engine.ECO_EXTRA := flow/eco_repair_extract.tcl flow/eco_repair.tcl flow/eco_route.tcl
+msm_engine.ECO_EXTRA := flow/eco_repair_extract.tcl flow/eco_repair.tcl flow/eco_route.tcl flow/eco_swap.tcl
 # The repair lifts in the functional constraints the endpoints that sign-off's shift constraints
 # find lower in hold (those below 10 ps in shift are listed), and sizes up the driver of any
 # register clock pin over 70 ps at SS (about 55 ps at TT, against sign-off's 60 ps there).
@@ -137,3 +137,8 @@ msm_engine.ECO_SLEW_LIMIT := 288
 # cost; the rounds end early once one finds nothing to change.
 msm_engine.ECO_REPAIR_PASSES := 3
 msm_engine.ECO_ELECTRICAL := repair
+# Flat timing with the hand-off's constraints found one miss that the top's sign-off, with the
+# tiles as blocks, does not see: scan_in[30] into the first flop of a scan chain of u_tile1,
+# 0.1 ps short at SS in func and bist (run r22). The wire buffer on it goes from RVT to LVT,
+# which a trial in flat timing put at +19.9 ps there, with 170.8 ps of hold left at FF.
+msm_engine.ECO_SWAPS := wire13278 BUFx12f_ASAP7_75t_R BUFx12f_ASAP7_75t_L
