@@ -407,14 +407,15 @@ covering runs for release 1.1 are in the run records.
        register is untimed, in the flow and in flat timing, which still
        reads PASS.
      - serious
-     - The flow's constraints leave ``scan_en`` free, and the sign-off
-       shift constraints hold the scan flops' own SE pins (DR-11). Flat
-       timing reads the sign-off constraints as they are and fails on any
-       register that no clock reaches, in every mode.
-     - flat timing's count of unclocked registers, which must be 0, and its
-       bad case ``flat-timing-unclocked-bad``, which holds ``scan_en`` at the
-       port again (6,480 unclocked registers with the tiles of the clock
-       tree stage)
+     - The flow's constraints leave ``scan_en`` free, and the sign-off and
+       hand-off shift constraints hold the scan flops' own SE pins (DR-11),
+       the tiles' included where the tiles are read flat. Flat timing reads
+       the hand-off's constraints as they are and fails on any register
+       that no clock reaches, in every mode.
+     - flat timing's count of unclocked registers, which must be 0, and
+       ``flat-timing-unclocked-bad``, whose two cases hold ``scan_en`` at the
+       port again, or each tile's ``scan_en`` pin as the hand-off's shift
+       constraints did until run r22 (13,236 unclocked registers on r21)
    * - G-4
      - A link receive register on a tap near the mean arrival keeps its hold
        need, about 0.1 x latency + 8 ps with no common-path credit (54 ps at

@@ -1427,10 +1427,10 @@ After synthesis the test enable (``SE``) of every gate is joined to
 ``scan_en``, so every gate passes the clock in shift, and each gate is named
 after its registers (``<prefix><signal>_clock_gate``). The timer passes no
 clock edge through a gate whose enable or test enable is held at 1 by case
-analysis. The flow's own constraints therefore leave ``scan_en`` free (see
-Modes), and flat timing moves the case analysis of a port off the gates' pins
-onto the port's other loads. Flat timing fails on any register that no clock
-reaches, in every mode and at both corners.
+analysis. The flow's own constraints therefore leave ``scan_en`` free, and
+the sign-off and hand-off shift constraints hold the scan flops' own SE pins
+instead (see Modes). Flat timing reads the hand-off's constraints and fails
+on any register that no clock reaches, in every mode and at both corners.
 
 Units that the schedule leaves idle for long stretches also have an enable in
 the RTL. Every register of such a unit that has no enable of its own loads only

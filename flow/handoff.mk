@@ -152,12 +152,15 @@ define manifest_row
 
 endef
 
+handoff_sdc_stage.msm_tile := hand-off (flow/handoff_sdc.tcl)
+handoff_sdc_stage.msm_engine := hand-off (flow/handoff_sdc.tcl and flow/handoff_sdc_flat.tcl)
+
 define manifest_level
 $(call manifest_row,$(1).gds,$(1),gds (flow/gds.py),build/$(1)/6_final.gds,-)
 $(call manifest_row,$(1).v,$(1),finishing (flow/final.tcl),build/$(1)/6_final.v,-)
 $(foreach corner,slow fast,$(call manifest_row,$(1)_$(corner).spef,$(1),finishing (flow/final.tcl),build/$(1)/6_final_$(corner).spef,$(corner.$(corner))))
 $(call manifest_row,$(1)_typical.spef,$(1),finishing (flow/final.tcl),build/$(1)/6_final_slow.spef,$(corner.typical) from the slow extraction)
-$(foreach mode,$(HANDOFF_MODES),$(call manifest_row,$(1)_$(mode).sdc,$(1),hand-off (flow/handoff_sdc.tcl),constraints/$(1)_$(mode).sdc,$(mode)))
+$(foreach mode,$(HANDOFF_MODES),$(call manifest_row,$(1)_$(mode).sdc,$(1),$(handoff_sdc_stage.$(1)),constraints/$(1)_$(mode).sdc,$(mode)))
 endef
 
 $(HANDOFF)/MANIFEST.tsv: $(addprefix $(HANDOFF)/,$(HANDOFF_FILES))

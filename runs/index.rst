@@ -384,3 +384,13 @@ Runs
      - 0 (router and deck)
      - 80,830 die
      - r21_top.rst
+   * - r22
+     - msm_engine
+     - the hand-off's SDC with the case analysis of the constraints read flat (13,236 registers had no clock in shift); r21's ECO repeated with one threshold swap that flat timing asked for; SIGNOFF PASS (29 checks, 144.23 mW)
+     - +6.1
+     - 0
+     - +5.1 at FF in func and bist, +4.4 in shift
+     - 0
+     - 0 (router and deck)
+     - 80,830 die
+     - r22_handoff.rst
