@@ -47,9 +47,15 @@ Changes
   the block session's. The target reads the result back flat and stops
   unless it gives the same SDC and every constraint matches.
 - ``make flat-timing`` reads ``build/handoff/msm_engine_MODE.sdc`` with
-  nothing added or removed. ``flat-timing-unclocked-bad`` has a second case,
+  nothing added or removed. Its count of unclocked registers is the check
+  that fails before the mend (13,236) and passes after it (0). ``flat-timing-unclocked-bad`` has a second case,
   ``tests/cases/flat_timing_tile_pins_bad.sdc``, which holds the tiles' pins
   as the hand-off did.
+
+The target's read-back comparison failed in development on the block SDC's
+derates of the banks, written once for each corner loaded, which the merge
+now writes once; its test for a constraint that matches nothing fires on
+``sta``'s warning for a missing pin (tried on a one-cell netlist).
 
 A first version wrote the whole SDC flat, budgets included. Its reference
 registers differed from the block session's (``tx_data_n[0]_reg`` of link 3
