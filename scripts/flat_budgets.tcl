@@ -1,6 +1,6 @@
 set flat_setup_only 1
 source scripts/flat_timing.tcl
-# The clock arrival procedures of sign-off's SDC helpers, which the hand-off's SDC doesn't read.
+# The clock arrival procedures that sign-off gives SDCs (/opt/signoff/sdc.tcl), which the hand-off's SDC doesn't read.
 source /opt/signoff/sdc.tcl
 
 # INTERFACES
