@@ -318,7 +318,7 @@ build/msm_engine/bump_sources.toml: build/msm_engine/6_final.odb flow/bump_sourc
 # simulation on each level's final database, then the rest in flow/checks.mk, and BIST and the
 # bank-pin probes on the assembled final netlists (flow/bist_netlist.mk, about 30 minutes at two
 # jobs and about 5 minutes at four).
-PROJECT_CHECKS := reset-sim bist-fault-sim flat-timing macro-power ir-sum bist-netlist-sim bank-pin-netlist-sim
+PROJECT_CHECKS := reset-sim bist-fault-sim errors-bench flat-timing macro-power ir-sum bist-netlist-sim bank-pin-netlist-sim
 
 check-final: $(BUILD)/6_final.odb
 	$(OPENROAD) -python -exit scripts/check_floorplan.py $(LEVEL) $(BUILD)/6_final.odb $(BUILD)/2_0_scan.odb
@@ -360,7 +360,7 @@ signoff:
 # The tile is placed through global placement with scan, while the top is synthesised beside it
 # and checked on its netlist.
 SIGNOFF_TILE_CHECKS ?= lock,design,bench,coverage,mutants
-SIGNOFF_TOP_CHECKS ?= lock,design,bench,coverage,mutants
+SIGNOFF_TOP_CHECKS ?= lock,design,bench,coverage,mutants,faults
 
 # CI shares its machine and is held to four threads: two lanes of two, one for the tile and one
 # for the top's sign-off checks. The Liberty files are unpacked first, so that the lanes never
@@ -392,6 +392,7 @@ ci-tile:
 ci-top:
 	@status=0; \
 	$(MAKE) ci-signoff-top || status=1; \
+	$(MAKE) errors-bench ERRORS_BENCH_THREADS=$(CI_LANE_THREADS) || status=1; \
 	$(MAKE) ci-early-top || status=1; \
 	exit $$status
 

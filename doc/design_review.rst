@@ -32,7 +32,10 @@ Bench runs are named by their ``+test`` argument of the top-level testbench.
        words are dropped while in reset. Software resets the engines of the
        whole machine together.
      - ``reset_exchange`` (core reset with words in flight, then a neighbour
-       that withholds credits, then a clean frame after a machine reset)
+       that withholds credits, then a clean frame after a machine reset), and
+       the errors bench (``tests/bench/msm_errors_tb.sv``: a timeout with
+       silent neighbours sets ``ERRORS`` bit 0 alone, one word with no receive
+       copy open bit 1 alone, each with its ``LINK``)
    * - DR-2
      - The register crossing with one domain reset alone. (a) The core acts
        on a write and is reset before its acknowledge reaches the fabric

@@ -225,3 +225,27 @@ mode-clocks-bad: $(MODE_CLOCKS_ODB) | $(SLOW_LIBS)
 	@cat $(BUILD)/mode_clocks_bad.txt
 	@grep -q "^shift unclocked_registers [1-9]" $(BUILD)/mode_clocks_bad.txt
 	@echo "the clock check fails on the bad case, as it must"
+
+# ERRORS REGISTER BENCH
+# tests/bench/msm_errors_tb.sv on the RTL: a link timeout with silent neighbours must read ERRORS
+# TIMEOUT alone and one word with no receive copy open UNEXPECTED alone, each with its LINK. The
+# sign-off command runs this bench in its coverage and mutant checks (an extra bench), not in its
+# bench check. Its bad case is the [[fault]] link_kind_or of signoff/msm_engine.toml, which runs
+# this target on the RTL with tests/cases/link_kind_bad.patch applied and must see BENCH FAIL.
+.PHONY: errors-bench
+ERRORS_BENCH_WORK ?= build/errors_bench
+ERRORS_BENCH_THREADS ?= 3
+
+errors-bench:
+	@rm -rf $(ERRORS_BENCH_WORK) && mkdir -p $(ERRORS_BENCH_WORK)
+	@verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY \
+	  -j $(ERRORS_BENCH_THREADS) --Mdir $(ERRORS_BENCH_WORK)/obj --top-module msm_errors_tb -o bench \
+	  tb/fakeram_256x64.v $(msm_engine.RTL) tests/bench/msm_errors_tb.sv > $(ERRORS_BENCH_WORK)/build.log 2>&1 \
+	  || { tail -20 $(ERRORS_BENCH_WORK)/build.log; echo "errors bench: FAIL, the bench did not build"; exit 1; }
+	@status=0; timeout 120 $(ERRORS_BENCH_WORK)/obj/bench +test=errors +period_ns=0.8889 \
+	  > $(ERRORS_BENCH_WORK)/run.log 2>&1 || status=$$?; \
+	cat $(ERRORS_BENCH_WORK)/run.log; \
+	if [ $$status -ne 0 ]; then echo "errors bench: FAIL, the simulation ended with status $$status"; exit 1; fi; \
+	if grep -q "BENCH FAIL" $(ERRORS_BENCH_WORK)/run.log || ! grep -qx "BENCH PASS" $(ERRORS_BENCH_WORK)/run.log; then \
+	  echo "errors bench: FAIL"; exit 1; fi; \
+	echo "errors bench: PASS"

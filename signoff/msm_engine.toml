@@ -96,3 +96,18 @@ reason = "the state register is only loaded with the five named states, so codes
 module = "msm_filter_pipe"
 text = ["end else if (take_q) begin"]
 reason = "in a row prolongation the tile streams one word every second cycle, so no word arrives in the cycle after the first result of an event"
+
+# ERRORS REGISTER
+# A bench of its own for the two link error kinds at the engine's ports: a timeout with
+# silent neighbours must read TIMEOUT alone, and one word with no copy open UNEXPECTED alone.
+[[extra_bench]]
+top = "msm_errors_tb"
+files = ["tests/bench/msm_errors_tb.sv"]
+plusargs = ["+test=errors"]
+
+# ERRORS.UNEXPECTED set by a link error of either kind, so a timeout sets bits 0 and 1.
+[[fault]]
+name = "link_kind_or"
+patch = "tests/cases/link_kind_bad.patch"
+command = "make errors-bench"
+says = "BENCH FAIL"
